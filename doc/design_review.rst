@@ -1,0 +1,89 @@
+.. ===========================================================================
+.. design_review.rst -- faults found in the plan and their coverage
+.. ===========================================================================
+
+==================
+Plan review record
+==================
+
+The plan was reviewed before design work by reviewers with no part in it,
+who had only the requirements and the plan. They worked cases by reading and
+arithmetic. A second review added cases S1 to S5. Each finding below has its
+fix in the specification (doc/plan.rst) and names the test or run that
+covers it. Bench runs are named as in design.json (``test=NAME``). The
+status column says whether that test or run exists and passes at the commit
+given in the README.
+
+1. Findings
+===========
+
+The findings of the first review are listed below.
+
+===== ======== =============================================== ============================================== =====================================================
+Case  Severity Failing case                                    Fix                                            Covered by
+===== ======== =============================================== ============================================== =====================================================
+R1    serious  The gain multiply re-rounds each duty and its   First-order error feedback of the rounding     model/analysis.py (in-band SNR at 90% and 110% rail,
+               white error limits in-band SNR near 79 dB.      remainder per channel in jp_correct.           with and without feedback); bench test=workload
+                                                                                                              (rails 14/32 and 18/32, bit-exact)
+R2    serious  Coefficient writes during a pending swap land   One active-page register in clk_core; swap     bench test=axi_order (two swap requests 1 us
+               in the page about to go active; page state in   pending bit; writes to the active page and     apart, write after a swap request, write to the
+               two domains disagrees after one reset.          coefficient writes while pending get SLVERR.   active page)
+R3    serious  The reference's third-order loop at 1.024 MHz   Fourth-order loop designed by the reference's  model/ns_design.py (NTF zeros, out-of-band gain,
+               cannot be moved to 4.224 MHz and 20 kHz.        method for 4.224 MHz and 20 kHz, two           in-band SNR, stability sweep)
+                                                               resonators (section 5.4).
+R4    minor    The reference's first-stage table is a 14-tap   Default half-band set of 127 taps in the       model/halfband_design.py (response); bench loads it
+               even-length filter, not a half-band.            table's 18-bit format (section 5.2).           over AXI in every run
+R5    minor    AXI writes to a gated unit's SRAM never         SRAM clocks ungated; every gate's enable       bench test=axi_order (coefficient window access
+               complete; the history clear stalls.             covers pending requests.                       while the half-band is busy and idle);
+                                                                                                              test=core_reset (history clear)
+R6    serious  A stopped stream repeats +0.8 FS forever: 80%   Repeat the last frame once, then feed zero;    bench test=underrun
+               of the rail as DC across the load.              count underruns.
+R7    serious  A toggle handshake performs an access nobody    Level request and acknowledge cleared by       bench test=core_reset and test=cfg_reset (window
+               issued after one domain's reset.                either reset; SLVERR for an access caught by   write waiting across each reset, access in the first
+                                                               a core reset.                                  cycle after release)
+R8    serious  After a rail reset the decimated rail reads     Hold the last good value, flagged stale, until bench test=rail_reset and test=rail_low (rail at
+               0.56 to 0.72 of true; a low rail gives gain 4;  CIC and FIR have refilled; clamp to 0.5 to     40%, rail clock stopped)
+               a stopped rail is never flagged.                1.5 of nominal and mute below; stale after
+                                                               1408 cycles without a word.
+R9    serious  The clipped 12 kHz pattern reaches 1.41 FS and  Guard bit, saturation before the shaper,       model/ns_design.py (stability at the saturation
+               winds up the loop.                              full scale at 128 of 256 steps, saturating     limit); bench test=workload (pattern on one channel,
+                                                               integrators, state cleared after sustained     bit-exact)
+                                                               clipping.
+R10   minor    100% duty clamps to 511 and leaves a 0.92 ns    Explicit 0% and 100% codes; no pulse shorter   bench test=workload (DC at +FS and -FS, pulse
+               notch at every carrier peak.                    than 8 fine steps (3.7 ns).                    widths checked)
+R11   minor    Nothing bounds the ECO's change count until     The frozen flow reports the three cells'       scripts/banned_cells.tcl at placement (later at
+               the ECO runs.                                   counts and the projected change count.         routing and sign-off)
+R12   serious  A rotated coefficient SRAM has its supply bars  No SRAM is rotated.                            signoff --only macros,grid,placement on the placed
+               parallel to the Metal5 stripes.                                                                database
+R13   serious  scan_en held in both modes keeps one value;     Shift mode holds only scan_mode = 1.           signoff --early in both modes (sdc, constrained)
+               its tree is never timed.
+R14   minor    Sign-off's utilization counts the keep-out.     One definition, measured by the project's own  scripts/utilization.tcl at floorplan and placement
+                                                               script.
+R15   minor    Rail register loaded 8 cycles before slot 2r    Load it 6 cycles before slot 2r: 10 and 14     bench test=rail_step (FIGURE rail_to_edge_cycles)
+               leaves no latency margin.                       cycles.
+R16   minor    Cell estimate before mapping is 1.3 times low.  Count at first synthesis for FARROW_MULTS =    runs/cells.rst (make cells)
+                                                               1, 2 and 3 without ABC buffers.
+===== ======== =============================================== ============================================== =====================================================
+
+2. Second review
+================
+
+The cases of the second review are listed below.
+
+===== ======== =============================================== ============================================== =====================================================
+Case  Severity Failing case                                    Fix                                            Covered by
+===== ======== =============================================== ============================================== =====================================================
+S1    serious  A core reset alone returns the active page to   Outputs stay in the safe state after a core    bench test=core_reset
+               0, which may hold random data.                  reset until a page swap completes; a swap may
+                                                               select either page.
+S2    serious  Asynchronous reset assertion changes SRAM       Synchronous reset from a synchronizer of both  design structure (jp_reset_sync); bench
+               inputs inside their setup window and upsets     edges; only the PWM output registers clear     test=core_reset, test=cfg_reset, test=rail_reset
+               the other synchronous domain.                   asynchronously.
+S3    serious  A full-scale MLS drives the half-band output    Wide accumulators; saturation of half-band and bench test=workload (MLS channel, bit-exact);
+               to 2.4 FS, which wraps in sign.                 Farrow outputs; loop stable at the limit.      unit test tests/unit/run_halfband.sh
+S4    serious  A partly received frame leaves channels one     Hand over only complete frames in order;       bench test=underrun
+               sample apart for ever.                          otherwise all channels underrun; discard up
+                                                               to the next channel 0.
+S5    minor    Quantizer noise switches the dead-time index    Index from the unquantized duty.               bench test=workload (tables with differing
+               and adds unshaped noise in band.                                                               neighbouring bins, bit-exact)
+===== ======== =============================================== ============================================== =====================================================

@@ -1,0 +1,59 @@
+# =============================================================================
+# jargeau_pwm.toml -- sign-off configuration of the block
+# =============================================================================
+
+include = "signoff/jargeau_pwm.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/jargeau_pwm/1_synth.v"
+odb   = "build/jargeau_pwm/8_final.odb"
+gds   = "build/jargeau_pwm/8_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/jargeau_pwm.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/jargeau_pwm.sdc"]
+vars = { MODE = "shift" }
+
+# Kit SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Scan is inserted in the layout
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis; functional mode holds scan_en and scan_mode at 0"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n", "rst_cfg_n", "rst_rail_n"]
+modes  = ["func"]
+reason = "each reset port enters its domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rail_cic.*toggle*"]
+reason = "the rail word toggle crosses from clk_rail to clk_core through jp_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rail_cic.*word*", "u_rail_cic.*fill*"]
+reason = "rail words are held for 32 rail cycles and captured on a synchronized toggle change"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rail_bits"]
+reason = "rail bitstreams are sampled by clk_rail, their own clock"
