@@ -1,0 +1,175 @@
+# =============================================================================
+# Makefile -- flow stages, cell counts and constraint checks
+# =============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci-flow
+
+DESIGN       := jargeau_pwm
+THREADS      ?= 4
+FARROW_MULTS ?= 2
+BUILD        ?= build/$(DESIGN)
+
+SETTINGS     := flow/settings.tcl
+SDC          := constraints/jargeau_pwm.sdc
+SIGNOFF_CONF := signoff/$(DESIGN).toml
+
+# Every tool gets the same thread count; the SDC picks its flow mode.
+export THREADS
+unexport SIGNOFF_MODE
+
+# RTL file list, from design.json only
+design_list   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"]))')
+RTL_FILES    := $(call design_list,files)
+RTL_INCLUDES := $(call design_list,inc)
+
+# Files that every physical stage may read: the shared flow scripts other
+# than the stages and the synthesis reports, the constraints and pin order,
+# and the helper scripts
+FLOW_STAGES     := $(wildcard flow/[0-9]_*) flow/synth_report.tcl flow/synth_timing.tcl
+FLOW_HELPERS    := $(filter-out $(FLOW_STAGES),$(wildcard flow/*.tcl flow/*.py))
+PHYSICAL_INPUTS := $(FLOW_HELPERS) $(wildcard constraints/* scripts/*.tcl)
+
+# =============================================================================
+# Content hashes
+# =============================================================================
+
+# A stage reruns when the hash of its inputs changes, never for a date alone.
+# The hash file is rewritten only when its content differs, so make sees it
+# as newer than the checkpoint exactly then.
+define write_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# An OpenROAD stage: previous checkpoint, stage name. A stage written in
+# Python runs under -python.
+stage_script = $(firstword $(wildcard flow/$(1).tcl flow/$(1).py) flow/$(1).tcl)
+define run_openroad
+	@echo "stage $(2)"
+	@start=$$(date +%s); \
+	IN=$(1) OUT=$@ openroad -exit -no_init -threads $(THREADS) \
+	    $(if $(filter %.py,$(call stage_script,$(2))),-python) $(call stage_script,$(2)) \
+	    > $(BUILD)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(2).log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(BUILD)/$(2).time
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# =============================================================================
+# 1. Synthesis
+# =============================================================================
+
+SYNTH_SCRIPTS := flow/1_synth.tcl flow/synth_report.tcl $(SETTINGS)
+
+$(BUILD)/1_synth.hash: $(SYNTH_SCRIPTS) $(RTL_FILES) FORCE
+	$(call write_hash,FARROW_MULTS=$(FARROW_MULTS) RTL_FILES=$(RTL_FILES) RTL_INCLUDES=$(RTL_INCLUDES))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
+	@echo "stage 1_synth (FARROW_MULTS = $(FARROW_MULTS))"
+	@start=$$(date +%s); \
+	OUT=$@ FARROW_MULTS=$(FARROW_MULTS) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+	    yosys -c flow/1_synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(BUILD)/1_synth.time
+	@cat $(BUILD)/1_synth.cells
+
+# Slow-corner paths of the netlist, ideal clocks, functional mode
+$(BUILD)/1_synth.timing: $(BUILD)/1_synth.v flow/synth_timing.tcl $(SETTINGS) $(SDC)
+	IN=$< OUT=$@ SIGNOFF_MODE=func openroad -exit -no_init -threads $(THREADS) flow/synth_timing.tcl \
+	    > $(BUILD)/1_synth_timing.log 2>&1 || { tail -20 $(BUILD)/1_synth_timing.log; exit 1; }
+	@grep -E '^(worst slack|tns)' $@
+
+# =============================================================================
+# 2. Floorplan to 5. Placement
+# =============================================================================
+
+$(BUILD)/2_floorplan.hash: $(BUILD)/1_synth.v $(call stage_script,2_floorplan) $(PHYSICAL_INPUTS) FORCE
+	$(call write_hash)
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.hash
+	$(call run_openroad,$(BUILD)/1_synth.v,2_floorplan)
+
+$(BUILD)/3_scan.hash: $(BUILD)/2_floorplan.odb $(call stage_script,3_scan) $(PHYSICAL_INPUTS) FORCE
+	$(call write_hash)
+$(BUILD)/3_scan.odb: $(BUILD)/3_scan.hash
+	$(call run_openroad,$(BUILD)/2_floorplan.odb,3_scan)
+
+$(BUILD)/4_pdn.hash: $(BUILD)/3_scan.odb $(call stage_script,4_pdn) $(PHYSICAL_INPUTS) FORCE
+	$(call write_hash)
+$(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.hash
+	$(call run_openroad,$(BUILD)/3_scan.odb,4_pdn)
+
+$(BUILD)/5_place.hash: $(BUILD)/4_pdn.odb $(call stage_script,5_place) $(PHYSICAL_INPUTS) FORCE
+	$(call write_hash)
+$(BUILD)/5_place.odb: $(BUILD)/5_place.hash
+	$(call run_openroad,$(BUILD)/4_pdn.odb,5_place)
+
+# =============================================================================
+# 6. Clock tree to 8. Final
+# =============================================================================
+
+$(BUILD)/6_cts.hash: $(BUILD)/5_place.odb $(call stage_script,6_cts) $(PHYSICAL_INPUTS) FORCE
+	$(call write_hash)
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts.hash
+	$(call run_openroad,$(BUILD)/5_place.odb,6_cts)
+
+$(BUILD)/7_route.hash: $(BUILD)/6_cts.odb $(call stage_script,7_route) $(PHYSICAL_INPUTS) FORCE
+	$(call write_hash)
+$(BUILD)/7_route.odb: $(BUILD)/7_route.hash
+	$(call run_openroad,$(BUILD)/6_cts.odb,7_route)
+
+# The final stage writes the GDS beside its checkpoint.
+$(BUILD)/8_final.hash: $(BUILD)/7_route.odb $(call stage_script,8_final) $(PHYSICAL_INPUTS) FORCE
+	$(call write_hash)
+$(BUILD)/8_final.odb: $(BUILD)/8_final.hash
+	$(call run_openroad,$(BUILD)/7_route.odb,8_final)
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+.PHONY: synth synth-timing floorplan scan pdn place cts route final ci-flow cells early ci clean
+
+synth:        $(BUILD)/1_synth.v
+synth-timing: $(BUILD)/1_synth.timing
+floorplan:    $(BUILD)/2_floorplan.odb
+scan:         $(BUILD)/3_scan.odb
+pdn:          $(BUILD)/4_pdn.odb
+place:        $(BUILD)/5_place.odb
+cts:          $(BUILD)/6_cts.odb
+route:        $(BUILD)/7_route.odb
+final:        $(BUILD)/8_final.odb
+
+# Flow through global placement
+ci-flow: place
+
+# Cell counts at every accepted Farrow multiplier count, each in its own folder
+CELL_SETTINGS := 1 2 3
+CELL_BUILDS   := $(foreach count,$(CELL_SETTINGS),build/cells/farrow_mults_$(count))
+
+cells: $(addsuffix /1_synth.v,$(CELL_BUILDS))
+	@for build in $(CELL_BUILDS); do echo "== $$build"; cat $$build/1_synth.cells; \
+	    echo "run time                 $$(cat $$build/1_synth.time)"; done
+
+build/cells/farrow_mults_%/1_synth.v: FORCE
+	@$(MAKE) --no-print-directory synth FARROW_MULTS=$* BUILD=build/cells/farrow_mults_$*
+
+# Constraints and taps before routing; a placed database can be given instead.
+EARLY_INPUT ?= $(BUILD)/1_synth.v
+EARLY_OUT   ?= build/signoff_early
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONF) --early $(EARLY_INPUT) --out $(EARLY_OUT) -j $(THREADS)
+
+# Checks of every landing: sign-off's front end, the flow through global
+# placement, and the constraints on the placed database.
+ci:
+	signoff run $(SIGNOFF_CONF) --only lock,design,bench -j $(THREADS)
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory early EARLY_INPUT=$(BUILD)/5_place.odb
+
+clean:
+	rm -rf $(BUILD) build/cells $(EARLY_OUT)
