@@ -20,20 +20,21 @@ module jp_audio_in (
     localparam int DEPTH    = 16;
     localparam int CHANNELS = 8;
 
-    // FIFO storage
+    // FIFO storage, head in entry 0
     logic [DEPTH-1:0][23:0] fifo_data;
     logic [DEPTH-1:0][2:0]  fifo_chan;
-    logic [3:0]             write_ptr;
-    logic [3:0]             read_ptr;
     logic [4:0]             fill;
+    logic [4:0]             write_index;
     logic                   ready_q;
     logic                   push;
     logic                   pop;
     logic                   full_next;
+    logic                   filled_next;
 
     // Frame assembly
     logic [CHANNELS-1:0][23:0] frame_buf;
     logic                      frame_full;
+    logic                      frame_full_next;
     logic [2:0]                expect_chan;
     logic [23:0]               head_data;
     logic [2:0]                head_chan;
@@ -51,33 +52,35 @@ module jp_audio_in (
     // port low in the first reset cycle, before ready_q itself is cleared.
     assign s_audio_ready = ready_q && rst_n;
     assign push          = s_audio_valid && s_audio_ready;
-    assign pop           = (fill != 5'd0) && !frame_full;
 
-    // Full in the next cycle, without an adder behind the stream inputs
-    assign full_next = ((fill == 5'd16) && !pop) || ((fill == 5'd15) && push && !pop);
+    // Fill state of the next cycle, without an adder behind the stream inputs
+    assign full_next   = ((fill == 5'd16) && !pop) || ((fill == 5'd15) && push && !pop);
+    assign filled_next = push || (fill > 5'd1) || ((fill == 5'd1) && !pop);
+
+    // Shift register FIFO
+    // Every entry moves one place towards the head on a pop, so the head is
+    // always entry 0 and the tag check starts from a register. The first
+    // free entry takes the stream word in every cycle; only a push counts it
+    // into the fill, which keeps s_audio_valid off the entry enables.
+    assign write_index = pop ? fill - 5'd1 : fill;
 
     always_ff @(posedge clk) begin
-        if (push) begin
-            fifo_data[write_ptr] <= s_audio_data;
-            fifo_chan[write_ptr] <= s_audio_chan;
+        for (int i = 0; i < DEPTH; i++) begin
+            if (write_index == 5'(i)) begin
+                fifo_data[i] <= s_audio_data;
+                fifo_chan[i] <= s_audio_chan;
+            end else if (pop && (i < DEPTH - 1)) begin
+                fifo_data[i] <= fifo_data[(i + 1) % DEPTH];
+                fifo_chan[i] <= fifo_chan[(i + 1) % DEPTH];
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            write_ptr <= '0;
-            read_ptr  <= '0;
-            fill      <= '0;
-            ready_q   <= 1'b0;
+            fill    <= '0;
+            ready_q <= 1'b0;
         end else begin
-            if (push) begin
-                write_ptr <= write_ptr + 4'd1;
-            end
-
-            if (pop) begin
-                read_ptr <= read_ptr + 4'd1;
-            end
-
             if (push && !pop) begin
                 fill <= fill + 5'd1;
             end else if (pop && !push) begin
@@ -88,11 +91,22 @@ module jp_audio_in (
         end
     end
 
+    // Pop: a word waits and no complete frame does
+    // Kept as a register equal to (fill != 0) && !frame_full, because it
+    // enables every FIFO entry.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pop <= 1'b0;
+        end else begin
+            pop <= filled_next && !frame_full_next;
+        end
+    end
+
     // Tag check of the word at the head of the FIFO
     // A channel 0 out of order starts a new frame; any other tag out of order
     // drops the partial frame and every word up to the next channel 0.
-    assign head_data = fifo_data[read_ptr];
-    assign head_chan = fifo_chan[read_ptr];
+    assign head_data = fifo_data[0];
+    assign head_chan = fifo_chan[0];
     assign in_order  = (head_chan == expect_chan);
     assign restart   = (head_chan == 3'd0) && !in_order;
 
@@ -116,6 +130,16 @@ module jp_audio_in (
 
     assign frame_start = (frame_cyc == 12'd0) && hist_clear_done;
 
+    always_comb begin
+        if (pop && in_order && (expect_chan == 3'd7)) begin
+            frame_full_next = 1'b1;
+        end else if (frame_start) begin
+            frame_full_next = 1'b0;
+        end else begin
+            frame_full_next = frame_full;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             expect_chan <= '0;
@@ -130,11 +154,7 @@ module jp_audio_in (
                 expect_chan <= 3'd0;
             end
 
-            if (pop && in_order && (expect_chan == 3'd7)) begin
-                frame_full <= 1'b1;
-            end else if (frame_start) begin
-                frame_full <= 1'b0;
-            end
+            frame_full <= frame_full_next;
 
             if (pop) begin
                 discard_add <= lost_words;
