@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# =============================================================================
+# run_config.sh -- configuration interface unit test
+# =============================================================================
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${JP_UNIT_WORK:-$root/build/unit}/config
+seeds=${JP_UNIT_SEEDS:-"1 2 3"}
+mkdir -p "$work"
+
+verilator --binary --timing -j 4 -Wno-fatal --quiet \
+    --top-module config_tb -Mdir "$work/obj" \
+    "$root/rtl/jp_reset_sync.sv" \
+    "$root/rtl/jp_axil.sv" \
+    "$root/rtl/jp_cfg_regs.sv" \
+    "$root/rtl/jp_win_core.sv" \
+    "$root/tests/unit/config_tb.sv"
+
+for seed in $seeds; do
+    "$work/obj/Vconfig_tb" +verilator+seed+"$seed"
+done
