@@ -48,7 +48,7 @@ module jp_audio_in (
     logic                      repeat_used;
 
     // Stream handshake
-    // ready_q is a register; the AND with the synchronized reset keeps the
+    // ready_q is a register. The AND with the synchronized reset keeps the
     // port low in the first reset cycle, before ready_q itself is cleared.
     assign s_audio_ready = ready_q && rst_n;
     assign push          = s_audio_valid && s_audio_ready;
@@ -60,8 +60,8 @@ module jp_audio_in (
     // Shift register FIFO
     // Every entry moves one place towards the head on a pop, so the head is
     // always entry 0 and the tag check starts from a register. The first
-    // free entry takes the stream word in every cycle; only a push counts it
-    // into the fill, which keeps s_audio_valid off the entry enables.
+    // free entry takes the stream word in every cycle, and only a push counts
+    // it into the fill, which keeps s_audio_valid off the entry enables.
     assign write_index = pop ? fill - 5'd1 : fill;
 
     always_ff @(posedge clk) begin
@@ -103,7 +103,7 @@ module jp_audio_in (
     end
 
     // Tag check of the word at the head of the FIFO
-    // A channel 0 out of order starts a new frame; any other tag out of order
+    // A channel 0 out of order starts a new frame. Any other tag out of order
     // drops the partial frame and every word up to the next channel 0.
     assign head_data = fifo_data[0];
     assign head_chan = fifo_chan[0];

@@ -70,7 +70,7 @@ module jp_axil (
     logic read_waiting;
 
     // Port handshakes
-    // Every ready and valid comes from a register; the AND with the
+    // Every ready and valid comes from a register. The AND with the
     // synchronized reset holds them low in the first reset cycle too.
     assign s_axi_awready = !aw_full && rst_n;
     assign s_axi_wready  = !w_full && rst_n;

@@ -51,7 +51,7 @@ module jp_cfg_regs (
 
     localparam logic [31:0] ID_VALUE = 32'h4A50_0100;
 
-    // Register word index, address bits [9:2] of the register space
+    // Register word index, address bits [9:2]
     localparam logic [7:0] INDEX_ID       = 8'd0;
     localparam logic [7:0] INDEX_CTRL     = 8'd1;
     localparam logic [7:0] INDEX_STATUS   = 8'd2;
@@ -208,7 +208,7 @@ module jp_cfg_regs (
     assign out_enable = out_en && coef_valid;
 
     // Window request, a level held until the core acknowledges
-    // A new request waits for the acknowledge of the last one to fall; the
+    // A new request waits for the acknowledge of the last one to fall. The
     // core domain in reset refuses the access at once.
     assign window_refused = core_in_reset;
 
@@ -259,7 +259,8 @@ module jp_cfg_regs (
     assign win_wmask = {{8{reg_wstrb[3]}}, {8{reg_wstrb[2]}}, {8{reg_wstrb[1]}}, {8{reg_wstrb[0]}}};
 
     // Answer to the AXI slave
-    // An acknowledge that meets a core reset still counts: the access was done.
+    // An acknowledge that meets a core reset still counts, because the access
+    // was performed.
     always_comb begin
         reg_done  = 1'b0;
         reg_error = 1'b0;

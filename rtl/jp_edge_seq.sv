@@ -29,6 +29,7 @@ module jp_edge_seq (
 
     // Schedule decode
     logic [CHANNELS-1:0]      half_last;
+    logic [CHANNELS-1:0]      next_rising;
     logic [CHANNELS-1:0][4:0] half_cycle;
 
     // Next output values
@@ -45,18 +46,24 @@ module jp_edge_seq (
         end
     end
 
-    // Cycle within the half; channel c starts its halves at frame_cyc mod 32 = 4c
+    // Cycle within the half and direction of the next half
+    // Channel c starts its halves at frame_cyc mod 32 = 4c, so the next half
+    // of channel 0 starts in the next sub-frame and those of channels 1 to 7
+    // in the current one. A half rises in an even sub-frame.
     always_comb begin
         for (int c = 0; c < CHANNELS; c++) begin
             half_cycle[c] = frame_cyc[4:0] - 5'(4 * c);
             half_last[c]  = (half_cycle[c] == 5'd31);
+
+            if (c == 0) begin
+                next_rising[c] = frame_cyc[5];
+            end else begin
+                next_rising[c] = !frame_cyc[5];
+            end
         end
     end
 
-    // Half start: take the positions, the direction and the enable
-    // A half of channel 0 starts in the next sub-frame, so its direction is
-    // read from frame_cyc[5] before it toggles; channels 1 to 7 start in the
-    // current sub-frame. A rising half starts in an even sub-frame.
+    // Half start: positions, direction and enable
     always_ff @(posedge clk) begin
         for (int c = 0; c < CHANNELS; c++) begin
             if (half_last[c]) begin
@@ -73,18 +80,10 @@ module jp_edge_seq (
         end else begin
             for (int c = 0; c < CHANNELS; c++) begin
                 if (half_last[c]) begin
-                    if (c == 0) begin
-                        half_rising[c] <= frame_cyc[5];
-                    end else begin
-                        half_rising[c] <= !frame_cyc[5];
-                    end
+                    half_rising[c] <= next_rising[c];
                 end
 
-                if (half_last[c] && (c == 0) && frame_cyc[5]) begin
-                    safe[c] <= !out_enable;
-                end
-
-                if (half_last[c] && (c != 0) && !frame_cyc[5]) begin
+                if (half_last[c] && next_rising[c]) begin
                     safe[c] <= !out_enable;
                 end
             end
@@ -92,8 +91,8 @@ module jp_edge_seq (
     end
 
     // Level and fine code of each leg
-    // The level is the leg's state at the end of the cycle; the edge falls in
-    // cycle pos[9:4] at fine step pos[3:0]; pos = 512 gives no edge.
+    // The level is the leg's state at the end of the cycle. The edge falls in
+    // cycle pos[9:4] at fine step pos[3:0], and pos = 512 gives no edge.
     always_comb begin
         for (int i = 0; i < OUTPUTS; i++) begin
             logic       before_edge;

@@ -113,10 +113,10 @@ module jp_win_core (
     end
 
     // Handshake
-    // Reset leaves STALE: a request still high then was issued before the
-    // reset and is answered with an error, never performed. A request that
-    // falls while its owner is busy was withdrawn by a configuration reset;
-    // the owner finishes and no acknowledge is given.
+    // A request still high in STALE, the first cycle after reset, was issued
+    // before the reset, so it is answered with an error and never performed.
+    // A request that falls while its owner is busy was withdrawn by a
+    // configuration reset. The owner finishes and no acknowledge is given.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             state          <= STALE;
@@ -201,7 +201,7 @@ module jp_win_core (
         end
     end
 
-    // Every owner sees the same copy; only its valid differs
+    // One copy for every owner, one valid each
     assign acc_coef_we    = we;
     assign acc_coef_addr  = addr;
     assign acc_coef_wdata = wdata;
