@@ -327,6 +327,22 @@ module config_tb;
     // AXI master
     // ------------------------------------------------------------------------
 
+    // Configuration cycle count, and the cycles of the last handshakes
+    int cfg_cycle;
+    int aw_cycle;
+    int w_cycle;
+    int ar_cycle;
+    int b_cycle;
+    int r_cycle;
+
+    initial begin
+        cfg_cycle = 0;
+    end
+
+    always @(posedge clk_cfg) begin
+        cfg_cycle <= cfg_cycle + 1;
+    end
+
     task automatic cfg_cycles(input int count);
         repeat (count) @(posedge clk_cfg);
         #1;
@@ -341,6 +357,7 @@ module config_tb;
         while (!s_axi_awready) begin
             cfg_cycles(1);
         end
+        aw_cycle = cfg_cycle;
         cfg_cycles(1);
         s_axi_awvalid = 1'b0;
         s_axi_awaddr  = 'x;
@@ -356,6 +373,7 @@ module config_tb;
         while (!s_axi_wready) begin
             cfg_cycles(1);
         end
+        w_cycle = cfg_cycle;
         cfg_cycles(1);
         s_axi_wvalid = 1'b0;
         s_axi_wdata  = 'x;
@@ -367,6 +385,7 @@ module config_tb;
         while (!s_axi_bvalid) begin
             cfg_cycles(1);
         end
+        b_cycle = cfg_cycle;
         resp = s_axi_bresp;
         cfg_cycles(1);
         s_axi_bready = 1'b0;
@@ -390,6 +409,7 @@ module config_tb;
         while (!s_axi_arready) begin
             cfg_cycles(1);
         end
+        ar_cycle = cfg_cycle;
         cfg_cycles(1);
         s_axi_arvalid = 1'b0;
         s_axi_araddr  = 'x;
@@ -397,6 +417,7 @@ module config_tb;
         while (!s_axi_rvalid) begin
             cfg_cycles(1);
         end
+        r_cycle = cfg_cycle;
         resp = s_axi_rresp;
         data = s_axi_rdata;
         cfg_cycles(1);
@@ -471,6 +492,14 @@ module config_tb;
         write_expect(ADDR_ID, 32'hFFFF_FFFF, SLVERR);
         write_expect(ADDR_STATUS, 32'hFFFF_FFFF, SLVERR);
         read_expect(ADDR_ID, OKAY, 32'h4A50_0100);
+
+        // Register latency: the response three cycles after the handshake
+        write(ADDR_CTRL, 32'h0, 4'h1, 0, 0, resp_a);
+        expect_equal("register write latency", 32'(b_cycle - w_cycle), 32'd3);
+        read(ADDR_ID, 0, resp_a, data_a);
+        expect_equal("register read latency", 32'(r_cycle - ar_cycle), 32'd3);
+        write(ADDR_CTRL, 32'h0, 4'h1, 0, 4, resp_a);
+        expect_equal("register write latency after a late W", 32'(b_cycle - w_cycle), 32'd3);
 
         // AW before W, W before AW, both together
         write(ADDR_CTRL, 32'h1, 4'h1, 0, 5, resp_a);

@@ -9,7 +9,10 @@ work=${JP_UNIT_WORK:-$root/build/unit}/config
 seeds=${JP_UNIT_SEEDS:-"1 2 3"}
 mkdir -p "$work"
 
+# No output splitting: Verilator 5.046 loses a fork's sync variable when it
+# splits the long test process across C++ files.
 verilator --binary --timing -j 4 -Wno-fatal --quiet \
+    --output-split 0 --output-split-cfuncs 0 \
     --top-module config_tb -Mdir "$work/obj" \
     "$root/rtl/jp_reset_sync.sv" \
     "$root/rtl/jp_axil.sv" \
