@@ -93,28 +93,19 @@ module jp_edge_seq (
     // Level and fine code of each leg
     // The level is the leg's state at the end of the cycle. The edge falls in
     // cycle pos[9:4] at fine step pos[3:0], and pos = 512 gives no edge.
-    always_comb begin
-        for (int i = 0; i < OUTPUTS; i++) begin
-            logic       before_edge;
-            logic       edge_here;
-            logic [5:0] cycle_wide;
+    for (genvar i = 0; i < OUTPUTS; i++) begin : g_leg
+        logic [5:0] cycle_wide;
+        logic [5:0] edge_cycle;
+        logic       before_edge;
+        logic       edge_here;
 
-            cycle_wide  = {1'b0, half_cycle[i/2]};
-            before_edge = (cycle_wide < half_pos[i][9:4]);
-            edge_here   = (cycle_wide == half_pos[i][9:4]);
+        assign cycle_wide  = {1'b0, half_cycle[i/2]};
+        assign edge_cycle  = half_pos[i][9:4];
+        assign before_edge = (cycle_wide < edge_cycle);
+        assign edge_here   = (cycle_wide == edge_cycle);
 
-            if (half_rising[i/2]) begin
-                level_next[i] = before_edge;
-            end else begin
-                level_next[i] = !before_edge;
-            end
-
-            if (edge_here) begin
-                fine_next[i] = half_pos[i][3:0];
-            end else begin
-                fine_next[i] = 4'd0;
-            end
-        end
+        assign level_next[i] = half_rising[i/2] ? before_edge : !before_edge;
+        assign fine_next[i]  = edge_here ? half_pos[i][3:0] : 4'd0;
     end
 
     // Output registers

@@ -76,7 +76,7 @@ module audio_in_tb;
 
         @(posedge clk);
         while ($fgets(line, fd) != 0) begin
-            if (line.len() == 0 || line.getc(0) == "#") begin
+            if (line.len() == 0 || line[0] == "#") begin
                 continue;
             end
 

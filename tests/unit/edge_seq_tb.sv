@@ -74,9 +74,10 @@ module edge_seq_tb;
         edge_pos_a = '0;
         edge_pos_b = '0;
 
-        @(posedge clk);
+        // Reset long enough to fill the synchronizer, as the model assumes
+        repeat (3) @(posedge clk);
         while ($fgets(line, fd) != 0) begin
-            if (line.len() == 0 || line.getc(0) == "#") begin
+            if (line.len() == 0 || line[0] == "#") begin
                 continue;
             end
 
