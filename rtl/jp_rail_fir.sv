@@ -119,7 +119,11 @@ module jp_rail_fir (
                         newest      <= write_index;
                         write_index <= write_index + 6'd1;
                         step        <= '0;
-                        state       <= compute_due ? COMPUTE : IDLE;
+                        if (compute_due) begin
+                            state <= COMPUTE;
+                        end else begin
+                            state <= IDLE;
+                        end
                     end
                 end
 

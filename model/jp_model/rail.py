@@ -3,7 +3,7 @@
 # =============================================================================
 
 CIC_DECIMATION = 32
-CIC_FILL_WORDS = 2
+CIC_FILL_WORDS = 3
 WORD_MASK = 0xFFFF
 
 # From model/rail_design.py: taps 0 to 31; tap 63 - k equals tap k.
@@ -49,19 +49,19 @@ def cic(bits):
     delays = [0, 0, 0]
     words = []
     for cycle, bit in enumerate(bits):
-        integrators[0] = (integrators[0] + bit) & WORD_MASK
-        integrators[1] = (integrators[1] + integrators[0]) & WORD_MASK
-        integrators[2] = (integrators[2] + integrators[1]) & WORD_MASK
-        if cycle % CIC_DECIMATION != CIC_DECIMATION - 1:
-            continue
+        if cycle % CIC_DECIMATION == CIC_DECIMATION - 1:
+            value = integrators[2]
+            for stage in range(3):
+                difference = (value - delays[stage]) & WORD_MASK
+                delays[stage] = value
+                value = difference
+            fill = 1 if len(words) >= CIC_FILL_WORDS else 0
+            words.append((value, fill))
 
-        value = integrators[2]
-        for stage in range(3):
-            difference = (value - delays[stage]) & WORD_MASK
-            delays[stage] = value
-            value = difference
-        fill = 1 if len(words) >= CIC_FILL_WORDS else 0
-        words.append((value, fill))
+        # Each integrator adds the previous one's register
+        integrators[2] = (integrators[2] + integrators[1]) & WORD_MASK
+        integrators[1] = (integrators[1] + integrators[0]) & WORD_MASK
+        integrators[0] = (integrators[0] + bit) & WORD_MASK
     return words
 
 

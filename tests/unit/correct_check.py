@@ -9,7 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
-from jp_model.correct import Correct  # noqa: E402
+from jp_model.correct import Correct, signed16  # noqa: E402
 
 FRAME = 2816
 SUB_FRAME = 32
@@ -127,6 +127,35 @@ def signed(value, bits):
     return value - (1 << bits) if value & (1 << (bits - 1)) else value
 
 
+cases = {}
+
+
+def note_case(model, chan, duty, recip, mute, rising, word_a, word_b):
+    """Count the rule that decides each leg's position."""
+    total = duty * recip + model.remainder[chan]
+    scaled = 0 if mute else min(max(total >> 14, -256), 256)
+    names = []
+    if mute:
+        names.append("muted")
+    elif total >> 14 != scaled:
+        names.append("duty clamped")
+    if abs(scaled) == 256:
+        names.append("explicit code")
+    else:
+        for word, sign in ((word_a, 1), (word_b, -1)):
+            duty_leg = 256 + sign * scaled
+            if rising:
+                position = duty_leg + signed16(word)
+            else:
+                position = 512 - duty_leg + signed16(word >> 16)
+            if position < 0 or position > 512:
+                names.append("clamped")
+            elif 1 <= position <= 7 or 505 <= position <= 511:
+                names.append("minimum pulse")
+    for name in names:
+        cases[name] = cases.get(name, 0) + 1
+
+
 def check(directory, log_path):
     ns, recip, requests = generate(directory)
     releases = [FIRST_RELEASE, MID_RESET[1]]
@@ -222,6 +251,8 @@ def check(directory, log_path):
         word_b = contents[1][(chan << 5) | index_b]
         table_a = [word_a or 0] * 256
         table_b = [word_b or 0] * 256
+        if word_a is not None and word_b is not None:
+            note_case(model, chan, duty, value, mute, rising, word_a, word_b)
         expected = model.step(chan, duty, value, mute, index_a, index_b, rising, table_a, table_b)
         if word_a is None or word_b is None:
             skipped += 1
@@ -242,6 +273,7 @@ def check(directory, log_path):
         fail(f"{len(edges)} edges logged, {expected_edges} expected")
 
     print(f"correct: {len(edges)} edges, {len(dones)} window accesses, {skipped} skipped before the tables were written")
+    print("cases: " + ", ".join(f"{name} {count}" for name, count in sorted(cases.items())))
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -16,6 +16,9 @@ RAIL_CYCLES = 24576
 FRAME = 2816
 SUB_FRAME = 32
 STALE_CYCLES = 1408
+CIC_WORD_CYCLES = 32
+CIC_COMB_CYCLES = 12
+CIC_SPAN = 94
 COMPUTE_CYCLES = 530
 
 # Scenario, in rail cycles
@@ -27,7 +30,8 @@ DENSITY_SECOND = (0, 8, 24, 15)
 RAIL_RESET = (6010, 6016)
 STOP_CYCLE = 9010
 STOP_NS = 25000
-CORE_RESET_CYCLE = RAIL_RESET[1] + 32 * 156 + 28
+# 28 rail cycles after a word, so the filter has finished with it
+CORE_RESET_CYCLE = RAIL_RESET[1] + CIC_WORD_CYCLES * 156 + CIC_COMB_CYCLES + 28
 CORE_RESET_LENGTH = 20
 
 RAIL_CLOCK_HZ = 6.144e6
@@ -121,7 +125,7 @@ def check_cic(check, events, stream):
         for r in range(4):
             per_rail.append(rail.cic([(stream[c] >> r) & 1 for c in range(release, end)]))
         for k in range(len(per_rail[0])):
-            cycle = release + CIC_WORD_CYCLES * (k + 1)
+            cycle = release + CIC_WORD_CYCLES * (k + 1) + CIC_COMB_CYCLES
             if cycle >= end:
                 break
             fill = per_rail[0][k][1]
@@ -136,12 +140,14 @@ def check_cic(check, events, stream):
     # Density m/32 gives exactly 1024 m once filled
     density_words = 0
     for cycle, fill, *words in logged:
-        first_bit = cycle - 94
-        if not fill or first_bit < FIRST_RESET[1] or cycle > DENSITY_END:
+        # Bits of the word: the last is 16 cycles before it shows
+        last_bit = cycle - CIC_COMB_CYCLES - 4
+        first_bit = last_bit - CIC_SPAN + 1
+        if not fill or first_bit < FIRST_RESET[1] or last_bit >= DENSITY_END:
             continue
         if first_bit >= DENSITY_SWITCH:
             densities = DENSITY_SECOND
-        elif cycle <= DENSITY_SWITCH:
+        elif last_bit < DENSITY_SWITCH:
             densities = DENSITY_FIRST
         else:
             continue
@@ -151,7 +157,6 @@ def check_cic(check, events, stream):
     print(f"cic: {len(logged)} words; {density_words} filled words of density m/32 checked against 1024 m")
 
 
-CIC_WORD_CYCLES = 32
 
 
 def core_segments(events):

@@ -157,6 +157,9 @@ module rail_tb;
         @(negedge clk_core);
         rst_core_n = 1'b0;
         $display("CORE_RESET %0d", core_cycle);
+
+        // The sweep repeats the words that the reset may have cut off
+        sweep_step = (sweep_step >= 2) ? sweep_step - 2 : 0;
         repeat (core_reset_length) @(negedge clk_core);
         rst_core_n = 1'b1;
         $display("CORE_RELEASE %0d %0d", core_cycle, cic_toggle);
