@@ -345,20 +345,21 @@ rst_rail_n  No effect on audio or AXI accesses.                    No effect.
 7. Verification
 ===============
 
-The unit tests below check the statements of this document at the ports of
-the units. The block-level testbench checks them at the ports of
-``jargeau_pwm``.
+The unit tests below check these statements at the ports of the units, not at
+the ports of ``jargeau_pwm``. Each script runs Verilator, or Icarus in four
+states with the argument ``icarus``.
 
 ======================== ====================================================================
-Test                     Covers
+Test                     Checks
 ======================== ====================================================================
 run_audio_in.sh          sections 2.1 to 2.3, cycle by cycle against ``jp_model.audio_in``,
                          with core resets in mid-traffic
-run_edge_seq.sh          sections 1.2, 3.1 to 3.4, cycle by cycle against ``jp_model.edge_seq``
+run_edge_seq.sh          sections 1.2 and 3.1 to 3.4, cycle by cycle against
+                         ``jp_model.edge_seq``
 run_config.sh            sections 4.1 to 4.5, 5 and 6 for the AXI and window cases, with
                          stand-in SRAM owners and a stand-in swap point
 ======================== ====================================================================
 
-The window waits of section 4.4 depend on the owners in ``jp_halfband`` and
-``jp_correct``, which the unit test replaces with stand-ins. They are checked
-only by the block-level testbench.
+The unit tests do not check the window waits of section 4.4, which depend on
+the owners in ``jp_halfband`` and ``jp_correct``, the effect of ``rst_rail_n``,
+or the path from ``CTRL.OUT_EN`` through the core to the PWM ports.

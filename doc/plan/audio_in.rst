@@ -81,4 +81,7 @@ Verification. ``tests/unit/run_audio_in.sh`` compares the unit with the
 cycle model ``jp_model.audio_in`` in every cycle (ready, hand-over, frame
 data and both counters) over three seeded runs of about 180,000 cycles each.
 The runs cover steady traffic, bursts against back-pressure, a stall of four
-frames, tag faults and two core resets in mid-traffic.
+frames, tag faults and two core resets in mid-traffic, with a word offered in
+the first cycle in which ``s_audio_ready`` can be high after a reset. The
+script runs Verilator, or Icarus in four states with the argument
+``icarus``.

@@ -113,5 +113,7 @@ Verification. ``tests/unit/run_config.sh`` runs ``jp_cfg_regs`` and
 and a stand-in of the half-band's swap point every 2816 core cycles, on
 clocks in the ratio 2 to 1. It checks each order of AW and W, a read and a
 write of one address at once, the page rules, each reset with a window write
-waiting, an access in the first cycle after each reset, and that no AXI ready
-or valid is high during the configuration reset.
+waiting, an access in the first cycle after each reset, the response latency
+of register accesses, and that no AXI ready or valid is high during the
+configuration reset. The script runs Verilator with three seeds, or Icarus in
+four states with the argument ``icarus``.

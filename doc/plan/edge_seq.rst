@@ -76,3 +76,5 @@ and ``pwm_fine`` with the cycle model ``jp_model.edge_seq`` in every cycle,
 over three seeded runs of 12,000 cycles. The positions include 0, 1, 15, 16,
 255, 496, 511 and 512, and the runs include missed and extra loads, one-cycle
 pulses of ``out_enable`` and three resets of 2 to 12 cycles in mid-traffic.
+The script runs Verilator, or Icarus in four states with the argument
+``icarus``.

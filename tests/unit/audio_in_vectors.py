@@ -71,6 +71,11 @@ def main():
         resets.append((rng.randint(3 * FRAME_CYCLES, cycles - 3 * FRAME_CYCLES), rng.randint(1, 6)))
     clear_times = {start + length: rng.randint(0, 700) for start, length in resets}
 
+    # After the first mid-traffic reset the clear is done at once, so a word
+    # is taken in the first cycle in which ready can be high
+    start, length = resets[1]
+    clear_times[start + length] = 0
+
     model = AudioIn()
     frame_cyc = 0
     word_index = 0
@@ -90,6 +95,7 @@ def main():
             if not rst_n:
                 hist_clear_done = 0
                 clear_countdown = None
+                wait = 0
             elif cycle in clear_times:
                 clear_countdown = clear_times[cycle]
             if clear_countdown is not None:
