@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+# =============================================================================
+# halfband_vectors.py -- stimulus and expected outputs of the half-band test
+# =============================================================================
+"""Writes the half-band unit test's frame script, coefficient sets and
+expected outputs into a build folder. Usage: halfband_vectors.py OUT_DIR"""
+
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+from jp_model.halfband import CHANNELS, COEFFICIENT_WORDS, HalfBand, OUTPUT_LIMIT  # noqa: E402
+
+DEFAULT_SET = ROOT / "tests" / "cases" / "hb_default_coeffs.hex"
+SEED = 20480
+FULL_SCALE_POSITIVE = (1 << 23) - 1
+FULL_SCALE_NEGATIVE = -(1 << 23)
+COEFFICIENT_MIN = -(1 << 17)
+COEFFICIENT_MAX = (1 << 17) - 1
+MLS_DEGREE = 23
+MLS_TAP = 18
+RESET_CYCLE = 150
+
+
+def read_words(path):
+    return [int(line, 16) for line in path.read_text().split("\n") if line.strip() and not line.startswith("//")]
+
+
+def mls_bits(seed):
+    """Maximum-length sequence of degree 23 (x^23 + x^18 + 1)."""
+    state = seed
+    mask = (1 << MLS_DEGREE) - 1
+    while True:
+        bit = ((state >> (MLS_DEGREE - 1)) ^ (state >> (MLS_TAP - 1))) & 1
+        state = ((state << 1) | bit) & mask
+        yield bit
+
+
+class Frame:
+    def __init__(self, samples):
+        self.samples = samples
+        self.reset_cycle = 0
+        self.swap_page = None
+        self.load = None
+        self.mls = False
+
+
+def build_frames(rng):
+    """The test's frame sequence, with its page loads, swaps and one reset."""
+    mls = [mls_bits(0x1234 * (c + 1) + 7) for c in range(CHANNELS)]
+
+    def random_frame():
+        return Frame([rng.randint(FULL_SCALE_NEGATIVE, FULL_SCALE_POSITIVE) for _ in range(CHANNELS)])
+
+    def mls_frame():
+        frame = Frame([FULL_SCALE_POSITIVE if next(bits) else FULL_SCALE_NEGATIVE for bits in mls])
+        frame.mls = True
+        return frame
+
+    def extreme_frame(index):
+        value = FULL_SCALE_NEGATIVE if (index // 70) % 2 == 0 else FULL_SCALE_POSITIVE
+        return Frame([value] * CHANNELS)
+
+    frames = []
+
+    # Default set on page 0, loaded during the history clear
+    frames.append(random_frame())
+    frames[-1].load = (0, 0)
+    frames[-1].swap_page = 0
+    frames += [random_frame() for _ in range(20)]
+
+    # Random set on page 1, loaded during a burst
+    frames[-1].load = (1, 1)
+    frames.append(random_frame())
+    frames[-1].swap_page = 1
+    frames += [random_frame() for _ in range(20)]
+
+    # Extreme set on page 0 with extreme input, the accumulator's worst case
+    frames[-1].load = (0, 2)
+    frames.append(random_frame())
+    frames[-1].swap_page = 0
+    frames += [extreme_frame(i) for i in range(140)]
+
+    # Default set on page 1, full-scale MLS
+    frames[-1].load = (1, 0)
+    frames.append(mls_frame())
+    frames[-1].swap_page = 1
+    frames += [mls_frame() for _ in range(100)]
+
+    # Core reset in mid-burst, then the same page again
+    frames.append(mls_frame())
+    frames[-1].reset_cycle = RESET_CYCLE
+    frames.append(mls_frame())
+    frames[-1].swap_page = 1
+    frames += [mls_frame() for _ in range(60)]
+    frames += [random_frame() for _ in range(20)]
+    return frames
+
+
+def expected_outputs(frames, sets):
+    """Runs the model over the frames as the bench drives them."""
+    pages = [None, None]
+    active_page = 0
+    valid = False
+    pending_swap = None
+    model = HalfBand(sets[0])
+    results = []
+    for frame in frames:
+        if pending_swap is not None:
+            active_page = pending_swap
+            valid = True
+            pending_swap = None
+        if valid:
+            model.load(pages[active_page])
+        y_even, y_odd = model.frame(frame.samples, coefficients_valid=valid)
+        results.append([value for pair in zip(y_even, y_odd) for value in pair])
+        if frame.load is not None:
+            page, index = frame.load
+            pages[page] = sets[index]
+        if frame.swap_page is not None:
+            pending_swap = frame.swap_page
+        if frame.reset_cycle:
+            model = HalfBand(sets[0])
+            active_page = 0
+            valid = False
+            pending_swap = None
+    return results
+
+
+def frame_word(samples):
+    word = 0
+    for channel, sample in enumerate(samples):
+        word |= (sample & 0xFFFFFF) << (24 * channel)
+    return word
+
+
+def main():
+    out = Path(sys.argv[1])
+    out.mkdir(parents=True, exist_ok=True)
+    rng = random.Random(SEED)
+
+    default_set = read_words(DEFAULT_SET)
+    random_set = [rng.randint(COEFFICIENT_MIN, COEFFICIENT_MAX) & 0xFFFFFFFF for _ in range(COEFFICIENT_WORDS)]
+    extreme_set = [COEFFICIENT_MIN & 0xFFFFFFFF] * COEFFICIENT_WORDS
+    sets = [default_set, random_set, extreme_set]
+
+    frames = build_frames(rng)
+    results = expected_outputs(frames, sets)
+
+    with open(out / "sets.hex", "w") as handle:
+        handle.write("// coefficient sets 1 and 2, generated by halfband_vectors.py\n")
+        for word in random_set + extreme_set:
+            handle.write(f"{word:08x}\n")
+
+    with open(out / "frames.txt", "w") as handle:
+        for frame in frames:
+            swap = 0 if frame.swap_page is None else 1
+            swap_page = frame.swap_page or 0
+            load = 0 if frame.load is None else 1
+            load_page, load_set = frame.load or (0, 0)
+            handle.write(f"{frame.reset_cycle} {swap} {swap_page} {load} {load_page} {load_set} "
+                         f"{int(frame.mls)} {frame_word(frame.samples):048x}\n")
+
+    with open(out / "expected.txt", "w") as handle:
+        for values in results:
+            handle.write(" ".join(f"{value & 0x1FFFFFF:07x}" for value in values) + "\n")
+
+    mls_outputs = [v for frame, values in zip(frames, results) if frame.mls and not frame.reset_cycle for v in values]
+    saturated = sum(abs(v) == OUTPUT_LIMIT for v in mls_outputs)
+    print(f"frames {len(frames)}, outputs {16 * len(frames)}, "
+          f"MLS outputs {len(mls_outputs)}, saturated {saturated}")
+
+
+if __name__ == "__main__":
+    main()
