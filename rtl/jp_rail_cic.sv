@@ -11,8 +11,7 @@ module jp_rail_cic (
     output logic        cic_toggle
 );
 
-    localparam int RAILS  = 4;
-    localparam int STAGES = 3;
+    localparam int RAILS = 4;
 
     // Ripple-carry sum. The rail clock period is 163 ns, so the prefix
     // adders that synthesis builds for '+' would only add area here.
@@ -116,22 +115,29 @@ module jp_rail_cic (
     // Combs
     // ------------------------------------------------------------------------
 
-    logic [15:0] delay [RAILS][STAGES];
-    logic [15:0] comb_word;
-    logic [15:0] comb_delay;
-    logic [15:0] comb_difference;
+    logic [RAILS-1:0][15:0] delay_1;
+    logic [RAILS-1:0][15:0] delay_2;
+    logic [RAILS-1:0][15:0] delay_3;
+    logic [15:0]            comb_word;
+    logic [15:0]            comb_delay;
+    logic [15:0]            comb_difference;
+
+    always_comb begin
+        case (comb_stage)
+            2'd0:    comb_delay = delay_1[comb_rail];
+            2'd1:    comb_delay = delay_2[comb_rail];
+            default: comb_delay = delay_3[comb_rail];
+        endcase
+    end
 
     assign comb_word       = cic_word[16*comb_rail +: 16];
-    assign comb_delay      = delay[comb_rail][comb_stage];
     assign comb_difference = ripple_sum(comb_word, ~comb_delay, 1'b1);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            for (int r = 0; r < RAILS; r++) begin
-                for (int s = 0; s < STAGES; s++) begin
-                    delay[r][s] <= '0;
-                end
-            end
+            delay_1  <= '0;
+            delay_2  <= '0;
+            delay_3  <= '0;
             cic_word <= '0;
         end else begin
             for (int r = 0; r < RAILS; r++) begin
@@ -139,12 +145,11 @@ module jp_rail_cic (
                     cic_word[16*r +: 16] <= integral_3[r];
                 end else if (comb_active && (comb_rail == 2'(r))) begin
                     cic_word[16*r +: 16] <= comb_difference;
-                end
-
-                for (int s = 0; s < STAGES; s++) begin
-                    if (comb_active && (comb_rail == 2'(r)) && (comb_stage == 2'(s))) begin
-                        delay[r][s] <= comb_word;
-                    end
+                    case (comb_stage)
+                        2'd0:    delay_1[r] <= comb_word;
+                        2'd1:    delay_2[r] <= comb_word;
+                        default: delay_3[r] <= comb_word;
+                    endcase
                 end
             end
         end

@@ -217,13 +217,16 @@ Total                                               273903 passed, 0 failed
 The first synthesis of each unit alone (Yosys with the flow's settings, slow
 Liberty at 1.08 V and 125 C, SRAM as a black box) and OpenSTA at 7.3982 ns
 with 0.22 ns uncertainty and 5% derates, without wires and with 0.5 ns input
-delays, gave the figures below. They are estimates before placement.
+delays, gave the figures below. ``jp_rail_cic`` is timed at 162.7604 ns with
+the 70 ns input delay of ``rail_bits``; its register-to-register figure is at
+7.3982 ns, the target that synthesis uses for the whole block. The figures
+are estimates before placement.
 
 =============== ======= ====== ===========================================================
 Unit            Cells   Flops  Longest path
 =============== ======= ====== ===========================================================
-jp_rail_cic     2629    462    at 162.7604 ns: 72.6 ns from the 70 ns input delay
-jp_rail_fir     2669    340    5.24 ns, SRAM output to sample register; 4.40 ns in logic
+jp_rail_cic     2714    462    72.5 ns from the 70 ns input delay; 4.72 ns register to register
+jp_rail_fir     2688    340    5.24 ns, SRAM output to sample register; 3.88 ns in logic
 jp_recip        2734    149    3.25 ns, seed register through the refinement tree
 jp_sync2        7       2
 jp_reset_sync   4       2
