@@ -71,7 +71,11 @@ the channel tag and ``s_audio_data`` the sample (two's complement, full scale
 FIFO holds fewer than 16 words at the start of that cycle, the core is not in
 reset, and the half-band history clear had finished in the previous cycle.
 The source may raise and drop ``s_audio_valid`` at any time, and a word that
-is not transferred is not seen by the block.
+is not transferred is not seen by the block. After a core reset the history
+clear ends at frame_cyc = 256 of frame 0 (specification, section 5.2), so
+``s_audio_ready`` is first high at frame_cyc = 258 of frame 0, and the first
+hand-over that can carry a frame or count an underrun is at frame_cyc = 0 of
+frame 1.
 
 2.2 Frames
 ----------
@@ -126,16 +130,16 @@ cycles. Its halves start at frame_cyc mod 32 = 4c, rising in even sub-frames
 the start of a rising half, at frame_cyc mod 64 = 4c. The level and fine code
 of cycle j of a half that starts at frame_cyc = F are at the ports in the
 cycle with frame_cyc = F + j + 1 (mod 2816). The edge positions of each half,
-and so the level of each leg over it, follow from the signal chain. The model
-``jp_model`` gives them bit for bit, and the specification, section 5.7,
-gives the mapping from a position to the outputs.
+and so the level of each leg over it, follow from the signal chain and are
+computed by the reference model (``model/jp_model``). The specification,
+section 5.7, gives the mapping from a position to the outputs.
 
 3.3 Safe state
 --------------
 
 In the safe state both legs of a channel are 0 with fine code 0. Each channel
 samples ``out_enable`` = CTRL.OUT_EN AND STATUS.COEF_VALID in the cycle
-before its carrier boundary (frame_cyc mod 64 = 4c - 1, mod 64), and enters
+before its carrier boundary (frame_cyc mod 64 = (4c + 63) mod 64), and enters
 or leaves the safe state for the whole carrier that follows. The change is at
 the ports from frame_cyc mod 64 = 4c + 1. A change of ``out_enable`` therefore
 reaches the ports of every channel within 65 cycles, and the legs never carry
@@ -226,7 +230,7 @@ Bits    Field            Reset       Meaning
 1       ACTIVE_PAGE      0           coefficient page read by the half-band filter
 2       COEF_VALID       0           a swap has completed since the last core reset
 3       CORE_IN_RESET    1 in reset  the core domain is in reset
-7:4     RAIL_STALE[3:0]  0           rail r holds its last good value
+7:4     RAIL_STALE[3:0]  0xF         rail r holds its last good value
 11:8    RAIL_MUTE[3:0]   0           rail r is below its range, its channels are muted
 31:12                    0
 ======= ================ =========== ==================================================
@@ -242,9 +246,8 @@ the SRAM word. The three windows are described below.
 ======== ======================== ========================================= =============================
 Window   Word address w           Word content                              Wait for the data path
 ======== ======================== ========================================= =============================
-COEF     (offset - 0x400) / 4     bits [17:0] coefficient, s18 with 16      at most to the end of the
-         page = w[7]              fractional bits, bits [31:18] unused      half-band burst (frame_cyc
-                                                                            2 to 299)
+COEF     (offset - 0x400) / 4     bits [17:0] coefficient, s18 with 16      at most 264 cycles
+         page = w[7]              fractional bits, bits [31:18] unused
 DEAD_A   (offset - 0x800) / 4     bits [31:16] rising-edge offset, bits     at most one cycle
          w = {channel, index}     [15:0] falling-edge offset, s16 in fine
                                   steps
@@ -274,14 +277,14 @@ SWAP write while SWAP_PENDING = 1             SLVERR, no effect
 ============================================= ===============================================
 
 The swap takes effect at the next frame_cyc = 0, where ACTIVE_PAGE takes
-SWAP.PAGE and COEF_VALID is set. SWAP_PENDING clears a few cycles later. A
-half-band output never mixes two coefficient sets. A swap to the page that is
-already active keeps it and sets COEF_VALID. A swap still pending when the
-core is reset takes effect at the first frame_cyc = 0 after the reset. After a
-core reset ACTIVE_PAGE
-is 0 and COEF_VALID is 0, so the outputs stay in the safe state until a swap
-completes. Firmware can then select the page that survived the reset with one
-SWAP write, without loading it again.
+SWAP.PAGE and COEF_VALID is set, and SWAP_PENDING is 0 again from
+frame_cyc = 4. A half-band output never mixes two coefficient sets. A swap to
+the page that is already active keeps it and sets COEF_VALID. A swap still
+pending when the core is reset takes effect at the first frame_cyc = 0 after
+the reset. After a core reset ACTIVE_PAGE is 0 and COEF_VALID is 0, so the
+outputs stay in the safe state until a swap completes. Firmware can then
+select the page that survived the reset with one SWAP write, without loading
+it again.
 
 5. Requests that meet
 =====================

@@ -292,6 +292,13 @@ module config_tb;
         end
     end
 
+    // A swap has finished by frame cycle 4
+    always @(posedge clk_core) begin
+        if (core_rst_n && (frame_count == 4) && (swap_req || swap_done)) begin
+            fail("swap still pending at frame cycle 4");
+        end
+    end
+
     // A window request never rises while the acknowledge is high
     logic win_req_last;
 
