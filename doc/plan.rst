@@ -49,30 +49,30 @@ eight channels in time.
 
 The units and their memories are listed below.
 
-============== ========== ============================================ ========================
-Module         Clock      Function                                     Memories
-============== ========== ============================================ ========================
-jp_sched       clk_core   frame, sub-frame and slot counters           flops
-jp_audio_in    clk_core   stream FIFO, frame assembly, underrun        flops (16 words)
-jp_halfband    clk_core   half-band interpolator x2                    4 x 256x32 history,
-                                                                       1 x 256x32 coefficients
-jp_farrow      clk_core   cubic Lagrange interpolator x44              flops
-jp_noise_shaper clk_core  fourth-order noise shaper, quantizer         flops
-jp_rail_cic    clk_rail   four third-order CIC decimators, R = 32      flops
-jp_rail_fir    clk_core   four 64-tap decimating FIR filters, x2       1 x 256x16 history
-jp_recip       clk_core   rail clamp, seed table, Newton-Raphson       flops
-jp_correct     clk_core   gain multiply, error feedback, dead time     2 x 256x32 tables
-jp_edge_seq    clk_core   carrier, BD edges, levels and fine codes     flops
-jp_axil        clk_cfg    AXI4-Lite slave                              flops
-jp_cfg_regs    clk_cfg    register file, SRAM window requests          flops
-============== ========== ============================================ ========================
-
-.. include:: plan/internal.rst
+=============== ========== ============================================ ========================
+Module          Clock      Function                                     Memories
+=============== ========== ============================================ ========================
+jp_sched        clk_core   frame, sub-frame and slot counters           flops
+jp_audio_in     clk_core   stream FIFO, frame assembly, underrun        flops (16 words)
+jp_halfband     clk_core   half-band interpolator x2                    4 x 256x32 history,
+                                                                        1 x 256x32 coefficients
+jp_farrow       clk_core   cubic Lagrange interpolator x44              flops
+jp_noise_shaper clk_core   fourth-order noise shaper, quantizer         flops
+jp_rail_cic     clk_rail   four third-order CIC decimators, R = 32      flops
+jp_rail_fir     clk_core   four 64-tap decimating FIR filters, x2       1 x 256x16 history
+jp_recip        clk_core   rail clamp, seed table, Newton-Raphson       flops
+jp_correct      clk_core   gain multiply, error feedback, dead time     2 x 256x32 tables
+jp_edge_seq     clk_core   carrier, BD edges, levels and fine codes     flops
+jp_axil         clk_cfg    AXI4-Lite slave                              flops
+jp_cfg_regs     clk_cfg    register file, SRAM window requests          flops
+=============== ========== ============================================ ========================
 
 The wrappers ``jp_sram_256x32``, ``jp_sram_256x16``, ``jp_clock_gate``,
 ``jp_sync2`` and ``jp_reset_sync`` hold every kit macro, clock gate and
 synchronizer. The top parameter ``FARROW_MULTS`` (1 to 3) sets the number of
 Farrow multipliers. Throughput does not depend on it.
+
+.. include:: plan/internal.rst
 
 2. Clocks and resets
 ====================
@@ -118,8 +118,8 @@ Reset       Effect
 =========== ==================================================================
 rst_core_n  Every ``pwm_level`` goes low and every ``pwm_fine`` to 0 at once.
             ``s_audio_ready`` falls. The FIFO empties, the schedule restarts
-            at frame cycle 0 and the half-band history is cleared (512 SRAM
-            writes) before ``s_audio_ready`` rises again. The active
+            at frame cycle 0 and the half-band history is cleared (256 cycles,
+            all four history SRAMs at once) before ``s_audio_ready`` rises again. The active
             coefficient page returns to 0 and the coefficient set is marked
             not valid, so the outputs stay in the safe state until a page
             swap completes (section 6.3). Rail registers return to nominal.
@@ -157,21 +157,28 @@ of channel c starts at the first cycle of its slot. The half-carrier that
 starts in sub-frame ``sf`` is a rising half (carrier counting up) when ``sf``
 is even and a falling half when ``sf`` is odd, for every channel.
 
-Fixed schedule points (frame cycle, modulo the period shown):
+Fixed schedule points are given below, as frame cycles or as frame cycles
+modulo 32.
 
-========================= ====================== =================================
-Event                     Cycle                  Unit
-========================= ====================== =================================
-frame hand-over           frame_cyc = 0          jp_audio_in to jp_halfband
-half-band burst           frame_cyc 2 to 299     jp_halfband
-Farrow window push, y[2n] frame_cyc = 1344       jp_farrow
-Farrow window push, y[2n+1] frame_cyc = 2752     jp_farrow
-rail register r load      frame_cyc mod 32 = 8r-6 (mod 32)   jp_recip
-edge register c load      frame_cyc mod 32 = 4c+4 (mod 32)   jp_correct to jp_edge_seq
-========================= ====================== =================================
+=========================== =============================== ==============================
+Event                       Cycle                           Unit
+=========================== =============================== ==============================
+frame hand-over             frame_cyc = 0                   jp_audio_in to jp_halfband
+half-band burst             frame_cyc = 3 to 276            jp_halfband
+Farrow window push, y[2n]   frame_cyc = 1344                jp_farrow
+Farrow window push, y[2n+1] frame_cyc = 2752                jp_farrow
+rail register r load        frame_cyc mod 32 = 8r - 6       jp_recip
+reciprocal register r load  frame_cyc mod 32 = 8r           jp_recip
+edge register c load        frame_cyc mod 32 = 4c + 4       jp_correct to jp_edge_seq
+=========================== =============================== ==============================
+
+All cycles modulo 32 are taken modulo 32 again, so the rail register of
+rail 0 loads at 26 of the sub-frame before.
 
 ``frame_cyc`` is 0 in the first cycle after the synchronized core reset is
-released, so frame 0 starts there. The sample ``x[n]`` of a channel is the
+released, so frame 0 starts there. No frame is handed over before the
+half-band history clear has finished, so frame 0 after a core reset carries
+no samples. The sample ``x[n]`` of a channel is the
 one handed over at frame_cyc = 0 of frame n.
 
 The Farrow window of a channel after the push of ``y[q]`` is

@@ -15,8 +15,8 @@ channel or rail 0 in the low bits.
 Signal              From          To            Width  Meaning
 =================== ============= ============= ====== ================================================
 frame_cyc           jp_sched      all core      12     frame cycle, 0 to 2815
-frame_load          jp_audio_in   jp_halfband   1      strobe at frame_cyc = 1: frame_data is valid
-frame_data          jp_audio_in   jp_halfband   192    sample of channel c in bits [24c+23:24c]
+frame_load          jp_audio_in   jp_halfband   1      strobe at frame_cyc = 1
+frame_data          jp_audio_in   jp_halfband   192    channel c in [24c+23:24c], held to the next load
 hist_clear_done     jp_halfband   jp_audio_in   1      history clear after core reset has finished
 hb_valid            jp_halfband   jp_farrow     1      one half-band output
 hb_chan             jp_halfband   jp_farrow     3      its channel
@@ -66,8 +66,10 @@ win_ack             jp_win_core   jp_cfg_regs   1      level acknowledge
 win_rdata           jp_win_core   jp_cfg_regs   32     read data, valid while win_ack is high
 win_err             jp_win_core   jp_cfg_regs   1      access refused (page rules), valid with win_ack
 acc_valid           jp_win_core   owner         1      held until acc_done
-acc_we, acc_addr,   jp_win_core   owner         1/8/   copies of the request
-acc_wdata, acc_wmask                            32/32
+acc_we              jp_win_core   owner         1      copy of win_we, held with acc_valid
+acc_addr            jp_win_core   owner         8      copy of win_addr, held with acc_valid
+acc_wdata           jp_win_core   owner         32     copy of win_wdata, held with acc_valid
+acc_wmask           jp_win_core   owner         32     copy of win_wmask, held with acc_valid
 acc_done            owner         jp_win_core   1      strobe: the access was performed
 acc_rdata           owner         jp_win_core   32     read data, valid with acc_done
 =================== ============= ============= ====== ================================================
