@@ -178,15 +178,17 @@ keep their contents.
 5.6.6 Verification and synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/unit/run_correct.sh`` runs ``jp_correct`` under Verilator for four
-frames with a core reset in mid-traffic and compares every edge register
+``tests/unit/run_correct.sh`` runs ``jp_correct`` under Verilator, or under
+Icarus for a four-state run (``run_correct.sh icarus``), for four frames with
+a core reset in mid-traffic and compares every edge register
 load with ``jp_model.correct``, bit for bit, and every window read with the
 table contents. Noise-shaper outputs arrive 0 to 31 cycles after their slot,
 3% of them are left out, and reciprocals cover 0 to 65535 with 10% muted.
 Both tables are written in full through the windows, then read and written
 with random masks while the data path runs. A window access starts in the
 first cycle after each reset. Edges that read a table word not yet written
-are counted as skipped. The last run gave the results below.
+are counted as skipped. The last runs gave the results below under both
+simulators.
 
 =================================================== ==========================
 Check                                               Result

@@ -194,14 +194,15 @@ and the first rail register load of rail 0 is at frame_cyc = 26.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tests/unit/run_rail.sh`` runs ``jp_rail_cic``, ``jp_rail_fir`` and two
-``jp_recip`` under Verilator on asynchronous clocks (162.7604 ns and
-7.3982 ns) and compares every output with ``jp_model.rail``, bit for bit. The
+``jp_recip`` on asynchronous clocks (162.7604 ns and 7.3982 ns) and compares
+every output with ``jp_model.rail``, bit for bit. It runs under Verilator,
+or under Icarus for a four-state run (``run_rail.sh icarus``). The
 bitstreams are density patterns m/32 (m = 0, 1, 8, 15, 16, 24, 31, 32), then
 first-order sigma-delta streams of a 0.5 +/- 0.15 sine on rails 0 to 2 and a
 ramp from 0.5 to 0.2 on rail 3 (which mutes it). The run includes a rail
 reset, 25 us with the rail clock stopped and a core reset, each in mid-traffic.
 The second ``jp_recip`` is fed every rail word from 0 to 65535. The last run
-gave the results below.
+gave the results below, the same under both simulators.
 
 =================================================== ==========================
 Check                                               Result
@@ -211,7 +212,7 @@ Filled density words equal to 1024 m                93 of 93
 Rail value and stale sequences equal to the model   4 rails, 1027 states
 Stale after the rail clock stopped                  1411 cycles after the toggle
 Reciprocal loads equal to the model                 all, 65536 words swept
-Total                                               273903 passed, 0 failed
+Total                                               273887 passed, 0 failed
 =================================================== ==========================
 
 The first synthesis of each unit alone (Yosys with the flow's settings, slow

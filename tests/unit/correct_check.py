@@ -162,12 +162,16 @@ def check(directory, log_path):
 
     edges = []
     dones = []
+    # An unknown value (x from a four-state run) reads as -1
+    def number(text):
+        return int(text) if text.isdigit() else -1
+
     for line in Path(log_path).read_text().splitlines():
         fields = line.split()
         if fields and fields[0] == "EDGE":
-            edges.append(tuple(int(value) for value in fields[1:5]))
+            edges.append(tuple(number(value) for value in fields[1:5]))
         elif fields and fields[0] == "DONE":
-            dones.append(tuple(int(value) for value in fields[1:4]))
+            dones.append(tuple(number(value) for value in fields[1:4]))
 
     passed = 0
     failed = 0

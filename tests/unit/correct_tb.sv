@@ -85,7 +85,7 @@ module correct_tb;
     logic [23:0] ns_stimulus     [CYCLES];
     logic [19:0] recip_stimulus  [CYCLES];
     logic [0:0]  reset_stimulus  [CYCLES];
-    logic [82:0] window_requests [MAX_WINDOW];
+    logic [87:0] window_requests [MAX_WINDOW];
     string       directory;
     int          window_count;
     int          cycle;

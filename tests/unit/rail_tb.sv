@@ -147,9 +147,11 @@ module rail_tb;
     end
 
     initial begin
+        // The core reset ends after the rail domain has seen its reset, so
+        // the toggle is known when the core starts to sample it.
         rst_rail_n = 1'b0;
         rst_core_n = 1'b0;
-        repeat (10) @(negedge clk_core);
+        repeat (40) @(negedge clk_core);
         rst_core_n = 1'b1;
         $display("CORE_RELEASE %0d %0d", core_cycle, cic_toggle);
 

@@ -3,27 +3,51 @@
 # run_rail.sh -- rail CIC, FIR and reciprocal unit test against the model
 # =============================================================================
 set -euo pipefail
-cd "$(dirname "$0")/../.."
 
-work=build/unit/rail
-sram_models="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+# Usage: run_rail.sh [verilator|icarus]. Icarus gives the four-state run.
+simulator=${1:-verilator}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${JP_UNIT_WORK:-$root/build/unit}/rail
+sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 mkdir -p "$work"
 
-python3 tests/unit/rail_check.py generate "$work"
+python3 "$root/tests/unit/rail_check.py" generate "$work"
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-    -DFUNCTIONAL --top-module rail_tb -Mdir "$work/obj" -o rail_tb \
-    tests/unit/rail_tb.sv \
-    rtl/jp_rail_cic.sv \
-    rtl/jp_rail_fir.sv \
-    rtl/jp_recip.sv \
-    rtl/jp_corr_csa_tree.sv \
-    rtl/jp_sync2.sv \
-    rtl/jp_sram_256x16.sv \
-    "$sram_models/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
-    "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
+sources=(
+    "$root/rtl/jp_sync2.sv"
+    "$root/rtl/jp_sram_256x16.sv"
+    "$root/rtl/jp_corr_csa_tree.sv"
+    "$root/rtl/jp_rail_cic.sv"
+    "$root/rtl/jp_rail_fir.sv"
+    "$root/rtl/jp_recip.sv"
+    "$root/tests/unit/rail_tb.sv"
+)
+kit_models=(
+    "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v"
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+)
 
-"$work/obj/rail_tb" +dir="$work" > "$work/sim.log"
+# FUNCTIONAL selects the kit SRAM model without timing checks
+case "$simulator" in
+    verilator)
+        verilator --binary --timing -j 4 -DFUNCTIONAL \
+            -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+            --top-module rail_tb -Mdir "$work/obj" -o rail_tb \
+            "${sources[@]}" "${kit_models[@]}" > "$work/build.log" 2>&1 \
+            || { tail -20 "$work/build.log"; exit 1; }
+        "$work/obj/rail_tb" +dir="$work" > "$work/sim.log"
+        ;;
+    icarus)
+        iverilog -g2012 -DFUNCTIONAL -s rail_tb -o "$work/rail.vvp" \
+            "${sources[@]}" "${kit_models[@]}" > "$work/build.log" 2>&1 \
+            || { tail -20 "$work/build.log"; exit 1; }
+        vvp -n "$work/rail.vvp" +dir="$work" > "$work/sim.log"
+        ;;
+    *)
+        echo "run_rail: unknown simulator $simulator"
+        exit 1
+        ;;
+esac
 
-python3 tests/unit/rail_check.py check "$work" "$work/sim.log"
+python3 "$root/tests/unit/rail_check.py" check "$work" "$work/sim.log"
