@@ -182,10 +182,10 @@ module jp_correct (
     // y x recip + remainder, with y in two's complement: rows 0 to 8 are
     // positive, row 9 is the negated row of the sign bit, and its +1 is a
     // row of its own.
-    logic [REMAINDER_BITS-1:0]           remainder [CHANNELS];
+    logic [REMAINDER_BITS-1:0]            remainder [CHANNELS];
     logic [GAIN_ROWS-1:0][GAIN_WIDTH-1:0] gain_rows;
-    logic [GAIN_WIDTH-1:0]               gain_sum_next;
-    logic [GAIN_WIDTH-1:0]               gain_carry_next;
+    logic [GAIN_WIDTH-1:0]                gain_sum_next;
+    logic [GAIN_WIDTH-1:0]                gain_carry_next;
 
     always_comb begin
         for (int bit_index = 0; bit_index < 9; bit_index++) begin
@@ -241,12 +241,12 @@ module jp_correct (
     // The fraction below the duty step is the channel's remainder, added to
     // its next product. The remainders rotate once per slot, so remainder[0]
     // always belongs to the channel in the gain tree.
-    logic                     round_clk;
-    logic                     round_enable;
-    logic [GAIN_WIDTH-1:0]    gain_total;
-    logic signed [10:0]       gain_duty;
-    logic signed [9:0]        scaled_next;
-    logic signed [9:0]        scaled;
+    logic                  round_clk;
+    logic                  round_enable;
+    logic [GAIN_WIDTH-1:0] gain_total;
+    logic signed [10:0]    gain_duty;
+    logic signed [9:0]     scaled_next;
+    logic signed [9:0]     scaled;
 
     assign round_enable = round_phase || !rst_n;
     assign gain_total   = gain_sum + gain_carry;
@@ -338,18 +338,18 @@ module jp_correct (
     // are bit patterns of y', so each position needs one adder, with the
     // missing 1 of T_B as its carry input. y' = +256 or -256 gives the
     // explicit codes 0 and 512, which take no offset.
-    logic              full_a;
-    logic              full_b;
-    logic [8:0]        duty_a;
-    logic [8:0]        duty_b_less_one;
-    logic [15:0]       offset_a;
-    logic [15:0]       offset_b;
-    logic [8:0]        base_a;
-    logic [8:0]        base_b;
+    logic               full_a;
+    logic               full_b;
+    logic [8:0]         duty_a;
+    logic [8:0]         duty_b_less_one;
+    logic [15:0]        offset_a;
+    logic [15:0]        offset_b;
+    logic [8:0]         base_a;
+    logic [8:0]         base_b;
     logic signed [16:0] position_a;
     logic signed [16:0] position_b;
-    logic [9:0]        edge_next_a;
-    logic [9:0]        edge_next_b;
+    logic [9:0]         edge_next_a;
+    logic [9:0]         edge_next_b;
 
     // Clamp to the half-carrier and keep every pulse at least 8 steps long
     function automatic logic [9:0] limit(input logic signed [16:0] position);
