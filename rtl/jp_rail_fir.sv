@@ -24,10 +24,13 @@ module jp_rail_fir (
     // Word capture
     // ------------------------------------------------------------------------
 
-    // cic_word and cic_fill are held for 32 rail cycles around each toggle,
-    // so they are stable when the synchronized toggle is seen.
+    // cic_word and cic_fill hold for 20 rail cycles after each toggle, so
+    // they are stable when the synchronized toggle is seen. The first three
+    // cycles after a core reset only fill the synchronizer: the toggle it
+    // then shows may be old, and its word may be changing.
     logic        toggle_sync;
     logic        toggle_seen;
+    logic [1:0]  settle;
     logic        new_word;
     logic [63:0] word;
     logic        word_fill;
@@ -39,13 +42,17 @@ module jp_rail_fir (
         .sync_out (toggle_sync)
     );
 
-    assign new_word = (toggle_sync != toggle_seen);
+    assign new_word = (settle == 2'd3) && (toggle_sync != toggle_seen);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             toggle_seen <= 1'b0;
+            settle      <= '0;
         end else begin
             toggle_seen <= toggle_sync;
+            if (settle != 2'd3) begin
+                settle <= settle + 2'd1;
+            end
         end
     end
 

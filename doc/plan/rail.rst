@@ -64,7 +64,9 @@ later.
 
 Word capture. ``cic_toggle`` passes through a ``jp_sync2``. When its output
 differs from the value of the cycle before, ``cic_word`` and ``cic_fill`` are
-copied into core registers. The constraints must hold the paths from
+copied into core registers. The first three cycles after a core reset only
+fill the synchronizer and take no word: the toggle it then shows may be an
+old one, whose word may be changing in the comb steps. The constraints must hold the paths from
 ``cic_word``, ``cic_fill`` and ``cic_toggle`` to their first core registers
 to one core period (datapath only). The data then arrive at least one core
 period before the copy, and they are held for 3.26 us after the toggle.
@@ -135,13 +137,12 @@ output written (only with 64 filled words)              that rail's value writte
 
 After a rail reset the rails are therefore fresh again with the 67th or
 68th word (3 + 64, and one more when the output pairing requires it), 351 us
-to 360 us after the reset ends. After a core
-reset the SRAM history is not trusted either, and the same 64 words are
-needed. A core reset while ``cic_toggle`` is 1 takes the held word once more
-when the reset ends, as one of those 64. With the rail clock stopped the
-flag rises 1409 cycles after the last word was taken, which the unit test
-measures as 1411 cycles after the toggle. The stale flags of the four rails
-always change together except when outputs are written.
+to 360 us after the reset ends. After a core reset the SRAM history is not
+trusted either, and the same 64 words are needed. The word held across a
+core reset is never taken again. With the rail clock stopped the flag rises
+1409 cycles after the last word was taken, which the unit test measures as
+1411 cycles after the toggle. The stale flags of the four rails always
+change together except when outputs are written.
 
 5.5.3 Reciprocal
 ~~~~~~~~~~~~~~~~
@@ -200,7 +201,9 @@ or under Icarus for a four-state run (``run_rail.sh icarus``). The
 bitstreams are density patterns m/32 (m = 0, 1, 8, 15, 16, 24, 31, 32), then
 first-order sigma-delta streams of a 0.5 +/- 0.15 sine on rails 0 to 2 and a
 ramp from 0.5 to 0.2 on rail 3 (which mutes it). The run includes a rail
-reset, 25 us with the rail clock stopped and a core reset, each in mid-traffic.
+reset, 25 us with the rail clock stopped and a core reset, each in
+mid-traffic. The core reset ends while ``cic_toggle`` is 1 and the combs of
+the next word are running.
 The second ``jp_recip`` is fed every rail word from 0 to 65535. The last run
 gave the results below, the same under both simulators.
 
@@ -209,10 +212,10 @@ Check                                               Result
 =================================================== ==========================
 CIC words equal to the model, with their timing     767 of 767
 Filled density words equal to 1024 m                93 of 93
-Rail value and stale sequences equal to the model   4 rails, 1027 states
+Rail value and stale sequences equal to the model   4 rails, 1028 states
 Stale after the rail clock stopped                  1411 cycles after the toggle
 Reciprocal loads equal to the model                 all, 65536 words swept
-Total                                               273887 passed, 0 failed
+Total                                               273536 passed, 0 failed
 =================================================== ==========================
 
 The first synthesis of each unit alone (Yosys with the flow's settings, slow
@@ -227,7 +230,7 @@ are estimates before placement.
 Unit            Cells   Flops  Longest path
 =============== ======= ====== ===========================================================
 jp_rail_cic     2714    462    72.5 ns from the 70 ns input delay; 4.72 ns register to register
-jp_rail_fir     2688    340    5.24 ns, SRAM output to sample register; 3.88 ns in logic
+jp_rail_fir     2687    342    5.24 ns, SRAM output to sample register; 4.49 ns in logic
 jp_recip        2734    149    3.25 ns, seed register through the refinement tree
 jp_sync2        7       2
 jp_reset_sync   4       2

@@ -30,9 +30,11 @@ DENSITY_SECOND = (0, 8, 24, 15)
 RAIL_RESET = (6010, 6016)
 STOP_CYCLE = 9010
 STOP_NS = 25000
-# 28 rail cycles after a word, so the filter has finished with it
-CORE_RESET_CYCLE = RAIL_RESET[1] + CIC_WORD_CYCLES * 156 + CIC_COMB_CYCLES + 28
-CORE_RESET_LENGTH = 20
+# The core reset starts 25 rail cycles after word 156 of the rail reset, when
+# the filter has finished with it, and ends 33 rail cycles later, while the
+# combs of word 158 are running and the toggle is 1 from word 157.
+CORE_RESET_CYCLE = RAIL_RESET[1] + CIC_WORD_CYCLES * 156 + CIC_COMB_CYCLES + 25
+CORE_RESET_LENGTH = 726
 
 RAIL_CLOCK_HZ = 6.144e6
 SIGNAL_HZ = (300.0, 1000.0, 3000.0, 100.0)
@@ -173,17 +175,13 @@ def frame_cycle(cycle, releases):
 def check_fir(check, events):
     """Rail values and stale flags against the model, rail by rail."""
     releases, resets = core_segments(events)
-    toggles = {values[0]: values[1] for values in events.get("CORE_RELEASE", [])}
     words = events.get("WORD", [])
 
-    # Captures: every word outside core reset, plus the held word taken again
-    # after a release while the toggle is 1
+    # Captures: every word outside core reset; a word held across a reset
+    # is not taken again
     timeline = []
     for release in releases:
         timeline.append((release, "reset", None))
-        if toggles[release]:
-            held = [w for w in words if w[1] < release][-1]
-            timeline.append((release + 3, "word", held))
     reset_windows = [(a, b) for a, b in zip(resets, releases[1:])]
     for w in words:
         if any(a - COMPUTE_CYCLES <= w[1] <= a for a, b in reset_windows):
