@@ -240,10 +240,10 @@ module jp_rail_fir (
     // Stages after a read at step k: k + 1 coefficient byte, k + 2 tree,
     // k + 3 carry chain, k + 4 accumulate, k + 5 output. The high byte is
     // signed and weighs 256; the low byte is unsigned.
-    logic        issue_valid;
-    logic [1:0]  issue_rail;
-    logic [5:0]  issue_tap;
-    logic        issue_low;
+    logic        tap_valid;
+    logic [1:0]  tap_rail;
+    logic [5:0]  tap_index;
+    logic        tap_low;
 
     logic        coefficient_valid;
     logic [1:0]  coefficient_rail;
@@ -272,29 +272,29 @@ module jp_rail_fir (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            issue_valid <= 1'b0;
+            tap_valid <= 1'b0;
         end else begin
-            issue_valid <= (state == COMPUTE);
+            tap_valid <= (state == COMPUTE);
         end
-        issue_rail <= read_rail;
-        issue_tap  <= read_tap;
-        issue_low  <= step[0];
+        tap_rail  <= read_rail;
+        tap_index <= read_tap;
+        tap_low   <= step[0];
     end
 
-    assign folded_tap      = issue_tap[5] ? ~issue_tap[4:0] : issue_tap[4:0];
+    assign folded_tap      = tap_index[5] ? ~tap_index[4:0] : tap_index[4:0];
     assign tap_coefficient = coefficient(folded_tap);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             coefficient_valid <= 1'b0;
         end else begin
-            coefficient_valid <= issue_valid;
+            coefficient_valid <= tap_valid;
         end
-        coefficient_rail  <= issue_rail;
-        coefficient_first <= (issue_tap == 6'd0);
-        coefficient_last  <= (issue_tap == 6'd63);
-        coefficient_low   <= issue_low;
-        coefficient_byte  <= issue_low ? tap_coefficient[7:0] : tap_coefficient[15:8];
+        coefficient_rail  <= tap_rail;
+        coefficient_first <= (tap_index == 6'd0);
+        coefficient_last  <= (tap_index == 6'd63);
+        coefficient_low   <= tap_low;
+        coefficient_byte  <= tap_low ? tap_coefficient[7:0] : tap_coefficient[15:8];
     end
 
     // Rows of sample x byte; the sign bit of the high byte gives the negated

@@ -46,7 +46,7 @@ b[t] = floor((t + 1) m / 32) - floor(t m / 32) has exactly m ones in every
 
 Word schedule. A 5-bit phase counts the rail cycles from the reset. In
 phase 31 each word register takes its rail's third integral. In phases 0 to
-11 one shared subtractor runs the twelve comb steps in place, rail 0 first,
+11 a single subtractor runs the twelve comb steps in place, rail 0 first,
 three steps per rail. ``cic_toggle`` flips, and ``cic_fill`` loads, at the
 end of phase 11, together with the last comb step. ``cic_word`` and
 ``cic_fill`` then hold for 20 rail cycles (3.26 us) before the next word
