@@ -351,11 +351,11 @@ module jp_correct (
     logic [9:0]         edge_next_a;
     logic [9:0]         edge_next_b;
 
-    // Clamp to the half-carrier and keep every pulse at least 8 steps long
+    // Clamp to the half-carrier and keep every pulse at least 16 steps long
     function automatic logic [9:0] limit(input logic signed [16:0] position);
-        if (position < 17'sd8) begin
+        if (position < 17'sd16) begin
             return 10'd0;
-        end else if (position > 17'sd504) begin
+        end else if (position > 17'sd496) begin
             return HALF_STEPS;
         end else begin
             return position[9:0];

@@ -104,22 +104,19 @@ limited as given below.
 =================== ===================================================
 Position            Result
 =================== ===================================================
-below 8             0 (no edge: the leg stays at its level before)
-8 to 504            unchanged
-above 504           512 (no edge: the leg stays at its level after)
+below 16            0 (no edge: the leg stays at its level before)
+16 to 496           unchanged
+above 496           512 (no edge: the leg stays at its level after)
 =================== ===================================================
 
 This clamps the position to the half-carrier and makes every pulse at
-least 8 fine steps (3.7 ns) long (design review R10), also across the
-boundary of two halves. T_A and T_B - 1 are bit patterns of y', so each leg
-needs one adder, with the 1 of T_B as its carry input.
-
-Limit. A position of 8 to 15 in the half after a position of 512 of the same
-leg asks ``jp_edge_seq`` for two level changes in the first cycle of the
-half, which it cannot output, so that pulse (8 to 15 fine steps) is dropped
-there (section 5.7). The rule above looks at one half only and does not
-avoid this case. It needs y' close to +256 or -256 and an offset that moves
-the edge into the first cycle.
+least 16 fine steps (one core cycle, 7.4 ns) long (design review R10), also
+across the boundary of two halves. A pulse that spans a boundary starts at
+position 0 of the new half only when the old half ended at the other level,
+and its far edge then lies at 16 or later, so every cycle carries at most
+one level change and ``jp_edge_seq`` never drops a pulse. T_A and T_B - 1
+are bit patterns of y', so each leg needs one adder, with the 1 of T_B as its
+carry input.
 
 5.6.4 Dead-time tables and windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

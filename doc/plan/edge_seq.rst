@@ -50,8 +50,8 @@ A half that starts with a change of level (a falling half after a rising half
 with p = 512, or a rising half after a falling half with p = 512) and has
 p = 1 to 15 would need two changes in its first cycle. The outputs carry one
 change per cycle, so the level is kept and the pulse of p fine steps is
-dropped. ``jp_correct`` must not produce these positions after a p of 512 if
-the pulse is wanted (section 5.6 states its limits).
+dropped. ``jp_correct`` produces no position from 1 to 15 (section 5.6), so
+this case does not arise in the block.
 
 Safe state. In the last cycle before each rising half the unit samples
 ``out_enable``. If it is low, the channel enters the safe state for the whole
