@@ -53,7 +53,7 @@ rst_cfg_n   Every AXI ready and valid output is low while in reset. CTRL.OUT_EN 
             SWAP.PAGE return to 0, so every channel enters the safe state at its next
             carrier boundary. The audio stream and the core are not affected.
 rst_rail_n  The rail values hold their last good value, flagged in STATUS.RAIL_STALE,
-            until the rail filters have refilled (specification, section 5.4). The audio
+            until the rail filters have refilled (specification, section 5.5). The audio
             and AXI ports are not affected.
 =========== ===============================================================================
 

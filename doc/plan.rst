@@ -122,14 +122,14 @@ rst_core_n  Every ``pwm_level`` goes low and every ``pwm_fine`` to 0 at once.
             all four history SRAMs at once) before ``s_audio_ready`` rises again. The active
             coefficient page returns to 0 and the coefficient set is marked
             not valid, so the outputs stay in the safe state until a page
-            swap completes (section 6.3). Rail registers return to nominal.
+            swap completes (section 5.8). Rail registers return to nominal.
 rst_cfg_n   Registers return to their reset values (outputs disabled). The
             edge sequencer enters the safe state at the next carrier
             boundary. The AXI ready signals stay low while in reset. A window
             request in flight is withdrawn.
 rst_rail_n  The CIC integrators and combs clear. The core keeps the last good
             decimated rail values, flagged stale, until the CIC and FIR have
-            refilled (section 5.4).
+            refilled (section 5.5).
 =========== ==================================================================
 
 3. Schedule
@@ -214,7 +214,7 @@ dead-time offset    s16        fine steps (1/16 core cycle)
 Full scale maps to a duty amplitude of 128 steps of 256, so a full-scale
 sine moves leg A between 25% and 75%. The saturation limit of 2 FS gives
 256 steps, which is where the loop reaches the quantizer's end; the
-noise-shaper design (section 5.3) states the largest input at which the loop
+noise-shaper design (section 5.4) states the largest input at which the loop
 is shown stable and how the saturation limit is chosen below it.
 
 5. Units
