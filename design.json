@@ -64,6 +64,12 @@
   "bench": {
     "top": "jargeau_pwm_tb",
     "files": [
+      "tb/jp_tb_pkg.sv",
+      "tb/jp_tb_axi_master.sv",
+      "tb/jp_tb_axi_checker.sv",
+      "tb/jp_tb_audio_source.sv",
+      "tb/jp_tb_rail_source.sv",
+      "tb/jp_tb_pwm_checker.sv",
       "tb/jargeau_pwm_tb.sv"
     ],
     "inc": [],
@@ -72,7 +78,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rail_step",
+      "+test=rail_low",
+      "+test=rail_reset",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=axi_order",
+      "+test=underrun"
     ]
   },
   "spec": "doc/plan.rst",
