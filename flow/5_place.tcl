@@ -1,0 +1,138 @@
+# =============================================================================
+# 5_place.tcl -- global placement, timing repair, legal placement
+# =============================================================================
+
+source flow/settings.tcl
+read_db $::env(IN)
+source flow/corners.tcl
+source scripts/utilization.tcl
+source scripts/banned_cells.tcl
+
+set block      [ord::get_db_block]
+set report_dir [file dirname $::env(OUT)]/reports
+file mkdir $report_dir
+
+# Constraints of the functional mode
+# Placement is judged in the mode that sign-off times at the core period.
+# The scan enable and scan data pins stay open until the chains are
+# stitched, so the flow mode would add only the reset bypass paths.
+set ::SIGNOFF_MODE func
+read_sdc $sdc_file
+
+# Cells that repair may not use
+# The kit marks the clock gates, the hold cell and sg13g2_dfrbp_2 unusable.
+# The three cells that the kit update bans are kept out of repair, so the
+# ECO has fewer to replace.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use {sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_a221oi_1}
+
+# Signals on Metal2 to Metal5
+set_routing_layers -signal Metal2-$signal_layer_top -clock Metal2-$signal_layer_top
+
+# =============================================================================
+# Global placement
+# =============================================================================
+
+# Timing-driven placement leaves the slow corner 0.6 ns better than plain
+# placement after the same repair, for 5 minutes more. Routability-driven
+# placement is not used: the global route overflowed nowhere without it.
+# The target density keeps each unit's cells together while leaving room
+# for repair buffers.
+set placement_density 0.60
+global_placement -timing_driven -density $placement_density
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# Slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legal placement before timing repair
+detailed_placement
+
+# Setup at the slow corner, hold at the fast corner
+# Clocks are still ideal here, so hold repair covers only what the tree
+# cannot change: the SRAM inputs' hold and short register-to-register paths.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin 0.0
+
+# Legal placement of the repair cells, on the grid
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_db $::env(OUT)
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+# Worst paths
+set timing [open $report_dir/5_place_timing.rpt w]
+foreach {corner check} {slow_1p08V_125C max fast_1p32V_m40C min typ_1p20V_25C max} {
+    puts $timing "corner $corner, [expr {$check eq "max" ? "setup" : "hold"}]"
+    puts $timing [format "  worst slack           %8.3f ns" [worst_slack -corner $corner -$check]]
+    puts $timing [format "  total negative slack  %8.3f ns" [total_negative_slack -corner $corner -$check]]
+}
+close $timing
+report_checks -corner slow_1p08V_125C -path_delay max -group_path_count 20 \
+    -fields {slew capacitance fanout} -digits 3 >> $report_dir/5_place_timing.rpt
+report_checks -corner fast_1p32V_m40C -path_delay min -group_path_count 5 \
+    -digits 3 >> $report_dir/5_place_timing.rpt
+
+# Worst setup slack by the units at the ends of each path
+# The unit is the first level of the instance path (u_halfband, ...); a
+# port counts as the unit "port".
+proc unit_of {object} {
+    if {[$object is_top_level_port]} {
+        return port
+    }
+    set inst [get_full_name [get_cells -of_objects $object]]
+    if {[regexp {^([^./]+)[./]} $inst -> unit]} {
+        return $unit
+    }
+    return top
+}
+set unit_slack  [dict create]
+set unit_failed [dict create]
+foreach path_end [find_timing_paths -corner slow_1p08V_125C -path_delay max \
+                      -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path_end slack]
+    set key   "[unit_of [get_property $path_end startpoint]] -> [unit_of [get_property $path_end endpoint]]"
+    if {![dict exists $unit_slack $key]} {
+        dict set unit_slack  $key $slack
+        dict set unit_failed $key 0
+    }
+    if {$slack < 0} {
+        dict incr unit_failed $key
+    }
+}
+set units [open $report_dir/5_place_units.rpt w]
+puts $units "Worst setup slack at the slow corner by start and end unit"
+puts $units "(5000 worst endpoints, one path each)"
+puts $units ""
+puts $units [format "%-40s %10s %10s" "start unit -> end unit" "worst (ns)" "failing"]
+dict for {key slack} $unit_slack {
+    puts $units [format "%-40s %10.3f %10d" $key $slack [dict get $unit_failed $key]]
+}
+close $units
+
+# Utilization and banned cells
+set channel [open $report_dir/5_place_utilization.rpt w]
+report_block_utilization $block $channel
+close $channel
+set channel [open $report_dir/5_place_banned_cells.rpt w]
+report_banned_cells $block $channel
+close $channel
+
+# Congestion estimate
+# A global route on the placed cells, not kept: the clock tree changes the
+# nets before routing. Adjustments as for the routing stage of this size.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+tee -file $report_dir/5_place_congestion.rpt global_route -allow_congestion -verbose

@@ -1,0 +1,61 @@
+# =============================================================================
+# corners.tcl -- Liberty and wire RC of the three corners
+# =============================================================================
+
+# Sourced after flow/settings.tcl. The wire RC needs a loaded design, so a
+# stage that links a netlist sources this file before and sets no RC.
+
+# Corners: name, library corner of flow/settings.tcl, capacitance scale
+# Sign-off extracts with the kit's rules and scales capacitance by 1.12 at
+# max RC and 0.88 at min RC, so the estimates are scaled alike.
+set corner_table {
+    slow_1p08V_125C  slow     1.12
+    typ_1p20V_25C    typical  1.00
+    fast_1p32V_m40C  fast     0.88
+}
+set corner_names {}
+foreach {corner library scale} $corner_table {
+    lappend corner_names $corner
+}
+define_corners {*}$corner_names
+
+# Liberty of cells and SRAMs
+# The SRAMs' fast view is characterized at -55 C (see flow/settings.tcl).
+foreach {corner library scale} $corner_table {
+    read_liberty -corner $corner $stdcell_lib($library)
+    foreach sram_lib $sram_libs($library) {
+        read_liberty -corner $corner $sram_lib
+    }
+}
+
+# Wire RC
+# The platform's correlated per-layer values stand for the typical corner.
+# The slow and fast corners get them with capacitance scaled, written in the
+# estimator's SI units (ohm/m, F/m) as read back for each corner.
+proc scale_wire_capacitance {corner scale} {
+    set scene [sta::find_scene $corner]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getRoutingLevel] == 0} {
+            continue
+        }
+        set resistance  [est::layer_resistance $layer $scene]
+        set capacitance [est::layer_capacitance $layer $scene]
+        est::set_layer_rc_cmd $layer $scene $resistance [expr {$capacitance * $scale}]
+    }
+    set resistance  [est::wire_signal_resistance $scene]
+    set capacitance [est::wire_signal_capacitance $scene]
+    est::set_h_wire_signal_rc_cmd $scene $resistance [expr {$capacitance * $scale}]
+    est::set_v_wire_signal_rc_cmd $scene $resistance [expr {$capacitance * $scale}]
+    set resistance  [est::wire_clk_resistance $scene]
+    set capacitance [est::wire_clk_capacitance $scene]
+    est::set_h_wire_clk_rc_cmd $scene $resistance [expr {$capacitance * $scale}]
+    est::set_v_wire_clk_rc_cmd $scene $resistance [expr {$capacitance * $scale}]
+}
+if {[ord::get_db_block] ne "NULL"} {
+    source $rc_script
+    foreach {corner library scale} $corner_table {
+        if {$scale != 1.0} {
+            scale_wire_capacitance $corner $scale
+        }
+    }
+}

@@ -1,0 +1,578 @@
+# =============================================================================
+# check_floorplan.tcl -- placed design against the floorplan and scan targets
+# =============================================================================
+#
+# IN=build/jargeau_pwm/5_place.odb openroad -exit scripts/check_floorplan.tcl
+# Prints one line per check and exits with 1 if any fails.
+
+if {![info exists ::env(IN)] || ![file exists $::env(IN)]} {
+    puts "check_floorplan: set IN to a placed database"
+    exit 1
+}
+read_db $::env(IN)
+source scripts/utilization.tcl
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDefUnits]
+
+# The specification's targets
+set spec_utilization      0.52
+set spec_utilization_low  0.515
+set spec_utilization_high 0.58
+set spec_aspect           1.3
+set spec_keep_out         300.0
+set spec_channel          100.0
+set spec_keep_out_clear   40.0
+set spec_top_layer        Metal5
+set spec_pin_layers       {Metal2 Metal3 Metal4 Metal5}
+
+set failures 0
+proc check {name passed detail} {
+    puts [format "%-4s %-34s %s" [expr {$passed ? "ok" : "FAIL"}] $name $detail]
+    if {!$passed} {
+        incr ::failures
+    }
+}
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+proc near {a b {tolerance 0.01}} {
+    return [expr {abs($a - $b) <= $tolerance}]
+}
+
+# =============================================================================
+# Flow settings
+# =============================================================================
+
+# Figures of flow/settings.tcl
+source flow/settings.tcl
+check "flow utilization target" [expr {$target_utilization == $spec_utilization}] \
+    "settings.tcl sizes for $target_utilization, target $spec_utilization"
+check "flow aspect ratio" [expr {$aspect_ratio == $spec_aspect}] \
+    "settings.tcl: $aspect_ratio, target $spec_aspect"
+check "flow keep-out size" [expr {$keepout_size_um >= $spec_keep_out}] \
+    "settings.tcl: $keepout_size_um um, target $spec_keep_out um"
+check "flow top signal layer" [expr {$signal_layer_top eq $spec_top_layer}] \
+    "settings.tcl: $signal_layer_top, target $spec_top_layer"
+
+# Routing layers named by the flow scripts
+set layer_names [lmap layer [$tech getLayers] {$layer getName}]
+set top_level   [lsearch $layer_names $spec_top_layer]
+set too_high {}
+foreach file [glob -nocomplain flow/*.tcl] {
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        foreach {-> upper} [regexp -all -inline {\-(?:signal|clock)\s+\S+-(\S+)} $line] {
+            set upper [string map [list {$signal_layer_top} $signal_layer_top] $upper]
+            if {[lsearch $layer_names $upper] < 0 || [lsearch $layer_names $upper] > $top_level} {
+                lappend too_high "[file tail $file]: $upper"
+            }
+        }
+    }
+    close $handle
+}
+check "flow routing layers" [expr {[llength $too_high] == 0}] \
+    [expr {[llength $too_high] ? "above $spec_top_layer: $too_high" : "signals up to $spec_top_layer"}]
+
+# =============================================================================
+# Outline and utilization
+# =============================================================================
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set die_width   [microns [$die dx]]
+set die_height  [microns [$die dy]]
+set core_width  [microns [$core dx]]
+set core_height [microns [$core dy]]
+set core_x_high [microns [$core xMax]]
+set core_y_high [microns [$core yMax]]
+set core_x_low  [microns [$core xMin]]
+set core_y_low  [microns [$core yMin]]
+check "aspect ratio" [near [expr {$die_width / $die_height}] $spec_aspect 0.01] \
+    [format "%.2f x %.2f um, %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+
+if {[catch {block_utilization $block} figures]} {
+    check "utilization" 0 $figures
+} else {
+    set utilization [dict get $figures utilization]
+    check "utilization" [expr {$utilization >= $spec_utilization_low && $utilization <= $spec_utilization_high}] \
+        [format "%.2f %% (sized for %.0f %%, repair may add up to %.0f points)" \
+            [expr {100 * $utilization}] [expr {100 * $spec_utilization}] \
+            [expr {100 * ($spec_utilization_high - $spec_utilization)}]]
+}
+
+# =============================================================================
+# Keep-out
+# =============================================================================
+
+# Routing blockage on every routing and cut layer
+set keep_out {}
+set blocked_layers {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {$layer eq "TopMetal2"} {
+        lappend keep_out [list [microns [$box xMin]] [microns [$box yMin]] \
+            [microns [$box xMax]] [microns [$box yMax]]]
+    }
+}
+if {[llength $keep_out] != 1} {
+    check "keep-out" 0 "expected one TopMetal2 blockage, found [llength $keep_out]"
+    set keep_out [list $core_x_high $core_y_high $core_x_high $core_y_high]
+} else {
+    set keep_out [lindex $keep_out 0]
+}
+lassign $keep_out keep_x_low keep_y_low keep_x_high keep_y_high
+check "keep-out size and corner" [expr {
+    $keep_x_high - $keep_x_low >= $spec_keep_out - 0.01
+    && $keep_y_high - $keep_y_low >= $spec_keep_out - 0.01
+    && [near $keep_x_high $core_x_high] && [near $keep_y_high $core_y_high]}] \
+    [format "(%.2f %.2f) to (%.2f %.2f) um" {*}$keep_out]
+
+proc covers {outer inner} {
+    lassign $outer a_x_low a_y_low a_x_high a_y_high
+    lassign $inner b_x_low b_y_low b_x_high b_y_high
+    return [expr {$a_x_low <= $b_x_low + 0.001 && $a_y_low <= $b_y_low + 0.001
+                  && $a_x_high >= $b_x_high - 0.001 && $a_y_high >= $b_y_high - 0.001}]
+}
+proc overlaps {first second} {
+    lassign $first a_x_low a_y_low a_x_high a_y_high
+    lassign $second b_x_low b_y_low b_x_high b_y_high
+    return [expr {$a_x_low < $b_x_high - 0.001 && $b_x_low < $a_x_high - 0.001
+                  && $a_y_low < $b_y_high - 0.001 && $b_y_low < $a_y_high - 0.001}]
+}
+proc box_of {box} {
+    return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+set unblocked {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ni {ROUTING CUT} || [$layer getName] eq "Cont"} {
+        continue
+    }
+    set found 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq $layer && [covers [box_of $box] $keep_out]} {
+            set found 1
+        }
+    }
+    if {!$found} {
+        lappend unblocked [$layer getName]
+    }
+}
+check "keep-out routing blockage" [expr {[llength $unblocked] == 0}] \
+    [expr {[llength $unblocked] ? "open on $unblocked" : "every routing and cut layer"}]
+
+# Placement blockage, and nothing placed, no row and no grid inside
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [covers [box_of [$blockage getBBox]] $keep_out]} {
+        set placement_blocked 1
+    }
+}
+check "keep-out placement blockage" $placement_blocked "hard blockage over the keep-out"
+
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [overlaps [box_of [$inst getBBox]] $keep_out]} {
+        lappend intruders [$inst getName]
+    }
+}
+foreach row [$block getRows] {
+    if {[overlaps [box_of [$row getBBox]] $keep_out]} {
+        lappend intruders "row [$row getName]"
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[overlaps [box_of $wire] $keep_out]} {
+                lappend intruders "[$net getName] grid"
+                break
+            }
+        }
+    }
+}
+check "keep-out empty" [expr {[llength $intruders] == 0}] \
+    [expr {[llength $intruders] ? "[llength $intruders] intruders: [lrange $intruders 0 4]" : "no cell, row or grid shape"}]
+
+# =============================================================================
+# SRAMs
+# =============================================================================
+
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $inst
+    }
+}
+check "SRAM count" [expr {[llength $srams] == 8}] "[llength $srams] SRAMs"
+
+# Orientation and edges
+# No SRAM is rotated: mirroring about the x axis keeps the Metal4 supply
+# bars upright. An SRAM on the south edge faces north, one on the north
+# edge faces south (pins on the bottom edge in R0).
+set flush_tolerance 0.01
+set history_boxes {}
+foreach inst $srams {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    set orient [$inst getOrient]
+    lassign [box_of [$inst getBBox]] x_low y_low x_high y_high
+    check "orientation $name" [expr {$orient in {R0 MX}}] $orient
+    check "status $name" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
+    if {[near $y_low $core_y_low $flush_tolerance]} {
+        check "faces north $name" [expr {$orient eq "MX"}] "south edge, $orient"
+    }
+    if {[near $y_high $core_y_high $flush_tolerance]} {
+        check "faces south $name" [expr {$orient eq "R0"}] "north edge, $orient"
+    }
+    if {[string match *u_halfband*hist* $name]} {
+        lappend history_boxes [list $x_low $y_low $x_high $y_high $orient]
+    } elseif {[string match *u_halfband*coef* $name]} {
+        check "coefficient SRAM place" [expr {[near $x_high $core_x_high $flush_tolerance]
+            && $y_high <= $keep_y_low && $orient in {R0 MX}}] \
+            [format "(%.2f %.2f) %s, east edge below the keep-out" $x_low $y_low $orient]
+    } elseif {[string match *u_correct* $name]} {
+        # Side by side at the east end: each within two widths of the east edge
+        set width [expr {$x_high - $x_low}]
+        check "dead-time SRAM place $name" [expr {[near $y_low $core_y_low $flush_tolerance]
+            && $x_low >= $core_x_high - 2 * $width - $flush_tolerance}] \
+            [format "(%.2f %.2f), south edge, east end" $x_low $y_low]
+    } elseif {[string match *u_rail_fir* $name]} {
+        check "rail SRAM place" [expr {[near $y_low $core_y_low $flush_tolerance]
+            && [near $x_low $core_x_low $flush_tolerance]}] [format "(%.2f %.2f), south-west corner" $x_low $y_low]
+    } else {
+        check "SRAM role $name" 0 "no place in the floorplan"
+    }
+}
+
+# Half-band rows face to face across the channel, clear of the keep-out
+set top_row {}
+set bottom_row {}
+foreach box $history_boxes {
+    lassign $box x_low y_low x_high y_high orient
+    if {[near $y_high $core_y_high $flush_tolerance] && $orient eq "R0"} {
+        lappend top_row $box
+    } elseif {$orient eq "MX"} {
+        lappend bottom_row $box
+    }
+}
+if {[llength $top_row] == 2 && [llength $bottom_row] == 2} {
+    set channel [expr {[lindex $top_row 0 1] - [lindex $bottom_row 0 3]}]
+    set row_east [tcl::mathfunc::max {*}[lmap box $history_boxes {lindex $box 2}]]
+    check "history rows" 1 "two R0 on the north edge, two MX below"
+    check "history channel" [near $channel $spec_channel 10.0] [format "%.2f um" $channel]
+    check "history rows clear keep-out" [expr {$keep_x_low - $row_east >= $spec_keep_out_clear - 0.01}] \
+        [format "%.2f um west of the keep-out" [expr {$keep_x_low - $row_east}]]
+} else {
+    check "history rows" 0 "[llength $top_row] on the north edge facing south, [llength $bottom_row] facing north"
+}
+
+# Every SRAM supply pin on a supply net
+set open_supplies {}
+foreach inst $srams {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+check "SRAM supplies" [expr {[llength $open_supplies] == 0}] \
+    [expr {[llength $open_supplies] ? "open: $open_supplies" : "VDD!, VDDARRAY! and VSS! connected"}]
+
+# Every cell's supply pins on a supply net
+set unsupplied {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
+            lappend unsupplied [$inst getName]
+            break
+        }
+    }
+}
+check "cell supplies" [expr {[llength $unsupplied] == 0}] \
+    [expr {[llength $unsupplied] ? "[llength $unsupplied] cells open: [lrange $unsupplied 0 3]" : "every cell on VDD and VSS"}]
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+proc expand_pins {words} {
+    set pins {}
+    foreach word $words {
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> bus first last]} {
+            set step [expr {$last >= $first ? 1 : -1}]
+            for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+                lappend pins "$bus\[$bit\]"
+            }
+        } else {
+            lappend pins $word
+        }
+    }
+    return $pins
+}
+set pin_edge  [dict create]
+set pin_group [dict create]
+set group_pins [dict create]
+set handle [open constraints/pin_order.txt]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    foreach pin [expand_pins [lrange $words 2 end]] {
+        dict set pin_edge $pin [lindex $words 0]
+        dict set pin_group $pin [lindex $words 1]
+        dict lappend group_pins [lindex $words 1] $pin
+    }
+}
+close $handle
+
+# Each pin on its edge and layer, clear of the SRAMs and the keep-out
+set misplaced {}
+set wrong_layer {}
+set covered {}
+set unlisted {}
+set pin_along [dict create]
+set sram_boxes [lmap inst $srams {box_of [$inst getBBox]}]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [string map {\\ ""} [$bterm getName]]
+    if {![dict exists $pin_edge $name]} {
+        lappend unlisted $name
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lassign [box_of $box] x_low y_low x_high y_high
+            set x [expr {($x_low + $x_high) / 2}]
+            set y [expr {($y_low + $y_high) / 2}]
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni $spec_pin_layers} {
+                lappend wrong_layer "$name $layer"
+            }
+            switch [dict get $pin_edge $name] {
+                north {set on_edge [near $y_high [microns [$die yMax]]]; set along $x}
+                south {set on_edge [near $y_low [microns [$die yMin]]]; set along $x}
+                west  {set on_edge [near $x_low [microns [$die xMin]]]; set along [expr {-$y}]}
+                default {set on_edge 0; set along 0}
+            }
+            if {!$on_edge} {
+                lappend misplaced "$name ([format %.1f $x] [format %.1f $y])"
+            }
+            dict set pin_along $name $along
+            # A pin within 1 um of an SRAM's edge lies on a segment that it covers.
+            foreach sram $sram_boxes {
+                lassign $sram s_x_low s_y_low s_x_high s_y_high
+                if {$x > $s_x_low - 1 && $x < $s_x_high + 1 && $y > $s_y_low - 1 && $y < $s_y_high + 1} {
+                    lappend covered $name
+                }
+            }
+            if {[overlaps [list [expr {$x - 1}] [expr {$y - 1}] [expr {$x + 1}] [expr {$y + 1}]] $keep_out]} {
+                lappend covered $name
+            }
+        }
+    }
+}
+check "pins listed" [expr {[llength $unlisted] == 0}] \
+    [expr {[llength $unlisted] ? "not in pin_order.txt: [lrange $unlisted 0 5]" : "[dict size $pin_edge] pins"}]
+check "pin edges" [expr {[llength $misplaced] == 0}] \
+    [expr {[llength $misplaced] ? "[llength $misplaced] off their edge: [lrange $misplaced 0 3]" : "north, west and south as listed, none east"}]
+check "pin layers" [expr {[llength $wrong_layer] == 0}] \
+    [expr {[llength $wrong_layer] ? "[lrange $wrong_layer 0 3]" : "Metal2 to Metal5"}]
+check "pins clear of SRAMs" [expr {[llength $covered] == 0}] \
+    [expr {[llength $covered] ? "[lrange $covered 0 3]" : "no pin on an SRAM's or the keep-out's edge"}]
+
+# Order within each group
+set out_of_order {}
+dict for {group pins} $group_pins {
+    set previous ""
+    foreach pin $pins {
+        if {![dict exists $pin_along $pin]} {
+            continue
+        }
+        set along [dict get $pin_along $pin]
+        if {$previous ne "" && $along <= $previous} {
+            lappend out_of_order "$group: $pin"
+        }
+        set previous $along
+    }
+}
+check "pin order" [expr {[llength $out_of_order] == 0}] \
+    [expr {[llength $out_of_order] ? "[lrange $out_of_order 0 3]" : "as in pin_order.txt"}]
+
+# Core clock between the SRAM rows and the keep-out
+if {[dict exists $pin_along clk_core] && [info exists row_east]} {
+    set x [dict get $pin_along clk_core]
+    check "clk_core entry" [expr {$x > $row_east && $x < $keep_x_low}] \
+        [format "x = %.2f um, gap %.2f to %.2f um" $x $row_east $keep_x_low]
+}
+
+# =============================================================================
+# Grid and layers
+# =============================================================================
+
+set on_top_metal2 0
+set top_metal1_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+                incr on_top_metal2
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend top_metal1_pins "[$net getName] [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+check "nothing on TopMetal2" [expr {$on_top_metal2 == 0}] "$on_top_metal2 grid shapes"
+set supply_pin_nets [lsort -unique [lmap entry $top_metal1_pins {
+    expr {[lindex $entry 1] eq "TopMetal1" ? [lindex $entry 0] : [continue]}}]]
+check "supply pins on TopMetal1" [expr {$supply_pin_nets eq {VDD VSS}}] "nets with TopMetal1 pins: $supply_pin_nets"
+
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        set layer [$shape getTechLayer]
+        if {[lsearch $layer_names [$layer getName]] > $top_level} {
+            incr high_wires
+        }
+    }
+}
+check "signal wires" [expr {$high_wires == 0}] "$high_wires shapes above $spec_top_layer"
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+# Every flop is a scan flop (the kit's sg13g2_sdf* cells).
+set plain_flops {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_df* $master]} {
+        lappend plain_flops [$inst getName]
+    } elseif {[string match sg13g2_sdf* $master]} {
+        incr scan_flops
+    }
+}
+check "scan flops" [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] \
+    [expr {[llength $plain_flops] ? "[llength $plain_flops] plain flops: [lrange $plain_flops 0 3]" : "$scan_flops scan flops, no plain flop"}]
+
+# Chains, once stitched: each from scan_in[i] to scan_out[i] in one clock domain
+proc clock_root {iterm} {
+    # Follows the clock back through buffers, inverters and clock gates.
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set next ""
+        foreach pin {A CLK} {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL"} {
+                set next $input
+                break
+            }
+        }
+        if {$next eq ""} {
+            return ""
+        }
+        set iterm $next
+    }
+    return ""
+}
+set stitched 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set enable [$inst findITerm SCE]
+    if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+        set stitched 1
+        break
+    }
+}
+if {!$stitched} {
+    check "scan chains" 1 "not stitched yet: chains are not checked at this stage"
+} else {
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        set net  [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+        set length 0
+        set domains {}
+        set ended 0
+        while {$net ne "NULL" && $length < 100000} {
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    set inst [$iterm getInst]
+                    incr length
+                    lappend domains [clock_root [$inst findITerm CLK]]
+                    set next [[$inst findITerm Q] getNet]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "scan_out\\\[$chain\\\]" || [$bterm getName] eq "scan_out\[$chain\]"} {
+                    set ended 1
+                }
+            }
+            if {$ended} {
+                break
+            }
+            set net $next
+        }
+        set domains [lsort -unique $domains]
+        check "scan chain $chain" [expr {$ended && $length > 0 && [llength $domains] == 1}] \
+            "$length flops, clocks {$domains}"
+    }
+}
+
+# =============================================================================
+# Verdict
+# =============================================================================
+
+if {$failures > 0} {
+    puts "check_floorplan: $failures checks failed"
+    exit 1
+}
+puts "check_floorplan: every check passed"
