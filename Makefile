@@ -131,7 +131,7 @@ $(BUILD)/8_final.odb: $(BUILD)/8_final.hash
 # Targets
 # =============================================================================
 
-.PHONY: synth synth-timing floorplan scan pdn place cts route final ci-flow cells early ci clean
+.PHONY: synth synth-timing floorplan scan pdn place cts route final ci-flow cells early ci signoff clean
 
 synth:        $(BUILD)/1_synth.v
 synth-timing: $(BUILD)/1_synth.timing
@@ -170,6 +170,10 @@ ci:
 	signoff run $(SIGNOFF_CONF) --only lock,design,bench -j $(THREADS)
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early EARLY_INPUT=$(BUILD)/5_place.odb
+
+# Every check on the final database
+signoff: final
+	signoff run $(SIGNOFF_CONF) -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD) build/cells $(EARLY_OUT)
