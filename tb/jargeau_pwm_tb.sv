@@ -579,6 +579,15 @@ module jargeau_pwm_tb;
         $readmemh("tests/cases/hb_default_coeffs.hex", case_coefficients);
     endfunction
 
+    // A set with the newest pair alone at 1.0: y[2n] = x[n] + x[n-63], y[2n+1] = 0.
+    // A sample reaches the outputs within a frame instead of 31.5 frames.
+    function automatic void load_short_coefficients();
+        for (int j = 0; j < COEF_WORDS; j++) begin
+            case_coefficients[j] = '0;
+        end
+        case_coefficients[0] = 32'h0001_0000;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Tests
     // ------------------------------------------------------------------------
@@ -792,14 +801,15 @@ module jargeau_pwm_tb;
         mute_rail   = group + 2;
         watchdog_us = stop_clock ? 900.0 : 850.0;
 
-        // Nominal 80/160; the gain rail steps to 0.75 (1.5 nominal), the mute rail to 0.2 (40% of nominal)
+        // Nominal 80/160; the gain rail steps to 0.8125 (1.625 nominal, clamped to 1.5),
+        // the mute rail to 0.2 (40% of nominal)
         for (int r = 0; r < RAILS; r++) begin
             u_rail.set_density(r, 80, 160);
             expected_rails[r] = RAIL_NOMINAL;
         end
-        u_rail.set_density(gain_rail, 120, 160);
+        u_rail.set_density(gain_rail, 130, 160);
         u_rail.set_density(mute_rail, 32, 160);
-        expected_rails[gain_rail] = 24576;
+        expected_rails[gain_rail] = 26624;
         expected_rails[mute_rail] = 6554;
 
         // Channel pairs fed alike: a stepped channel against one of a nominal rail
@@ -1149,7 +1159,9 @@ module jargeau_pwm_tb;
     // rail_reset: bit-exact across a rail reset in mid-traffic
     // ------------------------------------------------------------------------
 
-    localparam int RAIL_RESET_FRAME = 26;
+    // The rail reset falls where the case's audio has passed the half-band
+    // (31.5 frames late), so that a change of gain would show in the positions
+    localparam int RAIL_RESET_FRAME = 58;
 
     task automatic test_rail_reset();
         longint      last_cycle;
@@ -1216,16 +1228,20 @@ module jargeau_pwm_tb;
               status[STATUS_RAIL_STALE +: 4] == 4'hF);
         check_rails("R8", expected_rails, 0);
 
-        // Fresh with the 67th or 68th word: 351 to 360 us
+        // Rail 0 fresh with the 67th or 68th word: 351 to 360 us; the other rails follow
         wait_cycle(released + 66 * 704);
         do begin
             read_status(status);
-        end while (status[STATUS_RAIL_STALE +: 4] != 4'h0 && frame_cycle_now() < released + 70 * 704);
-        fresh = frame_cycle_now() - released;
-        check("R8", $sformatf("rails fresh %0.1f us after the rail reset, 351 to 360 us expected",
+        end while (status[STATUS_RAIL_STALE] && frame_cycle_now() < released + 70 * 704);
+        fresh = u_axi.complete_cycle - origin_cycle - released;
+        check("R8", $sformatf("rail 0 fresh %0.1f us after the rail reset, 351 to 360 us expected",
                               real'(fresh) * core_period_ns / 1000.0),
-              status[STATUS_RAIL_STALE +: 4] == 4'h0 && real'(fresh) * core_period_ns >= 349000.0
-              && real'(fresh) * core_period_ns <= 362000.0);
+              !status[STATUS_RAIL_STALE] && real'(fresh) * core_period_ns >= 350000.0
+              && real'(fresh) * core_period_ns <= 361000.0);
+        do begin
+            read_status(status);
+        end while (status[STATUS_RAIL_STALE +: 4] != 4'h0 && frame_cycle_now() < released + 72 * 704);
+        check("R8", $sformatf("every rail fresh again (STATUS 0x%03h)", status[11:0]), status[STATUS_RAIL_STALE +: 4] == 4'h0);
         check_rails("R8", expected_rails, 0);
 
         wait_cycle(last_cycle);
@@ -1264,6 +1280,13 @@ module jargeau_pwm_tb;
 
         // Page 0 holds the default set too, so either page keeps the outputs defined
         load_coefficients(0);
+
+        // Audio three frames ahead: the FIFO fills and ready falls until the next hand-over
+        for (int f = 0; f < 3; f++) begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                u_audio.send(3'(c), sine_sample(c, f), 0);
+            end
+        end
 
         // Register map
         u_axi.read_expect(ADDR_UNMAPPED, 32'h0, '1, SLVERR);
@@ -1411,6 +1434,9 @@ module jargeau_pwm_tb;
         finish_swap(1);
         u_axi.read_expect(ADDR_COEF + 12'(4 * (128 + 60)), 32'h0000_0BAD, 32'h0003_FFFF, OKAY);
 
+        check("R6", $sformatf("audio three frames ahead: %0d words accepted, none lost, %0d frames handed over",
+                              u_audio.accepted_words, u_audio.frames_handed),
+              u_audio.accepted_words == 24 && u_audio.frames_handed == 3);
         check_counters("R6");
         check("R7", $sformatf("window responses %0d, longest %0d configuration cycles; register responses %0d",
                               u_axi_check.window_responses, u_axi_check.longest_window, u_axi_check.register_responses),
@@ -1433,10 +1459,10 @@ module jargeau_pwm_tb;
         real         worst;
         longint      start;
 
-        watchdog_us = 1200.0;
+        watchdog_us = 500.0;
         power_up();
         u_pwm.exit_check = 1;
-        load_default_coefficients();
+        load_short_coefficients();
         zero_tables();
 
         // Channels c and c + 4 get the same samples and must stay equal
@@ -1477,20 +1503,20 @@ module jargeau_pwm_tb;
         end
         configure(1);
 
-        // +FS at the outputs: leg A near 75%, leg B near 25%
-        wait_cycle(41 * FRAME_CYCLES);
+        // +FS at the outputs; with every odd half-band output 0 the legs average 62.5% and 37.5%
+        wait_cycle(9 * FRAME_CYCLES);
         u_pwm.start_duty();
-        wait_cycle(43 * FRAME_CYCLES);
+        wait_cycle(11 * FRAME_CYCLES);
         u_pwm.stop_duty();
         for (int c = 0; c < CHANNELS; c++) begin
             check("R6", $sformatf("channel %0d at +FS: leg A %0.4f, leg B %0.4f", c, u_pwm.duty(2 * c), u_pwm.duty(2 * c + 1)),
-                  u_pwm.duty(2 * c) > 0.70 && u_pwm.duty(2 * c + 1) < 0.30);
+                  u_pwm.duty(2 * c) > 0.6 && u_pwm.duty(2 * c + 1) < 0.4);
         end
 
         // The stream stopped on +FS: after one repeated frame the block feeds zero
-        wait_cycle(50 * FRAME_CYCLES);
+        wait_cycle(15 * FRAME_CYCLES);
         u_pwm.start_duty();
-        wait_cycle(52 * FRAME_CYCLES);
+        wait_cycle(17 * FRAME_CYCLES);
         u_pwm.stop_duty();
         worst = 0.0;
         for (int i = 0; i < OUTPUTS; i++) begin

@@ -42,7 +42,7 @@ module jp_tb_pwm_checker (
     bit          exact_enabled;
     longint      case_first_half;
     longint      case_halves;
-    logic [9:0]  case_position [0:65535];
+    logic [9:0]  case_position [0:262143];
 
     // Longest run without a level change at a running output (0: not checked)
     int          activity_limit;
