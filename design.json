@@ -12,6 +12,9 @@
     "rtl/jp_hb_multiply.sv",
     "rtl/jp_hb_mac.sv",
     "rtl/jp_halfband.sv",
+    "rtl/jp_fw_csa_tree.sv",
+    "rtl/jp_fw_mac.sv",
+    "rtl/jp_fw_window.sv",
     "rtl/jp_farrow.sv",
     "rtl/jp_noise_shaper.sv",
     "rtl/jp_rail_cic.sv",
