@@ -35,7 +35,7 @@ LSB_STEPS = 2.0 ** -ns.STATE_FRACTION
 # Largest two-term shift considered
 MAX_SHIFT = 24
 
-# Spectrum: 32 ms record, 1 kHz on bin 32, one sub-frame millisecond to settle
+# Spectrum: 32 ms record with 1 kHz on bin 32, after 1 ms to settle
 RECORD = 4224 * 32
 SETTLE = 4224
 TONE_BIN = 32
@@ -399,7 +399,7 @@ def main():
     inputs = np.array([sine(amplitude, frequency, SETTLE + RECORD) for _, amplitude in levels])
     run = run_loop(inputs)
     print(f"In-band SNR, {frequency:.0f} Hz sine, 20 Hz to 20 kHz, Blackman-Harris window")
-    print("level        amplitude (steps)  dBFS     SNR (dB)  linear prediction (dB)")
+    print("level        amplitude (steps)  dBFS     SNR (dB)  white-noise prediction (dB)")
     for (name, amplitude), duty in zip(levels, run["duty"]):
         print(f"{name:12s} {amplitude:17.3f}  {dbfs(amplitude):6.2f}   {in_band_snr(duty[SETTLE:]):7.1f}"
               f"   {predicted_snr(amplitude, zeros, poles):7.1f}")

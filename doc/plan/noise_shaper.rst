@@ -225,34 +225,44 @@ The outputs are registered, and ``ns_valid`` is high in cycle F + 2 with
 ``ns_chan`` = ``fw_chan`` of cycle F. That is within the 28 cycles of
 section 1.3.
 
-====== ============================== ==============================================
-Cycle  Register loaded at the end     Logic in front of it
-====== ============================== ==============================================
-F      u, channel, x4 of the channel  state read by ``fw_chan``
-F + 1  y, clip, u; the outputs        26-bit carry chain, clamp, indices
-F + 2  d, x1 to x4, count             11-bit carry chain and saturation, state read
-F + 3  x1', x3'                       six-row carry-save sum, 26-bit carry chain,
-                                      saturation
-F + 4  state and count of the channel five-row carry-save sum, 26-bit carry chain,
-                                      saturation, clear
-====== ============================== ==============================================
+========= ============================== ==============================================
+Cycle     Register loaded at the end     Logic in front of it
+========= ============================== ==============================================
+F         u, channel                     none
+F + 1     the outputs, y, u, clip count  x4 from the ring, 26-bit carry chain, clamp,
+                                         indices, count and live flag
+F + 2     d, live flag, new count        11-bit carry chain and saturation
+F + 3     ring position 31: x3'          7-row carry-save sum, 26-bit carry chain,
+                                         saturation
+F + 4     ring position 31: x4'          the same sum, with x3' from position 31
+F + 5     ring position 31: x1'          the same sum
+F + 6     ring position 31: x2'          the same sum, with x1' from position 31
+========= ============================== ==============================================
 
-The state of a channel is read in cycles F and F + 2 and written at the end
-of F + 4. Its next update comes 32 cycles later, so no update reads a state
-that is still being computed. Updates of different channels overlap, one
-entering every 4 cycles.
+One carry-save sum and carry chain computes the four integrators, one per
+cycle, so it serves a new channel every 4 cycles. The rows of the four
+cycles are those of section 5.4.2, selected by the cycle.
 
-Storage. The states and the count of the eight channels are held in
-registers (106 bits per channel) with a write enable per channel. A flag per
-channel marks a channel whose state is zero. A core reset clears the eight
-flags, and the clear after 64 clipped updates clears the channel's flag. A
-read of a channel whose flag is clear gives zero for every state and the
-count, and every write sets the flag again. This replaces a reset of the
-848 state bits.
+Storage. The states are held in a ring of 32 positions of 27 bits that
+moves by one position every cycle, so it turns once per sub-frame. Each
+channel owns four consecutive positions, holding x3, x4, x1 and x2 in that
+order. In cycle F + 3 + j position 0 holds piece j of the channel, and its
+new value enters at position 31. Every other position goes round unchanged.
+The reads are from fixed positions (x4 at position 3 in cycle F + 1, and
+positions 0, 1, 3 and 31 in cycles F + 3 to F + 6), so no read needs a
+multiplexer. Bits 26:25 of the four pieces hold the live flag and the clip
+count: {live, count[5]}, count[4:3], count[2:1] and {count[0], 0}.
 
-Reset. A core reset clears the loop state and count of every channel and
-the pipeline's valid bits, so ``ns_valid`` is low until 2 cycles after the
-first ``fw_valid``. ``fw_valid`` high in the first cycle after the reset is
+The positions of a channel are fixed relative to its slot, so the unit
+relies on ``fw_valid`` every 4 cycles in channel order, as ``jp_farrow``
+drives it (section 5.3). An assertion checks that order.
+
+Reset. A core reset clears bit 26 of the 32 positions, which holds the
+live flag of every channel, and the pipeline's valid bits. A channel whose
+live flag is clear reads as zero for every state and the count, and its
+next update writes the flag again. The clear after 64 clipped updates
+writes the flag as 0. ``ns_valid`` is low until 2 cycles after the first
+``fw_valid``, and ``fw_valid`` high in the first cycle after the reset is
 taken.
 
 Ports. The ports of ``jp_noise_shaper`` are listed below.
@@ -276,3 +286,24 @@ Model. ``jp_model.noise_shaper.NoiseShaper`` holds the state of the eight
 channels. Its method ``step(chan, u)`` performs one update and returns
 (y, index_a, index_b). The function ``update`` holds the arithmetic of one
 update on integers or numpy arrays, and ``ns_design.py`` runs it.
+
+Verification. ``tests/unit/run_noise_shaper.sh`` runs the unit under
+Verilator (or Icarus, four-state) and compares every output with the model,
+bit for bit, in duty, both indices, channel and cycle. The run covers 4000
+updates of each channel: random inputs within +/-L, a 20 kHz sine at L, DC
+steps that include +/-L and the s25 extremes, random full-range s25 input,
+multiples of 2^20 and their neighbours (the index edges), the 12 kHz tone
+of 1.41 FS, a ramp over the whole s25 range, and a square wave of the s25
+extremes with a half period of 288 updates that clips 230 updates and
+clears its channel 3 times. It starts in the first cycle after reset and has
+a second reset in mid-traffic, two cycles after an input. It compares 31996
+outputs and passes under both simulators.
+
+Synthesis. The unit alone, synthesized with the commands of
+``flow/1_synth.tcl``, has 4,451 cells without ABC's 78 buffers, 977 of them
+flops. OpenSTA at the slow corner (1.08 V, 125 C) with ideal clocks, no
+wires, 0.22 ns uncertainty and 5% derates gives a worst slack of 0.835 ns.
+That path is the integrator stage, from the register of d and the live
+flag through the carry-save sum, carry chain and saturation to ring
+position 31 (6.15 ns).
+

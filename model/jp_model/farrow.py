@@ -14,15 +14,16 @@ SECOND_SCALE = 132
 FIRST_SCALE = 1936
 DIVISOR = 511104
 
-# Division by 511104: (H0 >>> 16) x R, rounded at bit 28
-PRODUCT_SHIFT = 16
+# Division by 511104: H0 x R / 2^44 with R = 34419973 in ten signed digits,
+# each term H0 >>> (36 - digit) on a grid of 2^-8 output units
 RECIPROCAL = 34419973
-RECIPROCAL_SHIFT = 28
 RECIPROCAL_DIGITS = ((1, 25), (1, 20), (-1, 18), (1, 16), (1, 14),
                      (-1, 12), (1, 10), (1, 8), (1, 2), (1, 0))
+TERM_SHIFT = 36
+GRID_BITS = 8
 
 # Word widths (signed), checked on every output
-WIDTHS = {"e": 26, "C3": 28, "T": 27, "M": 29, "H2": 35, "H1": 40, "H0": 45}
+WIDTHS = {"e": 26, "C3": 28, "T": 27, "M": 29, "H2": 35, "H1": 40, "H0": 45, "S": 35}
 
 
 def fits(value, bits):
@@ -58,10 +59,16 @@ def interpolate(window, k):
     assert fits(h2, WIDTHS["H2"]) and fits(h1, WIDTHS["H1"]) and fits(h0, WIDTHS["H0"])
 
     # z = p1 + H0 / 511104, rounded
-    total = (h0 >> PRODUCT_SHIFT) * RECIPROCAL + (window[1] << RECIPROCAL_SHIFT) \
-        + (1 << (RECIPROCAL_SHIFT - 1))
-    z = total >> RECIPROCAL_SHIFT
+    total = scaled_sum(h0, window[1])
+    assert fits(total, WIDTHS["S"])
+    z = total >> GRID_BITS
     return max(-OUTPUT_LIMIT, min(OUTPUT_LIMIT, z))
+
+
+def scaled_sum(h0, p1):
+    """S = sum of sign x (H0 >>> (36 - digit)) + p1 2^8 + 2^7, so that z' = S >>> 8."""
+    total = sum(sign * (h0 >> (TERM_SHIFT - digit)) for sign, digit in RECIPROCAL_DIGITS)
+    return total + (p1 << GRID_BITS) + (1 << (GRID_BITS - 1))
 
 
 class Farrow:
