@@ -105,7 +105,8 @@ every register.
 ~~~~~~~~~~~~~~
 
 The output of channel c at T = 32 sf + 4c passes the registers below. Each
-stage holds at most one carry-save tree or one carry chain. The schedule is
+stage of a multiplier, and of the division, holds one carry-save tree or one
+carry chain. The schedule is
 fixed, so ``fw_valid`` = (frame_cyc mod 4 = 0) and ``fw_chan`` =
 frame_cyc[4:2] are decoded from ``frame_cyc`` directly, and only ``fw_data``
 is a register of this unit.
@@ -118,7 +119,7 @@ T - 13 e0, e1, e2, p1, k              head window, fill mask, three 26-bit
 T - 12 C3, T, M, p1, k                carry-save sums of 3 to 4 rows, carry chains
 T - 11 step 1 sum and carry           6 partial-product rows of C3 k, 2 rows of 132 T
 T - 10 H2                             35-bit carry chain
-T - 8  step 2 sum and carry           6 rows of H2 k, 3 rows of 1936 M
+T - 8  step 2 sum and carry           6 rows of H2 k, 3 rows of 1936 M, 2^7
 T - 7  H1                             40-bit carry chain
 T - 5  step 3 sum and carry           6 rows of H1 k
 T - 4  H0                             45-bit carry chain
