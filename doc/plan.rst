@@ -184,7 +184,9 @@ one handed over at frame_cyc = 0 of frame n.
 The Farrow window of a channel after the push of ``y[q]`` is
 ``(y[q-3], y[q-2], y[q-1], y[q])``. The push of ``y[2n]`` at frame_cyc = 1344
 of frame n serves sub-frames 44 to 87 of frame n, and the push of
-``y[2n+1]`` at frame_cyc = 2752 serves sub-frames 0 to 43 of frame n+1. The
+``y[2n+1]`` at frame_cyc = 2752 serves sub-frames 0 to 43 of frame n+1.
+The window registers of channel c take the push at 1363 + 4c and
+2771 + 4c, right after their last old read (section 5.3). The
 Farrow output of sub-frame ``sf`` interpolates between ``y[q-2]`` and
 ``y[q-1]`` at mu = k/44.
 
@@ -202,7 +204,7 @@ Signal              Format     Meaning
 =================== ========== ======================================================
 audio sample        s24        full scale (FS) = 2^23
 half-band output    s25        FS = 2^23, saturated to +/-(2^24 - 1) (one guard bit)
-Farrow output       s25        FS = 2^23, saturated to +/-(2^24 - 1)
+Farrow output       s25        FS = 2^23, saturated to +/-L, L = 15728640
 shaper input        s25        1 duty step = 2^16 units, so FS = 128 steps
 quantized duty y    s10        -256 to +256 steps (513 levels)
 leg duty T          u10        0 to 512 fine steps per half-carrier
@@ -212,10 +214,10 @@ dead-time offset    s16        fine steps (1/16 core cycle)
 =================== ========== ======================================================
 
 Full scale maps to a duty amplitude of 128 steps of 256, so a full-scale
-sine moves leg A between 25% and 75%. The saturation limit of 2 FS gives
-256 steps, which is where the loop reaches the quantizer's end; the
-noise-shaper design (section 5.4) states the largest input at which the loop
-is shown stable and how the saturation limit is chosen below it.
+sine moves leg A between 25% and 75%. The Farrow output is saturated to
+L = 240 steps (1.875 FS), below the 255.3 steps up to which the noise shaper
+is proved free of clipping (section 5.4). The clipped tone of 1.41 FS
+(181 steps) passes unsaturated.
 
 5. Units
 ========
