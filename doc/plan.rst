@@ -279,3 +279,5 @@ scan_out            out   8       shift      chain outputs
 =================== ===== ======= ========== ===============================================
 
 Channel c uses rail c/2 (integer division).
+
+.. include:: plan/model.rst
