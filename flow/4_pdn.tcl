@@ -21,10 +21,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # =============================================================================
 
 # Metal1 rails on every row, fed by TopMetal1 stripes through stacked vias.
-# The TopMetal1 stripes are the block's supply pins. The stack binds the
+# The TopMetal1 stripes are the block's supply pins. The stacks bind the
 # drop: the kit gives Via1 to Via4 20 ohm a cut, so a stack of five cuts a
-# level is about 18 ohm. At a 75.6 um pitch the placed design dropped 6.9%
-# in its densest rows, at 37.8 um 2.6% (default activity, typical corner).
+# level is about 18 ohm. Fed on every stripe, the placed design dropped
+# 2.0% at a 75.6 um pitch and 0.8% at 37.8 um (default activity, typical
+# corner), which leaves most of the 3% to the chip's grid above.
 set rail_width      0.44
 set top_width       2.2
 set top_pitch       37.8

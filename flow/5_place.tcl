@@ -12,6 +12,14 @@ set block      [ord::get_db_block]
 set report_dir [file dirname $::env(OUT)]/reports
 file mkdir $report_dir
 
+# Input from the grid stage: scan flops only, and a grid to place against
+set plain_flops [llength [get_cells -filter "ref_name =~ sg13g2_df*"]]
+set supply_net  [$block findNet VDD]
+set grid_shapes [expr {$supply_net eq "NULL" ? 0 : [llength [$supply_net getSWires]]}]
+if {$plain_flops > 0 || $grid_shapes == 0} {
+    error "5_place: $::env(IN) holds $plain_flops plain flops and $grid_shapes grid shapes on VDD"
+}
+
 # Constraints of the functional mode
 # Placement is judged in the mode that sign-off times at the core period.
 # The scan enable and scan data pins stay open until the chains are
@@ -33,9 +41,10 @@ set_routing_layers -signal Metal2-$signal_layer_top -clock Metal2-$signal_layer_
 # Global placement
 # =============================================================================
 
-# Timing-driven placement leaves the slow corner 0.6 ns better than plain
-# placement after the same repair, for 5 minutes more. Routability-driven
-# placement is not used: the global route overflowed nowhere without it.
+# Timing-driven placement met the slow corner with 0.10 ns to spare, where
+# plain placement missed it by 0.50 ns after the same repair and took longer
+# in all. Routability-driven placement is not used: it added 4 minutes, and
+# the global route overflowed nowhere without it.
 # The target density keeps each unit's cells together while leaving room
 # for repair buffers.
 set placement_density 0.60
@@ -135,4 +144,4 @@ close $channel
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-tee -file $report_dir/5_place_congestion.rpt global_route -allow_congestion -verbose
+tee -file $report_dir/5_place_congestion.rpt {global_route -allow_congestion -verbose}

@@ -56,20 +56,40 @@ check "flow top signal layer" [expr {$signal_layer_top eq $spec_top_layer}] \
     "settings.tcl: $signal_layer_top, target $spec_top_layer"
 
 # Routing layers named by the flow scripts
+# A layer written as a variable is looked up in the script's own set
+# commands, then in flow/settings.tcl.
+proc resolve_layer {word text} {
+    for {set depth 0} {$depth < 8 && [regexp {^\$\{?(\w+)\}?$} $word -> name]} {incr depth} {
+        if {[regexp -line "^\\s*set\\s+$name\\s+(\\S+)" $text -> value]} {
+            set word $value
+        } elseif {[info exists ::$name]} {
+            set word [set ::$name]
+        } else {
+            break
+        }
+    }
+    return $word
+}
 set layer_names [lmap layer [$tech getLayers] {$layer getName}]
 set top_level   [lsearch $layer_names $spec_top_layer]
 set too_high {}
 foreach file [glob -nocomplain flow/*.tcl] {
     set handle [open $file]
-    foreach line [split [read $handle] \n] {
-        foreach {-> upper} [regexp -all -inline {\-(?:signal|clock)\s+\S+-(\S+)} $line] {
-            set upper [string map [list {$signal_layer_top} $signal_layer_top] $upper]
-            if {[lsearch $layer_names $upper] < 0 || [lsearch $layer_names $upper] > $top_level} {
-                lappend too_high "[file tail $file]: $upper"
-            }
+    set text [read $handle]
+    close $handle
+    set uppers {}
+    foreach {-> upper} [regexp -all -inline {\-(?:signal|clock)\s+\S+?-(\$?\{?\w+\}?)} $text] {
+        lappend uppers $upper
+    }
+    foreach {-> upper} [regexp -all -inline {\-top_routing_layer\s+(\$?\{?\w+\}?)} $text] {
+        lappend uppers $upper
+    }
+    foreach upper $uppers {
+        set layer [resolve_layer $upper $text]
+        if {[lsearch $layer_names $layer] < 0 || [lsearch $layer_names $layer] > $top_level} {
+            lappend too_high "[file tail $file]: $upper = $layer"
         }
     }
-    close $handle
 }
 check "flow routing layers" [expr {[llength $too_high] == 0}] \
     [expr {[llength $too_high] ? "above $spec_top_layer: $too_high" : "signals up to $spec_top_layer"}]
