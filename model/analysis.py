@@ -46,6 +46,7 @@ RAIL_HIGH = 18022
 
 # Rail words whose reciprocals lie within a few codes of 1.0
 NEAR_NOMINAL = (16383, 16386, 16390, 16400)
+SNR_RAILS = (RAIL_NOMINAL, RAIL_LOW, RAIL_HIGH) + NEAR_NOMINAL
 
 # Stress runs
 STRESS_FRAMES = 200
@@ -59,11 +60,33 @@ FINE_PER_CYCLE = 16
 
 
 class CorrectWithoutFeedback(Correct):
-    """Correction with plain rounding: the remainder is dropped in every slot."""
+    """Correction with plain rounding: one half instead of the remainders."""
 
-    def gain(self, chan, duty, recip, mute):
-        self.remainder[chan] = 1 << (REMAINDER_BITS - 1)
-        return super().gain(chan, duty, recip, mute)
+    def feedback(self, chan):
+        return 1 << (REMAINDER_BITS - 1)
+
+
+class CorrectFirstOrder(Correct):
+    """Error feedback of the newest remainder alone, shaped by 1 - z^-1."""
+
+    def feedback(self, chan):
+        return self.remainders[chan][0]
+
+
+class CorrectSecondOrder(Correct):
+    """Error feedback 2 e1 - e2, shaped by (1 - z^-1)^2."""
+
+    def feedback(self, chan):
+        newest, older, _ = self.remainders[chan]
+        return 2 * newest - older
+
+
+# Error feedback variants compared with the model's own, on the same duty
+FEEDBACK_VARIANTS = (
+    ("second order", CorrectSecondOrder),
+    ("first order", CorrectFirstOrder),
+    ("none", CorrectWithoutFeedback),
+)
 
 
 class RecordingShaper(NoiseShaper):
@@ -138,23 +161,30 @@ def run_one_channel(frames, rail_word, correct=None, shaper=None, channel=0):
     return model.run(frames, channels=[channel])
 
 
+def scaled_duties(correct, duty, recip):
+    """Scaled duty y' of one channel for every duty of a run."""
+    return np.array([correct.gain(0, int(value), recip, 0) for value in duty], dtype=np.int64)
+
+
 def snr_figures(record_frames):
-    """In-band SNR of the 1 kHz tone at the shaper output and after the correction."""
+    """In-band SNR of the 1 kHz tone at the shaper output and after the correction.
+
+    Each rail word runs through the chain with the model's error feedback;
+    the variants are applied to the same duty sequence, with the model's
+    own feedback checked against the chain first.
+    """
     # One more frame, so that the positions of the last rows exist
     frames = tone_frames(SETTLE_FRAMES + record_frames + 1)
     first = chain.SUB_FRAMES * SETTLE_FRAMES
     rows = slice(first, first + chain.SUB_FRAMES * record_frames)
-    runs = [(rail_word, feedback) for rail_word in (RAIL_NOMINAL, RAIL_LOW, RAIL_HIGH)
-            for feedback in (True, False)]
-    runs += [(rail_word, True) for rail_word in NEAR_NOMINAL]
 
+    shaper_db = None
     figures = []
-    for rail_word, feedback in runs:
-        correct = Correct() if feedback else CorrectWithoutFeedback()
-        result = run_one_channel(frames, rail_word, correct)
-        if not figures:
-            figures.append(("noise-shaper output (duty y)", in_band_snr_db(result.duty[rows, 0],
-                                                                         UPDATE_RATE_HZ)))
+    for rail_word in SNR_RAILS:
+        result = run_one_channel(frames, rail_word)
+        duty = result.duty[:, 0]
+        if shaper_db is None:
+            shaper_db = in_band_snr_db(duty[rows], UPDATE_RATE_HZ)
 
         # Differential duty 2 y' of the two legs, one value per half-carrier
         high = chain.high_steps(result.positions[rows.start + chain.HALF_DELAY:
@@ -162,17 +192,21 @@ def snr_figures(record_frames):
                                 rows.start + chain.HALF_DELAY)
         differential = high[:, 0] - high[:, 1]
 
-        # At gain 16383/16384 plain rounding leaves y unchanged, so the
-        # legs must carry exactly 2 y, two sub-frames after the shaper.
-        if rail_word == RAIL_NOMINAL and not feedback:
-            assert np.array_equal(differential, 2 * result.duty[rows, 0]), \
-                "chain: leg duties do not follow the shaper output"
-
         recip, _ = rail.recip(rail_word)
-        label = (f"after correction, rail {rail_word} ({100.0 * rail_word / RAIL_NOMINAL:.1f}%, "
-                 f"reciprocal {recip}), {'with' if feedback else 'without'} error feedback")
-        figures.append((label, in_band_snr_db(differential, UPDATE_RATE_HZ)))
-    return figures
+        scaled = scaled_duties(Correct(), duty, recip)
+        assert np.array_equal(differential, 2 * scaled[rows]), \
+            "chain: leg duties do not follow the scaled duty"
+
+        # Distance of y' from the exact product y R / 2^14, in duty steps
+        exact = duty[rows] * recip / float(1 << REMAINDER_BITS)
+        snr_db = {"third order": in_band_snr_db(differential, UPDATE_RATE_HZ)}
+        distance = {"third order": np.abs(scaled[rows] - exact).max()}
+        for name, variant in FEEDBACK_VARIANTS:
+            scaled = scaled_duties(variant(), duty, recip)
+            snr_db[name] = in_band_snr_db(2 * scaled[rows], UPDATE_RATE_HZ)
+            distance[name] = np.abs(scaled[rows] - exact).max()
+        figures.append((rail_word, recip, snr_db, distance))
+    return shaper_db, figures
 
 
 def stress_figures(stress_frames):
@@ -286,8 +320,15 @@ def main():
 
     print(f"In-band SNR, {TONE_HZ / 1e3:.0f} kHz at {TONE_DBFS:.0f} dBFS, 20 Hz to 20 kHz, "
           f"{arguments.frames} frames")
-    for name, value in snr_figures(arguments.frames):
-        print(f"  {name:84s} {value:6.1f} dB")
+    shaper_db, figures = snr_figures(arguments.frames)
+    print(f"  noise-shaper output (duty y) {shaper_db:6.1f} dB")
+    names = ["third order"] + [name for name, _ in FEEDBACK_VARIANTS]
+    print("  after correction, SNR in dB by error feedback, and largest |y' - y R / 2^14| in steps")
+    print(f"  {'rail word':>10s} {'recip':>6s} " + " ".join(f"{name:>13s}" for name in names)
+          + " " + " ".join(f"{name:>13s}" for name in names))
+    for rail_word, recip, snr_db, distance in figures:
+        print(f"  {rail_word:10d} {recip:6d} " + " ".join(f"{snr_db[name]:13.1f}" for name in names)
+              + " " + " ".join(f"{distance[name]:13.3f}" for name in names))
 
     print(f"Stress runs, {STRESS_FRAMES} frames each, then {SETTLE_FRAMES} frames of silence")
     for name, values in stress_figures(STRESS_FRAMES):

@@ -23,7 +23,7 @@ of its cycle.
 Cycle (4c +)  Stage                   Operation
 ============= ======================= =====================================================
 0             operands                duty and table indices of channel c
-1             gain tree               y x reciprocal + remainder in carry-save form; both
+1             gain tree               y x reciprocal + feedback in carry-save form; both
                                       dead-time tables read at {c, index}
 2             rounding                carry chain; scaled duty y' and the new remainder;
                                       table words registered
@@ -61,24 +61,68 @@ rises when sf + 1 is even, so the offsets stage takes the direction from
 frame_cyc[5] (1 for a rising half).
 
 5.6.2 Gain and error feedback
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With y the duty (s10), R the reciprocal register (u16, 1.0 = 16384) and e[c]
-the channel's remainder (u14), the rounding stage computes
+With y the duty (s10), R the reciprocal register (u16, 1.0 = 16384) and
+e1, e2 and e3 the channel's last three remainders (u14, e1 the newest), the
+rounding stage computes
 
-    total = y R + e[c],    y' = floor(total / 2^14),    e[c] = total mod 2^14.
+    total = y R + 3 e1 - 3 e2 + e3,    y' = floor(total / 2^14),    e = total mod 2^14.
 
-The remainder is the fraction that y' leaves out. Adding it to the channel's
-next product feeds the rounding error back, so the error is shaped by
-(1 - z^-1) and its mean is zero (design review R1). The remainder is updated
-in every slot, also while the rail is muted. If the rail's mute flag was set
-when its reciprocal loaded, y' = 0. Otherwise y' is clamped to -256 to +256.
+The new remainder e becomes e1 of the channel, and e1 and e2 move to e2 and
+e3. The rounding error of y' is -e / 2^14 steps. The feedback shapes it by
+(1 - z^-1)^3, so y' is y R / 2^14 plus the third difference of the rounding
+errors. Its mean is zero, and in band it leaves the SNR of the noise
+shaper unchanged to within 0.1 dB (design review R1). Before the clamp y' lies less than 4
+steps from y R / 2^14. The remainders are updated in every slot, also while
+the rail is muted or y' is clamped. They always lie in 0 to 16383, so the
+feedback term lies in -49152 to 65532 and cannot grow. If the rail's mute
+flag was set when its reciprocal loaded, y' = 0. Otherwise y' is clamped to
+-256 to +256.
 
-The product is formed in one carry-save tree of twelve rows of 25 bits:
-rows 0 to 8 for the bits of y, the inverted row and its +1 for the sign bit,
-and the remainder. The carry chain of the next stage gives total. The eight
-remainders sit in a rotating register that moves once per slot, so the
-remainder in its head always belongs to the channel in the gain tree.
+The order of the feedback was chosen with the chain model (section 7.4.2),
+a 1 kHz tone at -1 dBFS measured from 20 Hz to 20 kHz. The noise shaper
+alone gives 138.0 dB. The results after the correction are given below.
+
+=================== =========== =========== =========== =========== ===========
+Rail word           Reciprocal  No feedback First order Second      Third order
+                                                        order
+=================== =========== =========== =========== =========== ===========
+16384 (nominal)     16383       138.0 dB    88.6 dB     132.5 dB    138.0 dB
+16386               16381       138.0 dB    89.8 dB     134.2 dB    138.0 dB
+16400               16367       138.0 dB    105.6 dB    135.1 dB    138.0 dB
+14746 (90%)         18204       57.7 dB     105.1 dB    135.9 dB    138.0 dB
+18022 (110%)        14895       56.5 dB     100.9 dB    133.7 dB    138.0 dB
+=================== =========== =========== =========== =========== ===========
+
+First-order feedback (e1 alone) leaves 88.6 to 105.6 dB and is worst near
+the nominal rail. The reciprocal of 16384 is 16383 (section 5.5.3), so the remainder falls by y in every
+update and wraps at y / 16384 of the update rate, up to 29 kHz, and
+(1 - z^-1) leaves those wraps in band. Second-order feedback (2 e1 - e2)
+leaves 132.5 to 135.9 dB, so at the nominal rail its own in-band noise is
+about 2.5 times the shaper's. Third order is the lowest order that leaves the SNR of the shaper
+alone at every rail, and it is used. An exact reciprocal of 16384 at the
+nominal rail would cure that rail alone, and more remainder bits would gain
+nothing, because the remainder already holds every bit of y R below the
+duty step.
+
+The cost of the third order is out of band. It needs two more remainders
+per channel and four more rows in the gain tree. y' stays within 4 steps
+of y R / 2^14 instead of 1 (3.9 steps measured), and the noise gain at half
+the update rate is 8 instead of 2. A duty within 4 steps of +256 or -256 can
+therefore meet the clamp and the explicit codes of section 5.6.3 in some
+updates where first order would not. The clamp error is not fed back.
+
+The product and the feedback are formed in one carry-save tree of sixteen
+rows of 26 bits: rows 0 to 8 for the bits of y, the inverted row of the
+sign bit, e1, 2 e1, e3, the inverted rows of e2 and 2 e2 (14 bits each), and
+one constant row. The constant row is 2^26 - 49149, which completes the two
+inverted rows of e2 (their upper ones and their +1), plus 2^9 for a
+negative y, the +1 of the sign row. 26 bits hold total exactly for every
+duty of -256 to +256 and every reciprocal word. The carry chain of the next stage gives total.
+The remainders of the eight channels sit in a rotating register of eight
+42-bit entries that moves once per slot, so the entry in its head always
+belongs to the channel in the gain tree.
 
 5.6.3 Edge positions
 ~~~~~~~~~~~~~~~~~~~~
@@ -156,8 +200,8 @@ capture (8)             duty and indices of channel c  ``ns_valid`` with ``ns_ch
                         (20 bits)                      reset
 operands                duty and indices (20 bits)     frame_cyc mod 4 = 0
 reciprocal              register and mute (17 bits)    ``recip_load``, or reset
-gain tree               sum, carry and mute (51 bits)  frame_cyc mod 4 = 1
-rounding                remainders (112 bits), y'      frame_cyc mod 4 = 2, or reset
+gain tree               sum, carry and mute (53 bits)  frame_cyc mod 4 = 1
+rounding                remainders (336 bits), y'      frame_cyc mod 4 = 2, or reset
                         (10 bits)
 offsets                 positions and channel          frame_cyc mod 4 = 3
                         (23 bits)

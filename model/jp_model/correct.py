@@ -8,6 +8,10 @@ DUTY_LIMIT = 256
 HALF_STEPS = 512
 MIN_PULSE = 16
 
+# Weights of the last three remainders, newest first: 3 e1 - 3 e2 + e3
+# shapes the re-rounding error by (1 - z^-1)^3.
+FEEDBACK_WEIGHTS = (3, -3, 1)
+
 
 def signed16(value):
     value &= 0xFFFF
@@ -24,15 +28,21 @@ def limit_position(position):
 
 
 class Correct:
-    """Correction of the eight channels, holding each channel's remainder."""
+    """Correction of the eight channels, holding each channel's last remainders."""
 
     def __init__(self):
-        self.remainder = [0] * CHANNELS
+        self.remainders = [[0] * len(FEEDBACK_WEIGHTS) for _ in range(CHANNELS)]
+
+    def feedback(self, chan):
+        """Term added to the channel's next product."""
+        return sum(weight * remainder
+                   for weight, remainder in zip(FEEDBACK_WEIGHTS, self.remainders[chan]))
 
     def gain(self, chan, duty, recip, mute):
-        """Scaled duty y' of one channel, updating its remainder."""
-        total = duty * recip + self.remainder[chan]
-        self.remainder[chan] = total & ((1 << REMAINDER_BITS) - 1)
+        """Scaled duty y' of one channel, updating its remainders."""
+        total = duty * recip + self.feedback(chan)
+        newest = total & ((1 << REMAINDER_BITS) - 1)
+        self.remainders[chan] = [newest] + self.remainders[chan][:-1]
         scaled = total >> REMAINDER_BITS
         if mute:
             return 0
