@@ -9,7 +9,8 @@ SHELL       := bash
 
 DESIGN       := jargeau_pwm
 THREADS      ?= 4
-FARROW_MULTS ?= 2
+# The RTL top's default, unless given on the command line
+FARROW_MULTS ?= $(shell sed -n 's/.*parameter int FARROW_MULTS *= *\([0-9]*\).*/\1/p' rtl/$(DESIGN).sv)
 BUILD        ?= build/$(DESIGN)
 
 SETTINGS     := flow/settings.tcl
@@ -81,7 +82,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
 $(BUILD)/1_synth.timing: $(BUILD)/1_synth.v flow/synth_timing.tcl $(SETTINGS) $(SDC)
 	IN=$< OUT=$@ SIGNOFF_MODE=func openroad -exit -no_init -threads $(THREADS) flow/synth_timing.tcl \
 	    > $(BUILD)/1_synth_timing.log 2>&1 || { tail -20 $(BUILD)/1_synth_timing.log; exit 1; }
-	@grep -E '^(worst slack|tns)' $@
+	@grep -E '^(worst slack|tns|setup viol|hold viol)' $@
 
 # =============================================================================
 # 2. Floorplan to 5. Placement

@@ -38,5 +38,11 @@ report_checks -path_delay max -group_path_count $path_count -format end >> $repo
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 >> $report_file
 report_checks -path_delay min -group_path_count $path_count -format end >> $report_file
 report_worst_slack -max -digits 3 >> $report_file
-report_tns -digits 3 >> $report_file
+report_tns -max -digits 3 >> $report_file
+report_worst_slack -min -digits 3 >> $report_file
+report_tns -min -digits 3 >> $report_file
+set report [open $report_file a]
+puts $report "setup violating endpoints [sta::endpoint_violation_count max]"
+puts $report "hold violating endpoints  [sta::endpoint_violation_count min]"
+close $report
 check_setup -verbose >> $report_file
