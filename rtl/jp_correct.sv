@@ -42,14 +42,18 @@ module jp_correct (
 );
 
     localparam int CHANNELS       = 8;
-    localparam int GAIN_WIDTH     = 25;
-    localparam int GAIN_ROWS      = 12;
+    localparam int GAIN_WIDTH     = 26;
+    localparam int GAIN_ROWS      = 16;
     localparam int REMAINDER_BITS = 14;
 
     localparam logic [15:0]        RECIP_NOMINAL = 16'd16384;
-    localparam logic signed [10:0] DUTY_MAX      = 11'sd256;
-    localparam logic signed [10:0] DUTY_MIN      = -11'sd256;
+    localparam logic signed [11:0] DUTY_MAX      = 12'sd256;
+    localparam logic signed [11:0] DUTY_MIN      = -12'sd256;
     localparam logic [9:0]         HALF_STEPS    = 10'd512;
+
+    // 2^26 - 49149: the upper ones and the +1 that complete the inverted
+    // rows of e2 and 2 e2
+    localparam logic [GAIN_WIDTH-1:0] FEEDBACK_CONSTANT = 26'h3FF4003;
 
     // ------------------------------------------------------------------------
     // Slot phases
@@ -179,13 +183,18 @@ module jp_correct (
     // Gain tree (phase 1)
     // ------------------------------------------------------------------------
 
-    // y x recip + remainder, with y in two's complement: rows 0 to 8 are
-    // positive, row 9 is the negated row of the sign bit, and its +1 is a
-    // row of its own.
-    logic [REMAINDER_BITS-1:0]            remainder [CHANNELS];
+    // y x recip + 3 e1 - 3 e2 + e3. With y in two's complement, rows 0 to
+    // 8 are positive and row 9 is the inverted row of the sign bit. The
+    // constant row holds the +1 of every inverted row.
+    logic [REMAINDER_BITS-1:0]            remainder_1 [CHANNELS];
+    logic [REMAINDER_BITS-1:0]            remainder_2 [CHANNELS];
+    logic [REMAINDER_BITS-1:0]            remainder_3 [CHANNELS];
+    logic [REMAINDER_BITS-1:0]            inverted_2;
     logic [GAIN_ROWS-1:0][GAIN_WIDTH-1:0] gain_rows;
     logic [GAIN_WIDTH-1:0]                gain_sum_next;
     logic [GAIN_WIDTH-1:0]                gain_carry_next;
+
+    assign inverted_2 = ~remainder_2[0];
 
     always_comb begin
         for (int bit_index = 0; bit_index < 9; bit_index++) begin
@@ -197,14 +206,18 @@ module jp_correct (
         end
 
         if (operand_duty[9]) begin
-            gain_rows[9]  = {~recip_register, 9'd0};
-            gain_rows[10] = GAIN_WIDTH'(1) << 9;
+            gain_rows[9]  = {1'b1, ~recip_register, 9'd0};
+            gain_rows[10] = FEEDBACK_CONSTANT | (GAIN_WIDTH'(1) << 9);
         end else begin
             gain_rows[9]  = '0;
-            gain_rows[10] = '0;
+            gain_rows[10] = FEEDBACK_CONSTANT;
         end
 
-        gain_rows[11] = GAIN_WIDTH'(remainder[0]);
+        gain_rows[11] = GAIN_WIDTH'(remainder_1[0]);
+        gain_rows[12] = GAIN_WIDTH'(remainder_1[0]) << 1;
+        gain_rows[13] = GAIN_WIDTH'(remainder_3[0]);
+        gain_rows[14] = GAIN_WIDTH'(inverted_2);
+        gain_rows[15] = GAIN_WIDTH'(inverted_2) << 1;
     end
 
     jp_corr_csa_tree #(
@@ -238,13 +251,13 @@ module jp_correct (
     // Rounding and error feedback (phase 2)
     // ------------------------------------------------------------------------
 
-    // The fraction below the duty step is the channel's remainder, added to
-    // its next product. The remainders rotate once per slot, so remainder[0]
-    // always belongs to the channel in the gain tree.
+    // The fraction below the duty step is the channel's newest remainder e1;
+    // the older ones move to e2 and e3. The remainders rotate once per slot,
+    // so entry 0 always belongs to the channel in the gain tree.
     logic                  round_clk;
     logic                  round_enable;
     logic [GAIN_WIDTH-1:0] gain_total;
-    logic signed [10:0]    gain_duty;
+    logic signed [11:0]    gain_duty;
     logic signed [9:0]     scaled_next;
     logic signed [9:0]     scaled;
 
@@ -274,13 +287,19 @@ module jp_correct (
     always_ff @(posedge round_clk) begin
         if (!rst_n) begin
             for (int c = 0; c < CHANNELS; c++) begin
-                remainder[c] <= '0;
+                remainder_1[c] <= '0;
+                remainder_2[c] <= '0;
+                remainder_3[c] <= '0;
             end
         end else begin
             for (int c = 0; c < CHANNELS - 1; c++) begin
-                remainder[c] <= remainder[c+1];
+                remainder_1[c] <= remainder_1[c+1];
+                remainder_2[c] <= remainder_2[c+1];
+                remainder_3[c] <= remainder_3[c+1];
             end
-            remainder[CHANNELS-1] <= gain_total[REMAINDER_BITS-1:0];
+            remainder_1[CHANNELS-1] <= gain_total[REMAINDER_BITS-1:0];
+            remainder_2[CHANNELS-1] <= remainder_1[0];
+            remainder_3[CHANNELS-1] <= remainder_2[0];
         end
     end
 

@@ -237,13 +237,25 @@ Check                                               Result
 Edge register loads, one per slot outside reset     2809
 Positions equal to the model                        2486 of 2486 (323 skipped)
 Window accesses in free cycles, reads correct       1212 of 1212
-Cases met: explicit code, duty clamped, muted       626, 610, 248 edges
-Cases met: position clamped, minimum pulse          955, 45 legs
+Cases met: explicit code, duty clamped, muted       627, 619, 248 edges
+Cases met: position clamped, minimum pulse          956, 49 legs
+Cases met: total beyond 25 bits (signed)            2 edges
 Total                                               3698 passed, 0 failed
 =================================================== ==========================
 
-The first synthesis of the unit alone, as in section 5.5.4, gave 2693 cells
-with 464 flops and 15 clock gates, plus the two SRAMs. The longest paths at
+The check was also run against faulty versions. With the weight of e1 at 1
+instead of 3 in the RTL it failed 1127 checks. With a model of second-order
+feedback (2 e1 - e2) against the RTL it failed 1305, and with the tree 25
+bits wide it failed 2. The testbench's workload run on the whole RTL, with
+the case regenerated from this model, found 45,056 of 45,056 half-carriers
+equal to the case in every cycle. The same run against the case of
+first-order feedback found 22,239.
+
+The synthesis of the unit alone, as in section 5.5.4, gave 3798 cells with
+689 flops and 15 clock gates, the two SRAMs included. The same run on the
+first-order unit gave 2673 cells with 464 flops, so the third order adds
+1125 cells (17,800 um^2), of which 225 are flops. The longest paths at
 the slow corner without wires are 5.38 ns from the SRAM output to the read
-data register and 4.38 ns in logic (frame_cyc[5], with a 0.5 ns input delay,
-through the offset adder and the limit to the positions).
+data register and 4.41 ns in logic (frame_cyc[5], with a 0.5 ns input delay,
+through the offset adder and the limit to the positions). The gain tree
+takes 3.34 ns and the rounding stage 3.49 ns.

@@ -132,9 +132,11 @@ cases = {}
 
 def note_case(model, chan, duty, recip, mute, rising, word_a, word_b):
     """Count the rule that decides each leg's position."""
-    total = duty * recip + model.remainder[chan]
+    total = duty * recip + model.feedback(chan)
     scaled = 0 if mute else min(max(total >> 14, -256), 256)
     names = []
+    if not -(1 << 24) <= total < 1 << 24:
+        names.append("total beyond 25 bits")
     if mute:
         names.append("muted")
     elif total >> 14 != scaled:
