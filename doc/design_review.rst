@@ -22,8 +22,10 @@ The findings of the first review are listed below.
 ===== ======== =============================================== ============================================== =====================================================
 Case  Severity Failing case                                    Fix                                            Covered by
 ===== ======== =============================================== ============================================== =====================================================
-R1    serious  The gain multiply re-rounds each duty and its   First-order error feedback of the rounding     model/analysis.py (in-band SNR at 90% and 110% rail,
-               white error limits in-band SNR near 79 dB.      remainder per channel in jp_correct.           with and without feedback); bench test=workload
+R1    serious  The gain multiply re-rounds each duty and its   Third-order error feedback of the rounding     model/analysis.py (in-band SNR at 90% and 110% rail,
+               white error limits in-band SNR near 79 dB.      remainder per channel in jp_correct; first     with and without feedback); bench test=workload
+                                                               order left tones in band near the nominal
+                                                               rail (88.6 dB) and second order 132.5 dB.
                                                                                                               (rails 14/32 and 18/32, bit-exact)
 R2    serious  Coefficient writes during a pending swap land   One active-page register in clk_core; swap     bench test=axi_order (two swap requests 1 us
                in the page about to go active; page state in   pending bit; writes to the active page and     apart, write after a swap request, write to the
