@@ -222,14 +222,21 @@ module jargeau_pwm_tb;
         checks_passed  = 0;
         checks_missed  = 0;
         origin_cycle   = 0;
-        rst_core_n     = 1'b0;
-        rst_cfg_n      = 1'b0;
-        rst_rail_n     = 1'b0;
         void'($value$plusargs("period_ns=%f", core_period_ns));
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("group=%d", step_group));
-        case_name = (test_name == "rail_reset") ? "workload" : test_name;
+        case_name = (test_name == "rail_reset" || test_name == "core_reset") ? "workload" : test_name;
         void'($value$plusargs("case=%s", case_name));
+
+        // The resets fall after time 0, so that the asynchronous clear of the
+        // PWM outputs sees an edge whatever state the block starts in
+        rst_core_n = 1'b1;
+        rst_cfg_n  = 1'b1;
+        rst_rail_n = 1'b1;
+        #0.5;
+        rst_core_n = 1'b0;
+        rst_cfg_n  = 1'b0;
+        rst_rail_n = 1'b0;
     end
 
     // Core and configuration clocks: clk_cfg rises with every second clk_core rise
@@ -971,25 +978,35 @@ module jargeau_pwm_tb;
         return frame_cycle_now() / FRAME_CYCLES + 2;
     endfunction
 
+    // Frames of the workload case compared after the core reset: the audio
+    // passes the half-band 31.5 frames after the first case frame
+    localparam int CORE_RESET_COMPARE_FRAMES = 38;
+
     task automatic test_core_reset();
         logic [31:0] status;
         logic [31:0] value;
         logic [1:0]  response;
         longint      frame;
-        longint      asserted;
+        longint      last_cycle;
+        longint      halves;
         localparam logic [31:0] OLD_WORD = 32'h0001_2345;
         localparam logic [31:0] NEW_WORD = 32'h0003_0F0F;
 
-        watchdog_us = 500.0;
+        if (!load_case(case_name)) begin
+            checks_missed++;
+            return;
+        end
+        for (int r = 0; r < RAILS; r++) begin
+            u_rail.set_density(r, case_meta[4 + r], 32);
+        end
+        watchdog_us = 1700.0;
         power_up();
-        u_pwm.exit_check = 1;
-        load_default_coefficients();
-        make_tables(0);
-        configure(1);
-
-        // A known word in the inactive page 0
-        u_axi.write_expect(ADDR_COEF + 12'(4 * 40), OLD_WORD, 4'hF, OKAY);
+        u_pwm.exit_check     = 1;
         u_pwm.activity_limit = 80;
+        configure(case_page);
+
+        // A known word in the inactive page 0; audio in mid-traffic
+        u_axi.write_expect(ADDR_COEF + 12'(4 * 40), OLD_WORD, 4'hF, OKAY);
         push_sines(next_frame(), 8);
 
         // Window write waiting for the half-band burst when the core reset arrives
@@ -1004,7 +1021,6 @@ module jargeau_pwm_tb;
             end
             begin
                 wait_cycle(frame * FRAME_CYCLES + 100);
-                asserted = bench_cycle;
                 assert_core_reset();
             end
         join
@@ -1026,38 +1042,49 @@ module jargeau_pwm_tb;
         end
         release_core_reset();
 
-        // Audio words offered from the first cycle after the reset; ready rises when the history clear ends
-        for (int c = 0; c < CHANNELS; c++) begin
-            u_audio.send(3'(c), sine_sample(c, 1), origin_cycle);
+        // Words offered from the first cycle after the reset; ready rises when
+        // the history clear ends. Tags 1 to 3 out of order are discarded, so the
+        // case still sees an empty stream before its first frame.
+        for (int c = 1; c <= 3; c++) begin
+            u_audio.send(3'(c), 24'h7FFFFF, origin_cycle);
         end
-        push_sines(2, 13);
 
         // Window write in the first configuration cycle after the reset ends
         wait_cfg_cycle(0);
-        u_axi.write(ADDR_DEAD_A + 12'(4 * 77), 32'h00AB_FFF3, 4'hF, 0, 0, response);
+        u_axi.write(ADDR_DEAD_A + 12'(4 * 77), table_a[77], 4'hF, 0, 0, response);
         check("R7", $sformatf("window write in the first configuration cycle after the core reset: response %0d", response),
               response === OKAY);
-        u_axi.read_expect(ADDR_DEAD_A + 12'(4 * 77), 32'h00AB_FFF3, '1, OKAY);
         u_axi.read_expect(ADDR_DEAD_A + 12'(4 * 78), table_a[78], '1, OKAY);
         u_axi.read_expect(ADDR_COEF + 12'(4 * 40), OLD_WORD, '1, OKAY);
-        table_a[77] = 32'h00AB_FFF3;
 
         // Outputs stay safe without a completed swap, though OUT_EN is 1
         wait_cycle(2 * FRAME_CYCLES + 500);
         read_status(status);
         check("S1", $sformatf("two frames after the core reset STATUS 0x%03h: ACTIVE_PAGE 0, COEF_VALID 0", status[11:0]),
               status[STATUS_ACTIVE_PAGE] === 1'b0 && status[STATUS_COEF_VALID] === 1'b0 && status[STATUS_CORE_IN_RESET] === 1'b0);
-        check("S1", $sformatf("outputs safe after the core reset until a swap: %0d safe cycles checked, %0d errors",
-                              u_pwm.safe_checks, u_pwm.errors),
+        check("S1", $sformatf("outputs safe after the core reset until a swap: %0d output cycles checked, %0d errors",
+                              u_pwm.safe_checks / OUTPUTS, u_pwm.errors),
               u_pwm.errors == 0);
 
         // The page that survived the reset is selected again without a reload
         for (int j = 0; j < COEF_WORDS; j++) begin
             u_axi.read_expect(ADDR_COEF + 12'(4 * (128 + j)), case_coefficients[j], 32'h0003_FFFF, OKAY);
         end
-        swap_page(1, OKAY);
-        finish_swap(1);
-        wait_cycle(frame_cycle_now() + 2 * FRAME_CYCLES);
+        swap_page(case_page, OKAY);
+        finish_swap(case_page);
+
+        // The case from the reset on: every state the reset clears is checked bit for bit
+        u_pwm.activity_limit  = 0;
+        halves                = CORE_RESET_COMPARE_FRAMES * SUBFRAMES;
+        last_cycle            = 32 * (case_first_subframe + halves) + 4 * (CHANNELS - 1) + OUTPUT_LATENCY + 1;
+        schedule_case_audio();
+        u_pwm.case_first_half = case_first_subframe;
+        u_pwm.case_halves     = halves;
+        u_pwm.exact_enabled   = 1;
+        wait_cycle(last_cycle);
+        u_pwm.exact_enabled   = 0;
+        check("R5 S1", $sformatf("bit-exact after the core reset: %0d of %0d half-carriers equal the model", total_matched(), 8 * halves),
+              total_matched() == 8 * halves);
         check("R5", $sformatf("history clear after the core reset: ready rose at frame cycle %0d", u_audio.clear_done_cycle - origin_cycle + 1),
               u_audio.clear_done_cycle - origin_cycle + 1 == CLEAR_READY_CYCLE);
         check_counters("R6");

@@ -172,7 +172,9 @@ module jp_tb_audio_source (
         if (in_reset) begin
             reset_reference();
             reset_end_cycle = sampled + 1;
-            if (s_audio_ready !== 1'b0) begin
+
+            // The reset synchronizer has sampled the port from cycle 2 on
+            if (sampled >= 2 && s_audio_ready !== 1'b0) begin
                 report($sformatf("s_audio_ready is %b while the core is in reset", s_audio_ready));
             end
         end else begin

@@ -140,7 +140,7 @@ module jp_tb_axi_checker (
         checked_cycles++;
 
         // Known values
-        if ($isunknown({awready, wready, bvalid, arready, rvalid})) begin
+        if (cycle >= 2 && $isunknown({awready, wready, bvalid, arready, rvalid})) begin
             report("a ready or valid output is unknown");
         end
         if (bvalid && $isunknown(bresp)) begin
@@ -151,7 +151,8 @@ module jp_tb_axi_checker (
         end
 
         if (in_reset) begin
-            if (awready || wready || arready || bvalid || rvalid) begin
+            // The reset synchronizer has sampled the port from cycle 2 on
+            if (cycle >= 2 && (awready || wready || arready || bvalid || rvalid)) begin
                 report($sformatf("AXI output high while the configuration domain is in reset (aw %b w %b ar %b b %b r %b)",
                                  awready, wready, arready, bvalid, rvalid));
             end
