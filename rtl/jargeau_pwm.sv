@@ -3,7 +3,7 @@
 // ============================================================================
 
 module jargeau_pwm #(
-    parameter int FARROW_MULTS = 2
+    parameter int FARROW_MULTS = 1
 ) (
     input  logic        clk_core,
     input  logic        rst_core_n,
