@@ -70,7 +70,10 @@ jp_cfg_regs     clk_cfg    register file, SRAM window requests          flops
 The wrappers ``jp_sram_256x32``, ``jp_sram_256x16``, ``jp_clock_gate``,
 ``jp_sync2`` and ``jp_reset_sync`` hold every kit macro, clock gate and
 synchronizer. The top parameter ``FARROW_MULTS`` (1 to 3) sets the number of
-Farrow multipliers. Throughput does not depend on it.
+Farrow multipliers. Throughput and output values do not depend on it. It is
+set to 1, the value nearest the planned 32,000 cells at the first synthesis
+(33,960 cells without ABC buffers, against 35,654 at 2 and 36,789 at 3,
+runs/cells.rst).
 
 .. include:: plan/internal.rst
 
