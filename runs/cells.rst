@@ -116,12 +116,44 @@ rail crossing made a full false path in place of its bounded delay,
 ``constrained`` failed on ``crossings/func`` (no bound on the paths to
 ``u_rail_fir.u_toggle_sync.meta`` and 65 more).
 
-5. Not run
+5. Recount after the correction change
+======================================
+
+Commit 3630f49 gave jp_correct third-order error feedback. The counts were
+taken again at commit 6063244 with the same command in a clean checkout,
+and are listed below with the netlists' slow-corner timing.
+
+============ ======== =========== ===================== ======= ========== ==========
+FARROW_MULTS Cells    ABC buffers Cells without buffers Flops   Setup WNS  Hold
+                                                                (ns)       endpoints
+============ ======== =========== ===================== ======= ========== ==========
+1            39,831   4,915       34,916                6,339   +0.335     380
+2            41,547   5,041       36,506                6,414   +0.521     380
+3            42,730   5,232       37,498                6,474   +0.347     380
+============ ======== =========== ===================== ======= ========== ==========
+
+``FARROW_MULTS`` = 1 is still the nearest setting, 2,916 cells (9.1%) above
+32,000. The worst setup path still ends in ``u_noise_shaper.ring``. The
+early check of the netlist at 1 passed lock, sdc, constrained and
+exceptions as in section 4, with 13,960 timed endpoints.
+
+6. Flow through placement
+=========================
+
+``make ci-flow THREADS=8`` was run once in a clean checkout of commit
+c75871c (``FARROW_MULTS`` = 2 from the RTL at that commit). It reached
+``5_place.odb`` in 8 min 47 s, of which synthesis took 58 s and placement
+456 s. ``signoff run --early`` on that database passed sdc (22 items),
+constrained (19) and exceptions (3), with 14,110 timed endpoints. It noted
+12,828 scan pins without a driver, since the chains are not stitched in
+that database, so the scan ports and the held-enable rule were not judged.
+
+7. Not run
 ==========
 
-The netlists were not placed, so wires, clock trees, design repair and hold
-repair are absent from every figure above. The typical and fast corners were
+The netlists of sections 3 and 5 were not placed, so wires, clock trees,
+design repair and hold repair are absent from their figures. The typical and fast corners were
 not timed here. An early run on a netlist judges no taps and, with scan not
 yet inserted, does not judge whether the scan enable is held in every mode
-(design review R13), so that part of the check waits for the placed
-database.
+(design review R13). That part of the check waits for a database with
+stitched chains.
