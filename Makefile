@@ -132,7 +132,7 @@ $(BUILD)/8_final.odb: $(BUILD)/8_final.hash
 # Targets
 # =============================================================================
 
-.PHONY: synth synth-timing floorplan scan pdn place cts route final ci-flow cells early ci signoff clean
+.PHONY: synth synth-timing floorplan scan pdn place cts route final ci-flow floorplan-check cells early ci signoff clean
 
 synth:        $(BUILD)/1_synth.v
 synth-timing: $(BUILD)/1_synth.timing
@@ -146,6 +146,10 @@ final:        $(BUILD)/8_final.odb
 
 # Flow through global placement
 ci-flow: place
+
+# Placed design against the floorplan and scan targets
+floorplan-check: $(BUILD)/5_place.odb
+	IN=$< openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 # Cell counts at every accepted Farrow multiplier count, each in its own folder
 CELL_SETTINGS := 1 2 3
@@ -166,10 +170,11 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONF) --early $(EARLY_INPUT) --out $(EARLY_OUT) -j $(THREADS)
 
 # Checks of every landing: sign-off's front end, the flow through global
-# placement, and the constraints on the placed database.
+# placement, the floorplan targets and the constraints on the placed database.
 ci:
 	signoff run $(SIGNOFF_CONF) --only lock,design,bench -j $(THREADS)
 	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory floorplan-check
 	$(MAKE) --no-print-directory early EARLY_INPUT=$(BUILD)/5_place.odb
 
 # Every check on the final database

@@ -19,11 +19,14 @@ if {[info commands set_thread_count] ne ""} {
 
 # Kit
 set pdk_dir      $::env(PDK_ROOT)/ihp-sg13g2
+set platform_dir /opt/orfs/flow/platforms/ihp-sg13g2
 set stdcell_dir  $pdk_dir/libs.ref/sg13g2_stdcell
 set sram_dir     $pdk_dir/libs.ref/sg13g2_sram
 
 set tech_lef     $stdcell_dir/lef/sg13g2_tech.lef
 set stdcell_lef  $stdcell_dir/lef/sg13g2_stdcell.lef
+set stdcell_gds  $stdcell_dir/gds/sg13g2_stdcell.gds
+set rc_script    $platform_dir/setRC.tcl
 
 # Corners
 # The SRAM views of the fast corner are characterized at -55 C, the cells at -40 C.
@@ -38,8 +41,10 @@ set sram_corner(fast)    fast_1p32V_m55C
 # SRAMs
 set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 set sram_lefs {}
+set sram_gds {}
 foreach master $sram_masters {
     lappend sram_lefs $sram_dir/lef/$master.lef
+    lappend sram_gds  $sram_dir/gds/$master.gds
 }
 foreach corner $corners {
     set sram_libs($corner) {}
@@ -52,6 +57,7 @@ foreach corner $corners {
 # ABC maps for delay at the core period. Pass-through ports get a drive-2
 # buffer, since the late kit update bans every drive-1 buffer.
 set core_period_ns  7.3982
+set abc_driver_cell sg13g2_buf_4
 set port_buffer     {sg13g2_buf_2 A X}
 set tie_high        {sg13g2_tiehi L_HI}
 set tie_low         {sg13g2_tielo L_LO}
@@ -59,3 +65,12 @@ set clock_gate_cell sg13g2_slgcp_1
 
 # Constraints
 set sdc_file constraints/jargeau_pwm.sdc
+
+# Outline and layers
+set aspect_ratio        1.3
+set target_utilization  0.52
+set keepout_size_um     300.0
+set site                CoreSite
+set signal_layer_bottom Metal1
+set signal_layer_top    Metal5
+set supply_layers       {Metal5 TopMetal1}
