@@ -56,7 +56,10 @@ foreach inst [$block getInsts] {
 # Outline
 # Utilization is (cell area with scan + macro area) / (core area - keep-out
 # area), so the keep-out is added to the core once the rest is sized.
-set keep_out_size $keepout_size_um
+set target_utilization 0.52
+set aspect_ratio       1.3
+set keep_out_size      300.0
+set site               CoreSite
 foreach library [[ord::get_db] getLibs] {
     set row_site [$library findSite $site]
     if {$row_site ne "NULL"} {
@@ -77,7 +80,7 @@ initialize_floorplan -site $site \
 
 # Tracks
 # Metal1 to Metal5 follow the cells' grid (0.48 um sites, 3.78 um rows of
-# nine 0.42 um tracks) rather than the technology's pitches.
+# nine 0.42 um tracks), which the platform's track script misses.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
@@ -128,6 +131,7 @@ foreach row [$block getRows] {
 # Roles by master and instance path
 # The history SRAMs are named by copy (a, b) and bank (0, 1), as in
 # u_halfband.u_history.u_copy_a_bank0.
+lassign $sram_masters wide_master narrow_master
 set history_names {}
 set coefficient_names {}
 set dead_time_names {}
@@ -138,9 +142,9 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    if {$master eq "RM_IHPSG13_1P_256x16_c2_bm_bist" && [string match *u_rail_fir* $name]} {
+    if {$master eq $narrow_master && [string match *u_rail_fir* $name]} {
         lappend rail_names $name
-    } elseif {$master ne "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
+    } elseif {$master ne $wide_master} {
         error "unexpected macro $name ($master)"
     } elseif {[string match *u_correct* $name]} {
         lappend dead_time_names $name
@@ -169,8 +173,8 @@ proc history_sram {copy bank} {
 }
 
 # Sizes
-set sram32 [[ord::get_db] findMaster [lindex $sram_masters 0]]
-set sram16 [[ord::get_db] findMaster [lindex $sram_masters 1]]
+set sram32 [[ord::get_db] findMaster $wide_master]
+set sram16 [[ord::get_db] findMaster $narrow_master]
 set sram32_width  [expr {[$sram32 getWidth] / double($dbu)}]
 set sram32_height [expr {[$sram32 getHeight] / double($dbu)}]
 set sram16_width  [expr {[$sram16 getWidth] / double($dbu)}]
@@ -179,12 +183,13 @@ set sram16_width  [expr {[$sram16 getWidth] / double($dbu)}]
 # Bank 0 faces south from the north edge, bank 1 faces north across the
 # channel that holds the bank muxes and tap registers. The rows end clear
 # of the keep-out, so the channel is open at both ends.
-set history_channel   100.0
-set keep_out_clear    40.0
-set history_east      [expr {$keep_out_x - $keep_out_clear}]
-set history_west      [expr {$history_east - 2 * $sram32_width}]
-set top_row_y         [expr {$core_height - $sram32_height}]
-set bottom_row_y      [expr {$top_row_y - $history_channel - $sram32_height}]
+set history_channel 100.0
+set keep_out_clear  40.0
+set history_east    [expr {$keep_out_x - $keep_out_clear}]
+set history_west    [expr {$history_east - 2 * $sram32_width}]
+set history_middle  [expr {$history_west + $sram32_width}]
+set top_row_y       [expr {$core_height - $sram32_height}]
+set bottom_row_y    [expr {$top_row_y - $history_channel - $sram32_height}]
 proc place_sram {name x y orient} {
     set x [expr {0.005 * round($x / 0.005)}]
     set y [expr {0.005 * round($y / 0.005)}]
@@ -192,10 +197,10 @@ proc place_sram {name x y orient} {
     lappend ::placed_srams [list $name $x $y $orient]
 }
 set placed_srams {}
-place_sram [history_sram a 0] $history_west                    $top_row_y    R0
-place_sram [history_sram b 0] [expr {$history_west + $sram32_width}] $top_row_y    R0
-place_sram [history_sram a 1] $history_west                    $bottom_row_y MX
-place_sram [history_sram b 1] [expr {$history_west + $sram32_width}] $bottom_row_y MX
+place_sram [history_sram a 0] $history_west   $top_row_y    R0
+place_sram [history_sram b 0] $history_middle $top_row_y    R0
+place_sram [history_sram a 1] $history_west   $bottom_row_y MX
+place_sram [history_sram b 1] $history_middle $bottom_row_y MX
 
 # Coefficient SRAM
 # Flush with the east edge below the bottom history row, pins facing north,

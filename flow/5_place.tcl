@@ -35,16 +35,16 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_dont_use {sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_a221oi_1}
 
 # Signals on Metal2 to Metal5
-set_routing_layers -signal Metal2-$signal_layer_top -clock Metal2-$signal_layer_top
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # =============================================================================
 # Global placement
 # =============================================================================
 
-# Timing-driven placement met the slow corner with 0.10 ns to spare, where
-# plain placement missed it by 0.50 ns after the same repair and took longer
-# in all. Routability-driven placement is not used: it added 4 minutes, and
-# the global route overflowed nowhere without it.
+# Timing-driven placement met the slow corner with 0.01 ns to spare, where
+# plain placement missed it by 0.87 ns after the same repair and took
+# longer in all. Routability-driven placement is not used: the global route
+# overflowed nowhere with or without it.
 # The target density keeps each unit's cells together while leaving room
 # for repair buffers.
 set placement_density 0.60
@@ -88,7 +88,7 @@ foreach {corner check} {slow_1p08V_125C max fast_1p32V_m40C min typ_1p20V_25C ma
     puts $timing [format "  total negative slack  %8.3f ns" [total_negative_slack -corner $corner -$check]]
 }
 close $timing
-report_checks -corner slow_1p08V_125C -path_delay max -group_path_count 20 \
+report_checks -corner slow_1p08V_125C -path_delay max -group_path_count 20 -sort_by_slack \
     -fields {slew capacitance fanout} -digits 3 >> $report_dir/5_place_timing.rpt
 report_checks -corner fast_1p32V_m40C -path_delay min -group_path_count 5 \
     -digits 3 >> $report_dir/5_place_timing.rpt

@@ -5,6 +5,8 @@
 # Sourced after flow/settings.tcl. The wire RC needs a loaded design, so a
 # stage that links a netlist sources this file before and sets no RC.
 
+set rc_script /opt/orfs/flow/platforms/ihp-sg13g2/setRC.tcl
+
 # Corners: name, library corner of flow/settings.tcl, capacitance scale
 # Sign-off extracts with the kit's rules and scales capacitance by 1.12 at
 # max RC and 0.88 at min RC, so the estimates are scaled alike.

@@ -44,20 +44,30 @@ proc near {a b {tolerance 0.01}} {
 # Flow settings
 # =============================================================================
 
-# Figures of flow/settings.tcl
-source flow/settings.tcl
-check "flow utilization target" [expr {$target_utilization == $spec_utilization}] \
-    "settings.tcl sizes for $target_utilization, target $spec_utilization"
-check "flow aspect ratio" [expr {$aspect_ratio == $spec_aspect}] \
-    "settings.tcl: $aspect_ratio, target $spec_aspect"
-check "flow keep-out size" [expr {$keepout_size_um >= $spec_keep_out}] \
-    "settings.tcl: $keepout_size_um um, target $spec_keep_out um"
-check "flow top signal layer" [expr {$signal_layer_top eq $spec_top_layer}] \
-    "settings.tcl: $signal_layer_top, target $spec_top_layer"
+# Figures of the floorplan script
+proc setting {name} {
+    set handle [open flow/2_floorplan.tcl]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line "^set\\s+$name\\s+(\\S+)" $text -> value]} {
+        return ""
+    }
+    return $value
+}
+set flow_utilization [setting target_utilization]
+set flow_aspect      [setting aspect_ratio]
+set flow_keep_out    [setting keep_out_size]
+check "flow utilization target" [expr {$flow_utilization ne "" && $flow_utilization == $spec_utilization}] \
+    "2_floorplan.tcl sizes for $flow_utilization, target $spec_utilization"
+check "flow aspect ratio" [expr {$flow_aspect ne "" && $flow_aspect == $spec_aspect}] \
+    "2_floorplan.tcl: $flow_aspect, target $spec_aspect"
+check "flow keep-out size" [expr {$flow_keep_out ne "" && $flow_keep_out >= $spec_keep_out}] \
+    "2_floorplan.tcl: $flow_keep_out um, target $spec_keep_out um"
 
 # Routing layers named by the flow scripts
 # A layer written as a variable is looked up in the script's own set
 # commands, then in flow/settings.tcl.
+source flow/settings.tcl
 proc resolve_layer {word text} {
     for {set depth 0} {$depth < 8 && [regexp {^\$\{?(\w+)\}?$} $word -> name]} {incr depth} {
         if {[regexp -line "^\\s*set\\s+$name\\s+(\\S+)" $text -> value]} {
