@@ -15,12 +15,10 @@ gds   = "build/jargeau_pwm/8_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/jargeau_pwm.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/jargeau_pwm.sdc"]
-vars = { MODE = "shift" }
 
 # Kit SRAMs
 [[macro]]
@@ -44,6 +42,12 @@ modes  = ["func"]
 reason = "each reset port enters its domain's two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n", "rst_rail_n"]
+modes  = ["shift"]
+reason = "in shift mode scan_mode bypasses the reset synchronizers, so the tester drives each domain's reset directly"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_rail_cic.*toggle*"]
 reason = "the rail word toggle crosses from clk_rail to clk_core through jp_sync2"
@@ -52,8 +56,3 @@ reason = "the rail word toggle crosses from clk_rail to clk_core through jp_sync
 scheme = "qualified"
 from   = ["u_rail_cic.*word*", "u_rail_cic.*fill*"]
 reason = "rail words are held for 32 rail cycles and captured on a synchronized toggle change"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["rail_bits"]
-reason = "rail bitstreams are sampled by clk_rail, their own clock"
