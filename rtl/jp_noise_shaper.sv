@@ -37,9 +37,19 @@ module jp_noise_shaper (
     logic [POSITIONS-1:0][25:0] ring;
     logic [POSITIONS-1:0]       ring_live;
     logic [26:0]                tail;
+    logic                       clear_pieces;
 
+    // The pieces of a channel that is not live are cleared as they enter
+    // positions 0 to 3 at the end of cycle F + 2, so the integrators read
+    // them without a live gate in front of their adder.
     always_ff @(posedge clk) begin
         ring <= {tail[25:0], ring[POSITIONS-1:1]};
+        if (clear_pieces) begin
+            ring[0][24:0] <= '0;
+            ring[1][24:0] <= '0;
+            ring[2][24:0] <= '0;
+            ring[3][24:0] <= '0;
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -168,16 +178,17 @@ module jp_noise_shaper (
 
     // Held for the four integrator steps of the channel
     logic signed [18:0] error_d;
-    logic               error_live;
     logic [7:0]         error_extra;
 
     always_ff @(posedge clk) begin
         if (quant_valid) begin
             error_d <= limited;
-            error_live <= quant_live;
             error_extra <= quant_extra;
         end
     end
+
+    // Old pieces of a channel that is not live
+    assign clear_pieces = quant_valid && !quant_live;
 
     // -------------------------------------------------------------------------
     // Cycles F + 3 to F + 6: one integrator per cycle, x3, x4, x1, x2
@@ -193,17 +204,17 @@ module jp_noise_shaper (
         end
     end
 
-    // Old pieces of the channel read as zero unless it was live; new pieces
-    // of this update (position 31) are taken as they are
+    // Old pieces of the channel, already cleared unless it was live, and new
+    // pieces of this update at position 31
     logic signed [24:0] old_now;
     logic signed [24:0] old_next;
     logic signed [24:0] old_third;
     logic signed [24:0] new_last;
     logic signed [25:0] d_wide;
 
-    assign old_now = error_live ? ring[0][24:0] : '0;
-    assign old_next = error_live ? ring[1][24:0] : '0;
-    assign old_third = error_live ? ring[3][24:0] : '0;
+    assign old_now = ring[0][24:0];
+    assign old_next = ring[1][24:0];
+    assign old_third = ring[3][24:0];
     assign new_last = ring[POSITIONS-1][24:0];
     assign d_wide = 26'(error_d);
 

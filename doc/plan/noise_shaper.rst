@@ -231,7 +231,8 @@ Cycle     Register loaded at the end     Logic in front of it
 F         u, channel                     none
 F + 1     the outputs, y, u, clip count  x4 from the ring, 26-bit carry chain, clamp,
                                          indices, count and live flag
-F + 2     d, live flag, new count        11-bit carry chain and saturation
+F + 2     d, new count, ring positions   11-bit carry chain and saturation, clear of
+          0 to 3                         the old pieces unless the channel is live
 F + 3     ring position 31: x3'          7-row carry-save sum, 26-bit carry chain,
                                          saturation
 F + 4     ring position 31: x4'          the same sum, with x3' from position 31
@@ -243,11 +244,18 @@ One carry-save sum and carry chain computes the four integrators, one per
 cycle, so it serves a new channel every 4 cycles. The rows of the four
 cycles are those of section 5.4.2, selected by the cycle.
 
+The live flag acts one cycle ahead of the integrators. At the end of cycle
+F + 2 the channel's four pieces move into positions 0 to 3, and their state
+bits (24:0) are loaded as zero unless the channel is live. The integrators
+then read the ring with no gate in front of the carry-save sum. The clear
+drives 100 flop inputs and has the whole of cycle F + 2 for it.
+
 Storage. The states are held in a ring of 32 positions of 27 bits that
 moves by one position every cycle, so it turns once per sub-frame. Each
 channel owns four consecutive positions, holding x3, x4, x1 and x2 in that
 order. In cycle F + 3 + j position 0 holds piece j of the channel, and its
-new value enters at position 31. Every other position goes round unchanged.
+new value enters at position 31. Every other position goes round unchanged,
+apart from the clear in cycle F + 2.
 The reads are from fixed positions (x4 at position 3 in cycle F + 1, and
 positions 0, 1, 3 and 31 in cycles F + 3 to F + 6), so no read needs a
 multiplexer. Bits 26:25 of the four pieces hold the live flag and the clip
@@ -300,10 +308,11 @@ a second reset in mid-traffic, two cycles after an input. It compares 31996
 outputs and passes under both simulators.
 
 Synthesis. The unit alone, synthesized with the commands of
-``flow/1_synth.tcl``, has 4,451 cells without ABC's 78 buffers, 977 of them
-flops. OpenSTA at the slow corner (1.08 V, 125 C) with ideal clocks, no
-wires, 0.22 ns uncertainty and 5% derates gives a worst slack of 0.835 ns.
-That path is the integrator stage, from the register of d and the live
-flag through the carry-save sum, carry chain and saturation to ring
-position 31 (6.15 ns).
+``flow/1_synth.tcl``, has 4,434 cells, 4,362 of them without buffers, and
+976 flops. OpenSTA at the slow corner (1.08 V, 125 C) with ideal clocks, no
+wires, 0.22 ns uncertainty and 5% derates gives a worst slack of 2.135 ns.
+That path is the integrator stage, from ring position 1 through the
+carry-save sum, carry chain and saturation to ring position 31 (4.85 ns).
+The quantizer stage follows with 2.58 ns of slack. The clear of the old
+pieces has 5.94 ns of slack.
 
