@@ -718,6 +718,11 @@ module jargeau_pwm_tb;
     // Frames from the rail reset to fresh rails: 67 or 68 words of 704 cycles
     localparam int RAIL_FILL_CYCLES = 68 * 704;
 
+    // Rail ramps: steps of 128 codes, one per CIC word, so every FIR output moves
+    // by at most 256 codes, the width of one seed
+    localparam int RAMP_STEPS       = 32;
+    localparam int RAMP_STEP_CYCLES = 704;
+
     // Core cycles after an AR handshake edge in which a register read may sample the core
     localparam int READ_SAMPLE_FIRST = 0;
     localparam int READ_SAMPLE_LAST  = 3;
@@ -806,7 +811,7 @@ module jargeau_pwm_tb;
 
         gain_rail   = group;
         mute_rail   = group + 2;
-        watchdog_us = stop_clock ? 900.0 : 850.0;
+        watchdog_us = stop_clock ? 1350.0 : 850.0;
 
         // Nominal 80/160; the gain rail steps to 0.8125 (1.625 nominal, clamped to 1.5),
         // the mute rail to 0.2 (40% of nominal)
@@ -948,6 +953,27 @@ module jargeau_pwm_tb;
             end while (status[STATUS_RAIL_STALE +: 4] != 4'h0 && frame_cycle_now() < stopped + 6000);
             check("R8", $sformatf("rail clock back: rails fresh after %0d cycles", frame_cycle_now() - stopped),
                   status[STATUS_RAIL_STALE +: 4] == 4'h0);
+
+            // Ramps: rail r sweeps 8192 + 4096 r to 12288 + 4096 r, so that the rails
+            // together meet every one of the 65 seeds of the reciprocal. The
+            // decimated rail follows about 176 us (8.5 frames) late.
+            for (int c = 0; c < CHANNELS; c++) begin
+                u_pwm.pair_reference[c] = -1;
+            end
+            for (int step = 0; step <= RAMP_STEPS; step++) begin
+                for (int r = 0; r < RAILS; r++) begin
+                    u_rail.set_density(r, 8192 + 4096 * r + (4096 * step) / RAMP_STEPS, 32768);
+                end
+                wait_cycle(frame_cycle_now() + RAMP_STEP_CYCLES);
+            end
+            wait_cycle(frame_cycle_now() + 9 * FRAME_CYCLES);
+            for (int r = 0; r < RAILS; r++) begin
+                expected_rails[r] = 12288 + 4096 * r;
+            end
+            check_rails("R8", expected_rails, 64);
+            read_status(status);
+            check("R8", $sformatf("after the ramps no rail muted or stale (STATUS 0x%03h)", status[11:0]),
+                  status[STATUS_RAIL_STALE +: 8] == 8'h00);
         end
         report_pulses();
     endtask

@@ -13,47 +13,49 @@ module jp_tb_rail_source (
     int unsigned numerator [4];
     int unsigned denominator;
 
-    // Bit index since the first rising edge after reset release
-    longint unsigned bit_index;
-
-    initial begin
-        for (int r = 0; r < 4; r++) begin
-            numerator[r] = 16;
-        end
-        denominator = 32;
-        bit_index   = 0;
-        rail_bits   = '0;
-    end
-
-    // Density change, takes effect from the next bit
-    function automatic void set_density(input int rail, input int unsigned value, input int unsigned base);
-        numerator[rail] = value;
-        denominator     = base;
-    endfunction
-
-    // Bit t of density m/d is floor((t+1)m/d) - floor(tm/d).
-    function automatic logic stream_bit(input longint unsigned t, input int unsigned m);
-        longint unsigned high;
-        longint unsigned low;
-        high = ((t + 1) * m) / denominator;
-        low  = (t * m) / denominator;
-        return logic'(high != low);
-    endfunction
+    // First-order modulator per rail: bit t of a constant density m/d is
+    // floor((t+1)m/d) - floor(tm/d), t counted from the first rising edge
+    // after reset release, and a density may change between bits
+    longint unsigned accumulator [4];
 
     // Bits change this long after a rail clock edge
     localparam realtime DRIVE_DELAY = 1.0;
 
     initial begin
+        for (int r = 0; r < 4; r++) begin
+            numerator[r]   = 16;
+            accumulator[r] = 0;
+        end
+        denominator = 32;
+        rail_bits   = '0;
+    end
+
+    // Density change, takes effect from the next bit. A new denominator
+    // restarts the modulators.
+    function automatic void set_density(input int rail, input int unsigned value, input int unsigned base);
+        if (base != denominator) begin
+            for (int r = 0; r < 4; r++) begin
+                accumulator[r] = 0;
+            end
+        end
+        numerator[rail] = value;
+        denominator     = base;
+    endfunction
+
+    initial begin
         forever begin
             @(posedge clk_rail);
             #(DRIVE_DELAY);
-            if (!rst_rail_n) begin
-                bit_index = 0;
-            end else begin
-                for (int r = 0; r < 4; r++) begin
-                    rail_bits[r] = stream_bit(bit_index, numerator[r]);
+            for (int r = 0; r < 4; r++) begin
+                if (!rst_rail_n) begin
+                    accumulator[r] = 0;
+                end else begin
+                    accumulator[r] += numerator[r];
+                    rail_bits[r]   = (accumulator[r] >= denominator);
+                    if (accumulator[r] >= denominator) begin
+                        accumulator[r] -= denominator;
+                    end
                 end
-                bit_index = bit_index + 1;
             end
         end
     end
