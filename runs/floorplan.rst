@@ -246,7 +246,7 @@ u_halfband to u_halfband           +0.623
 ================================== ===========
 
 The worst path runs from the noise shaper's ``error_live`` register
-through the shared integrator's adder into the state ring
+through the adder of the single integrator into the state ring
 (``ring[826]``). It arrives at 6.80 ns against 6.82 ns required, which
 includes 0.36 ns of scan-flop setup. ``error_live`` drives seven loads and
 its decode six more through three buffers, so 2.4 ns pass before the
