@@ -6,10 +6,14 @@ include = "signoff/jargeau_pwm.limits.toml"
 design = "design.json"
 patience = 4
 
+# The database under judgement; -D stage=5_place checks the placed one
+[vars]
+stage = "8_final"
+
 [files]
 synth = "build/jargeau_pwm/1_synth.v"
-odb   = "build/jargeau_pwm/8_final.odb"
-gds   = "build/jargeau_pwm/8_final.gds"
+odb   = "build/jargeau_pwm/$stage.odb"
+gds   = "build/jargeau_pwm/$stage.gds"
 
 # Modes
 [[mode]]
