@@ -1,0 +1,133 @@
+.. ===========================================================================
+.. integration.rst -- notes for chip integration
+.. ===========================================================================
+
+=================================
+Jargeau-PWM integration notes
+=================================
+
+Jargeau-PWM is delivered as a hard block, ``jargeau_pwm``, for the IHP SG13G2
+process. These notes give what the chip must provide at the block's
+boundary. The behaviour at the ports is specified in doc/interface.rst and
+the function in doc/plan.rst. Figures that come from a run name it. Figures
+of the layout are from the placed database (runs/floorplan.rst) until the
+routed block is signed off.
+
+1. Outline and placement
+========================
+
+The block is a rectangle of 1641.12 x 1262.52 um (1.3:1), with the die equal
+to the core. The 300 x 300 um square in its north-east corner is kept free
+for the PWM PLL. Every layer of the block, Metal1 to TopMetal1, is blocked
+there. TopMetal2 belongs to the chip over the whole block.
+
+The block is placed unrotated, north up, so that ``clk_core`` enters next to
+the PLL and the PWM pins face the pad ring's fine-delay cells on the south
+side.
+
+2. Pins
+=======
+
+The agreed pin order is the committed file ``constraints/pin_order.txt``.
+The floorplan script reads it, so the layout always follows it. The pin
+groups are listed below.
+
+=========== ====== ===== ====================================== =================
+Group       Edge   Pins  Segment (um along the edge)            Layers
+=========== ====== ===== ====================================== =================
+axi         north  108   40.0 to 427.8, west of the SRAM rows   Metal2 and Metal4
+core_clock  north  2     1316.2 to 1326.1, next to the keep-out Metal2 and Metal4
+audio       west   29    y 1073.1 down to 694.4                 Metal3
+scan        west   18    y 568.1 down to 378.8                  Metal3
+rail        south  6     276.8 to 326.8                         Metal2 and Metal4
+pwm         south  80    366.8 to 767.8                         Metal2 and Metal4
+=========== ====== ===== ====================================== =================
+
+No pin stands on the east edge. Each port is timed with a ``sg13g2_buf_4``
+driver and a 20 fF load, so a longer chip wire needs a repeater close to the
+pin.
+
+3. Clocks and resets
+====================
+
+The clocks at the block's pins are listed below.
+
+============ =========== =====================================================
+Clock        Period (ns) Requirement at the pin
+============ =========== =====================================================
+clk_core     7.3982      from the PWM PLL
+clk_cfg      14.7964     clk_core divided by 2, rising edge aligned with every
+                         second rising edge of clk_core
+clk_rail     162.7604    from the rail monitors, asynchronous
+all three    50.0        tester clock in shift mode (scan_mode = 1)
+============ =========== =====================================================
+
+Paths between ``clk_cfg`` and ``clk_core`` are timed as synchronous paths in
+one core period, and the block balances the insertion delays of both trees
+at the crossing registers. The block is timed with the two edges aligned at
+its pins. Any skew between the two pins that the chip delivers comes out of
+the clock uncertainty of the block's constraints (0.22 ns for setup and
+0.05 ns for hold), so the chip must deliver the two edges aligned within
+that.
+
+Each reset is active low and is synchronized inside the block, for its
+assertion and its release. A reset must be held low for at least two rising
+edges of its own clock while that clock runs. The PWM outputs are also
+cleared at once by ``rst_core_n`` without a clock. The domains may be reset
+in any order and alone.
+
+4. Port timing
+==============
+
+The port budgets of the specification are given below, as the delay outside
+the block, counted from the mean clock arrival at the block's registers.
+
+============== ======== ========== ============ ===========================
+Ports          Clock    Input (ns) Output (ns)  Edge
+============== ======== ========== ============ ===========================
+s_audio_*      clk_core 3.0        3.0          west
+s_axi_*        clk_cfg  6.0        6.0          north
+pwm_*          clk_core            4.0          south
+rail_bits      clk_rail 70.0                    south
+all, shift     shift    10.0       10.0         20% of the 50 ns period
+============== ======== ========== ============ ===========================
+
+``pwm_level`` and ``pwm_fine`` leave the block straight from registers. The
+fine code of an output changes only in the cycle in which its level changes
+(doc/interface.rst, section 3).
+
+5. Power
+========
+
+The block has one supply, VDD, and one ground, VSS, at 1.2 V nominal. Its
+supply pins are the TopMetal1 stripes, which run north to south over the
+whole core but the keep-out, 2.2 um wide, VDD and VSS alternating, one pair
+every 37.8 um. The chip feeds them from its own TopMetal2 straps, which run
+east to west across the block. The block's static drop is judged with the
+feed points at the crossings of those straps with the TopMetal1 stripes,
+with straps of each net every 100 um. The specification allows 3% of the
+supply per rail, and the chip's own drop down to those crossings adds to
+the block's, so the chip must budget its grid for the share that the
+block's measured drop leaves. The block's measured drop is not yet
+available (it needs the routed block and the sign-off power run), so the
+share is not yet stated. The placed design's estimate with every stripe fed
+was 1.1% on VDD and 0.5% on VSS (runs/floorplan.rst, section 4.2).
+
+6. Test
+=======
+
+Scan is full scan with eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``,
+shifted at 20 MHz with ``scan_mode`` = 1 and ``scan_en`` = 1. With
+``scan_mode`` = 1 the reset synchronizers are bypassed, so each reset port
+drives its domain directly, and the clock gates pass the clock while
+``scan_en`` is high. The chains are stitched in the layout, each within one
+clock domain. Their lengths are given with the routed block.
+
+7. Views
+========
+
+The hand-off views are the GDS, the LEF abstract, Liberty timing views at
+the slow, typical and fast corners, the gate-level netlist, the SPEF and the
+SDC. The flow writes the GDS and the netlist in its final stage. The LEF,
+Liberty and SPEF views are not built yet; they come with the signed-off
+routed block.
