@@ -203,8 +203,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 # The balance buffers are released again, since global_connect skips a
 # cell marked do-not-touch and would leave its supply pins open.
-unset balance_buffers [get_cells -quiet *_balance_*]
-set_dont_touch $balance_buffers
+unset_dont_touch $balance_buffers
 
 detailed_placement
 check_placement -verbose
