@@ -422,9 +422,14 @@ module jp_rail_fir (
             end
             rail_stale <= '1;
         end else begin
-            if (output_valid) begin
-                rail_value[16*output_rail +: 16] <= rail_next;
-                rail_stale[output_rail]          <= 1'b0;
+            // One compare per rail: Yosys's read_slang front end mis-builds a
+            // part-select write with a variable index (it cleared the other
+            // rails' fields), so every write index here is a constant.
+            for (int r = 0; r < RAILS; r++) begin
+                if (output_valid && (output_rail == 2'(r))) begin
+                    rail_value[16*r +: 16] <= rail_next;
+                    rail_stale[r]          <= 1'b0;
+                end
             end
             if (timed_out || (take_word && !word_fill)) begin
                 rail_stale <= '1;

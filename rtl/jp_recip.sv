@@ -15,6 +15,7 @@ module jp_recip (
     output logic [3:0]  rail_mute
 );
 
+    localparam int          RAILS        = 4;
     localparam logic [15:0] RAIL_MIN     = 16'd8192;
     localparam logic [15:0] RAIL_MAX     = 16'd24576;
     localparam logic [14:0] RAIL_NOMINAL = 15'd16384;
@@ -57,8 +58,12 @@ module jp_recip (
             end else begin
                 rail_register <= rail_word[14:0];
             end
-            rail_register_mute   <= rail_low;
-            rail_mute[load_rail] <= rail_low;
+            rail_register_mute <= rail_low;
+            for (int r = 0; r < RAILS; r++) begin
+                if (load_rail == 2'(r)) begin
+                    rail_mute[r] <= rail_low;
+                end
+            end
         end
     end
 
