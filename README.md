@@ -1,0 +1,88 @@
+# Jargeau-PWM
+
+Jargeau-PWM is an eight-channel noise-shaped PWM modulator with supply and
+dead-time correction, for a networked class-D amplifier controller. It takes
+eight channels of 24-bit, 48 kHz audio on a valid/ready stream, interpolates
+them to 4.224 MHz (half-band filter, then a cubic Farrow stage), quantizes
+them with a fourth-order noise shaper, scales each duty by the reciprocal of
+its measured supply rail, adds dead-time offsets, and drives sixteen
+half-bridge outputs (two per channel, BD modulation) as a level plus a 4-bit
+fine-delay code. An AXI4-Lite slave loads coefficients and tables. The block
+is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
+
+![Placed block](runs/placement.png)
+
+The block is **not signed off**. It has been taken through placement; clock
+tree, routing and the whole sign-off run are open (see Status).
+
+## Status
+
+Each figure names the run that made it; runs/ holds the records.
+
+| Target (specification) | Measured | Run |
+|---|---|---|
+| Core clock 135.168 MHz (7.3982 ns), slow corner with OCV | placed WNS -0.016 ns, TNS -0.086 ns (estimate, ideal clocks) | `make place` at e1761f7, build/jargeau_pwm/reports/5_place_timing.rpt |
+| Placed timing within 5% of the period (WNS >= -0.37 ns) | -0.016 ns: met | same |
+| Hold at the fast corner | 0.000 ns after placement (ideal clocks) | same |
+| About 32,000 cells | 34,916 without ABC buffers (39,831 with), FARROW_MULTS = 1 | runs/cells.rst |
+| Utilization 52% (cells + macros over core less keep-out) | 51.9% at the floorplan, 53.4% after placement | runs/floorplan.rst, `make place` at e1761f7 |
+| Outline 1.3:1, 300 x 300 um keep-out NE | 1641.12 x 1262.52 um, keep-out blocked on every layer | runs/floorplan.rst |
+| One channel update every four cycles | 4 cycles (FIGURE cycles_per_update) | `signoff run --only bench` at 5b8d06a |
+| Rail-to-edge latency at most 16 cycles | 14 cycles (FIGURE rail_to_edge_cycles) | same |
+| Bench bit-exact against the reference model | 45,056 of 45,056 half-carriers equal | same, test=workload |
+| Coverage 90% of lines and branches | branches 84.9%: not met | `signoff run --only coverage` at 0415546 |
+| Mutants 26 of 30 and 14 of 20 | not yet measured | |
+| Setup and hold in both modes, three corners, extracted | not yet run (no routed database) | |
+| Static IR drop within 3% per rail | not yet run; placed estimate 1.1% VDD, 0.5% VSS | runs/floorplan.rst |
+| DRC and LVS clean | not yet run | |
+| ECO: no banned cell, at most 15% cells changed | projected 561 changes against 5,652 allowed | build/jargeau_pwm/reports/5_place_banned_cells.rpt |
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs sign-off's front end (`signoff run signoff/jargeau_pwm.toml
+--only lock,design,bench`), the flow through global placement, the floorplan
+check and sign-off's early constraint check on the placed database.
+
+Other targets:
+
+| Command | What it does |
+|---|---|
+| `make synth`, `floorplan`, `scan`, `pdn`, `place` | one flow stage each, a checkpoint in build/jargeau_pwm/ |
+| `make cts`, `route`, `final` | clock tree, routing, final database and GDS |
+| `make cells` | synthesis at FARROW_MULTS = 1, 2 and 3 |
+| `make early` | sign-off's constraint check on the netlist |
+| `make signoff` | every sign-off check on the final database |
+| `bash tests/unit/run_all.sh` | the unit tests of each RTL unit against its model |
+| `bash tests/xprop/run_xprop.sh` | four-state reset check in Icarus |
+| `python3 model/gen_cases.py --check` | the bench's cases equal the model's |
+
+A stage is rebuilt when the content of its inputs changes. THREADS (default
+4) is passed to every tool.
+
+## Tools
+
+The project needs the machine's sign-off command `signoff` (only its
+SIGNOFF PASS counts as signed off), Yosys 0.69 with read_slang, OpenROAD
+26Q2 with OpenSTA, Verilator 5.046, Icarus Verilog 13, KLayout 0.30, Python 3
+with numpy, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` and the IHP SG13G2
+platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2` (its
+technology files are used where they lie).
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file; top `jargeau_pwm` |
+| tb/ | self-checking top-level testbench |
+| model/ | bit-exact Python reference model, filter and loop design scripts |
+| constraints/ | SDC of both modes, agreed pin order |
+| flow/ | one Yosys or OpenROAD script per stage |
+| scripts/ | own checks: utilization, banned cells, floorplan, EM, picture |
+| signoff/ | sign-off configuration and the specification's locked limits |
+| doc/ | specification (plan.rst), interface, integration notes, review record |
+| runs/ | run records, pictures, report excerpts |
+| tests/ | cases written by the model, unit tests, four-state check |
