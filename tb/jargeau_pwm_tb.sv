@@ -57,6 +57,8 @@ module jargeau_pwm_tb;
     logic [15:0] pwm_level;
     logic [63:0] pwm_fine;
     logic [3:0]  rail_bits;
+
+    // Not checked: after scan insertion the chain outputs carry flop data in functional mode
     logic [7:0]  scan_out;
 
     jargeau_pwm dut (
@@ -204,8 +206,7 @@ module jargeau_pwm_tb;
     // history clear ends at 257 and ready is a register
     localparam int CLEAR_READY_CYCLE = 258;
 
-    // Frame cycles of the half-band burst, in which the coefficient SRAM is busy
-    localparam int BURST_FIRST_READ = 7;
+    // Last frame cycle of the half-band burst in which the coefficient SRAM is read
     localparam int BURST_LAST_READ  = 270;
 
     // Core cycles from a rail output to the stale flag after the rail clock stops
@@ -674,7 +675,7 @@ module jargeau_pwm_tb;
             checks_missed++;
             return;
         end
-        last_cycle  = 32 * (case_first_subframe + case_subframes) + 4 * (CHANNELS - 1) + OUTPUT_LATENCY + 1;
+        last_cycle  = SUBFRAME_CYCLES * (case_first_subframe + case_subframes) + 4 * (CHANNELS - 1) + OUTPUT_LATENCY + 1;
         watchdog_us = (real'(last_cycle) * core_period_ns) / 1000.0 + 200.0;
         for (int r = 0; r < RAILS; r++) begin
             u_rail.set_density(r, case_meta[4 + r], 32);
@@ -698,7 +699,7 @@ module jargeau_pwm_tb;
         check("R1 R9 R10 S3 S5", $sformatf("bit-exact: %0d of %0d half-carriers equal the model in every cycle",
                                            total_matched(), 8 * case_subframes),
               total_matched() == 8 * case_subframes);
-        cycles_per_update = (total_matched() > 0) ? real'(32 * case_subframes) / real'(total_matched()) : 1.0e9;
+        cycles_per_update = (total_matched() > 0) ? real'(SUBFRAME_CYCLES * case_subframes) / real'(total_matched()) : 1.0e9;
         $display("FIGURE cycles_per_update %0.3f", cycles_per_update);
         report_pulses();
         check_counters("R6");
@@ -805,7 +806,6 @@ module jargeau_pwm_tb;
         longint      last;
         longint      stopped;
         logic [31:0] status;
-        logic [31:0] value;
         int          rail;
         real         duty;
 
@@ -1102,7 +1102,7 @@ module jargeau_pwm_tb;
         // The case from the reset on: every state the reset clears is checked bit for bit
         u_pwm.activity_limit  = 0;
         halves                = CORE_RESET_COMPARE_FRAMES * SUBFRAMES;
-        last_cycle            = 32 * (case_first_subframe + halves) + 4 * (CHANNELS - 1) + OUTPUT_LATENCY + 1;
+        last_cycle            = SUBFRAME_CYCLES * (case_first_subframe + halves) + 4 * (CHANNELS - 1) + OUTPUT_LATENCY + 1;
         schedule_case_audio();
         u_pwm.case_first_half = case_first_subframe;
         u_pwm.case_halves     = halves;
@@ -1234,7 +1234,7 @@ module jargeau_pwm_tb;
         if (halves > case_subframes) begin
             halves = case_subframes;
         end
-        last_cycle  = 32 * (case_first_subframe + halves) + 4 * (CHANNELS - 1) + OUTPUT_LATENCY + 1;
+        last_cycle  = SUBFRAME_CYCLES * (case_first_subframe + halves) + 4 * (CHANNELS - 1) + OUTPUT_LATENCY + 1;
         watchdog_us = (real'(last_cycle) * core_period_ns) / 1000.0 + 200.0;
         for (int r = 0; r < RAILS; r++) begin
             u_rail.set_density(r, case_meta[4 + r], 32);
@@ -1320,8 +1320,6 @@ module jargeau_pwm_tb;
         logic [1:0]  read_response;
         longint      write_done;
         longint      read_done;
-        int          phase;
-        bit          waited;
 
         watchdog_us = 500.0;
         power_up();
@@ -1432,30 +1430,27 @@ module jargeau_pwm_tb;
         // A second write before the first B is taken waits for the cycle after that B
         // (the rules model checks the ready outputs); a read meanwhile is served
         begin
-            bit late;
+            bit late [6];
             fork
-                u_axi.send_address(ADDR_DEAD_B + 12'(4 * 12), late);
-                u_axi.send_data(32'h000B_000C, 4'hF, late);
+                u_axi.send_address(ADDR_DEAD_B + 12'(4 * 12), late[0]);
+                u_axi.send_data(32'h000B_000C, 4'hF, late[1]);
             join
             fork
-                begin
-                    u_axi.send_address(ADDR_DEAD_B + 12'(4 * 13), late);
-                end
-                begin
-                    u_axi.send_data(32'h000D_000E, 4'hF, late);
-                end
+                u_axi.send_address(ADDR_DEAD_B + 12'(4 * 13), late[2]);
+                u_axi.send_data(32'h000D_000E, 4'hF, late[3]);
                 begin
                     u_axi.read(ADDR_DEAD_B + 12'(4 * 12), value, read_response);
                     repeat (6) begin
                         cfg_cycle();
                     end
-                    u_axi.take_response(response, late);
+                    u_axi.take_response(response, late[4]);
                 end
             join
             check("R7", $sformatf("read while a write response waits: 0x%08h", value),
                   value === 32'h000B_000C && response === OKAY);
-            u_axi.take_response(response, late);
-            check("R7", $sformatf("second write accepted after the first B: response %0d", response), response === OKAY);
+            u_axi.take_response(response, late[5]);
+            check("R7", $sformatf("second write accepted after the first B: response %0d", response),
+                  response === OKAY && !(late[0] || late[1] || late[2] || late[3] || late[4] || late[5]));
             u_axi.read_expect(ADDR_DEAD_B + 12'(4 * 13), 32'h000D_000E, '1, OKAY);
             table_b[12] = 32'h000B_000C;
             table_b[13] = 32'h000D_000E;
@@ -1510,7 +1505,6 @@ module jargeau_pwm_tb;
         int unsigned seed;
         real         duty;
         real         worst;
-        longint      start;
 
         watchdog_us = 500.0;
         power_up();

@@ -43,7 +43,6 @@ module jp_tb_audio_source (
     logic [23:0] assembly [CHANNELS];
     bit          frame_waiting;
     logic [23:0] waiting_frame [CHANNELS];
-    bit          repeat_used;
     bit          clear_done;
     bit          clear_done_last;
     longint      reset_end_cycle;
@@ -104,7 +103,6 @@ module jp_tb_audio_source (
         fifo_data.delete();
         expected_tag    = 0;
         frame_waiting   = 0;
-        repeat_used     = 1;
         clear_done      = 0;
         clear_done_last = 0;
         underrun_count  = 0;
@@ -206,7 +204,6 @@ module jp_tb_audio_source (
             if (frame_cyc == 0 && clear_done) begin
                 if (frame_waiting) begin
                     frame_waiting = 0;
-                    repeat_used   = 0;
                     frames_handed++;
                     handed_frame.push_back(cycle / FRAME_CYCLES);
                     for (int c = 0; c < CHANNELS; c++) begin
@@ -215,7 +212,6 @@ module jp_tb_audio_source (
                 end else begin
                     underrun_count++;
                     underrun_frames++;
-                    repeat_used = 1;
                 end
             end
 

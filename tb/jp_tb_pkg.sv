@@ -14,7 +14,6 @@ package jp_tb_pkg;
     localparam int HALF_CYCLES     = 32;
     localparam int CARRIER_CYCLES  = 64;
     localparam int FINE_STEPS      = 16;
-    localparam int HALF_STEPS      = 512;
 
     // Port timing of the edge sequencer: cycle j of a half starting at F is at the port at F + j + 1
     localparam int OUTPUT_LATENCY  = 1;

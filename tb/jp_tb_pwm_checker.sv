@@ -85,10 +85,6 @@ module jp_tb_pwm_checker (
     longint      window_cycles;
     bit          measuring;
 
-    // First cycle at which each output changed level after a mark
-    longint      first_change [OUTPUTS];
-    longint      mark_cycle;
-
     initial begin
         for (int c = 0; c < CHANNELS; c++) begin
             state[c]            = STATE_SAFE;
@@ -105,7 +101,6 @@ module jp_tb_pwm_checker (
             high_steps[i]   = 0;
             last_fine[i]    = 0;
             quiet_cycles[i] = 0;
-            first_change[i] = -1;
         end
         origin_cycle    = 0;
         core_running    = 0;
@@ -127,7 +122,6 @@ module jp_tb_pwm_checker (
         last_level      = '0;
         window_cycles   = 0;
         measuring       = 0;
-        mark_cycle      = 0;
     end
 
     function automatic void report(input string text);
@@ -210,14 +204,6 @@ module jp_tb_pwm_checker (
             return 0.0;
         end
         return real'(high_steps[i]) / real'(window_cycles * FINE_STEPS);
-    endfunction
-
-    // Note the first level change of each output from now on
-    function automatic void mark_changes();
-        for (int i = 0; i < OUTPUTS; i++) begin
-            first_change[i] = -1;
-        end
-        mark_cycle = bench_cycle;
     endfunction
 
     // --------------------------------------------------------------------
@@ -308,10 +294,6 @@ module jp_tb_pwm_checker (
             level   = pwm_level[i];
             fine    = pwm_fine[4 * i +: 4];
             changed = (level !== last_level[i]);
-
-            if (changed && first_change[i] < 0) begin
-                first_change[i] = sampled;
-            end
 
             // Duty: the new level holds from its fine step
             if (measuring) begin
