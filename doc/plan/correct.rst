@@ -148,9 +148,9 @@ limited as given below.
 =================== ===================================================
 Position            Result
 =================== ===================================================
-below 16            0 (no edge: the leg stays at its level before)
+below 16            0 (the whole half takes the level after the edge)
 16 to 496           unchanged
-above 496           512 (no edge: the leg stays at its level after)
+above 496           512 (the whole half keeps the level before the edge)
 =================== ===================================================
 
 This clamps the position to the half-carrier and makes every pulse at
