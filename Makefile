@@ -171,11 +171,25 @@ early: $(EARLY_INPUT)
 
 # Checks of every landing: sign-off's front end, the flow through global
 # placement, the floorplan targets and the constraints on the placed database.
+# Each step runs even when an earlier one failed, so that one CI run shows
+# every failure; the closing line counts them.
+CI_STEPS := \
+    "signoff run $(SIGNOFF_CONF) --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(THREADS)" \
+    "bash tests/unit/run_all.sh" \
+    "bash tests/xprop/run_xprop.sh" \
+    "python3 model/gen_cases.py --check" \
+    "$(MAKE) --no-print-directory ci-flow" \
+    "$(MAKE) --no-print-directory floorplan-check" \
+    "$(MAKE) --no-print-directory early EARLY_INPUT=$(BUILD)/5_place.odb"
+
 ci:
-	signoff run $(SIGNOFF_CONF) --only lock,design,bench -j $(THREADS)
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory floorplan-check
-	$(MAKE) --no-print-directory early EARLY_INPUT=$(BUILD)/5_place.odb
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Every check on the final database
 signoff: final
