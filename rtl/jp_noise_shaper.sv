@@ -40,15 +40,15 @@ module jp_noise_shaper (
     logic                       clear_pieces;
 
     // The pieces of a channel that is not live are cleared as they enter
-    // positions 0 to 3 at the end of cycle F + 2, so the integrators read
-    // them without a live gate in front of their adder.
+    // positions 1 to 4 at the end of cycle F + 1, so the integrators read
+    // them without a live gate in front of their adders.
     always_ff @(posedge clk) begin
         ring <= {tail[25:0], ring[POSITIONS-1:1]};
         if (clear_pieces) begin
-            ring[0][24:0] <= '0;
             ring[1][24:0] <= '0;
             ring[2][24:0] <= '0;
             ring[3][24:0] <= '0;
+            ring[4][24:0] <= '0;
         end
     end
 
@@ -94,6 +94,9 @@ module jp_noise_shaper (
     assign count = live ? {ring[2][25], ring_live[3], ring[3][25], ring_live[4], ring[4][25], ring_live[5]} : 6'd0;
     assign x4_now = live ? ring[3][24:0] : '0;
 
+    // Old pieces of a channel that is not live
+    assign clear_pieces = in_valid && !live;
+
     logic signed [25:0] quantizer_input;
     logic signed [9:0]  rounded;
     logic               clip;
@@ -133,7 +136,6 @@ module jp_noise_shaper (
     logic               quant_valid;
     logic signed [24:0] quant_u;
     logic signed [9:0]  quant_duty;
-    logic               quant_live;
     logic [7:0]         quant_extra;
 
     always_ff @(posedge clk) begin
@@ -149,7 +151,6 @@ module jp_noise_shaper (
     always_ff @(posedge clk) begin
         quant_u <= in_u;
         quant_duty <= duty;
-        quant_live <= live;
         quant_extra <= {next_live, next_count, 1'b0};
         ns_chan <= in_chan;
         ns_duty <= duty;
@@ -187,14 +188,16 @@ module jp_noise_shaper (
         end
     end
 
-    // Old pieces of a channel that is not live
-    assign clear_pieces = quant_valid && !quant_live;
-
     // -------------------------------------------------------------------------
-    // Cycles F + 3 to F + 6: one integrator per cycle, x3, x4, x1, x2
+    // Cycles F + 2 to F + 5: partial sums, x3, x4, x1, x2
     // -------------------------------------------------------------------------
 
+    // Each integrator sum is split over two cycles. The rows of old pieces,
+    // and of d from cycle F + 3 on, are added one cycle ahead, where the
+    // pieces sit one position further on. The new piece from position 31,
+    // and the rows of d for x3', are added in the integrator's own cycle.
     logic [STEPS-1:0] step;
+    logic [STEPS-1:0] partial_step;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -204,43 +207,76 @@ module jp_noise_shaper (
         end
     end
 
-    // Old pieces of the channel, already cleared unless it was live, and new
-    // pieces of this update at position 31
+    assign partial_step = {step[STEPS-2:0], quant_valid};
+
+    // Old pieces, already cleared unless the channel was live
     logic signed [24:0] old_now;
     logic signed [24:0] old_next;
     logic signed [24:0] old_third;
-    logic signed [24:0] new_last;
     logic signed [25:0] d_wide;
 
-    assign old_now = ring[0][24:0];
-    assign old_next = ring[1][24:0];
-    assign old_third = ring[3][24:0];
-    assign new_last = ring[POSITIONS-1][24:0];
+    assign old_now = ring[1][24:0];
+    assign old_next = ring[2][24:0];
+    assign old_third = ring[4][24:0];
     assign d_wide = 26'(error_d);
 
-    // x3' = x3 + (x2 >>> 3) + 16d - d - (x4 >>> 9) - (x4 >>> 11)
-    // x4' = x4 + (x3' >>> 2) + 16d + 4d
-    // x1' = x1 + 8d + 2d - (x2 >>> 9) + (x2 >>> 12)
-    // x2' = x2 + (x1' >>> 4) + 8d + 4d
+    // Partial sums
+    // x3': x3 + (x2 >>> 3) - (x4 >>> 9) - (x4 >>> 11)
+    // x4': x4 + 16d + 4d
+    // x1': x1 + 8d + 2d - (x2 >>> 9) + (x2 >>> 12)
+    // x2': x2 + 8d + 4d
+    logic signed [25:0] partial_sum;
+    logic signed [25:0] partial;
+
+    always_comb begin
+        partial_sum = 26'(old_now) + 26'(old_third >>> 3) - 26'(old_next >>> 9)
+                      - 26'(old_next >>> 11);
+        if (partial_step[1]) begin
+            partial_sum = 26'(old_now) + (d_wide <<< 4) + (d_wide <<< 2);
+        end
+        if (partial_step[2]) begin
+            partial_sum = 26'(old_now) + (d_wide <<< 3) + (d_wide <<< 1)
+                          - 26'(old_next >>> 9) + 26'(old_next >>> 12);
+        end
+        if (partial_step[3]) begin
+            partial_sum = 26'(old_now) + (d_wide <<< 3) + (d_wide <<< 2);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        partial <= partial_sum;
+    end
+
+    // -------------------------------------------------------------------------
+    // Cycles F + 3 to F + 6: one integrator per cycle, x3, x4, x1, x2
+    // -------------------------------------------------------------------------
+
+    // New pieces of this update at position 31
+    logic signed [24:0] new_last;
+
+    assign new_last = ring[POSITIONS-1][24:0];
+
+    // x3' = partial + 16d - d
+    // x4' = partial + (x3' >>> 2)
+    // x1' = partial
+    // x2' = partial + (x1' >>> 4)
     logic signed [25:0] sum;
     logic signed [24:0] saturated;
     logic [1:0]         extra;
 
     always_comb begin
-        sum = 26'(old_now) + 26'(old_third >>> 3) + (d_wide <<< 4) - d_wide
-              - 26'(old_next >>> 9) - 26'(old_next >>> 11);
+        sum = partial + (d_wide <<< 4) - d_wide;
         extra = error_extra[7:6];
         if (step[1]) begin
-            sum = 26'(old_now) + 26'(new_last >>> 2) + (d_wide <<< 4) + (d_wide <<< 2);
+            sum = partial + 26'(new_last >>> 2);
             extra = error_extra[5:4];
         end
         if (step[2]) begin
-            sum = 26'(old_now) + (d_wide <<< 3) + (d_wide <<< 1) - 26'(old_next >>> 9)
-                  + 26'(old_next >>> 12);
+            sum = partial;
             extra = error_extra[3:2];
         end
         if (step[3]) begin
-            sum = 26'(old_now) + 26'(new_last >>> 4) + (d_wide <<< 3) + (d_wide <<< 2);
+            sum = partial + 26'(new_last >>> 4);
             extra = error_extra[1:0];
         end
     end

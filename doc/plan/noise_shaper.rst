@@ -225,41 +225,61 @@ The outputs are registered, and ``ns_valid`` is high in cycle F + 2 with
 ``ns_chan`` = ``fw_chan`` of cycle F. That is within the 28 cycles of
 section 1.3.
 
-========= ============================== ==============================================
-Cycle     Register loaded at the end     Logic in front of it
-========= ============================== ==============================================
-F         u, channel                     none
-F + 1     the outputs, y, u, clip count  x4 from the ring, 26-bit carry chain, clamp,
-                                         indices, count and live flag
-F + 2     d, new count, ring positions   11-bit carry chain and saturation, clear of
-          0 to 3                         the old pieces unless the channel is live
-F + 3     ring position 31: x3'          7-row carry-save sum, 26-bit carry chain,
-                                         saturation
-F + 4     ring position 31: x4'          the same sum, with x3' from position 31
-F + 5     ring position 31: x1'          the same sum
-F + 6     ring position 31: x2'          the same sum, with x1' from position 31
-========= ============================== ==============================================
+========= ================================== ==========================================
+Cycle     Register loaded at the end         Logic in front of it
+========= ================================== ==========================================
+F         u, channel                         none
+F + 1     the outputs, y, u, clip count,     x4 from the ring, 26-bit carry chain,
+          ring positions 1 to 4              clamp, indices, count and live flag,
+                                             clear of the old pieces
+F + 2     d, new count, partial sum of x3'   11-bit carry chain and saturation, 4-row
+                                             carry-save sum and 26-bit carry chain
+F + 3     ring position 31: x3', partial     3-row sum, 26-bit carry chain and
+          sum of x4'                         saturation, partial sum
+F + 4     ring position 31: x4', partial     the same, with x3' from position 31
+          sum of x1'
+F + 5     ring position 31: x1', partial     the same
+          sum of x2'
+F + 6     ring position 31: x2'              the same, with x1' from position 31
+========= ================================== ==========================================
 
-One carry-save sum and carry chain computes the four integrators, one per
-cycle, so it serves a new channel every 4 cycles. The rows of the four
-cycles are those of section 5.4.2, selected by the cycle.
+Each integrator sum of section 5.4.2 is split over two cycles, as listed
+below. The partial sum holds the rows of old pieces and, except for x3',
+the rows of d. It is added in the cycle before the integrator's own cycle,
+which adds at most two more rows and saturates. The rows of d for x3' wait
+for that cycle, since d is loaded only at the end of cycle F + 2. Both sums
+are taken modulo 2^26, so the split gives the bits of the single sum, which
+fits in 26 bits.
 
-The live flag acts one cycle ahead of the integrators. At the end of cycle
-F + 2 the channel's four pieces move into positions 0 to 3, and their state
-bits (24:0) are loaded as zero unless the channel is live. The integrators
-then read the ring with no gate in front of the carry-save sum. The clear
-drives 100 flop inputs and has the whole of cycle F + 2 for it.
+===== ================================================ =======================
+Piece Partial sum, cycle F + 2 + j                     Cycle F + 3 + j
+===== ================================================ =======================
+x3'   x3 + (x2 >>> 3) - (x4 >>> 9) - (x4 >>> 11)       partial + 16d - d
+x4'   x4 + 16d + 4d                                    partial + (x3' >>> 2)
+x1'   x1 + 8d + 2d - (x2 >>> 9) + (x2 >>> 12)          partial
+x2'   x2 + 8d + 4d                                     partial + (x1' >>> 4)
+===== ================================================ =======================
+
+One partial-sum adder and one integrator adder serve the four pieces, one
+per cycle, so they serve a new channel every 4 cycles. The rows of each
+cycle are selected by the cycle.
+
+The live flag acts ahead of both adders. At the end of cycle F + 1 the
+channel's four pieces move into positions 1 to 4, and their state bits
+(24:0) are loaded as zero unless the channel is live. The adders then read
+the ring with no gate in front of them. The clear drives 100 flop inputs
+and has the whole of cycle F + 1 for it.
 
 Storage. The states are held in a ring of 32 positions of 27 bits that
 moves by one position every cycle, so it turns once per sub-frame. Each
 channel owns four consecutive positions, holding x3, x4, x1 and x2 in that
 order. In cycle F + 3 + j position 0 holds piece j of the channel, and its
 new value enters at position 31. Every other position goes round unchanged,
-apart from the clear in cycle F + 2.
-The reads are from fixed positions (x4 at position 3 in cycle F + 1, and
-positions 0, 1, 3 and 31 in cycles F + 3 to F + 6), so no read needs a
-multiplexer. Bits 26:25 of the four pieces hold the live flag and the clip
-count: {live, count[5]}, count[4:3], count[2:1] and {count[0], 0}.
+apart from the clear at the end of cycle F + 1. The reads are from fixed
+positions (2 to 5 in cycle F + 1, 1, 2 and 4 in cycles F + 2 to F + 5, and
+31 in cycles F + 4 and F + 6), so no read needs a multiplexer. Bits 26:25
+of the four pieces hold the live flag and the clip count: {live, count[5]},
+count[4:3], count[2:1] and {count[0], 0}.
 
 The positions of a channel are fixed relative to its slot, so the unit
 relies on ``fw_valid`` every 4 cycles in channel order, as ``jp_farrow``
@@ -308,11 +328,10 @@ a second reset in mid-traffic, two cycles after an input. It compares 31996
 outputs and passes under both simulators.
 
 Synthesis. The unit alone, synthesized with the commands of
-``flow/1_synth.tcl``, has 4,434 cells, 4,362 of them without buffers, and
-976 flops. OpenSTA at the slow corner (1.08 V, 125 C) with ideal clocks, no
-wires, 0.22 ns uncertainty and 5% derates gives a worst slack of 2.135 ns.
-That path is the integrator stage, from ring position 1 through the
-carry-save sum, carry chain and saturation to ring position 31 (4.85 ns).
-The quantizer stage follows with 2.58 ns of slack. The clear of the old
-pieces has 5.94 ns of slack.
-
+``flow/1_synth.tcl``, has 4,818 cells, 4,731 of them without buffers, and
+1,001 flops. OpenSTA at the slow corner (1.08 V, 125 C) with ideal clocks,
+no wires, 0.22 ns uncertainty and 5% derates gives a worst slack of
+2.761 ns. That path is the integrator of x3', from the register of d
+through the 3-row sum, carry chain and saturation to ring position 31
+(4.22 ns). The partial sums follow with 2.856 ns of slack, the quantizer
+with 2.977 ns and the clear with 5.477 ns.
