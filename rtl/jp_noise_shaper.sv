@@ -197,7 +197,7 @@ module jp_noise_shaper (
     // pieces sit one position further on. The new piece from position 31,
     // and the rows of d for x3', are added in the integrator's own cycle.
     logic [STEPS-1:0] step;
-    logic [STEPS-1:0] partial_step;
+    logic [STEPS-1:1] partial_step;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -207,7 +207,8 @@ module jp_noise_shaper (
         end
     end
 
-    assign partial_step = {step[STEPS-2:0], quant_valid};
+    // Partial sum of piece j in the cycle before step[j], x3' by default
+    assign partial_step = step[STEPS-2:0];
 
     // Old pieces, already cleared unless the channel was live
     logic signed [24:0] old_now;
