@@ -18,6 +18,7 @@ Run     Commit      Command                  Stage      WNS (ns)  TNS (ns)  Hold
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 P1      8bace2f     make place (FM = 2)      placement  +0.014    0.000     -0.0005   0        n/a   654,367 (1)  runs/floorplan.rst
 P2      e1761f7     make place THREADS=8     placement  -0.016    -0.086    0.000     0 (2)    n/a   684,056      this file, section 1
+P3      77e5e56     make cts THREADS=6       placement  +0.327    0.000     0.000     0 (2)    n/a   684,691      this file, section 2
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -46,3 +47,27 @@ The select decode of ``error_live`` takes 2.4 ns before the integrator's
 adder starts. The fix is an RTL change in the noise shaper that takes the
 decode out of the adder's stage. Placement meets the 5% target (-0.37 ns),
 but the clock tree and extraction need more margin on this stage.
+
+2. Run P3
+=========
+
+P3 is P2 after two RTL changes. The rail filter writes its rail values with
+constant indices (commit 9b61701), and the noise shaper splits each
+integrator sum over two cycles with the select decode one cycle ahead
+(commits 519ef0c and 77e5e56). Synthesis gave 35,314 cells without ABC
+buffers (40,115 with them) in 82 s, and placement took 507 s at 6 threads.
+The noise shaper's stage moved from -0.016 ns to +0.327 ns and is still the
+worst, now from ``u_noise_shaper.partial[1]`` to ``u_noise_shaper.ring``.
+The worst unit pairs are listed below (``reports/5_place_units.rpt``).
+
+.. code-block:: text
+
+   u_noise_shaper -> u_noise_shaper              0.327          0
+   u_sched -> u_correct                          0.481          0
+   u_sched -> u_farrow                           0.534          0
+   u_farrow -> u_farrow                          0.561          0
+
+Utilization by the plan's definition is 53.44%, and the global-route
+estimate has no overflow (Metal2 41.9%, Metal3 36.2%). The count of banned
+cells is 182 ``sg13g2_a221oi_1`` and none of the other two, for a projected
+ECO change count of 546 against 5,684 allowed.
