@@ -64,9 +64,14 @@ detailed_placement
 # Setup at the slow corner, hold at the fast corner
 # Clocks are still ideal here, so hold repair covers only what the tree
 # cannot change: the SRAM inputs' hold and short register-to-register paths.
+# The setup margin holds back what the clock tree takes later: clk_core's
+# skew at the slow corner was 0.37 ns after the first tree (flow/6_cts.tcl
+# report), and the placed estimate runs ahead of extraction.
+set place_setup_margin 0.5
+set place_hold_margin  0.0
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin 0.0
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $place_hold_margin
 
 # Legal placement of the repair cells, on the grid
 detailed_placement
