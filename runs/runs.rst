@@ -19,6 +19,7 @@ Run     Commit      Command                  Stage      WNS (ns)  TNS (ns)  Hold
 P1      8bace2f     make place (FM = 2)      placement  +0.014    0.000     -0.0005   0        n/a   654,367 (1)  runs/floorplan.rst
 P2      e1761f7     make place THREADS=8     placement  -0.016    -0.086    0.000     0 (2)    n/a   684,056      this file, section 1
 P3      77e5e56     make cts THREADS=6       placement  +0.327    0.000     0.000     0 (2)    n/a   684,691      this file, section 2
+P3      77e5e56     make cts THREADS=6       clock tree +0.129    0.000     +0.049    n/a      n/a   n/a          this file, section 2
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -71,3 +72,11 @@ Utilization by the plan's definition is 53.44%, and the global-route
 estimate has no overflow (Metal2 41.9%, Metal3 36.2%). The count of banned
 cells is 182 ``sg13g2_a221oi_1`` and none of the other two, for a projected
 ECO change count of 546 against 5,684 allowed.
+
+The clock tree stage of P3 took 772 s at 6 threads. Its report
+(``reports/6_cts_clocks.rpt``) gives clk_core a mean register latency of
+2.516 ns and a skew of 0.381 ns at the slow corner (0.210 ns at the fast
+corner) over 5,792 sinks. clk_cfg and clk_rail are within 0.04 ns of
+clk_core's mean at their crossing registers at the slow corner and within
+0.11 ns at the fast corner. After the tree's repair the estimates are setup
++0.129 ns at the slow corner and hold +0.049 ns at the fast corner.
