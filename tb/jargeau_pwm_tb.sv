@@ -14,6 +14,7 @@ module jargeau_pwm_tb;
     real         rail_period_ns;
     real         rail_phase_ns;
     bit          rail_clock_on;
+    bit          rail_locked;
 
     logic        clk_core;
     logic        clk_cfg;
@@ -217,6 +218,7 @@ module jargeau_pwm_tb;
         rail_period_ns = 162.7604;
         rail_phase_ns  = 41.3377;
         rail_clock_on  = 1;
+        rail_locked    = 0;
         test_name      = "workload";
         step_group     = 0;
         watchdog_us    = 4000.0;
@@ -256,7 +258,29 @@ module jargeau_pwm_tb;
         end
     end
 
-    // Rail clock, asynchronous, with an odd phase; it can be stopped
+    // Locked rail clock: 22 core cycles per period, 135.168 / 6.144 MHz
+    localparam int      RAIL_CYCLES      = 22;
+    localparam int      RAIL_HALF_CYCLES = 11;
+
+    // Locked rail edges come this long after a core edge, well clear of both
+    // core edges, so the toggle synchronizer takes each flip at the next core edge
+    localparam realtime RAIL_LOCK_DELAY  = 2.0;
+
+    task automatic rail_half_period();
+        if (rail_locked) begin
+            repeat (RAIL_HALF_CYCLES) begin
+                @(posedge clk_core);
+            end
+            #(RAIL_LOCK_DELAY);
+        end else begin
+            #(rail_period_ns / 2.0);
+        end
+    endtask
+
+    // Rail clock, asynchronous, with an odd phase; it can be stopped. A test
+    // may lock it to the core clock, so that the bench knows the core cycle
+    // of every rail edge (the free-running one slips 4 ps per period at the
+    // simulator's 1 ps resolution).
     initial begin
         clk_rail = 1'b0;
         #1;
@@ -265,9 +289,23 @@ module jargeau_pwm_tb;
             if (rail_clock_on) begin
                 clk_rail = 1'b1;
             end
-            #(rail_period_ns / 2.0);
+            rail_half_period();
             clk_rail = 1'b0;
-            #(rail_period_ns / 2.0);
+            rail_half_period();
+        end
+    end
+
+    // Frame cycle of each rising rail edge after a rail reset release
+    longint      rail_edges [$];
+    bit          rail_edges_on;
+
+    initial begin
+        rail_edges_on = 0;
+    end
+
+    always @(posedge clk_rail) begin
+        if (rail_edges_on) begin
+            rail_edges.push_back(bench_cycle - origin_cycle);
         end
     end
 
@@ -720,7 +758,7 @@ module jargeau_pwm_tb;
     localparam int RAIL_FILL_CYCLES = 68 * 704;
 
     // Rail ramps: steps of 128 codes, one per CIC word, so every FIR output moves
-    // by at most 256 codes, the width of one seed
+    // by about 256 codes, the width of one seed
     localparam int RAMP_STEPS       = 32;
     localparam int RAMP_STEP_CYCLES = 704;
 
@@ -754,19 +792,59 @@ module jargeau_pwm_tb;
         return load;
     endfunction
 
-    // Latency of a stepped channel. The rail value becomes visible in a cycle V
-    // bracketed by the polls; the rail register takes it at the first load at or after V.
-    function automatic int rail_latency(input int c, input int rail, input longint visible_first, input longint visible_last,
-                                        output bit ambiguous);
-        longint edge_load;
-        longint early;
-        edge_load = edge_load_of_difference(c);
-        early     = next_rail_load(rail, visible_first);
-        ambiguous = (early < visible_last);
-        $display("NOTE channel %0d: rail %0d visible in frame cycles %0d to %0d, rail register load %0d%s, edge register load %0d",
-                 c, rail, visible_first, visible_last, early, ambiguous ? " or 32 later" : "", edge_load);
-        return int'(edge_load - early);
+    // Rail schedule, counted in rising rail edges after the falling edge that
+    // releases rst_rail_n: two edges pass the reset synchronizer, and the
+    // toggle of word k flips at the end of phase 11, 44 + 32 (k - 1) rail
+    // cycles after the synchronized release (section 5.5.1)
+    localparam int FIRST_TOGGLE_EDGE = 46;
+    localparam int WORD_EDGES        = 32;
+
+    // First output after the rail reset: 3 words with cic_fill = 0, then 64
+    // filled words, and outputs follow every second word taken since the core
+    // reset, which took no word before the rail reset ended (section 5.5.2)
+    localparam int FIRST_OUTPUT_WORD = 68;
+
+    // Core cycles from the cycle in which the toggle flips to the first cycle
+    // with the new rail_value of rail r: 141 + 128 r (section 5.5.2)
+    localparam int TOGGLE_TO_VALUE_CYCLES = 141;
+    localparam int RAIL_OUTPUT_CYCLES     = 128;
+
+    // Cycles from a rail register load to the reciprocal register load (8r - 6 to 8r)
+    localparam int RECIP_AFTER_RAIL_LOAD = 6;
+
+    // First frame cycle in which rail r shows the value of a word, from the
+    // rail edges recorded since the release
+    function automatic longint rail_value_cycle(input int rail, input int word);
+        return rail_edges[FIRST_TOGGLE_EDGE - 1 + WORD_EDGES * (word - 1)]
+               + TOGGLE_TO_VALUE_CYCLES + RAIL_OUTPUT_CYCLES * rail;
     endfunction
+
+    // Edge register load of channel c that uses a rail register load: the
+    // reciprocal register loads at 32 sf + 8r and the edge register of the
+    // same sub-frame at 32 sf + 4c + 4
+    function automatic longint edge_load_after(input int c, input longint rail_load);
+        longint recip_load;
+        recip_load = rail_load + RECIP_AFTER_RAIL_LOAD;
+        return recip_load - 8 * (c / 2) + 4 * c + 4;
+    endfunction
+
+    // Rail reset release on the locked rail clock, at the first falling edge
+    // after which the first output of every rail lands at frame_cyc mod 32 in
+    // [first, last]. The rails' outputs are 128 cycles apart, so they share
+    // that phase.
+    task automatic release_rail_reset_at_phase(input int first, input int last);
+        longint toggle;
+        int     phase;
+        do begin
+            @(negedge clk_rail);
+            toggle = frame_cycle_now() + RAIL_HALF_CYCLES
+                     + RAIL_CYCLES * (FIRST_TOGGLE_EDGE - 1 + WORD_EDGES * (FIRST_OUTPUT_WORD - 1));
+            phase  = int'((toggle + TOGGLE_TO_VALUE_CYCLES) % SUBFRAME_CYCLES);
+        end while (phase < first || phase > last);
+        rst_rail_n = 1'b1;
+        rail_edges.delete();
+        rail_edges_on = 1;
+    endtask
 
     task automatic poll_status_until_fresh(input longint last_cycle);
         logic [31:0] status;
@@ -798,12 +876,13 @@ module jargeau_pwm_tb;
         int          gain_rail;
         int          mute_rail;
         int          expected_rails [RAILS];
-        int          latency [CHANNELS];
-        bit          ambiguous [CHANNELS];
-        bit          measured [CHANNELS];
         int          worst;
         longint      first;
         longint      last;
+        longint      visible;
+        longint      rail_load;
+        longint      edge_load;
+        longint      expected_edge;
         longint      stopped;
         logic [31:0] status;
         int          rail;
@@ -831,7 +910,13 @@ module jargeau_pwm_tb;
             end
         end
 
-        // Rail domain held in reset; the core and configuration start
+        // Rail domain held in reset on a rail clock locked to the core clock.
+        // The core starts once the rail reset has cleared the CIC, so that it
+        // takes no word before the rail reset ends.
+        rail_locked = 1;
+        repeat (3) begin
+            @(posedge clk_rail);
+        end
         repeat (8) begin
             core_cycle();
         end
@@ -849,8 +934,14 @@ module jargeau_pwm_tb;
         configure(1);
         u_pwm.pair_from_cycle = origin_cycle + 8 * FRAME_CYCLES;
 
+        // The first outputs land at frame_cyc mod 32 = 8r - 4 to 8r - 2 of the
+        // mute rail r, two to four cycles after its rail register load (8r - 6)
+        // and inside the eight cycles (8r - 8 to 8r - 1) in which the pipeline
+        // serves rail r. The mute must wait 28 to 30 cycles for the next load;
+        // a rail register that loaded in another of those eight cycles would
+        // take it a sub-frame early.
         wait_cycle(RAIL_RELEASE_FRAME * FRAME_CYCLES);
-        release_rail_reset();
+        release_rail_reset_at_phase(8 * mute_rail - 4, 8 * mute_rail - 2);
 
         // Polls from shortly before the fill until every rail is fresh
         wait_cycle(RAIL_RELEASE_FRAME * FRAME_CYCLES + RAIL_FILL_CYCLES - 2200);
@@ -873,36 +964,33 @@ module jargeau_pwm_tb;
             core_cycle();
         end
 
+        // Every stepped channel against the schedule: the new value's cycle
+        // from the rail edges, the rail register load at or after it, and the
+        // edge register load of the first half-carrier that differs from the
+        // pair's, exactly
         worst = 0;
         for (int c = 0; c < CHANNELS; c++) begin
-            measured[c] = 0;
             if (u_pwm.pair_reference[c] >= 0) begin
-                rail = c / 2;
+                rail          = c / 2;
+                visible       = rail_value_cycle(rail, FIRST_OUTPUT_WORD);
+                rail_load     = next_rail_load(rail, visible);
+                expected_edge = edge_load_after(c, rail_load);
                 fresh_bracket(rail, first, last);
-                if (first < 0 || u_pwm.pair_first_difference[c] < 0) begin
+                if (c % 2 == 0) begin
+                    check("R15", $sformatf("rail %0d fresh in STATUS from a read of frame cycles %0d to %0d, new value from %0d by the rail schedule",
+                                           rail, first, last, visible),
+                          first >= 0 && first <= visible && visible <= last);
+                end
+                if (u_pwm.pair_first_difference[c] < 0) begin
                     check("R15", $sformatf("channel %0d: rail %0d step seen at the ports", c, rail), 0);
                 end else begin
-                    latency[c]  = rail_latency(c, rail, first, last, ambiguous[c]);
-                    measured[c] = 1;
-                end
-            end
-        end
-
-        // An unclear bracket takes the latency of the other stepped rail's channel of the same slot parity
-        for (int c = 0; c < CHANNELS; c++) begin
-            if (measured[c] && ambiguous[c]) begin
-                int other;
-                other = c ^ 4;
-                if (measured[other] && !ambiguous[other] && (latency[c] == latency[other] || latency[c] - 32 == latency[other])) begin
-                    latency[c] = latency[other];
-                end
-            end
-            if (measured[c]) begin
-                check("R15", $sformatf("channel %0d (rail %0d): %0d cycles from the rail register load to the edge register load, at most 16",
-                                       c, c / 2, latency[c]),
-                      latency[c] >= 0 && latency[c] <= 16);
-                if (latency[c] > worst) begin
-                    worst = latency[c];
+                    edge_load = edge_load_of_difference(c);
+                    check("R15", $sformatf("channel %0d (rail %0d): value from frame cycle %0d, rail register load %0d, first changed half from the edge register load %0d, expected %0d; %0d cycles, at most 16",
+                                           c, rail, visible, rail_load, edge_load, expected_edge, edge_load - rail_load),
+                          edge_load == expected_edge && edge_load - rail_load <= 16);
+                    if (edge_load - rail_load > worst) begin
+                        worst = int'(edge_load - rail_load);
+                    end
                 end
             end
         end
@@ -955,8 +1043,9 @@ module jargeau_pwm_tb;
                   status[STATUS_RAIL_STALE +: 4] == 4'h0);
 
             // Ramps: rail r sweeps 8192 + 4096 r to 12288 + 4096 r, so that the rails
-            // together meet every one of the 65 seeds of the reciprocal. The
-            // decimated rail follows about 176 us (8.5 frames) late.
+            // together sweep the 65 seeds of the reciprocal. Steps of 128 codes
+            // per word pass some seeds between two FIR outputs: the last run met
+            // 57 of them. The decimated rail follows about 176 us (8.5 frames) late.
             for (int c = 0; c < CHANNELS; c++) begin
                 u_pwm.pair_reference[c] = -1;
             end
