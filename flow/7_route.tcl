@@ -1,0 +1,195 @@
+# =============================================================================
+# 7_route.tcl -- global route, antennas, fill, detailed route
+# =============================================================================
+
+source flow/settings.tcl
+read_db $::env(IN)
+source flow/corners.tcl
+source scripts/utilization.tcl
+source scripts/banned_cells.tcl
+
+set block      [ord::get_db_block]
+set report_dir [file dirname $::env(OUT)]/reports
+set checkpoint [file rootname $::env(OUT)]
+file mkdir $report_dir
+set stage_start [clock seconds]
+
+# Constraints of the functional mode, clocks propagated
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use {sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_a221oi_1}
+
+# The clock balance chains of the tree stage stay as built
+set balance_buffers [get_cells -quiet *_balance_*]
+set_dont_touch $balance_buffers
+
+# Signals and clocks on Metal2 to Metal5
+# Metal1 carries only the cells' pins and the rails. Nothing is routed on
+# TopMetal1 or TopMetal2, which hold the supply grid and the chip's straps.
+set bottom_layer Metal2
+set top_layer    Metal5
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+
+# Times of the steps
+set step_times {}
+proc step_done {name} {
+    global step_times stage_start
+    lappend step_times $name [expr {[clock seconds] - $stage_start}]
+}
+
+# Worst slack at the slow and fast corners
+proc slack_summary {channel title} {
+    puts $channel $title
+    foreach {corner check} {slow_1p08V_125C max slow_1p08V_125C min
+                            fast_1p32V_m40C max fast_1p32V_m40C min} {
+        puts $channel [format "  %-16s %-5s worst %8.3f ns  total %9.3f ns" $corner \
+            [dict get {max setup min hold} $check] \
+            [worst_slack -corner $corner -$check] [total_negative_slack -corner $corner -$check]]
+    }
+    flush $channel
+}
+set timing [open $report_dir/7_route_timing.rpt w]
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+# Capacity left to each layer
+# Crowding Metal2 slows detailed routing most, so it keeps a third of its
+# tracks; Metal3 keeps half. Metal4 and Metal5 lose only the stock margin.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+
+# The stage stops on any overflow, with the congestion report and the
+# routed database kept for the diagnosis.
+pin_access
+if {[catch {global_route -congestion_report_file $report_dir/7_route_congestion.rpt -verbose} message]} {
+    write_db ${checkpoint}_global_failed.odb
+    error "global route left overflow: $message"
+}
+step_done "global route"
+
+# =============================================================================
+# Repair at global route
+# =============================================================================
+
+estimate_parasitics -global_routing
+slack_summary $timing "global route, before repair"
+
+# Slew, capacitance, setup and hold on global-route parasitics
+# Repair runs only where a check fails, since each move needs an
+# incremental global route. As in the tree stage, hold is repaired in the
+# flow mode first, which leaves scan_en and scan_mode free, and setup and
+# hold then in the functional mode.
+set setup_margin 0.0
+set hold_margin  0.05
+global_route -start_incremental
+repair_design
+
+unset ::SIGNOFF_MODE
+unset_case_analysis [get_ports {scan_en scan_mode}]
+read_sdc $sdc_file
+estimate_parasitics -global_routing
+if {[worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+}
+
+set ::SIGNOFF_MODE func
+read_sdc $sdc_file
+estimate_parasitics -global_routing
+if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+if {[worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+slack_summary $timing "global route, after repair"
+step_done "repair"
+
+# =============================================================================
+# Antennas
+# =============================================================================
+
+# Antenna diodes are added after detailed routing, from the routed wires.
+# repair_antennas at global route ran for over 25 minutes on this block
+# without ending, its checker working on one thread.
+set diode_cell     sg13g2_antennanp
+set antenna_rounds 5
+
+write_db ${checkpoint}_global.odb
+
+# =============================================================================
+# Fill and detailed route
+# =============================================================================
+
+# Fill before detailed routing
+# No decap cells: sg13g2_decap_* next to some cells breaks the kit's
+# Metal1 spacing rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+
+# global_connect skips cells marked do-not-touch
+unset_dont_touch $balance_buffers
+global_connect
+check_placement -verbose
+step_done "fill"
+
+detailed_route \
+    -output_drc $report_dir/7_route_drc.rpt \
+    -verbose 1
+step_done "detailed route"
+
+# Antenna check of the routed wires
+# Any net that breaks a ratio gets a diode and one more detailed route of
+# the changed nets.
+set antenna_nets [check_antennas -report_file $report_dir/7_route_antenna.rpt]
+step_done "antenna check"
+if {$antenna_nets > 0 && [repair_antennas $diode_cell -iterations $antenna_rounds]} {
+    detailed_route \
+        -output_drc $report_dir/7_route_drc.rpt \
+        -verbose 1
+    set antenna_nets [check_antennas -report_file $report_dir/7_route_antenna.rpt]
+    step_done "antenna repair and detailed route"
+}
+
+write_db $::env(OUT)
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+# Router markers
+set markers 0
+if {[file exists $report_dir/7_route_drc.rpt]} {
+    set channel [open $report_dir/7_route_drc.rpt]
+    foreach line [split [read $channel] \n] {
+        if {[string match violation* $line]} {
+            incr markers
+        }
+    }
+    close $channel
+}
+
+set stage_seconds [expr {[clock seconds] - $stage_start}]
+puts $timing ""
+puts $timing "router markers        $markers"
+puts $timing "antenna nets          $antenna_nets"
+puts $timing "stage run time        $stage_seconds s at $threads threads"
+foreach {name seconds} $step_times {
+    puts $timing [format "  %-36s %6d s" "$name done at" $seconds]
+}
+close $timing
+
+set channel [open $report_dir/7_route_utilization.rpt w]
+report_block_utilization $block $channel
+close $channel
+set channel [open $report_dir/7_route_banned_cells.rpt w]
+report_banned_cells $block $channel
+close $channel
