@@ -12,8 +12,11 @@ is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
 
 ![Placed block](runs/placement.png)
 
-The block is **not signed off**. It has been taken through placement; clock
-tree, routing and the whole sign-off run are open (see Status).
+The block is **not signed off**. The committed flow has been run through the
+clock tree in the project's own build folder. Routing, the final database
+and the whole sign-off run are open, and so are the scan chains (see
+Status). CI (`make ci`) passed in a fresh clone at e86a500: 7 steps passed,
+0 failed.
 
 ## Status
 
@@ -21,21 +24,22 @@ Each figure names the run that made it; runs/ holds the records.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 135.168 MHz (7.3982 ns), slow corner with OCV | placed WNS -0.016 ns, TNS -0.086 ns (estimate, ideal clocks) | `make place` at e1761f7, build/jargeau_pwm/reports/5_place_timing.rpt |
-| Placed timing within 5% of the period (WNS >= -0.37 ns) | -0.016 ns: met | same |
-| Hold at the fast corner | 0.000 ns after placement (ideal clocks) | same |
-| About 32,000 cells | 34,916 without ABC buffers (39,831 with), FARROW_MULTS = 1 | runs/cells.rst |
-| Utilization 52% (cells + macros over core less keep-out) | 51.9% at the floorplan, 53.4% after placement | runs/floorplan.rst, `make place` at e1761f7 |
+| Core clock 135.168 MHz (7.3982 ns), slow corner with OCV | after the clock tree: setup +0.130 ns (flow estimate, not extracted) | `make cts THREADS=6` at f1498f7 (run P4, runs/runs.rst) |
+| Placed timing within 5% of the period (WNS >= -0.37 ns) | +0.534 ns with a 0.5 ns repair margin: met | same |
+| Hold at the fast corner | +0.049 ns after the clock tree (flow estimate) | same |
+| About 32,000 cells | 35,314 without ABC buffers (40,115 with), FARROW_MULTS = 1, the nearest setting | `make cts` at f1498f7; runs/cells.rst |
+| Utilization 52% (cells + macros over core less keep-out) | 51.9% at the floorplan, 53.4% placed, 57.2% after the tree | same; runs/floorplan.rst |
 | Outline 1.3:1, 300 x 300 um keep-out NE | 1641.12 x 1262.52 um, keep-out blocked on every layer | runs/floorplan.rst |
-| One channel update every four cycles | 4 cycles (FIGURE cycles_per_update) | `signoff run --only bench` at 5b8d06a |
-| Rail-to-edge latency at most 16 cycles | 14 cycles (FIGURE rail_to_edge_cycles) | same |
+| One channel update every four cycles | 4 cycles (FIGURE cycles_per_update) | `signoff run --only design,bench,coverage,mutants` at 306fa6d (runs/bench.rst) |
+| Rail-to-edge latency at most 16 cycles | 14 cycles (10 for channel 2r) | same |
 | Bench bit-exact against the reference model | 45,056 of 45,056 half-carriers equal | same, test=workload |
-| Coverage 90% of lines and branches | branches 84.9%: not met | `signoff run --only coverage` at 0415546 |
-| Mutants 26 of 30 and 14 of 20 | not yet measured | |
-| Setup and hold in both modes, three corners, extracted | not yet run (no routed database) | |
+| Coverage 90% of lines and branches | lines 96.3%, branches 94.8% | same |
+| Mutants 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors shown to change no output | same |
+| Scan: full scan, eight chains | every flop is a scan flop; chains not stitched yet | runs/floorplan.rst |
+| Setup and hold in both modes, three corners, extracted | not yet run (routing in progress) | |
 | Static IR drop within 3% per rail | not yet run; placed estimate 1.1% VDD, 0.5% VSS | runs/floorplan.rst |
 | DRC and LVS clean | not yet run | |
-| ECO: no banned cell, at most 15% cells changed | projected 561 changes against 5,652 allowed | build/jargeau_pwm/reports/5_place_banned_cells.rpt |
+| ECO: no banned cell, at most 15% cells changed | 182 sg13g2_a221oi_1 in the frozen flow: projected 546 changes against 5,993 allowed | build/jargeau_pwm/reports/6_cts_banned_cells.rpt at f1498f7 |
 
 ## Building and testing
 
@@ -44,8 +48,11 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs sign-off's front end (`signoff run signoff/jargeau_pwm.toml
---only lock,design,bench`), the flow through global placement, the floorplan
-check and sign-off's early constraint check on the placed database.
+--only lock,design,bench,coverage,mutants`), the unit tests, the four-state
+reset check, the check that the bench's cases equal the model's, the flow
+through global placement, the floorplan check and sign-off's early
+constraint check on the placed database. It closes with a line
+`ci: N passed, N failed`. In a fresh clone it took about 30 minutes.
 
 Other targets:
 
