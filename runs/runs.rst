@@ -20,6 +20,8 @@ P1      8bace2f     make place (FM = 2)      placement  +0.014    0.000     -0.0
 P2      e1761f7     make place THREADS=8     placement  -0.016    -0.086    0.000     0 (2)    n/a   684,056      this file, section 1
 P3      77e5e56     make cts THREADS=6       placement  +0.327    0.000     0.000     0 (2)    n/a   684,691      this file, section 2
 P3      77e5e56     make cts THREADS=6       clock tree +0.129    0.000     +0.049    n/a      n/a   n/a          this file, section 2
+P4      f1498f7     make cts THREADS=6       placement  +0.534    0.000     0.000     0 (2)    n/a   n/a          this file, section 3
+P4      f1498f7     make cts THREADS=6       clock tree +0.130    0.000     +0.049    n/a      n/a   759,274      this file, section 3
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -80,3 +82,15 @@ corner) over 5,792 sinks. clk_cfg and clk_rail are within 0.04 ns of
 clk_core's mean at their crossing registers at the slow corner and within
 0.11 ns at the fast corner. After the tree's repair the estimates are setup
 +0.129 ns at the slow corner and hold +0.049 ns at the fast corner.
+
+3. Run P4
+=========
+
+P4 is P3 with a setup margin of 0.5 ns in the placement stage's repair, to
+hold back the clock tree's skew. Placement took 541 s and the clock tree
+567 s at 6 threads. The placed estimate rose from +0.327 ns to +0.534 ns.
+After the tree and its repair the estimate is +0.130 ns for setup at the
+slow corner and +0.049 ns for hold at the fast corner, as in P3: the
+tree's repair stops at the same figure. Utilization by the plan's
+definition is 57.21% after the tree (53.4% placed), with 39,955 cells
+without fill and macros.

@@ -15,7 +15,7 @@ is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
 The block is **not signed off**. The committed flow has been run through the
 clock tree in the project's own build folder. Routing, the final database
 and the whole sign-off run are open, and so are the scan chains (see
-Status). CI (`make ci`) passed in a fresh clone at e86a500: 7 steps passed,
+Status). CI (`make ci`) passed in a fresh clone at f1498f7: 7 steps passed,
 0 failed.
 
 ## Status
