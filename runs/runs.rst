@@ -94,3 +94,14 @@ slow corner and +0.049 ns for hold at the fast corner, as in P3: the
 tree's repair stops at the same figure. Utilization by the plan's
 definition is 57.21% after the tree (53.4% placed), with 39,955 cells
 without fill and macros.
+
+Sign-off's layout checks of the placed database of P4 were run with
+``signoff run signoff/jargeau_pwm.toml -D stage=5_place --only
+macros,grid,placement --out build/signoff_place``:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 8 s
+   PASS  grid         7 of 7 items passed, 36 s
+   PASS  macros       11 of 11 items passed, 39 s
+   figures: die_area_um2=2.0719e+06 core_area_um2=2.0719e+06 cell_area_um2=6.8472e+05
