@@ -140,18 +140,24 @@ set_input_delay {*}$rail_outside -max $rail_budget $rail_inputs
 set_input_delay {*}$rail_outside -min 0.0 $rail_inputs
 
 # Scan ports, clk_core
-set scan_inputs [get_ports {scan_in[*]}]
+# The specification budgets the scan ports in shift mode only. In functional
+# mode scan_en deselects every scan data pin, and the gate that the layout
+# puts before each scan_out holds it at 0.
 if {$mode ne "func"} {
-    lappend scan_inputs {*}[get_ports scan_en]
+    set scan_inputs [get_ports {scan_in[*] scan_en}]
+    if {$mode eq "flow"} {
+        lappend scan_inputs {*}[get_ports scan_mode]
+    }
+    set scan_outputs [get_ports {scan_out[*]}]
+    set_input_delay  {*}$core_outside -max $scan_budget $scan_inputs
+    set_input_delay  {*}$core_outside -min 0.0 $scan_inputs
+    set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
+    set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 }
-if {$mode eq "flow"} {
-    lappend scan_inputs {*}[get_ports scan_mode]
+if {$mode eq "func"} {
+    # Functional mode: scan inputs unused
+    set_case_analysis 0 [get_ports {scan_in[*]}]
 }
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$core_outside -max $scan_budget $scan_inputs
-set_input_delay  {*}$core_outside -min 0.0 $scan_inputs
-set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 
 # =============================================================================
 # Resets

@@ -51,6 +51,15 @@ set placement_density 0.60
 global_placement -timing_driven -density $placement_density
 
 # =============================================================================
+# Scan chains
+# =============================================================================
+
+# Stitched by the placed location of each flop, before repair, which then
+# buffers scan_en and the chain nets. The legal placement below follows.
+source flow/scan_stitch.tcl
+stitch_scan_chains $block
+
+# =============================================================================
 # Repair
 # =============================================================================
 
@@ -134,6 +143,9 @@ dict for {key slack} $unit_slack {
     puts $units [format "%-40s %10.3f %10d" $key $slack [dict get $unit_failed $key]]
 }
 close $units
+
+# Scan chains
+report_scan_chains $block $report_dir/5_place_chains.rpt
 
 # Utilization and banned cells
 set channel [open $report_dir/5_place_utilization.rpt w]

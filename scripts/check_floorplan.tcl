@@ -515,6 +515,9 @@ check "scan flops" [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] \
     [expr {[llength $plain_flops] ? "[llength $plain_flops] plain flops: [lrange $plain_flops 0 3]" : "$scan_flops scan flops, no plain flop"}]
 
 # Chains, once stitched: each from scan_in[i] to scan_out[i] in one clock domain
+# Repair may have put buffers on the chain nets and on scan_en, so each walk
+# follows buffers and inverters.
+set spec_chains 8
 proc clock_root {iterm} {
     # Follows the clock back through buffers, inverters and clock gates.
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -551,50 +554,184 @@ proc clock_root {iterm} {
     }
     return ""
 }
-set stitched 0
+proc repeater_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+        return [$inst findITerm X]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+        return [$inst findITerm Y]
+    }
+    return "NULL"
+}
+# Pins and ports that a net reaches through buffers and inverters, as
+# {instance pin} pairs and port names, and the inversions on the way
+proc fanout_through_repeaters {net} {
+    set pins {}
+    set ports {}
+    set nets [list [list $net 0]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets entry]
+        lassign $entry current inversions
+        foreach bterm [$current getBTerms] {
+            lappend ports [list [string map {\\ ""} [$bterm getName]] $inversions]
+        }
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [repeater_output $inst]
+            if {$output eq "NULL" && [string match sg13g2_and2_* [[$inst getMaster] getName]]} {
+                # A scan output gate passes the chain while scan_en is 1.
+                set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+                if {[$other getNet] ne "NULL" && [dict exists $::scan_enable_nets [[$other getNet] getName]]} {
+                    set output [$inst findITerm X]
+                }
+            }
+            if {$output ne "NULL"} {
+                if {[$output getNet] ne "NULL"} {
+                    set inverted [string match sg13g2_inv_* [[$inst getMaster] getName]]
+                    lappend nets [list [$output getNet] [expr {$inversions + $inverted}]]
+                }
+            } else {
+                lappend pins [list $inst [[$iterm getMTerm] getName] $inversions]
+            }
+        }
+    }
+    return [list $pins $ports]
+}
+
+set scan_flop_insts {}
+set scan_enable_nets [dict create]
+set enabled 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         continue
     }
+    lappend scan_flop_insts $inst
     set enable [$inst findITerm SCE]
     if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
-        set stitched 1
-        break
+        incr enabled
     }
 }
-if {!$stitched} {
+if {$enabled == 0} {
     check "scan chains" 1 "not stitched yet: chains are not checked at this stage"
 } else {
-    for {set chain 0} {$chain < 8} {incr chain} {
+    # Scan enable: every scan flop's SCE on scan_en, without inversion
+    set enable_port [$block findBTerm scan_en]
+    set enable_pins [dict create]
+    if {$enable_port ne "NULL"} {
+        set nets [list [$enable_port getNet]]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            dict set ::scan_enable_nets [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set output [repeater_output [$iterm getInst]]
+                if {![$iterm isOutputSignal] && $output ne "NULL" && [$output getNet] ne "NULL"
+                    && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+        foreach entry [lindex [fanout_through_repeaters [$enable_port getNet]] 0] {
+            lassign $entry inst pin inversions
+            if {$pin eq "SCE" && $inversions % 2 == 0} {
+                dict set enable_pins [$inst getName] 1
+            }
+        }
+    }
+    set unenabled [lmap inst $scan_flop_insts {
+        expr {[dict exists $enable_pins [$inst getName]] ? [continue] : [$inst getName]}}]
+    check "scan enable" [expr {[llength $unenabled] == 0}] \
+        [expr {[llength $unenabled] ? "[llength $unenabled] SCE pins off scan_en: [lrange $unenabled 0 2]" : "[llength $scan_flop_insts] SCE pins on scan_en"}]
+
+    # Each chain: scan data from flop to flop, no inversion, one clock domain
+    set in_chain [dict create]
+    set chain_of_domain [dict create]
+    set wrong_ends {}
+    for {set chain 0} {$chain < $spec_chains} {incr chain} {
         set port [$block findBTerm "scan_in\[$chain\]"]
         set net  [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-        set length 0
+        set flops {}
         set domains {}
         set ended 0
-        while {$net ne "NULL" && $length < 100000} {
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SCD"} {
-                    set inst [$iterm getInst]
-                    incr length
-                    lappend domains [clock_root [$inst findITerm CLK]]
-                    set next [[$inst findITerm Q] getNet]
+        set fault ""
+        while {$net ne "NULL" && [llength $flops] <= [llength $scan_flop_insts]} {
+            lassign [fanout_through_repeaters $net] pins ports
+            set next {}
+            foreach entry $pins {
+                lassign $entry inst pin inversions
+                if {$pin eq "SCD"} {
+                    lappend next [list $inst $inversions]
                 }
             }
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\\\[$chain\\\]" || [$bterm getName] eq "scan_out\[$chain\]"} {
+            foreach entry $ports {
+                if {[lindex $entry 0] eq "scan_out\[$chain\]"} {
                     set ended 1
+                    if {[lindex $entry 1] % 2} {
+                        set fault "inverted at scan_out"
+                    }
                 }
             }
-            if {$ended} {
+            if {$ended || [llength $next] != 1} {
+                if {!$ended} {
+                    set fault "[llength $next] scan data loads after [llength $flops] flops"
+                }
                 break
             }
-            set net $next
+            lassign [lindex $next 0] inst inversions
+            if {$inversions % 2} {
+                set fault "inverted before [$inst getName]"
+            }
+            if {[dict exists $in_chain [$inst getName]]} {
+                set fault "[$inst getName] is already in a chain"
+                break
+            }
+            dict set in_chain [$inst getName] $chain
+            lappend flops $inst
+            lappend domains [clock_root [$inst findITerm CLK]]
+            set net [[$inst findITerm Q] getNet]
         }
         set domains [lsort -unique $domains]
-        check "scan chain $chain" [expr {$ended && $length > 0 && [llength $domains] == 1}] \
-            "$length flops, clocks {$domains}"
+        if {[llength $domains] == 1} {
+            dict lappend chain_of_domain [lindex $domains 0] [llength $flops]
+        }
+        check "scan chain $chain" [expr {$ended && $fault eq "" && [llength $flops] > 0 && [llength $domains] == 1}] \
+            "[llength $flops] flops, clocks {$domains}[expr {$fault eq "" ? "" : ", $fault"}]"
+
+        # Synchronizer first stages: followed by their own second stage
+        # (jp_sync2: meta then sync_out; jp_reset_sync: meta_n then sync_n)
+        for {set index 0} {$index < [llength $flops]} {incr index} {
+            set name [[lindex $flops $index] getName]
+            if {![regexp {^(.*)\.meta(_n)?\$} $name -> prefix suffix]} {
+                continue
+            }
+            set second [expr {$suffix eq "_n" ? "sync_n" : "sync_out"}]
+            set after [expr {$index + 1 < [llength $flops] ? [[lindex $flops $index+1] getName] : "scan_out\[$chain\]"}]
+            if {![string match "$prefix.$second\$*" $after]} {
+                lappend wrong_ends "$name -> $after"
+            }
+        }
     }
+
+    # Every scan flop in one chain
+    set unchained [expr {[llength $scan_flop_insts] - [dict size $in_chain]}]
+    check "scan flops in chains" [expr {$unchained == 0}] \
+        "[dict size $in_chain] of [llength $scan_flop_insts] scan flops in chains"
+    check "synchronizers in chains" [expr {[llength $wrong_ends] == 0}] \
+        [expr {[llength $wrong_ends] ? "first stage not followed by its second: [lrange $wrong_ends 0 2]" : "each first stage followed by its own second stage"}]
+
+    # Chains of one domain balanced within one flop
+    set unbalanced {}
+    dict for {domain lengths} $chain_of_domain {
+        set lengths [lsort -integer $lengths]
+        if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
+            lappend unbalanced "$domain {$lengths}"
+        }
+    }
+    check "scan chain balance" [expr {[llength $unbalanced] == 0}] \
+        [expr {[llength $unbalanced] ? "unequal: $unbalanced" : "each domain's chains within one flop"}]
 }
 
 # =============================================================================
