@@ -186,7 +186,7 @@ set_dont_touch $balance_buffers
 set setup_margin 0.0
 set hold_margin  0.05
 unset ::SIGNOFF_MODE
-unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 read_sdc $sdc_file
 estimate_parasitics -placement
 repair_design
