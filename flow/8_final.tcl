@@ -105,7 +105,6 @@ foreach {corner check} {slow_1p08V_125C max slow_1p08V_125C min fast_1p32V_m40C 
         [dict get {max setup min hold} $check] \
         [worst_slack -corner $corner -$check] [total_negative_slack -corner $corner -$check]]
 }
-puts $timing "antenna nets          [check_antennas -report_file $report_dir/8_final_antenna.rpt]"
 puts $timing "stage run time        $stage_seconds s at $threads threads"
 close $timing
 report_checks -scenes slow_1p08V_125C -path_delay max -group_path_count 10 \
@@ -122,4 +121,23 @@ report_block_utilization $block $channel
 close $channel
 set channel [open $report_dir/8_final_banned_cells.rpt w]
 report_banned_cells $block $channel
+close $channel
+
+# Antennas
+# As in the routing stage, the check is left to sign-off while a net with
+# thousands of pins exists (one tie cell driving every unused reset pin),
+# since the checker spends over half an hour on it.
+set antenna_pin_limit 1000
+set widest_pins 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+        set widest_pins [expr {max($widest_pins, [llength [$net getITerms]])}]
+    }
+}
+set channel [open $report_dir/8_final_antenna.rpt w]
+if {$widest_pins > $antenna_pin_limit} {
+    puts $channel "antenna check not run: a net has $widest_pins pins"
+} else {
+    puts $channel "antenna nets [check_antennas]"
+}
 close $channel
