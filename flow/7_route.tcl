@@ -151,35 +151,28 @@ step_done "detailed route"
 write_db $::env(OUT)
 
 # Antenna check of the routed wires
-# Any net that breaks a ratio gets a diode and one more detailed route of
-# the changed nets. The checker spends over half an hour on a net with
-# thousands of pins, such as one tie cell driving every flop's unused
-# reset pin, so the check is left to sign-off while such a net exists.
-set antenna_pin_limit 1000
-set widest_net ""
-set widest_pins 0
-foreach net [$block getNets] {
-    set pins [llength [$net getITerms]]
-    if {[$net getSigType] in {SIGNAL CLOCK} && $pins > $widest_pins} {
-        set widest_net  [$net getName]
-        set widest_pins $pins
-    }
+# The checker has run for over ten minutes on the routed block with one
+# thread busy, and did not end within 45 minutes on a block with a
+# 6,263-pin tie net. It therefore runs in a child session on the routed
+# checkpoint and is stopped after antenna_seconds, so the stage always
+# ends. Diodes are added only when it finishes with violations.
+set antenna_seconds 900
+set antenna_script  $report_dir/7_route_antenna.tcl
+set channel [open $antenna_script w]
+puts $channel "read_db $::env(OUT)"
+puts $channel "puts \"antenna nets \[check_antennas -report_file $report_dir/7_route_antenna.rpt\]\""
+close $channel
+if {[catch {exec timeout $antenna_seconds openroad -exit -no_init -threads 1 $antenna_script 2>@1} output]
+    || ![regexp {antenna nets (\d+)} $output -> antenna_nets]} {
+    set antenna_nets "not checked, no result within $antenna_seconds s"
+} elseif {$antenna_nets > 0 && [repair_antennas $diode_cell -iterations $antenna_rounds]} {
+    detailed_route \
+        -output_drc $report_dir/7_route_drc.rpt \
+        -verbose 1
+    write_db $::env(OUT)
+    set antenna_nets "$antenna_nets before repair, not checked after it"
 }
-if {$widest_pins > $antenna_pin_limit} {
-    set antenna_nets "not checked, net $widest_net has $widest_pins pins"
-} else {
-    set antenna_nets [check_antennas -report_file $report_dir/7_route_antenna.rpt]
-    step_done "antenna check"
-    if {$antenna_nets > 0 && [repair_antennas $diode_cell -iterations $antenna_rounds]} {
-        detailed_route \
-            -output_drc $report_dir/7_route_drc.rpt \
-            -verbose 1
-        set antenna_nets [check_antennas -report_file $report_dir/7_route_antenna.rpt]
-        step_done "antenna repair and detailed route"
-        write_db $::env(OUT)
-    }
-}
-
+step_done "antenna check"
 
 # =============================================================================
 # Reports

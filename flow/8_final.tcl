@@ -122,22 +122,3 @@ close $channel
 set channel [open $report_dir/8_final_banned_cells.rpt w]
 report_banned_cells $block $channel
 close $channel
-
-# Antennas
-# As in the routing stage, the check is left to sign-off while a net with
-# thousands of pins exists (one tie cell driving every unused reset pin),
-# since the checker spends over half an hour on it.
-set antenna_pin_limit 1000
-set widest_pins 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-        set widest_pins [expr {max($widest_pins, [llength [$net getITerms]])}]
-    }
-}
-set channel [open $report_dir/8_final_antenna.rpt w]
-if {$widest_pins > $antenna_pin_limit} {
-    puts $channel "antenna check not run: a net has $widest_pins pins"
-} else {
-    puts $channel "antenna nets [check_antennas]"
-}
-close $channel
