@@ -207,7 +207,7 @@ The run times per stage are listed below.
 Stage                                Threads    Time
 ==================================== ========== ============
 6_cts                                6          567 s
-7_route to the global-route checkpoint 8        about 9 min
+7_route, global route and repair     8          about 9 min
 7_route detailed route               8          22 min
 8_final                              8          not run
 ==================================== ========== ============
