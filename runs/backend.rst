@@ -178,25 +178,47 @@ Detailed routing took 22 min at 8 threads and left 1,579,834 um of wire
 (Metal2 461,385, Metal3 684,757, Metal4 246,669, Metal5 187,022, none
 above) and 258,551 vias.
 
-The antenna check then ran for over 13 minutes with one thread busy and
-had not ended when this record was written. On an earlier placement, in
-which one sg13g2_tiehi drove 6,263 pins, repair_antennas at global route
-ran for 25 minutes and check_antennas after detailed routing for over 45
-minutes, neither ending. Antenna repair at global route is therefore left
-out, and the routing stage now writes its checkpoint first and runs the
-check in a child session that is stopped after 900 s. Only the path where
-that session gives no result has been run. Antennas are open.
+The antenna check then ran for over 35 minutes with one thread busy and
+had not ended when this record was written. The placed netlist ties 6,437
+pins to the output of one sg13g2_tiehi (the reset pins of the flops that
+have no reset, and the SRAMs' A_DLY and bit-mask pins), and the checker
+stays on that net. On an earlier placement, with a 6,263-pin tie net,
+repair_antennas at global route ran for 25 minutes and check_antennas
+after detailed routing for over 45 minutes, neither ending. Antenna repair
+at global route is therefore left out, and the routing stage now writes
+its checkpoint first and runs the check in a child session that is
+stopped after 900 s. Only the path where that session gives no result has
+been run. Antennas are open. The tie net also breaks the kit's fanout
+limit of 8.
 
 3. Final data
 =============
 
-The final stage writes 8_final.odb, a DEF, a netlist without fill cells,
-the GDS and the SPEF files of the three corners. Its streaming script was
-run on a placed DEF: 243 cells, 8 vias and 249 pin labels, each pin drawn
-on its metal's drawing (0) and pin (2) purposes, with labels on purpose
-25. Given a layer map without the via layers, it stopped with exit code 1
-and wrote no GDS, as it must. The final stage had not yet run on the
-routed block when this record was written.
+The final stage wrote 8_final.odb, a DEF, a netlist without fill cells,
+the GDS and the SPEF files of the three corners in 133 s at 8 threads.
+The GDS holds 251 cells, every signal via of the DEF (for example 116,210
+Via2_YX and 76,948 Via1_YY, counted in the GDS) and 249 pin labels. Each
+pin is drawn on its metal's drawing (0) and pin (2) purposes, with its
+label on purpose 25. Given a layer map without the via layers, the
+streaming script stopped with exit code 1 and wrote no GDS.
+
+The timing on parasitics extracted with the kit's rules, scaled by 1.12
+and 0.88 at the slow and fast corners, is listed below.
+
+================ ============ ============ ============ ============
+Corner           Setup (ns)   Setup TNS    Hold (ns)    Hold TNS
+================ ============ ============ ============ ============
+slow             -1.073       -5.903       -0.148       -1.169
+fast             +2.946       0.000        -0.121       -0.952
+typical          +2.373       0.000
+================ ============ ============ ============ ============
+
+The worst setup paths run inside u_halfband, from burst_active to
+frame_index (-1.073 ns) and from frame_index to hist_addr_b (-0.589 ns).
+Their cause was not examined. The SPEF reader could not find some inner
+nodes of the balance chains (STA-1652, over 1,000 messages), so those nets
+may lack parasitics. After extraction clk_cfg and clk_rail arrive 0.197
+and 0.232 ns after clk_core at the slow corner.
 
 4. Run times
 ============
@@ -208,8 +230,8 @@ Stage                                Threads    Time
 ==================================== ========== ============
 6_cts                                6          567 s
 7_route, global route and repair     8          about 9 min
-7_route detailed route               8          22 min
-8_final                              8          not run
+7_route, fill and detailed route     8          1,434 s
+8_final                              8          133 s
 ==================================== ========== ============
 
 5. Earlier runs
@@ -232,9 +254,9 @@ netlist). Four faults found there changed the scripts.
 - Antennas are not checked (section 2.3).
 - The tree uses sg13g2_buf_16 only. Smaller leaf buffers would save area
   and clock power, and were not tried.
-- Timing on extracted parasitics is the final stage's estimate with the
-  kit's rules scaled by 1.12 and 0.88. Sign-off has not been run on this
-  database.
+- Setup misses by 1.073 ns and hold by 0.148 ns on extracted parasitics
+  (section 3). These are the final stage's own figures. Sign-off has not
+  been run on this database.
 - Shift-mode timing was not reported by the flow. Hold repair in the flow
   mode covers the shift paths inside each clock, and the balance covers
   the clocks' crossings, but neither was measured in shift mode.
