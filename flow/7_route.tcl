@@ -121,8 +121,10 @@ step_done "repair"
 # repair_antennas at global route ran for over 25 minutes without ending,
 # held up by the net of one tie cell that drives 6,263 reset and SRAM
 # pins.
+# One round only: the router warns that repair from detailed wires should
+# not iterate (GRT-0121).
 set diode_cell     sg13g2_antennanp
-set antenna_rounds 5
+set antenna_rounds 1
 
 write_db ${checkpoint}_global.odb
 
@@ -151,12 +153,12 @@ step_done "detailed route"
 write_db $::env(OUT)
 
 # Antenna check of the routed wires
-# The checker has run for over ten minutes on the routed block with one
-# thread busy, and did not end within 45 minutes on a block with a
-# 6,263-pin tie net. It therefore runs in a child session on the routed
-# checkpoint and is stopped after antenna_seconds, so the stage always
-# ends. Diodes are added only when it finishes with violations.
-set antenna_seconds 900
+# The checker took 27 minutes on the routed block with one thread busy,
+# held up by a tie net of 6,437 pins. It therefore runs in a
+# child session on the routed checkpoint and is stopped after
+# antenna_seconds, so the stage always ends. Diodes are added only when it
+# finishes with violations.
+set antenna_seconds 2400
 set antenna_script  $report_dir/7_route_antenna.tcl
 set channel [open $antenna_script w]
 puts $channel "read_db $::env(OUT)"

@@ -178,18 +178,19 @@ Detailed routing took 22 min at 8 threads and left 1,579,834 um of wire
 (Metal2 461,385, Metal3 684,757, Metal4 246,669, Metal5 187,022, none
 above) and 258,551 vias.
 
-The antenna check then ran for over 35 minutes with one thread busy and
-had not ended when this record was written. The placed netlist ties 6,437
-pins to the output of one sg13g2_tiehi (the reset pins of the flops that
-have no reset, and the SRAMs' A_DLY and bit-mask pins), and the checker
-stays on that net. On an earlier placement, with a 6,263-pin tie net,
-repair_antennas at global route ran for 25 minutes and check_antennas
-after detailed routing for over 45 minutes, neither ending. Antenna repair
-at global route is therefore left out, and the routing stage now writes
-its checkpoint first and runs the check in a child session that is
-stopped after 900 s. Only the path where that session gives no result has
-been run. Antennas are open. The tie net also breaks the kit's fanout
-limit of 8.
+The antenna check of the make run ended after 27 minutes with one thread
+busy, and found 88 nets (113 pins) over the ratios. Its diode repair was
+still running at 21:00. The placed netlist ties 6,437 pins to the output
+of one sg13g2_tiehi (the reset pins of the flops that have no reset, and
+the SRAMs' A_DLY and bit-mask pins). On an earlier placement with a
+6,263-pin tie net, one checker thread was seen working on that net alone.
+There, repair_antennas at global route ran for 25 minutes and
+check_antennas after detailed routing for over 45 minutes, neither
+ending. Antenna repair at global route is therefore left out. The routing
+stage now writes its checkpoint first and runs the check in a child
+session that is stopped after 2,400 s, with one round of repair. Only the
+path where that session gives no result has been run. The tie net also
+breaks the kit's fanout limit of 8.
 
 3. Final data
 =============
@@ -251,7 +252,8 @@ netlist). Four faults found there changed the scripts.
 6. Open items
 =============
 
-- Antennas are not checked (section 2.3).
+- 88 nets break the antenna ratios, and the routed database of section 3
+  has no diodes (section 2.3).
 - The tree uses sg13g2_buf_16 only. Smaller leaf buffers would save area
   and clock power, and were not tried.
 - Setup misses by 1.073 ns and hold by 0.148 ns on extracted parasitics
