@@ -11,7 +11,8 @@ The placed block is finished by three stage scripts: ``flow/6_cts.tcl``,
 GDS with ``flow/stream_gds.py``, and ``scripts/clock_report.tcl`` measures
 the clock trees. The run recorded here is ``make final THREADS=8`` in
 ``build/jargeau_pwm`` on the placed database of 19:34 (complete RTL,
-FARROW_MULTS = 2). Its tree stage ran at 6 threads. Its routing stage
+FARROW_MULTS = 1, commit f1498f7, run P4 of runs/runs.rst). Its tree
+stage ran at 6 threads. Its routing stage
 reached a routed, marker-free block, then stayed in the antenna check
 (section 2.3). The detailed route and the final stage were therefore run
 again from that stage's global-route checkpoint, with the same script
