@@ -22,10 +22,16 @@ P3      77e5e56     make cts THREADS=6       placement  +0.327    0.000     0.00
 P3      77e5e56     make cts THREADS=6       clock tree +0.129    0.000     +0.049    n/a      n/a   n/a          this file, section 2
 P4      f1498f7     make cts THREADS=6       placement  +0.534    0.000     0.000     0 (2)    n/a   n/a          this file, section 3
 P4      f1498f7     make cts THREADS=6       clock tree +0.130    0.000     +0.049    n/a      n/a   759,274      this file, section 3
+P4      f1498f7     make final THREADS=8     global rt. -0.018    -0.040    +0.044    0        n/a   n/a          runs/backend.rst
+P4      f1498f7     route and final (3)      final      -1.073    -5.903    -0.148    0        0 (4) 760,511      this file, section 4
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
-sizing. (2) From the placement stage's global-route estimate.
+sizing. (2) From the placement stage's global-route estimate. (3) Detailed
+route and final stage rerun from P4's global-route checkpoint with the
+antenna check left out (runs/backend.rst). Timing on the final stage's own
+extraction, not sign-off's. Hold is the slow corner's; the fast corner's is
+-0.121 ns. (4) Router markers; the kit's DRC deck not yet run.
 
 1. Run P2
 =========
@@ -105,3 +111,37 @@ macros,grid,placement --out build/signoff_place``:
    PASS  grid         7 of 7 items passed, 36 s
    PASS  macros       11 of 11 items passed, 39 s
    figures: die_area_um2=2.0719e+06 core_area_um2=2.0719e+06 cell_area_um2=6.8472e+05
+
+4. Run P4, routed
+=================
+
+The routed block of P4 (runs/backend.rst) has no global-route overflow and
+no router marker after five detailed-route iterations (1,434 s at 8
+threads). Its final stage's extracted timing misses setup by 1.073 ns at the
+slow corner, inside the half-band unit:
+
+.. code-block:: text
+
+   Startpoint: u_halfband.burst_active$_SDFFE_PN0P_
+   Endpoint: u_halfband.frame_index[2]$_SDFFE_PN0P_
+     2.494 ^ u_halfband.burst_active$_SDFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+     1.239    1.252    3.746 ^ u_halfband.burst_active$_SDFFE_PN0P_/Q
+     1.386    1.193    5.423 ^ _54872_/Y (sg13g2_nor2_2)
+     1.324    1.589    9.083 v _57651_/Y (sg13g2_nand2_2)
+             10.202   data arrival time
+     2.142    9.540   clock network delay (propagated)
+             -1.073   slack (VIOLATED)
+
+Drive-1 and drive-2 cells drive about 0.2 pF each, with slews of 1.2 to
+1.4 ns, and the capture clock arrives 0.35 ns before the launch clock. The
+stage after detailed routing repairs neither slew nor setup on extracted
+parasitics, which is the fix to make next. Hold misses by 0.148 ns at the
+slow corner and 0.121 ns at the fast corner. The antenna check was not
+run: one ``sg13g2_tiehi`` drives 6,437 pins (the reset pins of flops without
+reset, SRAM A_DLY and bit masks), which also breaks the kit's fanout limit
+of 8, and the checker had not ended after 45 minutes on that net.
+
+Sign-off's size and placement checks pass on this database. Its structure
+check could not read the final netlist, because a balance buffer of the
+clock tree stage has the same name as a net
+(``clk_cfg_balance_108456``).
