@@ -10,13 +10,15 @@ half-bridge outputs (two per channel, BD modulation) as a level plus a 4-bit
 fine-delay code. An AXI4-Lite slave loads coefficients and tables. The block
 is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
 
-![Placed block](runs/placement.png)
+![Routed block](runs/routed.png)
 
-The block is **not signed off**. The committed flow has been run through the
-clock tree in the project's own build folder. Routing, the final database
-and the whole sign-off run are open, and so are the scan chains (see
-Status). CI (`make ci`) passed in a fresh clone at f1498f7: 7 steps passed,
-0 failed.
+The block is **not signed off**. The committed flow has been run to a
+routed block without router markers (run P4, runs/runs.rst), whose
+extracted timing still misses: setup by 1.073 ns and hold by 0.148 ns. The
+whole sign-off run is open; a first part of it was run on that block. The
+scan chains are stitched in the flow since commit 7b24ea8, after run P4.
+CI (`make ci`) passed in a fresh clone at b59f2fd: 7 steps passed, 0
+failed.
 
 ## Status
 
@@ -35,10 +37,13 @@ Each figure names the run that made it; runs/ holds the records.
 | Bench bit-exact against the reference model | 45,056 of 45,056 half-carriers equal | same, test=workload |
 | Coverage 90% of lines and branches | lines 96.3%, branches 94.8% | same |
 | Mutants 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors shown to change no output | same |
-| Scan: full scan, eight chains | every flop is a scan flop; chains not stitched yet | runs/floorplan.rst |
-| Setup and hold in both modes, three corners, extracted | not yet run (routing in progress) | |
+| Scan: full scan, eight chains | eight chains (six clk_core of 965 to 966 flops, clk_rail 464, clk_cfg 107); flush test 8 of 8 on the placed netlist | runs/scan.rst (after run P4) |
+| Setup and hold in both modes, three corners, extracted | flow's extraction, func mode: setup -1.073 ns (slow), hold -0.148 ns (slow) and -0.121 ns (fast); sign-off timing not yet run | run P4 routed, runs/runs.rst section 4 |
+| Signals on Metal1 to Metal5 only | routed on Metal2 to Metal5, no overflow, no router marker | same, runs/backend.rst |
+| Fanout at most 8 | one tie cell drives 6,437 pins: not met | same |
+| Antennas | not checked (checker did not end on that net) | same |
 | Static IR drop within 3% per rail | not yet run; placed estimate 1.1% VDD, 0.5% VSS | runs/floorplan.rst |
-| DRC and LVS clean | not yet run | |
+| DRC and LVS clean | not yet run to the end | |
 | ECO: no banned cell, at most 15% cells changed | 182 sg13g2_a221oi_1 in the frozen flow: projected 546 changes against 5,993 allowed | build/jargeau_pwm/reports/6_cts_banned_cells.rpt at f1498f7 |
 
 ## Building and testing
