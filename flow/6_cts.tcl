@@ -122,9 +122,11 @@ proc add_balance_buffers {clock count} {
     set y        [expr {[$port_box yCenter] / double($dbu)}]
     set inward   [expr {$y > [[$block getCoreArea] yCenter] / double($dbu) ? -10.0 : 10.0}]
     for {set index 0} {$index < $count} {incr index} {
+        # Buffer and net take different names: a Verilog reader refuses a
+        # cell that has the name of a net.
         set name ${clock}_balance_[incr ::balance_count]
         insert_buffer -net [[$port getNet] getName] -buffer_cell $balance_buffer \
-            -location [list $x [expr {$y + $inward}]] -buffer_name $name -net_name $name
+            -location [list $x [expr {$y + $inward}]] -buffer_name $name -net_name ${name}_net
     }
     puts $balance_log "$count buffers added at $clock"
     detailed_placement
