@@ -38,12 +38,13 @@ Each figure names the run that made it; runs/ holds the records.
 | Coverage 90% of lines and branches | lines 96.3%, branches 94.8% | same |
 | Mutants 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors shown to change no output | same |
 | Scan: full scan, eight chains | eight chains (six clk_core of 965 to 966 flops, clk_rail 464, clk_cfg 107); flush test 8 of 8 on the placed netlist | runs/scan.rst (after run P4) |
-| Setup and hold in both modes, three corners, extracted | flow's extraction, func mode: setup -1.073 ns (slow), hold -0.148 ns (slow) and -0.121 ns (fast); sign-off timing not yet run | run P4 routed, runs/runs.rst section 4 |
+| Setup and hold in both modes, three corners, extracted | sign-off: setup -0.903 ns (func, slow), hold -0.100 ns (func, slow) and -0.089 ns (fast); shift setup +27.36 ns | runs/signoff_first.rst, on run P4's routed block |
 | Signals on Metal1 to Metal5 only | routed on Metal2 to Metal5, no overflow, no router marker | same, runs/backend.rst |
-| Fanout at most 8 | one tie cell drives 6,437 pins: not met | same |
+| Slew, capacitance and fanout | 7,083 pins over slew, behind one tie cell of 6,437 pins: not met | runs/signoff_first.rst |
+| Clock slew at most 150 ps (typical) | 166 ps on 2 of 6,363 pins: not met | same |
 | Antennas | not checked (checker did not end on that net) | same |
 | Static IR drop within 3% per rail | not yet run; placed estimate 1.1% VDD, 0.5% VSS | runs/floorplan.rst |
-| DRC and LVS clean | not yet run to the end | |
+| DRC and LVS clean | LVS: one short of VSS with two edge pins (router: 10 such shorts); DRC not ended | same |
 | ECO: no banned cell, at most 15% cells changed | 182 sg13g2_a221oi_1 in the frozen flow: projected 546 changes against 5,993 allowed | build/jargeau_pwm/reports/6_cts_banned_cells.rpt at f1498f7 |
 
 ## Building and testing
