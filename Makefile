@@ -28,7 +28,7 @@ RTL_INCLUDES := $(call design_list,inc)
 
 # Files that every physical stage may read: the shared flow scripts other
 # than the stages and the synthesis reports, the constraints and pin order,
-# and the helper scripts
+# and the support scripts
 FLOW_STAGES     := $(wildcard flow/[0-9]_*) flow/synth_report.tcl flow/synth_timing.tcl
 FLOW_HELPERS    := $(filter-out $(FLOW_STAGES),$(wildcard flow/*.tcl flow/*.py))
 PHYSICAL_INPUTS := $(FLOW_HELPERS) $(wildcard constraints/* scripts/*.tcl)

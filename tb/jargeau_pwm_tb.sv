@@ -1394,7 +1394,7 @@ module jargeau_pwm_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // axi_order: AXI orders, meetings and page rules
+    // axi_order: AXI orders, colliding requests and page rules
     // ------------------------------------------------------------------------
 
     // Core cycles from the completing handshake to the response, for the last access
