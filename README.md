@@ -47,6 +47,21 @@ Each figure names the run that made it; runs/ holds the records.
 | DRC and LVS clean | LVS: one short of VSS with two edge pins (router: 10 such shorts); DRC not ended | same |
 | ECO: no banned cell, at most 15% cells changed | 182 sg13g2_a221oi_1 in the frozen flow: projected 546 changes against 5,993 allowed | build/jargeau_pwm/reports/6_cts_banned_cells.rpt at f1498f7 |
 
+## Open
+
+- Sign-off has not run whole. The checks that failed on run P4's routed
+  block are listed in signoff/pending with their figures and causes
+  (runs/signoff_first.rst). Gate-level simulation of the final netlist,
+  equivalence, RTL match, crossings, antennas, power, IR drop and DRC have
+  not run on a routed block.
+- The flow needs, before the next routed run: repair_tie_fanout in the
+  floorplan stage (one tie cell drives 6,437 pins), timing repair on
+  extracted parasitics after detailed routing, pin shapes clear of the edge
+  supply shapes, and the antenna check back in the routing stage.
+- RTL freeze is not declared.
+- The cell count is 35,314 without ABC buffers, 10% above the estimate of
+  32,000, with FARROW_MULTS at its lowest setting (runs/cells.rst).
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`:
