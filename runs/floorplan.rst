@@ -9,7 +9,9 @@ Floorplan, power grid and placement
 The block is placed by four stage scripts: ``flow/2_floorplan.tcl``,
 ``flow/3_scan.tcl``, ``flow/4_pdn.tcl`` and ``flow/5_place.tcl``. The run
 recorded here is ``make place`` at FARROW_MULTS = 2 on the netlist of the
-complete RTL, in a build folder of its own. Every figure below comes from
+complete RTL, in a build folder of its own, with the stage scripts of
+commit c916b93 and the RTL as it stood before commit 3630f49 (35,654 cells,
+that RTL's count at FARROW_MULTS = 2). It is run P1 of runs/runs.rst. Every figure below comes from
 that run unless a section names another. Timing is the estimate of
 placement with ideal clocks and wire parasitics from ``flow/corners.tcl``,
 not sign-off's extracted figure.

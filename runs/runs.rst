@@ -16,7 +16,7 @@ Records of single runs are in the files named in the last column.
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 Run     Commit      Command                  Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)   Record
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
-P1      8bace2f     make place (FM = 2)      placement  +0.014    0.000     -0.0005   0        n/a   654,367 (1)  runs/floorplan.rst
+P1      c916b93     make place (FM = 2)      placement  +0.014    0.000     -0.0005   0        n/a   654,367 (1)  runs/floorplan.rst
 P2      e1761f7     make place THREADS=8     placement  -0.016    -0.086    0.000     0 (2)    n/a   684,056      this file, section 1
 P3      77e5e56     make cts THREADS=6       placement  +0.327    0.000     0.000     0 (2)    n/a   684,691      this file, section 2
 P3      77e5e56     make cts THREADS=6       clock tree +0.129    0.000     +0.049    n/a      n/a   n/a          this file, section 2
