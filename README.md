@@ -13,8 +13,8 @@ is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
 ![Routed block](runs/routed.png)
 
 The block is **not signed off**. The committed flow has been run to a
-routed block without router markers (run P4, runs/runs.rst), whose
-extracted timing still misses: setup by 1.073 ns and hold by 0.148 ns. The
+routed block without router markers (run P4, runs/runs.rst), on which
+sign-off's timing still misses: setup by 0.903 ns and hold by 0.100 ns. The
 whole sign-off run is open; a first part of it was run on that block. The
 scan chains are stitched in the flow since commit 7b24ea8, after run P4.
 CI (`make ci`) passed in a fresh clone at b59f2fd: 7 steps passed, 0
@@ -42,10 +42,10 @@ Each figure names the run that made it; runs/ holds the records.
 | Signals on Metal1 to Metal5 only | routed on Metal2 to Metal5, no overflow, no router marker | same, runs/backend.rst |
 | Slew, capacitance and fanout | 7,083 pins over slew, behind one tie cell of 6,437 pins: not met | runs/signoff_first.rst |
 | Clock slew at most 150 ps (typical) | 166 ps on 2 of 6,363 pins: not met | same |
-| Antennas | not checked (checker did not end on that net) | same |
+| Antennas | not checked (checker did not end on that net) | runs/backend.rst |
 | Static IR drop within 3% per rail | not yet run; placed estimate 1.1% VDD, 0.5% VSS | runs/floorplan.rst |
 | DRC and LVS clean | LVS: one short of VSS with two edge pins (router: 10 such shorts); DRC not ended | same |
-| ECO: no banned cell, at most 15% cells changed | 182 sg13g2_a221oi_1 in the frozen flow: projected 546 changes against 5,993 allowed | build/jargeau_pwm/reports/6_cts_banned_cells.rpt at f1498f7 |
+| ECO: no banned cell, at most 15% cells changed | 182 sg13g2_a221oi_1 in the frozen flow: projected 546 changes against 5,993 allowed | `make cts` at f1498f7 (run P4), scripts/banned_cells.tcl |
 
 ## Open
 
