@@ -17,7 +17,7 @@ routed block without router markers (run P4, runs/runs.rst), on which
 sign-off's timing still misses: setup by 0.903 ns and hold by 0.100 ns. The
 whole sign-off run is open; a first part of it was run on that block. The
 scan chains are stitched in the flow since commit 7b24ea8, after run P4.
-CI (`make ci`) passed in a fresh clone at b59f2fd: 7 steps passed, 0
+CI (`make ci`) passed in a fresh clone at 576d86a: 7 steps passed, 0
 failed.
 
 ## Status
