@@ -165,8 +165,8 @@ proc extract_scaled {odb spef_base} {
         set channel [open $spef_base.$corner.spef w]
         puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
         close $channel
-        read_spef -corner $corner $spef_base.$corner.spef
     }
+    read_corner_parasitics $spef_base
     file delete $spef_base.spef
 }
 
@@ -348,12 +348,13 @@ step_done "replacement"
 # Repair
 # =============================================================================
 
-# The margins of flow/8_repair.tcl. The clock balance chains stay as built.
-set setup_margin           0.20
-set hold_margin            0.01
-set shift_hold_margin      0.10
-set slew_margin_pct        10
-set capacitance_margin_pct 10
+# The repair stage's margins (flow/settings.tcl). The clock balance chains
+# stay as built.
+set setup_margin           $repair_setup_margin_ns
+set hold_margin            $repair_hold_margin_ns
+set shift_hold_margin      $repair_shift_hold_margin_ns
+set slew_margin_pct        $repair_slew_margin_pct
+set capacitance_margin_pct $repair_capacitance_margin_pct
 set balance_buffers [get_cells -quiet *_balance_*]
 set_dont_touch $balance_buffers
 
@@ -480,7 +481,6 @@ foreach library [$db getLibs] {
 write_verilog -remove_cells $fill_masters $base.v
 
 # GDS as flow/9_final.tcl writes it
-set platform_dir /opt/orfs/flow/platforms/ihp-sg13g2
 set lef_files    [concat [list $tech_lef $stdcell_lef] $sram_lefs]
 set gds_files    [list $stdcell_dir/gds/sg13g2_stdcell.gds]
 foreach master $sram_masters {

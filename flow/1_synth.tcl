@@ -28,6 +28,17 @@ read_slang --top $design -G FARROW_MULTS=$farrow_mults --threads $threads \
     --ignore-assertions {*}$include_args {*}$rtl_files
 hierarchy -check -top $design
 
+# Register arrays
+# Each unpacked array of registers is mapped to flops here, one word at a
+# time, so that every flop keeps its RTL name. Left to synth, the memory
+# passes merged the words of u_correct.remainder_3 [8 x 14 bits] into two
+# words of 56 bits, whose flops were then named remainder_3[1][0] to
+# remainder_3[1][55]: names of other RTL registers. Sign-off's rtl check
+# paired them by name on run P8 and failed (runs/closure.rst, section 9).
+yosys proc
+memory_collect
+memory_map
+
 # Generic synthesis
 # Booth multipliers and Kogge-Stone carry chains, since every pipeline stage
 # holds one partial-product tree or one carry chain within the core period.

@@ -68,9 +68,7 @@ puts $channel "source flow/corners.tcl"
 puts $channel "read_extracted_parasitics $base"
 close $channel
 exec openroad -exit -no_init -threads $threads $extract_script > $report_dir/8_repair_extract.log 2>@1
-foreach {corner library scale} $corner_table {
-    read_spef -corner $corner $base.$corner.spef
-}
+read_corner_parasitics $base
 set ::clock_tree_built 1
 read_mode_constraints func
 slack_summary $timing "extracted, before repair"
@@ -108,17 +106,13 @@ foreach net [$block getNets] {
 # Repair
 # =============================================================================
 
-# Margins against sign-off's own extraction. The setup margin covers what
-# the reroute below takes: on run P5 the worst path lost 0.19 ns between
-# the repair's estimate and the final extraction. Hold moved by 0.006 ns
-# there on run P6, and sign-off read hold 0.016 to 0.036 ns above this
-# stage's extraction (runs/correlation.rst). The slew and capacitance
-# margins cover the same gap for the electrical limits, which run P5 missed
-# by up to 8% (slew) and 3% (an SRAM output's capacitance).
-set setup_margin       0.20
-set hold_margin        0.01
-set slew_margin_pct    10
-set capacitance_margin_pct 10
+# Margins against sign-off's own extraction, with their reasons in
+# flow/settings.tcl
+set setup_margin           $repair_setup_margin_ns
+set hold_margin            $repair_hold_margin_ns
+set shift_hold_margin      $repair_shift_hold_margin_ns
+set slew_margin_pct        $repair_slew_margin_pct
+set capacitance_margin_pct $repair_capacitance_margin_pct
 remove_fillers
 global_route -start_incremental
 
@@ -193,9 +187,7 @@ repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct \
     -max_wire_length $max_wire_length_um
-foreach {corner library scale} $corner_table {
-    read_spef -corner $corner $base.$corner.spef
-}
+read_corner_parasitics $base
 read_mode_constraints func
 
 # Electrical violations that repair_design left
@@ -243,7 +235,6 @@ if {[worst_slack -min] < $hold_margin} {
 }
 
 # The shift mode gets a larger margin for the scan paths.
-set shift_hold_margin 0.10
 read_mode_constraints shift
 if {[worst_slack -min] < $shift_hold_margin} {
     repair_timing -hold -hold_margin $shift_hold_margin

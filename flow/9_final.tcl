@@ -45,7 +45,6 @@ write_verilog -remove_cells $fill_masters $base.v
 
 # KLayout reads the DEF with the platform's technology file and layer map,
 # and puts the cells' and SRAMs' own layouts in place of their LEF views.
-set platform_dir /opt/orfs/flow/platforms/ihp-sg13g2
 set lef_files    [concat [list $tech_lef $stdcell_lef] $sram_lefs]
 set gds_files    [list $stdcell_dir/gds/sg13g2_stdcell.gds]
 foreach master $sram_masters {

@@ -68,7 +68,8 @@ if {[ord::get_db_block] ne "NULL"} {
 # base.
 proc read_extracted_parasitics {base} {
     global corner_table
-    set rules /opt/orfs/flow/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    global platform_dir
+    set rules $platform_dir/IHP_rcx_patterns.rules
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
     write_spef $base.spef
@@ -80,7 +81,16 @@ proc read_extracted_parasitics {base} {
         set channel [open $corner_spef w]
         puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
         close $channel
-        read_spef -corner $corner $corner_spef
+    }
+    read_corner_parasitics $base
+}
+
+# The SPEF of each corner, as read_extracted_parasitics writes them beside
+# base
+proc read_corner_parasitics {base} {
+    global corner_table
+    foreach {corner library scale} $corner_table {
+        read_spef -corner $corner $base.$corner.spef
     }
 }
 

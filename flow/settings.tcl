@@ -19,7 +19,7 @@ if {[info commands set_thread_count] ne ""} {
 
 # Kit
 set pdk_dir      $::env(PDK_ROOT)/ihp-sg13g2
-set platform_dir /opt/orfs/flow/platforms/ihp-sg13g2
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set stdcell_dir  $pdk_dir/libs.ref/sg13g2_stdcell
 set sram_dir     $pdk_dir/libs.ref/sg13g2_sram
 
@@ -82,6 +82,21 @@ set sdc_file constraints/jargeau_pwm.sdc
 # room for the pins, antenna diodes and the kit update's 10% more wire
 # capacitance.
 set max_wire_length_um 500
+
+# Repair margins against sign-off's own extraction
+# Used by the repair stage and by the ECO. The setup margin covers what the
+# repair stage's reroute takes: on run P5 the worst path lost 0.19 ns
+# between the repair's estimate and the final extraction. Hold moved by
+# 0.006 ns there on run P6, and sign-off read hold 0.016 to 0.036 ns above
+# the repair stage's extraction (runs/correlation.rst). The shift mode
+# gets a larger hold margin for the scan paths. The slew and capacitance
+# margins cover the same gap for the electrical limits, which run P5
+# missed by up to 8% (slew) and 3% (an SRAM output's capacitance).
+set repair_setup_margin_ns       0.20
+set repair_hold_margin_ns        0.01
+set repair_shift_hold_margin_ns  0.10
+set repair_slew_margin_pct       10
+set repair_capacitance_margin_pct 10
 
 # Fill, placed before detailed routing
 # Decap cells take every gap of four sites or more, filler cells the rest.
