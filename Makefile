@@ -136,7 +136,7 @@ $(BUILD)/9_final.odb: $(BUILD)/9_final.hash
 # Targets
 # =============================================================================
 
-.PHONY: synth synth-timing floorplan scan pdn place cts route repair final ci-flow floorplan-check cells early ci signoff clean
+.PHONY: synth synth-timing floorplan scan pdn place cts route repair final ci-flow floorplan-check cells early ci signoff signoff-frozen clean
 
 synth:        $(BUILD)/1_synth.v
 synth-timing: $(BUILD)/1_synth.timing
@@ -200,7 +200,8 @@ ci:
 # sign-off does not measure: chain flush of the final netlist, DC
 # electromigration of the sign-off run's supply currents, four-state reset,
 # the floorplan and scan targets on the final database, and the cells that
-# the kit update bans with the ECO's projected changes.
+# the kit update bans with the ECO's projected changes. The ECO's own list,
+# ECO_SIGNOFF_STEPS, is in eco/eco.mk.
 # All run even when an earlier one failed; the closing line counts them.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
@@ -213,14 +214,24 @@ SIGNOFF_STEPS := \
     "IN=$(BUILD)/9_final.odb openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl" \
     "IN=$(BUILD)/9_final.odb openroad -exit -no_init -threads $(THREADS) scripts/banned_cells.tcl"
 
-signoff: final views
+# Runs a list of steps: closing-line name, steps
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(2); do \
 	    echo "== $$step"; \
-	    if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff step failed: $$step"; fi; \
+	    if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$(1) step failed: $$step"; fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "$(1): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+# make signoff: the frozen block and the ECO, their views first.
+# make signoff-frozen and make signoff-eco run one level each.
+signoff: final views eco eco-views
+	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS))
+
+signoff-frozen: final views
+	$(call run_steps,signoff-frozen,$(SIGNOFF_STEPS))
 
 clean:
 	rm -rf $(BUILD) build/cells $(EARLY_OUT)

@@ -39,6 +39,22 @@ $(ECO_DIR)/10_eco.odb: $(ECO_DIR)/10_eco.hash
 $(ECO_DIR)/10_eco_changes.txt: $(ECO_DIR)/10_eco.odb scripts/eco_changes.py
 	python3 scripts/eco_changes.py $(BUILD)/9_final.v $(ECO_DIR)/10_eco.v > $@
 
-.PHONY: eco eco-changes
+# Sign-off of the ECO and its own checks: the change list within 15%, no
+# banned cell, chain flush, DC electromigration and the floorplan and scan
+# targets on its database. The Makefile's run_steps runs them.
+ECO_SIGNOFF_CONF := signoff/$(DESIGN)_eco.toml
+ECO_SIGNOFF_OUT  ?= build/signoff/$(DESIGN)_eco
+ECO_SIGNOFF_STEPS := \
+    "signoff run $(ECO_SIGNOFF_CONF) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)" \
+    "$(MAKE) --no-print-directory eco-changes" \
+    "$(MAKE) --no-print-directory eco-banned-check" \
+    "JP_FLUSH_WORK=build/scan_flush_eco bash tests/scan/run_flush.sh $(ECO_DIR)/10_eco.odb" \
+    "python3 scripts/em_check.py $(ECO_SIGNOFF_OUT)" \
+    "IN=$(ECO_DIR)/10_eco.odb openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl"
+
+.PHONY: eco eco-changes signoff-eco
 eco:         $(ECO_DIR)/10_eco.odb
 eco-changes: $(ECO_DIR)/10_eco_changes.txt
+
+signoff-eco: eco eco-views
+	$(call run_steps,signoff-eco,$(ECO_SIGNOFF_STEPS))
