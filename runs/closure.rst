@@ -284,3 +284,44 @@ the cause is found; the block is not signed off.
 The run's stage times at 8 threads were 64 s synthesis, 642 s placement,
 856 s clock tree, 4,053 s routing, 3,011 s repair and 134 s final stage.
 Routing grew by 870 s against run P5 with the decap cells in place.
+
+10. The rtl failure of run P8
+=============================
+
+The cause is in synthesis, not in the layout. The RTL holds
+``u_correct.remainder_3`` as an unpacked array of 8 words of 14 bits. Yosys
+took it, with ``remainder_1`` and ``remainder_2``, for a memory. Its memory
+passes widened ``remainder_1`` and ``remainder_2`` into one word of 112
+bits each, and ``remainder_3`` into two words of 56 bits. After
+``rename -wire t:*DFF*`` the flops of the second word were named
+``u_correct.remainder_3[1][0]`` to ``[1][55]``. Those are the names of other
+registers of the RTL: ``remainder_3[1][0]`` to ``[1][13]`` are the RTL's
+word 1, while the flop of that name holds a bit of word 4. The check's
+failing registers are exactly these names (28 registers "differ", 14
+without a partner). Why P6's netlist, with the same names, passed is not
+known; the check's pairing is sign-off's and was not examined.
+
+Two scratch runs of ``signoff run signoff/jargeau_pwm.toml --only rtl
+-D stage=2_floorplan`` (the floorplan database holds the synthesized
+netlist with its port buffers) gave the table below.
+
+=============================================== ===================================
+Floorplan database                              rtl check
+=============================================== ===================================
+run P8's (synthesis at a30f44f)                 fails as on P8's final database:
+                                                28 registers differ, 14 and 14
+                                                without a partner
+synthesis with the fix (commit eba4376's
+``flow/1_synth.tcl``, scratch clone)            every item passes (20 of 20,535
+                                                compare points rest on 20,000
+                                                random cycles, in
+                                                ``u_noise_shaper.partial``)
+=============================================== ===================================
+
+The fix (commit eba4376) maps every register array to flops word by word
+with ``proc``, ``memory_collect`` and ``memory_map`` ahead of ``synth``, so
+that each flop keeps its RTL name (``remainder_3[0][0]`` to
+``remainder_3[7][13]``). The synthesized netlist then has 40,211 cells,
+35,271 without ABC's buffers, against 40,115 and 35,314 at run P8, and the
+same 6,363 flops. The rtl row was removed from signoff/pending. The whole
+flow reruns from synthesis in run P9.
