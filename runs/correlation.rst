@@ -326,7 +326,8 @@ named in ``flow/8_repair.tcl`` has no database here to check.
 - Only the functional mode was timed for setup. The shift mode was timed
   for hold on extraction only (section 5).
 - The cause of the gap between sign-off and the flow's timing of the same
-  extraction (section 5) was not looked into.
+  extraction (section 5) was not looked into when this record was first
+  written. Section 9 gives it.
 - The placement and tree databases come from a rerun that matches P5's
   (section 1), not from P5's own stage run.
 
@@ -380,3 +381,40 @@ The SPEF files and the final database's DEF were read per net, and the
 least-squares fits were solved, in Python with numpy. Sign-off's
 endpoint slacks were read from its timing output for P6
 (``timing/MODE/CORNER/sta.tsv`` under sign-off's build folder).
+
+9. The gap between sign-off and the flow
+========================================
+
+Section 7 left open why sign-off reads setup above the flow's own timing
+of the same extraction. The cause is the cell Liberty. The flow reads the
+kit's cell Liberty (revision 0.1.4, November 2025, under the kit's
+``libs.ref``). Sign-off, with no ``lib`` given in its corners, reads the
+flow platform's copy (revision 0.1.3, June 2025). The two differ in the
+delay tables of some cells, in capacitance ranges, and in syntax.
+
+Run P8's final database was timed with the flow's own extraction
+(``9_final.CORNER.spef``) in two OpenROAD sessions that differed only in
+the cell Liberty (a scratch script on ``flow/settings.tcl`` and
+``flow/corners.tcl``, 2 threads). The worst slacks are listed below in ns.
+
+================ ===== ============== ============== ==============
+Corner           Mode  Check          Kit, 0.1.4     Platform, 0.1.3
+================ ===== ============== ============== ==============
+slow_1p08V_125C  func  setup          +0.057         +0.333
+slow_1p08V_125C  func  hold           +0.220         +0.247
+fast_1p32V_m40C  func  setup          +2.883         +2.887
+fast_1p32V_m40C  func  hold           +0.064         +0.078
+typ_1p20V_25C    func  setup          +2.589         +2.651
+typ_1p20V_25C    func  hold           +0.122         +0.141
+slow_1p08V_125C  shift hold           +0.220         +0.247
+fast_1p32V_m40C  shift hold           +0.064         +0.078
+================ ===== ============== ============== ==============
+
+With the platform's copy the flow's extraction gives sign-off's own
+figures of run P8 (setup +0.333 ns, hold +0.078 ns) to the picosecond. The
+whole 0.276 ns between the final stage's setup (+0.057 ns) and sign-off's
+is the Liberty revision, not extraction. The flow's margins therefore
+work against the newer, slower tables and hold that 0.276 ns in reserve at
+sign-off. The ECO's cell Liberty copies (``make kit-update``) are made from
+the kit's revision 0.1.4, so the ECO is signed off against it, while the
+frozen block is signed off against sign-off's default.
