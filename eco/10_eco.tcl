@@ -242,6 +242,29 @@ foreach net [$block getNets] {
     dict set signatures [$net getName] [net_signature $net]
 }
 
+# Global routing of the changed nets
+# The layer adjustments are those of the routing stage (flow/7_route.tcl).
+# Metal4 across an SRAM is taken out of global routing: the SRAM's upright
+# Metal4 supply pins and the Metal5 straps over it leave a rerouted net no
+# vertical track there. On the stage's first run on run P8's database one
+# scan-enable net was routed across the coefficient SRAM and kept 12 Metal5
+# shorts with the straps through 64 router iterations; the routing stage
+# had taken the same net round the SRAM.
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+set sram_metal4_adjustment   1.0
+foreach {layers adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                   [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    set_global_routing_region_adjustment $area -layer Metal4 -adjustment $sram_metal4_adjustment
+}
+
 global_route -start_incremental
 
 # =============================================================================
@@ -444,7 +467,53 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $report_dir/${stage_name}_drc.rpt -verbose 1
+write_db $::env(OUT)
 step_done "detailed route"
+
+# Nets that the router left with markers
+# Their wires are destroyed and they are routed again, global and detailed,
+# at most reroute_rounds times.
+proc marked_nets {report} {
+    global block
+    set names {}
+    if {![file exists $report]} {
+        return $names
+    }
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $names $name] < 0} {
+                lappend names $name
+            }
+        }
+    }
+    close $channel
+    return $names
+}
+set reroute_rounds 2
+set rerouted_marked {}
+for {set round 1} {$round <= $reroute_rounds} {incr round} {
+    set names [marked_nets $report_dir/${stage_name}_drc.rpt]
+    if {[llength $names] == 0} {
+        break
+    }
+    lappend rerouted_marked $names
+    remove_fillers
+    global_route -start_incremental
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $report_dir/${stage_name}_drc.rpt -verbose 1
+    write_db $::env(OUT)
+}
+step_done "marked nets"
 
 # Antennas of the rerouted wires; the fill comes out for the diodes
 set diode_cell sg13g2_antennanp
@@ -565,6 +634,9 @@ puts $timing [format "%-36s %d" "nets rerouted" $changed_nets]
 puts $timing [format "%-36s %d" "antenna nets before repair" $antenna_before]
 puts $timing [format "%-36s %d" "antenna nets after repair" $antenna_after]
 puts $timing [format "%-36s %d" "router markers" $markers]
+foreach names $rerouted_marked {
+    puts $timing [format "%-36s %s" "nets rerouted for markers" $names]
+}
 puts $timing [format "%-36s %d s at %d threads" "stage run time" \
     [expr {[clock seconds] - $stage_start}] $threads]
 foreach {name seconds} $step_times {
