@@ -8,12 +8,14 @@
 # projected change count exceeds the ECO's limit.
 
 # Banned masters and the changes each instance costs the ECO
-# A drive-1 buffer is resized to drive 2 (one change). The slowest delay
-# gate becomes two allowed delay cells, and sg13g2_a221oi_1, which has no
-# other size, becomes two cells (sg13g2_a22oi_1 and sg13g2_nor2b_1): one
-# removal and two additions each.
+# A drive-1 buffer is resized to drive 2 and the slowest delay gate to
+# sg13g2_dlygate4sd2_1 (one change each, as the ECO stage does it).
+# sg13g2_a221oi_1, which has no other size, becomes two cells
+# (sg13g2_a22oi_1 and sg13g2_nor2b_1): one removal and two additions.
+# Hold buffers that the ECO adds after the resizes are not projected; the
+# ECO's change list gives the measured count.
 set banned_changes {
-    sg13g2_dlygate4sd3_1 3
+    sg13g2_dlygate4sd3_1 1
     sg13g2_buf_1         1
     sg13g2_a221oi_1      3
 }
