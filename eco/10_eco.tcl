@@ -466,13 +466,20 @@ unset_dont_touch $balance_buffers
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $report_dir/${stage_name}_drc.rpt -verbose 1
+# The router stops after this many iterations. On run P8's database the
+# stage's first try kept 12 markers on one net through 64 iterations; the
+# nets left with markers are rerouted below instead.
+set router_end_iteration 30
+detailed_route -output_drc $report_dir/${stage_name}_drc.rpt -verbose 1 \
+    -droute_end_iter $router_end_iteration
 write_db $::env(OUT)
 step_done "detailed route"
 
 # Nets that the router left with markers
 # Their wires are destroyed and they are routed again, global and detailed,
-# at most reroute_rounds times.
+# at most reroute_rounds times. Destroying a wire does not tell the global
+# router that the net changed; disconnecting and connecting one pin does,
+# so that the net gets new guides.
 proc marked_nets {report} {
     global block
     set names {}
@@ -502,15 +509,22 @@ for {set round 1} {$round <= $reroute_rounds} {incr round} {
     remove_fillers
     global_route -start_incremental
     foreach name $names {
-        set wire [[$block findNet $name] getWire]
+        set net [$block findNet $name]
+        set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
         }
     }
     global_route -end_incremental
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $report_dir/${stage_name}_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/${stage_name}_drc.rpt -verbose 1 \
+        -droute_end_iter $router_end_iteration
     write_db $::env(OUT)
 }
 step_done "marked nets"
@@ -525,7 +539,8 @@ if {$antenna_before > 0} {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
-    detailed_route -output_drc $report_dir/${stage_name}_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/${stage_name}_drc.rpt -verbose 1 \
+        -droute_end_iter $router_end_iteration
     set antenna_after [check_antennas -report_file $report_dir/${stage_name}_antenna.rpt]
 }
 step_done "antennas"
