@@ -12,38 +12,52 @@ boundary and which view serves which analysis. The behaviour at the ports
 is specified in the Jargeau-PWM block interface and the function in the
 Jargeau-PWM block specification.
 
-Every figure names the run that made it. The runs are these.
+Every figure names the run that made it. Run P10 is the closure run of the
+frozen block and of its ECO for the late kit update. It ran in a fresh
+clone of commit 884a3dc with an empty build folder, from the clone's root,
+with the commands below in this order.
 
-- Run P6 is the frozen block: ``make final THREADS=8`` at commit 6798ee4,
-  an ECO round of the repair and final stages on run P5's routed database.
-  Its sign-off is ``signoff run signoff/jargeau_pwm.toml --out
-  build/signoff/jargeau_pwm -j 10 --record`` at commit 6798ee4 (First full
-  pass, runs P5 and P6, section 4). Its final database is
-  ``build/jargeau_pwm/9_final.odb``, also kept in
-  ``/var/cache/jargeau_pwm/p6``.
-- Run P5 is the first full pass, signed off with the same command at commit
-  f9755a7 (First full pass, runs P5 and P6, sections 2 and 3).
-- The views of run P6 were written at commit 56ea9fc by ``make views``
-  (section 7.6).
+========================================================= ====================================================
+Command                                                   What it writes
+========================================================= ====================================================
+``make final THREADS=8``                                  the frozen block from synthesis to its final
+                                                          database, ``build/jargeau_pwm/9_final.odb``
+``make signoff-frozen THREADS=8 SIGNOFF_FLAGS=--record``  the frozen block's views in
+                                                          ``build/jargeau_pwm/views``, its whole sign-off in
+                                                          ``build/signoff/jargeau_pwm`` and the project's own
+                                                          checks of the final database
+``make eco THREADS=8``                                    the ECO database,
+                                                          ``build/jargeau_pwm/eco/10_eco.odb``
+``make eco-views``                                        the ECO's views in ``build/jargeau_pwm/eco/views``
+``make signoff-eco``                                      the ECO's sign-off in
+                                                          ``build/signoff/jargeau_pwm_eco`` and its own checks
+========================================================= ====================================================
 
-The block is not signed off. On run P6 two checks stay open, the electrical
-limits and hold in the shift mode at the fast corner (section 6.3).
+Run P10 repeats run P9, whose sign-off did not finish, with the synthesis
+that maps each register array to flops word by word (Closure of the frozen
+block, run P8, section 10). No figure of an earlier run is given here.
+
+The frozen block of run P10 was built and its views were written. Its
+sign-off had not finished when this version was written, so each figure
+that comes from it is marked (run P10 sign-off, pending), and the block is
+not signed off. The ECO stage of run P10 had not run yet.
 
 1. Outline and placement
 ========================
 
-The block is a rectangle of 1641.12 x 1262.52 um (1.3:1), with the die equal
-to the core (run P6 sign-off). The 300 x 300 um square in its north-east
-corner, from x = 1341.12 um and y = 962.52 um to the corner, is kept free
-for the PWM PLL. Every layer of the block, Metal1 to TopMetal1, is blocked
-there. TopMetal2 belongs to the chip over the whole block.
+The block is a rectangle of 1641.12 x 1262.52 um (2,071,947 um2, 1.3:1),
+with the die equal to the core (run P10 abstract). The 300 x 300 um square
+in its north-east corner, from x = 1341.12 um and y = 962.52 um to the
+corner, is kept free for the PWM PLL. Every layer of the block, Metal1 to
+TopMetal1, is blocked there (run P10 final DEF). TopMetal2 belongs to the
+chip over the whole block.
 
 The block is placed unrotated, north up, so that ``clk_core`` enters next to
 the PLL and the PWM and rail pins face the pad ring's fine-delay cells,
 power-stage pads and rail-monitor pads on the south side. ``clk_core`` is
-a Metal2 pin on the north edge centred at x = 1316.64 um, 24.48 um west of
-the keep-out. ``rst_core_n`` stands next to it at x = 1325.76 um (run P6
-abstract, checked as in section 2).
+a Metal2 pin on the north edge centred at x = 1316.64 um, 24.48 um west
+of the keep-out. ``rst_core_n`` stands next to it at
+x = 1325.76 um (run P10 abstract, checked as in section 2).
 
 2. Pins
 =======
@@ -84,8 +98,8 @@ south  pwm         pwm_level[12] pwm_fine[48:51] pwm_level[13] pwm_fine[52:55]
 south  pwm         pwm_level[14] pwm_fine[56:59] pwm_level[15] pwm_fine[60:63]
 ====== =========== ===============================================================================
 
-The pin groups of run P6's LEF abstract are listed below, with the centres
-of their first and last pins along the edge.
+The pin groups of run P10's LEF abstract are listed below, with the
+centres of their first and last pins along the edge.
 
 =========== ====== ===== ======================================= =================
 Group       Edge   Pins  First to last pin centre (um)           Layers
@@ -101,7 +115,7 @@ pwm         south  80    x 371.52 to 762.72                      Metal2 and Meta
 ``scripts/check_pin_order.py`` reads a LEF abstract and the pin order file.
 It fails unless every signal pin of the abstract is in the file and the
 reverse, each pin touches its own edge and no other, and the pins of each
-edge follow the file's order. On run P6's abstract,
+edge follow the file's order. On run P10's abstract,
 ``python3 scripts/check_pin_order.py jargeau_pwm.lef`` passed all 243
 signal pins (110 north, 86 south, 47 west, none east). It failed, with
 exit 1, on two changed inputs.
@@ -115,9 +129,9 @@ exit 1, on two changed inputs.
   ``s_audio_ready`` at y = 1059.66 um.
 
 Each port is timed with a ``sg13g2_buf_4`` driver and a 20 fF load, so a
-longer chip wire needs a repeater close to the pin. Every signal port has a
-buffer inside the block on run P6 but the eight ``scan_out`` ports
-(section 6.3).
+longer chip wire needs a repeater close to the pin. Sign-off's electrical
+check requires a buffer inside the block at every port that switches (run
+P10 sign-off, pending).
 
 3. Clocks and resets
 ====================
@@ -152,57 +166,78 @@ arrives late by t takes t from the setup slack of the paths from
 ``clk_cfg`` to ``clk_core`` and from the hold slack of the paths from
 ``clk_core`` to ``clk_cfg``. An early edge takes it from the other two.
 
-The worst slack of the crossing paths in run P6's sign-off is listed below.
-The figures come from sign-off's slack of every timed endpoint
-(``timing/MODE/CORNER/sta.tsv`` in ``build/signoff/jargeau_pwm``), with the
-clock of each start and end register taken from the same file. They
-already include the clock uncertainty and the 5% derates.
+The tree stage balances ``clk_cfg`` and ``clk_rail`` to lead
+``clk_core`` by 0.09 ns +- 0.06 ns at the crossing registers on placement
+estimates (Clock tree plan, section 5). The project's clock report of run P10's final stage, on its extraction
+(``reports/9_final_clocks.rpt``), gives the register clock latencies
+below, in ns, midway between early and late arrival, from each clock's
+pin to its registers' clock pins.
+
+==================================== ======================== ========================
+Figure                               slow_1p08V_125C          fast_1p32V_m40C
+==================================== ======================== ========================
+clk_core, min / mean / max           2.004 / 2.316 / 2.677    0.841 / 0.965 / 1.119
+clk_cfg, min / mean / max            2.316 / 2.325 / 2.348    1.006 / 1.011 / 1.020
+clk_rail, min / mean / max           2.337 / 2.374 / 2.388    1.012 / 1.028 / 1.035
+clk_core minus clk_cfg at crossings  +0.032                   -0.036
+==================================== ======================== ========================
+
+With the two edges aligned at the pins, ``clk_cfg`` thus reaches the
+crossing registers 0.032 ns ahead of ``clk_core`` at the slow corner and
+0.036 ns after it at the fast corner, in the mean latency of each clock at
+its registers on the crossing paths (46 of them for ``clk_cfg``). The
+slacks below already hold these differences.
+
+The worst slack of the crossing paths in run P10's sign-off comes from
+sign-off's slack of every timed endpoint (``timing/MODE/CORNER/sta.tsv`` in
+``build/signoff/jargeau_pwm``), with the clock of each start and end
+register taken from the same file (run P10 sign-off, pending).
+
+Sign-off gives one path for each endpoint, so a crossing path into an
+endpoint whose worst path starts in its own domain would not show there. A
+second analysis therefore took the worst path from each clock to the other
+with ``find_timing_paths -from`` and ``-to`` the two clocks, in one
+OpenROAD session for each corner and mode, on run P10's final database
+with the final stage's SPEF of that corner, the kit's cell and SRAM
+Liberty and ``constraints/jargeau_pwm.sdc`` with propagated clocks (a
+scratch script at commit 884a3dc, 2 threads). Its slacks are listed below
+in ns. They include the clock uncertainty and the 5% derates.
 
 =============== ============== ============== ============== ==============
 Corner, func    Setup cfg to   Setup core to  Hold cfg to    Hold core to
                 core (ns)      cfg (ns)       core (ns)      cfg (ns)
 =============== ============== ============== ============== ==============
-slow_1p08V_125C +3.680         +2.952         +0.635         +0.495
-typ_1p20V_25C   +5.117         +4.631         +0.366         +0.295
-fast_1p32V_m40C +5.907         +5.593         +0.222         +0.159
+slow_1p08V_125C +3.318         +2.093         +0.364         +0.527
+typ_1p20V_25C   +4.788         +4.122         +0.227         +0.278
+fast_1p32V_m40C +5.601         +5.268         +0.154         +0.118
 =============== ============== ============== ============== ==============
 
-In the shift mode sign-off's hold figures at the fast corner are the same,
-0.222 ns and 0.159 ns. Sign-off gives one path for each endpoint, so a
-crossing path into an endpoint whose worst path starts in its own domain
-does not show there. A second analysis therefore took the worst path from
-each clock to the other with ``sta::find_timing_paths -from`` and ``-to``
-the two clocks, one OpenROAD session a corner, on run P6's final database
-with the final stage's SPEF, the kit's cell and SRAM Liberty and
-``constraints/jargeau_pwm.sdc`` (scratch script
-``/var/cache/jargeau_pwm/work/views/crossing/crossing.tcl``, commit
-f03afbd). Its hold slacks are listed below.
+The worst path in each direction is the same at the three corners, as
+listed below.
 
-=============== ============== ============== ==================================================
-Corner          Hold cfg to    Hold core to   Worst path, core to cfg
-                core (ns)      cfg (ns)
-=============== ============== ============== ==================================================
-slow_1p08V_125C +0.585         +0.434         ``u_halfband.swap_done`` to ``u_cfg_regs.swap_page``
-typ_1p20V_25C   +0.329         +0.250         ``u_audio_in.discard_count[13]`` to
-                                              ``u_cfg_regs.u_axil.rdata_q[13]``
-fast_1p32V_m40C +0.193         +0.124         ``u_audio_in.discard_count[13]`` to
-                                              ``u_cfg_regs.u_axil.rdata_q[13]``
-=============== ============== ============== ==================================================
+====== ================================================= ================================================
+Check  Worst path, cfg to core                           Worst path, core to cfg
+====== ================================================= ================================================
+Setup  ``u_cfg_regs.win_req`` to ``u_win_core.wdata[7]`` ``u_core_reset_sync.sync_n`` to
+                                                         ``u_cfg_regs.u_axil.rdata_q[21]``
+Hold   ``u_cfg_regs.u_axil.w_data[30]`` to               ``u_halfband.swap_done`` to
+       ``u_win_core.wdata[30]``                          ``u_cfg_regs.swap_req``
+====== ================================================= ================================================
 
-At the fast corner both analyses find the same two paths. The second reads
-0.030 ns and 0.036 ns less slack. Sign-off extracts its own parasitics and
-reads the platform's copy of the cell Liberty, where the second analysis
-reads the final stage's SPEF and the kit's copy. At the slow
-corner it finds a path that the per-endpoint figures hide. The fast shift
-mode gives the same figures as the fast functional mode. Setup leaves at
-least 2.79 ns either way at every corner.
+The shift mode gives the same hold slacks at each corner, within 0.001 ns.
+Sign-off extracts its own parasitics and reads the flow platform's copy of
+the cell Liberty (revision 0.1.3), where this analysis reads the final
+stage's SPEF and the kit's copy (revision 0.1.4), as the Liberty views do
+(Correlation of estimates with extraction, P6, section 9).
 
-The hold slacks at the fast corner bind. The chip must deliver the rising
-edge of ``clk_cfg`` at most 0.12 ns after that of ``clk_core`` (hold from
-``clk_core`` to ``clk_cfg``) and at most 0.19 ns before it (hold from
-``clk_cfg`` to ``clk_core``), the smaller figures of the two analyses. The
-same window holds in the shift mode, where the tester drives all three
-clock pins.
+The hold slacks at the fast corner bind. On this analysis the chip must
+deliver the rising edge of ``clk_cfg`` at most 0.11 ns after that of
+``clk_core`` (hold from ``clk_core`` to ``clk_cfg``, +0.118 ns) and at
+most 0.15 ns before it (hold from ``clk_cfg`` to ``clk_core``,
++0.154 ns). Setup leaves at least 2.09 ns either way at every corner. The
+window is the smaller of this analysis and sign-off's figures (run P10
+sign-off, pending). The same window holds in the shift mode, where the
+tester drives all three clock pins.
 
 3.3 Resets
 ----------
@@ -254,7 +289,9 @@ In functional mode the constraints bound each reset pin's path to its
 synchronizer, and that of ``rst_core_n`` to the clear of the PWM output
 registers, to one core period (7.3982 ns) from the pin, with no hold or
 removal check. The clear is released while the synchronized core reset
-still holds those registers low.
+still holds those registers low. In shift mode each reset pin is data of
+the tester clock, timed at the scan budget with setup and hold at every
+register that it reaches (section 6.3).
 
 4. Port timing
 ==============
@@ -275,15 +312,17 @@ all, shift     shift    10.0       10.0         20% of the 50 ns period
 ``pwm_level`` and ``pwm_fine`` leave the block straight from registers. The
 fine code of an output changes only in the cycle in which its level changes
 (Jargeau-PWM block interface, section 3). The mean clock arrival at the
-block's registers on run P6, from its sign-off, is listed below.
+block's registers of run P10, from the final stage's clock report on its
+extraction (section 3.2), is listed below. Sign-off's own mean arrival is
+(run P10 sign-off, pending).
 
-================ ================ ================ ================
-Clock            slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
-================ ================ ================ ================
-clk_core (ns)    2.081            1.331            0.917
-clk_cfg (ns)     2.289            1.449            1.007
-clk_rail (ns)    2.288            1.446            1.002
-================ ================ ================ ================
+================ ================ ================
+Clock            slow_1p08V_125C  fast_1p32V_m40C
+================ ================ ================
+clk_core (ns)    2.316            0.965
+clk_cfg (ns)     2.325            1.011
+clk_rail (ns)    2.374            1.028
+================ ================ ================
 
 5. Power
 ========
@@ -291,10 +330,11 @@ clk_rail (ns)    2.288            1.446            1.002
 The block has one supply, VDD, and one ground, VSS, at 1.2 V nominal. Its
 supply pins are the TopMetal1 stripes, which run north to south over the
 whole core but the keep-out, 2.2 um wide, VDD and VSS alternating, one pair
-every 37.8 um. The first VSS stripe is centred at x = 10.0 um and the first
-VDD stripe at x = 28.9 um. The eight stripes of each net that end at the
-keep-out stop at y = 960.88 um. The chip feeds the stripes from its own
-TopMetal2 straps, which run east to west across the block.
+every 37.8 um. Run P10's abstract holds 43 VDD stripes, the first centred
+at x = 28.9 um, and 44 VSS stripes, the first centred at x = 10.0 um. The
+eight stripes of each net that end at the keep-out stop at y = 960.88 um.
+The chip feeds the stripes from its own TopMetal2 straps, which run east
+to west across the block.
 
 The block's static drop is judged with the chip's TopMetal2 straps assumed
 at the positions below, each net every 100 um, counted from the die's south
@@ -310,30 +350,18 @@ VSS   100 + k x 100, from 100 to 1200  100 um       504
 
 ``scripts/power_sources.tcl`` writes these points from the routed database
 into ``signoff/jargeau_pwm.power.toml``, and must be run again when the
-stripes move. A chip grid with a wider strap pitch or other positions
+stripes move. The committed points lie on the stripes of run P10's
+abstract, stripe for stripe. A chip grid with a wider strap pitch or other positions
 changes the block's drop, which must then be measured again with the
 chip's crossings.
 
 The specification allows 3% of the supply per rail for the static drop,
 and the chip's own drop down to the crossings adds to the block's. Sign-off
-measured the drop with the workload's activity at the typical corner
-(56.55 mW on run P6, 56.54 mW on run P5) and these feed points. The
-results and the share left to the chip's grid are given below.
-
-===== ================ ================ ========================= =================================
-Rail  Block drop (mV)  Block drop (%)   Left to the chip (% / mV) Worst current to EM limit ratio
-===== ================ ================ ========================= =================================
-VDD   0.879            0.073            2.927 / 35.1              0.158 (Metal1 rail), vias 0.024
-VSS   0.745            0.062            2.938 / 35.3              0.166 (Metal1 rail), vias 0.019
-===== ================ ================ ========================= =================================
-
-The drops are those of run P6's sign-off. Run P5's sign-off gave the same
-percentages (0.88 and 0.75 mV). The worst VDD node is at (1608.24, 473.01)
-um and the worst VSS node at (1604.82, 476.59) um, near the east edge. The
-electromigration ratios come from ``scripts/em_check.py`` on the
-per-segment currents of runs P5 and P6. An earlier vectorless estimate on
-run P4's block, with the default activity, gave 131.8 mW and about 0.2% of
-drop (Power, static drop and electromigration, run P4).
+measures the drop with the workload's activity at the typical corner and
+these feed points. The block's drop of each rail, the share left to the
+chip's grid and the worst current against the kit's electromigration limit
+(``scripts/em_check.py`` on sign-off's currents) are (run P10 sign-off,
+pending).
 
 6. Test
 =======
@@ -354,39 +382,38 @@ and end on the west edge.
 6.2 Chains
 ----------
 
-The chains of run P6's final database are listed below, as
-``tests/scan/run_flush.sh build/jargeau_pwm/9_final.odb`` reports them in
-the signoff target (``build/scan_flush_final/chains.rpt``). The flush test
-of that netlist passed 8 of 8 chains.
+The chains of run P10's final database are listed below, as
+``report_scan_chains`` of ``flow/scan_stitch.tcl`` gives them. It ran in a
+scratch OpenROAD session on ``build/jargeau_pwm/9_final.odb``, as the flush
+test of the sign-off target does. The flush test of that netlist is (run
+P10 sign-off, pending).
 
 ====== ============ ============ ========== ======= ==========
 Chain  Input        Output       Domain     Flops   Path (um)
 ====== ============ ============ ========== ======= ==========
-0      scan_in[0]   scan_out[0]  clk_core   965     20,962
-1      scan_in[1]   scan_out[1]  clk_core   966     20,208
-2      scan_in[2]   scan_out[2]  clk_core   965     18,023
-3      scan_in[3]   scan_out[3]  clk_core   965     19,203
-4      scan_in[4]   scan_out[4]  clk_core   966     19,573
-5      scan_in[5]   scan_out[5]  clk_core   965     21,900
-6      scan_in[6]   scan_out[6]  clk_rail   464     9,804
-7      scan_in[7]   scan_out[7]  clk_cfg    107     3,689
+0      scan_in[0]   scan_out[0]  clk_core   965     20,183
+1      scan_in[1]   scan_out[1]  clk_core   966     19,583
+2      scan_in[2]   scan_out[2]  clk_core   965     18,743
+3      scan_in[3]   scan_out[3]  clk_core   965     18,539
+4      scan_in[4]   scan_out[4]  clk_core   965     19,144
+5      scan_in[5]   scan_out[5]  clk_core   966     23,329
+6      scan_in[6]   scan_out[6]  clk_rail   464     9,313
+7      scan_in[7]   scan_out[7]  clk_cfg    107     3,120
 ====== ============ ============ ========== ======= ==========
 
 The 8 chains hold all 6,363 scan flops. The longest chain needs 966 shift
 cycles, 48.3 us at 20 MHz. The path is the sum of the x and y steps from
 flop to flop, a lower bound on the chain's wire.
 
-6.3 Open items at the pins
---------------------------
+6.3 Items at the pins
+---------------------
 
-Two items of run P6's sign-off concern the chip's test and port design.
-Hold in the shift mode misses by 0.018 ns at the fast corner on the paths
-from ``rst_cfg_n`` and ``rst_rail_n`` into their reset synchronizers, so
-the tester must hold ``rst_cfg_n`` and ``rst_rail_n`` 0.018 ns longer
-after the shift clock edge than the constraints assume, at the fast
-corner, until the block is repaired. The eight ``scan_out`` ports have no
-port buffer on run P6. Scratch run P7 added them (First full pass, runs P5
-and P6, section 5).
+Two checks of sign-off concern the chip's test and port design. Hold in
+the shift mode at the fast corner covers the paths from ``rst_cfg_n``,
+``rst_core_n`` and ``rst_rail_n`` into their domains, which the tester
+drives directly. The electrical check requires a port buffer at every
+port that switches, the eight ``scan_out`` ports included. Both are (run
+P10 sign-off, pending).
 
 7. Views
 ========
@@ -397,7 +424,8 @@ and P6, section 5).
 The views of the frozen block are written into ``build/jargeau_pwm/views``
 and those of the ECO into ``build/jargeau_pwm/eco/views``, with the same
 file names. ``make views`` and ``make eco-views`` write them
-(``eco/views.mk``). They are listed below.
+(``eco/views.mk``), and ``make signoff-frozen`` and ``make signoff-eco``
+write them before their checks. They are listed below.
 
 ======= =================================== ========================= ========================================
 View    File                                Corner and mode           Source
@@ -447,8 +475,8 @@ The view for each analysis of the chip is listed below.
 Analysis                                      Views
 ============================================= ================================================================
 Chip timing, functional mode, one corner      Liberty of that corner with the chip's own constraints
-Chip setup and hold at every corner           Liberty of each corner. On run P6 slow_1p08V_125C binds setup
-                                              and fast_1p32V_m40C binds hold.
+Chip setup and hold at every corner           Liberty of each corner. The binding corners are (run P10
+                                              sign-off, pending).
 Block timing at the chip level, either mode   netlist, SPEF of the corner, SDC of the mode
 Shift mode at the chip level                  netlist, SPEF and ``jargeau_pwm_shift.sdc``, since the Liberty
                                               model holds the functional mode only
@@ -507,15 +535,15 @@ session holds with ``write_sdc``. Every figure is a number, every object a
 named port, pin or clock, and the clocks are propagated. The port delays
 keep the specification's budgets and count from the clock arrival at a
 named register clock pin (``-reference_pin``), the register nearest the
-mean arrival of its clock at every corner. On run P6 these are the
+mean arrival of its clock at every corner. On run P10 these are the
 registers below, the same in both modes.
 
 ============ ===================================================
 Clock        Reference pin
 ============ ===================================================
-clk_core     ``u_farrow.u_window.g_hold[12].value[8]$_DFF_P_/CLK``
-clk_cfg      ``u_cfg_regs.u_axil.rdata_q[16]$_SDFFE_PN0P_/CLK``
-clk_rail     ``u_rail_cic.cic_word[24]$_SDFFE_PN0P_/CLK``
+clk_core     ``u_rail_fir.idle_cycles[10]$_SDFFE_PP0P_/CLK``
+clk_cfg      ``u_cfg_regs.u_axil.rdata_q[13]$_SDFFE_PN0P_/CLK``
+clk_rail     ``u_rail_cic.integral_1[36]$_SDFF_PN0_/CLK``
 ============ ===================================================
 
 The plain SDC keeps the input driving cell, the output load, the case
@@ -536,64 +564,49 @@ and the same constrained endpoints, found path by path for setup and hold.
 ``make views`` and ``make eco-views`` run it after each SDC, and a failed
 check deletes that SDC.
 
-On run P6 both files passed. The functional mode has 3 clocks and 13,351
-constrained endpoints (13,417 for setup, 13,257 for hold), the shift mode 3
+On run P10 both files passed. The functional mode has 3 clocks and 13,343
+constrained endpoints (13,409 for setup, 13,257 for hold), the shift mode 3
 clocks of 50 ns and 19,754 endpoints, in both sessions. The check failed,
-with exit 1, on two changed copies of ``jargeau_pwm_func.sdc``.
+with exit 1, on two changed copies of run P10's ``jargeau_pwm_func.sdc``.
 
-- Without the two output delays of ``pwm_level[0]`` it found 13,350
-  endpoints against 13,351, the missing one being ``pwm_level[0]``.
+- Without the two output delays of ``pwm_level[0]`` it found 13,342
+  endpoints against 13,343, the missing one being ``pwm_level[0]``.
 - With ``source /opt/signoff/sdc.tcl`` as its first line it found a source
   command and an installation name on line 1.
 
 ``scripts/check_pin_order.py`` judges the abstract's pins (section 2).
 
-7.6 Views of run P6's block
----------------------------
+7.6 Views of run P10's frozen block
+-----------------------------------
 
-The views were written from run P6's final database and SPEF at commit
-56ea9fc, from the repository root, by the command below. The Makefile
-includes ``eco/views.mk`` with the other fragments under ``eco/``. BUILD is
-a scratch folder that holds links to run P6's files and to the ECO's
-stand-in (section 7.7), and ``-o`` keeps make from rebuilding either
-database through the stage hashes.
-
-.. code-block:: text
-
-   make BUILD=/var/cache/jargeau_pwm/work/views/build THREADS=2 \
-       -o /var/cache/jargeau_pwm/work/views/build/9_final.odb \
-       -o /var/cache/jargeau_pwm/work/views/build/eco/10_eco.odb views eco-views
-
-The Liberty models are the same files as those that the previous
-``flow/views.tcl`` wrote from the same database. The figures of the models
-are listed below.
+The views were written from run P10's final database and SPEF by ``make
+signoff-frozen``, whose target builds ``make views`` before its checks. The
+figures of the Liberty models are listed below, for a rising clock edge
+and, at ``pwm_level[0]``, a rising output.
 
 ================= ======================= ====================== ====================== ============
 CORNER            clk_core to             clk_core insertion,    clk_cfg insertion,     Run time (s)
                   pwm_level[0], rising    min to max (ns)        min to max (ns)
                   at 20 fF (ns)
 ================= ======================= ====================== ====================== ============
-fast_1p32V_m40C   1.184                   0.700 to 0.990         0.976 to 1.018         49
-typ_1p20V_25C     1.712                   1.006 to 1.387         1.405 to 1.461         81
-slow_1p08V_125C   2.683                   1.548 to 2.118         2.223 to 2.301         51
+fast_1p32V_m40C   1.188                   0.737 to 1.036         0.981 to 1.017         23
+typ_1p20V_25C     1.745                   1.073 to 1.501         1.421 to 1.470         41
+slow_1p08V_125C   2.751                   1.662 to 2.348         2.256 to 2.326         22
 ================= ======================= ====================== ====================== ============
 
 The clock-to-output delay is interpolated at 20 fF between the table points
-at 1.0 and 46.8 fF. The typical run includes the LEF abstract. Each
-session used 2 threads while other jobs ran on the machine. Both plain SDC
-files passed their check (section 7.5). All 243 signal pins of the
-abstract passed the pin order check (section 2). Each session reported 36
-drivers without parasitics in the final stage's SPEF, which were not
-examined.
+at 1.0 and 23.4 fF. The typical session includes the LEF abstract. Both
+plain SDC files passed their check (section 7.5). All 243 signal pins of
+the abstract passed the pin order check (section 2). Each Liberty session
+reported 36 drivers without parasitics in the final stage's SPEF, which
+were not examined.
 
-7.7 Views of the ECO
---------------------
+7.7 Views of run P10's ECO
+--------------------------
 
-The ECO has not run, so its views are not written yet. ``make eco-views``
-was exercised in the same command on a stand-in, scratch run P7's final
-database, netlist, GDS and SPEF (``build/eco_p7/9_final.*``) in place of
-the ECO's, with copies of the kit's cell Liberty as the kit update folder. It wrote every view of
-section 7.1, the Liberty sessions read the three copies, and both plain SDC
-files passed their check (13,351 endpoints in the functional mode, 19,754
-in the shift mode). The figures of those views are not the ECO's and are
-not given here.
+``make eco-views`` writes the ECO's views from
+``build/jargeau_pwm/eco/10_eco.odb``, its SPEF and the kit update's cell
+Liberty copies. The ECO's sign-off holds its ports, pins, pin order and
+outline to those of the frozen block (the ``frozen`` check of its
+configuration), so the ECO's abstract and pin table are those of section 2
+once that check passes. The ECO's views are (run P10 ECO, pending).
