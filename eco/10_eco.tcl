@@ -132,7 +132,11 @@ proc slack_table {channel title} {
     flush $channel
 }
 
+# Electrical limits are counted and repaired in the flow mode, as the
+# repair stage does: the functional mode holds scan_en at 0 and leaves the
+# scan-enable tree unchecked.
 proc electrical_counts {} {
+    read_mode flow
     return [list slew [sta::max_slew_violation_count] \
                  capacitance [sta::max_capacitance_violation_count]]
 }
@@ -385,8 +389,9 @@ set_dont_touch $balance_buffers
 # frozen repair stage's cut of long nets is left out: the frozen block
 # already holds it, and on run P6's database, built before it, it added 288
 # buffers whose rerouted long nets broke the antenna rule on 35 nets.
-read_mode func
+read_mode flow
 repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct
+read_mode func
 if {[worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }

@@ -72,8 +72,13 @@ read_corner_parasitics $base
 set ::clock_tree_built 1
 read_mode_constraints func
 slack_summary $timing "extracted, before repair"
+# Electrical limits are counted and repaired in the flow mode. The
+# functional mode holds scan_en at 0, so its nets go unchecked there: on
+# run P10 a sg13g2_buf_1 of the scan-enable tree drove 334.7 fF (limit
+# 300 fF), which only sign-off's shift mode reported.
 # Fanout is left out of the counts: its checker crashed here on the
 # routed block (sta::CheckFanouts).
+read_mode_constraints flow
 set electrical_before [list \
     slew        [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count]]
@@ -173,6 +178,7 @@ dict for {net_name pins} $slow_clock_pins {
 }
 puts $timing [format "%-34s %d" "clock slew buffers added" $clock_slew_buffers]
 
+read_mode_constraints flow
 repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct \
     -max_wire_length $max_wire_length_um
 
@@ -188,7 +194,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct \
     -max_wire_length $max_wire_length_um
 read_corner_parasitics $base
-read_mode_constraints func
+read_mode_constraints flow
 
 # Electrical violations that repair_design left
 # repair_design estimates the nets that it builds without wire parasitics
@@ -284,6 +290,7 @@ step_done "repair"
 # Extraction stands for the nets that repair left alone, the resizer's
 # estimates for the rest
 slack_summary $timing "after repair"
+read_mode_constraints flow
 set electrical_after [list \
     slew        [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count]]
