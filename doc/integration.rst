@@ -37,10 +37,16 @@ Run P10 repeats run P9, whose sign-off did not finish, with the synthesis
 that maps each register array to flops word by word (Closure of the frozen
 block, run P8, section 10). No figure of an earlier run is given here.
 
-The frozen block of run P10 was built and its views were written. Its
-sign-off had not finished when this version was written, so each figure
-that comes from it is marked (run P10 sign-off, pending), and the block is
-not signed off. The ECO stage of run P10 had not run yet.
+Run P10's sign-off of the frozen block ended with ``SIGNOFF FAIL``: 28
+checks passed and one failed, so the frozen block is not signed off. The
+failed check is the electrical one, with one pin over its capacitance
+limit in the shift mode (section 6.3). Every slack item in both modes at
+the three corners, the clocks, DRC, LVS, antennas, power and static drop
+passed. The project's own checks of the final database passed (chain
+flush, electromigration, four-state reset, floorplan and scan, banned-cell
+projection), and the closing line was ``signoff-frozen: 5 passed, 1
+failed``, the failed step being sign-off. The ECO database of run P10 did
+not exist yet when this version was written.
 
 1. Outline and placement
 ========================
@@ -130,8 +136,8 @@ exit 1, on two changed inputs.
 
 Each port is timed with a ``sg13g2_buf_4`` driver and a 20 fF load, so a
 longer chip wire needs a repeater close to the pin. Sign-off's electrical
-check requires a buffer inside the block at every port that switches (run
-P10 sign-off, pending).
+check requires a buffer inside the block at every port that switches. On
+run P10 it found no port that reaches logic without a buffer between.
 
 3. Clocks and resets
 ====================
@@ -188,11 +194,22 @@ crossing registers 0.032 ns ahead of ``clk_core`` at the slow corner and
 its registers on the crossing paths (46 of them for ``clk_cfg``). The
 slacks below already hold these differences.
 
-The worst slack of the crossing paths in run P10's sign-off comes from
-sign-off's slack of every timed endpoint (``timing/MODE/CORNER/sta.tsv`` in
-``build/signoff/jargeau_pwm``), with the clock of each start and end
-register taken from the same file (run P10 sign-off, pending).
+The worst slack of the crossing paths in run P10's sign-off is listed
+below. The figures come from sign-off's slack of every timed endpoint
+(``timing/MODE/CORNER/sta.tsv`` in ``build/signoff/jargeau_pwm``), with the
+clock of each start and end register taken from the same file. They
+include the clock uncertainty and the 5% derates.
 
+=============== ============== ============== ============== ==============
+Corner, func    Setup cfg to   Setup core to  Hold cfg to    Hold core to
+                core (ns)      cfg (ns)       core (ns)      cfg (ns)
+=============== ============== ============== ============== ==============
+slow_1p08V_125C +3.452         +2.254         +0.417         +0.580
+typ_1p20V_25C   +4.895         +4.238         +0.266         +0.317
+fast_1p32V_m40C +5.685         +5.364         +0.184         +0.149
+=============== ============== ============== ============== ==============
+
+In the shift mode sign-off's hold figures are the same at each corner.
 Sign-off gives one path for each endpoint, so a crossing path into an
 endpoint whose worst path starts in its own domain would not show there. A
 second analysis therefore took the worst path from each clock to the other
@@ -212,8 +229,8 @@ typ_1p20V_25C   +4.788         +4.122         +0.227         +0.278
 fast_1p32V_m40C +5.601         +5.268         +0.154         +0.118
 =============== ============== ============== ============== ==============
 
-The worst path in each direction is the same at the three corners, as
-listed below.
+The worst path in each direction is the same at the three corners and
+in both analyses, as listed below.
 
 ====== ================================================= ================================================
 Check  Worst path, cfg to core                           Worst path, core to cfg
@@ -225,18 +242,19 @@ Hold   ``u_cfg_regs.u_axil.w_data[30]`` to               ``u_halfband.swap_done`
 ====== ================================================= ================================================
 
 The shift mode gives the same hold slacks at each corner, within 0.001 ns.
-Sign-off extracts its own parasitics and reads the flow platform's copy of
+At the fast corner the second analysis reads 0.030 ns and 0.031 ns less
+hold slack than sign-off. Sign-off extracts its own parasitics and reads the flow platform's copy of
 the cell Liberty (revision 0.1.3), where this analysis reads the final
 stage's SPEF and the kit's copy (revision 0.1.4), as the Liberty views do
 (Correlation of estimates with extraction, P6, section 9).
 
-The hold slacks at the fast corner bind. On this analysis the chip must
-deliver the rising edge of ``clk_cfg`` at most 0.11 ns after that of
-``clk_core`` (hold from ``clk_core`` to ``clk_cfg``, +0.118 ns) and at
-most 0.15 ns before it (hold from ``clk_cfg`` to ``clk_core``,
-+0.154 ns). Setup leaves at least 2.09 ns either way at every corner. The
-window is the smaller of this analysis and sign-off's figures (run P10
-sign-off, pending). The same window holds in the shift mode, where the
+The hold slacks at the fast corner bind. The chip must deliver the rising
+edge of ``clk_cfg`` at most 0.11 ns after that of ``clk_core`` (hold from
+``clk_core`` to ``clk_cfg``, +0.118 ns in the second analysis and
++0.149 ns in sign-off) and at most 0.15 ns before it (hold from
+``clk_cfg`` to ``clk_core``, +0.154 ns and +0.184 ns). These are the
+smaller figures of the two analyses. Setup leaves at least 2.09 ns either
+way at every corner. The same window holds in the shift mode, where the
 tester drives all three clock pins.
 
 3.3 Resets
@@ -312,17 +330,22 @@ all, shift     shift    10.0       10.0         20% of the 50 ns period
 ``pwm_level`` and ``pwm_fine`` leave the block straight from registers. The
 fine code of an output changes only in the cycle in which its level changes
 (Jargeau-PWM block interface, section 3). The mean clock arrival at the
-block's registers of run P10, from the final stage's clock report on its
-extraction (section 3.2), is listed below. Sign-off's own mean arrival is
-(run P10 sign-off, pending).
+block's registers on run P10, from its sign-off, is listed below. The
+final stage's clock report (section 3.2) gives the same figures within
+0.001 ns at the slow and fast corners.
 
-================ ================ ================
-Clock            slow_1p08V_125C  fast_1p32V_m40C
-================ ================ ================
-clk_core (ns)    2.316            0.965
-clk_cfg (ns)     2.325            1.011
-clk_rail (ns)    2.374            1.028
-================ ================ ================
+================ ================ ================ ================
+Clock            slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
+================ ================ ================ ================
+clk_core (ns)    2.317            1.445            0.966
+clk_cfg (ns)     2.326            1.466            1.011
+clk_rail (ns)    2.375            1.495            1.029
+================ ================ ================ ================
+
+Sign-off holds every register on a port path within 0.5 ns of its clock's
+mean arrival in the functional mode (4.88 ns for ``clk_rail``). On run P10
+the farthest is 0.076 ns from it, ``u_audio_in.fill[3]`` of ``clk_core``
+at the slow corner.
 
 5. Power
 ========
@@ -351,17 +374,28 @@ VSS   100 + k x 100, from 100 to 1200  100 um       504
 ``scripts/power_sources.tcl`` writes these points from the routed database
 into ``signoff/jargeau_pwm.power.toml``, and must be run again when the
 stripes move. The committed points lie on the stripes of run P10's
-abstract, stripe for stripe. A chip grid with a wider strap pitch or other positions
-changes the block's drop, which must then be measured again with the
-chip's crossings.
+abstract, stripe for stripe. A chip grid with a wider strap pitch or other
+positions changes the block's drop, which must then be measured again
+with the chip's crossings.
 
 The specification allows 3% of the supply per rail for the static drop,
 and the chip's own drop down to the crossings adds to the block's. Sign-off
-measures the drop with the workload's activity at the typical corner and
-these feed points. The block's drop of each rail, the share left to the
-chip's grid and the worst current against the kit's electromigration limit
-(``scripts/em_check.py`` on sign-off's currents) are (run P10 sign-off,
-pending).
+measured the drop with the workload's activity at the typical corner
+(44.36 mW on run P10, of which 14.86 mW in the clock trees) and these feed
+points. The results and the share left to the chip's grid are given below.
+
+===== ================ ================ ========================= =================================
+Rail  Block drop (mV)  Block drop (%)   Left to the chip (% / mV) Worst current to EM limit ratio
+===== ================ ================ ========================= =================================
+VDD   0.948            0.079            2.921 / 35.1              0.231 (Metal1)
+VSS   0.535            0.045            2.955 / 35.5              0.141 (Metal1)
+===== ================ ================ ========================= =================================
+
+The drops are those of run P10's sign-off. The worst VDD node is at
+(1629.08, 502.29) um, near the east edge, and the worst VSS node at
+(1310.76, 642.98) um, both at clock tree buffers. The electromigration
+ratios come from ``scripts/em_check.py`` on the per-segment currents of
+run P10's sign-off, which passed on both nets.
 
 6. Test
 =======
@@ -383,10 +417,10 @@ and end on the west edge.
 ----------
 
 The chains of run P10's final database are listed below, as
-``report_scan_chains`` of ``flow/scan_stitch.tcl`` gives them. It ran in a
-scratch OpenROAD session on ``build/jargeau_pwm/9_final.odb``, as the flush
-test of the sign-off target does. The flush test of that netlist is (run
-P10 sign-off, pending).
+``tests/scan/run_flush.sh build/jargeau_pwm/9_final.odb`` reports them in
+the ``signoff-frozen`` target (``build/scan_flush_final/chains.rpt``). The
+flush test of that netlist passed 8 of 8 chains, with 96 bits checked on
+each.
 
 ====== ============ ============ ========== ======= ==========
 Chain  Input        Output       Domain     Flops   Path (um)
@@ -408,12 +442,32 @@ flop to flop, a lower bound on the chain's wire.
 6.3 Items at the pins
 ---------------------
 
-Two checks of sign-off concern the chip's test and port design. Hold in
-the shift mode at the fast corner covers the paths from ``rst_cfg_n``,
-``rst_core_n`` and ``rst_rail_n`` into their domains, which the tester
-drives directly. The electrical check requires a port buffer at every
-port that switches, the eight ``scan_out`` ports included. Both are (run
-P10 sign-off, pending).
+Hold in the shift mode passes at every corner in run P10's sign-off. At
+the fast corner sign-off's worst path of each endpoint leaves the slacks
+below on the paths from the test and reset pins, which the tester drives
+directly.
+
+============== ============ ==================================================
+Pin            Hold (ns)    Worst endpoint
+============== ============ ==================================================
+rst_core_n     +0.255       ``u_core_reset_sync.meta_n``
+rst_cfg_n      +0.253       ``u_cfg_reset_sync.meta_n``
+rst_rail_n     +0.242       ``u_rail_reset_sync.meta_n``
+scan_in        +0.165       ``u_rail_fir.product_sum[0]``, scan data input
+scan_en        +0.554       ``u_noise_shaper.ring[441]``, scan enable input
+============== ============ ==================================================
+
+The removal check of ``rst_core_n`` at the PWM output registers leaves
++0.502 ns at the fast corner in the shift mode. Sign-off found no port
+without a buffer, the eight ``scan_out`` ports included.
+
+The one check that fails on run P10 lies in the scan enable tree inside
+the block. In the shift mode the net driven by ``fanout10062``, a
+sg13g2_buf_1 two levels below the port buffer of ``scan_en``, carries
+334.7 fF at the slow corner and 302.1 fF at the typical corner, against
+its limit of 300 fF. Its fanout is 6 and the slew on every pin stays
+within its limit. The chip's driver of ``scan_en`` sees only the port
+buffer.
 
 7. Views
 ========
@@ -475,8 +529,9 @@ The view for each analysis of the chip is listed below.
 Analysis                                      Views
 ============================================= ================================================================
 Chip timing, functional mode, one corner      Liberty of that corner with the chip's own constraints
-Chip setup and hold at every corner           Liberty of each corner. The binding corners are (run P10
-                                              sign-off, pending).
+Chip setup and hold at every corner           Liberty of each corner. On run P10 slow_1p08V_125C binds
+                                              setup (+0.559 ns) and fast_1p32V_m40C binds hold
+                                              (+0.104 ns) in sign-off.
 Block timing at the chip level, either mode   netlist, SPEF of the corner, SDC of the mode
 Shift mode at the chip level                  netlist, SPEF and ``jargeau_pwm_shift.sdc``, since the Liberty
                                               model holds the functional mode only
