@@ -325,3 +325,134 @@ that each flop keeps its RTL name (``remainder_3[0][0]`` to
 35,271 without ABC's buffers, against 40,115 and 35,314 at run P8, and the
 same 6,363 flops. The rtl row was removed from signoff/pending. The whole
 flow reruns from synthesis in run P9.
+
+11. Runs P9 and P10
+===================
+
+Run P9 was ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh
+clone of commit eba4376, the synthesis fix of section 10. It built every
+stage to the final database and wrote the views. A machine stop ended it
+during the sign-off, after the lvs and power steps had passed, and took its
+build folder with it. Its stage figures, read from its reports before the
+stop, are those of run P10 below, to the last digit.
+
+Run P10 is the closure run. It ran in a fresh clone of commit 884a3dc with
+``build/`` linked to an empty folder. That commit differs from eba4376 in
+the stage inputs only by the banned-cell projection's count for
+sg13g2_dlygate4sd3_1 (one change, as the ECO stage resizes it to
+sg13g2_dlygate4sd2_1, instead of three), which does not touch the layout.
+The commands were the parts of ``make signoff`` in two sessions side by
+side, so that the ECO could start as soon as the frozen database existed:
+
+.. code-block:: text
+
+   make final THREADS=8                                   (884a3dc)
+   make signoff-frozen THREADS=7 SIGNOFF_FLAGS=--record   (views, sign-off, own checks)
+   make eco THREADS=8                                     (20029fa, ECO stage only changed)
+
+``make signoff-frozen`` runs the views and the frozen block's part of
+``make signoff`` (the sign-off command and the own checks, ``SIGNOFF_STEPS``
+of the Makefile); ``make signoff-eco`` runs the ECO's part.
+
+The flow's figures of each stage are listed below (timing from the stage's
+own reports, setup at the slow corner and hold at the fast corner).
+
+============ ============ ========== ============ =========================
+Stage        Setup (ns)   Hold (ns)  Run time (s) Other
+============ ============ ========== ============ =========================
+5_place      +0.496       +0.002     323          no global-route overflow;
+                                                  694,309 um2 cells
+6_cts        +0.137       +0.060     545          748,257 um2 cells
+7_route      +0.275       +0.052     3,214        -1.950 ns before repair
+                                                  on the global route;
+                                                  0 router markers
+8_repair     +0.298       +0.100     2,277        148 port buffers, 5 clock
+                                                  slew buffers; 5 antenna
+                                                  nets repaired
+9_final      +0.294       +0.072     110          typical +2.626 ns;
+                                                  757,565 um2, 57.12%
+============ ============ ========== ============ =========================
+
+Synthesis took 47 s, floorplan 4 s, scan replacement 1 s and the power
+grid 4 s. The whole build took 6,525 s at 8 threads, against 8,771 s for
+run P8's stages. The banned-cell report of the final database gives 885
+sg13g2_dlygate4sd3_1, 3,688 sg13g2_buf_1 and 171 sg13g2_a221oi_1 among
+43,337 cells, for 5,086 projected changes against a limit of 6,500. The
+clock report gives clk_core a skew of 0.673 ns at the slow corner on the
+final extraction (goal 0.30 ns, missed; runs/clock_tree.rst, section 10
+gives the cause), and clk_cfg within -0.036 to +0.032 ns of clk_core at the
+crossing registers.
+
+12. Capacitance on the scan-enable tree, run P10
+================================================
+
+Run P10's sign-off failed the electrical check on one pin, in the shift
+mode only:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 304 s
+     fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst fanout10062/X 334.7 fF (at most 300)
+     fail capacitance/shift/typ_1p20V_25C: 1 pins over; worst fanout10062/X 302.1 fF (at most 300)
+     note: antenna diodes count as capacitance, and not as fanout
+
+``fanout10062`` is a sg13g2_buf_1 of the scan-enable tree, behind the port
+buffer ``input10912`` of ``scan_en``. Its net carries 7 antenna diodes of
+the repair stage. The repair stage counted and repaired the electrical
+limits with the functional mode's constraints, which hold scan_en at 0, so
+the tree's nets were never checked: the stage's report read "electrical
+violations before slew 0 capacitance 0". Run P8 passed the same check;
+its scan-enable tree was not examined.
+
+The fix (commit dbaa940) counts and repairs the electrical limits in the
+flow mode, the functional mode with scan_en and scan_mode left free, which
+the stage already used for the port buffers and the first hold repair.
+The ECO stage does the same. The repair and final stages were rerun as
+run P11 (section 13).
+
+13. Run P11
+===========
+
+Run P11 is run P10 from the repair stage on, at commit dbaa940. A fresh
+clone of that commit got a copy of run P10's build folder up to the
+routing stage (checkpoints and content hashes), so make rebuilt only the
+repair and final stages:
+
+.. code-block:: text
+
+   make final THREADS=8                                   (dbaa940; 8_repair and 9_final)
+   make signoff-frozen THREADS=7 SIGNOFF_FLAGS=--record   (views, sign-off, own checks)
+   make eco THREADS=8                                     (side by side with the sign-off)
+
+The repair stage now reports one capacitance violation before repair, in
+the flow mode, and none after it; it added one strong buffer for it
+(``electrical buffers added 1``). Its other figures are listed below
+against run P10.
+
+=================================== ================ ================
+Figure (repair and final stages)    P10              P11
+=================================== ================ ================
+electrical violations before        slew 0, cap 0    slew 0, cap 1
+electrical violations after         slew 0, cap 0    slew 0, cap 0
+nets rerouted                       1,258            1,307
+antenna nets before repair          5                10
+antenna repair rounds               1                2
+repair stage run time               2,277 s          4,649 s
+final setup, slow corner            +0.294 ns        +0.295 ns
+final hold, fast corner             +0.072 ns        +0.072 ns
+standard-cell area                  757,565 um2      757,802 um2
+utilization (plan's definition)     57.12%           57.13%
+clk_core skew, slow, extraction     0.673 ns         0.751 ns
+projected ECO changes / limit       5,086 / 6,500    5,111 / 6,505
+=================================== ================ ================
+
+The two antenna rounds took 2,665 s of the stage, against 952 s for one
+round on run P10. The rerouted
+clock nets moved clk_core's latest register from 2.677 ns to 2.758 ns, so
+the skew grew by 0.078 ns; the skew goal stays missed (section 5).
+
+The layout picture ``runs/routed.png`` is run P11's final database, drawn
+by ``$PYTHON_EXE scripts/picture.py build/jargeau_pwm/9_final.odb
+runs/routed.png`` (800 x 616 pixels) in the clone of commit dbaa940. It
+shows the SRAM bodies with their halos, the Metal5 and TopMetal1 grid,
+the keep-out in the north-east corner and the pins.

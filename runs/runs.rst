@@ -36,6 +36,12 @@ P8      a30f44f     make signoff (9)         clock tree +0.384    0.000     +0.0
 P8      a30f44f     make signoff (9)         global rt. +0.310    0.000     +0.052    0        n/a   n/a          runs/closure.rst
 P8      05363de     make signoff (9)         final      +0.057    0.000     +0.064    0        0 (5) 756,581      runs/closure.rst
 P8      0309f99     make signoff (9)         sign-off   +0.333    0.000     +0.078    0        0 (7) 756,581      runs/closure.rst
+P9      eba4376     make signoff (10)        placement  +0.496    0.000     +0.002    0 (2)    n/a   694,309      runs/closure.rst
+P9      eba4376     make signoff (10)        final      +0.294    0.000     +0.072    0        0 (5) 757,565      runs/closure.rst
+P10     884a3dc     make final (11)          placement  +0.496    0.000     +0.002    0 (2)    n/a   694,309      runs/closure.rst
+P10     884a3dc     make final (11)          clock tree +0.137    0.000     +0.060    n/a      n/a   748,257      runs/closure.rst
+P10     884a3dc     make final (11)          global rt. +0.275    0.000     +0.052    0        n/a   n/a          runs/closure.rst
+P10     884a3dc     make final (11)          final      +0.294    0.000     +0.072    0        0 (5) 757,565      runs/closure.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -51,7 +57,11 @@ runs/first_pass.rst, section 4. (9) ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` in a fresh clone: stages 1 to 7 at a30f44f, the
 repair stage onward at 05363de, sign-off at 0309f99 (runs/closure.rst,
 section 9). Hold at global route and later stages is the fast corner's in
-the functional mode; at sign-off, the worst of both modes.
+the functional mode; at sign-off, the worst of both modes. (10) The same
+command in a fresh clone of eba4376; a machine stop ended it during the
+sign-off and removed its build folder (runs/closure.rst, section 11).
+(11) ``make final THREADS=8`` in a fresh clone of 884a3dc, then
+``make signoff-frozen`` and ``make eco`` (runs/closure.rst, section 11).
 
 1. Run P2
 =========
