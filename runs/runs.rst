@@ -42,6 +42,9 @@ P10     884a3dc     make final (11)          placement  +0.496    0.000     +0.0
 P10     884a3dc     make final (11)          clock tree +0.137    0.000     +0.060    n/a      n/a   748,257      runs/closure.rst
 P10     884a3dc     make final (11)          global rt. +0.275    0.000     +0.052    0        n/a   n/a          runs/closure.rst
 P10     884a3dc     make final (11)          final      +0.294    0.000     +0.072    0        0 (5) 757,565      runs/closure.rst
+P10     884a3dc     make signoff-frozen (11) sign-off   +0.559    0.000     +0.104    0        0 (7) 757,565      runs/closure.rst
+P11     dbaa940     make final (12)          global rt. +0.275    0.000     +0.052    0        n/a   n/a          runs/closure.rst
+P11     dbaa940     make final (12)          final      +0.295    0.000     +0.072    0        0 (5) 757,802      runs/closure.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -62,6 +65,9 @@ command in a fresh clone of eba4376; a machine stop ended it during the
 sign-off and removed its build folder (runs/closure.rst, section 11).
 (11) ``make final THREADS=8`` in a fresh clone of 884a3dc, then
 ``make signoff-frozen`` and ``make eco`` (runs/closure.rst, section 11).
+(12) Run P10's checkpoints to the routing stage, then ``make final
+THREADS=8`` at dbaa940, which reran the repair and final stages
+(runs/closure.rst, section 13).
 
 1. Run P2
 =========
