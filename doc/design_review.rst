@@ -54,8 +54,8 @@ R9    serious  The clipped 12 kHz pattern reaches 1.41 FS and  Guard bit, satura
 R10   minor    100% duty clamps to 511 and leaves a 0.92 ns    Explicit 0% and 100% codes; no pulse shorter   bench test=workload (DC at +FS and -FS, pulse
                notch at every carrier peak.                    than 16 fine steps (7.4 ns).                   widths checked)
 R11   minor    Nothing bounds the ECO's change count until     The frozen flow reports the three cells'       scripts/banned_cells.tcl at placement, routing,
-               the ECO runs.                                   counts and the projected change count.         repair and final stage (runs P6 and P8; on P8 the
-                                                                                                              projection, 6,755, exceeds its 6,484 limit)
+               the ECO runs.                                   counts and the projected change count.         repair and final stage (runs P6 to P11; on P11
+                                                                                                              5,111 projected against 6,505 allowed)
 R12   serious  A rotated coefficient SRAM has its supply bars  No SRAM is rotated.                            signoff --only macros,grid,placement on the placed
                parallel to the Metal5 stripes.                                                                database
 R13   serious  scan_en held in both modes keeps one value;     Shift mode holds only scan_mode = 1.           signoff --early in both modes (sdc, constrained)

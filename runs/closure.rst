@@ -456,3 +456,28 @@ by ``$PYTHON_EXE scripts/picture.py build/jargeau_pwm/9_final.odb
 runs/routed.png`` (800 x 616 pixels) in the clone of commit dbaa940. It
 shows the SRAM bodies with their halos, the Metal5 and TopMetal1 grid,
 the keep-out in the north-east corner and the pins.
+
+Sign-off of run P11 passed. ``make signoff-frozen THREADS=7
+SIGNOFF_FLAGS=--record`` took 2,796 s for the sign-off command and about
+4 minutes for the own checks, and closed as follows:
+
+.. code-block:: text
+
+   SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.55983 hold_slack_ns=0.102904 power_mw=44.366 ...
+   flush: 8 passed, 0 failed
+   em VDD: 532242 segments, worst 0.229 of the limit ... : pass
+   em VSS: 617118 segments, worst 0.141 of the limit ... : pass
+   xprop: 40 passed, 0 failed
+   check_floorplan: every check passed
+   projected ECO changes            5111
+   ECO change limit (15%)           6505
+   signoff-frozen: 6 passed, 0 failed
+
+The figures were recorded in runs/signoff.csv. Sign-off's own figures at
+the slow corner are +0.560 ns setup and +0.260 ns hold; the worst hold is
++0.103 ns at the fast corner, in both modes. The clock slew is 87.5 ps
+(limit 150 ps at the typical corner), power on the workload 44.37 mW of
+which the clock takes 14.86 mW, and the static IR drop 0.079% (0.95 mV).
+The DRC deck reported no marker and LVS matched. Sign-off's clock skew
+figure for clk_core is 0.751 ns, as the project's own clock report gives.

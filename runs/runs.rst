@@ -45,6 +45,7 @@ P10     884a3dc     make final (11)          final      +0.294    0.000     +0.0
 P10     884a3dc     make signoff-frozen (11) sign-off   +0.559    0.000     +0.104    0        0 (7) 757,565      runs/closure.rst
 P11     dbaa940     make final (12)          global rt. +0.275    0.000     +0.052    0        n/a   n/a          runs/closure.rst
 P11     dbaa940     make final (12)          final      +0.295    0.000     +0.072    0        0 (5) 757,802      runs/closure.rst
+P11     dbaa940     make signoff-frozen (12) sign-off   +0.560    0.000     +0.103    0        0 (7) 757,802      runs/closure.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
