@@ -391,6 +391,40 @@ set_dont_touch $balance_buffers
 # buffers whose rerouted long nets broke the antenna rule on 35 nets.
 read_mode flow
 repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct
+
+# Drivers of nets that repair_design left over a limit
+# On run P11's ECO a sg13g2_buf_2 of the placement stage drove 139 fF along
+# the south edge to A_DIN[21] of both dead-time tables, 421 um apart, and
+# the far pin read 0.599 ns against 0.595 ns after repair_design. A buffer
+# that drives such a net is resized to the strongest buffer; the count of
+# changes stays one for each.
+set electrical_driver sg13g2_buf_8
+with_output_to_variable electrical_report {
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+}
+set electrical_resized 0
+foreach line [split $electrical_report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] || $master eq $electrical_driver} {
+        continue
+    }
+    if {![$inst swapMaster [find_master $electrical_driver]]} {
+        error "10_eco: [$inst getName] not resized to $electrical_driver"
+    }
+    incr electrical_resized
+}
 read_mode func
 if {[worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -650,6 +684,7 @@ puts $timing [format "%-36s %s" "electrical violations, frozen" $electrical_befo
 puts $timing [format "%-36s %s" "electrical violations, after repair" $electrical_after_repair]
 puts $timing [format "%-36s %s" "electrical violations, after ECO" $electrical_after]
 puts $timing [format "%-36s %d" "a221oi remapped" $remap_count]
+puts $timing [format "%-36s %d" "drivers resized for limits" $electrical_resized]
 puts $timing [format "%-36s %d" "nets rerouted" $changed_nets]
 puts $timing [format "%-36s %d" "antenna nets before repair" $antenna_before]
 puts $timing [format "%-36s %d" "antenna nets after repair" $antenna_after]
