@@ -45,8 +45,9 @@ the three corners, the clocks, DRC, LVS, antennas, power and static drop
 passed. The project's own checks of the final database passed (chain
 flush, electromigration, four-state reset, floorplan and scan, banned-cell
 projection), and the closing line was ``signoff-frozen: 5 passed, 1
-failed``, the failed step being sign-off. The ECO database of run P10 did
-not exist yet when this version was written.
+failed``, the failed step being sign-off. The ECO database of run P10, its
+views and its sign-off did not exist yet when this version was written.
+Their figures are marked (run P10 ECO, pending).
 
 1. Outline and placement
 ========================
@@ -174,10 +175,10 @@ arrives late by t takes t from the setup slack of the paths from
 
 The tree stage balances ``clk_cfg`` and ``clk_rail`` to lead
 ``clk_core`` by 0.09 ns +- 0.06 ns at the crossing registers on placement
-estimates (Clock tree plan, section 5). The project's clock report of run P10's final stage, on its extraction
-(``reports/9_final_clocks.rpt``), gives the register clock latencies
-below, in ns, midway between early and late arrival, from each clock's
-pin to its registers' clock pins.
+estimates (Clock tree plan, section 5). The project's clock report of run
+P10's final stage, on its extraction (``reports/9_final_clocks.rpt``),
+gives the register clock latencies below, in ns, midway between early and
+late arrival, from each clock's pin to its registers' clock pins.
 
 ==================================== ======================== ========================
 Figure                               slow_1p08V_125C          fast_1p32V_m40C
@@ -241,12 +242,13 @@ Hold   ``u_cfg_regs.u_axil.w_data[30]`` to               ``u_halfband.swap_done`
        ``u_win_core.wdata[30]``                          ``u_cfg_regs.swap_req``
 ====== ================================================= ================================================
 
-The shift mode gives the same hold slacks at each corner, within 0.001 ns.
-At the fast corner the second analysis reads 0.030 ns and 0.031 ns less
-hold slack than sign-off. Sign-off extracts its own parasitics and reads the flow platform's copy of
-the cell Liberty (revision 0.1.3), where this analysis reads the final
-stage's SPEF and the kit's copy (revision 0.1.4), as the Liberty views do
-(Correlation of estimates with extraction, P6, section 9).
+In the second analysis the shift mode gives the same hold slacks at each
+corner, within 0.001 ns. At the fast corner it reads 0.030 ns and
+0.031 ns less hold slack than sign-off. Sign-off extracts its own
+parasitics and reads the flow platform's copy of the cell Liberty
+(revision 0.1.3), where the second analysis reads the final stage's SPEF
+and the kit's copy (revision 0.1.4), as the Liberty views do (Correlation
+of estimates with extraction, P6, section 9).
 
 The hold slacks at the fast corner bind. The chip must deliver the rising
 edge of ``clk_cfg`` at most 0.11 ns after that of ``clk_core`` (hold from
@@ -664,4 +666,6 @@ were not examined.
 Liberty copies. The ECO's sign-off holds its ports, pins, pin order and
 outline to those of the frozen block (the ``frozen`` check of its
 configuration), so the ECO's abstract and pin table are those of section 2
-once that check passes. The ECO's views are (run P10 ECO, pending).
+once that check passes. Run P10's ECO had not written its database or
+its views when this version was written, so no figure of them is given
+here (run P10 ECO, pending).
