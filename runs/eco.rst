@@ -1,17 +1,17 @@
 .. ===========================================================================
-.. eco.rst -- trial of the kit update ECO on run P6's database
+.. eco.rst -- kit update ECO on runs P6 and P11
 .. ===========================================================================
 
-=============================================
-Kit update ECO, trial on run P6's database
-=============================================
+=====================================
+Kit update ECO, runs P6 and P11
+=====================================
 
-This is a trial of the ECO stage ``eco/10_eco.tcl`` on a copy of run P6's
-final database. It is not the ECO of the closure run. P6 was built with
-the three banned cells already kept out of repair, so it holds only the
-182 instances of sg13g2_a221oi_1 and no sg13g2_buf_1 or
-sg13g2_dlygate4sd3_1. The resize path of the stage was therefore not
-exercised on this database.
+Sections 1 to 8 are a trial of the ECO stage ``eco/10_eco.tcl`` on a copy
+of run P6's final database, which was not the closure run. P6 was built
+with the three banned cells already kept out of repair, so it holds only
+the 182 instances of sg13g2_a221oi_1 and no sg13g2_buf_1 or
+sg13g2_dlygate4sd3_1, and the resize path of the stage was not exercised
+on it. Section 9 is the ECO of the closure run P11.
 
 1. Run
 ======
@@ -201,3 +201,89 @@ outputs were not run on this copy.
 - Sign-off was not run on the ECO's database, so sign-off's ``frozen``
   check and its own extraction have not judged it.
 - The closure run's database did not exist during this trial.
+
+9. ECO of run P11
+=================
+
+The ECO ran on run P11's frozen final database with ``make eco THREADS=8``
+in the clone of commit dbaa940, side by side with the frozen block's
+sign-off. make ran ``kit-update`` first. The stage took 3,980 s at
+8 threads: detailed routing ended at 2,750 s with no marker after 4
+optimization iterations (9,797, 2,906, 2,905, 14 and 0 violations), so the
+reroute of marked nets had nothing to do, and the antenna repair of 2 nets
+with its second route ended at 3,843 s.
+
+9.1 Counts
+----------
+
+The stage's reports give the counts below. The base is the frozen block's
+standard cells without fill, tap, decap and tie cells, 42,081 cells.
+
+======================= ============ =========
+Banned master           Frozen       ECO
+======================= ============ =========
+sg13g2_dlygate4sd3_1    885          0
+sg13g2_buf_1            3,713        0
+sg13g2_a221oi_1         171          0
+======================= ============ =========
+
+The changes against the frozen block are listed below.
+
+======================= ========= =========================================
+Figure                  Count     Notes
+======================= ========= =========================================
+cells added             549       171 sg13g2_a22oi_1 and 171
+                                  sg13g2_nor2b_1 of the remaps, 204 hold
+                                  delay cells (dlygate4sd2_1), 3 antenna
+                                  diodes
+cells removed           171       the sg13g2_a221oi_1 instances
+cells resized           4,598     3,713 drive-1 buffers, 885 delay cells
+changes                 5,318     12.64% of the base; limit 6,312 (15%)
+unchanged cells moved   0
+nets rerouted           7,614
+======================= ========= =========================================
+
+``scripts/eco_changes.py`` on the frozen and the ECO netlists, as ``make
+eco-changes`` runs it, gives the same counts ("within the limit"). An
+excerpt of its list follows, with the columns narrowed::
+
+    change    instance        frozen master          ECO master
+    added     ANTENNA_104     -                      sg13g2_antennanp
+    added     eco_a22oi_1     -                      sg13g2_a22oi_1
+    added     eco_nor2b_1     -                      sg13g2_nor2b_1
+    added     hold11297       -                      sg13g2_dlygate4sd2_1
+    removed   _33256_         sg13g2_a221oi_1        -
+    resized   fanout10000     sg13g2_buf_1           sg13g2_buf_2
+    resized   hold10064       sg13g2_dlygate4sd3_1   sg13g2_dlygate4sd2_1
+
+9.2 Slack
+---------
+
+The worst slack in ns of ``reports/10_eco_timing.rpt`` is listed below,
+on the stage's own extraction with the updated rules. Total negative slack
+is 0 in every row but the hold before repair.
+
+======= ================ ============= ============ ============ ===========
+Mode    Corner           Setup frozen  Setup ECO    Hold frozen  Hold ECO
+======= ================ ============= ============ ============ ===========
+func    slow 1.08 V      +0.094        +0.272       +0.217       +0.265
+func    typical 1.20 V   +2.570        +2.563       +0.140       +0.153
+func    fast 1.32 V      +2.855        +2.858       +0.075       +0.088
+shift   slow 1.08 V      +24.500       +25.942      +0.217       +0.265
+shift   typical 1.20 V   +26.679       +27.500      +0.140       +0.153
+shift   fast 1.32 V      +27.934       +28.393      +0.075       +0.088
+======= ================ ============= ============ ============ ===========
+
+With the kit's rules the frozen block read +0.295 ns at the slow corner
+(runs/closure.rst, section 13); the updated wire capacitance takes
+0.201 ns. The resizes alone gave it back (+0.247 ns after replacement),
+since the drive-2 buffers are faster than the drive-1 ones they replace.
+After the delay cells' resize to sg13g2_dlygate4sd2_1 hold read
+-0.099 ns at the fast corner (total -1.643 ns); hold repair brought it to
++0.100 ns before routing.
+
+The stage counted 3 slew violations on the frozen block with the updated
+rules, and 2 after its repair. Both are A_DIN[21] of the two dead-time
+table SRAMs, one net of 139 fF (132 fF of wire) that a sg13g2_buf_2 of
+the placement stage (``place8084``) drives 421 um along the south edge.
+repair_design left that net.
