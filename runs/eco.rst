@@ -287,3 +287,16 @@ rules, and 2 after its repair. Both are A_DIN[21] of the two dead-time
 table SRAMs, one net of 139 fF (132 fF of wire) that a sg13g2_buf_2 of
 the placement stage (``place8084``) drives 421 um along the south edge.
 repair_design left that net.
+
+9.3 Fix of the slew miss, not run in a full ECO
+-----------------------------------------------
+
+Sign-off of the ECO failed its electrical check on those two pins (section
+9.4). The ECO stage now resizes the buffer that drives such a net to
+sg13g2_buf_8 after repair_design (commit 433c726). That block of the
+script was run alone in a scratch OpenROAD session on the ECO's database
+and SPEF, in the flow mode: it resized one driver (``place8084``), left no
+pin over a slew or capacitance limit, and the slew at the two A_DIN[21]
+pins fell from 0.599 and 0.595 ns to 0.185 and 0.173 ns at the slow corner
+on the same extraction. The whole ECO stage has not been rerun with it,
+so neither the reroute of that net nor sign-off has judged the fix.
