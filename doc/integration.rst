@@ -12,17 +12,21 @@ boundary and which view serves which analysis. The behaviour at the ports
 is specified in the Jargeau-PWM block interface and the function in the
 Jargeau-PWM block specification.
 
-Every figure names the run that made it. Run P10 is the closure run of the
-frozen block and of its ECO for the late kit update. It ran in a fresh
-clone of commit 884a3dc with an empty build folder, from the clone's root,
-with the commands below in this order.
+Every figure names the run that made it. Run P11 is the closure run of the
+frozen block and of its ECO for the late kit update. It reuses stages 1 to
+7 of run P10, from synthesis to routing, and rebuilt the repair and final
+stages at commit dbaa940, which counts and repairs the electrical limits
+with ``scan_en`` and ``scan_mode`` left free. A fresh clone of that commit
+got a copy of run P10's build folder up to the routing stage, and the
+commands below ran from the clone's root.
 
 ========================================================= ====================================================
 Command                                                   What it writes
 ========================================================= ====================================================
-``make final THREADS=8``                                  the frozen block from synthesis to its final
-                                                          database, ``build/jargeau_pwm/9_final.odb``
-``make signoff-frozen THREADS=8 SIGNOFF_FLAGS=--record``  the frozen block's views in
+``make final THREADS=8``                                  the repair and final stages of the frozen block,
+                                                          up to its final database,
+                                                          ``build/jargeau_pwm/9_final.odb``
+``make signoff-frozen THREADS=7 SIGNOFF_FLAGS=--record``  the frozen block's views in
                                                           ``build/jargeau_pwm/views``, its whole sign-off in
                                                           ``build/signoff/jargeau_pwm`` and the project's own
                                                           checks of the final database
@@ -33,30 +37,33 @@ Command                                                   What it writes
                                                           ``build/signoff/jargeau_pwm_eco`` and its own checks
 ========================================================= ====================================================
 
-Run P10 repeats run P9, whose sign-off did not finish, with the synthesis
-that maps each register array to flops word by word (Closure of the frozen
-block, run P8, section 10). No figure of an earlier run is given here.
+``make eco`` ran side by side with the frozen block's sign-off. Run P10
+ran every stage in a fresh clone of commit 884a3dc, with the synthesis that
+maps each register array to flops word by word (Closure of the frozen
+block, section 10). Figures of run P10 are given only where run P11 did not
+repeat them, and each is named as run P10's. No figure of an earlier run
+is given here.
 
-Run P10's sign-off of the frozen block ended with ``SIGNOFF FAIL``: 28
-checks passed and one failed, so the frozen block is not signed off. The
-failed check is the electrical one, with one pin over its capacitance
-limit in the shift mode (section 6.3). Every slack item in both modes at
-the three corners, the clocks, DRC, LVS, antennas, power and static drop
-passed. The project's own checks of the final database passed (chain
-flush, electromigration, four-state reset, floorplan and scan, banned-cell
-projection), and the closing line was ``signoff-frozen: 5 passed, 1
-failed``, the failed step being sign-off. The ECO database of run P10, its
-views and its sign-off did not exist yet when this version was written.
-Their figures are marked (run P10 ECO, pending).
+Run P11's frozen block is signed off. Its sign-off ended with ``SIGNOFF
+PASS jargeau_pwm: 29 passed``. Every slack item in both modes at the three
+corners, the electrical limits, the clocks, DRC, LVS, antennas, power and
+static drop passed. The project's own checks of the final database passed
+(chain flush, electromigration, four-state reset, floorplan and scan,
+banned-cell projection), and the closing line was ``signoff-frozen: 6
+passed, 0 failed``. Run P10's sign-off had failed the electrical check on
+one net of the scan enable tree (section 6.3), which the repair stage of
+run P11 repaired. The ECO of run P11 has its database and views, and is
+not signed off (section 7.7).
 
 1. Outline and placement
 ========================
 
 The block is a rectangle of 1641.12 x 1262.52 um (2,071,947 um2, 1.3:1),
-with the die equal to the core (run P10 abstract). The 300 x 300 um square
+with the die equal to the core (run P11 abstract). The 300 x 300 um square
 in its north-east corner, from x = 1341.12 um and y = 962.52 um to the
 corner, is kept free for the PWM PLL. Every layer of the block, Metal1 to
-TopMetal1, is blocked there (run P10 final DEF). TopMetal2 belongs to the
+TopMetal1, is blocked there (run P11 final DEF, whose blockages are those
+of run P10's). TopMetal2 belongs to the
 chip over the whole block.
 
 The block is placed unrotated, north up, so that ``clk_core`` enters next to
@@ -64,7 +71,7 @@ the PLL and the PWM and rail pins face the pad ring's fine-delay cells,
 power-stage pads and rail-monitor pads on the south side. ``clk_core`` is
 a Metal2 pin on the north edge centred at x = 1316.64 um, 24.48 um west
 of the keep-out. ``rst_core_n`` stands next to it at
-x = 1325.76 um (run P10 abstract, checked as in section 2).
+x = 1325.76 um (run P11 abstract, checked as in section 2).
 
 2. Pins
 =======
@@ -105,8 +112,10 @@ south  pwm         pwm_level[12] pwm_fine[48:51] pwm_level[13] pwm_fine[52:55]
 south  pwm         pwm_level[14] pwm_fine[56:59] pwm_level[15] pwm_fine[60:63]
 ====== =========== ===============================================================================
 
-The pin groups of run P10's LEF abstract are listed below, with the
-centres of their first and last pins along the edge.
+The pin groups of run P11's LEF abstract are listed below, with the
+centres of their first and last pins along the edge. Every PIN section of
+run P11's abstract, supply pins included, is identical line for line to run
+P10's. The two abstracts differ only in the merged obstruction shapes.
 
 =========== ====== ===== ======================================= =================
 Group       Edge   Pins  First to last pin centre (um)           Layers
@@ -124,8 +133,10 @@ It fails unless every signal pin of the abstract is in the file and the
 reverse, each pin touches its own edge and no other, and the pins of each
 edge follow the file's order. On run P10's abstract,
 ``python3 scripts/check_pin_order.py jargeau_pwm.lef`` passed all 243
-signal pins (110 north, 86 south, 47 west, none east). It failed, with
-exit 1, on two changed inputs.
+signal pins (110 north, 86 south, 47 west, none east). Run P11's abstract
+holds the same pins, and the floorplan check of run P11's own checks found
+the pin order as in the file. The script failed, with exit 1, on two
+changed inputs of run P10.
 
 - The abstract with the shapes of ``pwm_level[0]`` and ``pwm_level[1]``
   exchanged gave 2 problems, ``pwm_fine[0]`` at 375.36 um after
@@ -138,7 +149,7 @@ exit 1, on two changed inputs.
 Each port is timed with a ``sg13g2_buf_4`` driver and a 20 fF load, so a
 longer chip wire needs a repeater close to the pin. Sign-off's electrical
 check requires a buffer inside the block at every port that switches. On
-run P10 it found no port that reaches logic without a buffer between.
+run P11 it found no port that reaches logic without a buffer between.
 
 3. Clocks and resets
 ====================
@@ -176,26 +187,27 @@ arrives late by t takes t from the setup slack of the paths from
 The tree stage balances ``clk_cfg`` and ``clk_rail`` to lead
 ``clk_core`` by 0.09 ns +- 0.06 ns at the crossing registers on placement
 estimates (Clock tree plan, section 5). The project's clock report of run
-P10's final stage, on its extraction (``reports/9_final_clocks.rpt``),
+P11's final stage, on its extraction (``reports/9_final_clocks.rpt``),
 gives the register clock latencies below, in ns, midway between early and
 late arrival, from each clock's pin to its registers' clock pins.
 
 ==================================== ======================== ========================
 Figure                               slow_1p08V_125C          fast_1p32V_m40C
 ==================================== ======================== ========================
-clk_core, min / mean / max           2.004 / 2.316 / 2.677    0.841 / 0.965 / 1.119
-clk_cfg, min / mean / max            2.316 / 2.325 / 2.348    1.006 / 1.011 / 1.020
+clk_core, min / mean / max           2.007 / 2.320 / 2.758    0.842 / 0.966 / 1.118
+clk_cfg, min / mean / max            2.316 / 2.326 / 2.349    1.006 / 1.011 / 1.021
 clk_rail, min / mean / max           2.337 / 2.374 / 2.388    1.012 / 1.028 / 1.035
-clk_core minus clk_cfg at crossings  +0.032                   -0.036
+clk_core minus clk_cfg at crossings  +0.034                   -0.034
 ==================================== ======================== ========================
 
 With the two edges aligned at the pins, ``clk_cfg`` thus reaches the
-crossing registers 0.032 ns ahead of ``clk_core`` at the slow corner and
-0.036 ns after it at the fast corner, in the mean latency of each clock at
-its registers on the crossing paths (46 of them for ``clk_cfg``). The
-slacks below already hold these differences.
+crossing registers 0.034 ns ahead of ``clk_core`` at the slow corner and
+0.034 ns after it at the fast corner, in the mean latency of each clock at
+its registers on the crossing paths (46 of them for ``clk_cfg``). The skew
+of ``clk_core`` over its 5,792 registers is 0.751 ns at the slow corner on
+this extraction. The slacks below already hold these differences.
 
-The worst slack of the crossing paths in run P10's sign-off is listed
+The worst slack of the crossing paths in run P11's sign-off is listed
 below. The figures come from sign-off's slack of every timed endpoint
 (``timing/MODE/CORNER/sta.tsv`` in ``build/signoff/jargeau_pwm``), with the
 clock of each start and end register taken from the same file. They
@@ -205,13 +217,14 @@ include the clock uncertainty and the 5% derates.
 Corner, func    Setup cfg to   Setup core to  Hold cfg to    Hold core to
                 core (ns)      cfg (ns)       core (ns)      cfg (ns)
 =============== ============== ============== ============== ==============
-slow_1p08V_125C +3.452         +2.254         +0.417         +0.580
-typ_1p20V_25C   +4.895         +4.238         +0.266         +0.317
-fast_1p32V_m40C +5.685         +5.364         +0.184         +0.149
+slow_1p08V_125C +3.437         +2.296         +0.414         +0.583
+typ_1p20V_25C   +4.883         +4.258         +0.264         +0.319
+fast_1p32V_m40C +5.679         +5.375         +0.182         +0.149
 =============== ============== ============== ============== ==============
 
 In the shift mode sign-off's hold figures are the same at each corner.
-Sign-off gives one path for each endpoint, so a crossing path into an
+Run P10's sign-off gave these slacks within 0.042 ns. Sign-off gives one
+path for each endpoint, so a crossing path into an
 endpoint whose worst path starts in its own domain would not show there. A
 second analysis therefore took the worst path from each clock to the other
 with ``find_timing_paths -from`` and ``-to`` the two clocks, in one
@@ -230,8 +243,11 @@ typ_1p20V_25C   +4.788         +4.122         +0.227         +0.278
 fast_1p32V_m40C +5.601         +5.268         +0.154         +0.118
 =============== ============== ============== ============== ==============
 
-The worst path in each direction is the same at the three corners and
-in both analyses, as listed below.
+The worst path in each direction is listed below. It is the same at the
+three corners and in both analyses, except for hold from ``clk_cfg`` to
+``clk_core`` in run P11's sign-off at the typical and fast corners, where
+the worst path is the neighbouring bit, ``u_cfg_regs.u_axil.w_data[27]`` to
+``u_win_core.wdata[27]``.
 
 ====== ================================================= ================================================
 Check  Worst path, cfg to core                           Worst path, core to cfg
@@ -244,7 +260,7 @@ Hold   ``u_cfg_regs.u_axil.w_data[30]`` to               ``u_halfband.swap_done`
 
 In the second analysis the shift mode gives the same hold slacks at each
 corner, within 0.001 ns. At the fast corner it reads 0.030 ns and
-0.031 ns less hold slack than sign-off. Sign-off extracts its own
+0.031 ns less hold slack than run P10's sign-off. Sign-off extracts its own
 parasitics and reads the flow platform's copy of the cell Liberty
 (revision 0.1.3), where the second analysis reads the final stage's SPEF
 and the kit's copy (revision 0.1.4), as the Liberty views do (Correlation
@@ -252,12 +268,13 @@ of estimates with extraction, P6, section 9).
 
 The hold slacks at the fast corner bind. The chip must deliver the rising
 edge of ``clk_cfg`` at most 0.11 ns after that of ``clk_core`` (hold from
-``clk_core`` to ``clk_cfg``, +0.118 ns in the second analysis and
-+0.149 ns in sign-off) and at most 0.15 ns before it (hold from
-``clk_cfg`` to ``clk_core``, +0.154 ns and +0.184 ns). These are the
-smaller figures of the two analyses. Setup leaves at least 2.09 ns either
-way at every corner. The same window holds in the shift mode, where the
-tester drives all three clock pins.
+``clk_core`` to ``clk_cfg``, +0.118 ns in run P10's second analysis and
++0.149 ns in run P11's sign-off) and at most 0.15 ns before it (hold from
+``clk_cfg`` to ``clk_core``, +0.154 ns and +0.182 ns). These are the
+smaller figures of the two analyses. The second analysis was not repeated
+on run P11, whose sign-off figures are within 0.042 ns of run P10's.
+Setup leaves at least 2.09 ns either way at every corner. The same window
+holds in the shift mode, where the tester drives all three clock pins.
 
 3.3 Resets
 ----------
@@ -332,21 +349,21 @@ all, shift     shift    10.0       10.0         20% of the 50 ns period
 ``pwm_level`` and ``pwm_fine`` leave the block straight from registers. The
 fine code of an output changes only in the cycle in which its level changes
 (Jargeau-PWM block interface, section 3). The mean clock arrival at the
-block's registers on run P10, from its sign-off, is listed below. The
+block's registers on run P11, from its sign-off, is listed below. The
 final stage's clock report (section 3.2) gives the same figures within
 0.001 ns at the slow and fast corners.
 
 ================ ================ ================ ================
 Clock            slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
 ================ ================ ================ ================
-clk_core (ns)    2.317            1.445            0.966
-clk_cfg (ns)     2.326            1.466            1.011
+clk_core (ns)    2.321            1.448            0.967
+clk_cfg (ns)     2.326            1.466            1.012
 clk_rail (ns)    2.375            1.495            1.029
 ================ ================ ================ ================
 
 Sign-off holds every register on a port path within 0.5 ns of its clock's
-mean arrival in the functional mode (4.88 ns for ``clk_rail``). On run P10
-the farthest is 0.076 ns from it, ``u_audio_in.fill[3]`` of ``clk_core``
+mean arrival in the functional mode (4.88 ns for ``clk_rail``). On run P11
+the farthest is 0.075 ns from it, ``u_audio_in.fill[3]`` of ``clk_core``
 at the slow corner.
 
 5. Power
@@ -355,7 +372,7 @@ at the slow corner.
 The block has one supply, VDD, and one ground, VSS, at 1.2 V nominal. Its
 supply pins are the TopMetal1 stripes, which run north to south over the
 whole core but the keep-out, 2.2 um wide, VDD and VSS alternating, one pair
-every 37.8 um. Run P10's abstract holds 43 VDD stripes, the first centred
+every 37.8 um. Run P11's abstract holds 43 VDD stripes, the first centred
 at x = 28.9 um, and 44 VSS stripes, the first centred at x = 10.0 um. The
 eight stripes of each net that end at the keep-out stop at y = 960.88 um.
 The chip feeds the stripes from its own TopMetal2 straps, which run east
@@ -375,7 +392,7 @@ VSS   100 + k x 100, from 100 to 1200  100 um       504
 
 ``scripts/power_sources.tcl`` writes these points from the routed database
 into ``signoff/jargeau_pwm.power.toml``, and must be run again when the
-stripes move. The committed points lie on the stripes of run P10's
+stripes move. The committed points lie on the stripes of run P11's
 abstract, stripe for stripe. A chip grid with a wider strap pitch or other
 positions changes the block's drop, which must then be measured again
 with the chip's crossings.
@@ -383,21 +400,21 @@ with the chip's crossings.
 The specification allows 3% of the supply per rail for the static drop,
 and the chip's own drop down to the crossings adds to the block's. Sign-off
 measured the drop with the workload's activity at the typical corner
-(44.36 mW on run P10, of which 14.86 mW in the clock trees) and these feed
+(44.37 mW on run P11, of which 14.86 mW in the clock trees) and these feed
 points. The results and the share left to the chip's grid are given below.
 
 ===== ================ ================ ========================= =================================
 Rail  Block drop (mV)  Block drop (%)   Left to the chip (% / mV) Worst current to EM limit ratio
 ===== ================ ================ ========================= =================================
-VDD   0.948            0.079            2.921 / 35.1              0.231 (Metal1)
+VDD   0.948            0.079            2.921 / 35.1              0.229 (Metal1)
 VSS   0.535            0.045            2.955 / 35.5              0.141 (Metal1)
 ===== ================ ================ ========================= =================================
 
-The drops are those of run P10's sign-off. The worst VDD node is at
+The drops are those of run P11's sign-off. The worst VDD node is at
 (1629.08, 502.29) um, near the east edge, and the worst VSS node at
 (1310.76, 642.98) um, both at clock tree buffers. The electromigration
 ratios come from ``scripts/em_check.py`` on the per-segment currents of
-run P10's sign-off, which passed on both nets.
+run P11's sign-off, which passed on both nets.
 
 6. Test
 =======
@@ -418,7 +435,7 @@ and end on the west edge.
 6.2 Chains
 ----------
 
-The chains of run P10's final database are listed below, as
+The chains of run P11's final database are listed below, as
 ``tests/scan/run_flush.sh build/jargeau_pwm/9_final.odb`` reports them in
 the ``signoff-frozen`` target (``build/scan_flush_final/chains.rpt``). The
 flush test of that netlist passed 8 of 8 chains, with 96 bits checked on
@@ -444,7 +461,7 @@ flop to flop, a lower bound on the chain's wire.
 6.3 Items at the pins
 ---------------------
 
-Hold in the shift mode passes at every corner in run P10's sign-off. At
+Hold in the shift mode passes at every corner in run P11's sign-off. At
 the fast corner sign-off's worst path of each endpoint leaves the slacks
 below on the paths from the test and reset pins, which the tester drives
 directly.
@@ -452,24 +469,26 @@ directly.
 ============== ============ ==================================================
 Pin            Hold (ns)    Worst endpoint
 ============== ============ ==================================================
-rst_core_n     +0.255       ``u_core_reset_sync.meta_n``
-rst_cfg_n      +0.253       ``u_cfg_reset_sync.meta_n``
-rst_rail_n     +0.242       ``u_rail_reset_sync.meta_n``
-scan_in        +0.165       ``u_rail_fir.product_sum[0]``, scan data input
-scan_en        +0.554       ``u_noise_shaper.ring[441]``, scan enable input
+rst_core_n     +0.256       ``u_core_reset_sync.meta_n``
+rst_cfg_n      +0.254       ``u_cfg_reset_sync.meta_n``
+rst_rail_n     +0.241       ``u_rail_reset_sync.meta_n``
+scan_in        +0.166       ``u_rail_fir.product_sum[0]``, scan data input
+scan_en        +0.450       ``u_audio_in.fifo_data[240]``, scan enable input
 ============== ============ ==================================================
 
 The removal check of ``rst_core_n`` at the PWM output registers leaves
-+0.502 ns at the fast corner in the shift mode. Sign-off found no port
++0.504 ns at the fast corner in the shift mode. Sign-off found no port
 without a buffer, the eight ``scan_out`` ports included.
 
-The one check that fails on run P10 lies in the scan enable tree inside
-the block. In the shift mode the net driven by ``fanout10062``, a
-sg13g2_buf_1 two levels below the port buffer of ``scan_en``, carries
-334.7 fF at the slow corner and 302.1 fF at the typical corner, against
-its limit of 300 fF. Its fanout is 6 and the slew on every pin stays
-within its limit. The chip's driver of ``scan_en`` sees only the port
-buffer.
+The electrical check of run P11's sign-off passed in both modes at every
+corner, the scan enable tree included. On run P10 one net of that tree,
+driven by ``fanout10062``, a sg13g2_buf_1 two levels below the port buffer
+of ``scan_en``, carried 334.7 fF at the slow corner in the shift mode
+against its limit of 300 fF. The repair stage of run P11 checks the
+electrical limits with ``scan_en`` and ``scan_mode`` left free, and added
+one buffer for that net. The worst capacitance of run P11 is 54.27 fF
+against 64 fF, at an SRAM output at the slow corner. The chip's driver of
+``scan_en`` sees only the port buffer.
 
 7. Views
 ========
@@ -531,9 +550,9 @@ The view for each analysis of the chip is listed below.
 Analysis                                      Views
 ============================================= ================================================================
 Chip timing, functional mode, one corner      Liberty of that corner with the chip's own constraints
-Chip setup and hold at every corner           Liberty of each corner. On run P10 slow_1p08V_125C binds
-                                              setup (+0.559 ns) and fast_1p32V_m40C binds hold
-                                              (+0.104 ns) in sign-off.
+Chip setup and hold at every corner           Liberty of each corner. On run P11 slow_1p08V_125C binds
+                                              setup (+0.560 ns) and fast_1p32V_m40C binds hold
+                                              (+0.103 ns) in sign-off.
 Block timing at the chip level, either mode   netlist, SPEF of the corner, SDC of the mode
 Shift mode at the chip level                  netlist, SPEF and ``jargeau_pwm_shift.sdc``, since the Liberty
                                               model holds the functional mode only
@@ -592,16 +611,16 @@ session holds with ``write_sdc``. Every figure is a number, every object a
 named port, pin or clock, and the clocks are propagated. The port delays
 keep the specification's budgets and count from the clock arrival at a
 named register clock pin (``-reference_pin``), the register nearest the
-mean arrival of its clock at every corner. On run P10 these are the
+mean arrival of its clock at every corner. On run P11 these are the
 registers below, the same in both modes.
 
-============ ===================================================
+============ =====================================================
 Clock        Reference pin
-============ ===================================================
-clk_core     ``u_rail_fir.idle_cycles[10]$_SDFFE_PP0P_/CLK``
-clk_cfg      ``u_cfg_regs.u_axil.rdata_q[13]$_SDFFE_PN0P_/CLK``
+============ =====================================================
+clk_core     ``u_audio_in.frame_data[135]$_SDFFCE_PN0P_/CLK``
+clk_cfg      ``u_cfg_regs.u_axil.rdata_q[1]$_SDFFE_PN0P_/CLK``
 clk_rail     ``u_rail_cic.integral_1[36]$_SDFF_PN0_/CLK``
-============ ===================================================
+============ =====================================================
 
 The plain SDC keeps the input driving cell, the output load, the case
 analysis of the mode, the derates and the exceptions of the block's file.
@@ -621,10 +640,11 @@ and the same constrained endpoints, found path by path for setup and hold.
 ``make views`` and ``make eco-views`` run it after each SDC, and a failed
 check deletes that SDC.
 
-On run P10 both files passed. The functional mode has 3 clocks and 13,343
+On run P11 both files passed. The functional mode has 3 clocks and 13,343
 constrained endpoints (13,409 for setup, 13,257 for hold), the shift mode 3
-clocks of 50 ns and 19,754 endpoints, in both sessions. The check failed,
-with exit 1, on two changed copies of run P10's ``jargeau_pwm_func.sdc``.
+clocks of 50 ns and 19,754 endpoints, in both sessions, as on run P10.
+The check failed, with exit 1, on two changed copies of run P10's
+``jargeau_pwm_func.sdc``.
 
 - Without the two output delays of ``pwm_level[0]`` it found 13,342
   endpoints against 13,343, the missing one being ``pwm_level[0]``.
@@ -633,10 +653,10 @@ with exit 1, on two changed copies of run P10's ``jargeau_pwm_func.sdc``.
 
 ``scripts/check_pin_order.py`` judges the abstract's pins (section 2).
 
-7.6 Views of run P10's frozen block
+7.6 Views of run P11's frozen block
 -----------------------------------
 
-The views were written from run P10's final database and SPEF by ``make
+The views were written from run P11's final database and SPEF by ``make
 signoff-frozen``, whose target builds ``make views`` before its checks. The
 figures of the Liberty models are listed below, for a rising clock edge
 and, at ``pwm_level[0]``, a rising output.
@@ -646,19 +666,19 @@ CORNER            clk_core to             clk_core insertion,    clk_cfg inserti
                   pwm_level[0], rising    min to max (ns)        min to max (ns)
                   at 20 fF (ns)
 ================= ======================= ====================== ====================== ============
-fast_1p32V_m40C   1.188                   0.737 to 1.036         0.981 to 1.017         23
-typ_1p20V_25C     1.745                   1.073 to 1.501         1.421 to 1.470         41
-slow_1p08V_125C   2.751                   1.662 to 2.348         2.256 to 2.326         22
+fast_1p32V_m40C   1.189                   0.737 to 1.041         0.981 to 1.018         26
+typ_1p20V_25C     1.746                   1.073 to 1.555         1.421 to 1.471         66
+slow_1p08V_125C   2.751                   1.662 to 2.458         2.256 to 2.327         34
 ================= ======================= ====================== ====================== ============
 
 The clock-to-output delay is interpolated at 20 fF between the table points
 at 1.0 and 23.4 fF. The typical session includes the LEF abstract. Both
-plain SDC files passed their check (section 7.5). All 243 signal pins of
-the abstract passed the pin order check (section 2). Each Liberty session
-reported 36 drivers without parasitics in the final stage's SPEF, which
-were not examined.
+plain SDC files passed their check (section 7.5). The abstract's pins are
+those of run P10's, which passed the pin order check (section 2). Each
+Liberty session reported 36 drivers without parasitics in the final
+stage's SPEF, which were not examined.
 
-7.7 Views of run P10's ECO
+7.7 Views of run P11's ECO
 --------------------------
 
 ``make eco-views`` writes the ECO's views from
@@ -666,6 +686,13 @@ were not examined.
 Liberty copies. The ECO's sign-off holds its ports, pins, pin order and
 outline to those of the frozen block (the ``frozen`` check of its
 configuration), so the ECO's abstract and pin table are those of section 2
-once that check passes. Run P10's ECO had not written its database or
-its views when this version was written, so no figure of them is given
-here (run P10 ECO, pending).
+once that check passes.
+
+Run P11's ECO database, ``build/jargeau_pwm/eco/10_eco.odb``, and its views
+in ``build/jargeau_pwm/eco/views`` exist. The ECO is not signed off. Its
+sign-off in ``build/signoff/jargeau_pwm_eco`` had not finished when this
+version was written, and its slew report at the slow corner already fails
+the electrical limit on one item, the slew at ``A_DIN[21]`` of both
+dead-time table SRAMs. The slew is 0.5987 ns at ``u_table_a`` and
+0.5955 ns at ``u_table_b``, against a limit of 0.5952 ns. No other figure
+of the ECO is given here.
