@@ -300,3 +300,34 @@ pin over a slew or capacitance limit, and the slew at the two A_DIN[21]
 pins fell from 0.599 and 0.595 ns to 0.185 and 0.173 ns at the slow corner
 on the same extraction. The whole ECO stage has not been rerun with it,
 so neither the reroute of that net nor sign-off has judged the fix.
+
+9.4 Sign-off of the ECO
+-----------------------
+
+``make signoff-eco THREADS=14 SIGNOFF_FLAGS=--record`` built the ECO's
+views and ran its sign-off and own checks in 2,229 s for the DRC deck, the
+longest step. It closed as follows:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 167 s
+     fail slew/func/slow_1p08V_125C: 2 pins over; worst u_correct.u_table_a.u_memory.u_memory/A_DIN[21]
+       0.5987 ns (at most 0.5952), u_correct.u_table_b.u_memory.u_memory/A_DIN[21] 0.5955 ns (at most 0.5952)
+     fail slew/shift/slow_1p08V_125C: (the same two pins)
+   PASS  frozen       4 of 4 items passed
+   SIGNOFF FAIL jargeau_pwm_eco (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+   figures: ... power_mw=45.391 ... setup_slack_ns=0.27176 hold_slack_ns=0.087939 ...
+   result                                                     within the limit
+   check_banned: PASS, no instance of a banned cell
+   flush: 8 passed, 0 failed
+   em VDD: 538223 segments, worst 0.243 of the limit ... : pass
+   em VSS: 616974 segments, worst 0.144 of the limit ... : pass
+   check_floorplan: every check passed
+   signoff-eco: 5 passed, 1 failed
+
+Every slack item passed on the updated corners: setup +0.272 ns at the slow
+corner, hold +0.088 ns at the fast corner, in both modes. Power on the
+workload is 45.39 mW (clock 15.39 mW) and the static IR drop 0.082%. DRC
+found no marker and LVS matched. The figures were recorded in
+runs/signoff.csv. The electrical miss stands in signoff/pending as the
+first attempt; the fix of section 9.3 has not been run through the stage.

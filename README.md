@@ -10,85 +10,90 @@ half-bridge outputs (two per channel, BD modulation) as a level plus a 4-bit
 fine-delay code. An AXI4-Lite slave loads coefficients and tables. The block
 is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
 
-![Routed block](runs/routed.png)
+![Routed block, run P11](runs/routed.png)
 
-The block is **not signed off**. The closure run P8 built the whole block
-from a fresh clone and ran the whole sign-off in both modes at every
-corner: 28 checks passed and one failed. The failing check is the RTL
-match (rtl), which reports 28 registers of the correction unit's error
-feedback as different from the RTL on this netlist, although it passes on
-run P6's netlist, whose logic is the same (runs/closure.rst, section 9).
-It stands in signoff/pending, as does the project's own projection of the
-ECO's change count, which exceeds 15%. Timing, electrical limits, clocks,
-DRC (0 markers), LVS, antennas, power and IR drop all pass. The RTL is frozen
-from commit 77e5e56. The late kit update's ECO stage, its sign-off
-configuration and the hand-off views exist (runs/eco.rst); the ECO has run
-on run P6's database only, and its run on P8's database had not finished
-when this was written.
+The frozen block is **signed off**: run P11 gave `SIGNOFF PASS jargeau_pwm`
+(29 checks passed) and every own check of `make signoff-frozen` passed
+(`signoff-frozen: 6 passed, 0 failed`). The RTL is frozen from commit
+77e5e56. The late kit update's ECO on that
+database is **not signed off**: its sign-off passed 29 checks and failed
+the electrical check on two SRAM data pins, 0.5987 and 0.5955 ns of slew
+against 0.5952 ns (runs/eco.rst, section 9). The fix is committed but has
+not been run, so release 1.0 is not made.
 
 ## Status
 
-Each figure names the run that made it; runs/ holds the records. Run P8 is
-the closure run: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh
-clone with an empty build folder. It built stages 1 to 7 at commit a30f44f
-and the repair stage onward at 05363de, the commit that fixed the repair
-stage's buffer sizing (runs/closure.rst, section 3); the whole sign-off
-and the own checks ran at 0309f99, which only removed the two pending rows
-that the run had closed. Slack is sign-off's, on extracted parasitics with
-5% derates and the specification's uncertainty. Run P6 (runs/first_pass.rst)
-is the earlier full pass, for comparison.
+Each figure names the run that made it; runs/ holds the records
+(runs/closure.rst, sections 11 to 13, and runs/runs.rst). Run P10 built
+every stage in a fresh clone of commit 884a3dc with an empty build folder
+(`make final THREADS=8`); its sign-off failed one check, a scan-enable
+buffer at 334.7 fF against 300 fF. Run P11 is run P10's checkpoints up to
+routing with the repair and final stages rebuilt at commit dbaa940, which
+repairs electrical limits with scan_en free, then `make signoff-frozen
+THREADS=7 SIGNOFF_FLAGS=--record` (views, sign-off, own checks) and `make
+eco THREADS=8` side by side. Slack is sign-off's, on extracted parasitics
+with 5% derates and the specification's uncertainty. The ECO column is `make eco THREADS=8` on run P11's database at commit
+dbaa940, then `make signoff-eco THREADS=14 SIGNOFF_FLAGS=--record` (the
+ECO's views, sign-off and own checks), on the updated corners and
+extraction rules.
 
-| Target (specification) | Measured on run P8 | Run P6 |
+| Target (specification) | Frozen block, run P11 | ECO, run P11 |
 |---|---|---|
-| Outline 1.3:1 with a 300 x 300 um keep-out NE; die at most 2,072,000 um2 | 1641.12 x 1262.52 um, 2,071,947 um2, fixed at RTL freeze; keep-out blocked on every layer | same outline |
-| Utilization 52% at the start (cells + macros over core less keep-out) | 52.1% at the floorplan, 57.1% routed; sign-off's figure over the whole core 54.6% | 52.1%, 58.4% |
-| About 32,000 cells | 35,304 logic cells at synthesis (FARROW_MULTS = 1); 43,233 placed cells | 42,923 placed |
-| Setup at the slow corner, func (135.168 MHz) | +0.333 ns | +0.601 ns |
-| Setup, typical and fast corners, func | +2.646 ns, +2.891 ns | +2.599, +2.867 ns |
-| Hold at the slow, typical and fast corners, func | +0.247 ns, +0.141 ns, +0.078 ns | +0.262, +0.147, +0.072 ns |
-| Scan shift 20 MHz, setup, slow / typical / fast | +24.46 ns, +26.67 ns, +27.94 ns | +26.23, +27.67, +28.51 ns |
-| Scan shift, hold, slow / typical / fast | +0.247 ns, +0.141 ns, +0.078 ns | +0.050, +0.013, -0.018 ns (not met) |
-| Slew, capacitance and fanout | every limit met (19 of 19 items) | 3 pins over slew, 1 SRAM output over capacitance |
-| Clock slew at most 150 ps (typical) | 78.1 ps | 89.4 ps |
-| Power (workload, typical corner) | 44.04 mW, of which clock 14.54 mW | 56.55 mW, clock 26.87 mW |
-| Static IR drop within 3% per rail | 0.073% (0.87 mV), fed at the chip's strap crossings | 0.073% |
-| DC electromigration within the kit's limits | worst 0.198 (VDD) and 0.202 (VSS) of the limit, Metal1 rails | 0.166 |
-| DRC and LVS clean | DRC 0 markers, LVS clean | clean |
-| Signals on Metal1 to Metal5 only, antennas | Metal2 to Metal5, no router marker, no open or short, no antenna violation | same |
-| One channel update every four cycles; rail-to-edge at most 16 cycles | 4 cycles; 14 cycles | same |
-| Bench on RTL and netlists | 8 of 8 runs, from all ones, on RTL; gatesim 16 of 16 | 8 of 8 |
-| Coverage 90% of lines and branches | lines 97.7%, branches 97.0% | 96.3%, 94.8% |
-| Mutants 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | same |
-| Equivalence and RTL match | equiv passes; rtl fails on 28 registers (open, see above) | both pass |
-| Full scan, eight chains | 8 chains, 6,363 flops; flush test 8 of 8 on the final netlist | same |
-| Own checks of `make signoff` | flush 8 of 8, EM pass, four-state 40 of 40, floorplan and scan check pass, ECO projection fails (closing line `signoff: 4 passed, 2 failed`, the other failure being sign-off's rtl) | not run together |
-| ECO: no banned cell, at most 15% changed | frozen block holds 895 sg13g2_dlygate4sd3_1, 3,524 sg13g2_buf_1, 182 sg13g2_a221oi_1; projected 6,755 changes against 6,484 (open); ECO run on P8 not finished | 182 banned cells |
+| Outline 1.3:1 with a 300 x 300 um keep-out NE; die at most 2,072,000 um2 | 1641.12 x 1262.52 um, 2,071,947 um2; keep-out blocked on every layer | same outline, pins and pin order (sign-off's frozen check, 4 of 4) |
+| Utilization 52% at the start (cells + macros over core less keep-out) | 52.1% at the floorplan, 57.13% routed; sign-off's figure over the whole core 54.65% | 57.59% routed; sign-off's figure 55.09% |
+| About 32,000 cells | 35,261 logic cells at synthesis (FARROW_MULTS = 1); 43,369 placed cells without fill | 43,747 placed cells without fill |
+| Setup at the slow corner, func (135.168 MHz) | +0.560 ns | +0.272 ns |
+| Setup, typical and fast corners, func | +2.692 ns, +2.868 ns | +2.554 ns, +2.865 ns |
+| Hold at the slow, typical and fast corners, func | +0.260 ns, +0.165 ns, +0.103 ns | +0.265 ns, +0.153 ns, +0.088 ns |
+| Scan shift 20 MHz, setup, slow / typical / fast | +24.84 ns, +26.88 ns, +28.05 ns | +25.94 ns, +27.50 ns, +28.39 ns |
+| Scan shift, hold, slow / typical / fast | +0.260 ns, +0.165 ns, +0.103 ns | +0.265 ns, +0.153 ns, +0.088 ns |
+| Slew, capacitance and fanout | every limit met (19 of 19 items) | **not met**: slew 0.5987 and 0.5955 ns against 0.5952 ns on A_DIN[21] of both dead-time tables (17 of 19 items); in signoff/pending, fix not run |
+| Clock slew at most 150 ps (typical) | 87.5 ps | 86.4 ps |
+| Power (workload, typical corner) | 44.37 mW, of which clock 14.86 mW | 45.39 mW, of which clock 15.39 mW |
+| Static IR drop within 3% per rail | 0.079% (0.95 mV), fed at the chip's strap crossings | 0.082% (0.98 mV) |
+| DC electromigration within the kit's limits | worst 0.229 (VDD) and 0.141 (VSS) of the limit, Metal1 rails | worst 0.243 (VDD) and 0.144 (VSS) of the limit |
+| DRC and LVS clean | DRC 0 markers, LVS clean | DRC 0 markers, LVS clean |
+| Signals on Metal1 to Metal5 only, antennas | Metal2 to Metal5, no router marker, no antenna violation | no router marker, no antenna violation |
+| One channel update every four cycles; rail-to-edge at most 16 cycles | 4 cycles; 14 cycles | 4 cycles; 14 cycles |
+| Bench on RTL and netlists | 13 of 13 bench items, gatesim 16 of 16 | 13 of 13 bench items, gatesim 16 of 16 |
+| Coverage 90% of lines and branches | lines 97.7%, branches 97.0% | same RTL |
+| Mutants 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors listed in runs/bench.rst) | same RTL |
+| Equivalence and RTL match | equiv and rtl pass | equiv and rtl pass |
+| Full scan, eight chains | 8 chains, 6,363 flops; flush test 8 of 8 on the final netlist | 8 chains, 6,363 flops; flush test 8 of 8 on the ECO netlist |
+| ECO: no banned instance, at most 15% changed | frozen block holds 885 sg13g2_dlygate4sd3_1, 3,713 sg13g2_buf_1, 171 sg13g2_a221oi_1; projected 5,111 changes against 6,505 | no banned instance; 549 added, 171 removed, 4,598 resized: 5,318 changes, 12.64% of 42,081 (limit 6,312) |
+| Sign-off verdict | SIGNOFF PASS, own checks 6 of 6 | SIGNOFF FAIL (29 passed, electrical failed); own checks 5 of 6 (change count, banned-instance check, flush, EM and floorplan pass; the sign-off step fails) |
 
-The stage run times of run P8 at 8 threads were 64 s synthesis, 4 s
-floorplan, 1 s scan replacement, 6 s power grid, 642 s placement, 856 s
-clock tree, 4,053 s routing (2,142 s of it detailed routing), 3,011 s
-repair and 134 s final stage. The whole sign-off took 57 minutes at `-j 8`,
-most of it the DRC deck. CI (`make ci`) in a fresh clone at 4f99513 passed
-5 of 7 steps; the two others failed only on a stale local copy of the
-specification's lock and passed when repeated with the current one.
+The stage run times at 8 threads were 47 s synthesis, 4 s floorplan, 1 s
+scan replacement, 4 s power grid, 323 s placement, 545 s clock tree,
+3,214 s routing (run P10), then 4,649 s repair (two antenna rounds) and
+164 s final stage (run P11). The frozen sign-off took 2,796 s at `-j 7`,
+most of it the DRC deck. CI (`.ci/run`, which calls `make ci`) in a fresh
+clone of commit 884a3dc with an empty HOME passed 7 of 7 steps in about
+16 minutes.
 
 ## Open
 
-- The RTL match (rtl) fails on run P8's final netlist (28 registers of
-  ``u_correct.remainder_3``), while it passes on run P6's. The cause is not
-  found yet (runs/closure.rst, section 9).
-- The projected ECO change count, 6,755 against 6,484 allowed, counts each
-  banned delay cell as three changes. The ECO on P8's database has not yet
-  given its measured count.
-- The clock skew goal of 0.30 ns for clk_core's registers is missed: 0.632 ns
-  at the slow corner on extraction, and three SRAM clock pins arrive
-  0.35 ns late (runs/closure.rst, section 5). Sign-off's clock checks pass.
-- The ECO for the late kit update: its stage, sign-off configuration
-  and views are in place (runs/eco.rst) but neither has been signed off;
-  release 1.0 is not made.
+- The clock skew goal of 0.30 ns for clk_core's registers is missed:
+  0.751 ns at the slow corner on run P11's extraction (0.673 ns on run
+  P10), mostly from leaf buffers placed far from their registers across an
+  SRAM bank and the repair stage's clock slew buffers
+  (runs/clock_tree.rst, section 10, which also gives the proposal for the
+  next full run). Sign-off's clock checks pass.
+- The flow reads the kit's cell Liberty 0.1.4 and sign-off its platform
+  copy 0.1.3; the 0.27 ns between the final stage's setup and sign-off's
+  is that difference (runs/correlation.rst, section 9).
+- Two mutants survive (numbers 25 and 92, runs/bench.rst), within the
+  specification's bar.
 - Still listed from earlier runs: the rail filter delays 176 us; two bench
   runs lock the rail clock to the core clock; the cell count is 10% above
   the estimate of 32,000 (runs/cells.rst).
+- The ECO level is not signed off: sign-off's electrical check fails on
+  the slew of A_DIN[21] at both dead-time table SRAMs, 0.0035 ns over the
+  limit, on one net of 139 fF that a sg13g2_buf_2 drives and that
+  repair_design left. It stands in signoff/pending. The ECO stage now
+  resizes such a driver to sg13g2_buf_8 (run alone on the ECO database it
+  clears both pins), but the ECO and its sign-off have not been rerun with
+  it. Release 1.0 waits for that run.
 
 ## Building and testing
 
@@ -101,7 +106,7 @@ It runs sign-off's front end (`signoff run signoff/jargeau_pwm.toml
 reset check, the check that the bench's cases equal the model's, the flow
 through global placement, the floorplan check and sign-off's early
 constraint check on the placed database. It closes with a line
-`ci: N passed, N failed`. In a fresh clone it took about 30 minutes.
+`ci: N passed, N failed`.
 
 Other targets:
 
@@ -113,15 +118,20 @@ Other targets:
 | `make kit-update` | the late kit update's files from the installed kit: banned cells, Liberty copies, scaled wire RC and extraction rules |
 | `make eco` | the ECO stage on the frozen final database (eco/10_eco.tcl) |
 | `make eco-changes`, `eco-banned-check`, `eco-views` | the ECO's change list against the frozen netlist, its banned-instance check, its hand-off views |
+| `make signoff` | both levels: the frozen block and its views, the ECO and its views, then every sign-off check and the own checks of each level (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff-frozen`, `make signoff-eco` | the same for one level |
 | `make cells` | synthesis at FARROW_MULTS = 1, 2 and 3 |
 | `make early` | sign-off's constraint check on the netlist |
-| `make signoff` | the frozen block's views and every sign-off check on its final database, then the chain flush test, the EM check, the four-state check, the floorplan and scan check and the banned-cell report on the final database (`SIGNOFF_FLAGS=--record` records the figures) |
 | `bash tests/unit/run_all.sh` | the unit tests of each RTL unit against its model |
 | `bash tests/xprop/run_xprop.sh` | four-state reset check in Icarus |
 | `python3 model/gen_cases.py --check` | the bench's cases equal the model's |
 
-A stage is rebuilt when the content of its inputs changes. THREADS (default
-4) is passed to every tool.
+The own checks of the frozen block are the chain flush test on the final
+netlist, the DC electromigration check of sign-off's supply currents, the
+four-state reset check, the floorplan and scan check on the final database
+and the banned-cell projection. The ECO adds its change count against 15%
+and its banned-instance check. A stage is rebuilt when the content of its
+inputs changes. THREADS (default 4) is passed to every tool.
 
 ## Tools
 
@@ -130,7 +140,7 @@ SIGNOFF PASS counts as signed off), Yosys 0.69 with read_slang, OpenROAD
 26Q2 with OpenSTA, Verilator 5.046, Icarus Verilog 13, KLayout 0.30, Python 3
 with numpy, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` and the IHP SG13G2
 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2` (its
-technology files are used where they lie).
+technology files are used where they lie; `FLOW_HOME` must be set).
 
 ## Repository
 
