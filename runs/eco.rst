@@ -305,8 +305,8 @@ so neither the reroute of that net nor sign-off has judged the fix.
 -----------------------
 
 ``make signoff-eco THREADS=14 SIGNOFF_FLAGS=--record`` built the ECO's
-views and ran its sign-off and own checks in 2,229 s for the DRC deck, the
-longest step. It closed as follows:
+views and ran its sign-off and own checks. The DRC deck, the last step of
+the sign-off, ended 2,229 s after its start. It closed as follows:
 
 .. code-block:: text
 

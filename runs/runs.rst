@@ -46,6 +46,8 @@ P10     884a3dc     make signoff-frozen (11) sign-off   +0.559    0.000     +0.1
 P11     dbaa940     make final (12)          global rt. +0.275    0.000     +0.052    0        n/a   n/a          runs/closure.rst
 P11     dbaa940     make final (12)          final      +0.295    0.000     +0.072    0        0 (5) 757,802      runs/closure.rst
 P11     dbaa940     make signoff-frozen (12) sign-off   +0.560    0.000     +0.103    0        0 (7) 757,802      runs/closure.rst
+P11     dbaa940     make eco (13)            ECO        +0.272    0.000     +0.088    0        0 (5) 766,842      runs/eco.rst
+P11     dbaa940     make signoff-eco (13)    sign-off   +0.272    0.000     +0.088    0        0 (7) 766,842      runs/eco.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -68,7 +70,9 @@ sign-off and removed its build folder (runs/closure.rst, section 11).
 ``make signoff-frozen`` and ``make eco`` (runs/closure.rst, section 11).
 (12) Run P10's checkpoints to the routing stage, then ``make final
 THREADS=8`` at dbaa940, which reran the repair and final stages
-(runs/closure.rst, section 13).
+(runs/closure.rst, section 13). (13) The ECO stage on run P11's final
+database, on its own extraction with the kit update's rules, and the ECO's
+sign-off on the updated corners (runs/eco.rst, section 9).
 
 1. Run P2
 =========
