@@ -132,11 +132,10 @@ proc slack_table {channel title} {
     flush $channel
 }
 
-# Electrical limits are counted and repaired in the flow mode, as the
-# repair stage does: the functional mode holds scan_en at 0 and leaves the
-# scan-enable tree unchecked.
+# Electrical limits are counted (callers read the flow mode first) and
+# repaired in the flow mode, as the repair stage does: the functional mode
+# holds scan_en at 0 and leaves the scan-enable tree unchecked.
 proc electrical_counts {} {
-    read_mode flow
     return [list slew [sta::max_slew_violation_count] \
                  capacitance [sta::max_capacitance_violation_count]]
 }
@@ -177,7 +176,7 @@ proc extract_scaled {odb spef_base} {
 set timing [open $report_dir/${stage_name}_timing.rpt w]
 extract_scaled $::env(IN) $out_dir/${stage_name}_frozen
 slack_table $timing "frozen block, extracted with the updated rules"
-read_mode func
+read_mode flow
 set electrical_before [electrical_counts]
 step_done "extraction of the frozen block"
 
@@ -474,7 +473,7 @@ dict for {name status} $held_status {
 }
 check_placement -verbose
 slack_table $timing "after repair and placement (extraction for unchanged nets, estimates for the rest)"
-read_mode func
+read_mode flow
 set electrical_after_repair [electrical_counts]
 step_done "placement"
 
@@ -630,7 +629,7 @@ step_done "outputs"
 
 extract_scaled $::env(OUT) $base
 slack_table $timing "after the ECO, extracted with the updated rules"
-read_mode func
+read_mode flow
 set electrical_after [electrical_counts]
 step_done "extraction of the ECO"
 
