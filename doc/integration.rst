@@ -33,7 +33,7 @@ Command                                                   What it writes
 ``make eco THREADS=8``                                    the ECO database,
                                                           ``build/jargeau_pwm/eco/10_eco.odb``
 ``make eco-views``                                        the ECO's views in ``build/jargeau_pwm/eco/views``
-``make signoff-eco``                                      the ECO's sign-off in
+``make signoff-eco THREADS=7 SIGNOFF_FLAGS=--record``     the ECO's views, its sign-off in
                                                           ``build/signoff/jargeau_pwm_eco`` and its own checks
 ========================================================= ====================================================
 
@@ -52,8 +52,8 @@ static drop passed. The project's own checks of the final database passed
 banned-cell projection), and the closing line was ``signoff-frozen: 6
 passed, 0 failed``. Run P10's sign-off had failed the electrical check on
 one net of the scan enable tree (section 6.3), which the repair stage of
-run P11 repaired. The ECO of run P11 has its database and views, and is
-not signed off (section 7.7).
+run P11 repaired. The ECO of run P11 is signed off too, on its second run
+(section 7.7).
 
 1. Outline and placement
 ========================
@@ -688,11 +688,21 @@ outline to those of the frozen block (the ``frozen`` check of its
 configuration), so the ECO's abstract and pin table are those of section 2
 once that check passes.
 
-Run P11's ECO database, ``build/jargeau_pwm/eco/10_eco.odb``, and its views
-in ``build/jargeau_pwm/eco/views`` exist. The ECO is not signed off. Its
-sign-off in ``build/signoff/jargeau_pwm_eco`` had not finished when this
-version was written, and its slew report at the slow corner already fails
-the electrical limit on one item, the slew at ``A_DIN[21]`` of both
-dead-time table SRAMs. The slew is 0.5987 ns at ``u_table_a`` and
-0.5955 ns at ``u_table_b``, against a limit of 0.5952 ns. No other figure
-of the ECO is given here.
+Run P11's ECO database, ``build/jargeau_pwm/eco/10_eco.odb``, was built a
+second time at commit 1d89c93, whose ECO stage resizes a driver left over a
+slew limit. Its views in ``build/jargeau_pwm/eco/views`` were built by
+``make signoff-eco THREADS=7 SIGNOFF_FLAGS=--record`` at commit 3fc7960,
+which then signed the ECO off: ``SIGNOFF PASS jargeau_pwm_eco: 30 passed``,
+with ``signoff-eco: 6 passed, 0 failed`` for the own checks. The ``frozen``
+check passed 4 of 4 items, so the ECO's ports, pins, pin order and outline
+are those of the frozen block. Both plain SDC files of the ECO passed their
+check (section 7.5). Setup slack is +0.272 ns at the slow corner and hold
+slack +0.088 ns at the fast corner, on the ECO's corners with the kit
+update's cell Liberty and extraction rules. The ECO's Liberty views are
+written from those cell Liberty copies, so chip timing with the ECO's views
+must also use the kit update's cell Liberty and rules.
+
+The worst slew of the ECO at the slow corner is 0.5875 ns at ``A_DIN[23]``
+of ``u_correct.u_table_a``, 7.7 ps inside the SRAM's limit of 0.5952 ns.
+The first ECO of run P11 failed that limit on ``A_DIN[21]`` of both
+dead-time tables, 0.5987 and 0.5955 ns (run P11, first ECO).

@@ -11,7 +11,8 @@ of run P6's final database, which was not the closure run. P6 was built
 with the three banned cells already kept out of repair, so it holds only
 the 182 instances of sg13g2_a221oi_1 and no sg13g2_buf_1 or
 sg13g2_dlygate4sd3_1, and the resize path of the stage was not exercised
-on it. Section 9 is the ECO of the closure run P11.
+on it. Section 9 is the ECO of the closure run P11, and section 10 its
+rerun with the driver resize that section 9 called for.
 
 1. Run
 ======
@@ -331,3 +332,74 @@ workload is 45.39 mW (clock 15.39 mW) and the static IR drop 0.082%. DRC
 found no marker and LVS matched. The figures were recorded in
 runs/signoff.csv. The electrical miss stands in signoff/pending as the
 first attempt; the fix of section 9.3 has not been run through the stage.
+
+10. Second ECO of run P11
+=========================
+
+``make eco THREADS=8`` ran again on run P11's frozen final database, in
+the same clone pulled to commit 1d89c93. Only the ECO stage was rebuilt,
+since no input of the frozen stages had changed. The stage now resizes a
+buffer that drives a net over a slew or capacitance limit to sg13g2_buf_8
+after repair_design (section 9.3). It took 3,791 s at 8 threads. The
+reports of ``reports/10_eco_timing.rpt`` read as follows:
+
+.. code-block:: text
+
+   electrical violations, frozen        slew 3 capacitance 0
+   electrical violations, after repair  slew 0 capacitance 0
+   electrical violations, after ECO     slew 0 capacitance 0
+   drivers resized for limits           1
+   nets rerouted                        7616
+   antenna nets before repair           2
+   antenna nets after repair            0
+   router markers                       0
+
+The resized driver is ``place8084`` (sg13g2_buf_2 to sg13g2_buf_8). The
+change list gained that one resize and is otherwise the list of section
+9.1.
+
+======================= ========= =========================================
+Figure                  Count     Notes
+======================= ========= =========================================
+cells added             549       as in section 9.1
+cells removed           171       the sg13g2_a221oi_1 instances
+cells resized           4,599     3,713 drive-1 buffers, 885 delay cells,
+                                  1 driver resized for the slew limit
+changes                 5,319     12.64% of 42,081; limit 6,312 (15%)
+unchanged cells moved   0
+======================= ========= =========================================
+
+The stage's own extraction gave setup +0.272 ns at the slow corner and
+hold +0.088 ns at the fast corner, the figures of section 9.2 to the last
+digit. Detailed routing ended at 2,316 s with no marker, and the antenna
+repair of 2 nets and its second route at 3,660 s.
+
+``make signoff-eco THREADS=7 SIGNOFF_FLAGS=--record`` then built the ECO's
+views and ran the sign-off and the own checks at commit 3fc7960, side by
+side with run P12. It closed as follows:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 243 s
+   PASS  slack        39 of 39 items passed, 252 s
+   PASS  frozen       4 of 4 items passed, 289 s
+   PASS  drc          3 of 3 items passed, 2808 s
+   SIGNOFF PASS jargeau_pwm_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: ... power_mw=45.391 ... setup_slack_ns=0.27174 hold_slack_ns=0.088014 ... eco_change_share=0.12257
+   result                                                     within the limit
+   check_banned: PASS, no instance of a banned cell
+   flush: 8 passed, 0 failed
+   em: 2 passed, 0 failed
+   check_floorplan: every check passed
+   signoff-eco: 6 passed, 0 failed
+
+The ECO is signed off on this run. The slew at ``A_DIN[21]`` no longer
+leads the report. The worst slew at the slow corner is now 0.5875 ns at
+``A_DIN[23]`` of ``u_table_a`` against 0.5952 ns, 7.7 ps or 1.3% inside
+the limit. That margin is thin, and a later ECO that adds load on the
+south edge can use it up. Power on the workload is 45.39 mW (clock
+15.39 mW), the static drop 0.082% on VDD and 0.045% on VSS, and the worst
+electromigration share 0.243 of the limit. DRC found no marker and LVS
+matched. The figures were recorded in runs/signoff.csv, which differ from
+section 9.4's by at most 0.09% (hold slack). The row of section 9.4 was
+removed from signoff/pending.

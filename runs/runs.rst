@@ -48,6 +48,8 @@ P11     dbaa940     make final (12)          final      +0.295    0.000     +0.0
 P11     dbaa940     make signoff-frozen (12) sign-off   +0.560    0.000     +0.103    0        0 (7) 757,802      runs/closure.rst
 P11     dbaa940     make eco (13)            ECO        +0.272    0.000     +0.088    0        0 (5) 766,842      runs/eco.rst
 P11     dbaa940     make signoff-eco (13)    sign-off   +0.272    0.000     +0.088    0        0 (7) 766,842      runs/eco.rst
+P11     1d89c93     make eco (14)            ECO        +0.272    0.000     +0.088    0        0 (5) 766,856      runs/eco.rst
+P11     3fc7960     make signoff-eco (14)    sign-off   +0.272    0.000     +0.088    0        0 (7) 766,856      runs/eco.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -72,7 +74,9 @@ sign-off and removed its build folder (runs/closure.rst, section 11).
 THREADS=8`` at dbaa940, which reran the repair and final stages
 (runs/closure.rst, section 13). (13) The ECO stage on run P11's final
 database, on its own extraction with the kit update's rules, and the ECO's
-sign-off on the updated corners (runs/eco.rst, section 9).
+sign-off on the updated corners (runs/eco.rst, section 9). (14) The ECO stage
+rerun on the same database with the driver resize for slew limits, and its
+sign-off, which passed (runs/eco.rst, section 10).
 
 1. Run P2
 =========

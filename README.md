@@ -12,14 +12,14 @@ is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
 
 ![Routed block, run P11](runs/routed.png)
 
-The frozen block is **signed off**: run P11 gave `SIGNOFF PASS jargeau_pwm`
-(29 checks passed) and every own check of `make signoff-frozen` passed
-(`signoff-frozen: 6 passed, 0 failed`). The RTL is frozen from commit
-77e5e56. The late kit update's ECO on that
-database is **not signed off**: its sign-off passed 29 checks and failed
-the electrical check on two SRAM data pins, 0.5987 and 0.5955 ns of slew
-against 0.5952 ns (runs/eco.rst, section 9). The fix is committed but has
-not been run, so release 1.0 is not made.
+Both levels are **signed off** on run P11. The frozen block gave
+`SIGNOFF PASS jargeau_pwm` (29 checks passed) and every own check of `make
+signoff-frozen` passed (`signoff-frozen: 6 passed, 0 failed`). The late kit
+update's ECO on that database gave `SIGNOFF PASS jargeau_pwm_eco` (30
+checks passed) and every own check of `make signoff-eco` passed
+(`signoff-eco: 6 passed, 0 failed`, runs/eco.rst, section 10). The RTL is
+frozen from commit 77e5e56. Release 1.0 is not made yet: it needs one
+`make signoff` from a fresh clone and the release runs of both levels.
 
 ## Status
 
@@ -32,10 +32,11 @@ routing with the repair and final stages rebuilt at commit dbaa940, which
 repairs electrical limits with scan_en free, then `make signoff-frozen
 THREADS=7 SIGNOFF_FLAGS=--record` (views, sign-off, own checks) and `make
 eco THREADS=8` side by side. Slack is sign-off's, on extracted parasitics
-with 5% derates and the specification's uncertainty. The ECO column is `make eco THREADS=8` on run P11's database at commit
-dbaa940, then `make signoff-eco THREADS=14 SIGNOFF_FLAGS=--record` (the
-ECO's views, sign-off and own checks), on the updated corners and
-extraction rules.
+with 5% derates and the specification's uncertainty. The ECO column is `make
+eco THREADS=8` on run P11's database at commit 1d89c93, then `make
+signoff-eco THREADS=7 SIGNOFF_FLAGS=--record` at commit 3fc7960 (the ECO's
+views, sign-off and own checks), on the updated corners and extraction
+rules.
 
 | Target (specification) | Frozen block, run P11 | ECO, run P11 |
 |---|---|---|
@@ -47,7 +48,7 @@ extraction rules.
 | Hold at the slow, typical and fast corners, func | +0.260 ns, +0.165 ns, +0.103 ns | +0.265 ns, +0.153 ns, +0.088 ns |
 | Scan shift 20 MHz, setup, slow / typical / fast | +24.84 ns, +26.88 ns, +28.05 ns | +25.94 ns, +27.50 ns, +28.39 ns |
 | Scan shift, hold, slow / typical / fast | +0.260 ns, +0.165 ns, +0.103 ns | +0.265 ns, +0.153 ns, +0.088 ns |
-| Slew, capacitance and fanout | every limit met (19 of 19 items) | **not met**: slew 0.5987 and 0.5955 ns against 0.5952 ns on A_DIN[21] of both dead-time tables (17 of 19 items); in signoff/pending, fix not run |
+| Slew, capacitance and fanout | every limit met (19 of 19 items) | every limit met (19 of 19 items); worst slew 0.5875 ns against 0.5952 ns at A_DIN[23] of a dead-time table |
 | Clock slew at most 150 ps (typical) | 87.5 ps | 86.4 ps |
 | Power (workload, typical corner) | 44.37 mW, of which clock 14.86 mW | 45.39 mW, of which clock 15.39 mW |
 | Static IR drop within 3% per rail | 0.079% (0.95 mV), fed at the chip's strap crossings | 0.082% (0.98 mV) |
@@ -60,8 +61,8 @@ extraction rules.
 | Mutants 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors listed in runs/bench.rst) | same RTL |
 | Equivalence and RTL match | equiv and rtl pass | equiv and rtl pass |
 | Full scan, eight chains | 8 chains, 6,363 flops; flush test 8 of 8 on the final netlist | 8 chains, 6,363 flops; flush test 8 of 8 on the ECO netlist |
-| ECO: no banned instance, at most 15% changed | frozen block holds 885 sg13g2_dlygate4sd3_1, 3,713 sg13g2_buf_1, 171 sg13g2_a221oi_1; projected 5,111 changes against 6,505 | no banned instance; 549 added, 171 removed, 4,598 resized: 5,318 changes, 12.64% of 42,081 (limit 6,312) |
-| Sign-off verdict | SIGNOFF PASS, own checks 6 of 6 | SIGNOFF FAIL (29 passed, electrical failed); own checks 5 of 6 (change count, banned-instance check, flush, EM and floorplan pass; the sign-off step fails) |
+| ECO: no banned instance, at most 15% changed | frozen block holds 885 sg13g2_dlygate4sd3_1, 3,713 sg13g2_buf_1, 171 sg13g2_a221oi_1; projected 5,111 changes against 6,505 | no banned instance; 549 added, 171 removed, 4,599 resized: 5,319 changes, 12.64% of 42,081 (limit 6,312) |
+| Sign-off verdict | SIGNOFF PASS, own checks 6 of 6 | SIGNOFF PASS (30 passed), own checks 6 of 6 |
 
 The stage run times at 8 threads were 47 s synthesis, 4 s floorplan, 1 s
 scan replacement, 4 s power grid, 323 s placement, 545 s clock tree,
@@ -87,13 +88,11 @@ clone of commit 884a3dc with an empty HOME passed 7 of 7 steps in about
 - Still listed from earlier runs: the rail filter delays 176 us; two bench
   runs lock the rail clock to the core clock; the cell count is 10% above
   the estimate of 32,000 (runs/cells.rst).
-- The ECO level is not signed off: sign-off's electrical check fails on
-  the slew of A_DIN[21] at both dead-time table SRAMs, 0.0035 ns over the
-  limit, on one net of 139 fF that a sg13g2_buf_2 drives and that
-  repair_design left. It stands in signoff/pending. The ECO stage now
-  resizes such a driver to sg13g2_buf_8 (run alone on the ECO database it
-  clears both pins), but the ECO and its sign-off have not been rerun with
-  it. Release 1.0 waits for that run.
+- The ECO's worst slew is 0.5875 ns at A_DIN[23] of a dead-time table
+  SRAM, 7.7 ps inside the limit of 0.5952 ns (run P11, runs/eco.rst,
+  section 10). The south-edge SRAM inputs have little slew margin left.
+- Release 1.0 is not made: it waits for one `make signoff` from a fresh
+  clone and the release runs of both levels.
 
 ## Building and testing
 
