@@ -403,3 +403,30 @@ electromigration share 0.243 of the limit. DRC found no marker and LVS
 matched. The figures were recorded in runs/signoff.csv, which differ from
 section 9.4's by at most 0.09% (hold slack). The row of section 9.4 was
 removed from signoff/pending.
+
+11. Kit update script on bad inputs
+===================================
+
+``scripts/kit_update.py`` was run at commit 7b79ed6 on the installed kit
+and on the two hand-made cases of ``tests/cases/kit_update``, each into a
+scratch folder, as ``python3 scripts/kit_update.py OUT`` with
+``--liberty`` or ``--rules`` for the cases. On the kit it exited with 0 and
+found the three banned cells. On each case it exited with 1 and wrote no
+output folder:
+
+.. code-block:: text
+
+   slowest delay gate: sg13g2_dlygate4sd3_1 (0.6650 ns)
+   drive-1 buffers: sg13g2_buf_1 (4.42 kohm)
+   5-input AND-OR-invert cells: sg13g2_a221oi_1 (!((A1*A2)+(B1*B2)+C1))
+   TopMetal1      6   1.05     13    157      152
+   rows scaled 1158, of which non-zero 932; levels unchanged: TopMetal2
+
+   --liberty tests/cases/kit_update/no_aoi5.lib
+   kit_update: no 5-input AND-OR-invert cell among the 4 cells of the Liberty
+
+   --rules tests/cases/kit_update/no_topmetal1.rules
+   kit_update: tests/cases/kit_update/no_topmetal1.rules: no capacitance table for TopMetal1
+
+The script reads every figure before it writes a file, so a kit without a
+named cell or layer leaves no partial update behind.
