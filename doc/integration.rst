@@ -12,6 +12,16 @@ boundary and which view serves which analysis. The behaviour at the ports
 is specified in the Jargeau-PWM block interface and the function in the
 Jargeau-PWM block specification.
 
+Release 1.0 is commit 7b79ed6 (tag v1.0). Run P13 built it with ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone with an empty
+build folder, views of both levels included, and both levels passed
+sign-off with the release bars (``SIGNOFF PASS jargeau_pwm: 30 passed``,
+``SIGNOFF PASS jargeau_pwm_eco: 31 passed``). Every figure that sign-off
+records equals run P11's, the clock insertion delays of the Liberty models
+in section 7.6 are the same to the last digit, and the plain SDC checks
+found the same clocks and endpoint counts. The figures below name run
+P11, which run P13 repeats.
+
 Every figure names the run that made it. Run P11 is the closure run of the
 frozen block and of its ECO for the late kit update. It reuses stages 1 to
 7 of run P10, from synthesis to routing, and rebuilt the repair and final
@@ -72,6 +82,11 @@ power-stage pads and rail-monitor pads on the south side. ``clk_core`` is
 a Metal2 pin on the north edge centred at x = 1316.64 um, 24.48 um west
 of the keep-out. ``rst_core_n`` stands next to it at
 x = 1325.76 um (run P11 abstract, checked as in section 2).
+
+The rows hold filler and decap cells, and the block holds no metal fill.
+Metal fill and the kit's density rules are the chip's. Sign-off ran the
+kit's main DRC rules on run P13's GDS, and the main and extra rules on run
+P11's, each without the density rules, and found no marker.
 
 2. Pins
 =======

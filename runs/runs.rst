@@ -50,6 +50,14 @@ P11     dbaa940     make eco (13)            ECO        +0.272    0.000     +0.0
 P11     dbaa940     make signoff-eco (13)    sign-off   +0.272    0.000     +0.088    0        0 (7) 766,842      runs/eco.rst
 P11     1d89c93     make eco (14)            ECO        +0.272    0.000     +0.088    0        0 (5) 766,856      runs/eco.rst
 P11     3fc7960     make signoff-eco (14)    sign-off   +0.272    0.000     +0.088    0        0 (7) 766,856      runs/eco.rst
+P12     3fc7960     make signoff (16)        global rt. +0.275    0.000     +0.052    0        n/a   n/a          runs/release.rst
+P13     7b79ed6     make signoff (15)        placement  +0.496    0.000     +0.002    0 (2)    n/a   694,309      runs/release.rst
+P13     7b79ed6     make signoff (15)        clock tree +0.137    0.000     +0.060    n/a      n/a   748,257      runs/release.rst
+P13     7b79ed6     make signoff (15)        global rt. +0.275    0.000     +0.052    0        n/a   n/a          runs/release.rst
+P13     7b79ed6     make signoff (15)        final      +0.295    0.000     +0.072    0        0 (5) 757,802      runs/release.rst
+P13     7b79ed6     make signoff (15)        sign-off   +0.560    0.000     +0.103    0        0 (7) 757,802      runs/release.rst
+P13     7b79ed6     make signoff (15)        ECO        +0.272    0.000     +0.088    0        0 (5) 766,856      runs/release.rst
+P13     7b79ed6     make signoff (15)        sign-off   +0.272    0.000     +0.088    0        0 (7) 766,856      runs/release.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -76,7 +84,15 @@ THREADS=8`` at dbaa940, which reran the repair and final stages
 database, on its own extraction with the kit update's rules, and the ECO's
 sign-off on the updated corners (runs/eco.rst, section 9). (14) The ECO stage
 rerun on the same database with the driver resize for slew limits, and its
-sign-off, which passed (runs/eco.rst, section 10).
+sign-off, which passed (runs/eco.rst, section 10). (15) ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` in a fresh clone of 7b79ed6 with an empty build
+folder: every stage of the frozen block, the ECO, both levels' views,
+sign-off with the release bars and the own checks of both levels. The
+first sign-off row is the frozen block's, the second the ECO's, on the
+kit update's corners. Release 1.0 (runs/release.rst). (16) The same command
+with ``SIGNOFF_FLAGS=--release`` in a fresh clone of 3fc7960. A machine
+stop ended it in the repair stage. Its checkpoints up to routing had the
+same MD5 sums as run P11's, so its figures are run P10's.
 
 1. Run P2
 =========

@@ -1,0 +1,174 @@
+.. ===========================================================================
+.. release.rst -- release 1.0, run P13
+.. ===========================================================================
+
+=========================
+Release 1.0, run P13
+=========================
+
+Release 1.0 is commit 7b79ed6, tagged v1.0. Run P13 built it from a fresh
+clone and signed off both levels with the release bars. Its figures are
+those of run P11 (runs/closure.rst, section 13, and runs/eco.rst, section
+10) to the last recorded digit.
+
+1. Run
+======
+
+Commit 7b79ed6 was cloned into an empty folder, and ``build/`` of the
+clone was linked to another empty folder. The command, from the clone's
+root, was::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It built every stage of the frozen block from synthesis to the GDS, the
+frozen block's views, the kit update, the ECO stage and the ECO's views.
+It then ran ``signoff run ... --release`` on ``signoff/jargeau_pwm.toml``
+and on ``signoff/jargeau_pwm_eco.toml``, and the own checks of each level.
+signoff/pending was empty, so no target was open. The run took 7,571 s
+from start to the closing line. A CI run (``.ci/run`` in another fresh
+clone of the same commit, empty HOME, default 4 threads) shared the
+machine for its first 8 minutes and passed 7 of 7 steps.
+
+An earlier attempt, run P12 at commit 3fc7960, ran the same command. It
+was stopped in its repair stage when its machine shut down. Its
+checkpoints up to routing had the same MD5 sums as run P11's.
+
+The layout picture ``runs/routed.png`` was drawn again from run P13's
+final database by ``$PYTHON_EXE scripts/picture.py
+build/jargeau_pwm/9_final.odb PICTURE.png`` in the clone. The new file is
+byte for byte the committed picture of run P11 (800 x 616 pixels).
+
+2. Stage times
+==============
+
+The stage times of run P13 are listed below, at 8 threads, from the
+``*.time`` files of the build folder. The sign-off times are the last
+check's end in each run.
+
+=================================== ========
+Step                                Time (s)
+=================================== ========
+synthesis                           25
+floorplan, scan, power grid         4
+placement                           187
+clock tree                          261
+routing                             1,642
+repair (two antenna rounds)         1,798
+final stage                         71
+Liberty views, frozen block         72
+ECO stage                           1,601
+Liberty views, ECO                  59
+sign-off of the frozen block        726
+sign-off of the ECO                 781
+=================================== ========
+
+Routing took 1,642 s against 3,214 s on run P10, and repair 1,798 s
+against 4,649 s on run P11, with the same results. The machine's load
+during those runs was not recorded. Run P13 had the machine to itself
+after CI ended. The Liberty views take three OpenROAD sessions per level,
+one per corner. The DRC deck took 726 s and 609 s here, against 2,808 s on run P11's
+ECO sign-off, because a release leaves out the kit's extra rules
+(section 5).
+
+3. Sign-off
+===========
+
+Both levels closed as follows:
+
+.. code-block:: text
+
+   == signoff run signoff/jargeau_pwm.toml --out build/signoff/jargeau_pwm -j 8 --release
+   PASS  electrical   19 of 19 items passed, 144 s
+   PASS  slack        39 of 39 items passed, 144 s
+   PASS  drc          3 of 3 items passed, 726 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: ... power_mw=44.366 period_ns=7.3982 setup_slack_ns=0.55983 hold_slack_ns=0.1029 ...
+
+   == signoff run signoff/jargeau_pwm_eco.toml --out build/signoff/jargeau_pwm_eco -j 8 --release
+   PASS  electrical   19 of 19 items passed, 124 s
+   PASS  corners      17 of 17 items passed, 130 s
+   PASS  frozen       4 of 4 items passed, 147 s
+   PASS  drc          3 of 3 items passed, 609 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
+   figures: ... power_mw=45.391 period_ns=7.3982 setup_slack_ns=0.27174 hold_slack_ns=0.088014 ... eco_change_share=0.12257
+
+The ``record`` check held every figure of each level to runs/signoff.csv,
+which run P11 recorded. Every figure equals its record. The frozen block
+has no ``[frozen]`` table, and neither configuration lists a rebuilt
+view, a hardened macro or a planted fault, so those checks had nothing to
+judge.
+
+The ECO's worst slew at the slow corner is 0.5875 ns at ``A_DIN[23]`` of
+``u_correct.u_table_a``, 7.7 ps inside the SRAM's limit of 0.5952 ns, and
+the frozen block's is 0.5615 ns at ``A_DIN[10]`` of a half-band history
+bank. Sign-off's clock skew figure is 0.751 ns on the frozen block and
+0.782 ns on the ECO, against the plan's goal of 0.30 ns for clk_core's
+registers, which no check of the specification holds.
+
+4. Own checks
+=============
+
+The own checks of both levels passed, and make closed with
+``signoff: 12 passed, 0 failed``.
+
+.. code-block:: text
+
+   flush: 8 passed, 0 failed                              (frozen netlist)
+   em VDD: 532242 segments, worst 0.229 of the limit ... : pass
+   em VSS: 617118 segments, worst 0.141 of the limit ... : pass
+   xprop: 40 passed, 0 failed
+   check_floorplan: every check passed
+   changes  5319  (12.64% of base)   limit: 15% of base  6312   result  within the limit
+   check_banned: PASS, no instance of a banned cell
+   flush: 8 passed, 0 failed                              (ECO netlist)
+   em VDD: 538237 segments, worst 0.243 of the limit ... : pass
+   em VSS: 616974 segments, worst 0.144 of the limit ... : pass
+   check_floorplan: every check passed
+
+The ECO stage's reports equal run P11's second ECO: 549 cells added, 171
+removed and 4,599 resized, 5,319 changes against 42,081 base cells, one
+driver resized for the slew limit, 7,616 nets rerouted, no router marker
+and no antenna violation.
+
+5. Corners of the kit update
+============================
+
+The ECO's sign-off reads the kit update's cell Liberty and its copy of
+the extraction rules, which keeps the kit file's name in a folder of its
+own. The corners and parasitics checks of both levels show that sign-off
+derives the max and min RC corners from the copy as from the kit's file:
+
+.. code-block:: text
+
+   frozen  corners  note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   frozen  corners  wires/func   wire capacitance is 306.8 pF at slow and 241.1 pF at fast
+   ECO     corners  note: slow_1p08V_125C takes the project's own build/jargeau_pwm/kit_update/sg13g2_stdcell_slow_1p08V_125C.lib,
+                          build/jargeau_pwm/kit_update/rcx/IHP_rcx_patterns.rules as given
+   ECO     corners  note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   ECO     corners  wires/func   wire capacitance is 340.6 pF at slow and 267.6 pF at fast
+   ECO     corners  shadowed/slow_1p08V_125C  0 cells of the layout are defined twice in Liberty
+   ECO     parasitics slow_1p08V_125C  0 of 43958 loaded nets have no or partial parasitics
+
+The ratio of fast to slow capacitance is 0.786 on both levels, the 0.88
+to 1.12 spread. The ECO's wire capacitance is 11.0% above the frozen
+block's at both corners, of which 0.6% is its longer wire (1.8359e6
+against 1.8246e6 um) and the rest the rules' 1.10 and 1.05 factors.
+
+6. Not run or left out
+======================
+
+- The DRC of a release of over 10,000 cells leaves out the kit's extra
+  rules. They ran on the same two databases in run P11's sign-offs,
+  which were not release runs, and found no marker.
+- The kit's metal density rules were not run (``density was not
+  checked``). The block holds filler and decap cells in its rows and no
+  metal fill, which is left to the chip.
+- The SRAMs are black boxes to DRC and LVS, which check their pins and
+  edges only.
+- The equivalence and RTL checks compare the functional mode only, and 20
+  of 20,535 compare points rest on 20,000 random cycles, not a proof.
+- Power leaves out glitch power, since the workload's activity comes from
+  a simulation without cell delays.

@@ -10,41 +10,33 @@ half-bridge outputs (two per channel, BD modulation) as a level plus a 4-bit
 fine-delay code. An AXI4-Lite slave loads coefficients and tables. The block
 is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
 
-![Routed block, run P11](runs/routed.png)
+![Routed frozen block, run P13](runs/routed.png)
 
-Both levels are **signed off** on run P11. The frozen block gave
-`SIGNOFF PASS jargeau_pwm` (29 checks passed) and every own check of `make
-signoff-frozen` passed (`signoff-frozen: 6 passed, 0 failed`). The late kit
-update's ECO on that database gave `SIGNOFF PASS jargeau_pwm_eco` (30
-checks passed) and every own check of `make signoff-eco` passed
-(`signoff-eco: 6 passed, 0 failed`, runs/eco.rst, section 10). The RTL is
-frozen from commit 77e5e56. Release 1.0 is not made yet: it needs one
-`make signoff` from a fresh clone and the release runs of both levels.
+Release 1.0 is commit 7b79ed6 (tag v1.0). Both levels are **signed off**
+on run P13, one `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh
+clone of that commit with an empty build folder. The frozen block gave
+`SIGNOFF PASS jargeau_pwm` (30 checks passed) and the late kit update's
+ECO gave `SIGNOFF PASS jargeau_pwm_eco` (31 checks passed), both with the
+release bars, and every own check of both levels passed (`signoff: 12
+passed, 0 failed`). The RTL is frozen from commit 77e5e56.
 
 ## Status
 
-Each figure names the run that made it; runs/ holds the records
-(runs/closure.rst, sections 11 to 13, and runs/runs.rst). Run P10 built
-every stage in a fresh clone of commit 884a3dc with an empty build folder
-(`make final THREADS=8`); its sign-off failed one check, a scan-enable
-buffer at 334.7 fF against 300 fF. Run P11 is run P10's checkpoints up to
-routing with the repair and final stages rebuilt at commit dbaa940, which
-repairs electrical limits with scan_en free, then `make signoff-frozen
-THREADS=7 SIGNOFF_FLAGS=--record` (views, sign-off, own checks) and `make
-eco THREADS=8` side by side. Slack is sign-off's, on extracted parasitics
-with 5% derates and the specification's uncertainty. The ECO column is `make
-eco THREADS=8` on run P11's database at commit 1d89c93, then `make
-signoff-eco THREADS=7 SIGNOFF_FLAGS=--record` at commit 3fc7960 (the ECO's
-views, sign-off and own checks), on the updated corners and extraction
-rules.
+The table gives the targets of the specification against run P13 at
+commit 7b79ed6 (runs/release.rst). Run P13 reproduced every figure that
+run P11 recorded in runs/signoff.csv (runs/closure.rst, section 13, and
+runs/eco.rst, section 10). Slack is sign-off's, on extracted parasitics
+with 5% derates and the specification's uncertainty. The ECO column is on
+the kit update's corners and extraction rules. runs/runs.rst lists every
+run.
 
-| Target (specification) | Frozen block, run P11 | ECO, run P11 |
+| Target (specification) | Frozen block, run P13 (7b79ed6) | ECO, run P13 (7b79ed6) |
 |---|---|---|
 | Outline 1.3:1 with a 300 x 300 um keep-out NE; die at most 2,072,000 um2 | 1641.12 x 1262.52 um, 2,071,947 um2; keep-out blocked on every layer | same outline, pins and pin order (sign-off's frozen check, 4 of 4) |
 | Utilization 52% at the start (cells + macros over core less keep-out) | 52.1% at the floorplan, 57.13% routed; sign-off's figure over the whole core 54.65% | 57.59% routed; sign-off's figure 55.09% |
 | About 32,000 cells | 35,261 logic cells at synthesis (FARROW_MULTS = 1); 43,369 placed cells without fill | 43,747 placed cells without fill |
 | Setup at the slow corner, func (135.168 MHz) | +0.560 ns | +0.272 ns |
-| Setup, typical and fast corners, func | +2.692 ns, +2.868 ns | +2.554 ns, +2.865 ns |
+| Setup, typical and fast corners, func | +2.692 ns, +2.868 ns | +2.551 ns, +2.860 ns |
 | Hold at the slow, typical and fast corners, func | +0.260 ns, +0.165 ns, +0.103 ns | +0.265 ns, +0.153 ns, +0.088 ns |
 | Scan shift 20 MHz, setup, slow / typical / fast | +24.84 ns, +26.88 ns, +28.05 ns | +25.94 ns, +27.50 ns, +28.39 ns |
 | Scan shift, hold, slow / typical / fast | +0.260 ns, +0.165 ns, +0.103 ns | +0.265 ns, +0.153 ns, +0.088 ns |
@@ -62,21 +54,24 @@ rules.
 | Equivalence and RTL match | equiv and rtl pass | equiv and rtl pass |
 | Full scan, eight chains | 8 chains, 6,363 flops; flush test 8 of 8 on the final netlist | 8 chains, 6,363 flops; flush test 8 of 8 on the ECO netlist |
 | ECO: no banned instance, at most 15% changed | frozen block holds 885 sg13g2_dlygate4sd3_1, 3,713 sg13g2_buf_1, 171 sg13g2_a221oi_1; projected 5,111 changes against 6,505 | no banned instance; 549 added, 171 removed, 4,599 resized: 5,319 changes, 12.64% of 42,081 (limit 6,312) |
-| Sign-off verdict | SIGNOFF PASS, own checks 6 of 6 | SIGNOFF PASS (30 passed), own checks 6 of 6 |
+| Sign-off verdict | SIGNOFF PASS with the release bars (30 passed), own checks 6 of 6 | SIGNOFF PASS with the release bars (31 passed), own checks 6 of 6 |
 
-The stage run times at 8 threads were 47 s synthesis, 4 s floorplan, 1 s
-scan replacement, 4 s power grid, 323 s placement, 545 s clock tree,
-3,214 s routing (run P10), then 4,649 s repair (two antenna rounds) and
-164 s final stage (run P11). The frozen sign-off took 2,796 s at `-j 7`,
-most of it the DRC deck. CI (`.ci/run`, which calls `make ci`) in a fresh
-clone of commit 884a3dc with an empty HOME passed 7 of 7 steps in about
-16 minutes.
+Run P13 took 7,571 s at 8 threads. Its stage times were 25 s synthesis,
+4 s floorplan, scan replacement and power grid, 187 s placement, 261 s
+clock tree, 1,642 s routing, 1,798 s repair (two antenna rounds), 71 s
+final stage and 1,601 s ECO. Sign-off took 726 s for the frozen block and
+781 s for the ECO. A release leaves out the kit's extra DRC rules, which
+ran without a marker on the same databases in run P11's sign-offs (2,796
+s and 2,808 s at `-j 7`). CI (`.ci/run`, which calls `make ci`) in a fresh
+clone of commit 7b79ed6 with an empty HOME passed 7 of 7 steps in 8
+minutes, beside run P13.
 
 ## Open
 
-- The clock skew goal of 0.30 ns for clk_core's registers is missed:
-  0.751 ns at the slow corner on run P11's extraction (0.673 ns on run
-  P10), mostly from leaf buffers placed far from their registers across an
+- The plan's clock skew goal of 0.30 ns for clk_core's registers is
+  missed: 0.751 ns at the slow corner on run P13, as on run P11 (0.673 ns
+  on run P10), and sign-off's skew figure is 0.782 ns on the ECO. The
+  cause is mostly leaf buffers placed far from their registers across an
   SRAM bank and the repair stage's clock slew buffers
   (runs/clock_tree.rst, section 10, which also gives the proposal for the
   next full run). Sign-off's clock checks pass.
@@ -89,10 +84,28 @@ clone of commit 884a3dc with an empty HOME passed 7 of 7 steps in about
   runs lock the rail clock to the core clock; the cell count is 10% above
   the estimate of 32,000 (runs/cells.rst).
 - The ECO's worst slew is 0.5875 ns at A_DIN[23] of a dead-time table
-  SRAM, 7.7 ps inside the limit of 0.5952 ns (run P11, runs/eco.rst,
-  section 10). The south-edge SRAM inputs have little slew margin left.
-- Release 1.0 is not made: it waits for one `make signoff` from a fresh
-  clone and the release runs of both levels.
+  SRAM, 7.7 ps inside the limit of 0.5952 ns (run P13, runs/release.rst).
+  The south-edge SRAM inputs have little slew margin left.
+- Not run in the release: the kit's extra DRC rules (sign-off leaves them
+  out of a release of over 10,000 cells) and the metal density rules. The
+  block has no metal fill, which is left to the chip.
+
+## Release 1.0
+
+Release 1.0 is commit 7b79ed6, tagged v1.0. From a fresh clone of that
+commit with an empty build folder, run P13 ran
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+which rebuilt both levels and closed with these lines (runs/release.rst):
+
+    SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
+    signoff: 12 passed, 0 failed
+
+signoff/pending was empty. The hand-off views of both levels are built by
+`make views` and `make eco-views` and listed in doc/integration.rst,
+section 7. Later commits change only the records and documents.
 
 ## Building and testing
 
