@@ -330,7 +330,8 @@ script, which added repair buffers without joining them to VDD and VSS.
 ``global_connect`` after legal placement fixed it. The banned-cell limit
 itself was not seen to fail: with every buffer swapped to drive 1 and
 every delay cell to sg13g2_dlygate4sd3_1 the projection reached 5,431 of
-5,729.
+5,729. It was seen to fail later on a scratch copy of run P13's
+final database (runs/own_checks.rst, section 3).
 
 7. Open items
 =============

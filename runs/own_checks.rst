@@ -227,3 +227,34 @@ FS).
 In the ``gcd`` files no segment fell back to the minimum width. Two vias of
 VDD and six of VSS were judged as one cut, each with a current below
 0.012 mA. Those solver resistors join mesh nodes a few um from the via.
+
+3. Banned-cell projection and case check on bad inputs
+======================================================
+
+Two own checks had not been seen to fail on a bad input until now. Both
+runs below used the repository at commit 0473606 and the build folder of
+run P13, with scratch inputs outside the repository.
+
+``scripts/banned_cells.tcl`` projects the ECO's change count from the
+banned cells of a database and exits with 1 above 15% of its cells. Run
+P13's final database projects 5,111 changes against a limit of 6,505 and
+passes. A scratch copy had 736 buffers of drive 2 to 16 off the clock nets
+swapped to sg13g2_buf_1 (odb ``swapMaster``) and 1,000 unconnected
+sg13g2_buf_1 instances added. The check then failed with exit 1:
+
+.. code-block:: text
+
+   sg13g2_buf_1                     5449     5449
+   cells (no fill, no macros)      44369
+   projected ECO changes            6847
+   ECO change limit (15%)           6655
+   banned_cells: projected ECO changes exceed the limit
+
+``python3 model/gen_cases.py --check DIR`` writes the bench's cases from
+the model into a scratch folder and compares them with the files in DIR. A
+copy of ``tests/cases`` with one value of ``workload_edges.hex`` changed
+(line 2, ``113`` to ``110``) failed with exit 1:
+
+.. code-block:: text
+
+   gen_cases: /tmp/badcases/workload_edges.hex differs from the model
