@@ -231,9 +231,10 @@ VDD and six of VSS were judged as one cut, each with a current below
 3. Banned-cell projection and case check on bad inputs
 ======================================================
 
-Two own checks had not been seen to fail on a bad input until now. Both
-runs below used the repository at commit 0473606 and the build folder of
-run P13, with scratch inputs outside the repository.
+Two own checks had not been seen to fail on a bad input until now. The
+runs below used the scripts of commit 7b79ed6 (the banned-cell check in run
+P13's clone, the case check at commit 0473606, which changes no script),
+with scratch inputs outside the repository.
 
 ``scripts/banned_cells.tcl`` projects the ECO's change count from the
 banned cells of a database and exits with 1 above 15% of its cells. Run
