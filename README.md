@@ -86,6 +86,13 @@ minutes, beside run P13.
 - The ECO's worst slew is 0.5875 ns at A_DIN[23] of a dead-time table
   SRAM, 7.7 ps inside the limit of 0.5952 ns (run P13, runs/release.rst).
   The south-edge SRAM inputs have little slew margin left.
+- The loop that reads the electrical violators of `report_check_types`
+  is written twice, in flow/8_repair.tcl and eco/10_eco.tcl, and the
+  repair stage reads the flow mode's constraints again at its port
+  buffers and after its second repair_design, where that mode is already
+  loaded. Both stay as they are, since the frozen block's flow is not
+  edited after the freeze. A later full rebuild should move the loop
+  into one proc of a file that both stages source.
 - Not run in the release: the kit's extra DRC rules (sign-off leaves them
   out of a release of over 10,000 cells) and the metal density rules. The
   block has no metal fill, which is left to the chip.
