@@ -66,9 +66,9 @@ Routing took 1,642 s against 3,214 s on run P10, and repair 1,798 s
 against 4,649 s on run P11, with the same results. The machine's load
 during those runs was not recorded. Run P13 had the machine to itself
 after CI ended. The Liberty views take three OpenROAD sessions per level,
-one per corner. The DRC deck took 726 s and 609 s here, against 2,808 s on run P11's
-ECO sign-off, because a release leaves out the kit's extra rules
-(section 5).
+one per corner. The DRC check ended 726 s and 609 s into the two
+sign-offs, against 2,808 s on run P11's ECO sign-off, because a release
+leaves out the kit's extra rules (section 6).
 
 3. Sign-off
 ===========
@@ -121,7 +121,9 @@ The own checks of both levels passed, and make closed with
    em VSS: 617118 segments, worst 0.141 of the limit ... : pass
    xprop: 40 passed, 0 failed
    check_floorplan: every check passed
-   changes  5319  (12.64% of base)   limit: 15% of base  6312   result  within the limit
+     changes                                                       5319  (12.64% of base)
+     limit: 15% of base                                            6312
+     result                                                     within the limit
    check_banned: PASS, no instance of a banned cell
    flush: 8 passed, 0 failed                              (ECO netlist)
    em VDD: 538237 segments, worst 0.243 of the limit ... : pass
