@@ -85,8 +85,8 @@ x = 1325.76 um (run P11 abstract, checked as in section 2).
 
 The rows hold filler and decap cells, and the block holds no metal fill.
 Metal fill and the kit's density rules are the chip's. Sign-off ran the
-kit's main DRC rules on run P13's GDS, and the main and extra rules on run
-P11's, each without the density rules, and found no marker.
+kit's main and extra DRC rules on run P13's GDS, without the density
+rules, and found no marker.
 
 2. Pins
 =======

@@ -163,8 +163,13 @@ against 1.8246e6 um) and the rest the rules' 1.10 and 1.05 factors.
 ======================
 
 - The DRC of a release of over 10,000 cells leaves out the kit's extra
-  rules. They ran on the same two databases in run P11's sign-offs,
-  which were not release runs, and found no marker.
+  rules: it ran 590 rules. After the release run, ``signoff run CONF
+  --only drc --out build/signoff/drc_LEVEL -j 7`` ran on run P13's two
+  GDS files, one level beside the other, with the main and the extra
+  rules. Each ran 862 rules and found no marker (``PASS drc 3 of 3 items
+  passed``, 1,052 s for the frozen block and 1,082 s for the ECO). Those
+  runs are partial by their option, and the verdict of the release rests
+  on the release run alone.
 - The kit's metal density rules were not run (``density was not
   checked``). The block holds filler and decap cells in its rows and no
   metal fill, which is left to the chip.

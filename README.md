@@ -61,8 +61,8 @@ Run P13 took 7,571 s at 8 threads. Its stage times were 25 s synthesis,
 clock tree, 1,642 s routing, 1,798 s repair (two antenna rounds), 71 s
 final stage and 1,601 s ECO. Sign-off took 726 s for the frozen block and
 781 s for the ECO. A release leaves out the kit's extra DRC rules, which
-ran without a marker on the same databases in run P11's sign-offs (2,796
-s and 2,808 s at `-j 7`). CI (`.ci/run`, which calls `make ci`) in a fresh
+ran without a marker on run P13's GDS files in a separate `--only drc`
+run. CI (`.ci/run`, which calls `make ci`) in a fresh
 clone of commit 7b79ed6 with an empty HOME passed 7 of 7 steps in 8
 minutes, beside run P13.
 
@@ -93,9 +93,11 @@ minutes, beside run P13.
   loaded. Both stay as they are, since the frozen block's flow is not
   edited after the freeze. A later full rebuild should move the loop
   into one proc of a file that both stages source.
-- Not run in the release: the kit's extra DRC rules (sign-off leaves them
-  out of a release of over 10,000 cells) and the metal density rules. The
-  block has no metal fill, which is left to the chip.
+- The release run left out the kit's extra DRC rules, which sign-off
+  leaves out of a release of over 10,000 cells. A separate `--only drc`
+  run on run P13's two GDS files ran the main and extra rules (862) and
+  found no marker (runs/release.rst, section 6). The metal density rules
+  were not run. The block has no metal fill, which is left to the chip.
 
 ## Release 1.0
 
