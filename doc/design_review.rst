@@ -10,9 +10,10 @@ The plan was reviewed before design work by reviewers with no part in it,
 who had only the requirements and the plan. They worked cases by reading and
 arithmetic. A second review added cases S1 to S5. Each finding below has its
 fix in the specification (doc/plan.rst) and names the test or run that
-covers it. Bench runs are named as in design.json (``test=NAME``). The
-status column says whether that test or run exists and passes at the commit
-given in the README.
+covers it. Bench runs are named as in design.json (``test=NAME``). Every
+test, script and run named below exists. Each named bench test passed in
+run P13's sign-off at commit 7b79ed6 (bench check, 13 of 13 items). The
+model scripts and the other runs named were not rerun for run P13.
 
 1. Findings
 ===========
