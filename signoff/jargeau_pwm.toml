@@ -19,6 +19,23 @@ synth = "build/jargeau_pwm/1_synth.v"
 odb   = "build/jargeau_pwm/$stage.odb"
 gds   = "build/jargeau_pwm/$stage.gds"
 
+# Corners
+# The kit's cell Liberty (revision 0.1.4), which every flow stage reads
+# (flow/settings.tcl), in place of the flow platform's copy (revision
+# 0.1.3), which is 0.276 ns faster at the slow corner. The SRAM Liberty is
+# the kit's, which the flow reads too. The extraction rules are the kit's.
+[[corner]]
+name = "slow_1p08V_125C"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # Modes
 [[mode]]
 name = "func"
