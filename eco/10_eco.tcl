@@ -74,6 +74,7 @@ foreach master $banned {
 
 read_db $::env(IN)
 source flow/corners.tcl
+source flow/electrical.tcl
 source scripts/utilization.tcl
 
 # The update's layer values stand for the typical corner, as the
@@ -397,20 +398,14 @@ repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct
 # the far pin read 0.599 ns against 0.595 ns after repair_design. A buffer
 # that drives such a net is resized to the strongest buffer; the count of
 # changes stays one for each.
+# The nets are those with a pin within the repair margins of its limit
+# (flow/electrical.tcl), not only those over it: release 1.0's ECO (run
+# P13) left A_DIN[23] of a dead-time table 7.7 ps inside its 0.5952 ns
+# slew limit, 1.3% of it, where the flow's own margin is 10%.
 set electrical_driver sg13g2_buf_8
-with_output_to_variable electrical_report {
-    report_check_types -max_slew -max_capacitance -violators -digits 3
-}
 set electrical_resized 0
-foreach line [split $electrical_report \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-        continue
-    }
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-        continue
-    }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+dict for {net_name net} [electrical_nets $slew_margin_pct $capacitance_margin_pct] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
         continue
     }

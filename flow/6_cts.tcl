@@ -36,11 +36,24 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_la
 # 8 register clock pins within 60 um, about 40 fF, which sg13g2_buf_4
 # drives with a 60 ps edge at the typical corner (the specification's clock
 # slew limit is 150 ps). Trunk segments carry up to 200 um of wire and two
-# branches, about 60 fF, for sg13g2_buf_8. The root buffer, sg13g2_buf_16,
-# drives each port's first net, the register tree's top and each gated
-# subtree's top, and the builder also takes it for the delay buffers that
-# it puts ahead of early branches. With buf_16 everywhere (run P6) 973 of
-# its 1,444 buf_16 drove sinks.
+# branches, about 60 fF, for sg13g2_buf_8.
+# The builder takes its root buffer for each subtree's top, for the delay
+# buffers that it puts ahead of early branches and for the last level
+# above the leaves. As sg13g2_buf_16 (release 1.0, run P13) these were 435
+# of clk_core's 1,228 tree buffers, 205 of them driving registers, and the
+# clock took 15.1 mW of 44.9 mW on the workload. The root buffer is
+# therefore the leaf buffer: delay buffers stay small, and the steps below
+# size each other buffer to its load (trials A to F of runs/clock_tree.rst,
+# section 11).
+# Sinks per leaf and cluster diameter, from the leaf's drive: sg13g2_buf_4
+# at the slow corner gives 0.03 ns plus 1.45 ps a fF of slew (its Liberty
+# table at 0.1 ns of input slew). Eight register clock pins take 22 fF.
+# Within a 60 um cluster the leaf net routes to at most about 3 times its
+# 120 um span (runs/clock_tree.rst, section 10.3), about 50 fF of wire, so
+# the leaf's slew stays near 0.14 ns, inside the repair stage's 0.17 ns. A
+# wider cluster would not save leaves: Liberty's fanout limit of 8 binds
+# first, and the 6,363 registers behind the three clock ports and the 35
+# gates need at least 819 leaves at 8 each (run P13's clock report).
 # The kit's Liberty limits every pin to a fanout of 8, clock nets too, so
 # leaf clusters hold at most 8 sinks. The root needs a buffer distance, or
 # the trunk from the port to the first branch stays one long net; 200 um in
@@ -49,10 +62,15 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_la
 # no layout for them here (CTS-0118).
 set trunk_buffers      {sg13g2_buf_4 sg13g2_buf_8}
 set leaf_buffer        sg13g2_buf_4
-set root_buffer        sg13g2_buf_16
+set root_buffer        sg13g2_buf_4
 set cluster_size       8
 set cluster_diameter   60
 set buffer_distance_um 200
+# SRAM and clock gate clusters: the builder's default of 833 um put three
+# SRAM pins 619 um apart under one sg13g2_buf_4 leaf on run P8, which the
+# repair stage then had to buffer (runs/clock_tree.rst, section 10.4). The
+# register clusters' diameter serves them too.
+set macro_cluster_diameter 60
 
 # Goals of the tree, checked at the slow corner on placement estimates
 # Skew goal: the spread of clk_core's register latencies, 4% of the period
@@ -156,6 +174,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter \
+    -macro_clustering_max_diameter $macro_cluster_diameter \
     -distance_between_buffers $buffer_distance_um \
     -dont_use_dummy_load \
     -repair_clock_nets
@@ -166,6 +185,190 @@ clock_tree_synthesis \
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+detailed_placement
+estimate_parasitics -placement
+
+# =============================================================================
+# Leaf buffers at their sinks
+# =============================================================================
+
+# The builder legalizes its leaf buffers where the rows allow, and on run
+# P8 it left three of them 188 um to 195 um from their registers, across a
+# history SRAM row. Routed round the SRAM, each leaf net was 2.6 to 3.1
+# times its span, and the repair stage buffered its pins, a level that
+# nothing balanced (runs/clock_tree.rst, section 10.3). Each buffer that
+# drives only sinks and lies more than leaf_move_um from their centroid
+# moves to it. A net that drives both buffers and registers gives its
+# registers a leaf buffer of their own at their centroid, so that every
+# register hangs on a leaf of the same kind. Both come before the trim,
+# which balances the result.
+set leaf_move_um 60
+set split_buffer sg13g2_buf_4
+
+# Loads of a buffer's output net: {sinks buffers registers}, each a list of
+# iterms; a sink is any clock pin that is not a tree buffer's input, a
+# register is a sink that is neither an SRAM nor a clock gate.
+proc clock_net_loads {net} {
+    global clock_gate_cell
+    set sinks     {}
+    set buffers   {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        set cell   [sta::find_liberty_cell [$master getName]]
+        if {![$master isBlock] && $cell ne "" && [$cell is_buffer]} {
+            lappend buffers $iterm
+            continue
+        }
+        lappend sinks $iterm
+        if {![$master isBlock] && [$master getName] ne $clock_gate_cell} {
+            lappend registers $iterm
+        }
+    }
+    return [list $sinks $buffers $registers]
+}
+
+# Centroid of iterms in database units
+proc iterm_centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+
+set leaf_log [open $report_dir/6_cts_leaf_move.rpt w]
+puts $leaf_log [format "%-56s %6s %9s %9s" buffer sinks "before um" "after um"]
+set leaf_moves {}
+dict for {name info} [dict get [clock_tree_cells] buffers] {
+    set inst [$block findInst $name]
+    set net  [[$inst getFirstOutput] getNet]
+    lassign [clock_net_loads $net] sinks buffers registers
+    if {[llength $buffers] || ![llength $sinks]} {
+        continue
+    }
+    lassign [iterm_centroid $sinks] centre_x centre_y
+    set before [gate_distance $inst $centre_x $centre_y]
+    if {$before <= $leaf_move_um} {
+        continue
+    }
+    set box [$inst getBBox]
+    $inst setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
+    lappend leaf_moves [list $inst [llength $sinks] $before $centre_x $centre_y]
+}
+
+# Nets that drive both buffers and registers
+set split_count 0
+dict for {name info} [dict get [clock_tree_cells] buffers] {
+    set inst [$block findInst $name]
+    set net  [[$inst getFirstOutput] getNet]
+    lassign [clock_net_loads $net] sinks buffers registers
+    if {![llength $buffers] || ![llength $registers]} {
+        continue
+    }
+    lassign [iterm_centroid $registers] centre_x centre_y
+    set split_name leafsplit_[incr split_count]
+    set split_inst [odb::dbInst_create $block [[ord::get_db] findMaster $split_buffer] $split_name]
+    set split_net  [odb::dbNet_create $block ${split_name}_net]
+    $split_net setSigType CLOCK
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    [$split_inst findITerm A] connect $net
+    [$split_inst findITerm X] connect $split_net
+    set box [$split_inst getBBox]
+    $split_inst setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
+    $split_inst setPlacementStatus PLACED
+    puts $leaf_log [format "%-56s %6d registers split from %s" $split_name [llength $registers] $name]
+}
+detailed_placement
+foreach entry $leaf_moves {
+    lassign $entry inst sinks before centre_x centre_y
+    set after [gate_distance $inst $centre_x $centre_y]
+    puts $leaf_log [format "%-56s %6d %9.1f %9.1f" [$inst getName] $sinks $before $after]
+}
+puts $leaf_log "leaf buffers moved: [llength $leaf_moves], leaf buffers added: $split_count"
+
+# Leaf drivers sized to their load
+# The builder drives some register groups straight from its root-size
+# buffers, which it puts at the last level of its tree: on run P13 205
+# sg13g2_buf_16 drove registers, each with 17 fF of input and about 17 uW
+# of internal power at the typical corner on the workload, against 3.7 fF
+# and 4.4 uW for a sg13g2_buf_4. A leaf driver that drives registers only,
+# at most cluster_size of them within leaf_span_um, is sized down to the
+# leaf buffer, which the tree plan above gives that load. The trim below
+# balances the result.
+set leaf_span_um 120
+set leaf_resized 0
+dict for {name info} [dict get [clock_tree_cells] buffers] {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] eq $leaf_buffer} {
+        continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    lassign [clock_net_loads $net] sinks buffers registers
+    if {[llength $buffers] || ![llength $registers] || [llength $registers] != [llength $sinks]
+        || [llength $registers] > $cluster_size} {
+        continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    if {$span > $leaf_span_um} {
+        continue
+    }
+    set before [[$inst getMaster] getName]
+    if {![$inst swapMaster [[ord::get_db] findMaster $leaf_buffer]]} {
+        error "leaf driver $name not resized to $leaf_buffer"
+    }
+    incr leaf_resized
+    puts $leaf_log [format "%-56s %6d registers, %6.1f um: %s to %s" $name [llength $registers] \
+        $span $before $leaf_buffer]
+}
+puts $leaf_log "leaf drivers sized down: $leaf_resized"
+
+# Trunk drivers sized to their load
+# With the leaf buffer as the builder's root buffer, its delay and last-level
+# buffers are sg13g2_buf_4 too. A delay buffer drives one buffer input and
+# keeps it. A buffer that drives trunk_fanout buffers or more, or a net
+# longer than trunk_span_um, is sized up to sg13g2_buf_8, the trunk buffer
+# of the tree plan: on trial D of runs/clock_tree.rst (section 11) such a
+# sg13g2_buf_4 at the last level took 0.296 ns against 0.13 ns for the
+# sg13g2_buf_8 above it, and its registers were the latest of the tree.
+set trunk_fanout  3
+set trunk_span_um 100
+set trunk_buffer  sg13g2_buf_8
+set trunk_resized 0
+dict for {name info} [dict get [clock_tree_cells] buffers] {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $leaf_buffer} {
+        continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    lassign [clock_net_loads $net] sinks buffers registers
+    if {[llength $sinks] || ![llength $buffers]} {
+        continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    if {[llength $buffers] < $trunk_fanout && $span <= $trunk_span_um} {
+        continue
+    }
+    if {![$inst swapMaster [[ord::get_db] findMaster $trunk_buffer]]} {
+        error "trunk driver $name not resized to $trunk_buffer"
+    }
+    incr trunk_resized
+    puts $leaf_log [format "%-56s %6d buffers, %6.1f um: %s to %s" $name [llength $buffers] \
+        $span $leaf_buffer $trunk_buffer]
+}
+puts $leaf_log "trunk drivers sized up: $trunk_resized"
+close $leaf_log
 detailed_placement
 estimate_parasitics -placement
 
@@ -281,12 +484,59 @@ proc remove_chain_buffer {group} {
     return 1
 }
 
+# A pin that shares its net moves up one level instead: it leaves its
+# driver's net for the driver's input net, if that net drives fewer than
+# cluster_size pins and comes from a buffer. On the tree built with
+# sg13g2_buf_8 at the root, the two copy-b history banks shared one leaf
+# and arrived 0.283 ns after the register mean, where the SRAM bound is
+# 0.20 ns (trial B of runs/clock_tree.rst, section 11).
+proc hoist_clock_pin {group} {
+    global cluster_size
+    set iterm  [group_clock_pin $group]
+    set net    [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set inst [$driver getInst]
+    set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+    if {$cell eq "" || ![$cell is_buffer]} {
+        return 0
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set upper_driver [$input_net getFirstOutput]
+    if {$upper_driver eq "NULL"} {
+        return 0
+    }
+    set upper_cell [sta::find_liberty_cell [[[$upper_driver getInst] getMaster] getName]]
+    if {$upper_cell eq "" || ![$upper_cell is_buffer]} {
+        return 0
+    }
+    set loads 0
+    foreach load [$input_net getITerms] {
+        if {[$load isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads >= $cluster_size} {
+        return 0
+    }
+    $iterm disconnect
+    $iterm connect $input_net
+    incr ::trim_hoisted
+    dict set ::hoisted_groups $group 1
+    return 1
+}
+
 # Move a group by one step: +1 later, -1 earlier
 proc move_group {group direction} {
     if {$direction > 0} {
         return [add_trim_buffer $group]
     }
-    return [remove_chain_buffer $group]
+    if {[remove_chain_buffer $group]} {
+        return 1
+    }
+    return [hoist_clock_pin $group]
 }
 
 proc write_groups {means title} {
@@ -302,6 +552,8 @@ proc write_groups {means title} {
 
 set trim_count   0
 set trim_removed 0
+set trim_hoisted 0
+set hoisted_groups [dict create]
 set means  [group_latencies]
 write_groups $means "as built"
 # First move of each group away from the target, for the step
@@ -315,7 +567,7 @@ dict for {group mean} $means {
     if {[move_group $group $direction]} {
         dict set moved $group $direction
     } else {
-        puts $trim_log [format "%s: %.3f ns late, no buffer serves its pin alone; left as built" \
+        puts $trim_log [format "%s: %.3f ns late, no buffer serves its pin alone and no level above takes it; left as built" \
             $group $offset]
     }
 }
@@ -336,6 +588,28 @@ if {[dict size $moved]} {
             move_group $group [expr {-$direction}]
             continue
         }
+        if {[dict exists $::hoisted_groups $group]} {
+            # A level higher up is not one step: each is measured again,
+            # and the pin stops within the threshold or before it overshoots
+            for {set index 0} {$index < $count} {incr index} {
+                if {![move_group $group $direction]} {
+                    puts $trim_log "  $group: no further level takes its pin"
+                    break
+                }
+                estimate_parasitics -placement
+                set now [group_latencies]
+                set offset [expr {[dict get $now $group] - [dict get $now clk_core]}]
+                puts $trim_log [format "  %s: moved up, %.3f ns from the target" $group $offset]
+                if {abs($offset) <= $trim_threshold} {
+                    break
+                }
+                if {-$direction * $offset < 0} {
+                    puts $trim_log "  $group: past the target; the last move is kept"
+                    break
+                }
+            }
+            continue
+        }
         for {set index 0} {$index < $count} {incr index} {
             if {![move_group $group $direction]} {
                 puts $trim_log "  $group: no further buffer serves its pin alone"
@@ -350,7 +624,7 @@ if {[dict size $moved]} {
     estimate_parasitics -placement
     write_groups [group_latencies] "trimmed"
 }
-puts $trim_log "trim buffers added: $trim_count, chain buffers removed: $trim_removed"
+puts $trim_log "trim buffers added: $trim_count, chain buffers removed: $trim_removed, pins moved up a level: $trim_hoisted"
 close $trim_log
 
 # =============================================================================

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 read_db $::env(IN)
 source flow/corners.tcl
+source flow/electrical.tcl
 source scripts/utilization.tcl
 source scripts/banned_cells.tcl
 
@@ -123,9 +124,9 @@ global_route -start_incremental
 
 # Port buffers
 # Every signal port gets a buffer of its own beside its pin, which sign-off
-# asks of each digital port. The flow mode leaves scan_en and scan_mode
-# free, since a port under case analysis would be skipped.
-read_mode_constraints flow
+# asks of each digital port. The flow mode, read with the extraction above,
+# leaves scan_en and scan_mode free, since a port under case analysis would
+# be skipped.
 set buffers_before [llength [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*"]]
 buffer_ports -inputs -outputs -buffer_cell [lindex $port_buffer 0]
 
@@ -148,21 +149,69 @@ read_mode_constraints func
 # Sign-off limits a register's clock-pin slew to 150 ps at the typical
 # corner. On run P5 two registers in the half-band channel read 158 ps
 # there (198 ps at the slow corner), fed across the bottom history row by
-# one long leaf net. Each clock net with a register clock pin over
-# clock_slew_limit gets a buffer beside those pins. The pin's slew here is
-# the worst over the loaded corners, the slow one; the limit is the typical
-# limit times 1.25, that net's ratio of slow to typical slew, less 10%.
+# one long leaf net. The pin's slew here is the worst over the loaded
+# corners, the slow one; the limit is the typical limit times 1.25, that
+# net's ratio of slow to typical slew, less 10%.
+# A net with a register clock pin over clock_slew_limit first gets its
+# driver sized up in place, which keeps the tree's levels. Only where the
+# larger driver still leaves a pin over the limit does a buffer go beside
+# those pins: on run P8 such buffers added a level of 0.13 ns to 0.24 ns
+# that no step rebalances (runs/clock_tree.rst, section 10.3). Each pin's
+# slew and clock arrival, before and after, go to the clock slew report.
 set clock_slew_limit  0.17
+set clock_slew_sizes  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_slew_buffer sg13g2_buf_8
-set slow_clock_pins [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew > $clock_slew_limit} {
-        dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+
+proc clock_pin_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc slow_clock_pins {limit} {
+    set found [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[clock_pin_slew $pin] > $limit} {
+            dict lappend found [get_full_name [get_nets -of_objects $pin]] $pin
+        }
     }
+    return $found
+}
+proc clock_pin_figures {pins} {
+    set figures {}
+    foreach pin $pins {
+        lappend figures [get_full_name $pin] [clock_pin_slew $pin] [get_property $pin arrival_max_rise]
+    }
+    return $figures
+}
+
+set clock_slew_log [open $report_dir/8_repair_clock_slew.rpt w]
+puts $clock_slew_log "clock pins over $clock_slew_limit ns of slew, slow corner, extraction"
+puts $clock_slew_log [format "%-60s %8s %8s %8s %8s  %s" pin "slew" "arrival" "slew" "arrival" step]
+set slow_pins [slow_clock_pins $clock_slew_limit]
+set before [dict create]
+dict for {net_name pins} $slow_pins {
+    dict set before $net_name [clock_pin_figures $pins]
+}
+set clock_drivers_sized 0
+dict for {net_name pins} $slow_pins {
+    set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set inst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    set size   [lsearch -exact $clock_slew_sizes $master]
+    if {$size < 0 || $size == [llength $clock_slew_sizes] - 1} {
+        continue
+    }
+    set larger [lindex $clock_slew_sizes [expr {$size + 1}]]
+    if {![$inst swapMaster [[ord::get_db] findMaster $larger]]} {
+        error "clock slew: [$inst getName] not resized to $larger"
+    }
+    incr clock_drivers_sized
+    dict set before $net_name [concat [dict get $before $net_name] [list sized $master $larger]]
 }
 set clock_slew_buffers 0
-dict for {net_name pins} $slow_clock_pins {
+set still_slow [slow_clock_pins $clock_slew_limit]
+dict for {net_name pins} $still_slow {
     set x_sum 0.0
     set y_sum 0.0
     foreach pin $pins {
@@ -176,6 +225,26 @@ dict for {net_name pins} $slow_clock_pins {
         -location $location -buffer_name clock_slew_buffer_$clock_slew_buffers \
         -net_name clock_slew_net_$clock_slew_buffers
 }
+dict for {net_name pins} $slow_pins {
+    set figures [dict get $before $net_name]
+    set steps {}
+    if {[lsearch -exact $figures sized] >= 0} {
+        lappend steps "driver [lindex $figures end-1] to [lindex $figures end]"
+        set figures [lrange $figures 0 end-3]
+    }
+    if {[dict exists $still_slow $net_name]} {
+        lappend steps "a $clock_slew_buffer at the pins"
+    }
+    set step [expr {[llength $steps] ? [join $steps ", then "] : "none"}]
+    foreach {pin_name slew arrival} $figures {
+        set pin [get_pins $pin_name]
+        puts $clock_slew_log [format "%-60s %8.3f %8.3f %8.3f %8.3f  %s" $pin_name $slew $arrival \
+            [clock_pin_slew $pin] [get_property $pin arrival_max_rise] $step]
+    }
+}
+puts $clock_slew_log "clock drivers sized up: $clock_drivers_sized, clock slew buffers added: $clock_slew_buffers"
+close $clock_slew_log
+puts $timing [format "%-34s %d" "clock drivers sized up for slew" $clock_drivers_sized]
 puts $timing [format "%-34s %d" "clock slew buffers added" $clock_slew_buffers]
 
 read_mode_constraints flow
@@ -201,26 +270,14 @@ read_mode_constraints flow
 # here (EST-0027), and on run P6 it left a 197 um net around the bottom
 # history row (2.72 ns of slew, limit 2.51 ns), an SRAM mask input behind a
 # delay cell and an SRAM output at 66 fF (limit 64 fF). Each net with a pin
-# over the slew or capacitance limit on the extracted parasitics gets a
+# near or over the slew or capacitance limit on the extracted parasitics gets a
 # strong buffer beside its driver, which then drives the whole wire.
+# The nets are those with a pin within the repair margins of its limit
+# (flow/electrical.tcl), as repair_design works to.
 set electrical_buffer sg13g2_buf_8
-with_output_to_variable electrical_report {
-    report_check_types -max_slew -max_capacitance -violators -digits 3
-}
-set electrical_nets [dict create]
-foreach line [split $electrical_report \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-        continue
-    }
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-        continue
-    }
-    set net [get_nets -of_objects $pin]
-    dict set electrical_nets [get_full_name $net] $net
-}
+set near_limit_nets [electrical_nets $slew_margin_pct $capacitance_margin_pct]
 set electrical_buffers 0
-dict for {net_name net} $electrical_nets {
+dict for {net_name net} $near_limit_nets {
     set driver [get_pins -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
         continue
@@ -234,8 +291,8 @@ puts $timing [format "%-34s %d" "electrical buffers added" $electrical_buffers]
 
 # Hold in the flow mode, which leaves scan_en and scan_mode free, and in the
 # shift mode, which times the reset ports into the reset synchronizers at
-# the shift clock; then setup and hold in the functional mode.
-read_mode_constraints flow
+# the shift clock; then setup and hold in the functional mode. The flow
+# mode's constraints are those read with the extraction above.
 if {[worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
 }

@@ -30,7 +30,11 @@ set_layer_rc -via TopVia1 -resistance 0.4E-3
 set_layer_rc -via TopVia2 -resistance 0.22E-3
 
 # Wires, for estimate_parasitics -placement
-# Fitted on the estimate's Steiner lengths. Clock nets are those the
-# estimate times as clocks (562 nets of the tree).
+# Fitted on the estimate's Steiner lengths. The clock wire resistance is
+# not the fit's 1.408 ohm/um: on run P8's final database 0.8 ohm/um
+# followed extraction register by register with half the scatter (0.022 ns
+# against 0.044 ns) and read the port's long net as extraction did within
+# 0.01 ns between its two loads (runs/clock_tree.rst, section 10.5). The
+# tree builder and the trim balance on this estimate.
 set_wire_rc -signal -resistance 1.340E-03 -capacitance 1.560E-04
-set_wire_rc -clock  -resistance 1.408E-03 -capacitance 1.405E-04
+set_wire_rc -clock  -resistance 0.8E-03   -capacitance 1.405E-04
