@@ -756,3 +756,84 @@ clustering did not separate them. One sink per macro cluster
   the builder was not examined.
 - The 0.30 ns goal was met by T1, T3 and T4 on their own estimates and by
   none on extraction, which no trial has.
+
+11. Tree trials for release 1.1 (A to F)
+========================================
+
+Release 1.0's tree (run P13) had 1,375 tree buffers, 435 of them
+sg13g2_buf_16 on clk_core, and sign-off gave its clock 15.105 mW of
+44.854 mW at the typical corner on the kit's cell Liberty (run B10,
+runs/release.rst section 7). The trials below ran the tree stage on a copy
+of run P13's ``5_place.odb``, each at 4 threads, from a scratch copy of
+the working tree on the way to commit 6b2b577, with the stage script
+changed as the table says. Each kept the changes of the rows above it
+unless named.
+
+===== ======================================================================
+Trial Stage script
+===== ======================================================================
+A     section 10.7 parts 1 and 2: macro clusters of 60 um, leaf buffers moved
+      to their sinks, one sg13g2_buf_4 leaf per net that drives both
+      buffers and registers, clock wire resistance 0.8 ohm/um; root buffer
+      sg13g2_buf_16 as in release 1.0
+B     A with root buffer sg13g2_buf_8
+C     B, and leaf drivers that drive only registers sized down to
+      sg13g2_buf_4, and SRAM or gate pins that share a late net moved up a
+      level by the trim; crashed at once on a wrong method name, run again
+D     C's script with root buffer sg13g2_buf_4
+E     D, and trunk sg13g2_buf_4 that drive 3 buffers or more, or a net over
+      100 um, sized up to sg13g2_buf_8; pins moved up a level are measured
+      after each move
+F     E's script with root buffer sg13g2_buf_8
+===== ======================================================================
+
+Figures at the slow corner on the stage's placement estimates (its clock
+report, ``6_cts_clocks.rpt``). Clock power is ``scripts/clock_power.tcl``
+on the stage's database at the typical corner with run P13's workload
+activity (its sign-off run's ``activity/activity.tcl``), placement
+estimates. The same script on run P13's final database and typical SPEF
+gave 15.144 mW, and on its tree-stage database 15.077 mW, against
+sign-off's 15.105 mW on the kit's Liberty (run B10).
+
+===== ===== ====== ====== ============= ============ ======= ===== =====================
+Trial Skew  Mean   Setup  SRAM bound    Tree         Clock   Time  Bounds of the stage
+      (ns)  (ns)   (ns)   (+-0.20 ns)   buffers      (mW)    (s)
+===== ===== ====== ====== ============= ============ ======= ===== =====================
+A     0.207 2.212  +0.147 met           1,375        14.742  381   met
+B     0.270 2.211  +0.178 +0.283 missed 1,374        12.188  379   SRAM bound missed
+D     0.295 2.451  +0.139 -0.200 missed 1,373        10.861  278   SRAM bound missed
+C, F  0.270 2.212  +0.178 met           1,369        11.979  339   met
+E     0.261 2.135  +0.207 met           1,345        11.551  342   met
+===== ===== ====== ====== ============= ============ ======= ===== =====================
+
+C's second run and F gave the same figures, since F's trunk step finds no
+sg13g2_buf_4 trunk on a tree with a sg13g2_buf_8 root.
+
+What each step did:
+
+- The root buffer is the builder's buffer for subtree tops, delay buffers
+  and the last level above the leaves. sg13g2_buf_16 there (A) kept the
+  clock at 14.7 mW; sg13g2_buf_8 (B) took 2.55 mW off and sg13g2_buf_4 (D)
+  another 1.33 mW.
+- On D, the latest registers (2.660 ns) hung below a last-level
+  sg13g2_buf_4 that took 0.296 ns, against 0.13 ns for the sg13g2_buf_8
+  above it (``scripts/clock_skew_detail.tcl`` on D's database). E sized
+  206 such trunk buffers up and took the skew to 0.261 ns and the mean
+  latency to 2.135 ns.
+- In B the two copy-b history banks shared a leaf net, and the trim,
+  which could only remove a buffer that serves a pin alone, left them
+  0.283 ns late. Moving a pin up a level mended it in C (7 moves). On D
+  three blind moves overshot (table A's SRAM went from +0.342 ns to
+  -0.200 ns), so E measures after each move.
+- C sized 109 leaf drivers down to sg13g2_buf_4. E has no such driver
+  left, since its root buffer is already sg13g2_buf_4.
+
+E is committed (6b2b577). Its 1,345 tree buffers are 997 sg13g2_buf_4
+and 348 sg13g2_buf_8 on the three clocks (clk_core 913 and 293). By level and master they are
+listed by ``scripts/clock_power.tcl``; that listing was not kept for the
+trial and comes with the next full run.
+
+Not done: no trial was routed or extracted. The skew of 0.30 ns, the SRAM
+bound, the clk_cfg lead and the clock power are judged on extraction, and
+the routed run of commit 6b2b577 (``make signoff-frozen THREADS=8
+SIGNOFF_FLAGS=--record``) had not finished when this record was written.

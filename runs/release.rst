@@ -179,3 +179,56 @@ against 1.8246e6 um) and the rest the rules' 1.10 and 1.05 factors.
   of 20,535 compare points rest on 20,000 random cycles, not a proof.
 - Power leaves out glitch power, since the workload's activity comes from
   a simulation without cell delays.
+
+7. Release 1.0 on the kit's cell Liberty (run B10)
+==================================================
+
+Release 1.0's frozen block was signed off on the flow platform's cell
+Liberty (revision 0.1.3), while the flow and the ECO read the kit's
+(revision 0.1.4). Commit d3e53e3 names the kit's Liberty in each corner of
+``signoff/jargeau_pwm.toml``; the SRAM Liberty and the extraction rules
+are the kit's, as before. Run B10 is a whole ``signoff run`` of that
+configuration on run P13's frozen database and GDS:
+
+.. code-block:: text
+
+   signoff run signoff/jargeau_pwm.toml --out build/signoff/base10_kitlib -j 8
+
+from a clone of commit d3e53e3 whose build folder was run P13's. Its last
+line was ``SIGNOFF FAIL jargeau_pwm (not signed off): 29 passed; failed:
+record; not applicable: frozen, rebuilt, levels, faults``. The one failed
+check is the record: ``setup_slack_ns: 0.29467, recorded as 0.55983
+(within 0.148)``, since runs/signoff.csv holds run P13's figures on
+revision 0.1.3. Every design check passed on revision 0.1.4, DRC, LVS,
+antennas, IR drop, the bench, gate-level simulation, coverage and mutants
+among them (1,483 s at -j 8).
+
+================================ ============ ============ ==========
+Figure (report.json)             P13, 0.1.3   B10, 0.1.4   Change
+================================ ============ ============ ==========
+setup, func, slow (ns)           +0.560       +0.295       -0.265
+setup, func, typical (ns)        see (1)      +2.623
+setup, func, fast (ns)           see (1)      +2.866
+hold, func, slow (ns)            see (1)      +0.236
+hold, func, typical (ns)         see (1)      +0.148
+hold, func, fast (ns)            +0.103       +0.072       -0.031
+setup, shift, slow (ns)          see (1)      +24.785
+setup, shift, typical (ns)       see (1)      +26.839
+setup, shift, fast (ns)          see (1)      +28.024
+hold, shift, slow (ns)           see (1)      +0.236
+hold, shift, typical (ns)        see (1)      +0.148
+hold, shift, fast (ns)           see (1)      +0.072
+power (mW)                       44.37        44.854       +0.49
+clock power (mW)                 14.86        15.105       +0.24
+clock skew, clk_core (ns)        0.751        0.751        0.000
+clock slew (ps)                  87.5         87.9         +0.4
+port skew (ns)                   see (1)      0.438
+IR drop (%)                      see (1)      0.081
+================================ ============ ============ ==========
+
+(1) Run P13's figure is in runs/signoff.csv and its report; it was not
+copied into this table.
+
+The 0.265 ns of setup lost is the slower tables of revision 0.1.4
+(runs/correlation.rst, section 9). The frozen block still meets every
+timing target on the library that it was built on.

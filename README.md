@@ -12,13 +12,18 @@ is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
 
 ![Routed frozen block, run P13](runs/routed.png)
 
-Release 1.0 is commit 7b79ed6 (tag v1.0). Both levels are **signed off**
+Release 1.0 is commit 7b79ed6. Both levels are **signed off**
 on run P13, one `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh
 clone of that commit with an empty build folder. The frozen block gave
 `SIGNOFF PASS jargeau_pwm` (30 checks passed) and the late kit update's
 ECO gave `SIGNOFF PASS jargeau_pwm_eco` (31 checks passed), both with the
 release bars, and every own check of both levels passed (`signoff: 12
 passed, 0 failed`). The RTL is frozen from commit 77e5e56.
+
+Release 1.1 (a leaner clock tree, and the frozen block signed off on the
+kit's cell Liberty) is **not made**. Its flow is commit 6b2b577; its first
+routed run, P14, had not finished its sign-off when this status was written
+(section Release 1.1).
 
 ## Status
 
@@ -34,7 +39,7 @@ run.
 |---|---|---|
 | Outline 1.3:1 with a 300 x 300 um keep-out NE; die at most 2,072,000 um2 | 1641.12 x 1262.52 um, 2,071,947 um2; keep-out blocked on every layer | same outline, pins and pin order (sign-off's frozen check, 4 of 4) |
 | Utilization 52% at the start (cells + macros over core less keep-out) | 52.1% at the floorplan, 57.13% routed; sign-off's figure over the whole core 54.65% | 57.59% routed; sign-off's figure 55.09% |
-| About 32,000 cells | 35,261 logic cells at synthesis (FARROW_MULTS = 1); 43,369 placed cells without fill | 43,747 placed cells without fill |
+| About 32,000 cells | 40,203 cells at synthesis by sign-off's count (synth_cells, FARROW_MULTS = 1); the project's count of 35,263 leaves out ABC's 4,940 buffers (build/jargeau_pwm/1_synth.cells); 43,369 placed cells without fill | 43,747 placed cells without fill |
 | Setup at the slow corner, func (135.168 MHz) | +0.560 ns | +0.272 ns |
 | Setup, typical and fast corners, func | +2.692 ns, +2.868 ns | +2.551 ns, +2.860 ns |
 | Hold at the slow, typical and fast corners, func | +0.260 ns, +0.165 ns, +0.103 ns | +0.265 ns, +0.153 ns, +0.088 ns |
@@ -75,9 +80,11 @@ minutes, beside run P13.
   SRAM bank and the repair stage's clock slew buffers
   (runs/clock_tree.rst, section 10, which also gives the proposal for the
   next full run). Sign-off's clock checks pass.
-- The flow reads the kit's cell Liberty 0.1.4 and sign-off its platform
-  copy 0.1.3; the 0.27 ns between the final stage's setup and sign-off's
-  is that difference (runs/correlation.rst, section 9).
+- Release 1.0's frozen block was signed off on the platform copy of the
+  cell Liberty (0.1.3). Commit d3e53e3 moved its sign-off to the kit's
+  0.1.4, where release 1.0 reads +0.295 ns of setup (run B10); the
+  record in runs/signoff.csv still holds the 0.1.3 figures until the next
+  recorded run.
 - Two mutants survive (numbers 25 and 92, runs/bench.rst), within the
   specification's bar.
 - Still listed from earlier runs: the rail filter delays 176 us; two bench
@@ -86,13 +93,8 @@ minutes, beside run P13.
 - The ECO's worst slew is 0.5875 ns at A_DIN[23] of a dead-time table
   SRAM, 7.7 ps inside the limit of 0.5952 ns (run P13, runs/release.rst).
   The south-edge SRAM inputs have little slew margin left.
-- The loop that reads the electrical violators of `report_check_types`
-  is written twice, in flow/8_repair.tcl and eco/10_eco.tcl, and the
-  repair stage reads the flow mode's constraints again at its port
-  buffers and after its second repair_design, where that mode is already
-  loaded. Both stay as they are, since the frozen block's flow is not
-  edited after the freeze. A later full rebuild should move the loop
-  into one proc of a file that both stages source.
+- The violator-reading loop and the repeated constraint reads are mended
+  at commit 6b2b577 for release 1.1; release 1.0 (7b79ed6) keeps them.
 - The release run left out the kit's extra DRC rules, which sign-off
   leaves out of a release of over 10,000 cells. A separate `--only drc`
   run on run P13's two GDS files ran the main and extra rules (862) and
@@ -101,8 +103,8 @@ minutes, beside run P13.
 
 ## Release 1.0
 
-Release 1.0 is commit 7b79ed6, tagged v1.0. From a fresh clone of that
-commit with an empty build folder, run P13 ran
+Release 1.0 is commit 7b79ed6. No tag names it in the repository. From a
+fresh clone of that commit with an empty build folder, run P13 ran
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--release
 
@@ -114,7 +116,62 @@ which rebuilt both levels and closed with these lines (runs/release.rst):
 
 signoff/pending was empty. The hand-off views of both levels are built by
 `make views` and `make eco-views` and listed in doc/integration.rst,
-section 7. Later commits change only the records and documents.
+section 7. The commits after it up to 08c4bc0 change only the records
+and documents.
+
+Release 1.0 on the kit's cell Liberty. The frozen block was signed off on
+the flow platform's copy of the cell Liberty (revision 0.1.3), while the
+flow and the ECO read the kit's (revision 0.1.4). Run B10 signed off run
+P13's frozen database with `signoff/jargeau_pwm.toml` naming the kit's
+Liberty (commit d3e53e3; runs/release.rst, section 7). Every design check
+passed. The verdict was `SIGNOFF FAIL jargeau_pwm: 29 passed; failed:
+record`, since the record holds run P13's setup of +0.560 ns on revision
+0.1.3 and run B10 read +0.295 ns. On revision 0.1.4 release 1.0's frozen
+block has setup +0.295 ns and hold +0.072 ns (slow and fast corner,
+functional mode), 44.854 mW of which 15.105 mW clock, clk_core skew
+0.751 ns and clock slew 87.9 ps (run B10).
+
+## Release 1.1
+
+Release 1.1 is not made. What has landed (commit 6b2b577):
+
+- The clock tree stage builds with sg13g2_buf_4 as the builder's root
+  buffer, macro clusters of 60 um, leaf buffers moved to their sinks, one
+  leaf per net that drives both buffers and registers, leaf and trunk
+  drivers sized to their load, SRAM and gate pins moved up a level where
+  late, and a clock wire resistance of 0.8 ohm/um in the estimate. Six
+  tree-stage trials chose it (runs/clock_tree.rst, section 11): 1,345 tree
+  buffers (997 sg13g2_buf_4, 348 sg13g2_buf_8) against release 1.0's
+  1,375, skew 0.261 ns and clock 11.55 mW on the tree stage's estimates.
+- The repair stage sizes a slow clock pin's driver up in place before it
+  adds a buffer, and reports each pin's slew and arrival before and after.
+- The loop that reads slew and capacitance violators is one proc,
+  `electrical_nets` in flow/electrical.tcl, which the repair stage and the
+  ECO source. It lists every net with a pin within the repair margins
+  (10%) of its limit, so the ECO's resizing works to the flow's margin.
+  It was seen to list 4 nets on run P13's frozen database and 9 on its
+  ECO at 10%, and none at 0%, which is what the old loop found. The repair
+  stage's two repeated reads of the flow mode's constraints are gone.
+- scripts/clock_power.tcl estimates the clock group's power on a workload
+  activity file; on run P13's final database it gave 15.144 mW against
+  sign-off's 15.105 mW.
+
+Run P14 is `make signoff-frozen THREADS=8 SIGNOFF_FLAGS=--record` at
+commit 6b2b577 in a build folder that started empty. Its final stage's
+clock report on extraction, at the slow corner: clk_core skew 0.409 ns
+(release 1.0: 0.751 ns), goal 0.30 ns **still missed**; every SRAM clock
+pin within 0.140 ns of the register mean (bound 0.20 ns); clk_cfg 0.028 ns
+after clk_core at the crossing registers. The repair stage sized 3 clock
+drivers up and added no clock slew buffer. scripts/clock_power.tcl on its
+typical SPEF, with run P13's workload activity, gave 11.58 mW of clock
+(goal at most 11.9 mW) and 41.18 mW in all. The final stage read setup
++0.289 ns and hold +0.091 ns. Its sign-off had not finished when this was
+written, so none of these figures is sign-off's.
+
+Open for release 1.1: sign-off of run P14, the ECO on the new frozen
+database, the skew goal of 0.30 ns (0.409 ns on P14's extraction), the
+fresh-clone release run, the records of both levels in runs/signoff.csv,
+and the integration notes' move to release 1.1.
 
 ## Building and testing
 
