@@ -1,19 +1,19 @@
 name,figure,value
 jargeau_pwm,bench_cycles_per_update,4
 jargeau_pwm,bench_rail_to_edge_cycles,14
-jargeau_pwm,cell_area_um2,757802
+jargeau_pwm,cell_area_um2,742142
 jargeau_pwm,core_area_um2,2.07195e+06
 jargeau_pwm,die_area_um2,2.07195e+06
 jargeau_pwm,excepted_endpoints,304
 jargeau_pwm,exceptions,8
-jargeau_pwm,hold_slack_ns,0.102904
+jargeau_pwm,hold_slack_ns,0.090802
 jargeau_pwm,max_delays_ns,7.3982
 jargeau_pwm,period_ns,7.3982
-jargeau_pwm,power_mw,44.3662
-jargeau_pwm,setup_slack_ns,0.559828
+jargeau_pwm,power_mw,41.2538
+jargeau_pwm,setup_slack_ns,0.288618
 jargeau_pwm,synth_cells,40203
 jargeau_pwm,timed_endpoints,33097
-jargeau_pwm,wire_length_um,1.82461e+06
+jargeau_pwm,wire_length_um,1.81646e+06
 jargeau_pwm_eco,bench_cycles_per_update,4
 jargeau_pwm_eco,bench_rail_to_edge_cycles,14
 jargeau_pwm_eco,cell_area_um2,766856

@@ -21,9 +21,10 @@ release bars, and every own check of both levels passed (`signoff: 12
 passed, 0 failed`). The RTL is frozen from commit 77e5e56.
 
 Release 1.1 (a leaner clock tree, and the frozen block signed off on the
-kit's cell Liberty) is **not made**. Its flow is commit 6b2b577; its first
-routed run, P14, had not finished its sign-off when this status was written
-(section Release 1.1).
+kit's cell Liberty) is **not made**. Its flow is commit 6b2b577. Its first
+routed run, P14, signed off the frozen block (SIGNOFF PASS, clock power
+11.54 mW) but misses the skew goal (0.409 ns); the ECO and the release run
+are still to come (section Release 1.1).
 
 ## Status
 
@@ -165,11 +166,22 @@ after clk_core at the crossing registers. The repair stage sized 3 clock
 drivers up and added no clock slew buffer. scripts/clock_power.tcl on its
 typical SPEF, with run P13's workload activity, gave 11.58 mW of clock
 (goal at most 11.9 mW) and 41.18 mW in all. The final stage read setup
-+0.289 ns and hold +0.091 ns. Its sign-off had not finished when this was
-written, so none of these figures is sign-off's.
++0.289 ns and hold +0.091 ns.
 
-Open for release 1.1: sign-off of run P14, the ECO on the new frozen
-database, the skew goal of 0.30 ns (0.409 ns on P14's extraction), the
+Run P14's sign-off of the frozen block on the kit's Liberty closed with
+`SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record` (record is not judged in a run that records), and
+its own checks with `signoff-frozen: 6 passed, 0 failed`. Sign-off's
+figures, against release 1.0 on the same Liberty (run B10): clock power
+11.543 mW against 15.105 mW (-23.6%; 22.3% below release 1.0's 14.86 mW
+on 0.1.3), power 41.254 mW against 44.854 mW, clk_core skew 0.409 ns
+against 0.751 ns, clock slew 98.3 ps against 87.9 ps (limit 150 ps), setup
++0.289 ns against +0.295 ns (6 ps worse, not yet examined), hold
++0.091 ns against +0.072 ns, port skew 0.269 ns against 0.438 ns, IR drop
+0.069% against 0.081%. runs/signoff.csv holds run P14's frozen figures;
+the ECO's rows are still run P13's.
+
+Open for release 1.1: the ECO on the new frozen database, the skew goal of 0.30 ns (0.409 ns on P14's extraction), the
 fresh-clone release run, the records of both levels in runs/signoff.csv,
 and the integration notes' move to release 1.1.
 
