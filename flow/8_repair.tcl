@@ -190,7 +190,7 @@ set before [dict create]
 dict for {net_name pins} $slow_pins {
     dict set before $net_name [clock_pin_figures $pins]
 }
-set clock_drivers_sized 0
+set sized_drivers [dict create]
 dict for {net_name pins} $slow_pins {
     set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
     if {[llength $driver] != 1} {
@@ -206,8 +206,7 @@ dict for {net_name pins} $slow_pins {
     if {![$inst swapMaster [[ord::get_db] findMaster $larger]]} {
         error "clock slew: [$inst getName] not resized to $larger"
     }
-    incr clock_drivers_sized
-    dict set before $net_name [concat [dict get $before $net_name] [list sized $master $larger]]
+    dict set sized_drivers $net_name "$master to $larger"
 }
 set clock_slew_buffers 0
 set still_slow [slow_clock_pins $clock_slew_limit]
@@ -226,25 +225,23 @@ dict for {net_name pins} $still_slow {
         -net_name clock_slew_net_$clock_slew_buffers
 }
 dict for {net_name pins} $slow_pins {
-    set figures [dict get $before $net_name]
     set steps {}
-    if {[lsearch -exact $figures sized] >= 0} {
-        lappend steps "driver [lindex $figures end-1] to [lindex $figures end]"
-        set figures [lrange $figures 0 end-3]
+    if {[dict exists $sized_drivers $net_name]} {
+        lappend steps "driver [dict get $sized_drivers $net_name]"
     }
     if {[dict exists $still_slow $net_name]} {
         lappend steps "a $clock_slew_buffer at the pins"
     }
     set step [expr {[llength $steps] ? [join $steps ", then "] : "none"}]
-    foreach {pin_name slew arrival} $figures {
+    foreach {pin_name slew arrival} [dict get $before $net_name] {
         set pin [get_pins $pin_name]
         puts $clock_slew_log [format "%-60s %8.3f %8.3f %8.3f %8.3f  %s" $pin_name $slew $arrival \
             [clock_pin_slew $pin] [get_property $pin arrival_max_rise] $step]
     }
 }
-puts $clock_slew_log "clock drivers sized up: $clock_drivers_sized, clock slew buffers added: $clock_slew_buffers"
+puts $clock_slew_log "clock drivers sized up: [dict size $sized_drivers], clock slew buffers added: $clock_slew_buffers"
 close $clock_slew_log
-puts $timing [format "%-34s %d" "clock drivers sized up for slew" $clock_drivers_sized]
+puts $timing [format "%-34s %d" "clock drivers sized up for slew" [dict size $sized_drivers]]
 puts $timing [format "%-34s %d" "clock slew buffers added" $clock_slew_buffers]
 
 read_mode_constraints flow
