@@ -833,7 +833,40 @@ and 348 sg13g2_buf_8 on the three clocks (clk_core 913 and 293). By level and ma
 listed by ``scripts/clock_power.tcl``; that listing was not kept for the
 trial and comes with the next full run.
 
-Not done: no trial was routed or extracted. The skew of 0.30 ns, the SRAM
-bound, the clk_cfg lead and the clock power are judged on extraction, and
-the routed run of commit 6b2b577 (``make signoff-frozen THREADS=8
-SIGNOFF_FLAGS=--record``) had not finished when this record was written.
+No trial was routed or extracted.
+
+11.1 Run P14, trial E routed and signed off
+-------------------------------------------
+
+Run P14 is ``make signoff-frozen THREADS=8 SIGNOFF_FLAGS=--record`` at
+commit 6b2b577 in a build folder that started empty. Stage times: 22 s
+synthesis, 175 s placement, 266 s tree, 1,356 s routing, 1,046 s repair,
+61 s final. Its final stage's clock report (``9_final_clocks.rpt``, slow
+corner, extraction):
+
+.. code-block:: text
+
+   clock      corner             sinks     min    mean     max    skew
+   clk_cfg    slow_1p08V_125C      107   1.971   2.003   2.082   0.111
+   clk_core   slow_1p08V_125C     5792   1.868   2.008   2.276   0.409
+   clk_rail   slow_1p08V_125C      464   1.964   2.010   2.028   0.064
+   clk_cfg    slow_1p08V_125C         45     2.014     1.986      -0.028
+   buffers in the clock trees: 1345
+
+Every SRAM clock pin lies within 0.140 ns of the register mean there
+(copy-b banks +0.140 and +0.139 ns). The repair stage sized 3 clock
+drivers up (two copy-a banks from 0.199 ns to 0.132 ns of slew) and added
+no clock slew buffer (``8_repair_clock_slew.rpt``). Sign-off closed with:
+
+.. code-block:: text
+
+   SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff-frozen: 6 passed, 0 failed
+
+with clock power 11.543 mW, power 41.254 mW, clock skew 0.409 ns, clock
+slew 98.3 ps, setup +0.289 ns and hold +0.091 ns. The skew goal of
+0.30 ns is missed on extraction; the estimate had read 0.261 ns.
+``runs/routed_p14.png`` is P14's final database, drawn by
+``$PYTHON_EXE scripts/picture.py build/jargeau_pwm/9_final.odb
+runs/routed_p14.png`` (800 x 616 pixels) at commit f6ec43d, whose flow
+files other than the repair stage's text equal 6b2b577's.

@@ -179,7 +179,11 @@ against 0.751 ns, clock slew 98.3 ps against 87.9 ps (limit 150 ps), setup
 +0.289 ns against +0.295 ns (6 ps worse, not yet examined), hold
 +0.091 ns against +0.072 ns, port skew 0.269 ns against 0.438 ns, IR drop
 0.069% against 0.081%. runs/signoff.csv holds run P14's frozen figures;
-the ECO's rows are still run P13's.
+the ECO's rows are still run P13's. Run P14's layout is
+runs/routed_p14.png and its excerpts are in runs/clock_tree.rst, section
+11.1. Commit f6ec43d rewrote the repair stage's clock slew step without a
+change of behaviour (its report byte-identical on run P13's database), so
+the next run rebuilds from the repair stage.
 
 Open for release 1.1: the ECO on the new frozen database, the skew goal of 0.30 ns (0.409 ns on P14's extraction), the
 fresh-clone release run, the records of both levels in runs/signoff.csv,
