@@ -563,10 +563,14 @@ for {set round 1} {$round <= $reroute_rounds} {incr round} {
 step_done "marked nets"
 
 # Antennas of the rerouted wires; the fill comes out for the diodes
-set diode_cell sg13g2_antennanp
+# Rounds go on until no net is left, at most antenna_rounds. Run P15's ECO
+# kept one net after a single round (net10754 on Metal2, ratio 390 against
+# 200), which sign-off's antenna check failed.
+set diode_cell     sg13g2_antennanp
+set antenna_rounds 3
 set antenna_before [check_antennas -report_file $report_dir/${stage_name}_antenna.rpt]
-set antenna_after $antenna_before
-if {$antenna_before > 0} {
+set antenna_after  $antenna_before
+for {set round 1} {$antenna_after > 0 && $round <= $antenna_rounds} {incr round} {
     remove_fillers
     repair_antennas $diode_cell -iterations 1
     filler_placement $fill_cells
@@ -575,6 +579,7 @@ if {$antenna_before > 0} {
     detailed_route -output_drc $report_dir/${stage_name}_drc.rpt -verbose 1 \
         -droute_end_iter $router_end_iteration
     set antenna_after [check_antennas -report_file $report_dir/${stage_name}_antenna.rpt]
+    puts "antenna nets after round $round: $antenna_after"
 }
 step_done "antennas"
 
