@@ -28,7 +28,7 @@ RTL_INCLUDES := $(call design_list,inc)
 
 # Files that the physical stages source or run, named one by one, so that a
 # new script elsewhere does not rebuild the layout
-FLOW_HELPERS    := flow/settings.tcl flow/corners.tcl flow/wire_rc.tcl flow/electrical.tcl flow/scan_stitch.tcl flow/stream_gds.py
+FLOW_HELPERS    := flow/settings.tcl flow/corners.tcl flow/wire_rc.tcl flow/electrical.tcl flow/clock_balance.tcl flow/scan_stitch.tcl flow/stream_gds.py
 STAGE_REPORTS   := scripts/utilization.tcl scripts/banned_cells.tcl scripts/clock_report.tcl
 PHYSICAL_INPUTS := $(FLOW_HELPERS) $(STAGE_REPORTS) $(wildcard constraints/*)
 

@@ -6,6 +6,7 @@ source flow/settings.tcl
 read_db $::env(IN)
 source flow/corners.tcl
 source flow/electrical.tcl
+source flow/clock_balance.tcl
 source scripts/utilization.tcl
 source scripts/banned_cells.tcl
 
@@ -243,6 +244,27 @@ puts $clock_slew_log "clock drivers sized up: [dict size $sized_drivers], clock 
 close $clock_slew_log
 puts $timing [format "%-34s %d" "clock drivers sized up for slew" [dict size $sized_drivers]]
 puts $timing [format "%-34s %d" "clock slew buffers added" $clock_slew_buffers]
+
+# Clock balance on the extraction
+# The tree stage balanced clk_core on placement estimates. On run P15's
+# extraction its registers spread over 0.411 ns (goal 0.30 ns): the
+# multiply gate's 50 registers arrive 0.15 ns before the mean, since the
+# trim's step of a whole buffer overshot there, and the half-band gate's
+# subtrees up to 0.26 ns after it, where routing took their nets around the
+# history SRAMs at up to 2.3 times their span (runs/clock_tree.rst, section
+# 11.2). Sizing the buffers above a late or early group of registers by
+# one step at a time moves it by 0.02 ns to 0.10 ns without a new level.
+set balance_clock       clk_core
+set balance_corner      slow_1p08V_125C
+set balance_bound_ns    0.06
+set balance_sizes       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set balance_rounds      8
+set balance_log [open $report_dir/8_repair_clock_balance.rpt w]
+set balance_moves [balance_clock_tree $balance_clock $balance_corner $balance_bound_ns \
+    $clock_slew_limit $balance_sizes $balance_rounds [list read_corner_parasitics $base] $balance_log]
+close $balance_log
+puts $timing [format "%-34s %d" "clock buffers sized for balance" $balance_moves]
+step_done "clock balance"
 
 read_mode_constraints flow
 repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct \

@@ -1,0 +1,268 @@
+# =============================================================================
+# clock_balance.tcl -- clock buffer sizing toward the register mean
+# =============================================================================
+
+# balance_clock_tree clock corner bound_ns slew_limit_ns sizes rounds refresh channel
+#   Sizes the clock's tree buffers on the extraction so that the registers
+#   below each buffer come within bound_ns of the clock's mean latency at
+#   the corner. A buffer is a candidate when every sink below it is a
+#   register clock pin of the clock. One whose registers lie late on the
+#   mean by more than the bound is sized up one step of sizes, one whose
+#   registers lie early is sized down one step. Larger subtrees go first,
+#   and a buffer below one moved in the same round waits for the next.
+#   A move is undone when its registers end further from the mean than
+#   before, or a clock pin below it exceeds slew_limit_ns. A round that
+#   widens the clock's skew is undone whole, and the step stops. refresh is
+#   a command that reads the parasitics again. Each move kept is written to
+#   channel. Returns the count of moves kept.
+#
+# The tree stage balances on placement estimates, and its trim moves a gate
+# by a whole buffer, about 0.36 ns at the slow corner. Routing then
+# lengthens some clock nets around the SRAMs by up to 2.3 times their span.
+# A size step moves a subtree by 0.02 ns to 0.10 ns and keeps the tree's
+# levels and wires, so the extraction stays valid for every wire. The timer
+# drops the parasitics of each net on a resized cell, and would time those
+# nets without wire, so refresh runs after each change.
+
+# Register clock pin latencies of one clock at one corner, midway between
+# early and late arrival, as the clock report measures them: {pin ns}
+proc register_pin_latencies {clock corner} {
+    set found [dict create]
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {![dict exists $all $clock]} {
+        error "register_pin_latencies: no register latency of $clock"
+    }
+    dict for {pin corners} [dict get $all $clock] {
+        if {[dict exists $corners $corner]} {
+            dict set found $pin [expr {[dict get $corners $corner] * 1e9}]
+        }
+    }
+    if {![dict size $found]} {
+        error "register_pin_latencies: no latency of $clock at $corner"
+    }
+    return $found
+}
+
+# Min, mean and max of the latencies of the given pins, all pins if none
+proc latency_spread {latencies {pins {}}} {
+    if {![llength $pins]} {
+        set values [dict values $latencies]
+    } else {
+        set values {}
+        foreach pin $pins {
+            lappend values [dict get $latencies $pin]
+        }
+    }
+    set minimum [tcl::mathfunc::min {*}$values]
+    set maximum [tcl::mathfunc::max {*}$values]
+    set mean    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list $minimum $mean $maximum]
+}
+
+# Largest distance of the pins' latencies from the mean, in ns
+proc latency_deviation {latencies pins mean} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, abs([dict get $latencies $pin] - $mean))}]
+    }
+    return $worst
+}
+
+proc clock_pins_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], \
+                                     [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+# Driver of a net, when it is a buffer of sizes: its instance, or ""
+proc buffer_driving {net sizes} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[lsearch -exact $sizes [[$inst getMaster] getName]] < 0} {
+        return ""
+    }
+    return $cell
+}
+
+# Tree buffers of sizes above the given register pins: {instance {inst pins
+# parent}}, where inst is the database instance, pins the registers below
+# the buffer and parent the buffer that drives it, if any. A buffer with any other sink below it is
+# left out, and so is every buffer above it.
+proc clock_subtrees {register_pins sizes} {
+    set db_network_pins [dict create]
+    foreach pin [dict keys $register_pins] {
+        dict set db_network_pins $pin 1
+    }
+    set subtrees [dict create]
+    set excluded [dict create]
+
+    foreach pin [dict keys $register_pins] {
+        set child ""
+        set name  [buffer_driving [get_nets -of_objects $pin] $sizes]
+        while {$name ne ""} {
+            set known [dict exists $subtrees $name]
+            if {!$known} {
+                set cell $name
+                set input [get_pins -of_objects $cell -filter "direction == input"]
+                dict set subtrees $name [dict create inst [sta::sta_to_db_inst $cell] pins {} \
+                    parent [buffer_driving [get_nets -of_objects $input] $sizes]]
+                # Any load of the buffer's net that is neither a register of
+                # the clock nor a buffer of the tree excludes it
+                set output [get_pins -of_objects $cell -filter "direction == output"]
+                foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+                    if {[dict exists $db_network_pins $load]} {
+                        continue
+                    }
+                    set load_cell [sta::sta_to_db_inst [get_cells -of_objects $load]]
+                    if {[lsearch -exact $sizes [[$load_cell getMaster] getName]] < 0} {
+                        dict set excluded $name 1
+                    }
+                }
+            }
+            set pins [dict get $subtrees $name pins]
+            lappend pins $pin
+            dict set subtrees $name pins $pins
+            set name [dict get $subtrees $name parent]
+        }
+    }
+
+    # A buffer above an excluded one is excluded too
+    foreach name [dict keys $excluded] {
+        set parent [dict get $subtrees $name parent]
+        while {$parent ne "" && ![dict exists $excluded $parent]} {
+            dict set excluded $parent 1
+            set parent [dict get $subtrees $parent parent]
+        }
+    }
+    foreach name [dict keys $excluded] {
+        dict unset subtrees $name
+    }
+    return $subtrees
+}
+
+proc balance_clock_tree {clock corner bound_ns slew_limit_ns sizes rounds refresh channel} {
+    set db [ord::get_db]
+    set latencies [register_pin_latencies $clock $corner]
+    set subtrees  [clock_subtrees $latencies $sizes]
+
+    # Larger subtrees first, then by name, so that runs repeat
+    set order {}
+    dict for {name subtree} $subtrees {
+        lappend order [list $name [get_full_name $name] [llength [dict get $subtree pins]]]
+    }
+    set order [lmap entry [lsort -integer -decreasing -index 2 [lsort -index 1 $order]] {lindex $entry 0}]
+
+    lassign [latency_spread $latencies] minimum mean maximum
+    puts $channel [format "%s at %s: %d tree buffers with registers alone below, bound %.3f ns, slew limit %.3f ns" \
+        $clock $corner [llength $order] $bound_ns $slew_limit_ns]
+    puts $channel [format "start: min %.3f mean %.3f max %.3f skew %.3f ns" \
+        $minimum $mean $maximum [expr {$maximum - $minimum}]]
+    puts $channel [format "%-5s %-48s %-13s %-13s %5s %-21s %-21s" round buffer from to pins \
+        "min, mean, max before" "min, mean, max after"]
+
+    set kept 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        lassign [latency_spread $latencies] minimum mean maximum
+        set skew [expr {$maximum - $minimum}]
+
+        # Moves of the round, none below another
+        set moves [dict create]
+        set moved_above [dict create]
+        foreach name $order {
+            set parent [dict get $subtrees $name parent]
+            set blocked 0
+            while {$parent ne ""} {
+                if {[dict exists $moves $parent]} {
+                    set blocked 1
+                    break
+                }
+                set parent [dict get $subtrees $parent parent]
+            }
+            if {$blocked} {
+                continue
+            }
+            set pins [dict get $subtrees $name pins]
+            lassign [latency_spread $latencies $pins] low middle high
+            if {$middle > $mean + $bound_ns} {
+                set step 1
+            } elseif {$middle < $mean - $bound_ns} {
+                set step -1
+            } else {
+                continue
+            }
+            set master [[dict get $subtrees $name inst] getMaster]
+            set size   [expr {[lsearch -exact $sizes [$master getName]] + $step}]
+            if {$size < 0 || $size >= [llength $sizes]} {
+                continue
+            }
+            dict set moves $name [dict create from [$master getName] to [lindex $sizes $size] \
+                before [list $low $middle $high] deviation [latency_deviation $latencies $pins $mean]]
+        }
+        if {![dict size $moves]} {
+            break
+        }
+        dict for {name move} $moves {
+            if {![[dict get $subtrees $name inst] swapMaster [$db findMaster [dict get $move to]]]} {
+                error "balance_clock_tree: $name not resized to [dict get $move to]"
+            }
+        }
+        uplevel #0 $refresh
+
+        # Moves that left their registers further out, or a pin too slow
+        set after [register_pin_latencies $clock $corner]
+        lassign [latency_spread $after] new_minimum new_mean new_maximum
+        set undone 0
+        dict for {name move} $moves {
+            set pins [dict get $subtrees $name pins]
+            if {[latency_deviation $after $pins $new_mean] >= [dict get $move deviation]
+                || [clock_pins_slew $pins] > $slew_limit_ns} {
+                [dict get $subtrees $name inst] swapMaster [$db findMaster [dict get $move from]]
+                dict unset moves $name
+                incr undone
+            }
+        }
+        if {$undone} {
+            uplevel #0 $refresh
+            set after [register_pin_latencies $clock $corner]
+            lassign [latency_spread $after] new_minimum new_mean new_maximum
+        }
+        if {![dict size $moves]} {
+            puts $channel [format "round %d: every move undone (%d)" $round $undone]
+            break
+        }
+        if {$new_maximum - $new_minimum > $skew} {
+            dict for {name move} $moves {
+                [dict get $subtrees $name inst] swapMaster [$db findMaster [dict get $move from]]
+            }
+            uplevel #0 $refresh
+            set latencies [register_pin_latencies $clock $corner]
+            puts $channel [format "round %d undone: %d moves gave skew %.3f ns against %.3f ns" \
+                $round [dict size $moves] [expr {$new_maximum - $new_minimum}] $skew]
+            break
+        }
+        dict for {name move} $moves {
+            puts $channel [format "%-5d %-48s %-13s %-13s %5d %6.3f %6.3f %6.3f   %6.3f %6.3f %6.3f" \
+                $round [get_full_name $name] [dict get $move from] [dict get $move to] \
+                [llength [dict get $subtrees $name pins]] {*}[dict get $move before] \
+                {*}[latency_spread $after [dict get $subtrees $name pins]]]
+        }
+        incr kept [dict size $moves]
+        set latencies $after
+        puts $channel [format "round %d: %d moves kept, %d undone, min %.3f mean %.3f max %.3f skew %.3f ns" \
+            $round [dict size $moves] $undone $new_minimum $new_mean $new_maximum \
+            [expr {$new_maximum - $new_minimum}]]
+        flush $channel
+    }
+    lassign [latency_spread $latencies] minimum mean maximum
+    puts $channel [format "end: min %.3f mean %.3f max %.3f skew %.3f ns, %d moves kept" \
+        $minimum $mean $maximum [expr {$maximum - $minimum}] $kept]
+    flush $channel
+    return $kept
+}
