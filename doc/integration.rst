@@ -12,68 +12,71 @@ boundary and which view serves which analysis. The behaviour at the ports
 is specified in the Jargeau-PWM block interface and the function in the
 Jargeau-PWM block specification.
 
-Release 1.0 is commit 7b79ed6 (tag v1.0). Run P13 built it with ``make
-signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone with an empty
-build folder, views of both levels included, and both levels passed
-sign-off with the release bars (``SIGNOFF PASS jargeau_pwm: 30 passed``,
-``SIGNOFF PASS jargeau_pwm_eco: 31 passed``). Every figure that sign-off
-records equals run P11's, the clock insertion delays of the Liberty models
-in section 7.6 are the same to the last digit, and the plain SDC checks
-found the same clocks and endpoint counts. The figures below name run
-P11, which run P13 repeats.
+Release 1.1 is commit b9ee729. Run P15R builds it with ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit
+091436d with an empty build folder, from the clone's root. The frozen
+block passed sign-off with the release bars (``SIGNOFF PASS jargeau_pwm:
+30 passed; not applicable: frozen, rebuilt, levels, faults``). Run P15, a
+second run of the same flow that records its figures, built a final
+database byte-identical to run P15R's. Every figure of the frozen block
+below names run P15R. Figures of release 1.0 are given only for
+comparison, and each is named as release 1.0's.
 
-Every figure names the run that made it. Run P11 is the closure run of the
-frozen block and of its ECO for the late kit update. It reuses stages 1 to
-7 of run P10, from synthesis to routing, and rebuilt the repair and final
-stages at commit dbaa940, which counts and repairs the electrical limits
-with ``scan_en`` and ``scan_mode`` left free. A fresh clone of that commit
-got a copy of run P10's build folder up to the routing stage, and the
-commands below ran from the clone's root.
+Release 1.1 changes the clock trees of the frozen block (section 3.2). Its
+sign-off reads the kit's cell Liberty (revision 0.1.4), as every flow stage
+and the Liberty views do, where release 1.0's sign-off read the flow
+platform's copy (revision 0.1.3). The notes of release 1.0 are those of
+commit 7b79ed6.
 
-========================================================= ====================================================
-Command                                                   What it writes
-========================================================= ====================================================
-``make final THREADS=8``                                  the repair and final stages of the frozen block,
-                                                          up to its final database,
-                                                          ``build/jargeau_pwm/9_final.odb``
-``make signoff-frozen THREADS=7 SIGNOFF_FLAGS=--record``  the frozen block's views in
-                                                          ``build/jargeau_pwm/views``, its whole sign-off in
-                                                          ``build/signoff/jargeau_pwm`` and the project's own
-                                                          checks of the final database
-``make eco THREADS=8``                                    the ECO database,
-                                                          ``build/jargeau_pwm/eco/10_eco.odb``
-``make eco-views``                                        the ECO's views in ``build/jargeau_pwm/eco/views``
-``make signoff-eco THREADS=7 SIGNOFF_FLAGS=--record``     the ECO's views, its sign-off in
-                                                          ``build/signoff/jargeau_pwm_eco`` and its own checks
-========================================================= ====================================================
+The release command runs the parts below in order.
 
-``make eco`` ran side by side with the frozen block's sign-off. Run P10
-ran every stage in a fresh clone of commit 884a3dc, with the synthesis that
-maps each register array to flops word by word (Closure of the frozen
-block, section 10). Figures of run P10 are given only where run P11 did not
-repeat them, and each is named as run P10's. No figure of an earlier run
-is given here.
+=============================== ======================================================
+Part of ``make signoff``        What it writes
+=============================== ======================================================
+``make final``                  stages 1 to 9 of the frozen block, up to its final
+                                database, ``build/jargeau_pwm/9_final.odb``
+``make views``                  the frozen block's views in
+                                ``build/jargeau_pwm/views``
+``make eco``                    the kit update's cell Liberty copies in
+                                ``build/jargeau_pwm/kit_update`` and the ECO
+                                database, ``build/jargeau_pwm/eco/10_eco.odb``
+``make eco-views``              the ECO's views in ``build/jargeau_pwm/eco/views``
+the frozen block's steps        its sign-off in ``build/signoff/jargeau_pwm`` and the
+                                project's own checks of the final database
+the ECO's steps                 the ECO's sign-off in
+                                ``build/signoff/jargeau_pwm_eco`` and its own checks
+=============================== ======================================================
 
-Run P11's frozen block is signed off. Its sign-off ended with ``SIGNOFF
-PASS jargeau_pwm: 29 passed``. Every slack item in both modes at the three
-corners, the electrical limits, the clocks, DRC, LVS, antennas, power and
-static drop passed. The project's own checks of the final database passed
-(chain flush, electromigration, four-state reset, floorplan and scan,
-banned-cell projection), and the closing line was ``signoff-frozen: 6
-passed, 0 failed``. Run P10's sign-off had failed the electrical check on
-one net of the scan enable tree (section 6.3), which the repair stage of
-run P11 repaired. The ECO of run P11 is signed off too, on its second run
-(section 7.7).
+``SIGNOFF_FLAGS=--release`` makes sign-off apply the release bars. A
+release leaves out the kit's extra DRC rules (section 1).
+
+Run P15R's frozen block is signed off. Every slack item in both modes at
+the three corners, the electrical limits, the clocks, DRC, LVS, antennas,
+power and static drop passed. The project's own checks of the final
+database passed: chain flush (8 of 8 chains), electromigration (2 of 2
+nets), four-state reset (40 of 40 items), floorplan and scan, and the
+banned-cell projection (4,957 projected ECO changes against the limit of
+6,480). The target was terminated after these checks, before the ECO's
+steps, so it printed no closing line.
+
+The ECO level built at commit 091436d failed sign-off's antenna check on
+one net. Commit ded2925 changes only the ECO stage (``eco/10_eco.tcl``):
+its antenna rounds repeat until no net is left, at most three, as in the
+repair stage. In run P15R's clone, ``make eco-views THREADS=8`` at
+ded2925 rebuilt the ECO and its views on the same frozen block, and
+``make signoff-eco THREADS=8 SIGNOFF_FLAGS=--release`` at commit b9ee729
+signed it off (``SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults``, section 7.7).
 
 1. Outline and placement
 ========================
 
 The block is a rectangle of 1641.12 x 1262.52 um (2,071,947 um2, 1.3:1),
-with the die equal to the core (run P11 abstract). The 300 x 300 um square
-in its north-east corner, from x = 1341.12 um and y = 962.52 um to the
-corner, is kept free for the PWM PLL. Every layer of the block, Metal1 to
-TopMetal1, is blocked there (run P11 final DEF, whose blockages are those
-of run P10's). TopMetal2 belongs to the
+with the die equal to the core (run P15R abstract and sign-off). The
+300 x 300 um square in its north-east corner, from x = 1341.12 um and
+y = 962.52 um to the corner, is kept free for the PWM PLL. Every routing
+and cut layer of the block, Metal1 to TopMetal2, has a routing blockage
+there, and a placement blockage covers it (run P15R final DEF). The
+abstract has no obstruction there (section 7.3). TopMetal2 belongs to the
 chip over the whole block.
 
 The block is placed unrotated, north up, so that ``clk_core`` enters next to
@@ -81,12 +84,14 @@ the PLL and the PWM and rail pins face the pad ring's fine-delay cells,
 power-stage pads and rail-monitor pads on the south side. ``clk_core`` is
 a Metal2 pin on the north edge centred at x = 1316.64 um, 24.48 um west
 of the keep-out. ``rst_core_n`` stands next to it at
-x = 1325.76 um (run P11 abstract, checked as in section 2).
+x = 1325.76 um (run P15R abstract, checked as in section 2).
 
 The rows hold filler and decap cells, and the block holds no metal fill.
-Metal fill and the kit's density rules are the chip's. Sign-off ran the
-kit's main and extra DRC rules on run P13's GDS, without the density
-rules, and found no marker.
+Metal fill and the kit's density rules are the chip's. Sign-off of run
+P15R ran the kit's main DRC rules, 590 KLayout rules, on its GDS and found
+no marker. It left out the kit's extra rules, as it does for a release of
+over 10,000 cells, and the density rules. The extra rules were not run on
+run P15R's GDS.
 
 2. Pins
 =======
@@ -127,10 +132,10 @@ south  pwm         pwm_level[12] pwm_fine[48:51] pwm_level[13] pwm_fine[52:55]
 south  pwm         pwm_level[14] pwm_fine[56:59] pwm_level[15] pwm_fine[60:63]
 ====== =========== ===============================================================================
 
-The pin groups of run P11's LEF abstract are listed below, with the
-centres of their first and last pins along the edge. Every PIN section of
-run P11's abstract, supply pins included, is identical line for line to run
-P10's. The two abstracts differ only in the merged obstruction shapes.
+The pin groups of run P15R's LEF abstract are listed below, with the
+centres of their first and last pins along the edge. The pin order file is
+unchanged since release 1.0 (commit 7b79ed6), and the table above holds for
+release 1.1.
 
 =========== ====== ===== ======================================= =================
 Group       Edge   Pins  First to last pin centre (um)           Layers
@@ -146,12 +151,14 @@ pwm         south  80    x 371.52 to 762.72                      Metal2 and Meta
 ``scripts/check_pin_order.py`` reads a LEF abstract and the pin order file.
 It fails unless every signal pin of the abstract is in the file and the
 reverse, each pin touches its own edge and no other, and the pins of each
-edge follow the file's order. On run P10's abstract,
-``python3 scripts/check_pin_order.py jargeau_pwm.lef`` passed all 243
-signal pins (110 north, 86 south, 47 west, none east). Run P11's abstract
-holds the same pins, and the floorplan check of run P11's own checks found
-the pin order as in the file. The script failed, with exit 1, on two
-changed inputs of run P10.
+edge follow the file's order. On run P15R's abstract,
+``python3 scripts/check_pin_order.py build/jargeau_pwm/views/jargeau_pwm.lef
+constraints/pin_order.txt`` passed all 243 signal pins (110 north, 86
+south, 47 west, none east), with 0 pins out of order on each edge and exit
+0. The floorplan check of run P15R's own checks also found the pin order as
+in the file. The script's tests on changed inputs were made in release 1.0
+on run P10's files and were not repeated for release 1.1. The script
+failed, with exit 1, on both.
 
 - The abstract with the shapes of ``pwm_level[0]`` and ``pwm_level[1]``
   exchanged gave 2 problems, ``pwm_fine[0]`` at 375.36 um after
@@ -164,7 +171,7 @@ changed inputs of run P10.
 Each port is timed with a ``sg13g2_buf_4`` driver and a 20 fF load, so a
 longer chip wire needs a repeater close to the pin. Sign-off's electrical
 check requires a buffer inside the block at every port that switches. On
-run P11 it found no port that reaches logic without a buffer between.
+run P15R it found no port that reaches logic without a buffer between.
 
 3. Clocks and resets
 ====================
@@ -201,28 +208,37 @@ arrives late by t takes t from the setup slack of the paths from
 
 The tree stage balances ``clk_cfg`` and ``clk_rail`` to lead
 ``clk_core`` by 0.09 ns +- 0.06 ns at the crossing registers on placement
-estimates (Clock tree plan, section 5). The project's clock report of run
-P11's final stage, on its extraction (``reports/9_final_clocks.rpt``),
-gives the register clock latencies below, in ns, midway between early and
-late arrival, from each clock's pin to its registers' clock pins.
+estimates (Clock tree plan, section 5). In release 1.1 the clock wire
+resistance of the tree stage's estimate is 0.8 ohm/um
+(``flow/wire_rc.tcl``), where release 1.0 used the fit's 1.408 ohm/um. The
+tree stage's clock report of run P15R (``reports/6_cts_clocks.rpt``) gives
+``clk_cfg`` 0.094 ns ahead of ``clk_core`` at the crossing registers at the
+slow corner on these estimates. The project's clock report of run P15R's
+final stage, on its extraction (``reports/9_final_clocks.rpt``), gives the
+register clock latencies below, in ns, midway between early and late
+arrival, from each clock's pin to its registers' clock pins.
 
 ==================================== ======================== ========================
 Figure                               slow_1p08V_125C          fast_1p32V_m40C
 ==================================== ======================== ========================
-clk_core, min / mean / max           2.007 / 2.320 / 2.758    0.842 / 0.966 / 1.118
-clk_cfg, min / mean / max            2.316 / 2.326 / 2.349    1.006 / 1.011 / 1.021
-clk_rail, min / mean / max           2.337 / 2.374 / 2.388    1.012 / 1.028 / 1.035
-clk_core minus clk_cfg at crossings  +0.034                   -0.034
+clk_core, min / mean / max           1.868 / 2.008 / 2.276    0.749 / 0.812 / 0.945
+clk_cfg, min / mean / max            1.971 / 2.003 / 2.082    0.846 / 0.856 / 0.884
+clk_rail, min / mean / max           1.964 / 2.010 / 2.028    0.841 / 0.860 / 0.867
+clk_core minus clk_cfg at crossings  -0.028                   -0.060
 ==================================== ======================== ========================
 
 With the two edges aligned at the pins, ``clk_cfg`` thus reaches the
-crossing registers 0.034 ns ahead of ``clk_core`` at the slow corner and
-0.034 ns after it at the fast corner, in the mean latency of each clock at
-its registers on the crossing paths (46 of them for ``clk_cfg``). The skew
-of ``clk_core`` over its 5,792 registers is 0.751 ns at the slow corner on
-this extraction. The slacks below already hold these differences.
+crossing registers 0.028 ns after ``clk_core`` at the slow corner and
+0.060 ns after it at the fast corner, in the mean latency of each clock at
+its registers on the crossing paths (45 of them for ``clk_cfg``). Release
+1.0 had ``clk_cfg`` 0.034 ns ahead of ``clk_core`` at the slow corner and
+0.034 ns after it at the fast corner (run P11). The skew of ``clk_core``
+over its 5,792 registers is 0.409 ns at the slow corner on this extraction,
+against the goal of 0.30 ns (Clock tree plan, section 4). That goal is open
+for release 1.1 and is listed in ``signoff/pending``. The slacks below
+already hold these differences.
 
-The worst slack of the crossing paths in run P11's sign-off is listed
+The worst slack of the crossing paths in run P15R's sign-off is listed
 below. The figures come from sign-off's slack of every timed endpoint
 (``timing/MODE/CORNER/sta.tsv`` in ``build/signoff/jargeau_pwm``), with the
 clock of each start and end register taken from the same file. They
@@ -232,64 +248,39 @@ include the clock uncertainty and the 5% derates.
 Corner, func    Setup cfg to   Setup core to  Hold cfg to    Hold core to
                 core (ns)      cfg (ns)       core (ns)      cfg (ns)
 =============== ============== ============== ============== ==============
-slow_1p08V_125C +3.437         +2.296         +0.414         +0.583
-typ_1p20V_25C   +4.883         +4.258         +0.264         +0.319
-fast_1p32V_m40C +5.679         +5.375         +0.182         +0.149
+slow_1p08V_125C +3.233         +2.174         +0.468         +0.511
+typ_1p20V_25C   +4.742         +4.169         +0.292         +0.274
+fast_1p32V_m40C +5.578         +5.311         +0.201         +0.117
 =============== ============== ============== ============== ==============
 
 In the shift mode sign-off's hold figures are the same at each corner.
-Run P10's sign-off gave these slacks within 0.042 ns. Sign-off gives one
-path for each endpoint, so a crossing path into an
-endpoint whose worst path starts in its own domain would not show there. A
-second analysis therefore took the worst path from each clock to the other
-with ``find_timing_paths -from`` and ``-to`` the two clocks, in one
-OpenROAD session for each corner and mode, on run P10's final database
-with the final stage's SPEF of that corner, the kit's cell and SRAM
-Liberty and ``constraints/jargeau_pwm.sdc`` with propagated clocks (a
-scratch script at commit 884a3dc, 2 threads). Its slacks are listed below
-in ns. They include the clock uncertainty and the 5% derates.
-
-=============== ============== ============== ============== ==============
-Corner, func    Setup cfg to   Setup core to  Hold cfg to    Hold core to
-                core (ns)      cfg (ns)       core (ns)      cfg (ns)
-=============== ============== ============== ============== ==============
-slow_1p08V_125C +3.318         +2.093         +0.364         +0.527
-typ_1p20V_25C   +4.788         +4.122         +0.227         +0.278
-fast_1p32V_m40C +5.601         +5.268         +0.154         +0.118
-=============== ============== ============== ============== ==============
+Sign-off gives one path for each endpoint, so a crossing path into an
+endpoint whose worst path starts in its own domain would not show there.
+Release 1.0 covered this with a second analysis, the worst path from each
+clock to the other with ``find_timing_paths``, on run P10's final database.
+That analysis was not run for release 1.1, so the figures above rest on
+sign-off's worst path of each endpoint alone.
 
 The worst path in each direction is listed below. It is the same at the
-three corners and in both analyses, except for hold from ``clk_cfg`` to
-``clk_core`` in run P11's sign-off at the typical and fast corners, where
-the worst path is the neighbouring bit, ``u_cfg_regs.u_axil.w_data[27]`` to
-``u_win_core.wdata[27]``.
+three corners, and the hold paths are the same in the shift mode.
 
 ====== ================================================= ================================================
 Check  Worst path, cfg to core                           Worst path, core to cfg
 ====== ================================================= ================================================
 Setup  ``u_cfg_regs.win_req`` to ``u_win_core.wdata[7]`` ``u_core_reset_sync.sync_n`` to
-                                                         ``u_cfg_regs.u_axil.rdata_q[21]``
-Hold   ``u_cfg_regs.u_axil.w_data[30]`` to               ``u_halfband.swap_done`` to
-       ``u_win_core.wdata[30]``                          ``u_cfg_regs.swap_req``
+                                                         ``u_cfg_regs.u_axil.rdata_q[23]``
+Hold   ``u_cfg_regs.u_axil.w_data[27]`` to               ``u_halfband.swap_done`` to
+       ``u_win_core.wdata[27]``                          ``u_cfg_regs.swap_req``
 ====== ================================================= ================================================
-
-In the second analysis the shift mode gives the same hold slacks at each
-corner, within 0.001 ns. At the fast corner it reads 0.030 ns and
-0.031 ns less hold slack than run P10's sign-off. Sign-off extracts its own
-parasitics and reads the flow platform's copy of the cell Liberty
-(revision 0.1.3), where the second analysis reads the final stage's SPEF
-and the kit's copy (revision 0.1.4), as the Liberty views do (Correlation
-of estimates with extraction, P6, section 9).
 
 The hold slacks at the fast corner bind. The chip must deliver the rising
 edge of ``clk_cfg`` at most 0.11 ns after that of ``clk_core`` (hold from
-``clk_core`` to ``clk_cfg``, +0.118 ns in run P10's second analysis and
-+0.149 ns in run P11's sign-off) and at most 0.15 ns before it (hold from
-``clk_cfg`` to ``clk_core``, +0.154 ns and +0.182 ns). These are the
-smaller figures of the two analyses. The second analysis was not repeated
-on run P11, whose sign-off figures are within 0.042 ns of run P10's.
-Setup leaves at least 2.09 ns either way at every corner. The same window
-holds in the shift mode, where the tester drives all three clock pins.
+``clk_core`` to ``clk_cfg``, +0.117 ns in run P15R's sign-off) and at most
+0.20 ns before it (hold from ``clk_cfg`` to ``clk_core``, +0.201 ns).
+Release 1.0 allowed 0.11 ns after and 0.15 ns before, from run P10's
+second analysis. Setup leaves at least 2.17 ns either way at every corner.
+The same window holds in the shift mode, where the tester drives all three
+clock pins.
 
 3.3 Resets
 ----------
@@ -364,22 +355,22 @@ all, shift     shift    10.0       10.0         20% of the 50 ns period
 ``pwm_level`` and ``pwm_fine`` leave the block straight from registers. The
 fine code of an output changes only in the cycle in which its level changes
 (Jargeau-PWM block interface, section 3). The mean clock arrival at the
-block's registers on run P11, from its sign-off, is listed below. The
-final stage's clock report (section 3.2) gives the same figures within
-0.001 ns at the slow and fast corners.
+block's registers on run P15R, from its sign-off, is listed below. The
+final stage's clock report (section 3.2) gives the same figures to the
+last digit at the slow and fast corners.
 
 ================ ================ ================ ================
 Clock            slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
 ================ ================ ================ ================
-clk_core (ns)    2.321            1.448            0.967
-clk_cfg (ns)     2.326            1.466            1.012
-clk_rail (ns)    2.375            1.495            1.029
+clk_core (ns)    2.008            1.239            0.812
+clk_cfg (ns)     2.003            1.254            0.856
+clk_rail (ns)    2.010            1.259            0.860
 ================ ================ ================ ================
 
 Sign-off holds every register on a port path within 0.5 ns of its clock's
-mean arrival in the functional mode (4.88 ns for ``clk_rail``). On run P11
-the farthest is 0.075 ns from it, ``u_audio_in.fill[3]`` of ``clk_core``
-at the slow corner.
+mean arrival in the functional mode (4.88 ns for ``clk_rail``). On run
+P15R the farthest is 0.080 ns from it, ``u_cfg_regs.u_axil.w_strb[0]`` of
+``clk_cfg`` at the slow corner.
 
 5. Power
 ========
@@ -387,7 +378,7 @@ at the slow corner.
 The block has one supply, VDD, and one ground, VSS, at 1.2 V nominal. Its
 supply pins are the TopMetal1 stripes, which run north to south over the
 whole core but the keep-out, 2.2 um wide, VDD and VSS alternating, one pair
-every 37.8 um. Run P11's abstract holds 43 VDD stripes, the first centred
+every 37.8 um. Run P15R's abstract holds 43 VDD stripes, the first centred
 at x = 28.9 um, and 44 VSS stripes, the first centred at x = 10.0 um. The
 eight stripes of each net that end at the keep-out stop at y = 960.88 um.
 The chip feeds the stripes from its own TopMetal2 straps, which run east
@@ -407,7 +398,7 @@ VSS   100 + k x 100, from 100 to 1200  100 um       504
 
 ``scripts/power_sources.tcl`` writes these points from the routed database
 into ``signoff/jargeau_pwm.power.toml``, and must be run again when the
-stripes move. The committed points lie on the stripes of run P11's
+stripes move. The committed points lie on the stripes of run P15R's
 abstract, stripe for stripe. A chip grid with a wider strap pitch or other
 positions changes the block's drop, which must then be measured again
 with the chip's crossings.
@@ -415,21 +406,24 @@ with the chip's crossings.
 The specification allows 3% of the supply per rail for the static drop,
 and the chip's own drop down to the crossings adds to the block's. Sign-off
 measured the drop with the workload's activity at the typical corner
-(44.37 mW on run P11, of which 14.86 mW in the clock trees) and these feed
+(41.254 mW on run P15R, of which 11.543 mW in the clock trees) and these feed
 points. The results and the share left to the chip's grid are given below.
 
 ===== ================ ================ ========================= =================================
 Rail  Block drop (mV)  Block drop (%)   Left to the chip (% / mV) Worst current to EM limit ratio
 ===== ================ ================ ========================= =================================
-VDD   0.948            0.079            2.921 / 35.1              0.229 (Metal1)
-VSS   0.535            0.045            2.955 / 35.5              0.141 (Metal1)
+VDD   0.830            0.069            2.931 / 35.2              0.164 (Metal1)
+VSS   0.493            0.041            2.959 / 35.5              0.136 (Metal1)
 ===== ================ ================ ========================= =================================
 
-The drops are those of run P11's sign-off. The worst VDD node is at
-(1629.08, 502.29) um, near the east edge, and the worst VSS node at
-(1310.76, 642.98) um, both at clock tree buffers. The electromigration
+The drops are those of run P15R's sign-off. The worst VDD node is at
+(1629.08, 502.29) um, near the east edge, at the clock tree buffer
+``clkbuf_5_31_0_clk_core_regs``. The worst VSS node is at
+(1366.53, 642.81) um, at the buffer ``fanout10035``. The electromigration
 ratios come from ``scripts/em_check.py`` on the per-segment currents of
-run P11's sign-off, which passed on both nets.
+run P15R's sign-off, which passed on both nets. The worst segments are
+Metal1 wires 0.26 um wide, with 0.04275 mA on VDD and 0.03529 mA on VSS
+against a limit of 0.26 mA.
 
 6. Test
 =======
@@ -450,22 +444,21 @@ and end on the west edge.
 6.2 Chains
 ----------
 
-The chains of run P11's final database are listed below, as
+The chains of run P15R's final database are listed below, as
 ``tests/scan/run_flush.sh build/jargeau_pwm/9_final.odb`` reports them in
-the ``signoff-frozen`` target (``build/scan_flush_final/chains.rpt``). The
-flush test of that netlist passed 8 of 8 chains, with 96 bits checked on
-each.
+the ``signoff`` target (``build/scan_flush_final/chains.rpt``). The flush
+test of that netlist passed 8 of 8 chains, with 96 bits checked on each.
 
 ====== ============ ============ ========== ======= ==========
 Chain  Input        Output       Domain     Flops   Path (um)
 ====== ============ ============ ========== ======= ==========
 0      scan_in[0]   scan_out[0]  clk_core   965     20,183
 1      scan_in[1]   scan_out[1]  clk_core   966     19,583
-2      scan_in[2]   scan_out[2]  clk_core   965     18,743
-3      scan_in[3]   scan_out[3]  clk_core   965     18,539
-4      scan_in[4]   scan_out[4]  clk_core   965     19,144
-5      scan_in[5]   scan_out[5]  clk_core   966     23,329
-6      scan_in[6]   scan_out[6]  clk_rail   464     9,313
+2      scan_in[2]   scan_out[2]  clk_core   965     18,760
+3      scan_in[3]   scan_out[3]  clk_core   965     18,532
+4      scan_in[4]   scan_out[4]  clk_core   965     19,165
+5      scan_in[5]   scan_out[5]  clk_core   966     23,357
+6      scan_in[6]   scan_out[6]  clk_rail   464     9,308
 7      scan_in[7]   scan_out[7]  clk_cfg    107     3,120
 ====== ============ ============ ========== ======= ==========
 
@@ -476,7 +469,7 @@ flop to flop, a lower bound on the chain's wire.
 6.3 Items at the pins
 ---------------------
 
-Hold in the shift mode passes at every corner in run P11's sign-off. At
+Hold in the shift mode passes at every corner in run P15R's sign-off. At
 the fast corner sign-off's worst path of each endpoint leaves the slacks
 below on the paths from the test and reset pins, which the tester drives
 directly.
@@ -484,26 +477,24 @@ directly.
 ============== ============ ==================================================
 Pin            Hold (ns)    Worst endpoint
 ============== ============ ==================================================
-rst_core_n     +0.256       ``u_core_reset_sync.meta_n``
-rst_cfg_n      +0.254       ``u_cfg_reset_sync.meta_n``
-rst_rail_n     +0.241       ``u_rail_reset_sync.meta_n``
-scan_in        +0.166       ``u_rail_fir.product_sum[0]``, scan data input
-scan_en        +0.450       ``u_audio_in.fifo_data[240]``, scan enable input
+rst_core_n     +0.264       ``u_core_reset_sync.meta_n``
+rst_cfg_n      +0.250       ``u_cfg_reset_sync.meta_n``
+rst_rail_n     +0.233       ``u_rail_reset_sync.meta_n``
+scan_in        +0.176       ``u_rail_cic.integral_1[23]``, scan data input
+scan_en        +0.504       ``u_rail_reset_sync.meta_n``, scan enable input
 ============== ============ ==================================================
 
 The removal check of ``rst_core_n`` at the PWM output registers leaves
-+0.504 ns at the fast corner in the shift mode. Sign-off found no port
++0.512 ns at the fast corner in the shift mode. Sign-off found no port
 without a buffer, the eight ``scan_out`` ports included.
 
-The electrical check of run P11's sign-off passed in both modes at every
-corner, the scan enable tree included. On run P10 one net of that tree,
-driven by ``fanout10062``, a sg13g2_buf_1 two levels below the port buffer
-of ``scan_en``, carried 334.7 fF at the slow corner in the shift mode
-against its limit of 300 fF. The repair stage of run P11 checks the
-electrical limits with ``scan_en`` and ``scan_mode`` left free, and added
-one buffer for that net. The worst capacitance of run P11 is 54.27 fF
-against 64 fF, at an SRAM output at the slow corner. The chip's driver of
-``scan_en`` sees only the port buffer.
+The electrical check of run P15R's sign-off passed in both modes at every
+corner, the scan enable tree included. The repair stage checks the
+electrical limits with ``scan_en`` and ``scan_mode`` left free, since the
+functional mode holds ``scan_en`` at 0 and leaves the nets of that tree
+unchecked. The worst capacitance of run P15R is 54.61 fF against 64 fF, at
+an SRAM output at the slow corner. The chip's driver of ``scan_en`` sees
+only the port buffer.
 
 7. Views
 ========
@@ -565,9 +556,9 @@ The view for each analysis of the chip is listed below.
 Analysis                                      Views
 ============================================= ================================================================
 Chip timing, functional mode, one corner      Liberty of that corner with the chip's own constraints
-Chip setup and hold at every corner           Liberty of each corner. On run P11 slow_1p08V_125C binds
-                                              setup (+0.560 ns) and fast_1p32V_m40C binds hold
-                                              (+0.103 ns) in sign-off.
+Chip setup and hold at every corner           Liberty of each corner. On run P15R slow_1p08V_125C binds
+                                              setup (+0.289 ns) and fast_1p32V_m40C binds hold
+                                              (+0.091 ns) in sign-off.
 Block timing at the chip level, either mode   netlist, SPEF of the corner, SDC of the mode
 Shift mode at the chip level                  netlist, SPEF and ``jargeau_pwm_shift.sdc``, since the Liberty
                                               model holds the functional mode only
@@ -626,15 +617,16 @@ session holds with ``write_sdc``. Every figure is a number, every object a
 named port, pin or clock, and the clocks are propagated. The port delays
 keep the specification's budgets and count from the clock arrival at a
 named register clock pin (``-reference_pin``), the register nearest the
-mean arrival of its clock at every corner. On run P11 these are the
-registers below, the same in both modes.
+mean arrival of its clock at every corner. On run P15R these are the
+registers below, the same in both modes (``views/jargeau_pwm_func.sdc`` and
+``views/jargeau_pwm_shift.sdc``).
 
 ============ =====================================================
 Clock        Reference pin
 ============ =====================================================
-clk_core     ``u_audio_in.frame_data[135]$_SDFFCE_PN0P_/CLK``
-clk_cfg      ``u_cfg_regs.u_axil.rdata_q[1]$_SDFFE_PN0P_/CLK``
-clk_rail     ``u_rail_cic.integral_1[36]$_SDFF_PN0_/CLK``
+clk_core     ``u_correct.g_capture[5].index_a[2]$_DFF_P_/CLK``
+clk_cfg      ``u_cfg_regs.swap_req$_SDFFE_PN0P_/CLK``
+clk_rail     ``u_rail_cic.integral_2[34]$_SDFF_PN0_/CLK``
 ============ =====================================================
 
 The plain SDC keeps the input driving cell, the output load, the case
@@ -655,11 +647,12 @@ and the same constrained endpoints, found path by path for setup and hold.
 ``make views`` and ``make eco-views`` run it after each SDC, and a failed
 check deletes that SDC.
 
-On run P11 both files passed. The functional mode has 3 clocks and 13,343
+On run P15R both files passed. The functional mode has 3 clocks and 13,343
 constrained endpoints (13,409 for setup, 13,257 for hold), the shift mode 3
-clocks of 50 ns and 19,754 endpoints, in both sessions, as on run P10.
-The check failed, with exit 1, on two changed copies of run P10's
-``jargeau_pwm_func.sdc``.
+clocks of 50 ns and 19,754 endpoints, in both sessions. The check's tests
+on changed inputs were made in release 1.0 on run P10's
+``jargeau_pwm_func.sdc`` and were not repeated for release 1.1. The check
+failed, with exit 1, on both changed copies.
 
 - Without the two output delays of ``pwm_level[0]`` it found 13,342
   endpoints against 13,343, the missing one being ``pwm_level[0]``.
@@ -668,11 +661,11 @@ The check failed, with exit 1, on two changed copies of run P10's
 
 ``scripts/check_pin_order.py`` judges the abstract's pins (section 2).
 
-7.6 Views of run P11's frozen block
------------------------------------
+7.6 Views of run P15R's frozen block
+------------------------------------
 
-The views were written from run P11's final database and SPEF by ``make
-signoff-frozen``, whose target builds ``make views`` before its checks. The
+The views were written from run P15R's final database and SPEF by ``make
+signoff``, whose target builds ``make views`` before its checks. The
 figures of the Liberty models are listed below, for a rising clock edge
 and, at ``pwm_level[0]``, a rising output.
 
@@ -681,20 +674,19 @@ CORNER            clk_core to             clk_core insertion,    clk_cfg inserti
                   pwm_level[0], rising    min to max (ns)        min to max (ns)
                   at 20 fF (ns)
 ================= ======================= ====================== ====================== ============
-fast_1p32V_m40C   1.189                   0.737 to 1.041         0.981 to 1.018         26
-typ_1p20V_25C     1.746                   1.073 to 1.555         1.421 to 1.471         66
-slow_1p08V_125C   2.751                   1.662 to 2.458         2.256 to 2.327         34
+fast_1p32V_m40C   1.033                   0.665 to 0.881         0.825 to 0.879         29
+typ_1p20V_25C     1.543                   0.999 to 1.294         1.203 to 1.289         101
+slow_1p08V_125C   2.453                   1.584 to 2.023         1.920 to 2.059         37
 ================= ======================= ====================== ====================== ============
 
 The clock-to-output delay is interpolated at 20 fF between the table points
 at 1.0 and 23.4 fF. The typical session includes the LEF abstract. Both
-plain SDC files passed their check (section 7.5). The abstract's pins are
-those of run P10's, which passed the pin order check (section 2). Each
-Liberty session reported 36 drivers without parasitics in the final
-stage's SPEF, which were not examined.
+plain SDC files passed their check (section 7.5). The abstract passed the
+pin order check (section 2). Each Liberty session reported 36 drivers
+without parasitics in the final stage's SPEF, which were not examined.
 
-7.7 Views of run P11's ECO
---------------------------
+7.7 Views of release 1.1's ECO (run P15R)
+-----------------------------------------
 
 ``make eco-views`` writes the ECO's views from
 ``build/jargeau_pwm/eco/10_eco.odb``, its SPEF and the kit update's cell
@@ -703,21 +695,34 @@ outline to those of the frozen block (the ``frozen`` check of its
 configuration), so the ECO's abstract and pin table are those of section 2
 once that check passes.
 
-Run P11's ECO database, ``build/jargeau_pwm/eco/10_eco.odb``, was built a
-second time at commit 1d89c93, whose ECO stage resizes a driver left over a
-slew limit. Its views in ``build/jargeau_pwm/eco/views`` were built by
-``make signoff-eco THREADS=7 SIGNOFF_FLAGS=--record`` at commit 3fc7960,
-which then signed the ECO off: ``SIGNOFF PASS jargeau_pwm_eco: 30 passed``,
-with ``signoff-eco: 6 passed, 0 failed`` for the own checks. The ``frozen``
-check passed 4 of 4 items, so the ECO's ports, pins, pin order and outline
-are those of the frozen block. Both plain SDC files of the ECO passed their
-check (section 7.5). Setup slack is +0.272 ns at the slow corner and hold
-slack +0.088 ns at the fast corner, on the ECO's corners with the kit
-update's cell Liberty and extraction rules. The ECO's Liberty views are
-written from those cell Liberty copies, so chip timing with the ECO's views
-must also use the kit update's cell Liberty and rules.
+Release 1.1's ECO was built at commit ded2925 on run P15R's frozen block,
+in run P15R's clone, by ``make eco-views THREADS=8``, which also wrote its
+views. Run P15 built the same ECO database (same MD5 sum). ``make
+signoff-eco THREADS=8 SIGNOFF_FLAGS=--release`` at commit b9ee729 signed it
+off: ``SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults``. The ``frozen`` check passed 4 of 4 items. Both
+plain SDC files of the ECO passed their check (section 7.5). On the ECO's
+corners, with the kit update's cell Liberty and extraction rules, setup
+slack is +0.288 ns at the slow corner and hold slack +0.089 ns at the
+fast corner. The ECO's Liberty views are written from those cell Liberty
+copies, so chip timing with the ECO's views must also use the kit
+update's cell Liberty and rules.
 
-The worst slew of the ECO at the slow corner is 0.5875 ns at ``A_DIN[23]``
-of ``u_correct.u_table_a``, 7.7 ps inside the SRAM's limit of 0.5952 ns.
-The first ECO of run P11 failed that limit on ``A_DIN[21]`` of both
-dead-time tables, 0.5987 and 0.5955 ns (run P11, first ECO).
+The figures of the ECO's Liberty models are listed below, as in section
+7.6.
+
+================= ======================= ====================== ======================
+CORNER            clk_core to             clk_core insertion,    clk_cfg insertion,
+                  pwm_level[0], rising    min to max (ns)        min to max (ns)
+                  at 20 fF (ns)
+================= ======================= ====================== ======================
+fast_1p32V_m40C   1.025                   0.683 to 0.910         0.836 to 0.891
+typ_1p20V_25C     1.533                   1.028 to 1.338         1.220 to 1.308
+slow_1p08V_125C   2.443                   1.631 to 2.095         1.947 to 2.091
+================= ======================= ====================== ======================
+
+The worst slew of the ECO at the slow corner is 0.5325 ns at ``A_DIN[8]``
+of ``u_correct.u_table_a``, 62.7 ps inside the SRAM's limit of 0.5952 ns.
+Release 1.0's ECO left 7.7 ps there. The ECO's electrical repair now works
+to the repair stage's margin of 10%. The ECO changed 5,196 cells, 12.40% of
+the frozen block's 41,914 (limit 15%), and holds no banned instance.
+Release 1.0's ECO is described in the notes of commit 7b79ed6.

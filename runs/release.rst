@@ -1,12 +1,12 @@
 .. ===========================================================================
-.. release.rst -- release 1.0, run P13
+.. release.rst -- releases 1.0 and 1.1
 .. ===========================================================================
 
 =========================
-Release 1.0, run P13
+Releases 1.0 and 1.1
 =========================
 
-Release 1.0 is commit 7b79ed6, tagged v1.0. Run P13 built it from a fresh
+Release 1.0 is commit 7b79ed6. No tag names it. Run P13 built it from a fresh
 clone and signed off both levels with the release bars. Its figures are
 those of run P11 (runs/closure.rst, section 13, and runs/eco.rst, section
 10) to the last recorded digit.
@@ -232,3 +232,150 @@ copied into this table.
 The 0.265 ns of setup lost is the slower tables of revision 0.1.4
 (runs/correlation.rst, section 9). The frozen block still meets every
 timing target on the library that it was built on.
+
+8. Release 1.1, runs P15 and P15R
+=================================
+
+8.1 Runs
+--------
+
+Run P15R is the release run. Commit 091436d was cloned into an empty
+folder with an empty ``build/``, and the command from the clone's root
+was::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It built every stage of the frozen block, its views, the kit update, the
+ECO stage and the ECO's views, then signed off the frozen block with the
+release bars and ran its own checks:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 171 s
+   PASS  slack        39 of 39 items passed, 701 s
+   PASS  drc          3 of 3 items passed, 1290 s
+   PASS  ir           2 of 2 items passed, 1710 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   flush: 8 passed, 0 failed
+   em: 2 passed, 0 failed
+   xprop: 40 passed, 0 failed
+   check_floorplan: every check passed
+   projected ECO changes            4957
+   ECO change limit (15%)           6480
+
+The record check compared the frozen block's figures with run P14's rows
+in runs/signoff.csv and found each within 2%.
+
+The ECO built at 091436d kept one antenna violation after its one round
+of repair: ``net10754`` on Metal2 at ``output10754/A``, ratio 390.23
+against 200 (``10_eco_antenna.rpt``). ``signoff run
+signoff/jargeau_pwm_eco.toml --only antenna`` on that database failed the
+same net:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 63 s
+           fail nets: 1 nets break an antenna rule: net10754 on Metal2 at output10754/A (ratio 390.23, at most 200.00)
+
+The run was therefore stopped after the frozen block's own checks, before
+its ECO steps. Commit ded2925 makes the ECO stage repeat its antenna
+rounds until no net is left, at most three, as the repair stage does. It
+changes no input of the frozen block. The clone was brought to ded2925,
+and from its root
+
+.. code-block:: text
+
+   make eco-views THREADS=8
+   make signoff-eco THREADS=8 SIGNOFF_FLAGS=--release
+
+rebuilt the ECO and its views on the clone's own frozen database and
+signed it off at commit b9ee729, which adds run P15's ECO record to
+runs/signoff.csv. A first ``make signoff-eco`` at ded2925, started before
+run P15 had recorded the ECO, passed 30 checks and failed only the record
+check against release 1.0's ECO rows (power_mw 41.793 against 45.391,
+eco_change_share 0.12001 against 0.12257), with own checks 5 of 6. The
+second, at b9ee729, is the release's. It closed with:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 179 s
+   PASS  electrical   19 of 19 items passed, 286 s
+   PASS  frozen       4 of 4 items passed, 332 s
+   PASS  drc          3 of 3 items passed, 1212 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
+   check_banned: PASS, no instance of a banned cell
+   flush: 8 passed, 0 failed
+   em: 2 passed, 0 failed
+   check_floorplan: every check passed
+   signoff-eco: 6 passed, 0 failed
+
+Run P15 recorded the ECO's figures. It ran ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` at 091436d in an empty build folder. Its first
+repair stage stopped after the first detailed route:
+
+.. code-block:: text
+
+   Signal 11 received
+    2# odb::dbBlockCallBackObj::removeOwner() in /usr/local/bin/openroad.bin
+    3# grt::GlobalRouter::endIncremental(bool) in /usr/local/bin/openroad.bin
+   make: *** [Makefile:127: build/jargeau_pwm/8_repair.odb] Error 1
+
+The same command, from a clone of the same commit given that build
+folder, reran the repair stage on the same routed database and passed.
+Run P15R's repair stage passed at its first run. The cause lies in the
+tool and was not found. After its frozen views, run P15 was switched to
+``make signoff-eco THREADS=8 SIGNOFF_FLAGS=--record`` at ded2925, which
+rebuilt the ECO and recorded its figures. Run P15's frozen block was not
+signed off; its final database has the same MD5 sum as run P15R's
+(c1977da4488cfced9fdb46f0a7a5b353), and its final stage's clock report
+equals run P14's to the last digit.
+
+8.2 Figures
+-----------
+
+Sign-off's figures of run P15R are listed below against release 1.0 on the
+same cell Liberty (run B10 for the frozen block, run P13 for the ECO).
+
+================================ ============ ============ ============ ============
+Figure (report.json)             Frozen, B10  Frozen, P15R ECO, P13     ECO, P15R
+================================ ============ ============ ============ ============
+setup, func, slow (ns)           +0.295       +0.289       +0.272       +0.288
+setup, func, typical (ns)        +2.623       +2.614       +2.551       +2.552
+setup, func, fast (ns)           +2.866       +2.891       +2.860       +2.897
+hold, func, slow (ns)            +0.236       +0.285       +0.265       +0.289
+hold, func, typical (ns)         +0.148       +0.162       +0.153       +0.169
+hold, func, fast (ns)            +0.072       +0.091       +0.088       +0.089
+setup, shift, slow (ns)          +24.785      +24.558      +25.94       +25.757
+hold, shift, fast (ns)           +0.072       +0.091       +0.088       +0.089
+power (mW)                       44.854       41.254       45.391       41.793
+clock power (mW)                 15.105       11.543       15.39        11.824
+clock skew, clk_core (ns)        0.751        0.409        0.782        0.433
+clock slew (ps)                  87.9         98.3         86.4         106.6
+port skew (ns)                   0.438        0.269        see (1)      0.293
+IR drop (%)                      0.081        0.069        0.082        0.070
+placed cells                     43,369       43,202       43,747       43,609
+ECO changes (share of base)                                5,319        5,196
+                                                           (12.64%)     (12.40%)
+================================ ============ ============ ============ ============
+
+(1) Not copied from run P13's report into this record. Run B10 is release
+1.0's frozen database on the kit's cell Liberty (section 7). Both ECO
+columns are on the kit update's corners. Release 1.1's clock is 23.6%
+below release 1.0's on the frozen block and 23.2% below on the ECO, and
+both meet the goal of at most 11.9 mW. The skew goal of 0.30 ns is missed
+at both levels.
+
+8.3 Not run
+-----------
+
+The release leaves out the kit's extra DRC rules and the metal density
+rules. Run P15's recording sign-off of the ECO, whose database has the
+same MD5 sum as run P15R's, ran the extra rules and passed its drc check
+(3 of 3 items, 3,131 s); the frozen block's GDS was not run with them. The second crossing analysis of the integration notes was not
+repeated. The picture ``runs/routed_p15.png`` was drawn by
+``$PYTHON_EXE scripts/picture.py build/jargeau_pwm/9_final.odb
+runs/routed_p15.png`` in run P15R's clone at 091436d (800 x 616 pixels).

@@ -58,6 +58,14 @@ P13     7b79ed6     make signoff (15)        final      +0.295    0.000     +0.0
 P13     7b79ed6     make signoff (15)        sign-off   +0.560    0.000     +0.103    0        0 (7) 757,802      runs/release.rst
 P13     7b79ed6     make signoff (15)        ECO        +0.272    0.000     +0.088    0        0 (5) 766,856      runs/release.rst
 P13     7b79ed6     make signoff (15)        sign-off   +0.272    0.000     +0.088    0        0 (7) 766,856      runs/release.rst
+P14     6b2b577     make signoff-frozen (17) final      +0.289    0.000     +0.091    0        0 (5) 742,142      runs/clock_tree.rst
+P14     6b2b577     make signoff-frozen (17) sign-off   +0.289    0.000     +0.091    0        0 (7) 742,142      runs/clock_tree.rst
+P15     091436d     make signoff (18)        final      +0.289    0.000     +0.091    0        0 (5) 742,142      runs/release.rst
+P15R    091436d     make signoff (19)        final      +0.289    0.000     +0.091    0        0 (5) 742,142      runs/release.rst
+P15R    091436d     make signoff (19)        sign-off   +0.289    0.000     +0.091    0        0 (7) 742,142      runs/release.rst
+P15R    ded2925     make eco-views (19)      ECO        +0.288    0.000     +0.089    0        0 (5) 751,940      runs/release.rst
+P15R    b9ee729     make signoff-eco (19)    sign-off   +0.288    0.000     +0.089    0        0 (7) 751,940      runs/release.rst
+G       091436d     repair, final (20)       final      +0.289    0.000     +0.092    0        0 (5) 742,627      runs/clock_tree.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -92,7 +100,22 @@ first sign-off row is the frozen block's, the second the ECO's, on the
 kit update's corners. Release 1.0 (runs/release.rst). (16) The same command
 with ``SIGNOFF_FLAGS=--release`` in a fresh clone of 3fc7960. A machine
 stop ended it in the repair stage. Its checkpoints up to routing had the
-same MD5 sums as run P11's, so its figures are run P10's.
+same MD5 sums as run P11's, so its figures are run P10's. (17) ``make signoff-frozen THREADS=8
+SIGNOFF_FLAGS=--record`` at 6b2b577 in an empty build folder, the first
+run of release 1.1's clock tree on the kit's cell Liberty
+(runs/clock_tree.rst, section 11.1). (18) ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` at 091436d in an empty build folder; its repair
+stage stopped once with a tool crash and passed when rerun, and after the
+frozen views the run went on with ``make signoff-eco`` at ded2925
+(runs/release.rst, section 8). Its final database equals run P15R's.
+(19) ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone
+of 091436d with an empty build folder; the frozen block's sign-off row is
+that run's. Its ECO was rebuilt at ded2925 and signed off with ``make
+signoff-eco THREADS=8 SIGNOFF_FLAGS=--release`` at b9ee729 in the same clone
+(runs/release.rst, section 8). Release 1.1. (20) The repair and final
+stages of the working tree with the clock balance step, at 4 threads on a
+copy of run P15's routing stage database (runs/clock_tree.rst, section
+11.3).
 
 1. Run P2
 =========

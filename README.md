@@ -10,97 +10,156 @@ half-bridge outputs (two per channel, BD modulation) as a level plus a 4-bit
 fine-delay code. An AXI4-Lite slave loads coefficients and tables. The block
 is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
 
-![Routed frozen block, run P13](runs/routed.png)
+![Routed frozen block, release 1.1, runs P15 and P15R](runs/routed_p15.png)
 
-Release 1.0 is commit 7b79ed6. Both levels are **signed off**
-on run P13, one `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh
-clone of that commit with an empty build folder. The frozen block gave
-`SIGNOFF PASS jargeau_pwm` (30 checks passed) and the late kit update's
-ECO gave `SIGNOFF PASS jargeau_pwm_eco` (31 checks passed), both with the
-release bars, and every own check of both levels passed (`signoff: 12
-passed, 0 failed`). The RTL is frozen from commit 77e5e56.
+Release 1.1 is commit b9ee729. Its frozen block and its ECO are **signed
+off** with the release bars on the kit's cell Liberty (revision 0.1.4), in
+one fresh clone with an empty build folder (run P15R, runs/release.rst,
+section 8):
 
-Release 1.1 (a leaner clock tree, and the frozen block signed off on the
-kit's cell Liberty) is **not made**. Its flow is commit 6b2b577. Its first
-routed run, P14, signed off the frozen block (SIGNOFF PASS, clock power
-11.54 mW) but misses the skew goal (0.409 ns); the ECO and the release run
-are still to come (section Release 1.1).
+    SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+and every own check of both levels passed. The clone ran `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` at commit 091436d, which signed off the
+frozen block. Its ECO, built at that commit, kept one antenna violation, so
+the ECO stage was mended (commit ded2925) and the same clone rebuilt the
+ECO with `make eco-views` and signed it off with `make signoff-eco
+THREADS=8 SIGNOFF_FLAGS=--release` at commit b9ee729. The frozen block's
+inputs are the same at all three commits. The release has a leaner clock
+tree (1,345 buffers, clock power 11.54 mW against 15.11 mW) and misses one
+goal of the plan, clk_core's register skew of 0.30 ns (0.409 ns), which is
+listed in signoff/pending. The RTL is frozen from commit 77e5e56.
+
+Release 1.0 is commit 7b79ed6 (run P13). Its section below gives its
+figures on the kit's cell Liberty (run B10).
 
 ## Status
 
-The table gives the targets of the specification against run P13 at
-commit 7b79ed6 (runs/release.rst). Run P13 reproduced every figure that
-run P11 recorded in runs/signoff.csv (runs/closure.rst, section 13, and
-runs/eco.rst, section 10). Slack is sign-off's, on extracted parasitics
-with 5% derates and the specification's uncertainty. The ECO column is on
-the kit update's corners and extraction rules. runs/runs.rst lists every
-run.
+The table gives the targets of the specification and the plan's clock
+goals against release 1.0 and release 1.1. Slack is sign-off's, on
+extracted parasitics with 5% derates and the specification's uncertainty,
+on the kit's cell Liberty (0.1.4). Release 1.0's frozen block is run B10, a
+whole sign-off of run P13's frozen database on that Liberty (runs/release.rst,
+section 7); its layout figures are run P13's. Each ECO column is on the kit
+update's corners and extraction rules. runs/runs.rst lists every run.
 
-| Target (specification) | Frozen block, run P13 (7b79ed6) | ECO, run P13 (7b79ed6) |
-|---|---|---|
-| Outline 1.3:1 with a 300 x 300 um keep-out NE; die at most 2,072,000 um2 | 1641.12 x 1262.52 um, 2,071,947 um2; keep-out blocked on every layer | same outline, pins and pin order (sign-off's frozen check, 4 of 4) |
-| Utilization 52% at the start (cells + macros over core less keep-out) | 52.1% at the floorplan, 57.13% routed; sign-off's figure over the whole core 54.65% | 57.59% routed; sign-off's figure 55.09% |
-| About 32,000 cells | 40,203 cells at synthesis by sign-off's count (synth_cells, FARROW_MULTS = 1); the project's count of 35,263 leaves out ABC's 4,940 buffers (build/jargeau_pwm/1_synth.cells); 43,369 placed cells without fill | 43,747 placed cells without fill |
-| Setup at the slow corner, func (135.168 MHz) | +0.560 ns | +0.272 ns |
-| Setup, typical and fast corners, func | +2.692 ns, +2.868 ns | +2.551 ns, +2.860 ns |
-| Hold at the slow, typical and fast corners, func | +0.260 ns, +0.165 ns, +0.103 ns | +0.265 ns, +0.153 ns, +0.088 ns |
-| Scan shift 20 MHz, setup, slow / typical / fast | +24.84 ns, +26.88 ns, +28.05 ns | +25.94 ns, +27.50 ns, +28.39 ns |
-| Scan shift, hold, slow / typical / fast | +0.260 ns, +0.165 ns, +0.103 ns | +0.265 ns, +0.153 ns, +0.088 ns |
-| Slew, capacitance and fanout | every limit met (19 of 19 items) | every limit met (19 of 19 items); worst slew 0.5875 ns against 0.5952 ns at A_DIN[23] of a dead-time table |
-| Clock slew at most 150 ps (typical) | 87.5 ps | 86.4 ps |
-| Power (workload, typical corner) | 44.37 mW, of which clock 14.86 mW | 45.39 mW, of which clock 15.39 mW |
-| Static IR drop within 3% per rail | 0.079% (0.95 mV), fed at the chip's strap crossings | 0.082% (0.98 mV) |
-| DC electromigration within the kit's limits | worst 0.229 (VDD) and 0.141 (VSS) of the limit, Metal1 rails | worst 0.243 (VDD) and 0.144 (VSS) of the limit |
-| DRC and LVS clean | DRC 0 markers, LVS clean | DRC 0 markers, LVS clean |
-| Signals on Metal1 to Metal5 only, antennas | Metal2 to Metal5, no router marker, no antenna violation | no router marker, no antenna violation |
-| One channel update every four cycles; rail-to-edge at most 16 cycles | 4 cycles; 14 cycles | 4 cycles; 14 cycles |
-| Bench on RTL and netlists | 13 of 13 bench items, gatesim 16 of 16 | 13 of 13 bench items, gatesim 16 of 16 |
-| Coverage 90% of lines and branches | lines 97.7%, branches 97.0% | same RTL |
-| Mutants 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors listed in runs/bench.rst) | same RTL |
-| Equivalence and RTL match | equiv and rtl pass | equiv and rtl pass |
-| Full scan, eight chains | 8 chains, 6,363 flops; flush test 8 of 8 on the final netlist | 8 chains, 6,363 flops; flush test 8 of 8 on the ECO netlist |
-| ECO: no banned instance, at most 15% changed | frozen block holds 885 sg13g2_dlygate4sd3_1, 3,713 sg13g2_buf_1, 171 sg13g2_a221oi_1; projected 5,111 changes against 6,505 | no banned instance; 549 added, 171 removed, 4,599 resized: 5,319 changes, 12.64% of 42,081 (limit 6,312) |
-| Sign-off verdict | SIGNOFF PASS with the release bars (30 passed), own checks 6 of 6 | SIGNOFF PASS with the release bars (31 passed), own checks 6 of 6 |
+| Target | Release 1.0 frozen, B10 (P13 layout) | Release 1.0 ECO, P13 | Release 1.1 frozen, P15R | Release 1.1 ECO, P15R |
+|---|---|---|---|---|
+| Outline 1.3:1 with a 300 x 300 um keep-out NE; die at most 2,072,000 um2 | 1641.12 x 1262.52 um, 2,071,947 um2 | same outline, pins and pin order | 1641.12 x 1262.52 um, 2,071,947 um2; keep-out blocked on every layer | same outline, pins and pin order (sign-off's frozen check, passed) |
+| Utilization 52% at the start (cells + macros over core less keep-out) | 52.1% at the floorplan, 57.13% routed | 57.59% routed | 52.1% at the floorplan, 56.34% routed; sign-off's figure over the whole core 53.90% | sign-off's figure over the whole core 54.37% |
+| About 32,000 cells | 40,203 at synthesis by sign-off's count (synth_cells); 35,261 logic cells without ABC's buffers; 43,369 placed | 43,747 placed | 40,203 and 35,261 at synthesis (same netlist); 43,202 placed | 43,609 placed |
+| Setup, func, slow / typical / fast (135.168 MHz) | +0.295 / +2.623 / +2.866 ns | +0.272 / +2.551 / +2.860 ns | +0.289 / +2.614 / +2.891 ns | +0.288 / +2.552 / +2.897 ns |
+| Hold, func, slow / typical / fast | +0.236 / +0.148 / +0.072 ns | +0.265 / +0.153 / +0.088 ns | +0.285 / +0.162 / +0.091 ns | +0.289 / +0.169 / +0.089 ns |
+| Scan shift 20 MHz, setup, slow / typical / fast | +24.79 / +26.84 / +28.02 ns | +25.94 / +27.50 / +28.39 ns | +24.56 / +26.70 / +27.94 ns | +25.76 / +27.39 / +28.33 ns |
+| Scan shift, hold, slow / typical / fast | +0.236 / +0.148 / +0.072 ns | +0.265 / +0.153 / +0.088 ns | +0.285 / +0.162 / +0.091 ns | +0.289 / +0.169 / +0.089 ns |
+| Slew, capacitance and fanout | every limit met | every limit met; worst slew 0.5875 ns against 0.5952 ns at A_DIN[23] of a dead-time table | every limit met (19 of 19 items) | every limit met; worst slew 0.5325 ns against 0.5952 ns at A_DIN[8] of a dead-time table |
+| Clock slew at most 150 ps (typical) | 87.9 ps | 86.4 ps | 98.3 ps | 106.6 ps |
+| Power (workload, typical corner) | 44.854 mW | 45.39 mW | 41.254 mW | 41.793 mW |
+| Clock power, goal at most 11.9 mW | 15.105 mW | 15.39 mW | 11.543 mW | 11.824 mW |
+| clk_core register skew, plan's goal 0.30 ns (sign-off's clock_skew_ns) | 0.751 ns | 0.782 ns | **0.409 ns, missed** | **0.433 ns, missed** |
+| Clock tree buffers | 1,375 (clk_core 1,358: 459 buf_16, 151 buf_8, 748 buf_4) | same tree | 1,345 (clk_core 1,206: 2 buf_16, 292 buf_8, 912 buf_4) | the frozen tree, not counted again |
+| Port skew at port registers | 0.438 ns | see runs/release.rst | 0.269 ns | 0.293 ns |
+| Static IR drop within 3% per rail | 0.081% | 0.082% | 0.069% (0.83 mV) | 0.070% (0.84 mV) |
+| DC electromigration within the kit's limits | 0.229 (VDD), 0.141 (VSS) of the limit (P13) | 0.243, 0.144 | 0.164 (VDD), 0.136 (VSS) of the limit | 0.126 (VDD), 0.139 (VSS) of the limit |
+| DRC, LVS, antennas, router | 0 markers, LVS clean | 0 markers, LVS clean | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker |
+| One update every four cycles; rail-to-edge at most 16 cycles | 4; 14 cycles | 4; 14 cycles | 4; 14 cycles | 4; 14 cycles |
+| Bench, gate-level simulation, coverage, mutants | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 | same RTL | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation pass |
+| Full scan, eight chains | 8 chains, 6,363 flops, flush 8 of 8 | flush 8 of 8 | 8 chains, 6,363 flops, flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist |
+| ECO: no banned instance, at most 15% changed | projected 5,111 changes | no banned instance; 5,319 changes, 12.64% | projected 4,957 changes against 6,480 | no banned instance; 5,196 changes, 12.40% |
+| Sign-off verdict, own checks | 29 passed, record failed (B10, 0.1.3 record) | SIGNOFF PASS (31 passed), 6 of 6 | SIGNOFF PASS with the release bars (30 passed), 6 of 6 | SIGNOFF PASS with the release bars (31 passed), 6 of 6 |
 
-Run P13 took 7,571 s at 8 threads. Its stage times were 25 s synthesis,
-4 s floorplan, scan replacement and power grid, 187 s placement, 261 s
-clock tree, 1,642 s routing, 1,798 s repair (two antenna rounds), 71 s
-final stage and 1,601 s ECO. Sign-off took 726 s for the frozen block and
-781 s for the ECO. A release leaves out the kit's extra DRC rules, which
-ran without a marker on run P13's GDS files in a separate `--only drc`
-run. CI (`.ci/run`, which calls `make ci`) in a fresh
-clone of commit 7b79ed6 with an empty HOME passed 7 of 7 steps in 8
-minutes, beside run P13.
+The release 1.0 frozen column reads sign-off on the kit's Liberty for
+timing, power and clocks (run B10) and run P13's own checks for the rest.
+Release 1.0's ECO was signed off on the kit update's copies of that same
+Liberty, so its column stands as run P13 gave it.
+
+Run P15R's first command ran from 15:23 to 19:17 UTC at 8 threads, beside
+run P15 and other work: 66 s synthesis, 587 s placement, 852 s clock tree,
+3,731 s routing, 2,477 s repair, 203 s final stage, then the views, the
+ECO at 091436d (3,482 s) and the frozen block's sign-off (1,710 s) and own
+checks. Its ECO stage at ded2925 took 4,745 s. CI (`.ci/run`, which
+calls `make ci`) builds no further than placement.
 
 ## Open
 
 - The plan's clock skew goal of 0.30 ns for clk_core's registers is
-  missed: 0.751 ns at the slow corner on run P13, as on run P11 (0.673 ns
-  on run P10), and sign-off's skew figure is 0.782 ns on the ECO. The
-  cause is mostly leaf buffers placed far from their registers across an
-  SRAM bank and the repair stage's clock slew buffers
-  (runs/clock_tree.rst, section 10, which also gives the proposal for the
-  next full run). Sign-off's clock checks pass.
-- Release 1.0's frozen block was signed off on the platform copy of the
-  cell Liberty (0.1.3). Commit d3e53e3 moved its sign-off to the kit's
-  0.1.4, where release 1.0 reads +0.295 ns of setup (run B10); the
-  record in runs/signoff.csv still holds the 0.1.3 figures until the next
-  recorded run.
+  missed by release 1.1: 0.409 ns at the slow corner on the final
+  extraction (release 1.0: 0.751 ns). The trim's step of a whole buffer
+  leaves the multiply gate's 50 registers 0.15 ns early, and routing
+  around the history SRAMs leaves the half-band gate's subtrees up to
+  0.26 ns late (runs/clock_tree.rst, section 11.2). It stands in
+  signoff/pending. A step of the repair stage that sizes the
+  tree's buffers on the extraction gave 0.209 ns in trial G on run P15's
+  routed database, with clock power 11.63 mW (runs/clock_tree.rst, section
+  11.3). It is committed after release 1.1 and has had no full run.
+- Run P15's first repair stage stopped with a segmentation fault in
+  OpenROAD's global router (`grt::GlobalRouter::endIncremental`) right
+  after its first detailed route. The same stage, rerun unchanged on the
+  same inputs, passed, and run P15R's passed at its first run
+  (runs/release.rst, section 8). The cause is in the tool and was not
+  found.
+- The repair stage's clock slew report gives each pin's slew and arrival
+  after sizing without the parasitics of the resized nets, which the timer
+  drops on a resize; its figures after sizing are too early. The stage's
+  result is not affected, since the final stage extracts again.
 - Two mutants survive (numbers 25 and 92, runs/bench.rst), within the
   specification's bar.
 - Still listed from earlier runs: the rail filter delays 176 us; two bench
   runs lock the rail clock to the core clock; the cell count is 10% above
   the estimate of 32,000 (runs/cells.rst).
-- The ECO's worst slew is 0.5875 ns at A_DIN[23] of a dead-time table
-  SRAM, 7.7 ps inside the limit of 0.5952 ns (run P13, runs/release.rst).
-  The south-edge SRAM inputs have little slew margin left.
-- The violator-reading loop and the repeated constraint reads are mended
-  at commit 6b2b577 for release 1.1; release 1.0 (7b79ed6) keeps them.
-- The release run left out the kit's extra DRC rules, which sign-off
-  leaves out of a release of over 10,000 cells. A separate `--only drc`
-  run on run P13's two GDS files ran the main and extra rules (862) and
-  found no marker (runs/release.rst, section 6). The metal density rules
+- In flow/6_cts.tcl the leaf-down and trunk-up sizing passes repeat one
+  walk, the clock gate move repeats the centroid loop of
+  `iterm_centroid`, and `hoist_clock_pin` repeats the load count of
+  `remove_chain_buffer`. Merging them changes the tree stage's script, so
+  it waits for the next rebuild.
+- A release leaves out the kit's extra DRC rules, which sign-off leaves
+  out of a release of over 10,000 cells. Run P15's recording sign-off of
+  the same ECO database ran them (drc 3 of 3 items, 3,131 s) and passed;
+  they were not run on release 1.1's frozen GDS. The metal density rules
   were not run. The block has no metal fill, which is left to the chip.
+
+## Release 1.1
+
+Release 1.1 is commit b9ee729. It changes the clock tree and the frozen
+block's sign-off Liberty, and mends the ECO's antenna repair:
+
+- The sign-off configuration of the frozen block names the kit's cell
+  Liberty (revision 0.1.4), which every flow stage and the ECO read
+  (commit d3e53e3).
+- The clock tree stage (commit 6b2b577) builds with sg13g2_buf_4 as the
+  builder's root buffer, macro clusters of 60 um, leaf buffers moved to
+  their sinks, one leaf per net that drives both buffers and registers,
+  leaf and trunk drivers sized to their load, SRAM and gate pins moved up
+  a level where late, and a clock wire resistance of 0.8 ohm/um in the
+  estimate. Six tree-stage trials chose it (runs/clock_tree.rst, section
+  11). The repair stage sizes a slow clock pin's driver before it adds a
+  buffer.
+- The loop that reads slew and capacitance violators is one proc,
+  `electrical_nets` in flow/electrical.tcl, which the repair stage and the
+  ECO source, working to the repair margins (10%). The repair stage's two
+  repeated reads of the flow mode's constraints are gone.
+- The ECO stage repeats its antenna rounds until no net is left, at most
+  three (commit ded2925). Run P15's ECO at 091436d kept one net after its
+  one round (net10754 on Metal2, ratio 390.23 against 200), and sign-off's
+  antenna check failed it.
+- scripts/clock_power.tcl estimates the clock group's power from a
+  workload activity file.
+
+runs/signoff.csv holds the frozen block's figures of run P14 (commit
+6b2b577, whose flow differs from 091436d's only in the text of a report
+step) and the ECO's figures of run P15. Run P15 (`make signoff THREADS=8
+SIGNOFF_FLAGS=--record` at 091436d, then `make signoff-eco THREADS=8
+SIGNOFF_FLAGS=--record` at ded2925) built a final database byte for byte
+equal to run P15R's, and its final stage's clock report equals run P14's
+to the last digit. The record check of run P15R passed at both levels
+(17 of 17 items, 18 of 18 items at the ECO). runs/routed_p15.png is the final database
+of runs P15 and P15R (runs/release.rst, section 8).
+
+The hand-off views of both levels (GDS, netlist, LEF, Liberty and SPEF at
+three corners, plain SDC of each mode) are in build/jargeau_pwm/views and
+build/jargeau_pwm/eco/views, and doc/integration.rst describes them for
+release 1.1.
 
 ## Release 1.0
 
@@ -115,79 +174,17 @@ which rebuilt both levels and closed with these lines (runs/release.rst):
     SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
     signoff: 12 passed, 0 failed
 
-signoff/pending was empty. The hand-off views of both levels are built by
-`make views` and `make eco-views` and listed in doc/integration.rst,
-section 7. The commits after it up to 08c4bc0 change only the records
-and documents.
-
-Release 1.0 on the kit's cell Liberty. The frozen block was signed off on
-the flow platform's copy of the cell Liberty (revision 0.1.3), while the
-flow and the ECO read the kit's (revision 0.1.4). Run B10 signed off run
-P13's frozen database with `signoff/jargeau_pwm.toml` naming the kit's
-Liberty (commit d3e53e3; runs/release.rst, section 7). Every design check
-passed. The verdict was `SIGNOFF FAIL jargeau_pwm: 29 passed; failed:
-record`, since the record holds run P13's setup of +0.560 ns on revision
-0.1.3 and run B10 read +0.295 ns. On revision 0.1.4 release 1.0's frozen
-block has setup +0.295 ns and hold +0.072 ns (slow and fast corner,
-functional mode), 44.854 mW of which 15.105 mW clock, clk_core skew
-0.751 ns and clock slew 87.9 ps (run B10).
-
-## Release 1.1
-
-Release 1.1 is not made. What has landed (commit 6b2b577):
-
-- The clock tree stage builds with sg13g2_buf_4 as the builder's root
-  buffer, macro clusters of 60 um, leaf buffers moved to their sinks, one
-  leaf per net that drives both buffers and registers, leaf and trunk
-  drivers sized to their load, SRAM and gate pins moved up a level where
-  late, and a clock wire resistance of 0.8 ohm/um in the estimate. Six
-  tree-stage trials chose it (runs/clock_tree.rst, section 11): 1,345 tree
-  buffers (997 sg13g2_buf_4, 348 sg13g2_buf_8) against release 1.0's
-  1,375, skew 0.261 ns and clock 11.55 mW on the tree stage's estimates.
-- The repair stage sizes a slow clock pin's driver up in place before it
-  adds a buffer, and reports each pin's slew and arrival before and after.
-- The loop that reads slew and capacitance violators is one proc,
-  `electrical_nets` in flow/electrical.tcl, which the repair stage and the
-  ECO source. It lists every net with a pin within the repair margins
-  (10%) of its limit, so the ECO's resizing works to the flow's margin.
-  It was seen to list 4 nets on run P13's frozen database and 9 on its
-  ECO at 10%, and none at 0%, which is what the old loop found. The repair
-  stage's two repeated reads of the flow mode's constraints are gone.
-- scripts/clock_power.tcl estimates the clock group's power on a workload
-  activity file; on run P13's final database it gave 15.144 mW against
-  sign-off's 15.105 mW.
-
-Run P14 is `make signoff-frozen THREADS=8 SIGNOFF_FLAGS=--record` at
-commit 6b2b577 in a build folder that started empty. Its final stage's
-clock report on extraction, at the slow corner: clk_core skew 0.409 ns
-(release 1.0: 0.751 ns), goal 0.30 ns **still missed**; every SRAM clock
-pin within 0.140 ns of the register mean (bound 0.20 ns); clk_cfg 0.028 ns
-after clk_core at the crossing registers. The repair stage sized 3 clock
-drivers up and added no clock slew buffer. scripts/clock_power.tcl on its
-typical SPEF, with run P13's workload activity, gave 11.58 mW of clock
-(goal at most 11.9 mW) and 41.18 mW in all. The final stage read setup
-+0.289 ns and hold +0.091 ns.
-
-Run P14's sign-off of the frozen block on the kit's Liberty closed with
-`SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record` (record is not judged in a run that records), and
-its own checks with `signoff-frozen: 6 passed, 0 failed`. Sign-off's
-figures, against release 1.0 on the same Liberty (run B10): clock power
-11.543 mW against 15.105 mW (-23.6%; 22.3% below release 1.0's 14.86 mW
-on 0.1.3), power 41.254 mW against 44.854 mW, clk_core skew 0.409 ns
-against 0.751 ns, clock slew 98.3 ps against 87.9 ps (limit 150 ps), setup
-+0.289 ns against +0.295 ns (6 ps worse, not yet examined), hold
-+0.091 ns against +0.072 ns, port skew 0.269 ns against 0.438 ns, IR drop
-0.069% against 0.081%. runs/signoff.csv holds run P14's frozen figures;
-the ECO's rows are still run P13's. Run P14's layout is
-runs/routed_p14.png and its excerpts are in runs/clock_tree.rst, section
-11.1. Commit f6ec43d rewrote the repair stage's clock slew step without a
-change of behaviour (its report byte-identical on run P13's database), so
-the next run rebuilds from the repair stage.
-
-Open for release 1.1: the ECO on the new frozen database, the skew goal of 0.30 ns (0.409 ns on P14's extraction), the
-fresh-clone release run, the records of both levels in runs/signoff.csv,
-and the integration notes' move to release 1.1.
+Its frozen block was signed off on the flow platform's copy of the cell
+Liberty (revision 0.1.3), while the flow and the ECO read the kit's
+(revision 0.1.4). Run B10 signed off run P13's frozen database with the
+kit's Liberty (commit d3e53e3; runs/release.rst, section 7). Every design
+check passed, and the verdict was `SIGNOFF FAIL jargeau_pwm: 29 passed;
+failed: record`, since the record then held run P13's setup of +0.560 ns
+on revision 0.1.3. On revision 0.1.4 release 1.0's frozen block has setup
++0.295 ns and hold +0.072 ns, 44.854 mW of which 15.105 mW clock, clk_core
+skew 0.751 ns and clock slew 87.9 ps (run B10). The ECO of release 1.0
+left a worst slew of 0.5875 ns at A_DIN[23] of a dead-time table SRAM,
+7.7 ps inside its limit; release 1.1's ECO repairs to the 10% margin.
 
 ## Building and testing
 
