@@ -92,7 +92,8 @@ calls `make ci`) builds no further than placement.
   signoff/pending. A step of the repair stage that sizes the
   tree's buffers on the extraction gave 0.209 ns in trial G on run P15's
   routed database, with clock power 11.63 mW (runs/clock_tree.rst, section
-  11.3). It is committed after release 1.1 and has had no full run.
+  11.3). Commit 12fd6b6 adds it to the flow after release 1.1; it has had
+  no full run.
 - Run P15's first repair stage stopped with a segmentation fault in
   OpenROAD's global router (`grt::GlobalRouter::endIncremental`) right
   after its first detailed route. The same stage, rerun unchanged on the
