@@ -163,9 +163,6 @@ set clock_slew_limit  0.17
 set clock_slew_sizes  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_slew_buffer sg13g2_buf_8
 
-proc clock_pin_slew {pin} {
-    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-}
 proc slow_clock_pins {limit} {
     set found [dict create]
     foreach pin [sta::all_registers -clock_pins] {

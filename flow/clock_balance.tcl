@@ -68,11 +68,16 @@ proc latency_deviation {latencies pins mean} {
     return $worst
 }
 
+# Slew of a clock pin over both edges and every loaded corner, in ns; the
+# repair stage's clock slew step uses it too
+proc clock_pin_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
 proc clock_pins_slew {pins} {
     set worst 0.0
     foreach pin $pins {
-        set worst [expr {max($worst, [get_property $pin slew_max_rise], \
-                                     [get_property $pin slew_max_fall])}]
+        set worst [expr {max($worst, [clock_pin_slew $pin])}]
     }
     return $worst
 }
@@ -93,22 +98,16 @@ proc buffer_driving {net sizes} {
 
 # Tree buffers of sizes above the given register pins: {instance {inst pins
 # parent}}, where inst is the database instance, pins the registers below
-# the buffer and parent the buffer that drives it, if any. A buffer with any other sink below it is
-# left out, and so is every buffer above it.
+# the buffer and parent the buffer that drives it, if any. A buffer with
+# any other sink below it is left out, and so is every buffer above it.
 proc clock_subtrees {register_pins sizes} {
-    set db_network_pins [dict create]
-    foreach pin [dict keys $register_pins] {
-        dict set db_network_pins $pin 1
-    }
     set subtrees [dict create]
     set excluded [dict create]
 
     foreach pin [dict keys $register_pins] {
-        set child ""
-        set name  [buffer_driving [get_nets -of_objects $pin] $sizes]
+        set name [buffer_driving [get_nets -of_objects $pin] $sizes]
         while {$name ne ""} {
-            set known [dict exists $subtrees $name]
-            if {!$known} {
+            if {![dict exists $subtrees $name]} {
                 set cell $name
                 set input [get_pins -of_objects $cell -filter "direction == input"]
                 dict set subtrees $name [dict create inst [sta::sta_to_db_inst $cell] pins {} \
@@ -117,7 +116,7 @@ proc clock_subtrees {register_pins sizes} {
                 # the clock nor a buffer of the tree excludes it
                 set output [get_pins -of_objects $cell -filter "direction == output"]
                 foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-                    if {[dict exists $db_network_pins $load]} {
+                    if {[dict exists $register_pins $load]} {
                         continue
                     }
                     set load_cell [sta::sta_to_db_inst [get_cells -of_objects $load]]
