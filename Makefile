@@ -28,7 +28,10 @@ RTL_INCLUDES := $(call design_list,inc)
 
 # Files that the physical stages source or run, named one by one, so that a
 # new script elsewhere does not rebuild the layout
-FLOW_HELPERS    := flow/settings.tcl flow/corners.tcl flow/wire_rc.tcl flow/electrical.tcl flow/clock_balance.tcl flow/scan_stitch.tcl flow/stream_gds.py
+FLOW_HELPERS    := flow/settings.tcl flow/corners.tcl flow/wire_rc.tcl flow/electrical.tcl flow/scan_stitch.tcl flow/stream_gds.py
+# Files that one stage alone sources: they rebuild that stage and the ones
+# after it, not the stages before it
+REPAIR_HELPERS  := flow/clock_balance.tcl
 STAGE_REPORTS   := scripts/utilization.tcl scripts/banned_cells.tcl scripts/clock_report.tcl
 PHYSICAL_INPUTS := $(FLOW_HELPERS) $(STAGE_REPORTS) $(wildcard constraints/*)
 
@@ -121,7 +124,7 @@ $(BUILD)/7_route.hash: $(BUILD)/6_cts.odb $(call stage_script,7_route) $(PHYSICA
 $(BUILD)/7_route.odb: $(BUILD)/7_route.hash
 	$(call run_openroad,$(BUILD)/6_cts.odb,7_route)
 
-$(BUILD)/8_repair.hash: $(BUILD)/7_route.odb $(call stage_script,8_repair) $(PHYSICAL_INPUTS) FORCE
+$(BUILD)/8_repair.hash: $(BUILD)/7_route.odb $(call stage_script,8_repair) $(REPAIR_HELPERS) $(PHYSICAL_INPUTS) FORCE
 	$(call write_hash)
 $(BUILD)/8_repair.odb: $(BUILD)/8_repair.hash
 	$(call run_openroad,$(BUILD)/7_route.odb,8_repair)
