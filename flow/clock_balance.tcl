@@ -98,8 +98,9 @@ proc buffer_driving {net sizes} {
 
 # Tree buffers of sizes above the given register pins: {instance {inst pins
 # parent}}, where inst is the database instance, pins the registers below
-# the buffer and parent the buffer that drives it, if any. A buffer with
-# any other sink below it is left out, and so is every buffer above it.
+# the buffer and parent the candidate buffer that drives it, if any. A
+# buffer with any other sink below it is left out, and so is every buffer
+# above it.
 proc clock_subtrees {register_pins sizes} {
     set subtrees [dict create]
     set excluded [dict create]
@@ -142,6 +143,13 @@ proc clock_subtrees {register_pins sizes} {
     }
     foreach name [dict keys $excluded] {
         dict unset subtrees $name
+    }
+
+    # A buffer whose parent is excluded is a root of the candidates
+    dict for {name subtree} $subtrees {
+        if {[dict exists $excluded [dict get $subtree parent]]} {
+            dict set subtrees $name parent ""
+        }
     }
     return $subtrees
 }
