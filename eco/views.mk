@@ -89,3 +89,35 @@ $(eval $(call view_rules,$(ECO_VIEWS),$(ECO_BASE),$(KIT_UPDATE)))
 .PHONY: views eco-views
 views:     $(call view_files,$(VIEWS))
 eco-views: $(call view_files,$(ECO_VIEWS))
+
+# =============================================================================
+# Crossing paths
+# =============================================================================
+
+# Worst paths between clk_cfg and clk_core at each corner in each mode, of
+# the frozen block and of the ECO, for the integration notes. Each corner
+# runs in a session of its own. The reports go under each level's reports
+# folder as crossings_MODE_CORNER.rpt.
+CROSSING_INPUTS := scripts/crossing_paths.tcl $(SETTINGS) $(SDC)
+
+# Reports of one level: database base name, reports folder, folder of the
+# cell Liberty copies
+define crossing_reports
+	@mkdir -p $(2)
+	@for mode in $(VIEW_MODES); do \
+	    for corner in $(VIEW_CORNERS); do \
+	        report=$(2)/crossings_$${mode}_$${corner}.rpt; \
+	        IN=$(1).odb CORNER=$$corner MODE=$$mode OUT=$$report LIBERTY_DIR=$(3) \
+	            openroad -exit -no_init -threads $(THREADS) scripts/crossing_paths.tcl \
+	            > $(2)/crossings_$${mode}_$${corner}.log 2>&1 \
+	            || { tail -5 $(2)/crossings_$${mode}_$${corner}.log; exit 1; }; \
+	        echo "== $$report"; \
+	        awk 'NR > 5 && !seen[$$1 $$2 $$3]++' $$report; \
+	    done; \
+	done
+endef
+
+.PHONY: crossings
+crossings: $(FROZEN_BASE).odb $(ECO_BASE).odb $(CROSSING_INPUTS)
+	$(call crossing_reports,$(FROZEN_BASE),$(BUILD)/reports,)
+	$(call crossing_reports,$(ECO_BASE),$(BUILD)/eco/reports,$(KIT_UPDATE))
