@@ -256,10 +256,14 @@ fast_1p32V_m40C +5.578         +5.311         +0.201         +0.117
 In the shift mode sign-off's hold figures are the same at each corner.
 Sign-off gives one path for each endpoint, so a crossing path into an
 endpoint whose worst path starts in its own domain would not show there.
-Release 1.0 covered this with a second analysis, the worst path from each
-clock to the other with ``find_timing_paths``, on run P10's final database.
-That analysis was not run for release 1.1, so the figures above rest on
-sign-off's worst path of each endpoint alone.
+``make crossings`` covers this with a second analysis
+(``scripts/crossing_paths.tcl``). It finds the worst paths from each
+clock to the other with ``find_timing_paths``, in an OpenROAD session of
+one corner with that corner's SPEF, in each mode. On run P15R's final
+database (commit 550f1e4, 2 threads) it found the same worst slack and the
+same path as the table above in every direction, check and corner, in
+both modes for hold. The reports are
+``build/jargeau_pwm/reports/crossings_MODE_CORNER.rpt``.
 
 The worst path in each direction is listed below. It is the same at the
 three corners, and the hold paths are the same in the shift mode.
@@ -719,6 +723,25 @@ fast_1p32V_m40C   1.025                   0.683 to 0.910         0.836 to 0.891
 typ_1p20V_25C     1.533                   1.028 to 1.338         1.220 to 1.308
 slow_1p08V_125C   2.443                   1.631 to 2.095         1.947 to 2.091
 ================= ======================= ====================== ======================
+
+The worst crossing paths of the ECO, from ``make crossings`` on run
+P15R's ECO database (commit 550f1e4), are listed below in ns. The paths
+are those of section 3.2.
+
+=============== ============== ============== ============== ==============
+Corner, func    Setup cfg to   Setup core to  Hold cfg to    Hold core to
+                core (ns)      cfg (ns)       core (ns)      cfg (ns)
+=============== ============== ============== ============== ==============
+slow_1p08V_125C +3.537         +2.442         +0.428         +0.565
+typ_1p20V_25C   +4.941         +4.320         +0.272         +0.302
+fast_1p32V_m40C +5.698         +5.411         +0.191         +0.132
+=============== ============== ============== ============== ==============
+
+With the ECO's views the chip must deliver the rising edge of ``clk_cfg``
+at most 0.13 ns after that of ``clk_core`` and at most 0.19 ns before it,
+from the hold slacks at the fast corner. An edge between 0.19 ns before
+and 0.11 ns after that of ``clk_core`` meets the windows of both levels
+(section 3.2).
 
 The worst slew of the ECO at the slow corner is 0.5325 ns at ``A_DIN[8]``
 of ``u_correct.u_table_a``, 62.7 ps inside the SRAM's limit of 0.5952 ns.
