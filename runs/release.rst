@@ -375,7 +375,14 @@ at both levels.
 The release leaves out the kit's extra DRC rules and the metal density
 rules. Run P15's recording sign-off of the ECO, whose database has the
 same MD5 sum as run P15R's, ran the extra rules and passed its drc check
-(3 of 3 items, 3,131 s); the frozen block's GDS was not run with them. The second crossing analysis of the integration notes was not
-repeated. The picture ``runs/routed_p15.png`` was drawn by
+(3 of 3 items, 3,131 s). Run D1 ran them on the frozen block's GDS
+after the release: ``signoff run signoff/jargeau_pwm.toml --only drc --out
+build/signoff_drc_extra -j 4`` in run P15R's clone at b9ee729 passed its
+drc check (3 of 3 items, 862 rules of the kit's KLayout deck, no
+violation, 1,994 s). The metal density rules were run at neither level.
+The second crossing analysis of the integration notes was repeated after
+the release by ``make crossings`` (commit 550f1e4, 2 threads) on run
+P15R's final and ECO databases (integration notes, sections 3.2 and 7.7).
+The picture ``runs/routed_p15.png`` was drawn by
 ``$PYTHON_EXE scripts/picture.py build/jargeau_pwm/9_final.odb
 runs/routed_p15.png`` in run P15R's clone at 091436d (800 x 616 pixels).

@@ -117,8 +117,10 @@ calls `make ci`) builds no further than placement.
 - A release leaves out the kit's extra DRC rules, which sign-off leaves
   out of a release of over 10,000 cells. Run P15's recording sign-off of
   the same ECO database ran them (drc 3 of 3 items, 3,131 s) and passed;
-  they were not run on release 1.1's frozen GDS. The metal density rules
-  were not run. The block has no metal fill, which is left to the chip.
+  run D1 ran them on release 1.1's frozen GDS after the release (`signoff
+  run signoff/jargeau_pwm.toml --only drc`, 862 rules, no violation,
+  1,994 s; runs/release.rst, section 8.3). The metal density rules were
+  not run. The block has no metal fill, which is left to the chip.
 
 ## Release 1.1
 
