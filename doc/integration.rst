@@ -12,15 +12,21 @@ boundary and which view serves which analysis. The behaviour at the ports
 is specified in the Jargeau-PWM block interface and the function in the
 Jargeau-PWM block specification.
 
-Release 1.1 is commit b9ee729. Run P15R builds it with ``make
-signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit
-091436d with an empty build folder, from the clone's root. The frozen
-block passed sign-off with the release bars (``SIGNOFF PASS jargeau_pwm:
-30 passed; not applicable: frozen, rebuilt, levels, faults``). Run P15, a
-second run of the same flow that records its figures, built a final
-database byte-identical to run P15R's. Every figure of the frozen block
-below names run P15R. Figures of release 1.0 are given only for
-comparison, and each is named as release 1.0's.
+Release 1.1 is commit b9ee729. Run P16 builds it with ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of that commit with
+an empty build folder, from the clone's root. Both levels passed sign-off
+with the release bars (``SIGNOFF PASS jargeau_pwm: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`` and ``SIGNOFF PASS
+jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults``).
+Run P15R, an earlier release run of the same frozen flow, built the frozen
+block in a fresh clone of commit 091436d and the ECO at commit ded2925.
+Runs P15, P15R and P16 built the same final database byte for byte, and
+run P16's sign-off figures of both levels equal run P15R's to the digits
+of the release record. The figures below name run P15R, whose reports
+they were read from; run P16's reports were not read again line by line.
+Figures
+of release 1.0 are given only for comparison, and each is named as
+release 1.0's.
 
 Release 1.1 changes the clock trees of the frozen block (section 3.2). Its
 sign-off reads the kit's cell Liberty (revision 0.1.4), as every flow stage

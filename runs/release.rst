@@ -386,3 +386,89 @@ P15R's final and ECO databases (integration notes, sections 3.2 and 7.7).
 The picture ``runs/routed_p15.png`` was drawn by
 ``$PYTHON_EXE scripts/picture.py build/jargeau_pwm/9_final.odb
 runs/routed_p15.png`` in run P15R's clone at 091436d (800 x 616 pixels).
+
+9. Release 1.1, run P16
+=======================
+
+9.1 Run
+-------
+
+Run P16 is release 1.1's run in one command. Commit b9ee729 was cloned
+into an empty folder, ``build/`` of the clone was an empty folder, and the
+command from the clone's root was::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It ran from 01:43:41 to 03:42:40 UTC on 2026-12-23 and exited with status
+0. From the repair stage on, run P17 (section 10) shared the machine at
+``nice -n 19``. It built every stage of the frozen block, its views, the
+kit update, the ECO stage and the ECO's views, then signed off both levels
+with the release bars and ran the own checks of each level. It closed
+with:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 656 s
+   PASS  ir           2 of 2 items passed, 794 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   flush: 8 passed, 0 failed
+   em: 2 passed, 0 failed
+   xprop: 40 passed, 0 failed
+   check_floorplan: every check passed
+   projected ECO changes            4957
+   ECO change limit (15%)           6480
+   PASS  frozen       4 of 4 items passed, 145 s
+   PASS  drc          3 of 3 items passed, 466 s
+   PASS  ir           2 of 2 items passed, 787 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
+     changes                                                       5196  (12.40% of base)
+   check_banned: PASS, no instance of a banned cell
+   flush: 8 passed, 0 failed
+   em: 2 passed, 0 failed
+   check_floorplan: every check passed
+   signoff: 12 passed, 0 failed
+
+The record checks compared the frozen block with run P14's rows and the
+ECO with run P15's rows in runs/signoff.csv. The routing stage's database
+has the MD5 sum 214f1890fc6180ff6003d595e1e4452c and the final database
+c1977da4488cfced9fdb46f0a7a5b353, as in runs P15 and P15R. The ECO
+database's MD5 sum is cb49425c5f6fbe0d98d2e65b9e52f5dd. Every figure of
+section 8.2 is the same in run P16's two ``report.json`` files to the
+digits given there, so that table stands for run P16 too.
+
+9.2 Stage times
+---------------
+
+The stage times of run P16 are listed below, at 8 threads, from the
+``*.time`` files of the build folder. The sign-off times are the last
+check's end in each sign-off.
+
+=================================== ========
+Step                                Time (s)
+=================================== ========
+synthesis                           23
+floorplan, scan, power grid         5
+placement                           196
+clock tree                          292
+routing                             1,415
+repair                              1,122
+final stage                         73
+ECO stage                           1,974
+sign-off of the frozen block        794
+sign-off of the ECO                 787
+=================================== ========
+
+The whole run took 7,139 s. Run P15R's stages, on a machine shared with
+run P15, took up to three times as long (routing 3,731 s, repair 2,477 s).
+
+9.3 Not run
+-----------
+
+The release leaves out the kit's extra DRC rules and the metal density
+rules. Run D1 ran the extra rules on the same frozen GDS (section 8.3);
+run P15's recording sign-off ran them on the same ECO database. The
+density rules were not run.

@@ -66,6 +66,11 @@ P15R    091436d     make signoff (19)        sign-off   +0.289    0.000     +0.0
 P15R    ded2925     make eco-views (19)      ECO        +0.288    0.000     +0.089    0        0 (5) 751,940      runs/release.rst
 P15R    b9ee729     make signoff-eco (19)    sign-off   +0.288    0.000     +0.089    0        0 (7) 751,940      runs/release.rst
 G       091436d     repair, final (20)       final      +0.289    0.000     +0.092    0        0 (5) 742,627      runs/clock_tree.rst
+P16     b9ee729     make signoff (21)        final      +0.289    0.000     +0.091    0        0 (5) 742,142      runs/release.rst
+P16     b9ee729     make signoff (21)        sign-off   +0.289    0.000     +0.091    0        0 (7) 742,142      runs/release.rst
+P16     b9ee729     make signoff (21)        ECO        +0.288    0.000     +0.089    0        0 (5) 751,940      runs/release.rst
+P16     b9ee729     make signoff (21)        sign-off   +0.288    0.000     +0.089    0        0 (7) 751,940      runs/release.rst
+D1      b9ee729     signoff --only drc (22)  sign-off   n/a       n/a       n/a       n/a      0 (7) n/a          runs/release.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -115,7 +120,14 @@ signoff-eco THREADS=8 SIGNOFF_FLAGS=--release`` at b9ee729 in the same clone
 (runs/release.rst, section 8). Release 1.1. (20) The repair and final
 stages of the working tree with the clock balance step, at 4 threads on a
 copy of run P15's routing stage database (runs/clock_tree.rst, section
-11.3).
+11.3). (21) ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh
+clone of b9ee729 with an empty build folder, in one command: every stage,
+both levels' views and sign-off with the release bars. Release 1.1
+(runs/release.rst, section 9). Its databases and figures equal run P15R's.
+(22) ``signoff run signoff/jargeau_pwm.toml --only drc --out
+build/signoff_drc_extra -j 4`` on run P15R's frozen GDS, with the kit's
+extra DRC rules, which a release leaves out (runs/release.rst, section
+8.3).
 
 1. Run P2
 =========

@@ -10,26 +10,32 @@ half-bridge outputs (two per channel, BD modulation) as a level plus a 4-bit
 fine-delay code. An AXI4-Lite slave loads coefficients and tables. The block
 is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
 
-![Routed frozen block, release 1.1, runs P15 and P15R](runs/routed_p15.png)
+![Routed frozen block, release 1.1, runs P15, P15R and P16](runs/routed_p15.png)
 
 Release 1.1 is commit b9ee729. Its frozen block and its ECO are **signed
-off** with the release bars on the kit's cell Liberty (revision 0.1.4), in
-one fresh clone with an empty build folder (run P15R, runs/release.rst,
-section 8):
+off** with the release bars on the kit's cell Liberty (revision 0.1.4). A
+fresh clone of b9ee729 with an empty build folder ran one command (run
+P16, runs/release.rst, section 9):
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+which built both levels and closed with these lines:
 
     SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
+    signoff: 12 passed, 0 failed
 
-and every own check of both levels passed. The clone ran `make signoff
-THREADS=8 SIGNOFF_FLAGS=--release` at commit 091436d, which signed off the
-frozen block. Its ECO, built at that commit, kept one antenna violation, so
-the ECO stage was mended (commit ded2925) and the same clone rebuilt the
-ECO with `make eco-views` and signed it off with `make signoff-eco
-THREADS=8 SIGNOFF_FLAGS=--release` at commit b9ee729. The frozen block's
-inputs are the same at all three commits. The release has a leaner clock
-tree (1,345 buffers, clock power 11.54 mW against 15.11 mW) and misses one
-goal of the plan, clk_core's register skew of 0.30 ns (0.409 ns), which is
+Every own check of both levels passed, and the record check held both
+levels to runs/signoff.csv (17 of 17 and 18 of 18 items). Run P16's final
+database is byte for byte run P15R's, and its sign-off figures equal run
+P15R's (runs/release.rst, section 8). The release has a leaner clock tree
+(1,345 buffers, clock power 11.54 mW against 15.11 mW) and misses one goal
+of the plan, clk_core's register skew of 0.30 ns (0.409 ns), which is
 listed in signoff/pending. The RTL is frozen from commit 77e5e56.
+
+After the release, the repair stage gained a clock balance step (commits
+12fd6b6 and 5cd6b44). Run P17 at commit e2477ce built both levels with it
+and met the skew goal; see "After release 1.1" below.
 
 Release 1.0 is commit 7b79ed6 (run P13). Its section below gives its
 figures on the kit's cell Liberty (run B10).
@@ -44,7 +50,7 @@ whole sign-off of run P13's frozen database on that Liberty (runs/release.rst,
 section 7); its layout figures are run P13's. Each ECO column is on the kit
 update's corners and extraction rules. runs/runs.rst lists every run.
 
-| Target | Release 1.0 frozen, B10 (P13 layout) | Release 1.0 ECO, P13 | Release 1.1 frozen, P15R | Release 1.1 ECO, P15R |
+| Target | Release 1.0 frozen, B10 (P13 layout) | Release 1.0 ECO, P13 | Release 1.1 frozen, P16 (same as P15R) | Release 1.1 ECO, P16 (same as P15R) |
 |---|---|---|---|---|
 | Outline 1.3:1 with a 300 x 300 um keep-out NE; die at most 2,072,000 um2 | 1641.12 x 1262.52 um, 2,071,947 um2 | same outline, pins and pin order | 1641.12 x 1262.52 um, 2,071,947 um2; keep-out blocked on every layer | same outline, pins and pin order (sign-off's frozen check, passed) |
 | Utilization 52% at the start (cells + macros over core less keep-out) | 52.1% at the floorplan, 57.13% routed | 57.59% routed | 52.1% at the floorplan, 56.34% routed; sign-off's figure over the whole core 53.90% | sign-off's figure over the whole core 54.37% |
@@ -74,12 +80,12 @@ timing, power and clocks (run B10) and run P13's own checks for the rest.
 Release 1.0's ECO was signed off on the kit update's copies of that same
 Liberty, so its column stands as run P13 gave it.
 
-Run P15R's first command ran from 15:23 to 19:17 UTC at 8 threads, beside
-run P15 and other work: 66 s synthesis, 587 s placement, 852 s clock tree,
-3,731 s routing, 2,477 s repair, 203 s final stage, then the views, the
-ECO at 091436d (3,482 s) and the frozen block's sign-off (1,710 s) and own
-checks. Its ECO stage at ded2925 took 4,745 s. CI (`.ci/run`, which
-calls `make ci`) builds no further than placement.
+Run P16 ran from 01:43:41 to 03:42:40 UTC (7,139 s) at 8 threads, with
+run P17 beside it at `nice -n 19` from the repair stage on: 23 s
+synthesis, 196 s placement, 292 s clock tree, 1,415 s routing, 1,122 s
+repair, 73 s final stage, 1,974 s ECO stage, 794 s and 787 s for the two
+sign-offs (runs/release.rst, section 9.2). CI (`.ci/run`, which calls
+`make ci`) builds no further than placement.
 
 ## Open
 
@@ -155,9 +161,10 @@ step) and the ECO's figures of run P15. Run P15 (`make signoff THREADS=8
 SIGNOFF_FLAGS=--record` at 091436d, then `make signoff-eco THREADS=8
 SIGNOFF_FLAGS=--record` at ded2925) built a final database byte for byte
 equal to run P15R's, and its final stage's clock report equals run P14's
-to the last digit. The record check of run P15R passed at both levels
-(17 of 17 items, 18 of 18 items at the ECO). runs/routed_p15.png is the final database
-of runs P15 and P15R (runs/release.rst, section 8).
+to the last digit. The record checks of runs P15R and P16 passed at both
+levels (17 of 17 items, 18 of 18 items at the ECO). runs/routed_p15.png is
+the final database of runs P15, P15R and P16 (runs/release.rst, sections 8
+and 9).
 
 The hand-off views of both levels (GDS, netlist, LEF, Liberty and SPEF at
 three corners, plain SDC of each mode) are in build/jargeau_pwm/views and
