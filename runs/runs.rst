@@ -71,6 +71,10 @@ P16     b9ee729     make signoff (21)        sign-off   +0.289    0.000     +0.0
 P16     b9ee729     make signoff (21)        ECO        +0.288    0.000     +0.089    0        0 (5) 751,940      runs/release.rst
 P16     b9ee729     make signoff (21)        sign-off   +0.288    0.000     +0.089    0        0 (7) 751,940      runs/release.rst
 D1      b9ee729     signoff --only drc (22)  sign-off   n/a       n/a       n/a       n/a      0 (7) n/a          runs/release.rst
+P17     e2477ce     make signoff (23)        final      +0.289    0.000     +0.090    0        0 (5) 742,732      runs/clock_tree.rst
+P17     e2477ce     make signoff (23)        sign-off   +0.289    0.000     +0.090    0        0 (7) 742,732      runs/clock_tree.rst
+P17     e2477ce     make signoff (23)        ECO        +0.241    0.000     +0.089    0        0 (5) 752,599      runs/clock_tree.rst
+P17     e2477ce     make signoff (23)        sign-off   +0.241    0.000     +0.089    0        0 (7) 752,599      runs/clock_tree.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -123,11 +127,16 @@ copy of run P15's routing stage database (runs/clock_tree.rst, section
 11.3). (21) ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh
 clone of b9ee729 with an empty build folder, in one command: every stage,
 both levels' views and sign-off with the release bars. Release 1.1
-(runs/release.rst, section 9). Its databases and figures equal run P15R's.
+(runs/release.rst, section 9). Its final database and its sign-off
+figures equal run P15R's.
 (22) ``signoff run signoff/jargeau_pwm.toml --only drc --out
 build/signoff_drc_extra -j 4`` on run P15R's frozen GDS, with the kit's
 extra DRC rules, which a release leaves out (runs/release.rst, section
-8.3).
+8.3). (23) ``nice -n 19 make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+at e2477ce, the repair stage's clock balance step, on run P16's
+checkpoints of stages 1 to 7, whose input hashes are the same at both
+commits; the ECO rows are sign-off's figures (runs/clock_tree.rst,
+section 11.4).
 
 1. Run P2
 =========

@@ -89,17 +89,33 @@ sign-offs (runs/release.rst, section 9.2). CI (`.ci/run`, which calls
 
 ## Open
 
-- The plan's clock skew goal of 0.30 ns for clk_core's registers is
-  missed by release 1.1: 0.409 ns at the slow corner on the final
-  extraction (release 1.0: 0.751 ns). The trim's step of a whole buffer
-  leaves the multiply gate's 50 registers 0.15 ns early, and routing
-  around the history SRAMs leaves the half-band gate's subtrees up to
-  0.26 ns late (runs/clock_tree.rst, section 11.2). It stands in
-  signoff/pending. A step of the repair stage that sizes the
-  tree's buffers on the extraction gave 0.209 ns in trial G on run P15's
-  routed database, with clock power 11.63 mW (runs/clock_tree.rst, section
-  11.3). Commit 12fd6b6 adds it to the flow after release 1.1; it has had
-  no full run.
+- Release 1.1 misses the plan's clock skew goal of 0.30 ns for clk_core's
+  registers: 0.409 ns at the slow corner on the final extraction (release
+  1.0: 0.751 ns). The trim's step of a whole buffer leaves the multiply
+  gate's 50 registers 0.15 ns early, and routing around the history SRAMs
+  leaves the half-band gate's subtrees up to 0.26 ns late
+  (runs/clock_tree.rst, section 11.2). It stands in signoff/pending at
+  b9ee729. The repair stage's balance step, added after the release, meets
+  the goal in run P17 (0.211 ns frozen, 0.222 ns at the ECO) and the row
+  is gone at commit ff6e959 ("After release 1.1" below).
+- Run P17's ECO, on the kit update's corners, has a clock power of 11.924
+  mW, 0.024 mW over the 11.9 mW that the plan sets for the frozen block
+  (the frozen block's is 11.645 mW), and setup slack of +0.241 ns at the
+  slow corner, 31 ps under release 1.0's ECO (+0.272 ns). The path is the
+  same in release 1.1's ECO (+0.288 ns); after the ECO's reroute two of
+  its nets carry 3.0 fF and 1.4 fF more (runs/clock_tree.rst, section
+  11.4).
+- The repair stage reads a SPEF written after the ports are buffered, and
+  OpenSTA warns 1,001 times (STA-1651) that a port buffer such as
+  `scan_out_gate_0` is not connected to the port's net named in it (runs
+  P15R, P16 and P17). Those nets are timed without their wire in that
+  stage. The final stage extracts again and has no such warning; sign-off
+  passes on its own extraction.
+- The ECO stage's antenna rounds repeat the loop of the repair stage
+  (flow/8_repair.tcl and eco/10_eco.tcl) rather than sharing one proc.
+- The project's clock report reads the pin latencies of every clock at
+  every corner each time it reads a database, where one clock at one
+  corner would serve most of its tables. Its time was not measured.
 - Run P15's first repair stage stopped with a segmentation fault in
   OpenROAD's global router (`grt::GlobalRouter::endIncremental`) right
   after its first detailed route. The same stage, rerun unchanged on the
@@ -170,6 +186,46 @@ The hand-off views of both levels (GDS, netlist, LEF, Liberty and SPEF at
 three corners, plain SDC of each mode) are in build/jargeau_pwm/views and
 build/jargeau_pwm/eco/views, and doc/integration.rst describes them for
 release 1.1.
+
+## After release 1.1
+
+The repair stage gained a clock balance step after the release
+(flow/clock_balance.tcl, commits 12fd6b6, 796fd91 and 5cd6b44). On the
+routed database's extraction at the slow corner, it sizes a clk_core tree
+buffer with only registers and tree buffers below it one step up when its
+registers lie more than 0.06 ns after the mean on average, and one step
+down when they lie more than 0.06 ns before it. A move is undone when its
+registers end further from the mean or a clock pin below it exceeds the
+stage's clock slew limit of 0.17 ns (runs/clock_tree.rst, sections 11.3
+and 11.4).
+Stages 1 to 7 are those of release 1.1.
+
+Run P17 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at e2477ce, on
+run P16's checkpoints of stages 1 to 7) passed both levels:
+
+    SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jargeau_pwm_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: 12 passed, 0 failed
+
+| Figure | Frozen, P16 (release 1.1) | Frozen, P17 | ECO, P16 (release 1.1) | ECO, P17 |
+|---|---|---|---|---|
+| clk_core register skew, goal 0.30 ns | 0.409 ns | 0.211 ns | 0.433 ns | 0.222 ns |
+| Clock power, goal at most 11.9 mW | 11.543 mW | 11.645 mW | 11.824 mW | 11.924 mW |
+| Power | 41.254 mW | 41.357 mW | 41.793 mW | 41.894 mW |
+| Setup, func, slow / typical / fast | +0.289 / +2.614 / +2.891 ns | +0.289 / +2.617 / +2.892 ns | +0.288 / +2.552 / +2.897 ns | +0.241 / +2.552 / +2.896 ns |
+| Hold, func, slow / typical / fast | +0.285 / +0.162 / +0.091 ns | +0.272 / +0.157 / +0.090 ns | +0.289 / +0.169 / +0.089 ns | +0.294 / +0.165 / +0.089 ns |
+| Clock slew (typical) | 98.3 ps | 99.4 ps | 106.6 ps | 106.9 ps |
+| Port skew | 0.269 ns | 0.134 ns | 0.293 ns | 0.141 ns |
+| IR drop | 0.069% | 0.069% | 0.070% | 0.070% |
+| Tree buffers (clk_core buf_4 / buf_8 / buf_16) | 1,345 (912 / 292 / 2) | 1,345 (883 / 308 / 15) | the frozen tree | the frozen tree |
+| ECO changes | | | 5,196 (12.40%) | 5,201 (12.41%) |
+
+SRAM clock pins lie within 0.144 ns of the register mean, and clk_cfg and
+clk_rail reach the crossing registers 0.029 ns and 0.004 ns after clk_core
+at the slow corner. A recording sign-off runs the kit's extra DRC rules,
+which passed at both levels. Commit ff6e959 records run P17's figures in
+runs/signoff.csv and takes the skew row out of signoff/pending. The
+integration notes describe release 1.1, not this tree.
 
 ## Release 1.0
 
