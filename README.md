@@ -113,9 +113,10 @@ sign-offs (runs/release.rst, section 9.2). CI (`.ci/run`, which calls
   passes on its own extraction.
 - The ECO stage's antenna rounds repeat the loop of the repair stage
   (flow/8_repair.tcl and eco/10_eco.tcl) rather than sharing one proc.
-- The project's clock report reads the pin latencies of every clock at
-  every corner each time it reads a database, where one clock at one
-  corner would serve most of its tables. Its time was not measured.
+- The balance step's `register_pin_latencies` reads the latencies of
+  every clock at every corner at each read, where it needs only clk_core
+  at the slow corner, and it nearly repeats `register_latencies` of
+  scripts/clock_report.tcl. Its time is in no report here.
 - Run P15's first repair stage stopped with a segmentation fault in
   OpenROAD's global router (`grt::GlobalRouter::endIncremental`) right
   after its first detailed route. The same stage, rerun unchanged on the
