@@ -225,8 +225,9 @@ SRAM clock pins lie within 0.144 ns of the register mean, and clk_cfg and
 clk_rail reach the crossing registers 0.029 ns and 0.004 ns after clk_core
 at the slow corner. A recording sign-off runs the kit's extra DRC rules,
 which passed at both levels. Commit ff6e959 records run P17's figures in
-runs/signoff.csv and takes the skew row out of signoff/pending. The
-integration notes describe release 1.1, not this tree.
+runs/signoff.csv and takes the skew row out of signoff/pending. CI
+(`.ci/run` in a fresh clone of ff6e959, empty HOME) passed 7 of 7 in
+605 s. The integration notes describe release 1.1, not this tree.
 
 ## Release 1.0
 
