@@ -75,6 +75,10 @@ P17     e2477ce     make signoff (23)        final      +0.289    0.000     +0.0
 P17     e2477ce     make signoff (23)        sign-off   +0.289    0.000     +0.090    0        0 (7) 742,732      runs/clock_tree.rst
 P17     e2477ce     make signoff (23)        ECO        +0.241    0.000     +0.089    0        0 (5) 752,599      runs/clock_tree.rst
 P17     e2477ce     make signoff (23)        sign-off   +0.241    0.000     +0.089    0        0 (7) 752,599      runs/clock_tree.rst
+P18     ff6e959     make signoff (24)        final      +0.289    0.000     +0.090    0        0 (5) 742,732      runs/clock_tree.rst
+P18     ff6e959     make signoff (24)        sign-off   +0.289    0.000     +0.090    0        0 (7) 742,732      runs/clock_tree.rst
+P18     ff6e959     make signoff (24)        ECO        +0.241    0.000     +0.089    0        0 (5) 752,599      runs/clock_tree.rst
+P18     ff6e959     make signoff (24)        sign-off   +0.241    0.000     +0.089    0        0 (7) 752,599      runs/clock_tree.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -136,7 +140,10 @@ extra DRC rules, which a release leaves out (runs/release.rst, section
 at e2477ce, the repair stage's clock balance step, on run P16's
 checkpoints of stages 1 to 7, whose input hashes are the same at both
 commits; the ECO rows are sign-off's figures (runs/clock_tree.rst,
-section 11.4).
+section 11.4). (24) ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a
+fresh clone of ff6e959 with an empty build folder, in one command; its
+final and ECO databases equal run P17's byte for byte (runs/clock_tree.rst,
+section 11.5).
 
 1. Run P2
 =========

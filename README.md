@@ -34,8 +34,10 @@ of the plan, clk_core's register skew of 0.30 ns (0.409 ns), which is
 listed in signoff/pending. The RTL is frozen from commit 77e5e56.
 
 After the release, the repair stage gained a clock balance step (commits
-12fd6b6 and 5cd6b44). Run P17 at commit e2477ce built both levels with it
-and met the skew goal; see "After release 1.1" below.
+12fd6b6 and 5cd6b44). With it, commit ff6e959 meets the skew goal (0.211
+ns frozen, 0.222 ns at the ECO) and is signed off at both levels with the
+release bars from a fresh clone in one command (run P18); see "After
+release 1.1" below. It is not named a release.
 
 Release 1.0 is commit 7b79ed6 (run P13). Its section below gives its
 figures on the kit's cell Liberty (run B10).
@@ -96,9 +98,9 @@ sign-offs (runs/release.rst, section 9.2). CI (`.ci/run`, which calls
   leaves the half-band gate's subtrees up to 0.26 ns late
   (runs/clock_tree.rst, section 11.2). It stands in signoff/pending at
   b9ee729. The repair stage's balance step, added after the release, meets
-  the goal in run P17 (0.211 ns frozen, 0.222 ns at the ECO) and the row
-  is gone at commit ff6e959 ("After release 1.1" below).
-- Run P17's ECO, on the kit update's corners, has a clock power of 11.924
+  the goal in runs P17 and P18 (0.211 ns frozen, 0.222 ns at the ECO) and
+  the row is gone at commit ff6e959 ("After release 1.1" below).
+- The ECO of runs P17 and P18, on the kit update's corners, has a clock power of 11.924
   mW, 0.024 mW over the 11.9 mW that the plan sets for the frozen block
   (the frozen block's is 11.645 mW), and setup slack of +0.241 ns at the
   slow corner, 31 ps under release 1.0's ECO (+0.272 ns). The path is the
@@ -227,7 +229,21 @@ at the slow corner. A recording sign-off runs the kit's extra DRC rules,
 which passed at both levels. Commit ff6e959 records run P17's figures in
 runs/signoff.csv and takes the skew row out of signoff/pending. CI
 (`.ci/run` in a fresh clone of ff6e959, empty HOME) passed 7 of 7 in
-605 s. The integration notes describe release 1.1, not this tree.
+605 s.
+
+Run P18 is a fresh clone of ff6e959 with an empty build folder and one
+command, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, from 04:02:12
+to 06:04:20 UTC (7,328 s). It closed with:
+
+    SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
+    signoff: 12 passed, 0 failed
+
+The record checks passed at both levels (17 of 17 and 18 of 18 items),
+with no target open in signoff/pending. Its final and ECO databases are
+byte for byte run P17's, so the table above stands for run P18
+(runs/clock_tree.rst, section 11.5). runs/routed_p17.png is that final
+database. The integration notes describe release 1.1, not this tree.
 
 ## Release 1.0
 
