@@ -26,12 +26,12 @@ which built both levels and closed with these lines:
     signoff: 12 passed, 0 failed
 
 Every own check of both levels passed, and the record check held both
-levels to runs/signoff.csv (17 of 17 and 18 of 18 items). Run P16's final
+levels to b9ee729's runs/signoff.csv (17 of 17 and 18 of 18 items). Run P16's final
 database is byte for byte run P15R's, and its sign-off figures equal run
 P15R's (runs/release.rst, section 8). The release has a leaner clock tree
 (1,345 buffers, clock power 11.54 mW against 15.11 mW) and misses one goal
 of the plan, clk_core's register skew of 0.30 ns (0.409 ns), which is
-listed in signoff/pending. The RTL is frozen from commit 77e5e56.
+listed in b9ee729's signoff/pending. The RTL is frozen from commit 77e5e56.
 
 After the release, the repair stage gained a clock balance step (commits
 12fd6b6 and 5cd6b44). With it, commit ff6e959 meets the skew goal (0.211
