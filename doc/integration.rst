@@ -24,9 +24,8 @@ Runs P15, P15R and P16 built the same final database byte for byte, and
 run P16's sign-off figures of both levels equal run P15R's to the digits
 of the release record. The figures below name run P15R, whose reports
 they were read from; run P16's reports were not read again line by line.
-Figures
-of release 1.0 are given only for comparison, and each is named as
-release 1.0's.
+Figures of release 1.0 are given only for comparison, and each is named
+as release 1.0's.
 
 Release 1.1 changes the clock trees of the frozen block (section 3.2). Its
 sign-off reads the kit's cell Liberty (revision 0.1.4), as every flow stage

@@ -400,7 +400,8 @@ command from the clone's root was::
     make signoff THREADS=8 SIGNOFF_FLAGS=--release
 
 It ran from 01:43:41 to 03:42:40 UTC on 2026-12-23 and exited with status
-0. From the repair stage on, run P17 (section 10) shared the machine at
+0. From the repair stage on, run P17 (runs/clock_tree.rst, section 11.4)
+shared the machine at
 ``nice -n 19``. It built every stage of the frozen block, its views, the
 kit update, the ECO stage and the ECO's views, then signed off both levels
 with the release bars and ran the own checks of each level. It closed

@@ -100,8 +100,8 @@ sign-offs (runs/release.rst, section 9.2). CI (`.ci/run`, which calls
   b9ee729. The repair stage's balance step, added after the release, meets
   the goal in runs P17 and P18 (0.211 ns frozen, 0.222 ns at the ECO) and
   the row is gone at commit ff6e959 ("After release 1.1" below).
-- The ECO of runs P17 and P18, on the kit update's corners, has a clock power of 11.924
-  mW, 0.024 mW over the 11.9 mW that the plan sets for the frozen block
+- The ECO of runs P17 and P18, on the kit update's corners, has a clock
+  power of 11.924 mW, 0.024 mW over the 11.9 mW that the plan sets for the frozen block
   (the frozen block's is 11.645 mW), and setup slack of +0.241 ns at the
   slow corner, 31 ps under release 1.0's ECO (+0.272 ns). The path is the
   same in release 1.1's ECO (+0.288 ns); after the ECO's reroute two of
