@@ -31,7 +31,7 @@ RTL_INCLUDES := $(call design_list,inc)
 FLOW_HELPERS    := flow/settings.tcl flow/corners.tcl flow/wire_rc.tcl flow/electrical.tcl flow/scan_stitch.tcl flow/stream_gds.py
 # Files that one stage alone sources: they rebuild that stage and the ones
 # after it, not the stages before it
-REPAIR_HELPERS  := flow/clock_balance.tcl
+REPAIR_HELPERS  := flow/clock_balance.tcl flow/antenna.tcl
 STAGE_REPORTS   := scripts/utilization.tcl scripts/banned_cells.tcl scripts/clock_report.tcl
 PHYSICAL_INPUTS := $(FLOW_HELPERS) $(STAGE_REPORTS) $(wildcard constraints/*)
 
@@ -87,7 +87,7 @@ $(BUILD)/1_synth.timing: $(BUILD)/1_synth.v flow/synth_timing.tcl $(SETTINGS) $(
 	@grep -E '^(worst slack|tns|setup viol|hold viol)' $@
 
 # =============================================================================
-# 2. Floorplan to 5. Placement
+# 2. Floorplan to 5. Placement, spares between grid and placement
 # =============================================================================
 
 $(BUILD)/2_floorplan.hash: $(BUILD)/1_synth.v $(call stage_script,2_floorplan) $(PHYSICAL_INPUTS) FORCE
@@ -105,10 +105,16 @@ $(BUILD)/4_pdn.hash: $(BUILD)/3_scan.odb $(call stage_script,4_pdn) $(PHYSICAL_I
 $(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.hash
 	$(call run_openroad,$(BUILD)/3_scan.odb,4_pdn)
 
-$(BUILD)/5_place.hash: $(BUILD)/4_pdn.odb $(call stage_script,5_place) $(PHYSICAL_INPUTS) FORCE
+# The spares stage writes its manifest, reports/4_spares.txt, beside its report.
+$(BUILD)/4_spares.hash: $(BUILD)/4_pdn.odb $(call stage_script,4_spares) $(PHYSICAL_INPUTS) FORCE
+	$(call write_hash)
+$(BUILD)/4_spares.odb: $(BUILD)/4_spares.hash
+	$(call run_openroad,$(BUILD)/4_pdn.odb,4_spares)
+
+$(BUILD)/5_place.hash: $(BUILD)/4_spares.odb $(call stage_script,5_place) $(PHYSICAL_INPUTS) FORCE
 	$(call write_hash)
 $(BUILD)/5_place.odb: $(BUILD)/5_place.hash
-	$(call run_openroad,$(BUILD)/4_pdn.odb,5_place)
+	$(call run_openroad,$(BUILD)/4_spares.odb,5_place)
 
 # =============================================================================
 # 6. Clock tree to 8. Final
@@ -139,13 +145,14 @@ $(BUILD)/9_final.odb: $(BUILD)/9_final.hash
 # Targets
 # =============================================================================
 
-.PHONY: synth synth-timing floorplan scan pdn place cts route repair final ci-flow floorplan-check cells early ci signoff signoff-frozen clean
+.PHONY: synth synth-timing floorplan scan pdn spares place cts route repair final ci-flow floorplan-check cells early ci signoff signoff-frozen clean
 
 synth:        $(BUILD)/1_synth.v
 synth-timing: $(BUILD)/1_synth.timing
 floorplan:    $(BUILD)/2_floorplan.odb
 scan:         $(BUILD)/3_scan.odb
 pdn:          $(BUILD)/4_pdn.odb
+spares:       $(BUILD)/4_spares.odb
 place:        $(BUILD)/5_place.odb
 cts:          $(BUILD)/6_cts.odb
 route:        $(BUILD)/7_route.odb
@@ -169,6 +176,20 @@ cells: $(addsuffix /1_synth.v,$(CELL_BUILDS))
 
 build/cells/farrow_mults_%/1_synth.v: FORCE
 	@$(MAKE) --no-print-directory synth FARROW_MULTS=$* BUILD=build/cells/farrow_mults_$*
+
+# Cells by type of the spare cells' sizing model, each module mapped alone
+# with the synthesis settings and checked against the kit update's banned
+# cells; the model is not built into the block.
+SPARE_SIZING := build/spares_sizing
+
+.PHONY: spare-sizing
+spare-sizing:
+	@mkdir -p $(SPARE_SIZING)
+	@python3 scripts/kit_update.py $(SPARE_SIZING)/kit_update > $(SPARE_SIZING)/kit_update.log
+	@OUT=$(SPARE_SIZING) BANNED=$(SPARE_SIZING)/kit_update/banned.txt \
+	    yosys -c spares/map_sizing.tcl > $(SPARE_SIZING)/map_sizing.log 2>&1 \
+	    || { tail -20 $(SPARE_SIZING)/map_sizing.log; exit 1; }
+	@cat $(SPARE_SIZING)/cells_by_type.txt
 
 # Constraints and taps before routing; a placed database can be given instead.
 EARLY_INPUT ?= $(BUILD)/1_synth.v
@@ -202,20 +223,23 @@ ci:
 # Every check on the final database, then the project's own checks of what
 # sign-off does not measure: chain flush of the final netlist, DC
 # electromigration of the sign-off run's supply currents, four-state reset,
-# the floorplan and scan targets on the final database, and the cells that
-# the kit update bans with the ECO's projected changes. The ECO's own list,
+# the floorplan and scan targets on the final database, the cells that
+# the kit update bans with the ECO's projected changes, and the spare cells
+# against the spares stage's manifest. The ECO's own list,
 # ECO_SIGNOFF_STEPS, is in eco/eco.mk.
 # All run even when an earlier one failed; the closing line counts them.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
+SPARE_MANIFEST := $(BUILD)/reports/4_spares.txt
 SIGNOFF_STEPS := \
     "signoff run $(SIGNOFF_CONF) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)" \
     "JP_FLUSH_WORK=build/scan_flush_final bash tests/scan/run_flush.sh $(BUILD)/9_final.odb" \
     "python3 scripts/em_check.py $(SIGNOFF_OUT)" \
     "bash tests/xprop/run_xprop.sh" \
     "IN=$(BUILD)/9_final.odb openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl" \
-    "IN=$(BUILD)/9_final.odb openroad -exit -no_init -threads $(THREADS) scripts/banned_cells.tcl"
+    "IN=$(BUILD)/9_final.odb openroad -exit -no_init -threads $(THREADS) scripts/banned_cells.tcl" \
+    "IN=$(BUILD)/9_final.odb MANIFEST=$(SPARE_MANIFEST) openroad -exit -no_init -threads $(THREADS) scripts/check_spares.tcl"
 
 # Runs a list of steps: closing-line name, steps
 define run_steps

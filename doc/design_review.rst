@@ -91,3 +91,62 @@ S4    serious  A partly received frame leaves channels one     Hand over only co
 S5    minor    Quantizer noise switches the dead-time index    Index from the unquantized duty.               bench test=workload (tables with differing
                and adds unshaped noise in band.                                                               neighbouring bins, bit-exact)
 ===== ======== =============================================== ============================================== =====================================================
+
+3. Review of the spare cells
+============================
+
+This review worked the specification's spare cells (section 10) by reading
+and arithmetic. Nothing was run for the review; each row names the test or
+run that covers it. The case ids of this section are local to it and do not
+refer to those of section 2.
+
+The findings are listed below.
+
+===== ======== =============================================== ============================================== =====================================================
+Case  Severity Failing case                                    Fix                                            Covered by
+===== ======== =============================================== ============================================== =====================================================
+S1    serious  A group has 29 spare inputs. One tielo and one  Enough tie cells that no tie net has more than signoff electrical on release 1.2's frozen and kit
+               tiehi put 15 or more loads on one tie net, over 8 loads: 5 a general group (one tiehi for the  update ECO databases; the floorplan check counts the
+               the fanout limit of 8, on 40 to 80 dont-touch   2 reset pins, four tielo for 27 inputs), 44    loads of every tie net
+               nets that repair cannot split. Sign-off's       and 20 in the clusters (section 10.7).
+               electrical check fails.
+S2    serious  On a 200 um grid a point has 2 groups within    General grid plus two sized clusters, at the   the sizing case mapped alone, cells by type (make
+               200 um on average, 4 to 6 flops. The mapped     Farrow output stage and beside jp_cfg_regs,    spare-sizing, run SP1), against the spares within
+               CLIP change needs 9 flops and 57 gates at the   each holding its part of the mapped change     reach of each site (specification, section 10.6)
+               Farrow output, so it does not fit even once.    twice over by cell type (section 10.6).
+S3    serious  A clear written in clk_cfg is stable for two    The clear acts in exactly one core cycle, the  the bench of the later metal-only change (a
+               clk_core cycles. A saturation in the first core first; a set wins over a clear, so a           saturation in each core cycle of a clear, and clears
+               cycle sets the bit, and the second cycle's      saturation in any core cycle from the write's  back to back); not run in release 1.2
+               clear wipes it.                                 acceptance to the clear's effect leaves the
+                                                               bit set (section 10.2).
+S4    serious  A reach of 60 um ignored driver delay. A splice Reach budgeted as a splice at the weakest      the splice delay at the slow corner in the
+               adds two wires: about 0.35 ns on the old        spare's Liberty delay: 1.0 ns, 197 um, pitch   specification's derivation (python3
+               drive-1 driver and 0.54 ns on a sg13g2_o21ai_1  190 um; spares for nets with 1.2 ns of slack,  spares/splice_budget.py, run SP1: 0.933 ns at 200 um,
+               at 200 um, about 0.9 ns against +0.29 ns of     register outputs first; the later change's     1.009 ns on the kit update's wire); the later
+               worst slack, and the metal-only change cannot   specification names the tapped nets and their  change's sign-off setup and hold
+               resize.                                         slack (section 10.3).
+S5    serious  The middle of the half-band channel is 450 to   Three general groups inside the channel,       the floorplan check's distance from every standard
+               600 um from a mouth, and Metal1 to Metal4       outside 50 um of the tap registers, the east   cell row region to its nearest group, channel
+               cannot cross the SRAMs, so no general group     one beside the MAC; every channel point within included
+               reaches the bank muxes and tap registers.       175 um of one (section 10.5).
+===== ======== =============================================== ============================================== =====================================================
+
+The minor points are listed below.
+
+- A group is 20 cells and 333.8 um2, so the 1,088 spare cells of about 40
+  groups and the two clusters cost 0.86 points of starting utilization, a
+  little above the first estimate of 0.7 to 0.8 points, since the mapped
+  change is larger than the first count. The outline stays. Covered by: the
+  utilization report at placement, release 1.2.
+- The saturation limit is cited from the specification's number formats
+  (section 4): L = 15,728,640. Covered by: the bench of the later change.
+- An access to CLIP during a core reset completes with SLVERR and has no
+  effect. Covered by: the bench of the later change (an access in a core
+  reset, and in the first cycle after it).
+- The base layers freeze at release 1.2's kit update ECO database, which the
+  later change starts from (``frozen.start``, ``base_layers`` kept). Covered
+  by: the later change's sign-off, frozen check.
+- The later change repairs antennas by layer changes, since it cannot add
+  diodes. Covered by: the later change's sign-off, antenna check.
+- The block has no metal fill (fill is left to the chip), so no fill is
+  redone.

@@ -369,3 +369,413 @@ trimmed toward clk_core's ungated registers, a skew goal of 0.30 ns for
 clk_core's registers at the slow corner, and clk_cfg and clk_rail arriving
 0.09 +- 0.06 ns ahead of clk_core at the crossing registers on placement
 estimates.
+
+10. Spare cells
+===============
+
+10.1 Purpose
+------------
+
+Functional changes after release 1.2 are made in metal only. Release 1.2
+places spare cells in the frozen block for them: general groups on a grid,
+general groups in the half-band channel, and two sized clusters. This
+section sizes them. Its figures come from the sizing case of section 10.2,
+mapped alone, and from the slow-corner Liberty of the kit. Section 10.10
+lists the figures that the spares stage places and that its check cites.
+No layout run has placed the spares yet; figures of the placed block are
+marked (measured at release 1.2).
+
+10.2 Sizing case
+----------------
+
+The sizing case is the next change, made in metal after release 1.2 and
+not built now. It adds the register below (RW1C: read, and write one to
+clear).
+
+=============== ============ ======= =================== ===========================================
+Offset          Name         Access  Reset               Content
+=============== ============ ======= =================== ===========================================
+0x028           CLIP         RW1C    0x0000_0000         bits [7:0] saturation flag of channel c
+                                     (rst_core_n)
+0x02C to 0x3FC  unmapped     none                        SLVERR, read data 0
+=============== ============ ======= =================== ===========================================
+
+Bit c is set when the Farrow output of channel c is saturated to +L or -L,
+with L = 15,728,640 (section 4). The flag reads the output word, so an
+output of exactly +L or -L also sets it. The bit stays set until a write
+with bit c = 1 and ``s_axi_wstrb[0]`` = 1 clears it. A write with
+``s_axi_wstrb[0]`` low has no effect and is answered with OKAY.
+
+A clear written from ``clk_cfg`` is seen in two core cycles. It acts in
+exactly one, the first. A saturation in any core cycle from the write's
+acceptance to the clear's effect leaves the bit set, since a set wins over
+a clear in the same cycle. The flags are ``clk_core`` registers reset by the
+core reset; a configuration reset alone leaves them. While the core domain
+is in reset, an access to CLIP completes with SLVERR and has no effect; a
+read returns 0.
+
+The change has two parts, one at each site.
+
+- At the Farrow output stage (``clk_core``): eight flags, the set logic fed
+  by ``fw_valid``, ``fw_chan`` and ``fw_data``, and one flop that lets the
+  clear act in the first core cycle only.
+- Beside ``jp_cfg_regs`` (``clk_cfg``): the decode of word index 10, the
+  clear request, SLVERR during a core reset and the merge of the flags into
+  the read data.
+
+Seventeen new nets run between the two sites: the eight flags to the read
+merge, and the clear request and write data bits [7:0] to the flags.
+
+A sizing model of the change holds each part in one module:
+``spares/clip_flags.sv`` and ``spares/clip_decode.sv``. The model is not
+the design and is not in design.json. ``make spare-sizing`` maps each
+module alone with the synthesis settings of stage 1 (the slow-corner
+Liberty, the kit's dont-use list, the flop mapping and the ABC script at
+the core period), stops if a mapped cell is one that the late kit update
+bans, and prints the cells by type. Its result is below (from run SP1,
+``make spare-sizing``, 3 s).
+
+==================== ========== ===========
+Cell                 clip_flags clip_decode
+==================== ========== ===========
+sg13g2_dfrbpq_1      9          0
+sg13g2_a21oi_1       9          1
+sg13g2_a22oi_1       1          0
+sg13g2_and2_1        1          0
+sg13g2_and3_1        0          1
+sg13g2_inv_1         17         4
+sg13g2_nand2_1       1          1
+sg13g2_nand2b_1      1          8
+sg13g2_nand3_1       0          8
+sg13g2_nand4_1       10         1
+sg13g2_nor2_1        5          3
+sg13g2_nor3_1        0          1
+sg13g2_nor4_1        4          0
+sg13g2_o21ai_1       8          0
+sg13g2_or4_1         0          1
+sg13g2_tiehi         1          0
+cells                67         29
+flops                9          0
+ties                 1          0
+gates                57         29
+ABC buffers          0          0
+==================== ========== ===========
+
+The change needs 9 ``clk_core`` flops and 86 gates: 57 gates at the Farrow
+output stage and 29 beside ``jp_cfg_regs``. The tie of ``clip_flags`` holds
+the reset pins of the mapped flops; a spare flop's reset pin is held by its
+own tie already, so the change needs no tie of its own. The first estimate
+was 8 flops and about 45 gates at the Farrow output stage. The mapping
+adds a flop for the one-cycle clear and 12 gates, of which 8 invert
+the write data bits.
+
+10.3 Splice budget and grid pitch
+---------------------------------
+
+A spare gate put into an existing net cuts it in two. The old driver then
+drives a wire of length L to the spare, and the spare drives a wire of
+length L back to the old loads. The splice adds two delays: the old
+driver's delay into the new wire less its delay into the old loads alone,
+and the whole delay of the spare. A metal-only change cannot resize either
+cell.
+
+``python3 spares/splice_budget.py`` times both stages with the tables of
+the kit's slow-corner Liberty (sg13g2_stdcell_slow_1p08V_125C), worst arc
+and worst edge. The old drivers are drive-1 cells: the register output of
+sg13g2_sdfrbpq_1, sg13g2_inv_1 and sg13g2_nand2_1. The spares are the
+weakest of the mix: sg13g2_o21ai_1, sg13g2_xor2_1 and sg13g2_xnor2_1, which
+the kit has at drive 1 only. The inputs are below.
+
+============================== ==========================================================
+Input                          Value
+============================== ==========================================================
+signal wire                    0.156 fF/um and 1.34 ohm/um at the typical corner (stage
+                               estimates fitted to extraction)
+slow corner                    capacitance x 1.12: 0.175 fF/um
+kit update                     capacitance x 1.10 more: 0.192 fF/um
+old driver's input slew        0.1875 ns: the clock slew limit of 0.150 ns at the typical
+                               corner, times 1.25 for the slow corner
+spare's input slew             the old driver's output slew and the wire's step response
+                               (2.2 times its Elmore delay), added as squares
+old loads                      5.6 fF, two drive-1 inputs
+wire delay                     Elmore, wire resistance times half its capacitance plus
+                               the far-end load
+============================== ==========================================================
+
+The splice cost at the slow corner is below (from run SP1,
+``python3 spares/splice_budget.py``, 1 s). Driver and spare columns are those of
+the worst pair on the kit update's wire.
+
+========= ============= ============= =========== =========== ======================
+L (um)    Release 1.2   Kit update    Driver (ns) Spare (ns)  Worst pair
+          wire (ns)     wire (ns)
+========= ============= ============= =========== =========== ======================
+50        0.378         0.396         0.076       0.320       nand2_1 to xor2_1
+100       0.557         0.590         0.153       0.437       nand2_1 to xor2_1
+150       0.740         0.797         0.206       0.592       nand2_1 to o21ai_1
+200       0.933         1.009         0.274       0.734       nand2_1 to o21ai_1
+250       1.126         1.222         0.343       0.879       nand2_1 to o21ai_1
+300       1.322         1.439         0.412       1.027       nand2_1 to o21ai_1
+350       1.520         1.654         0.482       1.173       nand2_1 to o21ai_1
+400       1.717         1.870         0.552       1.318       nand2_1 to o21ai_1
+========= ============= ============= =========== =========== ======================
+
+A register output costs less than the worst pair: 0.850 ns at 200 um on
+the kit update's wire (0.172 ns on sg13g2_sdfrbpq_1 and 0.678 ns on
+sg13g2_o21ai_1).
+
+Budget. The worst setup slack of release 1.2 is +0.29 ns, below the cost of
+any splice, so spares are not meant for every net. The budget of one
+splice is 1.0 ns, about one seventh of the core period of 7.398 ns. A net
+qualifies when its worst setup slack at the slow corner of the kit update
+is at least 1.2 ns: the budget plus the repair stage's setup margin of
+0.20 ns against extraction. Such nets are register outputs above all, and
+the nets of the ``clk_cfg`` domain, whose paths within that domain have a
+period of 14.796 ns. A tap, which adds a load and no gate, costs only the
+first of the two delays. The later change's specification names each
+tapped or spliced net and its slack.
+
+Reach and pitch. The reach is the longest wire whose splice fits the
+budget: 197 um on the kit update's wire (217 um on release 1.2's). The
+later change signs off on the kit update's corners, so the reach is
+197 um. On a square grid the farthest point lies one pitch from its nearest
+group in Manhattan distance, so the pitch is the reach rounded down to
+10 um: 190 um. A point inside the grid then has at least 2 groups within
+the reach, and 2.15 on average (2 x 197^2 / 190^2).
+
+10.4 General groups
+-------------------
+
+The general group's mix is below. The mix of the first estimate is
+confirmed: each cell type covers one kind of change, and the drive-2 size
+is used wherever the kit has one, so drive 1 remains only for the three
+types that the kit has at drive 1 alone and for the delay cell.
+
+======================= ===== =====================================================
+Cell                    Count Use
+======================= ===== =====================================================
+sg13g2_inv_2            2     inversion, a repeater pair
+sg13g2_nand2_2          2     AND and OR with inversion
+sg13g2_nor2_2           2     AND and OR with inversion
+sg13g2_a21oi_2          1     AND-OR, a gated set or clear
+sg13g2_o21ai_1          1     OR-AND
+sg13g2_mux2_2           1     select, a load enable
+sg13g2_xor2_1           1     parity, compare, a conditional inversion
+sg13g2_xnor2_1          1     equality compare
+sg13g2_buf_4            1     repeater or driver of a long new net
+sg13g2_dlygate4sd1_1    1     hold fix on a changed path
+sg13g2_sdfrbp_1         2     new state; the Q_N output saves an inverter
+sg13g2_tiehi            1     the two reset pins
+sg13g2_tielo            4     the other 27 held inputs, 7, 7, 7 and 6 loads
+======================= ===== =====================================================
+
+A group has 15 function cells and 5 ties: 20 cells and 333.8 um2. No cell
+of the mix is one that the late kit update bans (sg13g2_dlygate4sd3_1,
+every drive-1 buffer and the five-input AND-OR-invert cells, that is
+sg13g2_buf_1 and sg13g2_a221oi_1), so the kit-update ECO keeps every spare.
+The mix holds 2 flops and 13 gates. Within the reach of a point inside the
+grid there are at least 2 groups: 4 flops and 26 gates.
+
+The grid covers the standard-cell area clear of the SRAMs, their halos and
+the keep-out. About 1,460,000 um2 of the core is standard-cell area, so
+the 190 um grid holds about 37 groups and the channel 3 more, about 40 in
+all (the count is measured at release 1.2).
+
+10.5 Channel groups
+-------------------
+
+The half-band channel between the two history SRAM rows is 833 um long
+(x from 467.84 um to 1301.12 um) and 100 um high, with 70 um of rows
+between the pin halos. Metal1 to Metal4 cannot cross the SRAMs, so a wire
+from a general group outside reaches the channel only through its mouths,
+and the channel's middle lies 450 um or more from a mouth. No group
+outside reaches the bank muxes and tap registers.
+
+The channel therefore holds 3 groups of the general mix, at about 140 um,
+417 um and 694 um from its west mouth. Each point of the channel then lies
+within 175 um of one of them (138 um along the channel and 35 um across
+it), inside the reach of 197 um. No cell of a channel group stands within
+50 um of a history SRAM's read data output, where the tap registers stand,
+and the east group stands beside the MAC.
+
+10.6 Clusters
+-------------
+
+Two clusters hold the sizing case at least twice over, each at its site.
+Each holds every cell type of its module's mapping in twice the mapped
+count, so that the later change can bind its mapped cells one for one, and
+one sg13g2_buf_4 for each new net that leaves the site, also twice over.
+A drive-1 output may drive 0.3 pF, which is 1,560 um of the kit update's
+wire. The distance between the two sites is measured at release 1.2. A
+sg13g2_buf_4 may drive 1.2 pF, more than the 558 fF of a wire across the
+whole block (2,904 um, half the die's perimeter); the slew of each such net
+is checked by the later change's sign-off.
+
+- The Farrow cluster stands beside the registers ``u_farrow.fw_data``. Its
+  flops are on ``clk_core``.
+- The configuration cluster stands beside the cells of ``jp_cfg_regs``
+  outside ``jp_axil``. It holds no flop; the general groups there hold
+  ``clk_cfg`` flops.
+
+The spares within reach of each site are below. The first column is the
+mapped module (section 10.2), the second the cluster; the general groups
+within reach (at least 4 flops and 26 gates) come on top.
+
+======================= ============ ============ ======
+Farrow output stage     clip_flags   Cluster      Times
+======================= ============ ============ ======
+flops (sg13g2_sdfrbp_1) 9            18           2
+sg13g2_a21oi_1          9            18           2
+sg13g2_a22oi_1          1            2            2
+sg13g2_and2_1           1            2            2
+sg13g2_inv_1            17           34           2
+sg13g2_nand2_1          1            2            2
+sg13g2_nand2b_1         1            2            2
+sg13g2_nand4_1          10           20           2
+sg13g2_nor2_1           5            10           2
+sg13g2_nor4_1           4            8            2
+sg13g2_o21ai_1          8            16           2
+sg13g2_buf_4, new nets  8            16           2
+function cells          74           148          2
+ties                    (1)          44
+======================= ============ ============ ======
+
+======================= ============ ============ ======
+Beside jp_cfg_regs      clip_decode  Cluster      Times
+======================= ============ ============ ======
+sg13g2_a21oi_1          1            2            2
+sg13g2_and3_1           1            2            2
+sg13g2_inv_1            4            8            2
+sg13g2_nand2_1          1            2            2
+sg13g2_nand2b_1         8            16           2
+sg13g2_nand3_1          8            16           2
+sg13g2_nand4_1          1            2            2
+sg13g2_nor2_1           3            6            2
+sg13g2_nor3_1           1            2            2
+sg13g2_or4_1            1            2            2
+sg13g2_buf_4, new nets  9            18           2
+function cells          38           76           2
+ties                    0            20
+======================= ============ ============ ======
+
+The Farrow cluster is 192 cells and 2,736 um2, the configuration cluster
+96 cells and 911 um2 (cell areas of the kit's Liberty). The mapped flop
+sg13g2_dfrbpq_1 is held by a spare sg13g2_sdfrbp_1, its scan twin with a
+Q_N output.
+
+10.7 Ties
+---------
+
+Every spare input that is not a clock or scan pin is held by a tie cell.
+Reset pins are held high by sg13g2_tiehi, every other input low by
+sg13g2_tielo. No tie net has more than 8 loads, the kit Liberty's default
+fanout limit, which sign-off holds. Each level's loads are split evenly
+over as many ties as that needs: 5 ties a general group (one tie of 2
+loads, four of 7, 7, 7 and 6), 44 in the Farrow cluster (3 high for 18
+reset pins, 41 low for 322 inputs) and 20 in the configuration cluster
+(156 inputs). The spare cells and tie nets are dont-touch, so repair does
+not split a tie net; the count of ties is therefore fixed here. The
+floorplan check counts the loads of every tie net.
+
+10.8 Spare flops
+----------------
+
+Every spare flop is a sg13g2_sdfrbp_1, a scan flop with reset. Its clock
+pin is on the tree of its region: ``clk_cfg`` in the groups beside
+``jp_axil`` and ``jp_cfg_regs``, ``clk_core`` elsewhere and in the Farrow
+cluster. Its data input is held low and its reset pin high by the ties of
+its group. Its scan input and scan enable are stitched into the chain of
+its region, so a change that uses a spare flop keeps full scan. The spare
+flops are sinks of the clock trees, balanced with them, and their clock
+power is counted: 98 flops, 80 in the general groups and 18 in the Farrow
+cluster, against 6,363 register clock pins.
+
+10.9 Cost
+---------
+
+The cost of the spares is below. Figures of the placed block are left for
+the run of release 1.2.
+
+================================== ======================================== ================================
+Item                               Value                                    Source
+================================== ======================================== ================================
+general groups                     about 40 (37 on the grid, 3 in the       estimate, section 10.4;
+                                   channel)                                 (measured at release 1.2)
+cells, general groups              800 (20 a group)                         mix, section 10.4
+cells, clusters                    288 (192 and 96)                         section 10.6
+cells in all                       1,088, 2.7% of the 40,211 synthesized    (measured at release 1.2)
+                                   cells
+area                               17,001 um2 (13,354 in groups, 3,647 in   Liberty areas;
+                                   clusters)                                (measured at release 1.2)
+starting utilization               +0.86 points (17,001 um2 of 1,981,947    (measured at release 1.2)
+                                   um2)
+clock tree sinks                   +98 flops (+1.5%)                        section 10.8
+clock power                        about +0.18 mW, pro rata from run P17's  (measured at release 1.2)
+                                   frozen 11.645 mW over 6,363 clock pins
+leakage, typical corner            0.22 uW, from the typical Liberty        (measured at release 1.2)
+================================== ======================================== ================================
+
+The outline stays (section 9.1). The clock power goal of the frozen block
+is at most 11.9 mW, and run P17 read 11.645 mW on the frozen block and
+11.924 mW on the kit update's ECO; the spare flops' share is measured at
+release 1.2 against it.
+
+10.10 Placement figures
+-----------------------
+
+The figures that the spares stage implements and that its check cites are
+below. Cell names leave out the kit's prefix sg13g2.
+
+=================== ============================================================================
+Figure              Value
+=================== ============================================================================
+SPLICE_BUDGET       1.0 ns a splice; nets with 1.2 ns of setup slack or more qualify
+REACH               197 um, Manhattan, on the kit update's wire (0.192 fF/um)
+GRID_PITCH          190 um, square grid over the standard-cell area clear of SRAMs, halos and
+                    keep-out
+GROUP_MIX           2 inv_2, 2 nand2_2, 2 nor2_2, 1 a21oi_2, 1 o21ai_1, 1 mux2_2, 1 xor2_1,
+                    1 xnor2_1, 1 buf_4, 1 dlygate4sd1_1, 2 sdfrbp_1
+GROUP_TIES          1 tiehi and 4 tielo a group
+TIE_LOADS_MAX       8 loads a tie net; reset pins high, other inputs low
+CHANNEL_GROUPS      3 general groups in the half-band channel, at most 300 um apart along it,
+                    none within 50 um of a history SRAM read data output, the east one beside
+                    the MAC
+CHANNEL_REACH       every channel point within 197 um of a channel group
+CLUSTER_FARROW      beside u_farrow.fw_data, clk_core: 18 sdfrbp_1, 18 a21oi_1, 2 a22oi_1,
+                    2 and2_1, 34 inv_1, 2 nand2_1, 2 nand2b_1, 20 nand4_1, 10 nor2_1,
+                    8 nor4_1, 16 o21ai_1, 16 buf_4; 3 tiehi and 41 tielo
+CLUSTER_CFG         beside jp_cfg_regs outside jp_axil: 2 a21oi_1, 2 and3_1, 8 inv_1,
+                    2 nand2_1, 16 nand2b_1, 16 nand3_1, 2 nand4_1, 6 nor2_1, 2 nor3_1,
+                    2 or4_1, 18 buf_4; 20 tielo
+FLOP_CLOCK          clk_cfg beside jp_axil and jp_cfg_regs, clk_core elsewhere
+FLOP_SCAN           SCD and SCE stitched into the chain of the region
+=================== ============================================================================
+
+10.11 Metal-only change
+-----------------------
+
+A change made on the spares follows these steps.
+
+#. Its specification names each net it taps or splices, with the net's
+   worst setup slack at the slow corner of the kit update. A spliced net
+   has at least 1.2 ns of slack (section 10.3); a tapped net at least the
+   added delay of its new wire and the 0.20 ns margin. Register outputs are
+   tapped first.
+#. The RTL and testbench change is a patch in ``eco/``, applied to copies
+   of ``rtl/`` and ``tb/``, which stay frozen. The bench of the change
+   runs on the patched copies.
+#. The change is mapped alone, as in section 10.2, and each mapped cell is
+   bound to a spare of the same master within reach of its site.
+#. The ECO script finds the spare cells and the nets by query, connects
+   them, and routes the changed nets on Metal1 to Metal5. No cell is added,
+   moved, resized or removed, so an antenna violation is repaired by a
+   layer change, not a diode.
+#. The block has no metal fill (fill is left to the chip), so no fill is
+   redone.
+
+The change signs off with the configuration ``jargeau_pwm_meco``. It holds
+the same locked limits as the block and the kit update's corners. Its
+``files.synth`` is the netlist synthesized from the patched RTL. Its
+``[frozen]`` table starts from release 1.2's kit-update ECO database and
+keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``, so
+the base layers freeze at that database, which the change starts from.

@@ -75,6 +75,7 @@ foreach master $banned {
 read_db $::env(IN)
 source flow/corners.tcl
 source flow/electrical.tcl
+source flow/antenna.tcl
 source scripts/utilization.tcl
 
 # The update's layer values stand for the typical corner, as the
@@ -141,6 +142,21 @@ proc electrical_counts {} {
                  capacitance [sta::max_capacitance_violation_count]]
 }
 
+# Worst setup slack at each net's driver over the three corners, in the
+# functional mode, one "net slack" line a net; nets driven by a port are
+# left out
+proc write_driver_slacks {path} {
+    read_mode func
+    set channel [open $path w]
+    foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            puts $channel "[get_full_name $net] [get_property $pin slack_max]"
+        }
+    }
+    close $channel
+}
+
 # =============================================================================
 # Extraction with the updated rules
 # =============================================================================
@@ -179,6 +195,7 @@ extract_scaled $::env(IN) $out_dir/${stage_name}_frozen
 slack_table $timing "frozen block, extracted with the updated rules"
 read_mode flow
 set electrical_before [electrical_counts]
+write_driver_slacks $report_dir/${stage_name}_frozen_slack.txt
 step_done "extraction of the frozen block"
 
 # =============================================================================
@@ -204,6 +221,24 @@ proc banned_count {master_name} {
         }
     }
     return $count
+}
+
+# Frozen wires and guides, for the count of untouched nets that the
+# reroute changes (report below)
+write_def $out_dir/${stage_name}_frozen.def
+proc net_guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [lsort $guides]
+}
+set frozen_guides [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set frozen_guides [$net getName] [net_guides $net]
+    }
 }
 
 # Masters of the frozen cells, fill and decap aside, for the change count
@@ -562,25 +597,32 @@ for {set round 1} {$round <= $reroute_rounds} {incr round} {
 }
 step_done "marked nets"
 
-# Antennas of the rerouted wires; the fill comes out for the diodes
+# Wires and guides after the reroute, ahead of the antenna rounds
+# Every detailed_route call runs the router's passes over the whole block,
+# so untouched nets beside the changed ones get new wires too. Their
+# guides tell a new global route from a detailed reroute.
+write_def $out_dir/${stage_name}_routed.def
+set channel [open $report_dir/${stage_name}_new_guides.txt w]
+dict for {name guides} $frozen_guides {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [net_guides $net] ne $guides} {
+        puts $channel $name
+    }
+}
+close $channel
+
+# Antennas of the rerouted wires
 # Rounds go on until no net is left, at most antenna_rounds. Run P15's ECO
 # kept one net after a single round (net10754 on Metal2, ratio 390 against
 # 200), which sign-off's antenna check failed.
 set diode_cell     sg13g2_antennanp
 set antenna_rounds 3
-set antenna_before [check_antennas -report_file $report_dir/${stage_name}_antenna.rpt]
-set antenna_after  $antenna_before
-for {set round 1} {$antenna_after > 0 && $round <= $antenna_rounds} {incr round} {
-    remove_fillers
-    repair_antennas $diode_cell -iterations 1
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $report_dir/${stage_name}_drc.rpt -verbose 1 \
-        -droute_end_iter $router_end_iteration
-    set antenna_after [check_antennas -report_file $report_dir/${stage_name}_antenna.rpt]
-    puts "antenna nets after round $round: $antenna_after"
-}
+set antenna_counts [repair_antenna_rounds $diode_cell $antenna_rounds \
+    $report_dir/${stage_name}_antenna.rpt \
+    [list detailed_route -output_drc $report_dir/${stage_name}_drc.rpt -verbose 1 \
+         -droute_end_iter $router_end_iteration]]
+set antenna_before [lindex $antenna_counts 0]
+set antenna_after  [lindex $antenna_counts end]
 step_done "antennas"
 
 # =============================================================================
@@ -634,6 +676,59 @@ set electrical_after [electrical_counts]
 step_done "extraction of the ECO"
 
 # =============================================================================
+# Untouched nets with new wires
+# =============================================================================
+
+# The ECO destroys the wires of the nets whose pins it changed; the router
+# also reroutes others. Each net whose wires differ from the frozen
+# block's, though its pins do not, is counted with the step that changed
+# it, its capacitance change on the updated rules' extraction (frozen
+# against ECO) and the change of the setup slack at its driver. That slack
+# also moves with the ECO's other changes on the same paths.
+write_driver_slacks $report_dir/${stage_name}_slack.txt
+set touched_nets 0
+set channel [open $report_dir/${stage_name}_touched.txt w]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+        puts $channel $name
+        incr touched_nets
+    }
+}
+close $channel
+set channel [open $report_dir/${stage_name}_marked.txt w]
+foreach names $rerouted_marked {
+    foreach name $names {
+        puts $channel $name
+    }
+}
+close $channel
+set typical_corner [lindex $corner_names 1]
+exec python3 scripts/eco_rerouted.py \
+    --frozen $out_dir/${stage_name}_frozen.def \
+    --routed $out_dir/${stage_name}_routed.def \
+    --eco $base.def \
+    --frozen-spef $out_dir/${stage_name}_frozen.$typical_corner.spef \
+    --eco-spef $base.$typical_corner.spef \
+    --touched $report_dir/${stage_name}_touched.txt \
+    --new-guides $report_dir/${stage_name}_new_guides.txt \
+    --marked $report_dir/${stage_name}_marked.txt \
+    --frozen-slack $report_dir/${stage_name}_frozen_slack.txt \
+    --eco-slack $report_dir/${stage_name}_slack.txt \
+    > $report_dir/${stage_name}_rerouted.rpt 2>@1
+set channel [open $report_dir/${stage_name}_rerouted.rpt]
+set rerouted_report [read $channel]
+close $channel
+if {![regexp {untouched nets with changed wires\s+(\d+)} $rerouted_report -> untouched_rerouted]} {
+    error "10_eco: no count in $report_dir/${stage_name}_rerouted.rpt"
+}
+file delete $out_dir/${stage_name}_frozen.def $out_dir/${stage_name}_routed.def
+step_done "untouched nets"
+
+# =============================================================================
 # Reports
 # =============================================================================
 
@@ -685,6 +780,9 @@ puts $timing [format "%-36s %s" "electrical violations, after ECO" $electrical_a
 puts $timing [format "%-36s %d" "a221oi remapped" $remap_count]
 puts $timing [format "%-36s %d" "drivers resized for limits" $electrical_resized]
 puts $timing [format "%-36s %d" "nets rerouted" $changed_nets]
+puts $timing [format "%-36s %d" "nets touched, diodes included" $touched_nets]
+puts $timing [format "%-36s %d (${stage_name}_rerouted.rpt)" "untouched nets with new wires" \
+    $untouched_rerouted]
 puts $timing [format "%-36s %d" "antenna nets before repair" $antenna_before]
 puts $timing [format "%-36s %d" "antenna nets after repair" $antenna_after]
 puts $timing [format "%-36s %d" "router markers" $markers]

@@ -2,12 +2,14 @@
 # eco.mk -- late kit update ECO stage and its change list
 # =============================================================================
 
-# Included by the Makefile, whose BUILD, THREADS, PHYSICAL_INPUTS and
-# write_hash it uses. The kit update's files come from the target
-# kit-update of eco/kit_update.mk.
+# Included by the Makefile, whose BUILD, THREADS, PHYSICAL_INPUTS,
+# SPARE_MANIFEST and write_hash it uses. The kit update's files come from
+# the target kit-update of eco/kit_update.mk.
 
 ECO_DIR        := $(BUILD)/eco
 ECO_SCRIPT     := eco/10_eco.tcl
+# Helpers that the stage sources or runs beside the flow's shared files
+ECO_HELPERS    := flow/antenna.tcl scripts/eco_rerouted.py
 ECO_KIT_UPDATE := $(BUILD)/kit_update
 ECO_KIT_FILES  := $(addprefix $(ECO_KIT_UPDATE)/,banned.txt dont_use.tcl layer_rc.tcl \
                       rcx/IHP_rcx_patterns.rules \
@@ -15,10 +17,11 @@ ECO_KIT_FILES  := $(addprefix $(ECO_KIT_UPDATE)/,banned.txt dont_use.tcl layer_r
                       sg13g2_stdcell_typ_1p20V_25C.lib \
                       sg13g2_stdcell_fast_1p32V_m40C.lib)
 
-# The stage reruns when the frozen database, its script, the flow's shared files
-# or the kit update's files change. The kit files are hashed in the recipe,
-# after kit-update has run; an absent one stops the stage.
-$(ECO_DIR)/10_eco.hash: $(BUILD)/9_final.odb $(ECO_SCRIPT) $(PHYSICAL_INPUTS) FORCE | kit-update
+# The stage reruns when the frozen database, its script, its helpers, the
+# flow's shared files or the kit update's files change. The kit files are
+# hashed in the recipe, after kit-update has run; an absent one stops the
+# stage.
+$(ECO_DIR)/10_eco.hash: $(BUILD)/9_final.odb $(ECO_SCRIPT) $(ECO_HELPERS) $(PHYSICAL_INPUTS) FORCE | kit-update
 	@for file in $(ECO_KIT_FILES); do \
 	    test -f $$file || { echo "eco: kit update file $$file missing"; exit 1; }; \
 	done
@@ -40,8 +43,9 @@ $(ECO_DIR)/10_eco_changes.txt: $(ECO_DIR)/10_eco.odb scripts/eco_changes.py
 	python3 scripts/eco_changes.py $(BUILD)/9_final.v $(ECO_DIR)/10_eco.v > $@
 
 # Sign-off of the ECO and its own checks: the change list within 15%, no
-# banned cell, chain flush, DC electromigration and the floorplan and scan
-# targets on its database. The Makefile's run_steps runs them.
+# banned cell, chain flush, DC electromigration, the floorplan and scan
+# targets and the spare cells against the spares stage's manifest on its
+# database. The Makefile's run_steps runs them.
 ECO_SIGNOFF_CONF := signoff/$(DESIGN)_eco.toml
 ECO_SIGNOFF_OUT  ?= build/signoff/$(DESIGN)_eco
 ECO_SIGNOFF_STEPS := \
@@ -50,7 +54,8 @@ ECO_SIGNOFF_STEPS := \
     "$(MAKE) --no-print-directory eco-banned-check" \
     "JP_FLUSH_WORK=build/scan_flush_eco bash tests/scan/run_flush.sh $(ECO_DIR)/10_eco.odb" \
     "python3 scripts/em_check.py $(ECO_SIGNOFF_OUT)" \
-    "IN=$(ECO_DIR)/10_eco.odb openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl"
+    "IN=$(ECO_DIR)/10_eco.odb openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl" \
+    "IN=$(ECO_DIR)/10_eco.odb MANIFEST=$(SPARE_MANIFEST) openroad -exit -no_init -threads $(THREADS) scripts/check_spares.tcl"
 
 .PHONY: eco eco-changes signoff-eco
 eco:         $(ECO_DIR)/10_eco.odb

@@ -120,6 +120,29 @@ proc gate_distance {inst x y} {
     return [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
 }
 
+# Loads of a net: its input pins
+proc net_input_pins {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Centroid of iterms in database units
+proc iterm_centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+
 set gate_log [open $report_dir/6_cts_gates.rpt w]
 puts $gate_log [format "%-56s %6s %9s %9s" gate sinks "before um" "after um"]
 set gates_moved 0
@@ -132,27 +155,15 @@ foreach inst [$block getInsts] {
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
         error "clock gate [$inst getName] has no output net"
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    set sinks 0
-    foreach iterm [[$output getNet] getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr sinks
-    }
-    if {$sinks == 0} {
+    set sinks [net_input_pins [$output getNet]]
+    if {![llength $sinks]} {
         error "clock gate [$inst getName] drives no clock pin"
     }
-    set box      [$inst getBBox]
-    set centre_x [expr {round($sum_x / $sinks)}]
-    set centre_y [expr {round($sum_y / $sinks)}]
-    set before   [gate_distance $inst $centre_x $centre_y]
+    set box    [$inst getBBox]
+    lassign [iterm_centroid $sinks] centre_x centre_y
+    set before [gate_distance $inst $centre_x $centre_y]
     $inst setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
-    lappend moved_gates [list $inst $sinks $before $centre_x $centre_y]
+    lappend moved_gates [list $inst [llength $sinks] $before $centre_x $centre_y]
     incr gates_moved
 }
 set_placement_padding -global -left 0 -right 0
@@ -213,10 +224,7 @@ proc clock_net_loads {net} {
     set sinks     {}
     set buffers   {}
     set registers {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
+    foreach iterm [net_input_pins $net] {
         set master [[$iterm getInst] getMaster]
         set cell   [sta::find_liberty_cell [$master getName]]
         if {![$master isBlock] && $cell ne "" && [$cell is_buffer]} {
@@ -229,18 +237,6 @@ proc clock_net_loads {net} {
         }
     }
     return [list $sinks $buffers $registers]
-}
-
-# Centroid of iterms in database units
-proc iterm_centroid {iterms} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
 }
 
 set leaf_log [open $report_dir/6_cts_leaf_move.rpt w]
@@ -296,6 +292,35 @@ foreach entry $leaf_moves {
 }
 puts $leaf_log "leaf buffers moved: [llength $leaf_moves], leaf buffers added: $split_count"
 
+# Tree buffers sized to their load
+# Each buffer of the clock trees that the test accepts is swapped to the
+# target master. The test is called with the buffer's master, its loads as
+# clock_net_loads gives them, and its net's span in um; it returns the
+# count of loads that the log gives, or 0 to keep the buffer. noun names
+# those loads. Returns the count of buffers resized.
+proc resize_tree_buffers {target noun test} {
+    global block dbu leaf_log
+    set resized 0
+    dict for {name info} [dict get [clock_tree_cells] buffers] {
+        set inst   [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set net    [[$inst getFirstOutput] getNet]
+        lassign [clock_net_loads $net] sinks buffers registers
+        set box    [$net getTermBBox]
+        set span   [expr {([$box dx] + [$box dy]) / double($dbu)}]
+        set loads  [{*}$test $master $sinks $buffers $registers $span]
+        if {!$loads} {
+            continue
+        }
+        if {![$inst swapMaster [[ord::get_db] findMaster $target]]} {
+            error "clock tree buffer $name not resized to $target"
+        }
+        incr resized
+        puts $leaf_log [format "%-56s %6d %s, %6.1f um: %s to %s" $name $loads $noun $span $master $target]
+    }
+    return $resized
+}
+
 # Leaf drivers sized to their load
 # The builder drives some register groups straight from its root-size
 # buffers, which it puts at the last level of its tree: on run P13 205
@@ -306,31 +331,21 @@ puts $leaf_log "leaf buffers moved: [llength $leaf_moves], leaf buffers added: $
 # leaf buffer, which the tree plan above gives that load. The trim below
 # balances the result.
 set leaf_span_um 120
-set leaf_resized 0
-dict for {name info} [dict get [clock_tree_cells] buffers] {
-    set inst [$block findInst $name]
-    if {[[$inst getMaster] getName] eq $leaf_buffer} {
-        continue
+
+# A leaf driver of another master than the leaf buffer that drives
+# registers only, at most cluster_size of them within leaf_span_um: its
+# register count
+proc oversized_leaf_driver {master sinks buffers registers span} {
+    global leaf_buffer cluster_size leaf_span_um
+    if {$master eq $leaf_buffer || [llength $buffers] || ![llength $registers]
+        || [llength $registers] != [llength $sinks] || [llength $registers] > $cluster_size
+        || $span > $leaf_span_um} {
+        return 0
     }
-    set net [[$inst getFirstOutput] getNet]
-    lassign [clock_net_loads $net] sinks buffers registers
-    if {[llength $buffers] || ![llength $registers] || [llength $registers] != [llength $sinks]
-        || [llength $registers] > $cluster_size} {
-        continue
-    }
-    set box [$net getTermBBox]
-    set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
-    if {$span > $leaf_span_um} {
-        continue
-    }
-    set before [[$inst getMaster] getName]
-    if {![$inst swapMaster [[ord::get_db] findMaster $leaf_buffer]]} {
-        error "leaf driver $name not resized to $leaf_buffer"
-    }
-    incr leaf_resized
-    puts $leaf_log [format "%-56s %6d registers, %6.1f um: %s to %s" $name [llength $registers] \
-        $span $before $leaf_buffer]
+    return [llength $registers]
 }
+
+set leaf_resized [resize_tree_buffers $leaf_buffer registers oversized_leaf_driver]
 puts $leaf_log "leaf drivers sized down: $leaf_resized"
 
 # Trunk drivers sized to their load
@@ -344,29 +359,19 @@ puts $leaf_log "leaf drivers sized down: $leaf_resized"
 set trunk_fanout  3
 set trunk_span_um 100
 set trunk_buffer  sg13g2_buf_8
-set trunk_resized 0
-dict for {name info} [dict get [clock_tree_cells] buffers] {
-    set inst [$block findInst $name]
-    if {[[$inst getMaster] getName] ne $leaf_buffer} {
-        continue
+
+# A leaf-size buffer that drives buffers only, trunk_fanout of them or more
+# or over more than trunk_span_um: its buffer count
+proc undersized_trunk_driver {master sinks buffers registers span} {
+    global leaf_buffer trunk_fanout trunk_span_um
+    if {$master ne $leaf_buffer || [llength $sinks] || ![llength $buffers]
+        || ([llength $buffers] < $trunk_fanout && $span <= $trunk_span_um)} {
+        return 0
     }
-    set net [[$inst getFirstOutput] getNet]
-    lassign [clock_net_loads $net] sinks buffers registers
-    if {[llength $sinks] || ![llength $buffers]} {
-        continue
-    }
-    set box [$net getTermBBox]
-    set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
-    if {[llength $buffers] < $trunk_fanout && $span <= $trunk_span_um} {
-        continue
-    }
-    if {![$inst swapMaster [[ord::get_db] findMaster $trunk_buffer]]} {
-        error "trunk driver $name not resized to $trunk_buffer"
-    }
-    incr trunk_resized
-    puts $leaf_log [format "%-56s %6d buffers, %6.1f um: %s to %s" $name [llength $buffers] \
-        $span $leaf_buffer $trunk_buffer]
+    return [llength $buffers]
 }
+
+set trunk_resized [resize_tree_buffers $trunk_buffer buffers undersized_trunk_driver]
 puts $leaf_log "trunk drivers sized up: $trunk_resized"
 close $leaf_log
 detailed_placement
@@ -396,10 +401,8 @@ set trim_log       [open $report_dir/6_cts_trim.rpt w]
 proc group_latencies {} {
     global balance_corner
     set latencies [dict create]
-    dict for {instance corners} [dict get [register_latencies] clk_core] {
-        if {[dict exists $corners $balance_corner]} {
-            dict set latencies [string map {\\ {}} $instance] [dict get $corners $balance_corner]
-        }
+    dict for {instance latency} [register_latencies clk_core $balance_corner] {
+        dict set latencies [string map {\\ {}} $instance] $latency
     }
     set means [dict create]
     dict for {group members} [dict get [clock_tree_cells] members] {
@@ -464,15 +467,9 @@ proc remove_chain_buffer {group} {
     if {$driver eq "NULL"} {
         return 0
     }
-    set loads 0
-    foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-            incr loads
-        }
-    }
     set inst [$driver getInst]
     set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
-    if {$loads != 1 || $cell eq "" || ![$cell is_buffer]} {
+    if {[llength [net_input_pins $net]] != 1 || $cell eq "" || ![$cell is_buffer]} {
         return 0
     }
     set input_net [[$inst findITerm A] getNet]
@@ -512,13 +509,7 @@ proc hoist_clock_pin {group} {
     if {$upper_cell eq "" || ![$upper_cell is_buffer]} {
         return 0
     }
-    set loads 0
-    foreach load [$input_net getITerms] {
-        if {[$load isInputSignal]} {
-            incr loads
-        }
-    }
-    if {$loads >= $cluster_size} {
+    if {[llength [net_input_pins $input_net]] >= $cluster_size} {
         return 0
     }
     $iterm disconnect
@@ -588,31 +579,43 @@ if {[dict size $moved]} {
             move_group $group [expr {-$direction}]
             continue
         }
-        if {[dict exists $::hoisted_groups $group]} {
-            # A level higher up is not one step: each is measured again,
-            # and the pin stops within the threshold or before it overshoots
-            for {set index 0} {$index < $count} {incr index} {
-                if {![move_group $group $direction]} {
-                    puts $trim_log "  $group: no further level takes its pin"
-                    break
-                }
+        # A level higher up is not one step: once the group's pin has moved
+        # up a level, each move is measured again, and the pin stops within
+        # the threshold or before it overshoots. A move up that overshoots
+        # by more than the pin was short before it is taken back. Before
+        # the first move up, trim buffers and chain buffers are equal steps
+        # and go in one run.
+        for {set index 0} {$index < $count} {incr index} {
+            set pin        [group_clock_pin $group]
+            set net_before [$pin getNet]
+            if {$direction < 0} {
                 estimate_parasitics -placement
                 set now [group_latencies]
-                set offset [expr {[dict get $now $group] - [dict get $now clk_core]}]
-                puts $trim_log [format "  %s: moved up, %.3f ns from the target" $group $offset]
-                if {abs($offset) <= $trim_threshold} {
-                    break
-                }
-                if {-$direction * $offset < 0} {
-                    puts $trim_log "  $group: past the target; the last move is kept"
-                    break
-                }
+                set offset_before [expr {[dict get $now $group] - [dict get $now clk_core]}]
             }
-            continue
-        }
-        for {set index 0} {$index < $count} {incr index} {
             if {![move_group $group $direction]} {
-                puts $trim_log "  $group: no further buffer serves its pin alone"
+                puts $trim_log "  $group: no further buffer serves its pin alone and no level above takes it"
+                break
+            }
+            if {![dict exists $::hoisted_groups $group]} {
+                continue
+            }
+            estimate_parasitics -placement
+            set now [group_latencies]
+            set offset [expr {[dict get $now $group] - [dict get $now clk_core]}]
+            puts $trim_log [format "  %s: moved up, %.3f ns from the target" $group $offset]
+            if {abs($offset) <= $trim_threshold} {
+                break
+            }
+            if {-$direction * $offset < 0} {
+                if {[$pin getNet] ne $net_before && abs($offset) > abs($offset_before)} {
+                    $pin disconnect
+                    $pin connect $net_before
+                    incr trim_hoisted -1
+                    puts $trim_log [format "  %s: past the target; moved back, %.3f ns from the target" $group $offset_before]
+                } else {
+                    puts $trim_log "  $group: past the target; the last move is kept"
+                }
                 break
             }
         }

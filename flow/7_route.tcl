@@ -5,6 +5,7 @@
 source flow/settings.tcl
 read_db $::env(IN)
 source flow/corners.tcl
+source flow/electrical.tcl
 source scripts/utilization.tcl
 source scripts/banned_cells.tcl
 
@@ -51,6 +52,47 @@ proc slack_summary {channel title} {
     flush $channel
 }
 set timing [open $report_dir/7_route_timing.rpt w]
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+# Every signal port gets a buffer of its own beside its pin, which sign-off
+# asks of each digital port. They go in ahead of global routing, so that
+# the routed wires and the repair stage's extraction hold them: added after
+# extraction, as up to run P18, they left 152 port nets timed on a SPEF of
+# other pins (1,000 STA-1651 warnings, the message limit, in run P18's
+# repair stage). The flow mode leaves scan_en and scan_mode free, since a
+# port under case analysis would be skipped.
+set dbu [$block getDefUnits]
+proc box_centre_um {box} {
+    global dbu
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+set port_buffer_cell [lindex $port_buffer 0]
+read_mode_constraints flow
+set buffers_before [llength [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*"]]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
+# buffer_ports passed over the scan outputs in run P6's repair stage, and
+# here over inputs whose loads are buffers already (scan_en in run R1).
+# Each switching port still without a buffer of its own gets one by name,
+# beside its pin.
+set named_port_buffers 0
+foreach bterm [ports_without_buffer] {
+    incr named_port_buffers
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_cell \
+        -location [box_centre_um [[lindex [$bterm getBPins] 0] getBBox]] \
+        -buffer_name port_buffer_$named_port_buffers -net_name port_net_$named_port_buffers
+}
+set port_buffers [expr {[llength [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*"]] - $buffers_before}]
+detailed_placement
+check_placement -verbose
+read_mode_constraints func
+puts $timing [format "%-21s %d, %d of them by name" "port buffers added" \
+    $port_buffers $named_port_buffers]
+step_done "port buffers"
 
 # =============================================================================
 # Global route
@@ -192,6 +234,12 @@ step_done "antenna check"
 # Reports
 # =============================================================================
 
+# Switching ports without a buffer of their own, after repair
+set unbuffered_ports {}
+foreach bterm [ports_without_buffer] {
+    lappend unbuffered_ports [$bterm getName]
+}
+
 # Router markers
 set markers 0
 if {[file exists $report_dir/7_route_drc.rpt]} {
@@ -208,6 +256,7 @@ set stage_seconds [expr {[clock seconds] - $stage_start}]
 puts $timing ""
 puts $timing "router markers        $markers"
 puts $timing "antenna nets          $antenna_nets"
+puts $timing "ports without buffer  [llength $unbuffered_ports] $unbuffered_ports"
 puts $timing "stage run time        $stage_seconds s at $threads threads"
 foreach {name seconds} $step_times {
     puts $timing [format "  %-36s %6d s" "$name done at" $seconds]

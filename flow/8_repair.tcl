@@ -7,8 +7,10 @@ read_db $::env(IN)
 source flow/corners.tcl
 source flow/electrical.tcl
 source flow/clock_balance.tcl
+source flow/antenna.tcl
 source scripts/utilization.tcl
 source scripts/banned_cells.tcl
+source scripts/clock_report.tcl
 
 set block       [ord::get_db_block]
 set dbu         [$block getDefUnits]
@@ -70,7 +72,126 @@ puts $channel "source flow/corners.tcl"
 puts $channel "read_extracted_parasitics $base"
 close $channel
 exec openroad -exit -no_init -threads $threads $extract_script > $report_dir/8_repair_extract.log 2>@1
-read_corner_parasitics $base
+
+# Parasitics that match the netlist
+# Each net's pins and their places at extraction. A later read of the
+# extraction leaves out every net whose pins changed since, which OpenSTA
+# would time on the RC tree of other pins (STA-1651), and estimates those
+# nets from placement instead. A resized cell keeps its nets' wires, so
+# the master is not part of a net's pins here.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation]]
+    }
+    return [lsort $pins]
+}
+set extracted_pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set extracted_pins [$net getName] [net_pins $net]
+    }
+}
+
+# The unscaled SPEF without the D_NET sections of the named nets, a dict
+# of database names. The SPEF escapes dots and brackets that the database
+# may or may not escape, so names are compared without their escapes.
+proc spef_without {spef_in spef_out names} {
+    set plain_names [dict create]
+    dict for {name -} $names {
+        dict set plain_names [string map {\\ {}} $name] 1
+    }
+    set channel [open $spef_in]
+    set text [read $channel]
+    close $channel
+    set first [string first "\n*D_NET " $text]
+    if {$first < 0} {
+        error "spef_without: $spef_in has no *D_NET section"
+    }
+    set header [string range $text 0 $first]
+    set index_names [dict create]
+    foreach {- index name} [regexp -all -line -inline {^\*(\d+) (\S+)$} $header] {
+        dict set index_names $index [string map {\\ {}} $name]
+    }
+    set out [open $spef_out w]
+    puts -nonewline $out $header
+    set dropped 0
+    set position [expr {$first + 1}]
+    while {$position >= 0} {
+        set end [string first "\n*END\n" $text $position]
+        if {$end < 0 || ![regexp {^\*D_NET \*(\d+)} \
+                [string range $text $position [expr {$position + 40}]] -> index]} {
+            error "spef_without: unparsed D_NET section at character $position of $spef_in"
+        }
+        set next [expr {$end + 6}]
+        if {[dict exists $plain_names [dict get $index_names $index]]} {
+            incr dropped
+        } else {
+            puts -nonewline $out [string range $text $position [expr {$next - 1}]]
+        }
+        set position [string first "*D_NET " $text $next]
+    }
+    close $out
+    return $dropped
+}
+
+# Reads the extraction for every net whose pins are those it was extracted
+# with, and estimates the rest from placement. OpenSTA's STA-1651 warnings
+# are counted; past its message limit of 1,000 the count is a lower bound.
+set spef_reads           0
+set spef_pin_warnings    0
+set spef_warning_limit   0
+set spef_estimated_nets  0
+set placement_estimated  0
+proc read_matching_parasitics {} {
+    global block base extracted_pins corner_table
+    global spef_reads spef_pin_warnings spef_warning_limit spef_estimated_nets placement_estimated
+    set changed [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $extracted_pins $name] || [dict get $extracted_pins $name] ne [net_pins $net]} {
+            dict set changed $name 1
+        }
+    }
+    set spef_base $base
+    if {[dict size $changed]} {
+        # The estimator needs one full estimate in the session before it
+        # estimates single nets; without it, it stopped with a
+        # segmentation fault.
+        if {!$placement_estimated} {
+            estimate_parasitics -placement
+            set placement_estimated 1
+        }
+        set spef_base ${base}_matched
+        spef_without $base.spef $spef_base.spef $changed
+        set channel [open $spef_base.spef]
+        set spef [read $channel]
+        close $channel
+        foreach {corner library scale} $corner_table {
+            set channel [open $spef_base.$corner.spef w]
+            puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+            close $channel
+        }
+    }
+    utl::teeStringBegin
+    read_corner_parasitics $spef_base
+    set messages [utl::teeStringEnd]
+    incr spef_reads
+    incr spef_pin_warnings [regexp -all -line {^\[WARNING STA-1651\] .* not connected to net } $messages]
+    if {[regexp {STA-1651\] message limit} $messages]} {
+        set spef_warning_limit 1
+    }
+    dict for {name -} $changed {
+        est::estimate_parasitic_net [get_nets $name]
+    }
+    set spef_estimated_nets [dict size $changed]
+    return [dict size $changed]
+}
+read_matching_parasitics
 set ::clock_tree_built 1
 read_mode_constraints func
 slack_summary $timing "extracted, before repair"
@@ -123,27 +244,6 @@ set capacitance_margin_pct $repair_capacitance_margin_pct
 remove_fillers
 global_route -start_incremental
 
-# Port buffers
-# Every signal port gets a buffer of its own beside its pin, which sign-off
-# asks of each digital port. The flow mode, read with the extraction above,
-# leaves scan_en and scan_mode free, since a port under case analysis would
-# be skipped.
-set buffers_before [llength [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*"]]
-buffer_ports -inputs -outputs -buffer_cell [lindex $port_buffer 0]
-
-# buffer_ports passed over the scan outputs on run P6, so each gets its
-# buffer by name, beside its pin
-set scan_out_buffers 0
-foreach port [get_ports scan_out*] {
-    set bterm [$block findBTerm [get_full_name $port]]
-    incr scan_out_buffers
-    insert_buffer -net [[$bterm getNet] getName] -buffer_cell [lindex $port_buffer 0] \
-        -location [box_centre_um [[lindex [$bterm getBPins] 0] getBBox]] \
-        -buffer_name scan_out_buffer_$scan_out_buffers -net_name scan_out_net_$scan_out_buffers
-}
-set port_buffers [expr {[llength [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*"]] - $buffers_before}]
-puts $timing [format "%-34s %d" "port buffers added" $port_buffers]
-
 read_mode_constraints func
 
 # Clock pins over the slew limit
@@ -182,6 +282,8 @@ proc clock_pin_figures {pins} {
 
 set clock_slew_log [open $report_dir/8_repair_clock_slew.rpt w]
 puts $clock_slew_log "clock pins over $clock_slew_limit ns of slew, slow corner, extraction"
+puts $clock_slew_log "before: extraction; after: extraction read again after sizing, which keeps the"
+puts $clock_slew_log "resized nets' wires; a net split by a clock slew buffer is estimated from placement"
 puts $clock_slew_log [format "%-60s %8s %8s %8s %8s  %s" pin "slew" "arrival" "slew" "arrival" step]
 set slow_pins [slow_clock_pins $clock_slew_limit]
 set before [dict create]
@@ -206,6 +308,10 @@ dict for {net_name pins} $slow_pins {
     }
     dict set sized_drivers $net_name "$master to $larger"
 }
+# The timer drops the parasitics of the nets on a resized cell; the
+# extraction is read again, so that the check below and the figures after
+# sizing include those nets' wires.
+read_matching_parasitics
 set clock_slew_buffers 0
 set still_slow [slow_clock_pins $clock_slew_limit]
 dict for {net_name pins} $still_slow {
@@ -221,6 +327,11 @@ dict for {net_name pins} $still_slow {
     insert_buffer -net $net_name -load_pins $pins -buffer_cell $clock_slew_buffer \
         -location $location -buffer_name clock_slew_buffer_$clock_slew_buffers \
         -net_name clock_slew_net_$clock_slew_buffers
+}
+# Nets split by a clock slew buffer have no extracted wire; they are
+# estimated from placement.
+if {$clock_slew_buffers > 0} {
+    read_matching_parasitics
 }
 dict for {net_name pins} $slow_pins {
     set steps {}
@@ -258,7 +369,7 @@ set balance_sizes       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set balance_rounds      8
 set balance_log [open $report_dir/8_repair_clock_balance.rpt w]
 set balance_moves [balance_clock_tree $balance_clock $balance_corner $balance_bound_ns \
-    $clock_slew_limit $balance_sizes $balance_rounds [list read_corner_parasitics $base] $balance_log]
+    $clock_slew_limit $balance_sizes $balance_rounds read_matching_parasitics $balance_log]
 close $balance_log
 puts $timing [format "%-34s %d" "clock buffers sized for balance" $balance_moves]
 step_done "clock balance"
@@ -273,12 +384,14 @@ repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct 
 # (1.34 ns of slew, limit 0.595 ns). A second pass judges every net, the
 # new ones too, on the placement estimate, whose wire capacitance matches
 # extraction in the aggregate (0.99, runs/correlation.rst). The extraction
-# is then read again for the timing repair below; it leaves the new nets
-# without wire.
+# is then read again for the timing repair below, for the nets whose pins
+# it holds; the nets that repair built or split keep the placement
+# estimate.
 estimate_parasitics -placement
+set placement_estimated 1
 repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct \
     -max_wire_length $max_wire_length_um
-read_corner_parasitics $base
+read_matching_parasitics
 read_mode_constraints flow
 
 # Electrical violations that repair_design left
@@ -405,22 +518,16 @@ step_done "detailed route"
 # Run P5 kept three nets over the ratio after the routing stage's last
 # round, which was not checked again, and one round on run P6's routed
 # block left 2 of 45. Rounds go on until none is left, at most
-# antenna_rounds. The fill comes out for the diodes.
+# antenna_rounds.
 set diode_cell     sg13g2_antennanp
 set antenna_rounds 3
-set antenna_nets [check_antennas -report_file $report_dir/8_repair_antenna.rpt]
-puts $timing [format "%-34s %d" "antenna nets before repair" $antenna_nets]
-for {set round 1} {$antenna_nets > 0 && $round <= $antenna_rounds} {incr round} {
-    remove_fillers
-    repair_antennas $diode_cell -iterations 1
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    detailed_route \
-        -output_drc $report_dir/8_repair_drc.rpt \
-        -verbose 1
-    set antenna_nets [check_antennas -report_file $report_dir/8_repair_antenna.rpt]
-    puts $timing [format "%-34s %d" "antenna nets after round $round" $antenna_nets]
+set antenna_counts [repair_antenna_rounds $diode_cell $antenna_rounds \
+    $report_dir/8_repair_antenna.rpt [list detailed_route -output_drc $report_dir/8_repair_drc.rpt -verbose 1]]
+puts $timing [format "%-34s %d" "antenna nets before repair" [lindex $antenna_counts 0]]
+set round 0
+foreach count [lrange $antenna_counts 1 end] {
+    incr round
+    puts $timing [format "%-34s %d" "antenna nets after round $round" $count]
 }
 step_done "antennas"
 
@@ -442,7 +549,21 @@ if {[file exists $report_dir/8_repair_drc.rpt]} {
     close $channel
 }
 
+set unbuffered_ports {}
+foreach bterm [ports_without_buffer] {
+    lappend unbuffered_ports [$bterm getName]
+}
+
 puts $timing ""
+if {$spef_warning_limit} {
+    set spef_warnings "at least $spef_pin_warnings (message limit reached)"
+} else {
+    set spef_warnings $spef_pin_warnings
+}
+puts $timing [format "%-34s %s in %d reads of the extraction" "SPEF pins off their net (STA-1651)" \
+    $spef_warnings $spef_reads]
+puts $timing [format "%-34s %d" "nets estimated at the last read" $spef_estimated_nets]
+puts $timing [format "%-34s %d %s" "ports without buffer" [llength $unbuffered_ports] $unbuffered_ports]
 puts $timing [format "%-34s %s" "electrical violations before" $electrical_before]
 puts $timing [format "%-34s %s" "electrical violations after" $electrical_after]
 puts $timing [format "%-34s %d" "nets rerouted" $changed_nets]

@@ -14,7 +14,8 @@
 #   before, or a clock pin below it exceeds slew_limit_ns. A round that
 #   widens the clock's skew is undone whole, and the step stops. refresh is
 #   a command that reads the parasitics again. Each move kept is written to
-#   channel. Returns the count of moves kept.
+#   channel. Returns the count of moves kept. The latencies are those of
+#   register_latencies in scripts/clock_report.tcl, which the stage sources.
 #
 # The tree stage balances on placement estimates, and its trim moves a gate
 # by a whole buffer, about 0.36 ns at the slow corner. Routing then
@@ -23,25 +24,6 @@
 # levels and wires, so the extraction stays valid for every wire. The timer
 # drops the parasitics of each net on a resized cell, and would time those
 # nets without wire, so refresh runs after each change.
-
-# Register clock pin latencies of one clock at one corner, midway between
-# early and late arrival, as the clock report measures them: {pin ns}
-proc register_pin_latencies {clock corner} {
-    set found [dict create]
-    set all [::clock_arrival::latencies [::clock_arrival::macros]]
-    if {![dict exists $all $clock]} {
-        error "register_pin_latencies: no register latency of $clock"
-    }
-    dict for {pin corners} [dict get $all $clock] {
-        if {[dict exists $corners $corner]} {
-            dict set found $pin [expr {[dict get $corners $corner] * 1e9}]
-        }
-    }
-    if {![dict size $found]} {
-        error "register_pin_latencies: no latency of $clock at $corner"
-    }
-    return $found
-}
 
 # Min, mean and max of the latencies of the given pins, all pins if none
 proc latency_spread {latencies {pins {}}} {
@@ -156,7 +138,7 @@ proc clock_subtrees {register_pins sizes} {
 
 proc balance_clock_tree {clock corner bound_ns slew_limit_ns sizes rounds refresh channel} {
     set db [ord::get_db]
-    set latencies [register_pin_latencies $clock $corner]
+    set latencies [register_latencies $clock $corner pin]
     set subtrees  [clock_subtrees $latencies $sizes]
 
     # Larger subtrees first, then by name, so that runs repeat
@@ -223,7 +205,7 @@ proc balance_clock_tree {clock corner bound_ns slew_limit_ns sizes rounds refres
         uplevel #0 $refresh
 
         # Moves that left their registers further out, or a pin too slow
-        set after [register_pin_latencies $clock $corner]
+        set after [register_latencies $clock $corner pin]
         lassign [latency_spread $after] new_minimum new_mean new_maximum
         set undone 0
         dict for {name move} $moves {
@@ -237,7 +219,7 @@ proc balance_clock_tree {clock corner bound_ns slew_limit_ns sizes rounds refres
         }
         if {$undone} {
             uplevel #0 $refresh
-            set after [register_pin_latencies $clock $corner]
+            set after [register_latencies $clock $corner pin]
             lassign [latency_spread $after] new_minimum new_mean new_maximum
         }
         if {![dict size $moves]} {
@@ -249,7 +231,7 @@ proc balance_clock_tree {clock corner bound_ns slew_limit_ns sizes rounds refres
                 [dict get $subtrees $name inst] swapMaster [$db findMaster [dict get $move from]]
             }
             uplevel #0 $refresh
-            set latencies [register_pin_latencies $clock $corner]
+            set latencies [register_latencies $clock $corner pin]
             puts $channel [format "round %d undone: %d moves gave skew %.3f ns against %.3f ns" \
                 $round [dict size $moves] [expr {$new_maximum - $new_minimum}] $skew]
             break

@@ -2,8 +2,9 @@
 # electrical.tcl -- nets with a pin at or near its slew or capacitance limit
 # =============================================================================
 
-# Sourced by the repair stage (flow/8_repair.tcl) and the ECO
-# (eco/10_eco.tcl), after their constraints and parasitics.
+# Sourced by the routing stage (flow/7_route.tcl), the repair stage
+# (flow/8_repair.tcl) and the ECO (eco/10_eco.tcl), after their
+# constraints and parasitics.
 #
 # electrical_nets slew_margin_pct capacitance_margin_pct
 #   Returns a dict {net name -> net} of every net with a pin whose slew or
@@ -12,6 +13,15 @@
 #   The timer's report lists pins by slack, worst first; the list is read
 #   in growing lengths until its last pin is outside the margin, so that no
 #   pin within the margin is cut off.
+#
+# ports_without_buffer
+#   Returns the block terminals of the signal ports that switch and have no
+#   buffer of their own, which sign-off's electrical check asks of each
+#   digital port. A port has one when its net holds one cell pin besides
+#   the port and its antenna diodes, and that cell's Liberty function is a
+#   buffer (a delay cell counts). Clock ports, unread inputs and outputs
+#   driven by a tie cell do not switch. Needs the clocks of the
+#   constraints.
 
 proc electrical_report_pins {check margin_pct max_count} {
     # with_output_to_variable evaluates its body in its own scope, where
@@ -72,4 +82,55 @@ proc electrical_nets {slew_margin_pct capacitance_margin_pct} {
         }
     }
     return $nets
+}
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+# Antenna diodes on the port's net are left out, as sign-off leaves them
+proc port_has_buffer {bterm} {
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength [$net getBTerms]] != 1 || [llength $loads] != 1} {
+        return 0
+    }
+    set master [[[lindex $loads 0] getInst] getMaster]
+    set cell   [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
+proc port_switches {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+        return 0
+    }
+    foreach iterm $iterms {
+        if {[$iterm isOutputSignal]
+            && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc ports_without_buffer {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        if {[port_switches $bterm] && ![port_has_buffer $bterm]} {
+            lappend found $bterm
+        }
+    }
+    return $found
 }

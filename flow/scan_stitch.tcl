@@ -128,20 +128,46 @@ proc scan_location {inst} {
     return [list $x $y]
 }
 
-# A serpentine through the flops: equal strips along y, one a chain, each in
-# an even number of bands run west to east and back.
-proc scan_order {insts chains band_height} {
+# A serpentine through the flops: strips along y, one a chain, each in an
+# even number of bands run west to east and back. A flop that brings its
+# synchronizer second stage along weighs two, so that the strips, and so
+# the chains, hold equal counts of flops.
+proc scan_order {insts chains band_height weights} {
     set located {}
     foreach inst $insts {
         lappend located [list $inst {*}[scan_location $inst]]
     }
     set located [lsort -real -index 2 $located]
-    set total   [llength $located]
-    set orders  {}
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set first [expr {$chain * $total / $chains}]
-        set last  [expr {($chain + 1) * $total / $chains - 1}]
+    set total 0
+    set cumulative {}
+    foreach entry $located {
+        set name [[lindex $entry 0] getName]
+        incr total [expr {[dict exists $weights $name] ? [dict get $weights $name] : 1}]
+        lappend cumulative $total
+    }
+
+    # Each strip ends at the flop whose running weight comes nearest its
+    # share of the total
+    set ends {}
+    set index 0
+    for {set chain 1} {$chain < $chains} {incr chain} {
+        set target [expr {round($chain * $total / double($chains))}]
+        while {$index < [llength $cumulative] - 1 && [lindex $cumulative $index] < $target} {
+            incr index
+        }
+        set end $index
+        if {$index > 0 && [lindex $cumulative $index] - $target > $target - [lindex $cumulative $index-1]} {
+            set end [expr {$index - 1}]
+        }
+        lappend ends $end
+    }
+    lappend ends [expr {[llength $located] - 1}]
+
+    set orders {}
+    set first  0
+    foreach last $ends {
         set strip [lrange $located $first $last]
+        set first [expr {$last + 1}]
         set height [expr {[lindex $strip end 2] - [lindex $strip 0 2]}]
         set bands [expr {max(2, 2 * int(round($height / $band_height / 2.0)))}]
         set order {}
@@ -269,7 +295,11 @@ proc stitch_scan_chains {block} {
                 lappend insts $inst
             }
         }
-        foreach order [scan_order $insts $count $::scan_band_height] {
+        set weights [dict create]
+        foreach name [dict keys $second_of] {
+            dict set weights $name 2
+        }
+        foreach order [scan_order $insts $count $::scan_band_height $weights] {
             # Second stages right after their first stages
             set flops {}
             foreach inst $order {

@@ -1,5 +1,5 @@
 # =============================================================================
-# check_floorplan.tcl -- placed design against the floorplan and scan targets
+# check_floorplan.tcl -- placed design against floorplan, scan and spare targets
 # =============================================================================
 #
 # IN=build/jargeau_pwm/5_place.odb openroad -exit scripts/check_floorplan.tcl
@@ -766,6 +766,338 @@ if {$enabled == 0} {
     }
     check "scan chain balance" [expr {[llength $unbalanced] == 0}] \
         [expr {[llength $unbalanced] ? "unequal: $unbalanced" : "each domain's chains within one flop"}]
+}
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# The spares stage's table and figures
+# A braced value may run over several lines, so each set command is read
+# whole. The table is master and count pairs by group kind.
+proc stage_setting {file name} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -indices -line "^set\\s+$name\\s" $text match]} {
+        return ""
+    }
+    set command ""
+    foreach line [split [string range $text [lindex $match 0] end] "\n"] {
+        append command $line "\n"
+        if {[info complete $command]} {
+            break
+        }
+    }
+    if {[catch {lindex $command 2} value]} {
+        return ""
+    }
+    return $value
+}
+set spares_script  flow/4_spares.tcl
+set spare_table    [stage_setting $spares_script spare_table]
+set spare_reach_um [stage_setting $spares_script spare_reach_um]
+set spare_sample_um 20.0
+set spare_kinds    {group flop farrow cfg}
+set table_ok [expr {[string is double -strict $spare_reach_um] && ![catch {dict size $spare_table}]}]
+foreach kind $spare_kinds {
+    if {$table_ok && (![dict exists $spare_table $kind] || [catch {dict size [dict get $spare_table $kind]}])} {
+        set table_ok 0
+    }
+}
+check "spare table" $table_ok [expr {$table_ok ? "4_spares.tcl: kinds [dict keys $spare_table], reach $spare_reach_um um" \
+    : "4_spares.tcl gives no spare_table of $spare_kinds or no spare_reach_um"}]
+
+# Spares by group: spare_<group>_<cell>_<index>, ties aside
+# Grid groups are g00 to g99, channel groups ch1 and on, the clusters farrow
+# and cfg.
+set spare_groups [dict create]
+set spare_insts {}
+set spare_unnamed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    lappend spare_insts $inst
+    if {![regexp {^spare_(g\d+|ch\d+|farrow|cfg)_} $name -> group]} {
+        lappend spare_unnamed $name
+        continue
+    }
+    dict lappend spare_groups $group $inst
+}
+proc group_kind {group} {
+    return [expr {[regexp {^(g|ch)\d+$} $group] ? "group" : $group}]
+}
+proc group_box {insts} {
+    set boxes [lmap inst $insts {box_of [$inst getBBox]}]
+    return [list [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 0}]] [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 1}]] \
+                 [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 2}]] [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]]]
+}
+
+# Count and mix of each group and cluster against the table
+set mix_faults {}
+set general_groups 0
+dict for {group insts} $spare_groups {
+    set kind [group_kind $group]
+    if {$kind eq "group"} {
+        incr general_groups
+    }
+    set counts [dict create]
+    foreach inst $insts {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_tie* $master]} {
+            dict incr counts $master
+        }
+    }
+    # A general group holds the gates' mix, with or without the spare flop
+    if {$table_ok} {
+        set allowed [list [lsort -stride 2 [dict get $spare_table $kind]]]
+        if {$kind eq "group"} {
+            lappend allowed [lsort -stride 2 [dict merge [dict get $spare_table group] [dict get $spare_table flop]]]
+        }
+        if {[lsort -stride 2 $counts] ni $allowed} {
+            lappend mix_faults "$group {$counts}"
+        }
+    }
+}
+foreach kind {farrow cfg} {
+    check "spare cluster $kind" [expr {[dict exists $spare_groups $kind] && $table_ok
+                                       && [lsearch -glob $mix_faults "$kind *"] < 0}] \
+        [expr {[dict exists $spare_groups $kind] ? "[llength [dict get $spare_groups $kind]] cells, ties included" : "not found"}]
+}
+set group_faults [lsearch -all -inline -not -glob [lsearch -all -inline -not -glob $mix_faults "farrow *"] "cfg *"]
+check "spare groups" [expr {$general_groups > 0 && [llength $group_faults] == 0 && [llength $spare_unnamed] == 0}] \
+    [expr {[llength $group_faults] ? "mix off the table: [lrange $group_faults 0 2]" \
+         : [llength $spare_unnamed] ? "[llength $spare_unnamed] spares of no group: [lrange $spare_unnamed 0 2]" \
+         : "$general_groups groups of the general mix"}]
+
+# No spare in the keep-out or a halo
+set hard_boxes [list $keep_out]
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend hard_boxes [box_of [$blockage getBBox]]
+    }
+}
+set blocked_spares {}
+foreach inst $spare_insts {
+    foreach box $hard_boxes {
+        if {[overlaps [box_of [$inst getBBox]] $box]} {
+            lappend blocked_spares [$inst getName]
+            break
+        }
+    }
+}
+check "spares clear of blockages" [expr {[llength $spare_insts] > 0 && [llength $blocked_spares] == 0}] \
+    [expr {[llength $blocked_spares] ? "[llength $blocked_spares] in the keep-out or a halo: [lrange $blocked_spares 0 3]" \
+         : "[llength $spare_insts] spares, none in the keep-out or a halo"}]
+
+# Half-band channel: between the history SRAM rows, across their halos
+set channel_box {}
+set history_srams [lmap inst $srams {expr {[string match u_halfband.u_history.* [$inst getName]] ? $inst : [continue]}}]
+if {[llength $history_srams] == 4} {
+    set y_low  [tcl::mathfunc::max {*}[lmap inst $history_srams {expr {[$inst getOrient] eq "MX" ? [lindex [box_of [$inst getBBox]] 3] : [continue]}}]]
+    set y_high [tcl::mathfunc::min {*}[lmap inst $history_srams {expr {[$inst getOrient] eq "R0" ? [lindex [box_of [$inst getBBox]] 1] : [continue]}}]]
+    set x_low  ""
+    set x_high ""
+    foreach inst $history_srams {
+        set sram [box_of [$inst getBBox]]
+        foreach box [lrange $hard_boxes 1 end] {
+            if {[covers $box $sram] && $box ne $sram} {
+                set x_low  [expr {$x_low eq "" ? [lindex $box 0] : min($x_low, [lindex $box 0])}]
+                set x_high [expr {$x_high eq "" ? [lindex $box 2] : max($x_high, [lindex $box 2])}]
+            }
+        }
+    }
+    if {$x_low ne ""} {
+        set channel_box [list $x_low $y_low $x_high $y_high]
+    }
+}
+
+# Reach: sample points along every row segment clear of the blockages, to
+# the box of the nearest group of the general mix, Manhattan. Metal1 to
+# Metal4 cannot cross the SRAMs, so a point in the channel counts only
+# groups in the channel.
+proc box_distance {x y box} {
+    lassign $box x_low y_low x_high y_high
+    return [expr {max(0.0, $x_low - $x, $x - $x_high) + max(0.0, $y_low - $y, $y - $y_high)}]
+}
+# Groups that hold a spare flop are counted again for the flops' reach.
+set reach_boxes {}
+set channel_boxes {}
+set flop_boxes {}
+set channel_flop_boxes {}
+dict for {group insts} $spare_groups {
+    if {[group_kind $group] ne "group"} {
+        continue
+    }
+    set box [group_box $insts]
+    set has_flop [expr {[llength [lmap inst $insts {expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? 1 : [continue]}}]] > 0}]
+    set in_channel_box [expr {$channel_box ne "" && [covers $channel_box $box]}]
+    lappend reach_boxes $box
+    if {$in_channel_box} {
+        lappend channel_boxes $box
+    }
+    if {$has_flop} {
+        lappend flop_boxes $box
+        if {$in_channel_box} {
+            lappend channel_flop_boxes $box
+        }
+    }
+}
+proc nearest_box {x y boxes} {
+    set nearest ""
+    foreach box $boxes {
+        set distance [box_distance $x $y $box]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    return $nearest
+}
+set samples 0
+set beyond {}
+set worst 0.0
+set flop_beyond {}
+set flop_worst 0.0
+foreach row [$block getRows] {
+    lassign [box_of [$row getBBox]] row_x_low row_y_low row_x_high row_y_high
+    set y [expr {($row_y_low + $row_y_high) / 2}]
+    set segments [list [list $row_x_low $row_x_high]]
+    foreach box [concat $hard_boxes [lmap inst $srams {box_of [$inst getBBox]}]] {
+        lassign $box x_low y_low x_high y_high
+        if {$y_low >= $row_y_high || $y_high <= $row_y_low} {
+            continue
+        }
+        set cut {}
+        foreach segment $segments {
+            lassign $segment a b
+            if {$x_high <= $a || $x_low >= $b} {
+                lappend cut $segment
+                continue
+            }
+            if {$x_low > $a} {
+                lappend cut [list $a $x_low]
+            }
+            if {$x_high < $b} {
+                lappend cut [list $x_high $b]
+            }
+        }
+        set segments $cut
+    }
+    set in_channel [expr {$channel_box ne "" && $y > [lindex $channel_box 1] && $y < [lindex $channel_box 3]}]
+    foreach segment $segments {
+        lassign $segment a b
+        set points {}
+        for {set x $a} {$x < $b} {set x [expr {$x + $spare_sample_um}]} {
+            lappend points $x
+        }
+        lappend points $b
+        foreach x $points {
+            set channel_point [expr {$in_channel && $x >= [lindex $channel_box 0] && $x <= [lindex $channel_box 2]}]
+            set nearest [nearest_box $x $y [expr {$channel_point ? $channel_boxes : $reach_boxes}]]
+            set flop_nearest [nearest_box $x $y [expr {$channel_point ? $channel_flop_boxes : $flop_boxes}]]
+            if {$flop_nearest eq "" || $flop_nearest > $spare_reach_um} {
+                lappend flop_beyond [format "(%.1f %.1f)%s %s" $x $y [expr {$channel_point ? " channel" : ""}] \
+                    [expr {$flop_nearest eq "" ? "no flop" : [format "%.1f um" $flop_nearest]}]]
+            }
+            if {$flop_nearest ne "" && $flop_nearest > $flop_worst} {
+                set flop_worst $flop_nearest
+            }
+            incr samples
+            if {$nearest eq "" || $nearest > $spare_reach_um} {
+                lappend beyond [format "(%.1f %.1f)%s %s" $x $y [expr {$channel_point ? " channel" : ""}] \
+                    [expr {$nearest eq "" ? "no group" : [format "%.1f um" $nearest]}]]
+            }
+            if {$nearest ne "" && $nearest > $worst} {
+                set worst $nearest
+            }
+        }
+    }
+}
+check "spare reach" [expr {$table_ok && $samples > 0 && [llength $beyond] == 0 && [llength $reach_boxes] > 0}] \
+    [format "%d row points every %.0f um, %d channel groups, worst %.1f um, reach %s um%s" $samples $spare_sample_um \
+        [llength $channel_boxes] $worst $spare_reach_um \
+        [expr {[llength $beyond] ? ", [llength $beyond] beyond: [lrange $beyond 0 2]" : ""}]]
+check "spare flop reach" [expr {$table_ok && $samples > 0 && [llength $flop_beyond] == 0 && [llength $flop_boxes] > 0}] \
+    [format "%d groups with a spare flop, worst %.1f um, reach %s um%s" [llength $flop_boxes] $flop_worst $spare_reach_um \
+        [expr {[llength $flop_beyond] ? ", [llength $flop_beyond] beyond: [lrange $flop_beyond 0 2]" : ""}]]
+
+# Every spare input tied: reset pins high, other data pins low; SCD and
+# SCE are the chains', CLK the region's clock. At most the kit's fanout
+# limit of loads on each spare tie net.
+set spare_tie_fanout 8
+
+# Clock region of each group: a grid group whose box centre lies within
+# the reach of the configuration cluster's box centre, Manhattan, is on
+# clk_cfg, as flow/4_spares.tcl places it; the configuration cluster is on
+# clk_cfg, every other group, channel group and cluster on clk_core.
+set group_port [dict create]
+set cfg_centre ""
+if {[dict exists $spare_groups cfg]} {
+    lassign [group_box [dict get $spare_groups cfg]] x_low y_low x_high y_high
+    set cfg_centre [list [expr {($x_low + $x_high) / 2.0}] [expr {($y_low + $y_high) / 2.0}]]
+}
+dict for {group insts} $spare_groups {
+    set port clk_core
+    if {$group eq "cfg"} {
+        set port clk_cfg
+    } elseif {[regexp {^g\d+$} $group] && $cfg_centre ne ""} {
+        lassign [group_box $insts] x_low y_low x_high y_high
+        set distance [expr {abs(($x_low + $x_high) / 2.0 - [lindex $cfg_centre 0]) + abs(($y_low + $y_high) / 2.0 - [lindex $cfg_centre 1])}]
+        if {$distance <= $spare_reach_um} {
+            set port clk_cfg
+        }
+    }
+    dict set group_port $group $port
+}
+set untied {}
+set wrong_clock {}
+set tie_loads [dict create]
+foreach inst $spare_insts {
+    set group [lindex [split [$inst getName] _] 1]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set pin   [$mterm getName]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK} || $pin in {SCD SCE}} {
+            continue
+        }
+        if {$pin eq "CLK"} {
+            set port [dict get $group_port $group]
+            if {[clock_root $iterm] ne $port} {
+                lappend wrong_clock "[$inst getName] '[clock_root $iterm]'"
+            }
+            continue
+        }
+        set want [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+        set net  [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "" : [lmap candidate [$net getITerms] {
+            expr {[$candidate isOutputSignal] ? [$candidate getInst] : [continue]}}]}]
+        if {[llength $driver] != 1 || [[$driver getMaster] getName] ne $want || ![string match spare_* [$driver getName]]} {
+            lappend untied "[$inst getName]/$pin"
+            continue
+        }
+        dict incr tie_loads [$net getName]
+    }
+}
+set overloaded [lmap {net loads} $tie_loads {expr {$loads > $spare_tie_fanout ? "$net $loads" : [continue]}}]
+check "spare inputs tied" [expr {[llength $spare_insts] > 0 && [llength $untied] == 0}] \
+    [expr {[llength $untied] ? "[llength $untied] untied or on the wrong tie: [lrange $untied 0 3]" : "every spare input on a spare tie cell of its level"}]
+check "spare tie fanout" [expr {[llength $overloaded] == 0}] \
+    [expr {[llength $overloaded] ? "over $spare_tie_fanout loads: [lrange $overloaded 0 3]" \
+         : "[dict size $tie_loads] tie nets, at most [tcl::mathfunc::max 0 {*}[dict values $tie_loads]] loads"}]
+check "spare clocks" [expr {[llength $wrong_clock] == 0}] \
+    [expr {[llength $wrong_clock] ? "[llength $wrong_clock] off their region's clock: [lrange $wrong_clock 0 2]" : "clk_cfg for [llength [lmap {group port} $group_port {expr {$port eq "clk_cfg" ? $group : [continue]}}]] groups beside the configuration cluster, clk_core elsewhere"}]
+
+# Every spare flop in a chain once stitched
+set spare_flops [lmap inst $spare_insts {expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+if {$enabled == 0} {
+    check "spare flops in chains" 1 "not stitched yet: [llength $spare_flops] spare flops"
+} else {
+    set unchained_spares [lmap inst $spare_flops {expr {[dict exists $in_chain [$inst getName]] ? [continue] : [$inst getName]}}]
+    check "spare flops in chains" [expr {[llength $spare_flops] > 0 && [llength $unchained_spares] == 0}] \
+        [expr {[llength $unchained_spares] ? "[llength $unchained_spares] not in a chain: [lrange $unchained_spares 0 2]" \
+             : "[llength $spare_flops] of [llength $spare_flops] in chains"}]
 }
 
 # =============================================================================

@@ -8,20 +8,37 @@
 # it prints the figures of that database in the functional mode, with
 # placement estimates.
 
-# Latency of each register's active clock edge
+# Register clock latencies of one clock at one corner
 # The SDC sources the sign-off tool's clock arrival procedures for its port
 # budgets. They are used here too, so these figures are measured as the port
 # budgets are: midway between early and late arrival, clock gates and SRAMs
-# left out. The result is {clock {instance {corner ns}}}.
-proc register_latencies {} {
-    set found [dict create]
-    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-        dict for {pin corners} $pins {
-            set instance [sta::get_full_name [$pin instance]]
-            dict for {corner seconds} $corners {
-                dict set found $clock $instance $corner [expr {$seconds * 1e9}]
-            }
+# left out. Only the clock's own register clock pins are read. The arrival
+# at a pin comes for every corner at once, and the given corner is kept.
+# The result is {instance ns}, or {pin ns} with key pin, where pin is the
+# timer's pin.
+proc register_latencies {clock corner {key instance}} {
+    # Arrivals up to date, as the sign-off procedure has them
+    sta::worst_slack_cmd max
+    set macros [::clock_arrival::macros]
+    set found  [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[[[$pin instance] cell] name] in $macros} {
+            continue
         }
+        set vertex [lindex [$pin vertices] 0]
+        set edge   [::clock_arrival::active_edge $vertex]
+        if {$edge eq ""} {
+            continue
+        }
+        set times [::clock_arrival::at_vertex $vertex $edge]
+        if {![dict exists $times $clock $corner]} {
+            continue
+        }
+        set name [expr {$key eq "pin" ? $pin : [sta::get_full_name [$pin instance]]}]
+        dict set found $name [expr {[dict get $times $clock $corner] * 1e9}]
+    }
+    if {![dict size $found]} {
+        error "register_latencies: no register latency of $clock at $corner"
     }
     return $found
 }
@@ -68,12 +85,12 @@ proc crossing_clock_pins {first second} {
 
 # Mean latency of a clock at the given registers, in ns
 proc mean_pin_latency {clock instances corner} {
-    set latencies [dict get [register_latencies] $clock]
+    set latencies [register_latencies $clock $corner]
     set sum 0.0
     set count 0
     foreach instance $instances {
-        if {[dict exists $latencies $instance $corner]} {
-            set sum [expr {$sum + [dict get $latencies $instance $corner]}]
+        if {[dict exists $latencies $instance]} {
+            set sum [expr {$sum + [dict get $latencies $instance]}]
             incr count
         }
     }
@@ -85,15 +102,7 @@ proc mean_pin_latency {clock instances corner} {
 
 # Register latency spread of one clock at one corner, max minus min, in ns
 proc clock_skew {clock corner} {
-    set values {}
-    dict for {instance times} [dict get [register_latencies] $clock] {
-        if {[dict exists $times $corner]} {
-            lappend values [dict get $times $corner]
-        }
-    }
-    if {![llength $values]} {
-        error "no latency of $clock at $corner"
-    }
+    set values [dict values [register_latencies $clock $corner]]
     return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
@@ -221,23 +230,15 @@ proc report_clock_tree_cells {channel} {
 # paths between clk_core and each other clock, which the tree stage
 # balances.
 proc report_clock_tree_figures {channel} {
-    set corners   {slow_1p08V_125C fast_1p32V_m40C}
-    set registers [register_latencies]
-    set srams     [sram_latencies]
+    set corners {slow_1p08V_125C fast_1p32V_m40C}
+    set clocks  [lsort [lmap clock [all_clocks] {get_name $clock}]]
+    set srams   [sram_latencies]
 
     puts $channel "Register clock latency (ns), midway between early and late arrival"
     puts $channel [format "%-10s %-16s %7s %7s %7s %7s %7s" clock corner sinks min mean max skew]
-    foreach clock [lsort [dict keys $registers]] {
+    foreach clock $clocks {
         foreach corner $corners {
-            set values {}
-            dict for {instance times} [dict get $registers $clock] {
-                if {[dict exists $times $corner]} {
-                    lappend values [dict get $times $corner]
-                }
-            }
-            if {![llength $values]} {
-                continue
-            }
+            set values  [dict values [register_latencies $clock $corner]]
             set minimum [tcl::mathfunc::min {*}$values]
             set maximum [tcl::mathfunc::max {*}$values]
             set mean    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -288,15 +289,7 @@ proc report_clock_tree_figures {channel} {
 
 # Mean register latency of a whole clock at one corner, in ns
 proc register_mean {clock corner} {
-    set values {}
-    dict for {instance times} [dict get [register_latencies] $clock] {
-        if {[dict exists $times $corner]} {
-            lappend values [dict get $times $corner]
-        }
-    }
-    if {![llength $values]} {
-        error "no latency of $clock at $corner"
-    }
+    set values [dict values [register_latencies $clock $corner]]
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 

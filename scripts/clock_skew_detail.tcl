@@ -215,17 +215,17 @@ foreach source $sources {
     dict set arrivals $source [tree_arrivals]
     dict set slews $source [sink_slews]
     # The project's clock report must give each register the same arrival
-    set latencies [dict get [register_latencies] $clock_name]
+    set latencies [register_latencies $clock_name $corner]
     if {[dict size $latencies] != [llength $register_names]} {
         error "$source: the clock report has [dict size $latencies] $clock_name registers,\
             the tree [llength $register_names]"
     }
     foreach name $register_names {
         set instance [pin_cell $name]
-        if {![dict exists $latencies $instance $corner]} {
+        if {![dict exists $latencies $instance]} {
             error "$source: the clock report has no latency of $instance"
         }
-        set difference [expr {[dict get $latencies $instance $corner] - [dict get $arrivals $source $name]}]
+        set difference [expr {[dict get $latencies $instance] - [dict get $arrivals $source $name]}]
         if {abs($difference) > $same_ns} {
             error "$source: $name reads [format %.4f $difference] ns off the clock report"
         }

@@ -104,17 +104,19 @@ sign-offs (runs/release.rst, section 9.2). CI (`.ci/run`, which calls
   power of 11.924 mW, 0.024 mW over the 11.9 mW that the plan sets for the frozen block
   (the frozen block's is 11.645 mW), and setup slack of +0.241 ns at the
   slow corner, 31 ps under release 1.0's ECO (+0.272 ns). The path is the
-  same in release 1.1's ECO (+0.288 ns); after the ECO's reroute two of
-  its nets carry 3.0 fF and 1.4 fF more (runs/clock_tree.rst, section
-  11.4).
-- The repair stage reads a SPEF written after the ports are buffered, and
-  OpenSTA warns 1,001 times (STA-1651) that a port buffer such as
-  `scan_out_gate_0` is not connected to the port's net named in it (runs
-  P15R, P16 and P17). Those nets are timed without their wire in that
-  stage. The final stage extracts again and has no such warning; sign-off
-  passes on its own extraction.
-- The ECO stage's antenna rounds repeat the loop of the repair stage
-  (flow/8_repair.tcl and eco/10_eco.tcl) rather than sharing one proc.
+  same in release 1.1's ECO (+0.288 ns). It holds `place5951`, a banned
+  sg13g2_buf_1 that the ECO resizes: on the kit update's Liberty and rules
+  the frozen wires give it +0.086 ns, and the ECO +0.241 ns ("Repair stage
+  parasitics and the ECO's reroute, R1-R2", section 6.2).
+- Run R1 (stages 7 to 9 from run P18's tree-stage database, port buffers
+  before routing) misses the clk_core skew goal of 0.30 ns: 0.373 ns at
+  the slow corner on the final extraction, against run P18's 0.211 ns
+  ("Repair stage parasitics and the ECO's reroute, R1-R2", section 3).
+- The ECO's detailed router reroutes nets that the ECO did not touch: on
+  run P18, 1,091 of 36,432 (222 of them clock nets), none with new
+  guides, 1,090 in its first detailed route. The stage counts them in
+  `10_eco_rerouted.rpt`; it does not hold their wires (same record,
+  section 6).
 - The balance step's `register_pin_latencies` reads the latencies of
   every clock at every corner at each read, where it needs only clk_core
   at the slow corner, and it nearly repeats `register_latencies` of
@@ -125,10 +127,6 @@ sign-offs (runs/release.rst, section 9.2). CI (`.ci/run`, which calls
   same inputs, passed, and run P15R's passed at its first run
   (runs/release.rst, section 8). The cause is in the tool and was not
   found.
-- The repair stage's clock slew report gives each pin's slew and arrival
-  after sizing without the parasitics of the resized nets, which the timer
-  drops on a resize; its figures after sizing are too early. The stage's
-  result is not affected, since the final stage extracts again.
 - Two mutants survive (numbers 25 and 92, runs/bench.rst), within the
   specification's bar.
 - Still listed from earlier runs: the rail filter delays 176 us; two bench
@@ -245,6 +243,15 @@ byte for byte run P17's, so the table above stands for run P18
 (runs/clock_tree.rst, section 11.5). runs/routed_p17.png is that final
 database. The integration notes describe release 1.1, not this tree.
 
+For release 1.2 the routing stage buffers the ports ahead of global
+routing, and the repair stage no longer does. The repair stage reads the
+extraction only for nets whose pins it was extracted with, estimates the
+rest from placement, and reports OpenSTA's STA-1651 count. The repair
+stage and the ECO share their antenna rounds (flow/antenna.tcl), and the
+ECO reports the nets that it rerouted without touching them
+(`10_eco_rerouted.rpt`). Runs R1 and R2 tried these changes on run P18's
+databases ("Repair stage parasitics and the ECO's reroute, R1-R2").
+
 ## Release 1.0
 
 Release 1.0 is commit 7b79ed6. No tag names it in the repository. From a
@@ -327,7 +334,7 @@ technology files are used where they lie; `FLOW_HOME` must be set).
 | constraints/ | SDC of both modes, agreed pin order |
 | flow/ | one Yosys or OpenROAD script per stage, the fitted wire RC |
 | eco/ | the late kit update's ECO stage and the make fragments of the kit update, the ECO and the views |
-| scripts/ | own checks: utilization, banned cells, floorplan, EM, plain SDC, pin order, banned instances, ECO changes; kit update; power sources; congestion map; picture |
+| scripts/ | own checks: utilization, banned cells, floorplan, EM, plain SDC, pin order, banned instances, ECO changes, nets the ECO rerouted; kit update; power sources; congestion map; picture |
 | signoff/ | sign-off configurations of the frozen block and the ECO, and the specification's locked limits |
 | doc/ | specification (plan.rst), interface, integration notes, review record |
 | runs/ | run records, pictures, report excerpts |
