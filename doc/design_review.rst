@@ -106,9 +106,9 @@ The findings are listed below.
 Case  Severity Failing case                                    Fix                                            Covered by
 ===== ======== =============================================== ============================================== =====================================================
 S1    serious  A group has 29 spare inputs. One tielo and one  Enough tie cells that no tie net has more than signoff electrical on release 1.2's frozen and kit
-               tiehi put 15 or more loads on one tie net, over 8 loads: 5 a general group (one tiehi for the  update ECO databases; the floorplan check counts the
-               the fanout limit of 8, on 40 to 80 dont-touch   2 reset pins, four tielo for 27 inputs), 44    loads of every tie net
-               nets that repair cannot split. Sign-off's       and 20 in the clusters (section 10.7).
+               tiehi put 15 or more loads on one tie net, over 8 loads: 4 tielo a general group and one       update ECO databases; the floorplan check counts the
+               the fanout limit of 8, on 40 to 80 dont-touch   tiehi where it holds a spare flop, 44 and 20   loads of every tie net
+               nets that repair cannot split. Sign-off's       in the clusters (section 10.7).
                electrical check fails.
 S2    serious  On a 200 um grid a point has 2 groups within    General grid plus two sized clusters, at the   the sizing case mapped alone, cells by type (make
                200 um on average, 4 to 6 flops. The mapped     Farrow output stage and beside jp_cfg_regs,    spare-sizing, run SP1), against the spares within
@@ -125,19 +125,22 @@ S4    serious  A reach of 60 um ignored driver delay. A splice Reach budgeted as
                at 200 um, about 0.9 ns against +0.29 ns of     register outputs first; the later change's     1.009 ns on the kit update's wire); the later
                worst slack, and the metal-only change cannot   specification names the tapped nets and their  change's sign-off setup and hold
                resize.                                         slack (section 10.3).
-S5    serious  The middle of the half-band channel is 450 to   Three general groups inside the channel,       the floorplan check's distance from every standard
-               600 um from a mouth, and Metal1 to Metal4       outside 50 um of the tap registers, the east   cell row region to its nearest group, channel
-               cannot cross the SRAMs, so no general group     one beside the MAC; every channel point within included
-               reaches the bank muxes and tap registers.       175 um of one (section 10.5).
+S5    serious  The middle of the half-band channel is 450 to   General groups inside the channel, outside     the floorplan check's distance from every standard
+               600 um from a mouth, and Metal1 to Metal4       50 um of the read data outputs where the tap   cell row region to its nearest group, channel
+               cannot cross the SRAMs, so no general group     registers stand, the first beside the MAC:     included
+               reaches the bank muxes and tap registers.       4 in run P19, every channel point within
+                                                               182.9 um of one (section 10.5).
 ===== ======== =============================================== ============================================== =====================================================
 
 The minor points are listed below.
 
-- A group is 20 cells and 333.8 um2, so the 1,088 spare cells of about 40
-  groups and the two clusters cost 0.86 points of starting utilization, a
-  little above the first estimate of 0.7 to 0.8 points, since the mapped
-  change is larger than the first count. The outline stays. Covered by: the
-  utilization report at placement, release 1.2.
+- A general group is 17 cells and 188.7 um2, 19 cells and 264.9 um2 with
+  a spare flop. The 1,345 spare cells of 57 groups and the two clusters
+  cost 0.90 points of starting utilization in run P19 (52.11% to 53.01%),
+  above the first estimate of 0.7 to 0.8 points: the grid needs 53 groups
+  to reach every row and the mapped change is larger than the first
+  count. The outline stays. Covered by: the spares stage's utilization
+  report and the floorplan check at placement.
 - The saturation limit is cited from the specification's number formats
   (section 4): L = 15,728,640. Covered by: the bench of the later change.
 - An access to CLIP during a core reset completes with SLVERR and has no

@@ -754,3 +754,71 @@ Release 1.0's ECO left 7.7 ps there. The ECO's electrical repair now works
 to the repair stage's margin of 10%. The ECO changed 5,196 cells, 12.40% of
 the frozen block's 41,914 (limit 15%), and holds no banned instance.
 Release 1.0's ECO is described in the notes of commit 7b79ed6.
+
+8. Spare cells and metal-only changes
+=====================================
+
+Release 1.2 holds spare cells for functional changes made in metal only.
+The base layers of the block freeze at release 1.2's kit-update ECO
+database (``build/jargeau_pwm/eco/10_eco.odb``). A later change starts from
+that database, connects spare cells and routes its nets on Metal1 to
+Metal5, and adds, moves, resizes and removes no cell. The chip's base
+layers can therefore be frozen with release 1.2's ECO GDS. The
+specification gives the sizing and the procedure (Jargeau-PWM block
+specification, section 10).
+
+8.1 Where and which
+-------------------
+
+The spares stage (``flow/4_spares.tcl``) places them after the power grid
+and before global placement, fixed, so that placement, the clock tree,
+repair and the ECO work around them. Every spare cell and tie net is named
+``spare_<group>_...``. The groups are listed below.
+
+=================== ======= =============================================================
+Groups              Count   Content
+=================== ======= =============================================================
+grid, ``spare_gNN`` 53      the general mix (13 gates, 4 tielo) on a 190 um grid clear of
+                            the SRAMs, their halos and the keep-out
+channel,            4       the general mix in the half-band channel, clear of the
+``spare_chN``               history SRAMs' read data outputs by 50 um
+Farrow cluster,     1       148 cells for the CLIP change at the Farrow output stage,
+``spare_farrow``            18 of them flops, and 44 ties
+configuration       1       76 gates for the CLIP decode and read merge beside
+cluster,                    ``jp_cfg_regs``, and 20 ties
+``spare_cfg``
+=================== ======= =============================================================
+
+The general mix is 2 sg13g2_inv_2, 2 sg13g2_nand2_2, 2 sg13g2_nor2_2, 1
+sg13g2_a21oi_2, 1 sg13g2_o21ai_1, 1 sg13g2_mux2_2, 1 sg13g2_xor2_1, 1
+sg13g2_xnor2_1, 1 sg13g2_buf_4 and 1 sg13g2_dlygate4sd1_1. 44 of the 57
+general groups also hold one sg13g2_sdfrbp_1 and its sg13g2_tiehi, so that
+every row of the block has a spare flop within 197 um. In all there are
+1,345 spare cells of 17,755.7 um2, among them 62 spare flops. No spare is
+a cell that the kit update bans.
+
+Every spare input is tied, reset pins high and other inputs low, with at
+most 8 loads on a tie net. Spare outputs are open. The spare gates, ties
+and tie nets are dont-touch in the database; the spare flops are fixed but
+not dont-touch, since the tools must connect their clock and scan pins.
+Each spare flop is clocked by the tree of its region (``clk_cfg`` for the
+2 flops beside the configuration cluster, ``clk_core`` for the other 60)
+and stitched into its domain's scan chain, so it is a sink of the tree,
+counted in the clock power, and shifted by the tester.
+
+8.2 How a metal-only change uses them
+-------------------------------------
+
+A change taps register outputs or nets whose slack covers a splice: a
+spare gate put into a net adds two wires, and at the reach of 197 um the
+splice costs up to 1.0 ns at the slow corner of the kit update, so a
+spliced net needs 1.2 ns of setup slack (specification, section 10.3). The
+RTL and testbench change is a patch in ``eco/`` applied to copies, mapped
+alone and bound to spares of the same master within reach of its site. Its
+sign-off configuration, ``jargeau_pwm_meco``, has the same limits, the kit
+update's corners, and a ``[frozen]`` table that starts from release 1.2's
+kit-update ECO database and keeps its base layers, ports, pins, pin order
+and outline. An antenna violation on a new net is repaired by a layer
+change, not a diode. The chip must expect the block's metal layers, its
+views and its timing to change with such a change; its pins and outline do
+not.

@@ -382,8 +382,7 @@ general groups in the half-band channel, and two sized clusters. This
 section sizes them. Its figures come from the sizing case of section 10.2,
 mapped alone, and from the slow-corner Liberty of the kit. Section 10.10
 lists the figures that the spares stage places and that its check cites.
-No layout run has placed the spares yet; figures of the placed block are
-marked (measured at release 1.2).
+Figures of the placed block are those of run P19.
 
 10.2 Sizing case
 ----------------
@@ -546,10 +545,10 @@ the reach, and 2.15 on average (2 x 197^2 / 190^2).
 10.4 General groups
 -------------------
 
-The general group's mix is below. The mix of the first estimate is
-confirmed: each cell type covers one kind of change, and the drive-2 size
-is used wherever the kit has one, so drive 1 remains only for the three
-types that the kit has at drive 1 alone and for the delay cell.
+The general group's mix is below. Each cell type covers one kind of
+change, and the drive-2 size is used wherever the kit has one, so drive 1
+remains only for the three types that the kit has at drive 1 alone and for
+the delay cell.
 
 ======================= ===== =====================================================
 Cell                    Count Use
@@ -564,39 +563,44 @@ sg13g2_xor2_1           1     parity, compare, a conditional inversion
 sg13g2_xnor2_1          1     equality compare
 sg13g2_buf_4            1     repeater or driver of a long new net
 sg13g2_dlygate4sd1_1    1     hold fix on a changed path
-sg13g2_sdfrbp_1         2     new state; the Q_N output saves an inverter
-sg13g2_tiehi            1     the two reset pins
-sg13g2_tielo            4     the other 27 held inputs, 7, 7, 7 and 6 loads
+sg13g2_tielo            4     the 25 held inputs, 7, 6, 6 and 6 loads
 ======================= ===== =====================================================
 
-A group has 15 function cells and 5 ties: 20 cells and 333.8 um2. No cell
-of the mix is one that the late kit update bans (sg13g2_dlygate4sd3_1,
-every drive-1 buffer and the five-input AND-OR-invert cells, that is
-sg13g2_buf_1 and sg13g2_a221oi_1), so the kit-update ECO keeps every spare.
-The mix holds 2 flops and 13 gates. Within the reach of a point inside the
-grid there are at least 2 groups: 4 flops and 26 gates.
+A group has 13 gates and 4 ties: 17 cells and 188.7 um2. A group that
+holds a spare flop (section 10.8) adds one sg13g2_sdfrbp_1 and one
+sg13g2_tiehi for its reset pin, and its data input joins the tielo nets:
+19 cells and 264.9 um2. No cell of the mix is one that the late kit update
+bans (sg13g2_dlygate4sd3_1, every drive-1 buffer and the five-input
+AND-OR-invert cells, that is sg13g2_buf_1 and sg13g2_a221oi_1), so the
+kit-update ECO keeps every spare.
 
-The grid covers the standard-cell area clear of the SRAMs, their halos and
-the keep-out. About 1,460,000 um2 of the core is standard-cell area, so
-the 190 um grid holds about 37 groups and the channel 3 more, about 40 in
-all (the count is measured at release 1.2).
+The grid covers the core with one more column and one more line than the
+core holds whole pitches, centred, so that every edge lies within half a
+pitch of a grid line: 9 columns and 7 lines on the 1641.12 x 1262.52 um
+core. A grid point on a macro, a halo or the keep-out moves to the nearest
+legal place within half a pitch on each axis, or is dropped; a point in
+the half-band channel is left to the channel groups. Within the reach of a
+point inside the grid there are at least 2 groups: 26 gates. The placed
+count is 53 grid groups (section 10.9).
 
 10.5 Channel groups
 -------------------
 
-The half-band channel between the two history SRAM rows is 833 um long
-(x from 467.84 um to 1301.12 um) and 100 um high, with 70 um of rows
-between the pin halos. Metal1 to Metal4 cannot cross the SRAMs, so a wire
-from a general group outside reaches the channel only through its mouths,
-and the channel's middle lies 450 um or more from a mouth. No group
-outside reaches the bank muxes and tap registers.
+The half-band channel between the two history SRAM rows is 100 um high,
+with 70 um of rows between the pin halos, and runs from x = 423.04 um to
+1341.12 um across the halos. Metal1 to Metal4 cannot cross the SRAMs, so a
+wire from a general group outside reaches the channel only through its
+mouths, and the channel's middle lies 450 um or more from a mouth. No
+group outside reaches the bank muxes and tap registers.
 
-The channel therefore holds 3 groups of the general mix, at about 140 um,
-417 um and 694 um from its west mouth. Each point of the channel then lies
-within 175 um of one of them (138 um along the channel and 35 um across
-it), inside the reach of 197 um. No cell of a channel group stands within
-50 um of a history SRAM's read data output, where the tap registers stand,
-and the east group stands beside the MAC.
+The tap registers sit beside the 24 read data bits of each word that have
+a load (bits 24 to 31 are read by nothing), so no cell of a channel group
+stands within 50 um of one of those 96 read data outputs. Those pins leave
+free windows only at the channel's ends and in its middle. The channel
+groups go at the ends of the free windows, the first at the window end
+nearest the half-band MAC, and more until every channel row point lies
+within the reach of one: 4 groups, each with a spare flop, and the worst
+channel point 182.9 um from its nearest group (spares stage report).
 
 10.6 Clusters
 -------------
@@ -606,10 +610,12 @@ Each holds every cell type of its module's mapping in twice the mapped
 count, so that the later change can bind its mapped cells one for one, and
 one sg13g2_buf_4 for each new net that leaves the site, also twice over.
 A drive-1 output may drive 0.3 pF, which is 1,560 um of the kit update's
-wire. The distance between the two sites is measured at release 1.2. A
-sg13g2_buf_4 may drive 1.2 pF, more than the 558 fF of a wire across the
-whole block (2,904 um, half the die's perimeter); the slew of each such net
-is checked by the later change's sign-off.
+wire. The two clusters stand 1,663 um apart (Manhattan, between their box
+centres in run P19's spares stage), so each new net between them is driven
+by a sg13g2_buf_4 of the cluster at its source. A sg13g2_buf_4 may drive
+1.2 pF, more than the 558 fF of a wire across the whole block (2,904 um,
+half the die's perimeter); the slew of each such net is checked by the
+later change's sign-off.
 
 - The Farrow cluster stands beside the registers ``u_farrow.fw_data``. Its
   flops are on ``clk_core``.
@@ -670,55 +676,69 @@ Every spare input that is not a clock or scan pin is held by a tie cell.
 Reset pins are held high by sg13g2_tiehi, every other input low by
 sg13g2_tielo. No tie net has more than 8 loads, the kit Liberty's default
 fanout limit, which sign-off holds. Each level's loads are split evenly
-over as many ties as that needs: 5 ties a general group (one tie of 2
-loads, four of 7, 7, 7 and 6), 44 in the Farrow cluster (3 high for 18
-reset pins, 41 low for 322 inputs) and 20 in the configuration cluster
-(156 inputs). The spare cells and tie nets are dont-touch, so repair does
-not split a tie net; the count of ties is therefore fixed here. The
+over as many ties as that needs: 4 tielo a general group, and 1 tiehi
+more where it holds a flop; 44 in the Farrow cluster (3 high for 18 reset
+pins, 41 low for 322 inputs) and 20 in the configuration cluster (156
+inputs). The spare gates, ties and tie nets are dont-touch, so repair
+does not split a tie net; the count of ties is therefore fixed here. The
 floorplan check counts the loads of every tie net.
 
 10.8 Spare flops
 ----------------
 
 Every spare flop is a sg13g2_sdfrbp_1, a scan flop with reset. Its clock
-pin is on the tree of its region: ``clk_cfg`` in the groups beside
-``jp_axil`` and ``jp_cfg_regs``, ``clk_core`` elsewhere and in the Farrow
-cluster. Its data input is held low and its reset pin high by the ties of
-its group. Its scan input and scan enable are stitched into the chain of
-its region, so a change that uses a spare flop keeps full scan. The spare
-flops are sinks of the clock trees, balanced with them, and their clock
-power is counted: 98 flops, 80 in the general groups and 18 in the Farrow
-cluster, against 6,363 register clock pins.
+pin is on the tree of its region: ``clk_cfg`` in a grid group whose box
+centre lies within the reach of the configuration cluster's, ``clk_core``
+in every other group and in the Farrow cluster. Its data input is held low
+and its reset pin high by the ties of its group. Its scan input and scan
+enable are stitched into the chain of its domain, so a change that uses a
+spare flop keeps full scan. The spare flops are sinks of the clock trees
+and are balanced with them.
+
+Spare flops are fixed but not dont-touch. The scan stitch, the tree
+builder and repair must connect and buffer their SCD, SCE and CLK pins,
+which OpenROAD refuses on a dont-touch cell (ODB-0370 in the tree
+builder, RSZ-3006 in repair). The project's spare check holds their master
+and place in the final and kit-update ECO databases instead.
+
+Their number is set by the clock power goal of 11.9 mW for the frozen
+block. Run P18's frozen block read 11.645 mW at sign-off, which leaves
+0.255 mW. The tree stage's estimate on run P18's activity
+(``scripts/clock_power.tcl``, runs/spares.rst) rose by 0.402 mW with 2
+flops in every general group (132 spare flops) and by 0.260 mW with 1 in
+every group (75), about 2.5 uW a spare flop on top of 0.07 mW that the
+changed tree costs alone. So only some groups hold a flop: every grid
+group whose line and column sum to an even number (a checkerboard, which
+puts a flop within one pitch of every point inside the grid), every
+channel group, and, where macros and the keep-out took grid points, the
+grid group that reaches most of the row points still without a flop,
+until every row point has a spare flop within the reach. That gives 44
+groups with a flop: 27 on the checkerboard, 13 added and the 4 channel
+groups. With the 18 flops of the Farrow cluster there are 62 spare flops,
+and the tree stage's estimate rose by 0.196 mW (runs/spares.rst).
 
 10.9 Cost
 ---------
 
-The cost of the spares is below. Figures of the placed block are left for
-the run of release 1.2.
+The cost of the spares is below, from the spares stage of run P19
+(commit e0767e9) and its sign-off.
 
-================================== ======================================== ================================
-Item                               Value                                    Source
-================================== ======================================== ================================
-general groups                     about 40 (37 on the grid, 3 in the       estimate, section 10.4;
-                                   channel)                                 (measured at release 1.2)
-cells, general groups              800 (20 a group)                         mix, section 10.4
-cells, clusters                    288 (192 and 96)                         section 10.6
-cells in all                       1,088, 2.7% of the 40,211 synthesized    (measured at release 1.2)
+================================== ================================================
+Item                               Value
+================================== ================================================
+general groups                     57: 53 on the grid, 4 in the channel
+groups with a spare flop           44
+cells                              1,345: 1,057 in general groups, 192 and 96 in
+                                   the clusters; 3.3% of the 40,203 synthesized
                                    cells
-area                               17,001 um2 (13,354 in groups, 3,647 in   Liberty areas;
-                                   clusters)                                (measured at release 1.2)
-starting utilization               +0.86 points (17,001 um2 of 1,981,947    (measured at release 1.2)
-                                   um2)
-clock tree sinks                   +98 flops (+1.5%)                        section 10.8
-clock power                        about +0.18 mW, pro rata from run P17's  (measured at release 1.2)
-                                   frozen 11.645 mW over 6,363 clock pins
-leakage, typical corner            0.22 uW, from the typical Liberty        (measured at release 1.2)
-================================== ======================================== ================================
+spare flops (clock tree sinks)     62: 60 on clk_core, 2 on clk_cfg
+area                               17,755.7 um2
+starting utilization               52.11% before, 53.01% after the spares
+clock and leakage power            see the README's table of release 1.2
+================================== ================================================
 
 The outline stays (section 9.1). The clock power goal of the frozen block
-is at most 11.9 mW, and run P17 read 11.645 mW on the frozen block and
-11.924 mW on the kit update's ECO; the spare flops' share is measured at
-release 1.2 against it.
+is at most 11.9 mW.
 
 10.10 Placement figures
 -----------------------
@@ -734,20 +754,22 @@ REACH               197 um, Manhattan, on the kit update's wire (0.192 fF/um)
 GRID_PITCH          190 um, square grid over the standard-cell area clear of SRAMs, halos and
                     keep-out
 GROUP_MIX           2 inv_2, 2 nand2_2, 2 nor2_2, 1 a21oi_2, 1 o21ai_1, 1 mux2_2, 1 xor2_1,
-                    1 xnor2_1, 1 buf_4, 1 dlygate4sd1_1, 2 sdfrbp_1
-GROUP_TIES          1 tiehi and 4 tielo a group
+                    1 xnor2_1, 1 buf_4, 1 dlygate4sd1_1; 4 tielo
+GROUP_FLOP          1 sdfrbp_1 and 1 tiehi, in every channel group, in grid groups of even
+                    line and column sum, and in the grid groups that reach row points still
+                    without a flop within REACH
 TIE_LOADS_MAX       8 loads a tie net; reset pins high, other inputs low
-CHANNEL_GROUPS      3 general groups in the half-band channel, at most 300 um apart along it,
-                    none within 50 um of a history SRAM read data output, the east one beside
-                    the MAC
-CHANNEL_REACH       every channel point within 197 um of a channel group
+CHANNEL_GROUPS      general groups in the half-band channel at the ends of the windows clear
+                    of 50 um round each read data output that has a load, the first nearest
+                    the MAC, until every channel row point is within REACH of one
 CLUSTER_FARROW      beside u_farrow.fw_data, clk_core: 18 sdfrbp_1, 18 a21oi_1, 2 a22oi_1,
                     2 and2_1, 34 inv_1, 2 nand2_1, 2 nand2b_1, 20 nand4_1, 10 nor2_1,
                     8 nor4_1, 16 o21ai_1, 16 buf_4; 3 tiehi and 41 tielo
 CLUSTER_CFG         beside jp_cfg_regs outside jp_axil: 2 a21oi_1, 2 and3_1, 8 inv_1,
                     2 nand2_1, 16 nand2b_1, 16 nand3_1, 2 nand4_1, 6 nor2_1, 2 nor3_1,
                     2 or4_1, 18 buf_4; 20 tielo
-FLOP_CLOCK          clk_cfg beside jp_axil and jp_cfg_regs, clk_core elsewhere
+FLOP_CLOCK          clk_cfg in grid groups within REACH of the configuration cluster (box
+                    centres), clk_core elsewhere
 FLOP_SCAN           SCD and SCE stitched into the chain of the region
 =================== ============================================================================
 

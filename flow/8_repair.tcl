@@ -137,8 +137,14 @@ proc spef_without {spef_in spef_out names} {
 }
 
 # Reads the extraction for every net whose pins are those it was extracted
-# with, and estimates the rest from placement. OpenSTA's STA-1651 warnings
-# are counted; past its message limit of 1,000 the count is a lower bound.
+# with. The rest are estimated from placement once the stage has made its
+# placement estimate for the second repair pass below, and have no wire
+# before that, as any net that repair builds. The estimator is not started
+# earlier: once started it tracks every later edit, and the balance step's
+# resizes then left it with pending nets, so repair_design stopped with
+# EST-0104 (inconsistent parasitics state) on run P19's first repair stage.
+# OpenSTA's STA-1651 warnings are counted; past its message limit of 1,000
+# the count is a lower bound.
 set spef_reads           0
 set spef_pin_warnings    0
 set spef_warning_limit   0
@@ -159,13 +165,6 @@ proc read_matching_parasitics {} {
     }
     set spef_base $base
     if {[dict size $changed]} {
-        # The estimator needs one full estimate in the session before it
-        # estimates single nets; without it, it stopped with a
-        # segmentation fault.
-        if {!$placement_estimated} {
-            estimate_parasitics -placement
-            set placement_estimated 1
-        }
         set spef_base ${base}_matched
         spef_without $base.spef $spef_base.spef $changed
         set channel [open $spef_base.spef]
@@ -185,10 +184,16 @@ proc read_matching_parasitics {} {
     if {[regexp {STA-1651\] message limit} $messages]} {
         set spef_warning_limit 1
     }
-    dict for {name -} $changed {
-        est::estimate_parasitic_net [get_nets $name]
+    # The estimator needs the stage's full placement estimate before it
+    # estimates single nets; without it, it stopped with a segmentation
+    # fault.
+    set spef_estimated_nets 0
+    if {$placement_estimated} {
+        dict for {name -} $changed {
+            est::estimate_parasitic_net [get_nets $name]
+        }
+        set spef_estimated_nets [dict size $changed]
     }
-    set spef_estimated_nets [dict size $changed]
     return [dict size $changed]
 }
 read_matching_parasitics
@@ -283,7 +288,7 @@ proc clock_pin_figures {pins} {
 set clock_slew_log [open $report_dir/8_repair_clock_slew.rpt w]
 puts $clock_slew_log "clock pins over $clock_slew_limit ns of slew, slow corner, extraction"
 puts $clock_slew_log "before: extraction; after: extraction read again after sizing, which keeps the"
-puts $clock_slew_log "resized nets' wires; a net split by a clock slew buffer is estimated from placement"
+puts $clock_slew_log "resized nets' wires; a net split by a clock slew buffer has no wire here"
 puts $clock_slew_log [format "%-60s %8s %8s %8s %8s  %s" pin "slew" "arrival" "slew" "arrival" step]
 set slow_pins [slow_clock_pins $clock_slew_limit]
 set before [dict create]
@@ -328,8 +333,9 @@ dict for {net_name pins} $still_slow {
         -location $location -buffer_name clock_slew_buffer_$clock_slew_buffers \
         -net_name clock_slew_net_$clock_slew_buffers
 }
-# Nets split by a clock slew buffer have no extracted wire; they are
-# estimated from placement.
+# Nets split by a clock slew buffer have no extracted wire; the read
+# leaves them out of the extraction, so that no pin is timed on another
+# net's RC tree.
 if {$clock_slew_buffers > 0} {
     read_matching_parasitics
 }

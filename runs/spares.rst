@@ -1,0 +1,146 @@
+.. ===========================================================================
+.. spares.rst -- spare cell stage, trials to the tree stage
+.. ===========================================================================
+
+===================================
+Spare cells, trials T1 to T5
+===================================
+
+The spares stage (``flow/4_spares.tcl``) was first run through placement
+and the clock tree stage in the working tree before commit e0767e9, with
+``make cts THREADS=8``, on the frozen RTL. Each trial below changed one
+thing and was judged at the tree stage, on placement estimates. Clock
+power is the tree stage's estimate of ``scripts/clock_power.tcl`` at the
+typical corner on run P18's workload activity
+(``build/signoff/jargeau_pwm/activity/activity.tcl``). On run P18's own
+tree-stage database that estimate reads 11.551 mW; run P18's sign-off read
+11.645 mW on its final database.
+
+1. Trials
+=========
+
+The trials are listed below.
+
+===== ============================================ ======= ========= ========== ====================
+Trial Change                                       Spare   clk_core  Clock      SRAM clock bounds
+                                                   flops   skew (ns) power (mW) (+- 0.200 ns)
+===== ============================================ ======= ========= ========== ====================
+T1    2 flops in every general group, the trim as  132     0.341     11.953     4 missed, bank 1
+      before                                                                    copy b at -0.723 ns
+T2    the trim measures each move once a pin has   132     0.321     not read   met, worst -0.198 ns
+      moved up a level
+T3    1 flop in every general group                75      0.219     not read   copy b bank 1 at
+                                                                                -0.214 ns, missed
+T4    the trim takes back a move up that           75      0.219     11.811     met, worst +0.178 ns
+      overshoots
+T5    a flop in 44 of the 57 groups (plan,         62      0.330     11.747     met, worst +0.065 ns
+      section 10.8)
+===== ============================================ ======= ========= ========== ====================
+
+T1. The tree stage stopped on its own bounds check. Its trim moved the
+clock pins of the bank 1 history SRAMs up the tree one level at a time
+without measuring, from a first step of 0.072 ns and 0.084 ns:
+
+.. code-block:: text
+
+   u_halfband.u_history.u_copy_b_bank1.u_memory: one step 0.084 ns, 7 more
+   ...
+   u_halfband.u_history.u_copy_b_bank1.u_memory    1.422 ns  difference  -0.715 ns
+   Error: 6_cts.tcl, 829 clock tree bounds missed: SRAM u_halfband.u_coefficients.u_memory, ...
+
+A level higher up is not one step, and the trim measured after each move
+only where the first move had been a move up, not where a move up came
+after chain buffers were removed. The fix (T2) measures every move once
+the pin has moved up. T3 stopped one move past the target (-0.214 ns); T4
+takes such a move back when the pin was nearer before it.
+
+T1 also added 0.402 mW of clock power to the estimate, more than the
+0.255 mW left under the plan's 11.9 mW. T4 with one flop a group added
+0.260 mW. Between the two, each spare flop costs about 2.5 uW, and the
+changed tree about 0.07 mW alone. T5 puts a flop only where the plan's
+section 10.8 needs one for reach and adds 0.196 mW.
+
+2. Placement
+============
+
+The first placement with the spares failed the floorplan check's chain
+balance: the six clk_core chains held 986 to 988 flops. The stitch split
+the flops into equal strips and then put each synchronizer's second stage
+after its first, so a strip with more first stages grew. The stitch now
+weighs a first stage as two flops; the chains then held 986 and 987.
+
+At T5 the floorplan check on the placed database passed every item,
+among them:
+
+.. code-block:: text
+
+   ok   spare groups                       57 groups of the general mix
+   ok   spares clear of blockages          1345 spares, none in the keep-out or a halo
+   ok   spare reach                        19889 row points every 20 um, 4 channel groups, worst 182.9 um, reach 197.0 um
+   ok   spare flop reach                   44 groups with a spare flop, worst 182.9 um, reach 197.0 um
+   ok   spare tie fanout                   336 tie nets, at most 8 loads
+   ok   spare clocks                       clk_cfg for 3 groups beside the configuration cluster, clk_core elsewhere
+   ok   spare flops in chains              62 of 62 in chains
+
+``scripts/check_spares.tcl`` passed on T5's tree-stage database (1,345
+cells, 2,009 tied pins, 62 clock pins). With 2 flops a group, sign-off's
+equiv and structure checks (``--only equiv,structure`` with
+``-D stage=5_place``) passed on the placed database: equiv proved 6,363 of
+6,363 registers, and structure listed no spare.
+
+3. Checks on a bad input
+========================
+
+A copy of an early placed database (2 flops a group, 200 um pitch) had
+``spare_g10_inv_2_1`` moved into the keep-out and ``spare_g10_tie_lo_4``
+given 10 loads. Both checks failed, with exit code 1:
+
+.. code-block:: text
+
+   check_spares.tcl:
+   FAIL spare places                       moved 1: {spare_g10_inv_2_1 (1343.040 1254.960)}
+   FAIL spare tie connections              off their tie net 5: ...
+   check_floorplan.tcl:
+   FAIL keep-out empty                     1 intruders: spare_g10_inv_2_1
+   FAIL spares clear of blockages          1 in the keep-out or a halo: spare_g10_inv_2_1
+   FAIL spare tie fanout                   over 8 loads: {spare_g10_tie_lo_4 10}
+
+That copy also failed the reach item of its 200 um grid. A missing
+database or manifest fails ``check_spares.tcl`` with ``FAIL inputs``. The
+flop reach item was seen to fail on T5's first placement, before the
+groups that reach row points without a flop were added (191 points beyond
+197 um, worst 261.1 um).
+
+4. Not checked here
+===================
+
+The trials ran no routing and no sign-off beyond the items named above.
+Run P19 is the first full run with the spares.
+
+5. Structure allowances
+=======================
+
+Sign-off's structure check finds no spare cell on the placed database: it
+lists no constant output and no unread input beyond the configuration's
+own six allowances, since a spare's output has no load and its inputs
+are on tie cells. An allowance for the spares was tried on T5's placed
+database, which is run P19's (same MD5 sum), with this entry added to
+``signoff/jargeau_pwm.toml`` for that run only:
+
+.. code-block:: toml
+
+   [[allow]]
+   what   = "constant_output"
+   names  = ["spare_*"]
+   reason = "spare cells for metal-only changes have every input tied and no load until a change connects them"
+
+``signoff run signoff/jargeau_pwm.toml -D stage=5_place --only structure``
+then failed:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed, 6 s
+           fail listed: 1 [[allow]] names that match no finding: constant_output spare_*
+
+So the sign-off configurations name no spare, and their structure check
+stands as it was.
