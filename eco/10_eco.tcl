@@ -145,14 +145,18 @@ proc electrical_counts {} {
 # Worst setup slack at each net's driver over the three corners, in the
 # functional mode, one "net slack" line a net; nets driven by a port are
 # left out
+# A pin without a net, such as a spare cell's output, gives the net NULL:
+# run P19's ECO stopped on one with STA-2204 (get_property NULL is not an
+# object).
 proc write_driver_slacks {path} {
     read_mode func
     set channel [open $path w]
     foreach pin [get_pins -hierarchical -filter "direction == output" *] {
         set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
-            puts $channel "[get_full_name $net] [get_property $pin slack_max]"
+        if {$net in {"" NULL}} {
+            continue
         }
+        puts $channel "[get_full_name $net] [get_property $pin slack_max]"
     }
     close $channel
 }
