@@ -144,3 +144,60 @@ then failed:
 
 So the sign-off configurations name no spare, and their structure check
 stands as it was.
+
+6. Run P19 and the clock skew
+=============================
+
+Run P19 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh
+clone of commit e0767e9. Its stages 1 to 7 ran at e0767e9; their
+databases equal the trials' (T5) byte for byte. The repair stage stopped
+with EST-0104 (inconsistent parasitics state) at its first
+``repair_design``, and ran again at commit 1a1d633, which starts the
+estimator only after the stage's own placement estimate. The ECO stage
+then stopped with STA-2204 on a spare cell's output without a net
+(commit a59b442 mends it). The ECO was started again at a59b442 and
+stopped by hand before its end, so run P19 has no ECO, no sign-off and no
+record.
+
+The frozen block of run P19, from its own stage reports:
+
+================================== ================== ==================
+Figure                             Run P18            Run P19
+================================== ================== ==================
+setup, slow corner, final stage    +0.289 ns          +0.038 ns
+hold, fast corner, final stage     +0.090 ns          +0.069 ns
+clk_core skew, final extraction    0.211 ns           0.345 ns
+STA-1651 in the repair stage       1,000 (limit hit)  0 in 16 reads
+router markers (route, repair)     0, 0               0, 0
+standard-cell area, final          742,732 um2        758,827 um2
+================================== ================== ==================
+
+``scripts/clock_skew_detail.tcl`` on run P19's final database and SPEF
+gives the limits of the skew: 12 of the 16 Farrow window hold gates
+(``u_farrow.u_window.g_hold[N]``) carry their registers at 2.17 ns to
+2.24 ns, and the half-band gate's tap registers (leaf
+``clkbuf_leaf_10_u_halfband.gated_clk``) start at 1.890 ns, against a mean
+of 2.016 ns. The tree stage's trim reported those hold gates 0.17 ns to
+0.19 ns late and left them as built ("no buffer serves its pin alone and no
+level above takes it"). The balance step sizes only buffers with
+registers alone below, so no buffer above a gate is a candidate; it ended
+at 0.296 ns on the repair stage's extraction, and the reroute after repair
+added 0.049 ns.
+
+Two changes to the balance step were tried on run P19's routed database,
+in the working tree at 6 threads, and were not committed:
+
+- try: after the rounds, up to 12 single moves at the ends of the spread
+  (the smallest subtree above the latest register sized up, or above the
+  earliest sized down), each kept only where it narrows the skew. The
+  step ended at 0.289 ns instead of 0.296 ns; the stage was stopped there.
+- try2: the same, with buffers above clock gates as candidates (a gate's
+  registers counted below the buffers above it). The step ended at
+  0.205 ns, and the final stage's extraction read 0.243 ns, which meets
+  the goal, but setup slack fell to +0.000 ns at
+  ``u_halfband.coef_addr[0]`` (-0.001 ns in the final stage's summary),
+  against +0.369 ns on the repair stage's own extraction.
+
+The skew goal stands in ``signoff/pending``. The setup margin of run P19's
+final stage (+0.038 ns) is also far below run P18's and is not yet
+explained; both are the next work, before release 1.2's recording run.

@@ -91,6 +91,22 @@ sign-offs (runs/release.rst, section 9.2). CI (`.ci/run`, which calls
 
 ## Open
 
+- Release 1.2 (spare cells) is not released. HEAD holds its flow: the
+  spares stage (flow/4_spares.tcl, 1,345 spare cells in 57 groups and two
+  clusters, 62 spare flops), the specification's section 10, the review
+  rows of the spare cells, and the clean-ups below. Run P19, its first
+  full run, reached the frozen block's final stage (runs/spares.rst,
+  section 6): setup +0.038 ns at the slow corner, clk_core skew 0.345 ns
+  against the goal of 0.30 ns (in signoff/pending), STA-1651 0 in the
+  repair stage. Its ECO, sign-off and record did not run, so
+  runs/signoff.csv is still run P17's, and no release run was made.
+- Closed in the release 1.2 flow (commit e0767e9, not yet signed off):
+  one `register_latencies` for the clock report and the balance step, the
+  merged walks of flow/6_cts.tcl (databases equal to run P18's), one
+  antenna procedure for the repair stage and the ECO (flow/antenna.tcl),
+  port buffers before global routing, the repair stage's SPEF read only
+  for nets whose pins match, and its clock slew figures after sizing on
+  the extraction (runs/repair.rst).
 - Release 1.1 misses the plan's clock skew goal of 0.30 ns for clk_core's
   registers: 0.409 ns at the slow corner on the final extraction (release
   1.0: 0.751 ns). The trim's step of a whole buffer leaves the multiply
@@ -117,10 +133,6 @@ sign-offs (runs/release.rst, section 9.2). CI (`.ci/run`, which calls
   guides, 1,090 in its first detailed route. The stage counts them in
   `10_eco_rerouted.rpt`; it does not hold their wires (same record,
   section 6).
-- The balance step's `register_pin_latencies` reads the latencies of
-  every clock at every corner at each read, where it needs only clk_core
-  at the slow corner, and it nearly repeats `register_latencies` of
-  scripts/clock_report.tcl. Its time is in no report here.
 - Run P15's first repair stage stopped with a segmentation fault in
   OpenROAD's global router (`grt::GlobalRouter::endIncremental`) right
   after its first detailed route. The same stage, rerun unchanged on the
@@ -132,11 +144,9 @@ sign-offs (runs/release.rst, section 9.2). CI (`.ci/run`, which calls
 - Still listed from earlier runs: the rail filter delays 176 us; two bench
   runs lock the rail clock to the core clock; the cell count is 10% above
   the estimate of 32,000 (runs/cells.rst).
-- In flow/6_cts.tcl the leaf-down and trunk-up sizing passes repeat one
-  walk, the clock gate move repeats the centroid loop of
-  `iterm_centroid`, and `hoist_clock_pin` repeats the load count of
-  `remove_chain_buffer`. Merging them changes the tree stage's script, so
-  it waits for the next rebuild.
+- In flow/6_cts.tcl the leaf move and leaf split walks still repeat the
+  sizing walk, the line that places an instance centred on a point stands
+  three times and the Liberty buffer test four times.
 - A release leaves out the kit's extra DRC rules, which sign-off leaves
   out of a release of over 10,000 cells. Run P15's recording sign-off of
   the same ECO database ran them (drc 3 of 3 items, 3,131 s) and passed;
