@@ -98,7 +98,14 @@ S5    minor    Quantizer noise switches the dead-time index    Index from the un
 This review worked the specification's spare cells (section 10) by reading
 and arithmetic. Nothing was run for the review; each row names the test or
 run that covers it. The case ids of this section are local to it and do not
-refer to those of section 2.
+refer to those of section 2. Some of those runs do not exist yet: no run
+of release 1.2 has reached sign-off (run P19 stopped before its ECO, and
+its sign-off did not run), and the metal-only change is a later job, so
+its bench and sign-off are not written. Of the coverage named below,
+``make spare-sizing`` (run SP1), ``spares/splice_budget.py`` and the
+floorplan check's spare items (tie loads, reach; passed on run P19's
+placed database, runs/spares.rst) have run. Sign-off's electrical check
+on release 1.2 and everything named for the later change have not.
 
 The findings are listed below.
 

@@ -758,12 +758,15 @@ Release 1.0's ECO is described in the notes of commit 7b79ed6.
 8. Spare cells and metal-only changes
 =====================================
 
-Release 1.2 holds spare cells for functional changes made in metal only.
-The base layers of the block freeze at release 1.2's kit-update ECO
+Release 1.2 will hold spare cells for functional changes made in metal
+only. It is not released: its flow is committed, and its first full run
+(P19) reached the frozen block's final stage, so the figures below are
+that run's spares stage, and nothing in this section is signed off yet.
+The base layers of the block will freeze at release 1.2's kit-update ECO
 database (``build/jargeau_pwm/eco/10_eco.odb``). A later change starts from
 that database, connects spare cells and routes its nets on Metal1 to
 Metal5, and adds, moves, resizes and removes no cell. The chip's base
-layers can therefore be frozen with release 1.2's ECO GDS. The
+layers can then be frozen with release 1.2's ECO GDS. The
 specification gives the sizing and the procedure (Jargeau-PWM block
 specification, section 10).
 

@@ -720,8 +720,9 @@ and the tree stage's estimate rose by 0.196 mW (runs/spares.rst).
 10.9 Cost
 ---------
 
-The cost of the spares is below, from the spares stage of run P19
-(commit e0767e9) and its sign-off.
+The cost of the spares is below, from the spares and tree stages of run
+P19 (commit e0767e9). Run P19 did not reach sign-off, so the clock power
+is the tree stage's estimate and leakage was not measured.
 
 ================================== ================================================
 Item                               Value
@@ -734,7 +735,9 @@ cells                              1,345: 1,057 in general groups, 192 and 96 in
 spare flops (clock tree sinks)     62: 60 on clk_core, 2 on clk_cfg
 area                               17,755.7 um2
 starting utilization               52.11% before, 53.01% after the spares
-clock and leakage power            see the README's table of release 1.2
+clock power                        +0.196 mW on the tree stage's estimate
+                                   (runs/spares.rst, trial T5)
+leakage power                      not measured
 ================================== ================================================
 
 The outline stays (section 9.1). The clock power goal of the frozen block

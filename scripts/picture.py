@@ -151,7 +151,7 @@ def main():
         node.fill_color = SPARE_COLOUR
         node.frame_color = SPARE_COLOUR
         node.dither_pattern = 0
-        view.insert_layer(view.begin_layers(), node)
+        view.insert_layer(view.end_layers(), node)
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")

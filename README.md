@@ -95,8 +95,9 @@ sign-offs (runs/release.rst, section 9.2). CI (`.ci/run`, which calls
   spares stage (flow/4_spares.tcl, 1,345 spare cells in 57 groups and two
   clusters, 62 spare flops), the specification's section 10, the review
   rows of the spare cells, and the clean-ups below. Run P19, its first
-  full run, reached the frozen block's final stage (runs/spares.rst,
-  section 6): setup +0.038 ns at the slow corner, clk_core skew 0.345 ns
+  full run (stages 1 to 7 at e0767e9, 8 and 9 at 1a1d633), reached the
+  frozen block's final stage (runs/spares.rst, section 6, with
+  runs/routed_p19.png): setup +0.038 ns at the slow corner, clk_core skew 0.345 ns
   against the goal of 0.30 ns (in signoff/pending), STA-1651 0 in the
   repair stage. Its ECO, sign-off and record did not run, so
   runs/signoff.csv is still run P17's, and no release run was made.
@@ -106,7 +107,8 @@ sign-offs (runs/release.rst, section 9.2). CI (`.ci/run`, which calls
   antenna procedure for the repair stage and the ECO (flow/antenna.tcl),
   port buffers before global routing, the repair stage's SPEF read only
   for nets whose pins match, and its clock slew figures after sizing on
-  the extraction (runs/repair.rst).
+  the extraction, where a net split by a clock slew buffer has no wire
+  (runs/repair.rst).
 - Release 1.1 misses the plan's clock skew goal of 0.30 ns for clk_core's
   registers: 0.409 ns at the slow corner on the final extraction (release
   1.0: 0.751 ns). The trim's step of a whole buffer leaves the multiply
