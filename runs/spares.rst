@@ -190,7 +190,8 @@ added 0.049 ns.
    Run P19's final database (stages 8 and 9 at commit 1a1d633), spare
    groups and clusters marked in green. Drawn by ``$PYTHON_EXE
    scripts/picture.py build/jargeau_pwm/9_final.odb runs/routed_p19.png
-   800`` at commit 807d09b, with the spare layer drawn on top.
+   800`` with the script of commit cbba00d, which draws the spare layer
+   on top.
 
 Two changes to the balance step were tried on run P19's routed database,
 in the working tree at 6 threads, and were not committed:
