@@ -547,6 +547,129 @@ set trim_hoisted 0
 set hoisted_groups [dict create]
 set means  [group_latencies]
 write_groups $means "as built"
+
+# Late groups that share a branch
+# A late group whose pin shares its net with other groups has no buffer of
+# its own to lose, and its driver's input net is too full to take the pin.
+# On run P19 twelve Farrow window gates hung four to a leaf under one
+# branch, 0.13 ns to 0.18 ns late as built, and left the repair stage 0.17
+# ns to 0.19 ns late on the extraction, which set clk_core's skew at 0.345
+# ns (goal 0.30 ns). The builder had put a chain of single-load buffers
+# above that branch. Where only late groups hang below such a buffer, no
+# register and no other sink, and each is late by more than half the
+# buffer's delay, the buffer is taken out: every group below moves one step
+# earlier together. Its output's one load joins its input net. The lowest
+# such buffer above a late group goes first, and the groups are measured
+# again after each removal.
+set shared_limit 8
+
+# Groups below a tree buffer, walking down through buffers to gate and SRAM
+# clock pins; "" where a register or any other sink hangs below it
+proc branch_groups {inst means} {
+    set groups {}
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return ""
+    }
+    foreach iterm [net_input_pins [$output getNet]] {
+        set load [$iterm getInst]
+        set name [$load getName]
+        if {[dict exists $means $name] && $name ne "clk_core"} {
+            lappend groups $name
+            continue
+        }
+        set cell [sta::find_liberty_cell [[$load getMaster] getName]]
+        if {$cell eq "" || ![$cell is_buffer]} {
+            return ""
+        }
+        set below [branch_groups $load $means]
+        if {$below eq ""} {
+            return ""
+        }
+        lappend groups {*}$below
+    }
+    return $groups
+}
+
+# Delay of a tree buffer at the balance corner, in ns
+proc tree_buffer_delay {inst} {
+    set name [$inst getName]
+    set input  [get_property [get_pins $name/A] arrival_max_rise]
+    set output [get_property [get_pins $name/X] arrival_max_rise]
+    return [expr {$output - $input}]
+}
+
+# The lowest single-load buffer above a group's pin whose branch holds only
+# groups later than half its delay: {instance groups delay}, or ""
+proc shared_chain_buffer {group means} {
+    set target [dict get $means clk_core]
+    set net    [[group_clock_pin $group] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+        if {$cell eq "" || ![$cell is_buffer]} {
+            return ""
+        }
+        if {[llength [net_input_pins $net]] == 1} {
+            set groups [branch_groups $inst $means]
+            if {$groups eq ""} {
+                return ""
+            }
+            set delay [tree_buffer_delay $inst]
+            set earliest [tcl::mathfunc::min {*}[lmap member $groups {
+                expr {[dict get $means $member] - $target}
+            }]]
+            if {$earliest > $delay / 2.0} {
+                return [list $inst $groups $delay]
+            }
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+set shared_removed 0
+while {$shared_removed < $shared_limit} {
+    set target [dict get $means clk_core]
+    set found ""
+    dict for {group mean} $means {
+        if {$group eq "clk_core" || $mean - $target <= $trim_threshold} {
+            continue
+        }
+        set found [shared_chain_buffer $group $means]
+        if {$found ne ""} {
+            break
+        }
+    }
+    if {$found eq ""} {
+        break
+    }
+    lassign $found inst groups delay
+    set output_net [[$inst getFirstOutput] getNet]
+    set input_net  [[$inst findITerm A] getNet]
+    set load       [lindex [net_input_pins $output_net] 0]
+    set name       [$inst getName]
+    $load disconnect
+    $load connect $input_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr shared_removed
+    estimate_parasitics -placement
+    set after [group_latencies]
+    set offsets_before [lmap member $groups {expr {[dict get $means $member] - $target}}]
+    set offsets_after  [lmap member $groups {expr {[dict get $after $member] - [dict get $after clk_core]}}]
+    puts $trim_log [format "shared branch: %s (%.3f ns) taken out above %d groups, late %.3f to %.3f ns before, %.3f to %.3f ns after" \
+        $name $delay [llength $groups] \
+        [tcl::mathfunc::min {*}$offsets_before] [tcl::mathfunc::max {*}$offsets_before] \
+        [tcl::mathfunc::min {*}$offsets_after] [tcl::mathfunc::max {*}$offsets_after]]
+    set means $after
+}
+if {$shared_removed} {
+    write_groups $means "after shared branches"
+}
 # First move of each group away from the target, for the step
 set moved [dict create]
 dict for {group mean} $means {
@@ -627,7 +750,7 @@ if {[dict size $moved]} {
     estimate_parasitics -placement
     write_groups [group_latencies] "trimmed"
 }
-puts $trim_log "trim buffers added: $trim_count, chain buffers removed: $trim_removed, pins moved up a level: $trim_hoisted"
+puts $trim_log "shared branch buffers removed: $shared_removed, trim buffers added: $trim_count, chain buffers removed: $trim_removed, pins moved up a level: $trim_hoisted"
 close $trim_log
 
 # =============================================================================
