@@ -558,10 +558,10 @@ write_groups $means "as built"
 # above that branch. Where only late groups hang below such a buffer, no
 # register and no other sink, and each is late by more than half the
 # buffer's delay, the buffer is taken out: every group below moves one step
-# earlier together. Its output's one load joins its input net. The lowest
-# such buffer above a late group goes first, and the groups are measured
-# again after each removal.
-set shared_limit 8
+# earlier together. Its output's one load joins its input net. One buffer
+# goes at a time, and the groups are measured again after each removal; at
+# most shared_limit go in all.
+set shared_limit 24
 
 # Groups below a tree buffer, walking down through buffers to gate and SRAM
 # clock pins; "" where a register or any other sink hangs below it
@@ -599,36 +599,54 @@ proc tree_buffer_delay {inst} {
     return [expr {$output - $input}]
 }
 
-# The lowest single-load buffer above a group's pin whose branch holds only
-# groups later than half its delay: {instance groups delay}, or ""
+# Single-load buffers above a group's pin whose branch holds only groups
+# later than half the buffer's delay, up to the first that does not. Of
+# these, the one nearest its load is taken out, since its load then takes
+# the least new wire from the buffer above: on the first trial the
+# branch's own level buffer went, the sg13g2_buf_4 above it then drove the
+# level's wire, and the groups moved by 0.073 ns for a buffer delay of
+# 0.130 ns. Returns {instance groups delay}, or "".
 proc shared_chain_buffer {group means} {
     set target [dict get $means clk_core]
     set net    [[group_clock_pin $group] getNet]
+    set best   ""
+    set best_distance 0
     while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            return ""
+            break
         }
         set inst [$driver getInst]
         set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
         if {$cell eq "" || ![$cell is_buffer]} {
-            return ""
+            break
         }
         if {[llength [net_input_pins $net]] == 1} {
             set groups [branch_groups $inst $means]
             if {$groups eq ""} {
-                return ""
+                break
             }
             set delay [tree_buffer_delay $inst]
             set earliest [tcl::mathfunc::min {*}[lmap member $groups {
                 expr {[dict get $means $member] - $target}
             }]]
-            if {$earliest > $delay / 2.0} {
-                return [list $inst $groups $delay]
+            if {$earliest <= $delay / 2.0} {
+                break
             }
+            set load [lindex [net_input_pins $net] 0]
+            lassign [$inst getLocation] x y
+            lassign [[$load getInst] getLocation] load_x load_y
+            set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [list $inst $groups $delay]
+                set best_distance $distance
+            }
+        } elseif {$best ne ""} {
+            break
         }
         set net [[$inst findITerm A] getNet]
     }
+    return $best
 }
 
 set shared_removed 0
@@ -672,12 +690,14 @@ if {$shared_removed} {
 }
 # First move of each group away from the target, for the step
 set moved [dict create]
+set first_nets [dict create]
 dict for {group mean} $means {
     set offset [expr {$mean - [dict get $means clk_core]}]
     if {$group eq "clk_core" || abs($offset) <= $trim_threshold} {
         continue
     }
     set direction [expr {$offset < 0 ? 1 : -1}]
+    dict set first_nets $group [[group_clock_pin $group] getNet]
     if {[move_group $group $direction]} {
         dict set moved $group $direction
     } else {
@@ -698,8 +718,25 @@ if {[dict size $moved]} {
         # Further steps the same way; -1 undoes the first move
         set count [expr {int(round(-$direction * $offset / $step))}]
         puts $trim_log [format "%s: one step %.3f ns, %d more" $group $step $count]
+        # A first move past the target is taken back. A pin moved up a
+        # level goes back to its net where it was nearer the target there:
+        # on a trial of this stage a late gate 0.072 ns from the target moved
+        # up by 0.308 ns, and a trim buffer in its place left it 0.105 ns
+        # early.
         if {$count < 0} {
-            move_group $group [expr {-$direction}]
+            if {![dict exists $::hoisted_groups $group]} {
+                move_group $group [expr {-$direction}]
+            } elseif {abs([dict get $means $group] - [dict get $means clk_core]) < abs($offset)} {
+                set pin [group_clock_pin $group]
+                $pin disconnect
+                $pin connect [dict get $first_nets $group]
+                incr trim_hoisted -1
+                dict unset ::hoisted_groups $group
+                puts $trim_log [format "  %s: moved up past the target; moved back, %.3f ns from the target" \
+                    $group [expr {[dict get $means $group] - [dict get $means clk_core]}]]
+            } else {
+                puts $trim_log "  $group: moved up past the target, nearer it than before; kept"
+            }
             continue
         }
         # A level higher up is not one step: once the group's pin has moved
