@@ -380,29 +380,34 @@ close $balance_log
 puts $timing [format "%-34s %d" "clock buffers sized for balance" $balance_moves]
 step_done "clock balance"
 
-read_mode_constraints flow
-repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct \
-    -max_wire_length $max_wire_length_um
-
-# Nets that repair builds get no wire on the extraction (EST-0027), so the
-# buffers above were sized as if they drove none: on run P6's routed block
-# a sg13g2_buf_1 repeater was left driving about 900 um to two SRAM inputs
-# (1.34 ns of slew, limit 0.595 ns). A second pass judges every net, the
-# new ones too, on the placement estimate, whose wire capacitance matches
-# extraction in the aggregate (0.99, runs/correlation.rst). The extraction
-# is then read again for the timing repair below, for the nets whose pins
-# it holds; the nets that repair built or split keep the placement
-# estimate.
+# Electrical repair, one pass, on the extraction for the nets whose pins it
+# holds and the placement estimate for the rest
+# The estimator starts here, after the balance step's resizes (see
+# read_matching_parasitics), and estimates each net that repair builds as
+# it builds it. Until run P19 a first pass ran before the estimator
+# started, so that its repeaters drove no wire in its model (EST-0027), and
+# a second pass judged every net on the placement estimate alone. On run
+# P19 the path from u_halfband.burst_active to u_halfband.coef_addr[0] kept
+# four sg13g2_buf_1 repeaters from those passes, each 170 um to 300 um
+# (Manhattan, between cell origins) from its driver and from its load; the
+# path read +0.367 ns in this stage's model and +0.038 ns on the final
+# extraction. On run P6's routed block such a repeater drove about 900 um
+# to two SRAM inputs (1.34 ns of slew, limit 0.595 ns). The placement
+# estimate matches extraction's wire capacitance in the aggregate (0.99,
+# runs/correlation.rst). The extraction is read again after repair, since
+# the timer drops the parasitics of each net on a resized cell.
 estimate_parasitics -placement
 set placement_estimated 1
+read_matching_parasitics
+read_mode_constraints flow
 repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct \
     -max_wire_length $max_wire_length_um
 read_matching_parasitics
 read_mode_constraints flow
 
 # Electrical violations that repair_design left
-# repair_design estimates the nets that it builds without wire parasitics
-# here (EST-0027), and on run P6 it left a 197 um net around the bottom
+# On run P6, when repair_design estimated the nets that it built without
+# wire parasitics (EST-0027), it left a 197 um net around the bottom
 # history row (2.72 ns of slew, limit 2.51 ns), an SRAM mask input behind a
 # delay cell and an SRAM output at 66 fF (limit 64 fF). Each net with a pin
 # near or over the slew or capacitance limit on the extracted parasitics gets a
