@@ -136,7 +136,7 @@ $(BUILD)/8_repair.odb: $(BUILD)/8_repair.hash
 	$(call run_openroad,$(BUILD)/7_route.odb,8_repair)
 
 # The final stage writes the GDS beside its checkpoint.
-$(BUILD)/9_final.hash: $(BUILD)/8_repair.odb $(call stage_script,9_final) $(PHYSICAL_INPUTS) FORCE
+$(BUILD)/9_final.hash: $(BUILD)/8_repair.odb $(call stage_script,9_final) flow/spare_status.tcl $(PHYSICAL_INPUTS) FORCE
 	$(call write_hash)
 $(BUILD)/9_final.odb: $(BUILD)/9_final.hash
 	$(call run_openroad,$(BUILD)/8_repair.odb,9_final)

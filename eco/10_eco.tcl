@@ -634,6 +634,12 @@ step_done "antennas"
 # =============================================================================
 
 global_connect
+# Fixed status of the spare cells (flow/spare_status.tcl); the manifest is
+# the frozen block's spares stage's
+source flow/spare_status.tcl
+set spare_log [open $report_dir/${stage_name}_spare_status.rpt w]
+restore_spare_status [file dirname $::env(IN)]/reports/4_spares.txt $spare_log
+close $spare_log
 write_db $::env(OUT)
 write_def $base.def
 

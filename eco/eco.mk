@@ -9,7 +9,7 @@
 ECO_DIR        := $(BUILD)/eco
 ECO_SCRIPT     := eco/10_eco.tcl
 # Helpers that the stage sources or runs beside the flow's shared files
-ECO_HELPERS    := flow/antenna.tcl scripts/eco_rerouted.py
+ECO_HELPERS    := flow/antenna.tcl flow/spare_status.tcl scripts/eco_rerouted.py
 ECO_KIT_UPDATE := $(BUILD)/kit_update
 ECO_KIT_FILES  := $(addprefix $(ECO_KIT_UPDATE)/,banned.txt dont_use.tcl layer_rc.tcl \
                       rcx/IHP_rcx_patterns.rules \

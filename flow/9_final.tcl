@@ -22,6 +22,12 @@ set stage_start [clock seconds]
 # Supply pins of every cell that the tree, repair and fill added
 global_connect
 
+# Fixed status of the spare cells (flow/spare_status.tcl)
+source flow/spare_status.tcl
+set spare_log [open $report_dir/9_final_spare_status.rpt w]
+restore_spare_status $report_dir/4_spares.txt $spare_log
+close $spare_log
+
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
 write_db $::env(OUT)

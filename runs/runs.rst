@@ -79,6 +79,14 @@ P18     ff6e959     make signoff (24)        final      +0.289    0.000     +0.0
 P18     ff6e959     make signoff (24)        sign-off   +0.289    0.000     +0.090    0        0 (7) 742,732      runs/clock_tree.rst
 P18     ff6e959     make signoff (24)        ECO        +0.241    0.000     +0.089    0        0 (5) 752,599      runs/clock_tree.rst
 P18     ff6e959     make signoff (24)        sign-off   +0.241    0.000     +0.089    0        0 (7) 752,599      runs/clock_tree.rst
+R1      097bab9     stages by hand (25)      final      +0.334    0.000     +0.094    0        0 (5) n/a          runs/repair.rst
+R2      097bab9     stages by hand (25)      ECO        n/a       n/a       n/a       0        0 (5) n/a          runs/repair.rst
+T5      e0767e9     make cts (26)            clock tree +0.123    0.000     +0.060    n/a      n/a   n/a          runs/spares.rst
+P19     e0767e9     make signoff (27)        clock tree +0.123    0.000     +0.060    n/a      n/a   n/a          runs/spares.rst
+P19     1a1d633     make signoff (27)        final      +0.038    0.000     +0.069    0        0 (5) 758,827      runs/spares.rst
+T6      0706979     make final (28)          clock tree +0.123    0.000     +0.060    n/a      n/a   n/a          runs/spares.rst
+T6      0706979     make final (28)          final      +0.068    0.000     +0.076    0        0 (5) 757,490      runs/spares.rst
+T7      b594d92     make final (28)          final      +0.352    0.000     +0.068    0        0 (5) 757,978      runs/spares.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -144,6 +152,19 @@ section 11.4). (24) ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a
 fresh clone of ff6e959 with an empty build folder, in one command; its
 final and ECO databases equal run P17's byte for byte (runs/clock_tree.rst,
 section 11.5).
+(25) The routing, repair and final stages (R1) and the ECO stage (R2)
+run by hand on run P18's databases with the working tree of 097bab9,
+at 4 and 8 threads ("Repair stage parasitics and the ECO's reroute,
+R1-R2", section 1). (26) The spare cell trials T1 to T5 ran to the tree
+stage; T5's placed and tree-stage databases equal run P19's (runs/spares.rst,
+sections 2 and 6). (27) ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+in a fresh clone of e0767e9; the repair and final stages ran again at
+1a1d633 after a stop, and the ECO was stopped by hand, so P19 has no
+sign-off (runs/spares.rst, section 6). (28) Run P19's checkpoints of
+stages 1 to 5, then ``make final THREADS=8`` with the tree stage of
+0706979; T7 reran the repair and final stages on T6's routed database
+with the repair stage of b594d92, in the working tree before that commit
+(runs/spares.rst, section 7).
 
 1. Run P2
 =========

@@ -210,3 +210,66 @@ in the working tree at 6 threads, and were not committed:
 The skew goal stands in ``signoff/pending``. The setup margin of run P19's
 final stage (+0.038 ns) is also far below run P18's and is not yet
 explained; both are the next work, before release 1.2's recording run.
+
+7. The skew and setup fixes, trials T6 and T7
+=============================================
+
+Both trials start from run P19's placed database (stages 1 to 5 at
+e0767e9, copied with their hash files), at 8 threads.
+
+Trial T6 is ``make final THREADS=8`` with the tree stage of commit
+0706979 and the repair stage of 1a1d633. The tree stage's trim first
+takes out single-load buffers above branches that hold only late groups
+(commit 958938d; the buffer nearest its load goes, and a first move up a
+level past the target is taken back, commit 0706979). Its trim report
+(``6_cts_trim.rpt``) lists nine such buffers. The one above the Farrow
+window hold gates reads:
+
+.. code-block:: text
+
+   shared branch: delaybuf_33_clk_core (0.132 ns) taken out above 18 groups,
+     late 0.131 to 0.177 ns before, 0.010 to 0.057 ns after
+
+The 18 groups are the 16 hold gates and two SRAMs below the same branch.
+At 958938d, where the lowest such buffer went, the level buffer
+``clkbuf_2_1_0_clk_core`` was taken out, the sg13g2_buf_4 above it then
+drove the level's wire, and the gates moved by 0.073 ns only; 11 of them
+stayed 0.073 ns to 0.105 ns late (that tree stage ran once, in a clone
+that was stopped in routing). No group is left as built in T6.
+
+Trial T7 is T6's routed database with the repair stage of commit b594d92
+(one ``repair_design`` pass, with the estimator started after the balance
+step), then the final stage. Figures from the stages' own reports:
+
+=================================== =========== =========== ===========
+Figure                              Run P19     Trial T6    Trial T7
+=================================== =========== =========== ===========
+clk_core skew, tree stage estimate  0.330 ns    0.260 ns    0.260 ns
+balance step end, repair stage      0.296 ns    0.242 ns    0.242 ns
+clk_core skew, final extraction     0.345 ns    0.229 ns    0.215 ns
+setup, slow corner, final stage     +0.038 ns   +0.068 ns   +0.352 ns
+hold, fast corner, final stage      +0.069 ns   +0.076 ns   +0.068 ns
+EST-0027 in the repair stage        1           1           0
+antenna rounds, repair stage        1           1           2
+repair stage run time               1,547 s     1,443 s     1,858 s
+standard-cell area, final           758,827 um2 757,490 um2 757,978 um2
+router markers                      0           0           0
+=================================== =========== =========== ===========
+
+T6 meets the skew goal but keeps the low setup margin. In T6 the worst
+path is again the one into ``u_halfband.coef_addr[0]``. On run P19's final
+database that path crosses four sg13g2_buf_1 repeaters that the repair
+stage added; the path reads +0.038 ns on the final extraction and +0.686
+ns when every net of it takes the placement estimate instead
+(``estimate_parasitics -placement`` on the final database), so its
+routed wires are heavier than their estimate. Trial T7 repairs with
+those nets' wires in the model from the start and ends at +0.352 ns.
+Trial T7's repair and final stages are those of commit b594d92, which
+run P20 takes over (section 8).
+
+The ECO stage of commit a59b442 also ran to its end on run P19's final
+database (``nice -n 19 make eco THREADS=8``, 1,641 s), the first ECO with
+the spare cells in: +0.110 ns of setup at the slow corner and +0.062 ns of
+hold at the fast corner on its own extraction with the updated rules, 0
+router markers, 5,129 changes (12.00% of the base, limit 6,413). It was
+not signed off.

@@ -19,11 +19,14 @@ set report    $::env(OUT)
 set path_count 3
 
 # Drivers without parasitics
-# A driver with no load has no wire: on the final database, the two AXI
-# address bits below the word on each channel (4) and the unused top byte
-# of the four half-band history SRAMs (32). More than this limit means a
-# SPEF of another database, whose slacks would not be the layout's.
-set unannotated_limit 100
+# A driver whose net has no load, or that has no net, has no wire: on the
+# final database of release 1.1 the two AXI address bits below the word on
+# each channel (4) and the unused top byte of the four half-band history
+# SRAMs (32); from release 1.2 also the outputs of the spare cells, which
+# have no net (1,009 on run P20). Every other driver must have its wire in
+# the SPEF; one without means a SPEF of another database, whose slacks
+# would not be the layout's.
+set unannotated_limit 0
 
 # =============================================================================
 # Liberty of the corner
@@ -68,8 +71,52 @@ sta::with_output_to_variable annotation {
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "crossing_paths.tcl: no annotation count in: $annotation"
 }
-if {$unannotated > $unannotated_limit} {
-    error "crossing_paths.tcl: $unannotated drivers without parasitics (limit $unannotated_limit) in $spef_file"
+sta::with_output_to_variable unannotated_list {
+    report_parasitic_annotation -report_unannotated
+}
+set unloaded 0
+set loaded_names {}
+# The list names one driver a line after its count, up to the count of
+# partly annotated drivers
+set listed [lrange [split [string trim $unannotated_list] \n] 1 end]
+set partial [lsearch -regexp $listed {^Found \d+ partially unannotated drivers}]
+if {$partial < 0} {
+    error "crossing_paths.tcl: no count of partly annotated drivers in the list"
+}
+foreach line [lrange $listed 0 [expr {$partial - 1}]] {
+    set name [string trim $line]
+    # The driver's net in the database: an instance pin's, or a port's
+    set db_net NULL
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+        set db_net [[sta::sta_to_db_pin $pin] getNet]
+    } else {
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "crossing_paths.tcl: unannotated driver '$name' not found"
+        }
+        set db_net [$bterm getNet]
+    }
+    set loads 0
+    if {$db_net ne "NULL"} {
+        foreach iterm [$db_net getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
+        foreach bterm [$db_net getBTerms] {
+            incr loads [expr {[$bterm getIoType] eq "OUTPUT"}]
+        }
+    }
+    if {$loads == 0} {
+        incr unloaded
+    } else {
+        lappend loaded_names $name
+    }
+}
+if {$unloaded + [llength $loaded_names] != $unannotated} {
+    error "crossing_paths.tcl: $unannotated unannotated drivers counted, [expr {$unloaded + [llength $loaded_names]}] listed"
+}
+if {[llength $loaded_names] > $unannotated_limit} {
+    error "crossing_paths.tcl: [llength $loaded_names] drivers with loads and without parasitics (limit $unannotated_limit) in $spef_file, first [lrange $loaded_names 0 4]"
 }
 
 set ::SIGNOFF_MODE $mode
@@ -86,7 +133,7 @@ read_sdc $sdc_file
 set channel [open $report w]
 puts $channel "crossing paths, corner $corner, mode $mode"
 puts $channel "database $::env(IN)"
-puts $channel "spef $spef_file, $unannotated unannotated drivers"
+puts $channel "spef $spef_file, $unannotated unannotated drivers, [llength $loaded_names] of them with loads"
 puts $channel "cell liberty $cell_liberty"
 puts $channel [format "%-5s %-8s %-8s %9s  %-s" check from to slack "start -> end"]
 
