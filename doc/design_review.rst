@@ -98,14 +98,13 @@ S5    minor    Quantizer noise switches the dead-time index    Index from the un
 This review worked the specification's spare cells (section 10) by reading
 and arithmetic. Nothing was run for the review; each row names the test or
 run that covers it. The case ids of this section are local to it and do not
-refer to those of section 2. Some of those runs do not exist yet: no run
-of release 1.2 has reached sign-off (run P19 stopped before its ECO, and
-its sign-off did not run), and the metal-only change is a later job, so
-its bench and sign-off are not written. Of the coverage named below,
-``make spare-sizing`` (run SP1), ``spares/splice_budget.py`` and the
-floorplan check's spare items (tie loads, reach; passed on run P19's
-placed database, runs/spares.rst) have run. Sign-off's electrical check
-on release 1.2 and everything named for the later change have not.
+refer to those of section 2. Of the coverage named below, ``make
+spare-sizing`` (run SP1), ``spares/splice_budget.py``, the floorplan
+check's spare items (tie loads, reach; passed on the final databases of
+run P20) and sign-off's electrical check on release 1.2's frozen and kit
+update ECO databases (run P20, 19 of 19 items at each level) have run.
+Everything named for the later metal-only change has not: that change is
+a later job, so its bench and sign-off are not written.
 
 The findings are listed below.
 
@@ -143,7 +142,7 @@ The minor points are listed below.
 
 - A general group is 17 cells and 188.7 um2, 19 cells and 264.9 um2 with
   a spare flop. The 1,345 spare cells of 57 groups and the two clusters
-  cost 0.90 points of starting utilization in run P19 (52.11% to 53.01%),
+  cost 0.90 points of starting utilization in runs P19 and P20 (52.11% to 53.01%),
   above the first estimate of 0.7 to 0.8 points: the grid needs 53 groups
   to reach every row and the mapped change is larger than the first
   count. The outline stays. Covered by: the spares stage's utilization

@@ -12,26 +12,30 @@ boundary and which view serves which analysis. The behaviour at the ports
 is specified in the Jargeau-PWM block interface and the function in the
 Jargeau-PWM block specification.
 
-Release 1.1 is commit b9ee729. Run P16 builds it with ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of that commit with
-an empty build folder, from the clone's root. Both levels passed sign-off
-with the release bars (``SIGNOFF PASS jargeau_pwm: 30 passed; not
-applicable: frozen, rebuilt, levels, faults`` and ``SIGNOFF PASS
-jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults``).
-Run P15R, an earlier release run of the same frozen flow, built the frozen
-block in a fresh clone of commit 091436d and the ECO at commit ded2925.
-Runs P15, P15R and P16 built the same final database byte for byte, and
-run P16's sign-off figures of both levels equal run P15R's to the digits
-of the release record. The figures below name run P15R, whose reports
-they were read from; run P16's reports were not read again line by line.
-Figures of release 1.0 are given only for comparison, and each is named
-as release 1.0's.
+Release 1.2 is commit 50fab2b. Its release run, run P21 (``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` in a fresh clone of that commit with an empty
+build folder), had not ended when these notes were written. Run P20, the recording run
+of the same flow at commit b594d92 (``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on the checkpoints of trials T6 and T7), passed
+sign-off at both levels (``SIGNOFF PASS jargeau_pwm: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record`` and ``SIGNOFF PASS
+jargeau_pwm_eco: 30 passed; not applicable: rebuilt, levels, faults,
+record``). Commit 9edd52c, between the two, sets the fixed status of two
+spare flops back in the final stage and the ECO and changes no figure
+that sign-off records. The figures of sections 3.2, 4, 6.2, 7.6, 7.7 and
+8 are release 1.2's and name run P20, whose reports they were read from.
+The other sections give release 1.1's figures (run P15R, commit b9ee729)
+and were not read again for release 1.2; where they name a count that
+the spare cells change, the release 1.2 figure is in section 8.
 
-Release 1.1 changes the clock trees of the frozen block (section 3.2). Its
-sign-off reads the kit's cell Liberty (revision 0.1.4), as every flow stage
-and the Liberty views do, where release 1.0's sign-off read the flow
-platform's copy (revision 0.1.3). The notes of release 1.0 are those of
-commit 7b79ed6.
+Release 1.2 adds 1,345 spare cells (section 8) and changes the clock
+trees of the frozen block (section 3.2): the tree stage takes out
+single-load buffers above branches of late clock gates, and the repair
+stage balances the tree on the extraction by sizing buffers. The outline,
+pins and pin order are those of release 1.1. Its sign-off reads the kit's
+cell Liberty (revision 0.1.4), as every flow stage and the Liberty views
+do. The notes of release 1.1 are those of commit b9ee729, and those of
+release 1.0 of commit 7b79ed6.
 
 The release command runs the parts below in order.
 
@@ -53,24 +57,19 @@ the ECO's steps                 the ECO's sign-off in
 =============================== ======================================================
 
 ``SIGNOFF_FLAGS=--release`` makes sign-off apply the release bars. A
-release leaves out the kit's extra DRC rules (section 1).
+release leaves out the kit's extra DRC rules (section 1); run P20's
+recording sign-off ran them at both levels and passed.
 
-Run P15R's frozen block is signed off. Every slack item in both modes at
-the three corners, the electrical limits, the clocks, DRC, LVS, antennas,
-power and static drop passed. The project's own checks of the final
-database passed: chain flush (8 of 8 chains), electromigration (2 of 2
-nets), four-state reset (40 of 40 items), floorplan and scan, and the
-banned-cell projection (4,957 projected ECO changes against the limit of
-6,480). The target was terminated after these checks, before the ECO's
-steps, so it printed no closing line.
-
-The ECO level built at commit 091436d failed sign-off's antenna check on
-one net. Commit ded2925 changes only the ECO stage (``eco/10_eco.tcl``):
-its antenna rounds repeat until no net is left, at most three, as in the
-repair stage. In run P15R's clone, ``make eco-views THREADS=8`` at
-ded2925 rebuilt the ECO and its views on the same frozen block, and
-``make signoff-eco THREADS=8 SIGNOFF_FLAGS=--release`` at commit b9ee729
-signed it off (``SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults``, section 7.7).
+In run P20 every slack item of both levels in both modes at the three
+corners, the electrical limits, the clocks, DRC, LVS, antennas, power and
+static drop passed. The project's own checks passed at both levels except
+``scripts/check_spares.tcl``, which found two spare flops PLACED at their
+places instead of FIRM; commit 9edd52c mends that. Chain flush passed 8
+of 8 chains at both levels, electromigration 2 of 2 nets, the four-state
+reset check 40 of 40 items, the floorplan and scan check every item, and
+the banned-cell projection gave 4,725 ECO changes against the limit of
+6,642. The ECO made 5,024 cell changes, 11.78% of the base (limit 6,399), and
+holds no banned instance.
 
 1. Outline and placement
 ========================
@@ -213,12 +212,13 @@ arrives late by t takes t from the setup slack of the paths from
 
 The tree stage balances ``clk_cfg`` and ``clk_rail`` to lead
 ``clk_core`` by 0.09 ns +- 0.06 ns at the crossing registers on placement
-estimates (Clock tree plan, section 5). In release 1.1 the clock wire
-resistance of the tree stage's estimate is 0.8 ohm/um
-(``flow/wire_rc.tcl``), where release 1.0 used the fit's 1.408 ohm/um. The
-tree stage's clock report of run P15R (``reports/6_cts_clocks.rpt``) gives
-``clk_cfg`` 0.094 ns ahead of ``clk_core`` at the crossing registers at the
-slow corner on these estimates. The project's clock report of run P15R's
+estimates (Clock tree plan, section 5), with a clock wire resistance of
+0.8 ohm/um in the estimate (``flow/wire_rc.tcl``). The tree stage's clock
+report of run P20 (``reports/6_cts_clocks.rpt``) gives ``clk_cfg`` 0.091 ns
+and ``clk_rail`` 0.087 ns ahead of ``clk_core`` at the crossing registers
+at the slow corner on these estimates. The repair stage then sizes
+``clk_core``'s tree buffers on the extraction toward its register mean
+(``flow/clock_balance.tcl``). The project's clock report of run P20's
 final stage, on its extraction (``reports/9_final_clocks.rpt``), gives the
 register clock latencies below, in ns, midway between early and late
 arrival, from each clock's pin to its registers' clock pins.
@@ -226,70 +226,62 @@ arrival, from each clock's pin to its registers' clock pins.
 ==================================== ======================== ========================
 Figure                               slow_1p08V_125C          fast_1p32V_m40C
 ==================================== ======================== ========================
-clk_core, min / mean / max           1.868 / 2.008 / 2.276    0.749 / 0.812 / 0.945
-clk_cfg, min / mean / max            1.971 / 2.003 / 2.082    0.846 / 0.856 / 0.884
-clk_rail, min / mean / max           1.964 / 2.010 / 2.028    0.841 / 0.860 / 0.867
-clk_core minus clk_cfg at crossings  -0.028                   -0.060
+clk_core, min / mean / max           1.912 / 2.004 / 2.127    0.779 / 0.817 / 0.901
+clk_cfg, min / mean / max            1.977 / 2.003 / 2.070    0.849 / 0.857 / 0.877
+clk_rail, min / mean / max           1.953 / 2.003 / 2.027    0.836 / 0.857 / 0.865
+clk_core minus clk_cfg at crossings  -0.020                   -0.049
+clk_core minus clk_rail at crossings -0.027                   -0.052
 ==================================== ======================== ========================
 
 With the two edges aligned at the pins, ``clk_cfg`` thus reaches the
-crossing registers 0.028 ns after ``clk_core`` at the slow corner and
-0.060 ns after it at the fast corner, in the mean latency of each clock at
-its registers on the crossing paths (45 of them for ``clk_cfg``). Release
-1.0 had ``clk_cfg`` 0.034 ns ahead of ``clk_core`` at the slow corner and
-0.034 ns after it at the fast corner (run P11). The skew of ``clk_core``
-over its 5,792 registers is 0.409 ns at the slow corner on this extraction,
-against the goal of 0.30 ns (Clock tree plan, section 4). That goal is open
-for release 1.1 and is listed in ``signoff/pending``. The slacks below
-already hold these differences.
+crossing registers 0.020 ns after ``clk_core`` at the slow corner and
+0.049 ns after it at the fast corner, in the mean latency of each clock at
+its registers on the crossing paths (46 of them for ``clk_cfg``). Release
+1.1 had ``clk_cfg`` 0.028 ns and 0.060 ns after ``clk_core`` (run P15R).
+The skew of ``clk_core`` over its 5,852 register clock pins, the 60 spare
+flops on ``clk_core`` among them, is 0.215 ns at the slow corner on this
+extraction (sign-off: 0.2145 ns), within the goal of 0.30 ns (Clock tree
+plan, section 4); release 1.1 had 0.409 ns. The slacks below already hold
+these differences.
 
-The worst slack of the crossing paths in run P15R's sign-off is listed
-below. The figures come from sign-off's slack of every timed endpoint
-(``timing/MODE/CORNER/sta.tsv`` in ``build/signoff/jargeau_pwm``), with the
-clock of each start and end register taken from the same file. They
-include the clock uncertainty and the 5% derates.
+The worst crossing paths of run P20's final database are listed below,
+from ``make crossings`` (``scripts/crossing_paths.tcl``, commit 9edd52c,
+4 threads). It finds the worst paths from each clock to the other with
+``find_timing_paths``, in an OpenROAD session of one corner with that
+corner's SPEF, in each mode, with the flow's constraints. These are
+OpenROAD's figures on the final stage's extraction, not sign-off's; the
+script was not compared with sign-off's slack file for release 1.2. The
+reports are ``build/jargeau_pwm/reports/crossings_MODE_CORNER.rpt``.
 
 =============== ============== ============== ============== ==============
 Corner, func    Setup cfg to   Setup core to  Hold cfg to    Hold core to
                 core (ns)      cfg (ns)       core (ns)      cfg (ns)
 =============== ============== ============== ============== ==============
-slow_1p08V_125C +3.233         +2.174         +0.468         +0.511
-typ_1p20V_25C   +4.742         +4.169         +0.292         +0.274
-fast_1p32V_m40C +5.578         +5.311         +0.201         +0.117
+slow_1p08V_125C +3.193         +1.785         +0.606         +0.677
+typ_1p20V_25C   +4.694         +3.969         +0.365         +0.376
+fast_1p32V_m40C +5.554         +5.223         +0.242         +0.188
 =============== ============== ============== ============== ==============
 
-In the shift mode sign-off's hold figures are the same at each corner.
-Sign-off gives one path for each endpoint, so a crossing path into an
-endpoint whose worst path starts in its own domain would not show there.
-``make crossings`` covers this with a second analysis
-(``scripts/crossing_paths.tcl``). It finds the worst paths from each
-clock to the other with ``find_timing_paths``, in an OpenROAD session of
-one corner with that corner's SPEF, in each mode. On run P15R's final
-database (commit 550f1e4, 2 threads) it found the same worst slack and the
-same path as the table above in every direction, check and corner, in
-both modes for hold. The reports are
-``build/jargeau_pwm/reports/crossings_MODE_CORNER.rpt``.
+The worst path in each direction is listed below. The setup paths are the
+same at the three corners; the hold paths change between the corners.
 
-The worst path in each direction is listed below. It is the same at the
-three corners, and the hold paths are the same in the shift mode.
-
-====== ================================================= ================================================
-Check  Worst path, cfg to core                           Worst path, core to cfg
-====== ================================================= ================================================
-Setup  ``u_cfg_regs.win_req`` to ``u_win_core.wdata[7]`` ``u_core_reset_sync.sync_n`` to
-                                                         ``u_cfg_regs.u_axil.rdata_q[23]``
-Hold   ``u_cfg_regs.u_axil.w_data[27]`` to               ``u_halfband.swap_done`` to
-       ``u_win_core.wdata[27]``                          ``u_cfg_regs.swap_req``
-====== ================================================= ================================================
+====== ====================================================== ================================================
+Check  Worst path, cfg to core                                Worst path, core to cfg
+====== ====================================================== ================================================
+Setup  ``u_cfg_regs.win_req`` to ``u_win_core.wdata[31]``     ``u_core_reset_sync.sync_n`` to
+                                                              ``u_cfg_regs.u_axil.rdata_q[19]``
+Hold   ``u_cfg_regs.swap_req`` to ``u_halfband.swap_done``    ``u_win_core.win_ack`` to ``u_cfg_regs.state[0]``
+       (slow and fast corners), ``u_cfg_regs.swap_page`` to   (fast corner), ``u_win_core.win_rdata[31]`` and
+       ``u_halfband.active_page`` (typical corner)            ``[30]`` to ``u_cfg_regs.u_axil.rdata_q``
+====== ====================================================== ================================================
 
 The hold slacks at the fast corner bind. The chip must deliver the rising
-edge of ``clk_cfg`` at most 0.11 ns after that of ``clk_core`` (hold from
-``clk_core`` to ``clk_cfg``, +0.117 ns in run P15R's sign-off) and at most
-0.20 ns before it (hold from ``clk_cfg`` to ``clk_core``, +0.201 ns).
-Release 1.0 allowed 0.11 ns after and 0.15 ns before, from run P10's
-second analysis. Setup leaves at least 2.17 ns either way at every corner.
-The same window holds in the shift mode, where the tester drives all three
-clock pins.
+edge of ``clk_cfg`` at most 0.18 ns after that of ``clk_core`` (hold from
+``clk_core`` to ``clk_cfg``, +0.188 ns) and at most 0.24 ns before it
+(hold from ``clk_cfg`` to ``clk_core``, +0.242 ns). Release 1.1 allowed
+0.11 ns after and 0.20 ns before. Setup leaves at least 1.78 ns either way
+at every corner. In the shift mode the same hold paths and slacks bind;
+the ECO's window is in section 7.7.
 
 3.3 Resets
 ----------
@@ -364,22 +356,23 @@ all, shift     shift    10.0       10.0         20% of the 50 ns period
 ``pwm_level`` and ``pwm_fine`` leave the block straight from registers. The
 fine code of an output changes only in the cycle in which its level changes
 (Jargeau-PWM block interface, section 3). The mean clock arrival at the
-block's registers on run P15R, from its sign-off, is listed below. The
-final stage's clock report (section 3.2) gives the same figures to the
-last digit at the slow and fast corners.
+block's registers on run P20, from its sign-off (the reference register of
+each clock, nearest its mean), is listed below. The final stage's clock
+report (section 3.2) gives the same figures to the last digit at the slow
+and fast corners.
 
 ================ ================ ================ ================
 Clock            slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
 ================ ================ ================ ================
-clk_core (ns)    2.008            1.239            0.812
-clk_cfg (ns)     2.003            1.254            0.856
-clk_rail (ns)    2.010            1.259            0.860
+clk_core (ns)    2.004            1.240            0.817
+clk_cfg (ns)     2.003            1.253            0.857
+clk_rail (ns)    2.003            1.254            0.857
 ================ ================ ================ ================
 
 Sign-off holds every register on a port path within 0.5 ns of its clock's
 mean arrival in the functional mode (4.88 ns for ``clk_rail``). On run
-P15R the farthest is 0.080 ns from it, ``u_cfg_regs.u_axil.w_strb[0]`` of
-``clk_cfg`` at the slow corner.
+P20 the farthest is 0.067 ns from it, ``u_cfg_regs.u_axil.rdata_q[26]`` of
+``clk_cfg`` at the slow corner (release 1.1: 0.080 ns).
 
 5. Power
 ========
@@ -453,7 +446,7 @@ and end on the west edge.
 6.2 Chains
 ----------
 
-The chains of run P15R's final database are listed below, as
+The chains of run P20's final database are listed below, as
 ``tests/scan/run_flush.sh build/jargeau_pwm/9_final.odb`` reports them in
 the ``signoff`` target (``build/scan_flush_final/chains.rpt``). The flush
 test of that netlist passed 8 of 8 chains, with 96 bits checked on each.
@@ -461,19 +454,20 @@ test of that netlist passed 8 of 8 chains, with 96 bits checked on each.
 ====== ============ ============ ========== ======= ==========
 Chain  Input        Output       Domain     Flops   Path (um)
 ====== ============ ============ ========== ======= ==========
-0      scan_in[0]   scan_out[0]  clk_core   965     20,183
-1      scan_in[1]   scan_out[1]  clk_core   966     19,583
-2      scan_in[2]   scan_out[2]  clk_core   965     18,760
-3      scan_in[3]   scan_out[3]  clk_core   965     18,532
-4      scan_in[4]   scan_out[4]  clk_core   965     19,165
-5      scan_in[5]   scan_out[5]  clk_core   966     23,357
-6      scan_in[6]   scan_out[6]  clk_rail   464     9,308
-7      scan_in[7]   scan_out[7]  clk_cfg    107     3,120
+0      scan_in[0]   scan_out[0]  clk_core   975     21,069
+1      scan_in[1]   scan_out[1]  clk_core   976     20,077
+2      scan_in[2]   scan_out[2]  clk_core   975     19,031
+3      scan_in[3]   scan_out[3]  clk_core   975     20,100
+4      scan_in[4]   scan_out[4]  clk_core   976     20,228
+5      scan_in[5]   scan_out[5]  clk_core   975     25,072
+6      scan_in[6]   scan_out[6]  clk_rail   464     9,234
+7      scan_in[7]   scan_out[7]  clk_cfg    109     3,618
 ====== ============ ============ ========== ======= ==========
 
-The 8 chains hold all 6,363 scan flops. The longest chain needs 966 shift
-cycles, 48.3 us at 20 MHz. The path is the sum of the x and y steps from
-flop to flop, a lower bound on the chain's wire.
+The 8 chains hold all 6,425 scan flops: the design's 6,363 and the 62
+spare flops (section 8). The longest chain needs 976 shift cycles,
+48.8 us at 20 MHz. The path is the sum of the x and y steps from flop to
+flop, a lower bound on the chain's wire.
 
 6.3 Items at the pins
 ---------------------
@@ -670,105 +664,100 @@ failed, with exit 1, on both changed copies.
 
 ``scripts/check_pin_order.py`` judges the abstract's pins (section 2).
 
-7.6 Views of run P15R's frozen block
-------------------------------------
+7.6 Views of release 1.2's frozen block (run P20)
+-------------------------------------------------
 
-The views were written from run P15R's final database and SPEF by ``make
+The views were written from run P20's final database and SPEF by ``make
 signoff``, whose target builds ``make views`` before its checks. The
 figures of the Liberty models are listed below, for a rising clock edge
-and, at ``pwm_level[0]``, a rising output.
+and, at ``pwm_level[0]``, a rising output. The insertion delays are the
+models' minimum and maximum clock tree paths.
 
 ================= ======================= ====================== ====================== ============
 CORNER            clk_core to             clk_core insertion,    clk_cfg insertion,     Run time (s)
                   pwm_level[0], rising    min to max (ns)        min to max (ns)
                   at 20 fF (ns)
 ================= ======================= ====================== ====================== ============
-fast_1p32V_m40C   1.033                   0.665 to 0.881         0.825 to 0.879         29
-typ_1p20V_25C     1.543                   0.999 to 1.294         1.203 to 1.289         101
-slow_1p08V_125C   2.453                   1.584 to 2.023         1.920 to 2.059         37
+fast_1p32V_m40C   1.040                   0.701 to 0.843         0.828 to 0.872         13
+typ_1p20V_25C     1.551                   1.039 to 1.279         1.208 to 1.279         29
+slow_1p08V_125C   2.463                   1.643 to 2.050         1.926 to 2.047         13
 ================= ======================= ====================== ====================== ============
 
-The clock-to-output delay is interpolated at 20 fF between the table points
-at 1.0 and 23.4 fF. The typical session includes the LEF abstract. Both
-plain SDC files passed their check (section 7.5). The abstract passed the
-pin order check (section 2). Each Liberty session reported 36 drivers
-without parasitics in the final stage's SPEF, which were not examined.
+Release 1.1's models gave ``clk_core`` 0.665 to 0.881 ns at the fast
+corner and 1.584 to 2.023 ns at the slow corner (run P15R): the tree of
+release 1.2 spreads less. The clock-to-output delay is interpolated at 20
+fF between the table points at 1.0 and 23.4 fF. The typical session
+includes the LEF abstract. Both plain SDC files passed their check
+(section 7.5). Each Liberty session reported 1,045 drivers without
+parasitics in the final stage's SPEF: 1,009 outputs of spare cells, which
+have no net, and 36 drivers without a load (section 3.2's crossing
+report counts them the same way, 0 of them with a load).
 
-7.7 Views of release 1.1's ECO (run P15R)
------------------------------------------
+7.7 Views of release 1.2's ECO (run P20)
+----------------------------------------
 
 ``make eco-views`` writes the ECO's views from
 ``build/jargeau_pwm/eco/10_eco.odb``, its SPEF and the kit update's cell
 Liberty copies. The ECO's sign-off holds its ports, pins, pin order and
 outline to those of the frozen block (the ``frozen`` check of its
-configuration), so the ECO's abstract and pin table are those of section 2
-once that check passes.
-
-Release 1.1's ECO was built at commit ded2925 on run P15R's frozen block,
-in run P15R's clone, by ``make eco-views THREADS=8``, which also wrote its
-views. Run P15 built the same ECO database (same MD5 sum). ``make
-signoff-eco THREADS=8 SIGNOFF_FLAGS=--release`` at commit b9ee729 signed it
-off: ``SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults``. The ``frozen`` check passed 4 of 4 items. Both
-plain SDC files of the ECO passed their check (section 7.5). On the ECO's
-corners, with the kit update's cell Liberty and extraction rules, setup
-slack is +0.288 ns at the slow corner and hold slack +0.089 ns at the
-fast corner. The ECO's Liberty views are written from those cell Liberty
-copies, so chip timing with the ECO's views must also use the kit
-update's cell Liberty and rules.
+configuration, 4 of 4 items in run P20), so the ECO's abstract and pin
+table are those of section 2. On the ECO's corners, with the kit update's
+cell Liberty and extraction rules, setup slack is +0.218 ns at the slow
+corner and hold slack +0.066 ns at the fast corner. The ECO's Liberty
+views are written from those cell Liberty copies, so chip timing with the
+ECO's views must also use the kit update's cell Liberty and rules. The
+base layers freeze at this database (section 8).
 
 The figures of the ECO's Liberty models are listed below, as in section
 7.6.
 
-================= ======================= ====================== ======================
-CORNER            clk_core to             clk_core insertion,    clk_cfg insertion,
+================= ======================= ====================== ====================== ============
+CORNER            clk_core to             clk_core insertion,    clk_cfg insertion,     Run time (s)
                   pwm_level[0], rising    min to max (ns)        min to max (ns)
                   at 20 fF (ns)
-================= ======================= ====================== ======================
-fast_1p32V_m40C   1.025                   0.683 to 0.910         0.836 to 0.891
-typ_1p20V_25C     1.533                   1.028 to 1.338         1.220 to 1.308
-slow_1p08V_125C   2.443                   1.631 to 2.095         1.947 to 2.091
-================= ======================= ====================== ======================
+================= ======================= ====================== ====================== ============
+fast_1p32V_m40C   1.034                   0.719 to 0.870         0.838 to 0.885         21
+typ_1p20V_25C     1.543                   1.064 to 1.308         1.222 to 1.300         34
+slow_1p08V_125C   2.455                   1.670 to 2.101         1.947 to 2.080         18
+================= ======================= ====================== ====================== ============
 
-The worst crossing paths of the ECO, from ``make crossings`` on run
-P15R's ECO database (commit 550f1e4), are listed below in ns. The paths
-are those of section 3.2.
+The worst crossing paths of the ECO, from ``make crossings`` on run P20's
+ECO database (commit 9edd52c), are listed below in ns.
 
 =============== ============== ============== ============== ==============
 Corner, func    Setup cfg to   Setup core to  Hold cfg to    Hold core to
                 core (ns)      cfg (ns)       core (ns)      cfg (ns)
 =============== ============== ============== ============== ==============
-slow_1p08V_125C +3.537         +2.442         +0.428         +0.565
-typ_1p20V_25C   +4.941         +4.320         +0.272         +0.302
-fast_1p32V_m40C +5.698         +5.411         +0.191         +0.132
+slow_1p08V_125C +3.495         +2.095         +0.548         +0.747
+typ_1p20V_25C   +4.912         +4.139         +0.338         +0.412
+fast_1p32V_m40C +5.675         +5.325         +0.226         +0.210
 =============== ============== ============== ============== ==============
 
-With the ECO's views the chip must deliver the rising edge of ``clk_cfg``
-at most 0.13 ns after that of ``clk_core`` and at most 0.19 ns before it,
-from the hold slacks at the fast corner. An edge between 0.19 ns before
-and 0.11 ns after that of ``clk_core`` meets the windows of both levels
-(section 3.2).
+In the shift mode the worst hold path from ``clk_core`` to ``clk_cfg``
+starts at the port ``scan_in[7]`` and ends at the scan input of
+``u_cfg_regs.u_axil.rdata_q[2]``: +0.139 ns at the fast corner. With the
+ECO's views the chip must deliver the rising edge of ``clk_cfg`` at most
+0.13 ns after that of ``clk_core`` in the shift mode and 0.21 ns after it
+in the functional mode, and at most 0.22 ns before it. An edge between
+0.22 ns before and 0.13 ns after that of ``clk_core`` meets the windows of
+both levels in both modes (section 3.2).
 
-The worst slew of the ECO at the slow corner is 0.5325 ns at ``A_DIN[8]``
-of ``u_correct.u_table_a``, 62.7 ps inside the SRAM's limit of 0.5952 ns.
-Release 1.0's ECO left 7.7 ps there. The ECO's electrical repair now works
-to the repair stage's margin of 10%. The ECO changed 5,196 cells, 12.40% of
-the frozen block's 41,914 (limit 15%), and holds no banned instance.
-Release 1.0's ECO is described in the notes of commit 7b79ed6.
+The ECO made 5,024 cell changes, 11.78% of the frozen block's 42,660
+standard cells without fill, taps, decaps and ties (limit 15%, 6,399), and
+holds no banned instance. Release 1.1's ECO is described in the notes of
+commit b9ee729.
 
 8. Spare cells and metal-only changes
 =====================================
 
-Release 1.2 will hold spare cells for functional changes made in metal
-only. It is not released: its flow is committed, and its first full run
-(P19) reached the frozen block's final stage, so the figures below are
-that run's spares stage, and nothing in this section is signed off yet.
-The base layers of the block will freeze at release 1.2's kit-update ECO
-database (``build/jargeau_pwm/eco/10_eco.odb``). A later change starts from
-that database, connects spare cells and routes its nets on Metal1 to
-Metal5, and adds, moves, resizes and removes no cell. The chip's base
-layers can then be frozen with release 1.2's ECO GDS. The
-specification gives the sizing and the procedure (Jargeau-PWM block
-specification, section 10).
+Release 1.2 holds spare cells for functional changes made in metal only.
+The figures below are run P20's spares stage and sign-off. The base layers
+of the block freeze at release 1.2's kit-update ECO database
+(``build/jargeau_pwm/eco/10_eco.odb``). A later change starts from that
+database, connects spare cells and routes its nets on Metal1 to Metal5,
+and adds, moves, resizes and removes no cell. The chip's base layers can
+then be frozen with release 1.2's ECO GDS. The specification gives the
+sizing and the procedure (Jargeau-PWM block specification, section 10).
 
 8.1 Where and which
 -------------------

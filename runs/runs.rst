@@ -87,6 +87,9 @@ P19     1a1d633     make signoff (27)        final      +0.038    0.000     +0.0
 T6      0706979     make final (28)          clock tree +0.123    0.000     +0.060    n/a      n/a   n/a          runs/spares.rst
 T6      0706979     make final (28)          final      +0.068    0.000     +0.076    0        0 (5) 757,490      runs/spares.rst
 T7      b594d92     make final (28)          final      +0.352    0.000     +0.068    0        0 (5) 757,978      runs/spares.rst
+P20     b594d92     make signoff (29)        sign-off   +0.352    0.000     +0.068    0        0 (7) 757,978      runs/spares.rst
+P20     b594d92     make signoff (29)        ECO        +0.218    0.000     +0.066    0        0 (5) 768,538      runs/spares.rst
+P20     b594d92     make signoff (29)        sign-off   +0.218    0.000     +0.066    0        0 (7) 768,538      runs/spares.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -165,6 +168,10 @@ stages 1 to 5, then ``make final THREADS=8`` with the tree stage of
 0706979; T7 reran the repair and final stages on T6's routed database
 with the repair stage of b594d92, in the working tree before that commit
 (runs/spares.rst, section 7).
+(29) ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at b594d92 on
+trial T7's checkpoints of stages 1 to 9; its final stage is T7's row
+above. Both levels SIGNOFF PASS; check_spares failed at both levels on
+the status of two spare flops (runs/spares.rst, section 8).
 
 1. Run P2
 =========

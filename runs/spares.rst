@@ -273,3 +273,63 @@ the spare cells in: +0.110 ns of setup at the slow corner and +0.062 ns of
 hold at the fast corner on its own extraction with the updated rules, 0
 router markers, 5,129 changes (12.00% of the base, limit 6,413). It was
 not signed off.
+
+8. Runs P20 to P22: record and release
+======================================
+
+Run P20 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clone
+of commit b594d92, on trial T7's checkpoints of stages 1 to 9 (the same
+input hashes: T6 and T7 ran the committed tree and repair stages). A
+first start ran without the locked limits beside the clone ("N/A lock")
+and was stopped during its first sign-off; the run was started again with
+them. It built the views, the kit update, the ECO and the ECO's views,
+and signed off both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS jargeau_pwm_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff: 12 passed, 2 failed
+
+The two failed steps are ``scripts/check_spares.tcl`` on the final and
+the ECO database:
+
+.. code-block:: text
+
+   FAIL spare status                       not fixed 2: {spare_g52_sdfrbp_1_1 PLACED} {spare_ch4_sdfrbp_1_1 PLACED}
+
+Both flops stand at their manifest places with their masters and
+orientations. ``spare_ch4_sdfrbp_1_1`` turned PLACED in the routing stage
+(run P19's routing stage did the same), ``spare_g52_sdfrbp_1_1`` in the
+repair stage; the routing stage's antenna report lists the latter's SCE
+pin. Which command sets the status was not found. Commit 9edd52c sets such
+spares back to FIRM in the final stage and the ECO
+(``flow/spare_status.tcl``, report ``9_final_spare_status.rpt`` and
+``10_eco_spare_status.rpt``); a session that ran the procedure on run
+P20's repair stage database set the two back, and check_spares then passed
+every item on that database.
+
+``make crossings`` stopped on run P20's final database: 1,045 drivers
+without parasitics, over the script's limit of 100. 1,009 of them are
+outputs of spare cells, which have no net. Commit 9edd52c counts only
+drivers whose net has a load, with a limit of 0. On run P20's final
+database it passes (0 of 1,045 with a load); on the same database with
+run P19's slow SPEF it fails:
+
+.. code-block:: text
+
+   crossing_paths.tcl: 30 drivers with loads and without parasitics (limit 0) in
+   /tmp/badspef/9_final.slow_1p08V_125C.spef, first clkbuf_leaf_3_clk_core/X
+   clock_slew_buffer_110636/X delaybuf_13_clk_core/X ...
+
+Run P20's figures are in the README's status table and in the
+integration notes. runs/signoff.csv at commit 50fab2b is run P20's
+record.
+
+Run P22 (``nice -n 19 make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at
+50fab2b on run P20's checkpoints of stages 1 to 8) had not ended at this
+commit.
+
+Run P21 (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh
+clone of 50fab2b with an empty build folder) had not ended at this
+commit.

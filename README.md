@@ -10,131 +10,114 @@ half-bridge outputs (two per channel, BD modulation) as a level plus a 4-bit
 fine-delay code. An AXI4-Lite slave loads coefficients and tables. The block
 is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
 
-![Routed frozen block, release 1.1, runs P15, P15R and P16](runs/routed_p15.png)
+![Routed frozen block, release 1.2, run P20](runs/routed_p20.png)
 
-Release 1.1 is commit b9ee729. Its frozen block and its ECO are **signed
-off** with the release bars on the kit's cell Liberty (revision 0.1.4). A
-fresh clone of b9ee729 with an empty build folder ran one command (run
-P16, runs/release.rst, section 9):
+Release 1.2 is commit 50fab2b. It adds 1,345 spare cells for metal-only
+changes to the frozen block (doc/plan.rst, section 10) and is built on the
+clock balance step of commit ff6e959. Its release run, run P21 (`make signoff THREADS=8
+SIGNOFF_FLAGS=--release` in a fresh clone of 50fab2b with an empty build
+folder), had not ended at this commit.
 
-    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+Run P20 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at b594d92, on
+the checkpoints of trials T6 and T7) recorded runs/signoff.csv. Both of
+its levels passed sign-off:
 
-which built both levels and closed with these lines:
+    SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jargeau_pwm_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: 12 passed, 2 failed
 
-    SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
-    signoff: 12 passed, 0 failed
+The two own checks that failed are `scripts/check_spares.tcl` at both
+levels: two spare flops stood PLACED instead of FIRM at their places.
+Commit 9edd52c sets such spares back in the final stage and the ECO
+(flow/spare_status.tcl); it changes no figure that sign-off records, and
+commit 50fab2b carries run P20's record. Run P22 records the same command at 50fab2b on run P20's checkpoints of
+stages 1 to 8; it had not ended at this commit.
 
-Every own check of both levels passed, and the record check held both
-levels to b9ee729's runs/signoff.csv (17 of 17 and 18 of 18 items). Run P16's final
-database is byte for byte run P15R's, and its sign-off figures equal run
-P15R's (runs/release.rst, section 8). The release has a leaner clock tree
-(1,345 buffers, clock power 11.54 mW against 15.11 mW) and misses one goal
-of the plan, clk_core's register skew of 0.30 ns (0.409 ns), which is
-listed in b9ee729's signoff/pending. The RTL is frozen from commit 77e5e56.
+Release 1.2 meets every target of the specification and the plan's
+clk_core skew goal at both levels (0.215 ns frozen, 0.233 ns ECO). It
+misses the plan's clock power goal for the frozen block by 0.028 mW
+(11.928 mW against 11.9 mW), which stands in signoff/pending. The RTL is
+frozen from commit 77e5e56.
 
-After the release, the repair stage gained a clock balance step (commits
-12fd6b6 and 5cd6b44). With it, commit ff6e959 meets the skew goal (0.211
-ns frozen, 0.222 ns at the ECO) and is signed off at both levels with the
-release bars from a fresh clone in one command (run P18); see "After
-release 1.1" below. It is not named a release.
-
-Release 1.0 is commit 7b79ed6 (run P13). Its section below gives its
-figures on the kit's cell Liberty (run B10).
+Release 1.1 is commit b9ee729 (run P16, section "Release 1.1"), and
+release 1.0 is commit 7b79ed6 (run P13, section "Release 1.0").
 
 ## Status
 
 The table gives the targets of the specification and the plan's clock
-goals against release 1.0 and release 1.1. Slack is sign-off's, on
-extracted parasitics with 5% derates and the specification's uncertainty,
-on the kit's cell Liberty (0.1.4). Release 1.0's frozen block is run B10, a
-whole sign-off of run P13's frozen database on that Liberty (runs/release.rst,
-section 7); its layout figures are run P13's. Each ECO column is on the kit
-update's corners and extraction rules. runs/runs.rst lists every run.
+goals for release 1.1 and release 1.2. Slack is sign-off's, on extracted
+parasitics with 5% derates and the specification's uncertainty, on the
+kit's cell Liberty (0.1.4). Each ECO column is on the kit update's corners
+and extraction rules. Release 1.1's figures are run P16's (equal to run
+P15R's); release 1.2's are run P20's sign-off and own checks, with the
+stage reports of the same run. runs/runs.rst lists every run.
 
-| Target | Release 1.0 frozen, B10 (P13 layout) | Release 1.0 ECO, P13 | Release 1.1 frozen, P16 (same as P15R) | Release 1.1 ECO, P16 (same as P15R) |
+| Target | Release 1.1 frozen, P16 | Release 1.1 ECO, P16 | Release 1.2 frozen, P20 | Release 1.2 ECO, P20 |
 |---|---|---|---|---|
-| Outline 1.3:1 with a 300 x 300 um keep-out NE; die at most 2,072,000 um2 | 1641.12 x 1262.52 um, 2,071,947 um2 | same outline, pins and pin order | 1641.12 x 1262.52 um, 2,071,947 um2; keep-out blocked on every layer | same outline, pins and pin order (sign-off's frozen check, passed) |
-| Utilization 52% at the start (cells + macros over core less keep-out) | 52.1% at the floorplan, 57.13% routed | 57.59% routed | 52.1% at the floorplan, 56.34% routed; sign-off's figure over the whole core 53.90% | sign-off's figure over the whole core 54.37% |
-| About 32,000 cells | 40,203 at synthesis by sign-off's count (synth_cells); 35,261 logic cells without ABC's buffers; 43,369 placed | 43,747 placed | 40,203 and 35,261 at synthesis (same netlist); 43,202 placed | 43,609 placed |
-| Setup, func, slow / typical / fast (135.168 MHz) | +0.295 / +2.623 / +2.866 ns | +0.272 / +2.551 / +2.860 ns | +0.289 / +2.614 / +2.891 ns | +0.288 / +2.552 / +2.897 ns |
-| Hold, func, slow / typical / fast | +0.236 / +0.148 / +0.072 ns | +0.265 / +0.153 / +0.088 ns | +0.285 / +0.162 / +0.091 ns | +0.289 / +0.169 / +0.089 ns |
-| Scan shift 20 MHz, setup, slow / typical / fast | +24.79 / +26.84 / +28.02 ns | +25.94 / +27.50 / +28.39 ns | +24.56 / +26.70 / +27.94 ns | +25.76 / +27.39 / +28.33 ns |
-| Scan shift, hold, slow / typical / fast | +0.236 / +0.148 / +0.072 ns | +0.265 / +0.153 / +0.088 ns | +0.285 / +0.162 / +0.091 ns | +0.289 / +0.169 / +0.089 ns |
-| Slew, capacitance and fanout | every limit met | every limit met; worst slew 0.5875 ns against 0.5952 ns at A_DIN[23] of a dead-time table | every limit met (19 of 19 items) | every limit met; worst slew 0.5325 ns against 0.5952 ns at A_DIN[8] of a dead-time table |
-| Clock slew at most 150 ps (typical) | 87.9 ps | 86.4 ps | 98.3 ps | 106.6 ps |
-| Power (workload, typical corner) | 44.854 mW | 45.39 mW | 41.254 mW | 41.793 mW |
-| Clock power, goal at most 11.9 mW | 15.105 mW | 15.39 mW | 11.543 mW | 11.824 mW |
-| clk_core register skew, plan's goal 0.30 ns (sign-off's clock_skew_ns) | 0.751 ns | 0.782 ns | **0.409 ns, missed** | **0.433 ns, missed** |
-| Clock tree buffers | 1,375 (clk_core 1,358: 459 buf_16, 151 buf_8, 748 buf_4) | same tree | 1,345 (clk_core 1,206: 2 buf_16, 292 buf_8, 912 buf_4) | the frozen tree, not counted again |
-| Port skew at port registers | 0.438 ns | see runs/release.rst | 0.269 ns | 0.293 ns |
-| Static IR drop within 3% per rail | 0.081% | 0.082% | 0.069% (0.83 mV) | 0.070% (0.84 mV) |
-| DC electromigration within the kit's limits | 0.229 (VDD), 0.141 (VSS) of the limit (P13) | 0.243, 0.144 | 0.164 (VDD), 0.136 (VSS) of the limit | 0.126 (VDD), 0.139 (VSS) of the limit |
-| DRC, LVS, antennas, router | 0 markers, LVS clean | 0 markers, LVS clean | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker |
+| Outline 1.3:1 with a 300 x 300 um keep-out NE; die at most 2,072,000 um2 | 1641.12 x 1262.52 um, 2,071,947 um2; keep-out blocked on every layer | same outline, pins and pin order (sign-off's frozen check, passed) | 1641.12 x 1262.52 um, 2,071,947 um2; keep-out blocked on every layer | same outline, pins and pin order (frozen check, 4 of 4 items) |
+| Utilization 52% at the start (cells + macros over core less keep-out) | 52.1% at the floorplan; sign-off's figure over the whole core 53.90% | sign-off's figure over the whole core 54.37% | 52.11% at the floorplan, 53.01% with the spare cells; sign-off's figure over the whole core 54.66% | sign-off's figure over the whole core 55.17% |
+| About 32,000 cells | 40,203 at synthesis by sign-off's count; 35,261 logic cells without ABC's buffers; 43,202 placed | 43,609 placed | 40,203 and 35,261 at synthesis (same netlist); 44,286 placed, 1,345 of them spare cells | 44,749 placed |
+| Setup, func, slow / typical / fast (135.168 MHz) | +0.289 / +2.614 / +2.891 ns | +0.288 / +2.552 / +2.897 ns | +0.352 / +2.598 / +2.884 ns | +0.218 / +2.641 / +2.884 ns |
+| Hold, func, slow / typical / fast | +0.285 / +0.162 / +0.091 ns | +0.289 / +0.169 / +0.089 ns | +0.141 / +0.088 / +0.068 ns | +0.209 / +0.127 / +0.066 ns |
+| Scan shift 20 MHz, setup, slow / typical / fast | +24.56 / +26.70 / +27.94 ns | +25.76 / +27.39 / +28.33 ns | +24.95 / +26.90 / +28.04 ns | +26.15 / +27.60 / +28.45 ns |
+| Scan shift, hold, slow / typical / fast | +0.285 / +0.162 / +0.091 ns | +0.289 / +0.169 / +0.089 ns | +0.141 / +0.088 / +0.068 ns | +0.209 / +0.127 / +0.066 ns |
+| Slew, capacitance and fanout | every limit met (19 of 19 items) | every limit met; worst slew 0.5325 ns against 0.5952 ns at A_DIN[8] of a dead-time table | every limit met (19 of 19 items) | every limit met (19 of 19 items) |
+| Clock slew at most 150 ps (typical) | 98.3 ps | 106.6 ps | 101.6 ps | 106.4 ps |
+| Power (workload, typical corner) | 41.254 mW | 41.793 mW | 41.980 mW | 42.528 mW |
+| Clock power, goal at most 11.9 mW for the frozen block | 11.543 mW | 11.824 mW | **11.928 mW, missed by 0.028 mW** | 12.219 mW |
+| clk_core register skew, plan's goal 0.30 ns (sign-off's clock_skew_ns) | **0.409 ns, missed** | **0.433 ns, missed** | 0.215 ns | 0.233 ns |
+| Clock tree buffers | 1,345 (clk_core 1,206: 2 buf_16, 292 buf_8, 912 buf_4) | the frozen tree, not counted again | 1,364 (clk_core 1,226: 9 buf_16, 314 buf_8, 897 buf_4, 6 buf_2) | the frozen tree, not counted again |
+| Port skew at port registers | 0.269 ns | 0.293 ns | 0.123 ns | 0.122 ns |
+| Static IR drop within 3% per rail | 0.069% (0.83 mV) | 0.070% (0.84 mV) | 0.055% (0.65 mV) | 0.056% (0.67 mV) |
+| DC electromigration within the kit's limits | 0.164 (VDD), 0.136 (VSS) of the limit | 0.126 (VDD), 0.139 (VSS) of the limit | 0.183 (VDD), 0.143 (VSS) of the limit | 0.157 (VDD), 0.132 (VSS) of the limit |
+| DRC, LVS, antennas, router | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker |
 | One update every four cycles; rail-to-edge at most 16 cycles | 4; 14 cycles | 4; 14 cycles | 4; 14 cycles | 4; 14 cycles |
-| Bench, gate-level simulation, coverage, mutants | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 | same RTL | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation pass |
-| Full scan, eight chains | 8 chains, 6,363 flops, flush 8 of 8 | flush 8 of 8 | 8 chains, 6,363 flops, flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist |
-| ECO: no banned instance, at most 15% changed | projected 5,111 changes | no banned instance; 5,319 changes, 12.64% | projected 4,957 changes against 6,480 | no banned instance; 5,196 changes, 12.40% |
-| Sign-off verdict, own checks | 29 passed, record failed (B10, 0.1.3 record) | SIGNOFF PASS (31 passed), 6 of 6 | SIGNOFF PASS with the release bars (30 passed), 6 of 6 | SIGNOFF PASS with the release bars (31 passed), 6 of 6 |
+| Bench, gate-level simulation, coverage, mutants | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation pass | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation 16 of 16 |
+| Full scan, eight chains | 8 chains, 6,363 flops, flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist | 8 chains, 6,425 flops (62 of them spare), flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist |
+| ECO: no banned instance, at most 15% changed | projected 4,957 changes against 6,480 | no banned instance; 5,196 changes, 12.40% | projected 4,725 changes against 6,642 | no banned instance; 5,024 changes, 11.78% (limit 6,399) |
+| Sign-off verdict, own checks | SIGNOFF PASS with the release bars (30 passed), 6 of 6 | SIGNOFF PASS with the release bars (31 passed), 6 of 6 | SIGNOFF PASS (29 passed, recording); 6 of 7, check_spares failed (status, mended in 9edd52c) | SIGNOFF PASS (30 passed, recording); 6 of 7, check_spares failed (same) |
 
-The release 1.0 frozen column reads sign-off on the kit's Liberty for
-timing, power and clocks (run B10) and run P13's own checks for the rest.
-Release 1.0's ECO was signed off on the kit update's copies of that same
-Liberty, so its column stands as run P13 gave it.
+The spare cells of release 1.2 (spares stage report and run P20's reports):
 
-Run P16 ran from 01:43:41 to 03:42:40 UTC (7,139 s) at 8 threads, with
-run P17 beside it at `nice -n 19` from the repair stage on: 23 s
-synthesis, 196 s placement, 292 s clock tree, 1,415 s routing, 1,122 s
-repair, 73 s final stage, 1,974 s ECO stage, 794 s and 787 s for the two
-sign-offs (runs/release.rst, section 9.2). CI (`.ci/run`, which calls
-`make ci`) builds no further than placement.
+| Figure | Release 1.2, P20 |
+|---|---|
+| Spare cells | 1,345: 53 grid groups and 4 channel groups of 13 gates and 4 sg13g2_tielo, a spare flop with a sg13g2_tiehi in 44 of the 57 groups, the Farrow cluster (192 cells, 18 flops) and the configuration cluster (96 cells) |
+| Area | 17,755.7 um2 of cells |
+| Utilization at the start | 52.11% without, 53.01% with the spare cells (floorplan check band passed) |
+| Tree sinks | 62 spare flops: 60 on clk_core, 2 on clk_cfg; clk_core 5,852 register sinks |
+| Clock power | +0.196 mW on the tree stage's estimate (trial T5); frozen block 11.928 mW against run P18's 11.645 mW |
+| Checks | floorplan and scan check (CI and final databases), check_spares on the final and ECO databases, chain flush through the spare flops |
 
 ## Open
 
-- Release 1.2 (spare cells) is not released. HEAD holds its flow: the
-  spares stage (flow/4_spares.tcl, 1,345 spare cells in 57 groups and two
-  clusters, 62 spare flops), the specification's section 10, the review
-  rows of the spare cells, and the clean-ups below. Run P19, its first
-  full run (stages 1 to 7 at e0767e9, 8 and 9 at 1a1d633), reached the
-  frozen block's final stage (runs/spares.rst, section 6, with
-  runs/routed_p19.png): setup +0.038 ns at the slow corner, clk_core skew 0.345 ns
-  against the goal of 0.30 ns (in signoff/pending), STA-1651 0 in the
-  repair stage. Its ECO, sign-off and record did not run, so
-  runs/signoff.csv is still run P17's, and no release run was made.
-- Closed in the release 1.2 flow (commit e0767e9, not yet signed off):
-  one `register_latencies` for the clock report and the balance step, the
-  merged walks of flow/6_cts.tcl (databases equal to run P18's), one
-  antenna procedure for the repair stage and the ECO (flow/antenna.tcl),
-  port buffers before global routing, the repair stage's SPEF read only
-  for nets whose pins match, and its clock slew figures after sizing on
-  the extraction, where a net split by a clock slew buffer has no wire
-  (runs/repair.rst).
-- Release 1.1 misses the plan's clock skew goal of 0.30 ns for clk_core's
-  registers: 0.409 ns at the slow corner on the final extraction (release
-  1.0: 0.751 ns). The trim's step of a whole buffer leaves the multiply
-  gate's 50 registers 0.15 ns early, and routing around the history SRAMs
-  leaves the half-band gate's subtrees up to 0.26 ns late
-  (runs/clock_tree.rst, section 11.2). It stands in signoff/pending at
-  b9ee729. The repair stage's balance step, added after the release, meets
-  the goal in runs P17 and P18 (0.211 ns frozen, 0.222 ns at the ECO) and
-  the row is gone at commit ff6e959 ("After release 1.1" below).
-- The ECO of runs P17 and P18, on the kit update's corners, has a clock
-  power of 11.924 mW, 0.024 mW over the 11.9 mW that the plan sets for the frozen block
-  (the frozen block's is 11.645 mW), and setup slack of +0.241 ns at the
-  slow corner, 31 ps under release 1.0's ECO (+0.272 ns). The path is the
-  same in release 1.1's ECO (+0.288 ns). It holds `place5951`, a banned
-  sg13g2_buf_1 that the ECO resizes: on the kit update's Liberty and rules
-  the frozen wires give it +0.086 ns, and the ECO +0.241 ns ("Repair stage
-  parasitics and the ECO's reroute, R1-R2", section 6.2).
-- Run R1 (stages 7 to 9 from run P18's tree-stage database, port buffers
-  before routing) misses the clk_core skew goal of 0.30 ns: 0.373 ns at
-  the slow corner on the final extraction, against run P18's 0.211 ns
-  ("Repair stage parasitics and the ECO's reroute, R1-R2", section 3).
+- Clock power of the frozen block: 11.928 mW against the plan's goal of
+  11.9 mW (run P20), in signoff/pending. Against run P18 (11.645 mW), the
+  clock tree's sg13g2_buf_8 cells take 0.327 mW more with 6 more of them,
+  the sg13g2_buf_4 cells 0.051 mW more and the sg13g2_buf_16 cells
+  0.116 mW less, from sign-off's power per instance. The 62 spare flops
+  load the leaf nets (+0.196 mW on the tree stage's estimate, trial T5).
+  No change against it was tried in release 1.2. The ECO's clock power,
+  on the kit update's corners, is 12.219 mW; the goal names the frozen
+  block.
+- SRAM clock pins on the final extraction lie up to 0.287 ns after
+  clk_core's register mean at the slow corner (the half-band coefficient
+  SRAM, run P20's final clock report), against 0.195 ns in run P19 and
+  0.144 ns in run P17. The plan bounds them at 0.20 ns on the tree stage's
+  estimate, where they lie within 0.068 ns. Setup and hold at the SRAM
+  pins are met in sign-off.
+- The spare flops are not dont_touch: the tools refuse to connect or
+  buffer their pins. OpenROAD set two of them PLACED without moving them
+  in run P20; the final stage and the ECO set them back
+  (flow/spare_status.tcl), and check_spares holds master, place,
+  orientation, status, ties and clocks.
+- In flow/electrical.tcl, `electrical_nets` tests a pin's net only
+  against "", not NULL. It reads pins that the slew and capacitance
+  reports name, which have nets.
 - The ECO's detailed router reroutes nets that the ECO did not touch: on
   run P18, 1,091 of 36,432 (222 of them clock nets), none with new
   guides, 1,090 in its first detailed route. The stage counts them in
-  `10_eco_rerouted.rpt`; it does not hold their wires (same record,
-  section 6).
+  `10_eco_rerouted.rpt`; it does not hold their wires ("Repair stage
+  parasitics and the ECO's reroute, R1-R2", section 6).
 - Run P15's first repair stage stopped with a segmentation fault in
   OpenROAD's global router (`grt::GlobalRouter::endIncremental`) right
   after its first detailed route. The same stage, rerun unchanged on the
@@ -150,12 +133,38 @@ sign-offs (runs/release.rst, section 9.2). CI (`.ci/run`, which calls
   sizing walk, the line that places an instance centred on a point stands
   three times and the Liberty buffer test four times.
 - A release leaves out the kit's extra DRC rules, which sign-off leaves
-  out of a release of over 10,000 cells. Run P15's recording sign-off of
-  the same ECO database ran them (drc 3 of 3 items, 3,131 s) and passed;
-  run D1 ran them on release 1.1's frozen GDS after the release (`signoff
-  run signoff/jargeau_pwm.toml --only drc`, 862 rules, no violation,
-  1,994 s; runs/release.rst, section 8.3). The metal density rules were
-  not run. The block has no metal fill, which is left to the chip.
+  out of a release of over 10,000 cells. Run P20's recording sign-off ran
+  them at both levels and passed. The metal density rules were not run.
+  The block has no metal fill, which is left to the chip.
+- The metal-only clip status register (the sizing case of doc/plan.rst,
+  section 10) is a later job; its bench and sign-off are not written.
+
+## Release 1.2
+
+Release 1.2 adds to the flow of commit ff6e959:
+
+- The spares stage (flow/4_spares.tcl) between the power grid and global
+  placement, the specification's section 10, the review rows of the spare
+  cells (doc/design_review.rst, section 3), the floorplan check's spare
+  items and `scripts/check_spares.tcl` (runs/spares.rst).
+- The tree stage's trim takes out a single-load buffer above a branch of
+  late clock gates only (commits 958938d and 0706979). Run P19's twelve
+  Farrow window hold gates, which set its skew at 0.345 ns, end 0.010 to
+  0.057 ns late on the tree stage's estimate (trial T6).
+- The repair stage repairs electrical limits in one pass, with the
+  estimator started after the balance step (commit b594d92): setup
+  +0.352 ns against +0.068 ns with the two passes (trial T7).
+- The routing stage buffers the ports ahead of global routing; the repair
+  stage reads the extraction only for nets whose pins it was extracted
+  with (STA-1651 0 in run P20), estimates the rest from placement, and
+  shares its antenna rounds with the ECO (flow/antenna.tcl); the ECO
+  reports the nets that it rerouted without touching them (runs R1 and
+  R2, "Repair stage parasitics and the ECO's reroute, R1-R2").
+- `make crossings` counts only drivers with loads among those without
+  wire, since the spare cells' outputs have no net (commit 9edd52c).
+
+runs/spares.rst, sections 6 to 8, holds runs P19 to P22 and the trials.
+doc/integration.rst describes release 1.2.
 
 ## Release 1.1
 
