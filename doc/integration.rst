@@ -22,8 +22,10 @@ applicable: frozen, rebuilt, levels, faults, record`` and ``SIGNOFF PASS
 jargeau_pwm_eco: 30 passed; not applicable: rebuilt, levels, faults,
 record``). Commit 9edd52c, between the two, sets the fixed status of two
 spare flops back in the final stage and the ECO and changes no figure
-that sign-off records. The figures of sections 3.2, 4, 6.2, 7.6, 7.7 and
-8 are release 1.2's and name run P20, whose reports they were read from.
+that sign-off records: run P22, the recording run at 50fab2b on run
+P20's checkpoints of stages 1 to 8, gave the same figures and the same
+record, and every own check passed at both levels. The figures of
+sections 3.2, 4, 6.2, 7.6, 7.7 and 8 are release 1.2's and name run P20, whose reports they were read from.
 The other sections give release 1.1's figures (run P15R, commit b9ee729)
 and were not read again for release 1.2; where they name a count that
 the spare cells change, the release 1.2 figure is in section 8.
@@ -64,7 +66,8 @@ In run P20 every slack item of both levels in both modes at the three
 corners, the electrical limits, the clocks, DRC, LVS, antennas, power and
 static drop passed. The project's own checks passed at both levels except
 ``scripts/check_spares.tcl``, which found two spare flops PLACED at their
-places instead of FIRM; commit 9edd52c mends that. Chain flush passed 8
+places instead of FIRM; commit 9edd52c mends that, and in run P22
+check_spares passed at both levels. Chain flush passed 8
 of 8 chains at both levels, electromigration 2 of 2 nets, the four-state
 reset check 40 of 40 items, the floorplan and scan check every item, and
 the banned-cell projection gave 4,725 ECO changes against the limit of

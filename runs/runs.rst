@@ -90,6 +90,8 @@ T7      b594d92     make final (28)          final      +0.352    0.000     +0.0
 P20     b594d92     make signoff (29)        sign-off   +0.352    0.000     +0.068    0        0 (7) 757,978      runs/spares.rst
 P20     b594d92     make signoff (29)        ECO        +0.218    0.000     +0.066    0        0 (5) 768,538      runs/spares.rst
 P20     b594d92     make signoff (29)        sign-off   +0.218    0.000     +0.066    0        0 (7) 768,538      runs/spares.rst
+P22     50fab2b     make signoff (30)        sign-off   +0.352    0.000     +0.068    0        0 (7) 757,978      runs/spares.rst
+P22     50fab2b     make signoff (30)        sign-off   +0.218    0.000     +0.066    0        0 (7) 768,538      runs/spares.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -172,6 +174,10 @@ with the repair stage of b594d92, in the working tree before that commit
 trial T7's checkpoints of stages 1 to 9; its final stage is T7's row
 above. Both levels SIGNOFF PASS; check_spares failed at both levels on
 the status of two spare flops (runs/spares.rst, section 8).
+(30) ``nice -n 19 make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at
+50fab2b on run P20's checkpoints of stages 1 to 8; the first row is the
+frozen block's sign-off, the second the ECO's. Its figures and record
+equal run P20's, and every step passed (runs/spares.rst, section 8).
 
 1. Run P2
 =========

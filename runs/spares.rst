@@ -326,9 +326,26 @@ Run P20's figures are in the README's status table and in the
 integration notes. runs/signoff.csv at commit 50fab2b is run P20's
 record.
 
-Run P22 (``nice -n 19 make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at
-50fab2b on run P20's checkpoints of stages 1 to 8) had not ended at this
-commit.
+Run P22 is ``nice -n 19 make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+at 50fab2b, on run P20's checkpoints of stages 1 to 8 (the same input
+hashes), from 16:18:46 to 17:39:32 UTC beside run P21. It reran the final
+stage, the views, the ECO and both sign-offs. The final stage set the two
+spare flops back (``spare cells set back to FIRM: 2``), the ECO none. Its
+final and ECO netlists have the MD5 sums of run P20's, every figure of
+both sign-off reports equals run P20's, and the runs/signoff.csv that it
+wrote is byte for byte the one at 50fab2b. Every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS jargeau_pwm_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   check_spares: every check passed   (final and ECO databases)
+   signoff: 14 passed, 0 failed
+
+In run P20 the repair stage counted STA-1651 0 times in 18 reads of the
+extraction, and the ECO changed the wires of 1,127 of its 36,946
+untouched nets (``10_eco_rerouted.rpt``); run P22's ECO gives the same
+count.
 
 Run P21 (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh
 clone of 50fab2b with an empty build folder) had not ended at this

@@ -30,8 +30,14 @@ The two own checks that failed are `scripts/check_spares.tcl` at both
 levels: two spare flops stood PLACED instead of FIRM at their places.
 Commit 9edd52c sets such spares back in the final stage and the ECO
 (flow/spare_status.tcl); it changes no figure that sign-off records, and
-commit 50fab2b carries run P20's record. Run P22 records the same command at 50fab2b on run P20's checkpoints of
-stages 1 to 8; it had not ended at this commit.
+commit 50fab2b carries run P20's record. Run P22, the same recording command at 50fab2b on run P20's checkpoints
+of stages 1 to 8 (at `nice -n 19`, beside run P21), wrote a
+runs/signoff.csv byte for byte equal to the committed one, with the same
+final and ECO netlists, and passed every step:
+
+    SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jargeau_pwm_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: 14 passed, 0 failed
 
 Release 1.2 meets every target of the specification and the plan's
 clk_core skew goal at both levels (0.215 ns frozen, 0.233 ns ECO). It
@@ -75,7 +81,7 @@ stage reports of the same run. runs/runs.rst lists every run.
 | Bench, gate-level simulation, coverage, mutants | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation pass | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation 16 of 16 |
 | Full scan, eight chains | 8 chains, 6,363 flops, flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist | 8 chains, 6,425 flops (62 of them spare), flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist |
 | ECO: no banned instance, at most 15% changed | projected 4,957 changes against 6,480 | no banned instance; 5,196 changes, 12.40% | projected 4,725 changes against 6,642 | no banned instance; 5,024 changes, 11.78% (limit 6,399) |
-| Sign-off verdict, own checks | SIGNOFF PASS with the release bars (30 passed), 6 of 6 | SIGNOFF PASS with the release bars (31 passed), 6 of 6 | SIGNOFF PASS (29 passed, recording); 6 of 7, check_spares failed (status, mended in 9edd52c) | SIGNOFF PASS (30 passed, recording); 6 of 7, check_spares failed (same) |
+| Sign-off verdict, own checks | SIGNOFF PASS with the release bars (30 passed), 6 of 6 | SIGNOFF PASS with the release bars (31 passed), 6 of 6 | SIGNOFF PASS (29 passed, recording); 6 of 7, check_spares failed (status, mended in 9edd52c); run P22 at 50fab2b: same figures, 7 of 7 | SIGNOFF PASS (30 passed, recording); 6 of 7, check_spares failed (same); run P22: same figures, 7 of 7 |
 
 The spare cells of release 1.2 (spares stage report and run P20's reports):
 
@@ -325,6 +331,8 @@ Other targets:
 | `make signoff-frozen`, `make signoff-eco` | the same for one level |
 | `make cells` | synthesis at FARROW_MULTS = 1, 2 and 3 |
 | `make early` | sign-off's constraint check on the netlist |
+| `make crossings` | worst paths between clk_cfg and clk_core of the frozen block and the ECO, one OpenROAD session a corner and mode (integration notes, section 3.2) |
+| `make spare-sizing` | the sizing case of the spare cells (spares/clip_flags.sv, spares/clip_decode.sv) mapped alone, cells by type |
 | `bash tests/unit/run_all.sh` | the unit tests of each RTL unit against its model |
 | `bash tests/xprop/run_xprop.sh` | four-state reset check in Icarus |
 | `python3 model/gen_cases.py --check` | the bench's cases equal the model's |
@@ -333,7 +341,8 @@ The own checks of the frozen block are the chain flush test on the final
 netlist, the DC electromigration check of sign-off's supply currents, the
 four-state reset check, the floorplan and scan check on the final database
 and the banned-cell projection. The ECO adds its change count against 15%
-and its banned-instance check. A stage is rebuilt when the content of its
+and its banned-instance check. Both levels add `scripts/check_spares.tcl`, which holds
+every spare cell to the spares stage's manifest. A stage is rebuilt when the content of its
 inputs changes. THREADS (default 4) is passed to every tool.
 
 ## Tools
