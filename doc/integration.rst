@@ -12,9 +12,13 @@ boundary and which view serves which analysis. The behaviour at the ports
 is specified in the Jargeau-PWM block interface and the function in the
 Jargeau-PWM block specification.
 
-Release 1.2 is commit 50fab2b. Its release run, run P21 (``make signoff THREADS=8
+Release 1.2 is commit 50fab2b. Run P21 builds it with ``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` in a fresh clone of that commit with an empty
-build folder), had not ended when these notes were written. Run P20, the recording run
+build folder, from the clone's root. Both levels passed sign-off with the
+release bars (``SIGNOFF PASS jargeau_pwm: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`` and ``SIGNOFF PASS jargeau_pwm_eco: 31
+passed; not applicable: rebuilt, levels, faults``), and every own check
+passed. Its final and ECO databases are byte for byte those of run P22. Run P20, the recording run
 of the same flow at commit b594d92 (``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` on the checkpoints of trials T6 and T7), passed
 sign-off at both levels (``SIGNOFF PASS jargeau_pwm: 29 passed; not

@@ -92,6 +92,8 @@ P20     b594d92     make signoff (29)        ECO        +0.218    0.000     +0.0
 P20     b594d92     make signoff (29)        sign-off   +0.218    0.000     +0.066    0        0 (7) 768,538      runs/spares.rst
 P22     50fab2b     make signoff (30)        sign-off   +0.352    0.000     +0.068    0        0 (7) 757,978      runs/spares.rst
 P22     50fab2b     make signoff (30)        sign-off   +0.218    0.000     +0.066    0        0 (7) 768,538      runs/spares.rst
+P21     50fab2b     make signoff (31)        sign-off   +0.352    0.000     +0.068    0        0 (7) 757,978      runs/spares.rst
+P21     50fab2b     make signoff (31)        sign-off   +0.218    0.000     +0.066    0        0 (7) 768,538      runs/spares.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -178,6 +180,9 @@ the status of two spare flops (runs/spares.rst, section 8).
 50fab2b on run P20's checkpoints of stages 1 to 8; the first row is the
 frozen block's sign-off, the second the ECO's. Its figures and record
 equal run P20's, and every step passed (runs/spares.rst, section 8).
+(31) ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone
+of 50fab2b with an empty build folder, in one command; its databases
+equal run P22's byte for byte. Release 1.2 (runs/spares.rst, section 8).
 
 1. Run P2
 =========

@@ -347,6 +347,22 @@ extraction, and the ECO changed the wires of 1,127 of its 36,946
 untouched nets (``10_eco_rerouted.rpt``); run P22's ECO gives the same
 count.
 
-Run P21 (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh
-clone of 50fab2b with an empty build folder) had not ended at this
-commit.
+Run P21 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh
+clone of 50fab2b with an empty build folder, from 16:18:39 to 18:37:29
+UTC (8,330 s; run P22 ran beside it at ``nice -n 19`` until 17:39). Stage
+times: synthesis 25 s, placement 202 s, clock tree 417 s, routing 1,711 s,
+repair 1,902 s, final 64 s, ECO 1,798 s. It closed with:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   check_spares: every check passed
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
+   check_spares: every check passed
+   signoff: 14 passed, 0 failed
+
+Its final and ECO databases (``9_final.odb``, ``eco/10_eco.odb``) and
+netlists have the MD5 sums of run P22's, and every figure of its two
+sign-off reports equals run P20's and P22's. Release 1.2 is run P21.

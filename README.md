@@ -14,9 +14,22 @@ is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
 
 Release 1.2 is commit 50fab2b. It adds 1,345 spare cells for metal-only
 changes to the frozen block (doc/plan.rst, section 10) and is built on the
-clock balance step of commit ff6e959. Its release run, run P21 (`make signoff THREADS=8
-SIGNOFF_FLAGS=--release` in a fresh clone of 50fab2b with an empty build
-folder), had not ended at this commit.
+clock balance step of commit ff6e959. A fresh clone of 50fab2b with an empty build folder ran one command
+(run P21, 16:18:39 to 18:37:29 UTC, 8,330 s at 8 threads):
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+which built both levels and closed with these lines:
+
+    SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
+    signoff: 14 passed, 0 failed
+
+Every own check of both levels passed, and the record check held both
+levels to 50fab2b's runs/signoff.csv (17 of 17 and 18 of 18 items). Run
+P21's final and ECO databases and netlists are byte for byte run P22's,
+and every figure of its two sign-off reports equals run P20's and run
+P22's, so the status table below stands for run P21.
 
 Run P20 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at b594d92, on
 the checkpoints of trials T6 and T7) recorded runs/signoff.csv. Both of
@@ -170,6 +183,8 @@ Release 1.2 adds to the flow of commit ff6e959:
   wire, since the spare cells' outputs have no net (commit 9edd52c).
 
 runs/spares.rst, sections 6 to 8, holds runs P19 to P22 and the trials.
+CI (`.ci/run` in a fresh clone of 3cde472, empty HOME) passed 7 of 7 in
+607 s.
 doc/integration.rst describes release 1.2.
 
 ## Release 1.1
