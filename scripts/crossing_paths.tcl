@@ -65,20 +65,18 @@ foreach sram_lib $sram_libs($library) {
 # =============================================================================
 
 read_spef $spef_file
+# One report gives the count of drivers without parasitics and their names
 sta::with_output_to_variable annotation {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
 }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "crossing_paths.tcl: no annotation count in: $annotation"
-}
-sta::with_output_to_variable unannotated_list {
-    report_parasitic_annotation -report_unannotated
 }
 set unloaded 0
 set loaded_names {}
 # The list names one driver a line after its count, up to the count of
 # partly annotated drivers
-set listed [lrange [split [string trim $unannotated_list] \n] 1 end]
+set listed [lrange [split [string trim $annotation] \n] 1 end]
 set partial [lsearch -regexp $listed {^Found \d+ partially unannotated drivers}]
 if {$partial < 0} {
     error "crossing_paths.tcl: no count of partly annotated drivers in the list"
@@ -86,7 +84,6 @@ if {$partial < 0} {
 foreach line [lrange $listed 0 [expr {$partial - 1}]] {
     set name [string trim $line]
     # The driver's net in the database: an instance pin's, or a port's
-    set db_net NULL
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 1} {
         set db_net [[sta::sta_to_db_pin $pin] getNet]
