@@ -380,6 +380,28 @@ close $balance_log
 puts $timing [format "%-34s %d" "clock buffers sized for balance" $balance_moves]
 step_done "clock balance"
 
+# Clock power recovery on the extraction
+# On run P20 the frozen block's clock drew 11.928 mW against the goal of
+# 11.9 mW. One step down from sg13g2_buf_8 to buf_4 saves about 6.6 uW at
+# the typical corner on the workload (Liberty internal energy of 0.080 pJ
+# against 0.038 pJ a cycle, and 4.9 fF less input load above), and from
+# buf_16 to buf_8 about 12 uW. The step sizes down the buffers above
+# registers that lie at least recovery_guard_ns before the latest one, so
+# the skew does not grow, and keeps every path from those registers at
+# recovery_setup_floor_ns of setup slack, which leaves the kit-update ECO
+# its margin (run P20: +0.352 ns frozen, +0.218 ns after the ECO). Hold
+# repair below mends the hold paths into the later registers.
+set recovery_guard_ns       0.02
+set recovery_setup_floor_ns 0.30
+set recovery_rounds         6
+set recovery_log [open $report_dir/8_repair_clock_power.rpt w]
+set recovery_moves [recover_clock_power $balance_clock $balance_corner $balance_sizes \
+    $clock_slew_limit $recovery_guard_ns $recovery_setup_floor_ns $recovery_rounds \
+    read_matching_parasitics $recovery_log]
+close $recovery_log
+puts $timing [format "%-34s %d" "clock buffers sized for power" $recovery_moves]
+step_done "clock power recovery"
+
 # Electrical repair, one pass, on the extraction for the nets whose pins it
 # holds and the placement estimate for the rest
 # The estimator starts here, after the balance step's resizes (see
