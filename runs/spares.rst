@@ -366,3 +366,71 @@ repair 1,902 s, final 64 s, ECO 1,798 s. It closed with:
 Its final and ECO databases (``9_final.odb``, ``eco/10_eco.odb``) and
 netlists have the MD5 sums of run P22's, and every figure of its two
 sign-off reports equals run P20's and P22's. Release 1.2 is run P21.
+
+9. Clock power: the recovery step, run P23
+==========================================
+
+Run P20's frozen block drew 11.928 mW of clock power against the plan's
+goal of 11.9 mW. The repair stage's balance step sizes the tree buffers
+above late registers up, and in run P20 it ended with 9 sg13g2_buf_16
+and 314 sg13g2_buf_8 on ``clk_core``, against none and 294 after the tree
+stage. A step down from sg13g2_buf_8 to buf_4 saves about 6.6 uW at the
+typical corner on the workload (Liberty internal energy and input load),
+and from buf_16 to buf_8 about 12 uW. On the tree stage's database of
+commit 2c3b1c6, ``scripts/clock_power.tcl`` with the workload activity
+gave a sg13g2_buf_8 of ``clk_core`` 7.6 uW of internal power on average
+and a sg13g2_buf_4 3.3 uW (clock group 11.757 mW on placement estimates).
+
+Commit b44af22 adds ``recover_clock_power`` (``flow/clock_balance.tcl``)
+to the repair stage, after the balance step, on the same extraction. It
+takes the balance step's candidates, tree buffers with only ``clk_core``
+registers below them, and sizes each down one step where every register
+below it lies 0.02 ns or more before the latest register at the start
+of the step. A move is undone when a register below it ends past that
+ceiling, a clock pin below it exceeds the stage's clock slew limit of
+0.17 ns, or a path from a register below it falls under 0.30 ns of setup
+slack (or under its own slack, where that was lower). A round that widens
+the skew is undone whole. The step can therefore only move registers
+that are not the latest ones later, so it does not widen the skew on the
+stage's extraction. Hold repair, which runs after it, mends the hold
+paths into the later registers. The report is
+``8_repair_clock_power.rpt``:
+
+.. code-block:: text
+
+   clk_core at slow_1p08V_125C: 1154 tree buffers with registers alone below, latest register 2.162 ns, ceiling 2.142 ns, setup floor 0.300 ns
+   start: min 1.920 mean 1.995 max 2.162 skew 0.242 ns, worst setup 0.340 ns, worst hold 0.047 ns
+   round 1: 74 moves kept, 2 undone, min 1.981 mean 2.053 max 2.139 skew 0.158 ns
+   round 2: 48 moves kept, 29 undone, min 1.991 mean 2.067 max 2.146 skew 0.154 ns
+   round 3 undone: 133 moves gave skew 0.192 ns against 0.154 ns
+   end: min 1.991 mean 2.067 max 2.146 skew 0.154 ns, worst setup 0.321 ns, worst hold 0.030 ns, 122 moves kept
+
+The 122 moves are 79 sg13g2_buf_8 to buf_4, 40 sg13g2_buf_4 to buf_2 and
+3 sg13g2_buf_16 to buf_8. The largest is ``clkbuf_1_0_0_clk_core_regs``
+above 1,749 registers, which moved them from 1.925 to 2.049 ns to 1.991
+to 2.115 ns. Since the early registers move later and the latest stay,
+the step also narrows the skew on the stage's extraction from 0.242 ns
+to 0.154 ns. The mean register latency grows by 0.072 ns at the slow
+corner. The balance step before it kept 58 moves (34 sg13g2_buf_4 to
+buf_8, 9 sg13g2_buf_8 to buf_16, 9 sg13g2_buf_8 to buf_4, 6 sg13g2_buf_4
+to buf_2), and the step took 250 s of the stage's 2,756 s at 8 threads.
+
+Commit 61ab554 also makes ``restore_spare_status`` stop on a spares
+manifest line that starts with ``cell`` and does not parse, and on a
+manifest without such lines. On the final database of the trial below,
+the manifest of the spares stage parsed whole; a copy of it with one
+malformed ``cell`` line, and ``/dev/null``, both stopped the procedure:
+
+.. code-block:: text
+
+   FAILED .../bad.txt: restore_spare_status: unparsed line in .../bad.txt: cell spare_bad sg13g2_inv_2 12.0 ab N
+   FAILED /dev/null: restore_spare_status: no cell line in /dev/null
+
+Run P23 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at commit
+61ab554. Its build folder holds stages 1 to 7 of ``make final THREADS=8``
+at commit 2c3b1c6 (the flow files of stages 1 to 7 are the same at
+61ab554, so their hashes match), and stages 8 and 9 of ``make final
+THREADS=8`` in a work tree with the flow files of b44af22, whose repair
+stage hash equals 61ab554's. Run P23 reran the final stage, since
+``flow/spare_status.tcl`` changed, and built the views, the kit update,
+the ECO and the ECO's views, then signed off both levels.
