@@ -101,8 +101,9 @@ run that covers it. The case ids of this section are local to it and do not
 refer to those of section 2. Of the coverage named below, ``make
 spare-sizing`` (run SP1), ``spares/splice_budget.py``, the floorplan
 check's spare items (tie loads, reach; passed on the final databases of
-run P20) and sign-off's electrical check on release 1.2's frozen and kit
-update ECO databases (run P20, 19 of 19 items at each level) have run.
+runs P20 and P23) and sign-off's electrical check on release 1.2's frozen
+and kit update ECO databases (runs P20 and P23, 19 of 19 items at each
+level) have run.
 Everything named for the later metal-only change has not: that change is
 a later job, so its bench and sign-off are not written.
 

@@ -12,33 +12,28 @@ boundary and which view serves which analysis. The behaviour at the ports
 is specified in the Jargeau-PWM block interface and the function in the
 Jargeau-PWM block specification.
 
-Release 1.2 is commit 50fab2b. Run P21 builds it with ``make signoff THREADS=8
-SIGNOFF_FLAGS=--release`` in a fresh clone of that commit with an empty
-build folder, from the clone's root. Both levels passed sign-off with the
-release bars (``SIGNOFF PASS jargeau_pwm: 30 passed; not applicable:
-frozen, rebuilt, levels, faults`` and ``SIGNOFF PASS jargeau_pwm_eco: 31
-passed; not applicable: rebuilt, levels, faults``), and every own check
-passed. Its final and ECO databases are byte for byte those of run P22. Run P20, the recording run
-of the same flow at commit b594d92 (``make signoff THREADS=8
-SIGNOFF_FLAGS=--record`` on the checkpoints of trials T6 and T7), passed
-sign-off at both levels (``SIGNOFF PASS jargeau_pwm: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record`` and ``SIGNOFF PASS
-jargeau_pwm_eco: 30 passed; not applicable: rebuilt, levels, faults,
-record``). Commit 9edd52c, between the two, sets the fixed status of two
-spare flops back in the final stage and the ECO and changes no figure
-that sign-off records: run P22, the recording run at 50fab2b on run
-P20's checkpoints of stages 1 to 8, gave the same figures and the same
-record, and every own check passed at both levels. The figures of
-sections 3.2, 4, 6.2, 7.6, 7.7 and 8 are release 1.2's and name run P20, whose reports they were read from.
-The other sections give release 1.1's figures (run P15R, commit b9ee729)
+Release 1.2 is commit 16a1005. Run P24 builds it with ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of that commit with
+an empty build folder, from the clone's root. Run P24 was still running at this commit. Run P23,
+the recording run of the same flow at commit 61ab554 (``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record``), passed sign-off at both levels
+(``SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record`` and ``SIGNOFF PASS jargeau_pwm_eco: 30 passed;
+not applicable: rebuilt, levels, faults, record``), and every own check
+passed. A first build of release 1.2, commit 50fab2b (runs P20 to P22),
+missed the clock power goal of the frozen block by 0.028 mW; its figures
+are in the notes of that commit. The figures of sections 3.2, 4, 6.2,
+7.6, 7.7 and 8 are release 1.2's and name run P23, whose reports they
+were read from. The other sections give release 1.1's figures (run P15R, commit b9ee729)
 and were not read again for release 1.2; where they name a count that
 the spare cells change, the release 1.2 figure is in section 8.
 
 Release 1.2 adds 1,345 spare cells (section 8) and changes the clock
 trees of the frozen block (section 3.2): the tree stage takes out
 single-load buffers above branches of late clock gates, and the repair
-stage balances the tree on the extraction by sizing buffers. The outline,
-pins and pin order are those of release 1.1. Its sign-off reads the kit's
+stage balances the tree on the extraction by sizing buffers, then sizes
+buffers above registers that are not the latest ones down, for clock
+power. The outline, pins and pin order are those of release 1.1. Its sign-off reads the kit's
 cell Liberty (revision 0.1.4), as every flow stage and the Liberty views
 do. The notes of release 1.1 are those of commit b9ee729, and those of
 release 1.0 of commit 7b79ed6.
@@ -63,20 +58,18 @@ the ECO's steps                 the ECO's sign-off in
 =============================== ======================================================
 
 ``SIGNOFF_FLAGS=--release`` makes sign-off apply the release bars. A
-release leaves out the kit's extra DRC rules (section 1); run P20's
+release leaves out the kit's extra DRC rules (section 1); run P23's
 recording sign-off ran them at both levels and passed.
 
-In run P20 every slack item of both levels in both modes at the three
+In run P23 every slack item of both levels in both modes at the three
 corners, the electrical limits, the clocks, DRC, LVS, antennas, power and
-static drop passed. The project's own checks passed at both levels except
-``scripts/check_spares.tcl``, which found two spare flops PLACED at their
-places instead of FIRM; commit 9edd52c mends that, and in run P22
-check_spares passed at both levels. Chain flush passed 8
-of 8 chains at both levels, electromigration 2 of 2 nets, the four-state
-reset check 40 of 40 items, the floorplan and scan check every item, and
-the banned-cell projection gave 4,725 ECO changes against the limit of
-6,642. The ECO made 5,024 cell changes, 11.78% of the base (limit 6,399), and
-holds no banned instance.
+static drop passed, and the project's own checks passed at both levels.
+Chain flush passed 8 of 8 chains at both levels, electromigration 2 of 2
+nets, the four-state reset check 40 of 40 items, the floorplan and scan
+check every item, check_spares every item, and the banned-cell
+projection gave 4,702 ECO changes against the limit of 6,639. The ECO
+made 4,972 cell changes, 11.66% of the base (limit 6,395), and holds no
+banned instance.
 
 1. Outline and placement
 ========================
@@ -221,11 +214,14 @@ The tree stage balances ``clk_cfg`` and ``clk_rail`` to lead
 ``clk_core`` by 0.09 ns +- 0.06 ns at the crossing registers on placement
 estimates (Clock tree plan, section 5), with a clock wire resistance of
 0.8 ohm/um in the estimate (``flow/wire_rc.tcl``). The tree stage's clock
-report of run P20 (``reports/6_cts_clocks.rpt``) gives ``clk_cfg`` 0.091 ns
+report of run P23 (``reports/6_cts_clocks.rpt``, the same tree stage as
+run P20's) gives ``clk_cfg`` 0.091 ns
 and ``clk_rail`` 0.087 ns ahead of ``clk_core`` at the crossing registers
 at the slow corner on these estimates. The repair stage then sizes
 ``clk_core``'s tree buffers on the extraction toward its register mean
-(``flow/clock_balance.tcl``). The project's clock report of run P20's
+(``flow/clock_balance.tcl``), and sizes buffers above registers that
+are not the latest ones down where the skew allows, which saves clock
+power and moves those registers later. The project's clock report of run P23's
 final stage, on its extraction (``reports/9_final_clocks.rpt``), gives the
 register clock latencies below, in ns, midway between early and late
 arrival, from each clock's pin to its registers' clock pins.
@@ -233,26 +229,27 @@ arrival, from each clock's pin to its registers' clock pins.
 ==================================== ======================== ========================
 Figure                               slow_1p08V_125C          fast_1p32V_m40C
 ==================================== ======================== ========================
-clk_core, min / mean / max           1.912 / 2.004 / 2.127    0.779 / 0.817 / 0.901
-clk_cfg, min / mean / max            1.977 / 2.003 / 2.070    0.849 / 0.857 / 0.877
-clk_rail, min / mean / max           1.953 / 2.003 / 2.027    0.836 / 0.857 / 0.865
-clk_core minus clk_cfg at crossings  -0.020                   -0.049
-clk_core minus clk_rail at crossings -0.027                   -0.052
+clk_core, min / mean / max           1.956 / 2.078 / 2.164    0.799 / 0.840 / 0.885
+clk_cfg, min / mean / max            1.977 / 2.002 / 2.070    0.849 / 0.857 / 0.876
+clk_rail, min / mean / max           1.954 / 2.003 / 2.027    0.836 / 0.857 / 0.865
+clk_core minus clk_cfg at crossings  +0.052                   -0.026
+clk_core minus clk_rail at crossings +0.045                   -0.029
 ==================================== ======================== ========================
 
 With the two edges aligned at the pins, ``clk_cfg`` thus reaches the
-crossing registers 0.020 ns after ``clk_core`` at the slow corner and
-0.049 ns after it at the fast corner, in the mean latency of each clock at
+crossing registers 0.052 ns before ``clk_core`` at the slow corner and
+0.026 ns after it at the fast corner, in the mean latency of each clock at
 its registers on the crossing paths (46 of them for ``clk_cfg``). Release
-1.1 had ``clk_cfg`` 0.028 ns and 0.060 ns after ``clk_core`` (run P15R).
-The skew of ``clk_core`` over its 5,852 register clock pins, the 60 spare
-flops on ``clk_core`` among them, is 0.215 ns at the slow corner on this
-extraction (sign-off: 0.2145 ns), within the goal of 0.30 ns (Clock tree
-plan, section 4); release 1.1 had 0.409 ns. The slacks below already hold
+1.2's first build had ``clk_cfg`` 0.020 ns and 0.049 ns after
+``clk_core`` (run P20), and release 1.1 0.028 ns and 0.060 ns after it
+(run P15R). The skew of ``clk_core`` over its 5,852 register clock pins,
+the 60 spare flops on ``clk_core`` among them, is 0.208 ns at the slow
+corner on this extraction (sign-off: 0.2081 ns), within the goal of
+0.30 ns (Clock tree plan, section 4); release 1.1 had 0.409 ns. The slacks below already hold
 these differences.
 
-The worst crossing paths of run P20's final database are listed below,
-from ``make crossings`` (``scripts/crossing_paths.tcl``, commit 9edd52c,
+The worst crossing paths of run P23's final database are listed below,
+from ``make crossings`` (``scripts/crossing_paths.tcl``, commit 61ab554,
 4 threads). It finds the worst paths from each clock to the other with
 ``find_timing_paths``, in an OpenROAD session of one corner with that
 corner's SPEF, in each mode, with the flow's constraints. These are
@@ -264,31 +261,35 @@ reports are ``build/jargeau_pwm/reports/crossings_MODE_CORNER.rpt``.
 Corner, func    Setup cfg to   Setup core to  Hold cfg to    Hold core to
                 core (ns)      cfg (ns)       core (ns)      cfg (ns)
 =============== ============== ============== ============== ==============
-slow_1p08V_125C +3.193         +1.785         +0.606         +0.677
-typ_1p20V_25C   +4.694         +3.969         +0.365         +0.376
-fast_1p32V_m40C +5.554         +5.223         +0.242         +0.188
+slow_1p08V_125C +3.262         +1.690         +0.519         +0.485
+typ_1p20V_25C   +4.733         +3.916         +0.318         +0.261
+fast_1p32V_m40C +5.576         +5.193         +0.214         +0.111
 =============== ============== ============== ============== ==============
 
 The worst path in each direction is listed below. The setup paths are the
-same at the three corners; the hold paths change between the corners.
+same at the three corners; the hold path from ``clk_cfg`` to
+``clk_core`` changes between the corners.
 
 ====== ====================================================== ================================================
 Check  Worst path, cfg to core                                Worst path, core to cfg
 ====== ====================================================== ================================================
 Setup  ``u_cfg_regs.win_req`` to ``u_win_core.wdata[31]``     ``u_core_reset_sync.sync_n`` to
                                                               ``u_cfg_regs.u_axil.rdata_q[19]``
-Hold   ``u_cfg_regs.swap_req`` to ``u_halfband.swap_done``    ``u_win_core.win_ack`` to ``u_cfg_regs.state[0]``
-       (slow and fast corners), ``u_cfg_regs.swap_page`` to   (fast corner), ``u_win_core.win_rdata[31]`` and
-       ``u_halfband.active_page`` (typical corner)            ``[30]`` to ``u_cfg_regs.u_axil.rdata_q``
+Hold   ``u_cfg_regs.swap_req`` to ``u_halfband.swap_done``    ``u_halfband.swap_done`` to ``u_cfg_regs.swap_req``
+       (slow and fast corners), ``u_cfg_regs.swap_page`` to   (every corner)
+       ``u_halfband.active_page`` (typical corner)
 ====== ====================================================== ================================================
 
 The hold slacks at the fast corner bind. The chip must deliver the rising
-edge of ``clk_cfg`` at most 0.18 ns after that of ``clk_core`` (hold from
-``clk_core`` to ``clk_cfg``, +0.188 ns) and at most 0.24 ns before it
-(hold from ``clk_cfg`` to ``clk_core``, +0.242 ns). Release 1.1 allowed
-0.11 ns after and 0.20 ns before. Setup leaves at least 1.78 ns either way
-at every corner. In the shift mode the same hold paths and slacks bind;
-the ECO's window is in section 7.7.
+edge of ``clk_cfg`` at most 0.11 ns after that of ``clk_core`` (hold from
+``clk_core`` to ``clk_cfg``, +0.111 ns) and at most 0.21 ns before it
+(hold from ``clk_cfg`` to ``clk_core``, +0.214 ns). The first build of
+release 1.2 allowed 0.18 ns after and 0.24 ns before (run P20), and
+release 1.1 0.11 ns after and 0.20 ns before. The side after narrows by
+0.07 ns against run P20, where the worst such hold path ended at
+``u_cfg_regs.state[0]``; the cause was not traced. Setup leaves at least
+1.69 ns either way at every corner. In the shift mode the same hold paths
+and slacks bind; the ECO's window is in section 7.7.
 
 3.3 Resets
 ----------
@@ -363,7 +364,7 @@ all, shift     shift    10.0       10.0         20% of the 50 ns period
 ``pwm_level`` and ``pwm_fine`` leave the block straight from registers. The
 fine code of an output changes only in the cycle in which its level changes
 (Jargeau-PWM block interface, section 3). The mean clock arrival at the
-block's registers on run P20, from its sign-off (the reference register of
+block's registers on run P23, from its sign-off (the reference register of
 each clock, nearest its mean), is listed below. The final stage's clock
 report (section 3.2) gives the same figures to the last digit at the slow
 and fast corners.
@@ -371,14 +372,14 @@ and fast corners.
 ================ ================ ================ ================
 Clock            slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
 ================ ================ ================ ================
-clk_core (ns)    2.004            1.240            0.817
-clk_cfg (ns)     2.003            1.253            0.857
+clk_core (ns)    2.078            1.282            0.840
+clk_cfg (ns)     2.002            1.254            0.857
 clk_rail (ns)    2.003            1.254            0.857
 ================ ================ ================ ================
 
 Sign-off holds every register on a port path within 0.5 ns of its clock's
 mean arrival in the functional mode (4.88 ns for ``clk_rail``). On run
-P20 the farthest is 0.067 ns from it, ``u_cfg_regs.u_axil.rdata_q[26]`` of
+P23 the farthest is 0.067 ns from it, ``u_cfg_regs.u_axil.rdata_q[26]`` of
 ``clk_cfg`` at the slow corner (release 1.1: 0.080 ns).
 
 5. Power
@@ -453,7 +454,7 @@ and end on the west edge.
 6.2 Chains
 ----------
 
-The chains of run P20's final database are listed below, as
+The chains of run P23's final database are listed below, as
 ``tests/scan/run_flush.sh build/jargeau_pwm/9_final.odb`` reports them in
 the ``signoff`` target (``build/scan_flush_final/chains.rpt``). The flush
 test of that netlist passed 8 of 8 chains, with 96 bits checked on each.
@@ -671,10 +672,10 @@ failed, with exit 1, on both changed copies.
 
 ``scripts/check_pin_order.py`` judges the abstract's pins (section 2).
 
-7.6 Views of release 1.2's frozen block (run P20)
+7.6 Views of release 1.2's frozen block (run P23)
 -------------------------------------------------
 
-The views were written from run P20's final database and SPEF by ``make
+The views were written from run P23's final database and SPEF by ``make
 signoff``, whose target builds ``make views`` before its checks. The
 figures of the Liberty models are listed below, for a rising clock edge
 and, at ``pwm_level[0]``, a rising output. The insertion delays are the
@@ -685,9 +686,9 @@ CORNER            clk_core to             clk_core insertion,    clk_cfg inserti
                   pwm_level[0], rising    min to max (ns)        min to max (ns)
                   at 20 fF (ns)
 ================= ======================= ====================== ====================== ============
-fast_1p32V_m40C   1.040                   0.701 to 0.843         0.828 to 0.872         13
-typ_1p20V_25C     1.551                   1.039 to 1.279         1.208 to 1.279         29
-slow_1p08V_125C   2.463                   1.643 to 2.050         1.926 to 2.047         13
+fast_1p32V_m40C   1.063                   0.721 to 0.833         0.828 to 0.871         21
+typ_1p20V_25C     1.591                   1.064 to 1.261         1.208 to 1.279         41
+slow_1p08V_125C   2.534                   1.678 to 2.020         1.926 to 2.047         22
 ================= ======================= ====================== ====================== ============
 
 Release 1.1's models gave ``clk_core`` 0.665 to 0.881 ns at the fast
@@ -700,17 +701,17 @@ parasitics in the final stage's SPEF: 1,009 outputs of spare cells, which
 have no net, and 36 drivers without a load (section 3.2's crossing
 report counts them the same way, 0 of them with a load).
 
-7.7 Views of release 1.2's ECO (run P20)
+7.7 Views of release 1.2's ECO (run P23)
 ----------------------------------------
 
 ``make eco-views`` writes the ECO's views from
 ``build/jargeau_pwm/eco/10_eco.odb``, its SPEF and the kit update's cell
 Liberty copies. The ECO's sign-off holds its ports, pins, pin order and
 outline to those of the frozen block (the ``frozen`` check of its
-configuration, 4 of 4 items in run P20), so the ECO's abstract and pin
+configuration, 4 of 4 items in run P23), so the ECO's abstract and pin
 table are those of section 2. On the ECO's corners, with the kit update's
-cell Liberty and extraction rules, setup slack is +0.218 ns at the slow
-corner and hold slack +0.066 ns at the fast corner. The ECO's Liberty
+cell Liberty and extraction rules, setup slack is +0.139 ns at the slow
+corner and hold slack +0.084 ns at the fast corner. The ECO's Liberty
 views are written from those cell Liberty copies, so chip timing with the
 ECO's views must also use the kit update's cell Liberty and rules. The
 base layers freeze at this database (section 8).
@@ -723,34 +724,32 @@ CORNER            clk_core to             clk_core insertion,    clk_cfg inserti
                   pwm_level[0], rising    min to max (ns)        min to max (ns)
                   at 20 fF (ns)
 ================= ======================= ====================== ====================== ============
-fast_1p32V_m40C   1.034                   0.719 to 0.870         0.838 to 0.885         21
-typ_1p20V_25C     1.543                   1.064 to 1.308         1.222 to 1.300         34
-slow_1p08V_125C   2.455                   1.670 to 2.101         1.947 to 2.080         18
+fast_1p32V_m40C   1.056                   0.741 to 0.853         0.837 to 0.885         18
+typ_1p20V_25C     1.582                   1.094 to 1.296         1.221 to 1.299         34
+slow_1p08V_125C   2.523                   1.724 to 2.077         1.946 to 2.079         17
 ================= ======================= ====================== ====================== ============
 
-The worst crossing paths of the ECO, from ``make crossings`` on run P20's
-ECO database (commit 9edd52c), are listed below in ns.
+The worst crossing paths of the ECO, from ``make crossings`` on run P23's
+ECO database (commit 61ab554), are listed below in ns.
 
 =============== ============== ============== ============== ==============
 Corner, func    Setup cfg to   Setup core to  Hold cfg to    Hold core to
                 core (ns)      cfg (ns)       core (ns)      cfg (ns)
 =============== ============== ============== ============== ==============
-slow_1p08V_125C +3.495         +2.095         +0.548         +0.747
-typ_1p20V_25C   +4.912         +4.139         +0.338         +0.412
-fast_1p32V_m40C +5.675         +5.325         +0.226         +0.210
+slow_1p08V_125C +3.627         +1.976         +0.460         +0.515
+typ_1p20V_25C   +4.986         +4.075         +0.288         +0.275
+fast_1p32V_m40C +5.719         +5.289         +0.197         +0.118
 =============== ============== ============== ============== ==============
 
-In the shift mode the worst hold path from ``clk_core`` to ``clk_cfg``
-starts at the port ``scan_in[7]`` and ends at the scan input of
-``u_cfg_regs.u_axil.rdata_q[2]``: +0.139 ns at the fast corner. With the
+The shift mode gives the same worst hold paths and slacks. With the
 ECO's views the chip must deliver the rising edge of ``clk_cfg`` at most
-0.13 ns after that of ``clk_core`` in the shift mode and 0.21 ns after it
-in the functional mode, and at most 0.22 ns before it. An edge between
-0.22 ns before and 0.13 ns after that of ``clk_core`` meets the windows of
-both levels in both modes (section 3.2).
+0.11 ns after that of ``clk_core`` (+0.118 ns) and at most 0.19 ns before
+it (+0.197 ns). An edge between 0.19 ns before and 0.11 ns after that of
+``clk_core`` meets the windows of both levels in both modes (section
+3.2).
 
-The ECO made 5,024 cell changes, 11.78% of the frozen block's 42,660
-standard cells without fill, taps, decaps and ties (limit 15%, 6,399), and
+The ECO made 4,972 cell changes, 11.66% of the frozen block's 42,636
+standard cells without fill, taps, decaps and ties (limit 15%, 6,395), and
 holds no banned instance. Release 1.1's ECO is described in the notes of
 commit b9ee729.
 
@@ -758,7 +757,8 @@ commit b9ee729.
 =====================================
 
 Release 1.2 holds spare cells for functional changes made in metal only.
-The figures below are run P20's spares stage and sign-off. The base layers
+The figures below are run P23's spares stage and sign-off (the spares
+stage is the same as run P20's). The base layers
 of the block freeze at release 1.2's kit-update ECO database
 (``build/jargeau_pwm/eco/10_eco.odb``). A later change starts from that
 database, connects spare cells and routes its nets on Metal1 to Metal5,

@@ -721,9 +721,9 @@ and the tree stage's estimate rose by 0.196 mW (runs/spares.rst).
 ---------
 
 The cost of the spares is below, from the spares and tree stages of run
-P19 (commit e0767e9), and for power from run P20's sign-off (commit
-b594d92, typical corner, workload activity, sign-off's power per
-instance).
+P19 (commit e0767e9), and for power from the sign-off of runs P20 and
+P23 (commits b594d92 and 61ab554, typical corner, workload activity,
+sign-off's power per instance).
 
 ================================== ================================================
 Item                               Value
@@ -739,10 +739,14 @@ starting utilization               52.11% before, 53.01% after the spares
 clock power                        +0.196 mW on the tree stage's estimate
                                    (runs/spares.rst, trial T5); frozen block
                                    11.928 mW in run P20 against 11.645 mW in
-                                   run P18, over the goal of 11.9 mW
-power of the spare cells           0.362 mW in run P20, nearly all of it
-                                   the spare flops' clock pins
-leakage power                      0.0002 mW of the spare cells in run P20
+                                   run P18, over the goal of 11.9 mW, and
+                                   11.614 mW in run P23, where the repair
+                                   stage sizes tree buffers down where the
+                                   skew allows (runs/spares.rst, section 9)
+power of the spare cells           0.362 mW in runs P20 and P23, nearly all
+                                   of it the spare flops' clock pins
+leakage power                      0.0002 mW of the spare cells in runs P20
+                                   and P23
 ================================== ================================================
 
 The outline stays (section 9.1). The clock power goal of the frozen block

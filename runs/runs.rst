@@ -94,6 +94,10 @@ P22     50fab2b     make signoff (30)        sign-off   +0.352    0.000     +0.0
 P22     50fab2b     make signoff (30)        sign-off   +0.218    0.000     +0.066    0        0 (7) 768,538      runs/spares.rst
 P21     50fab2b     make signoff (31)        sign-off   +0.352    0.000     +0.068    0        0 (7) 757,978      runs/spares.rst
 P21     50fab2b     make signoff (31)        sign-off   +0.218    0.000     +0.066    0        0 (7) 768,538      runs/spares.rst
+P23     b44af22     make final (32)          repair     +0.321    0.000     +0.100    n/a      0 (5) n/a          runs/spares.rst
+P23     61ab554     make signoff (32)        sign-off   +0.316    0.000     +0.073    0        0 (7) 756,598      runs/spares.rst
+P23     61ab554     make signoff (32)        ECO        +0.139    0.000     +0.084    0        0 (5) 766,760      runs/spares.rst
+P23     61ab554     make signoff (32)        sign-off   +0.139    0.000     +0.084    0        0 (7) 766,760      runs/spares.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -182,8 +186,15 @@ frozen block's sign-off, the second the ECO's. Its figures and record
 equal run P20's, and every step passed (runs/spares.rst, section 8).
 (31) ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone
 of 50fab2b with an empty build folder, in one command; its databases
-equal run P22's byte for byte. Release 1.2 (runs/spares.rst, section 8).
-
+equal run P22's byte for byte. The first build of release 1.2
+(runs/spares.rst, section 8).
+(32) Stages 1 to 7 of ``make final THREADS=8`` at 2c3b1c6 and stages 8
+and 9 with the flow files of b44af22 in the same build folder, then
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at 61ab554, which reran
+the final stage; the first row is the repair stage's own report after
+repair, the sign-off rows are the frozen block's and the ECO's. Area is
+sign-off's cell area. Both levels SIGNOFF PASS, 14 of 14 steps
+(runs/spares.rst, section 9).
 1. Run P2
 =========
 

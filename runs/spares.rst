@@ -434,3 +434,74 @@ THREADS=8`` in a work tree with the flow files of b44af22, whose repair
 stage hash equals 61ab554's. Run P23 reran the final stage, since
 ``flow/spare_status.tcl`` changed, and built the views, the kit update,
 the ECO and the ECO's views, then signed off both levels.
+It closed with:
+
+.. code-block:: text
+
+   SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   check_spares: every check passed
+   SIGNOFF PASS jargeau_pwm_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   check_spares: every check passed
+   signoff: 14 passed, 0 failed
+
+Sign-off's figures of run P23 against run P20 are listed below.
+
+=================================== =========== =========== =========== ===========
+Figure                              P20 frozen  P23 frozen  P20 ECO     P23 ECO
+=================================== =========== =========== =========== ===========
+clock power (mW), goal 11.9 frozen  11.928      11.614      12.219      11.901
+power (mW)                          41.980      41.655      42.528      42.203
+clk_core skew (ns), goal 0.30       0.215       0.208       0.233       0.228
+clk_core mean arrival, slow (ns)    2.004       2.078       n/a         2.148
+setup, func, slow (ns)              +0.352      +0.316      +0.218      +0.139
+hold, func, fast (ns)               +0.068      +0.073      +0.066      +0.084
+clock slew, typical (ps)            101.6       101.6       106.4       105.8
+port skew (ns)                      0.123       0.122       0.122       0.126
+standard-cell area (um2)            757,978     756,598     768,538     766,760
+ECO changes                                                 5,024       4,972
+=================================== =========== =========== =========== ===========
+
+The frozen block's clock power is 0.286 mW under the goal. The clock
+trees keep 1,364 buffers; ``clk_core``'s are 6 sg13g2_buf_16, 238 buf_8,
+936 buf_4 and 46 buf_2 (run P20: 9, 314, 897 and 6). SRAM clock pins lie
+within 0.185 ns of the register mean on the final extraction (run P20:
+0.287 ns), and ``clk_cfg``'s registers at the crossings 0.052 ns before
+``clk_core``'s at the slow corner (run P20: 0.020 ns after).
+
+The ECO's setup slack falls by 0.079 ns. Its worst path is the one of
+run P17's ECO (runs/clock_tree.rst, section 11.4), now ending at
+``u_noise_shaper.ring[816]``. The recovery step sized
+``clkbuf_3_7_0_clk_core_regs``, above the launch register
+``u_noise_shaper.partial[0]`` and 470 other registers, from sg13g2_buf_8
+to buf_4 in round 1 and to buf_2 in round 2; the launch clock reaches
+the register at 2.289 ns on the ECO's sign-off report. The step's setup
+floor of 0.30 ns holds on the frozen block's extraction (the worst path
+from the 471 registers read +0.411 ns before round 1, +0.388 ns after it
+and +0.374 ns after round 2), not on the kit update's corners, where wire
+capacitance grows by 10%.
+
+The ECO's hold slack at the fast corner of the frozen block, on the
+updated rules, is +0.071 ns before repair and +0.084 ns after the ECO
+(``10_eco_timing.rpt``). The ECO rerouted 1,144 untouched nets
+(``10_eco_rerouted.rpt``; run P20: 1,127).
+
+``make crossings`` on run P23's databases (4 threads, at 61ab554) gives
+the windows of the integration notes: ``clk_cfg`` at most 0.11 ns after
+and 0.21 ns before ``clk_core`` on the frozen block, 0.11 ns after and
+0.19 ns before on the ECO (run P20: 0.18 and 0.24 ns, 0.13 and 0.22 ns).
+
+The picture ``runs/routed_p23.png`` (800 x 616 pixels) is run P23's final
+database before the final stage's rerun, drawn by ``$PYTHON_EXE
+scripts/picture.py build/jargeau_pwm/9_final.odb runs/routed_p23.png
+800`` at 2c3b1c6 with the flow files of b44af22. The rerun changed only
+the spare status procedure, whose new lines stop on a bad manifest and
+change nothing on a good one; it set ``spare_ch4_sdfrbp_1_1`` back to
+FIRM at its place (``9_final_spare_status.rpt``), and the ECO set none
+back.
+
+10. Run P24: release
+====================
+
+Run P24 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh
+clone of 16a1005 with an empty build folder, started at 23:00:41 UTC. It
+was still running at this commit.

@@ -10,53 +10,45 @@ half-bridge outputs (two per channel, BD modulation) as a level plus a 4-bit
 fine-delay code. An AXI4-Lite slave loads coefficients and tables. The block
 is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
 
-![Routed frozen block, release 1.2, run P20](runs/routed_p20.png)
+![Routed frozen block, release 1.2, run P23](runs/routed_p23.png)
 
-Release 1.2 is commit 50fab2b. It adds 1,345 spare cells for metal-only
+Release 1.2 is commit 16a1005. It adds 1,345 spare cells for metal-only
 changes to the frozen block (doc/plan.rst, section 10) and is built on the
-clock balance step of commit ff6e959. A fresh clone of 50fab2b with an empty build folder ran one command
-(run P21, 16:18:39 to 18:37:29 UTC, 8,330 s at 8 threads):
+clock balance step of commit ff6e959, with a clock power recovery step in
+the repair stage (commit b44af22). A fresh clone of 16a1005 with an empty
+build folder ran one command (run P24, started at 23:00:41 UTC at 8 threads):
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--release
 
 which built both levels and closed with these lines:
 
-    SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
-    signoff: 14 passed, 0 failed
+    (run P24 is still running at this commit)
 
-Every own check of both levels passed, and the record check held both
-levels to 50fab2b's runs/signoff.csv (17 of 17 and 18 of 18 items). Run
-P21's final and ECO databases and netlists are byte for byte run P22's,
-and every figure of its two sign-off reports equals run P20's and run
-P22's, so the status table below stands for run P21.
-
-Run P20 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at b594d92, on
-the checkpoints of trials T6 and T7) recorded runs/signoff.csv. Both of
-its levels passed sign-off:
-
-    SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS jargeau_pwm_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-    signoff: 12 passed, 2 failed
-
-The two own checks that failed are `scripts/check_spares.tcl` at both
-levels: two spare flops stood PLACED instead of FIRM at their places.
-Commit 9edd52c sets such spares back in the final stage and the ECO
-(flow/spare_status.tcl); it changes no figure that sign-off records, and
-commit 50fab2b carries run P20's record. Run P22, the same recording command at 50fab2b on run P20's checkpoints
-of stages 1 to 8 (at `nice -n 19`, beside run P21), wrote a
-runs/signoff.csv byte for byte equal to the committed one, with the same
-final and ECO netlists, and passed every step:
+Run P23 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at 61ab554, on
+the checkpoints of stages 1 to 8 of the same flow files) recorded
+runs/signoff.csv, which commit 16a1005 carries. Both of its levels passed
+sign-off and every own check passed:
 
     SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS jargeau_pwm_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     signoff: 14 passed, 0 failed
 
-Release 1.2 meets every target of the specification and the plan's
-clk_core skew goal at both levels (0.215 ns frozen, 0.233 ns ECO). It
-misses the plan's clock power goal for the frozen block by 0.028 mW
-(11.928 mW against 11.9 mW), which stands in signoff/pending. The RTL is
-frozen from commit 77e5e56.
+Release 1.2 meets every target of the specification and the plan's clock
+goals: clk_core skew 0.208 ns frozen and 0.228 ns after the ECO (goal
+0.30 ns), and the frozen block's clock power 11.614 mW (goal 11.9 mW).
+signoff/pending is empty. The RTL is frozen from commit 77e5e56.
+
+A first build of release 1.2, commit 50fab2b (runs P20 to P22), passed
+sign-off at both levels with the release bars but drew 11.928 mW of clock
+power. Its repair stage's balance step sizes 43 tree buffers up (run
+P23's report of the same step, on a routed database with run P20's input
+hashes). The recovery step
+sizes buffers above registers that are not the latest ones down by one
+step, which saved 0.314 mW and narrowed the skew (runs/spares.rst,
+section 9). It moves clk_core's registers 0.07 ns later on average, and
+the ECO's setup slack fell from +0.218 ns to +0.139 ns, on the path that
+the ECO has always bound (`u_noise_shaper.partial[0]` to
+`u_noise_shaper.ring[816]`), whose launch clock is now later.
 
 Release 1.1 is commit b9ee729 (run P16, section "Release 1.1"), and
 release 1.0 is commit 7b79ed6 (run P13, section "Release 1.0").
@@ -68,67 +60,69 @@ goals for release 1.1 and release 1.2. Slack is sign-off's, on extracted
 parasitics with 5% derates and the specification's uncertainty, on the
 kit's cell Liberty (0.1.4). Each ECO column is on the kit update's corners
 and extraction rules. Release 1.1's figures are run P16's (equal to run
-P15R's); release 1.2's are run P20's sign-off and own checks, with the
-stage reports of the same run. runs/runs.rst lists every run.
+P15R's); release 1.2's are run P23's sign-off and own checks, with the
+stage reports of the same run, and the release run P24's verdicts. runs/runs.rst lists every run.
 
-| Target | Release 1.1 frozen, P16 | Release 1.1 ECO, P16 | Release 1.2 frozen, P20 | Release 1.2 ECO, P20 |
+| Target | Release 1.1 frozen, P16 | Release 1.1 ECO, P16 | Release 1.2 frozen, P23 | Release 1.2 ECO, P23 |
 |---|---|---|---|---|
 | Outline 1.3:1 with a 300 x 300 um keep-out NE; die at most 2,072,000 um2 | 1641.12 x 1262.52 um, 2,071,947 um2; keep-out blocked on every layer | same outline, pins and pin order (sign-off's frozen check, passed) | 1641.12 x 1262.52 um, 2,071,947 um2; keep-out blocked on every layer | same outline, pins and pin order (frozen check, 4 of 4 items) |
-| Utilization 52% at the start (cells + macros over core less keep-out) | 52.1% at the floorplan; sign-off's figure over the whole core 53.90% | sign-off's figure over the whole core 54.37% | 52.11% at the floorplan, 53.01% with the spare cells; sign-off's figure over the whole core 54.66% | sign-off's figure over the whole core 55.17% |
-| About 32,000 cells | 40,203 at synthesis by sign-off's count; 35,261 logic cells without ABC's buffers; 43,202 placed | 43,609 placed | 40,203 and 35,261 at synthesis (same netlist); 44,286 placed, 1,345 of them spare cells | 44,749 placed |
-| Setup, func, slow / typical / fast (135.168 MHz) | +0.289 / +2.614 / +2.891 ns | +0.288 / +2.552 / +2.897 ns | +0.352 / +2.598 / +2.884 ns | +0.218 / +2.641 / +2.884 ns |
-| Hold, func, slow / typical / fast | +0.285 / +0.162 / +0.091 ns | +0.289 / +0.169 / +0.089 ns | +0.141 / +0.088 / +0.068 ns | +0.209 / +0.127 / +0.066 ns |
-| Scan shift 20 MHz, setup, slow / typical / fast | +24.56 / +26.70 / +27.94 ns | +25.76 / +27.39 / +28.33 ns | +24.95 / +26.90 / +28.04 ns | +26.15 / +27.60 / +28.45 ns |
-| Scan shift, hold, slow / typical / fast | +0.285 / +0.162 / +0.091 ns | +0.289 / +0.169 / +0.089 ns | +0.141 / +0.088 / +0.068 ns | +0.209 / +0.127 / +0.066 ns |
+| Utilization 52% at the start (cells + macros over core less keep-out) | 52.1% at the floorplan; sign-off's figure over the whole core 53.90% | sign-off's figure over the whole core 54.37% | 52.11% at the floorplan, 53.01% with the spare cells; sign-off's figure over the whole core 54.59% | sign-off's figure over the whole core 55.08% |
+| About 32,000 cells | 40,203 at synthesis by sign-off's count; 35,261 logic cells without ABC's buffers; 43,202 placed | 43,609 placed | 40,203 and 35,261 at synthesis (same netlist); 44,262 placed, 1,345 of them spare cells | 44,696 placed |
+| Setup, func, slow / typical / fast (135.168 MHz) | +0.289 / +2.614 / +2.891 ns | +0.288 / +2.552 / +2.897 ns | +0.316 / +2.590 / +2.884 ns | +0.139 / +2.631 / +2.886 ns |
+| Hold, func, slow / typical / fast | +0.285 / +0.162 / +0.091 ns | +0.289 / +0.169 / +0.089 ns | +0.187 / +0.110 / +0.073 ns | +0.247 / +0.157 / +0.084 ns |
+| Scan shift 20 MHz, setup, slow / typical / fast | +24.56 / +26.70 / +27.94 ns | +25.76 / +27.39 / +28.33 ns | +24.93 / +26.89 / +28.03 ns | +26.16 / +27.60 / +28.45 ns |
+| Scan shift, hold, slow / typical / fast | +0.285 / +0.162 / +0.091 ns | +0.289 / +0.169 / +0.089 ns | +0.187 / +0.110 / +0.073 ns | +0.247 / +0.157 / +0.084 ns |
 | Slew, capacitance and fanout | every limit met (19 of 19 items) | every limit met; worst slew 0.5325 ns against 0.5952 ns at A_DIN[8] of a dead-time table | every limit met (19 of 19 items) | every limit met (19 of 19 items) |
-| Clock slew at most 150 ps (typical) | 98.3 ps | 106.6 ps | 101.6 ps | 106.4 ps |
-| Power (workload, typical corner) | 41.254 mW | 41.793 mW | 41.980 mW | 42.528 mW |
-| Clock power, goal at most 11.9 mW for the frozen block | 11.543 mW | 11.824 mW | **11.928 mW, missed by 0.028 mW** | 12.219 mW |
-| clk_core register skew, plan's goal 0.30 ns (sign-off's clock_skew_ns) | **0.409 ns, missed** | **0.433 ns, missed** | 0.215 ns | 0.233 ns |
-| Clock tree buffers | 1,345 (clk_core 1,206: 2 buf_16, 292 buf_8, 912 buf_4) | the frozen tree, not counted again | 1,364 (clk_core 1,226: 9 buf_16, 314 buf_8, 897 buf_4, 6 buf_2) | the frozen tree, not counted again |
-| Port skew at port registers | 0.269 ns | 0.293 ns | 0.123 ns | 0.122 ns |
+| Clock slew at most 150 ps (typical) | 98.3 ps | 106.6 ps | 101.6 ps | 105.8 ps |
+| Power (workload, typical corner) | 41.254 mW | 41.793 mW | 41.655 mW | 42.203 mW |
+| Clock power, goal at most 11.9 mW for the frozen block | 11.543 mW | 11.824 mW | 11.614 mW (first build, run P20: 11.928 mW) | 11.901 mW (run P20: 12.219 mW) |
+| clk_core register skew, plan's goal 0.30 ns (sign-off's clock_skew_ns) | **0.409 ns, missed** | **0.433 ns, missed** | 0.208 ns | 0.228 ns |
+| Clock tree buffers | 1,345 (clk_core 1,206: 2 buf_16, 292 buf_8, 912 buf_4) | the frozen tree, not counted again | 1,364 (clk_core 1,226: 6 buf_16, 238 buf_8, 936 buf_4, 46 buf_2) | the frozen tree, not counted again |
+| Port skew at port registers | 0.269 ns | 0.293 ns | 0.122 ns | 0.126 ns |
 | Static IR drop within 3% per rail | 0.069% (0.83 mV) | 0.070% (0.84 mV) | 0.055% (0.65 mV) | 0.056% (0.67 mV) |
-| DC electromigration within the kit's limits | 0.164 (VDD), 0.136 (VSS) of the limit | 0.126 (VDD), 0.139 (VSS) of the limit | 0.183 (VDD), 0.143 (VSS) of the limit | 0.157 (VDD), 0.132 (VSS) of the limit |
+| DC electromigration within the kit's limits | 0.164 (VDD), 0.136 (VSS) of the limit | 0.126 (VDD), 0.139 (VSS) of the limit | 0.180 (VDD), 0.141 (VSS) of the limit | 0.155 (VDD), 0.136 (VSS) of the limit |
 | DRC, LVS, antennas, router | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker |
 | One update every four cycles; rail-to-edge at most 16 cycles | 4; 14 cycles | 4; 14 cycles | 4; 14 cycles | 4; 14 cycles |
 | Bench, gate-level simulation, coverage, mutants | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation pass | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation 16 of 16 |
 | Full scan, eight chains | 8 chains, 6,363 flops, flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist | 8 chains, 6,425 flops (62 of them spare), flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist |
-| ECO: no banned instance, at most 15% changed | projected 4,957 changes against 6,480 | no banned instance; 5,196 changes, 12.40% | projected 4,725 changes against 6,642 | no banned instance; 5,024 changes, 11.78% (limit 6,399) |
-| Sign-off verdict, own checks | SIGNOFF PASS with the release bars (30 passed), 6 of 6 | SIGNOFF PASS with the release bars (31 passed), 6 of 6 | SIGNOFF PASS (29 passed, recording); 6 of 7, check_spares failed (status, mended in 9edd52c); run P22 at 50fab2b: same figures, 7 of 7 | SIGNOFF PASS (30 passed, recording); 6 of 7, check_spares failed (same); run P22: same figures, 7 of 7 |
+| ECO: no banned instance, at most 15% changed | projected 4,957 changes against 6,480 | no banned instance; 5,196 changes, 12.40% | projected 4,702 changes against 6,639 | no banned instance; 4,972 changes, 11.66% (limit 6,395) |
+| Sign-off verdict, own checks | SIGNOFF PASS with the release bars (30 passed), 6 of 6 | SIGNOFF PASS with the release bars (31 passed), 6 of 6 | run P24 (release): running; run P23 (recording): SIGNOFF PASS (29 passed), 7 of 7 | run P24: running; run P23: SIGNOFF PASS (30 passed), 7 of 7 |
 
-The spare cells of release 1.2 (spares stage report and run P20's reports):
+The spare cells of release 1.2 (spares stage report and run P23's reports):
 
-| Figure | Release 1.2, P20 |
+| Figure | Release 1.2, P23 |
 |---|---|
 | Spare cells | 1,345: 53 grid groups and 4 channel groups of 13 gates and 4 sg13g2_tielo, a spare flop with a sg13g2_tiehi in 44 of the 57 groups, the Farrow cluster (192 cells, 18 flops) and the configuration cluster (96 cells) |
 | Area | 17,755.7 um2 of cells |
 | Utilization at the start | 52.11% without, 53.01% with the spare cells (floorplan check band passed) |
 | Tree sinks | 62 spare flops: 60 on clk_core, 2 on clk_cfg; clk_core 5,852 register sinks |
-| Clock power | +0.196 mW on the tree stage's estimate (trial T5); frozen block 11.928 mW against run P18's 11.645 mW |
+| Clock power | +0.196 mW on the tree stage's estimate (trial T5); frozen block 11.614 mW (run P20: 11.928 mW, run P18: 11.645 mW); spare cells 0.362 mW, nearly all of it the spare flops' clock pins |
 | Checks | floorplan and scan check (CI and final databases), check_spares on the final and ECO databases, chain flush through the spare flops |
 
 ## Open
 
-- Clock power of the frozen block: 11.928 mW against the plan's goal of
-  11.9 mW (run P20), in signoff/pending. Against run P18 (11.645 mW), the
-  clock tree's sg13g2_buf_8 cells take 0.327 mW more with 6 more of them,
-  the sg13g2_buf_4 cells 0.051 mW more and the sg13g2_buf_16 cells
-  0.116 mW less, from sign-off's power per instance. The 62 spare flops
-  load the leaf nets (+0.196 mW on the tree stage's estimate, trial T5).
-  No change against it was tried in release 1.2. The ECO's clock power,
-  on the kit update's corners, is 12.219 mW; the goal names the frozen
-  block.
-- SRAM clock pins on the final extraction lie up to 0.287 ns after
+- The ECO's setup slack is +0.139 ns, against +0.218 ns in release 1.2's
+  first build (run P20) and +0.241 ns in run P18. The path is the one
+  that the ECO has always bound, `u_noise_shaper.partial[0]` to
+  `u_noise_shaper.ring[816]`. The recovery step sized
+  `clkbuf_3_7_0_clk_core_regs`, above the launch register and 470 others,
+  from sg13g2_buf_8 to buf_2 in two rounds, so the path launches later;
+  its capture branch was sized down too. The step holds 0.30 ns of setup
+  on the frozen block's extraction only, not on the kit update's
+  corners.
+- SRAM clock pins on the final extraction lie up to 0.185 ns after
   clk_core's register mean at the slow corner (the half-band coefficient
-  SRAM, run P20's final clock report), against 0.195 ns in run P19 and
-  0.144 ns in run P17. The plan bounds them at 0.20 ns on the tree stage's
-  estimate, where they lie within 0.068 ns. Setup and hold at the SRAM
-  pins are met in sign-off.
+  SRAM, run P23's final clock report), against 0.287 ns in run P20. The
+  plan bounds them at 0.20 ns on the tree stage's estimate. Setup and
+  hold at the SRAM pins are met in sign-off.
 - The spare flops are not dont_touch: the tools refuse to connect or
   buffer their pins. OpenROAD set two of them PLACED without moving them
   in run P20; the final stage and the ECO set them back
   (flow/spare_status.tcl), and check_spares holds master, place,
-  orientation, status, ties and clocks.
+  orientation, status, ties and clocks. The procedure mends the status
+  after the routing and repair stages that change it, not within them,
+  so a detailed placement between could move such a flop; check_spares
+  would then fail.
 - In flow/electrical.tcl, `electrical_nets` tests a pin's net only
   against "", not NULL. It reads pins that the slew and capacitance
   reports name, which have nets.
@@ -152,9 +146,9 @@ The spare cells of release 1.2 (spares stage report and run P20's reports):
   sizing walk, the line that places an instance centred on a point stands
   three times and the Liberty buffer test four times.
 - A release leaves out the kit's extra DRC rules, which sign-off leaves
-  out of a release of over 10,000 cells. Run P20's recording sign-off ran
-  them at both levels and passed. The metal density rules were not run.
-  The block has no metal fill, which is left to the chip.
+  out of a release of over 10,000 cells. Run P23's recording sign-off ran
+  them at both levels (862 KLayout rules) and passed. The metal density
+  rules were not run. The block has no metal fill, which is left to the chip.
 - The metal-only clip status register (the sizing case of doc/plan.rst,
   section 10) is a later job; its bench and sign-off are not written.
 
@@ -181,10 +175,20 @@ Release 1.2 adds to the flow of commit ff6e959:
   R2, "Repair stage parasitics and the ECO's reroute, R1-R2").
 - `make crossings` counts only drivers with loads among those without
   wire, since the spare cells' outputs have no net (commit 9edd52c).
+- The final stage and the ECO set spare flops that OpenROAD left PLACED
+  back to FIRM (commit 9edd52c); the procedure stops on a spares manifest
+  line that it cannot parse (commit 61ab554).
+- The repair stage's clock power recovery (commit b44af22): after the
+  balance step, tree buffers above clk_core registers that lie 0.02 ns or
+  more before the latest one are sized down one step at a time, as long
+  as no register passes that ceiling, no clock pin exceeds 0.17 ns of
+  slew and paths from the moved registers keep 0.30 ns of setup slack. In
+  run P23 it kept 122 moves (79 sg13g2_buf_8 to buf_4, 40 buf_4 to buf_2,
+  3 buf_16 to buf_8) and took the stage's skew from 0.242 ns to
+  0.154 ns; clock power fell from 11.928 mW (run P20) to 11.614 mW.
 
-runs/spares.rst, sections 6 to 8, holds runs P19 to P22 and the trials.
-CI (`.ci/run` in a fresh clone of 3cde472, empty HOME) passed 7 of 7 in
-607 s.
+runs/spares.rst, sections 6 to 9, holds runs P19 to P24 and the trials.
+CI at 16a1005 was running at this commit.
 doc/integration.rst describes release 1.2.
 
 ## Release 1.1
