@@ -14,7 +14,12 @@ Jargeau-PWM block specification.
 
 Release 1.2 is commit 16a1005. Run P24 builds it with ``make signoff
 THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of that commit with
-an empty build folder, from the clone's root. Run P24 was still running at this commit. Run P23,
+an empty build folder, from the clone's root. Both levels passed sign-off
+with the release bars (``SIGNOFF PASS jargeau_pwm: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`` and ``SIGNOFF PASS
+jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults``),
+and every own check passed. Its final and ECO databases are byte for
+byte those of run P23. Run P23,
 the recording run of the same flow at commit 61ab554 (``make signoff
 THREADS=8 SIGNOFF_FLAGS=--record``), passed sign-off at both levels
 (``SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt,

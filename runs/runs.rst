@@ -98,6 +98,8 @@ P23     b44af22     make final (32)          repair     +0.321    0.000     +0.1
 P23     61ab554     make signoff (32)        sign-off   +0.316    0.000     +0.073    0        0 (7) 756,598      runs/spares.rst
 P23     61ab554     make signoff (32)        ECO        +0.139    0.000     +0.084    0        0 (5) 766,760      runs/spares.rst
 P23     61ab554     make signoff (32)        sign-off   +0.139    0.000     +0.084    0        0 (7) 766,760      runs/spares.rst
+P24     16a1005     make signoff (33)        sign-off   +0.316    0.000     +0.073    0        0 (7) 756,598      runs/spares.rst
+P24     16a1005     make signoff (33)        sign-off   +0.139    0.000     +0.084    0        0 (7) 766,760      runs/spares.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -195,6 +197,9 @@ the final stage; the first row is the repair stage's own report after
 repair, the sign-off rows are the frozen block's and the ECO's. Area is
 sign-off's cell area. Both levels SIGNOFF PASS, 14 of 14 steps
 (runs/spares.rst, section 9).
+(33) ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone
+of 16a1005 with an empty build folder, in one command; its databases
+equal run P23's byte for byte. Release 1.2 (runs/spares.rst, section 10).
 1. Run P2
 =========
 

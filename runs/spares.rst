@@ -503,5 +503,24 @@ back.
 ====================
 
 Run P24 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh
-clone of 16a1005 with an empty build folder, started at 23:00:41 UTC. It
-was still running at this commit.
+clone of 16a1005 with an empty build folder, from 23:00:41 to 01:18:32
+UTC (8,271 s). Stage times: synthesis 26 s, placement 236 s, clock tree
+375 s, routing 1,695 s, repair 2,212 s, final 61 s, ECO 1,672 s. It
+closed with:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   check_spares: every check passed
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
+   check_spares: every check passed
+   signoff: 14 passed, 0 failed
+
+Its routing, repair, final and ECO databases (``7_route.odb``,
+``8_repair.odb``, ``9_final.odb``, ``eco/10_eco.odb``) and its final and
+ECO netlists have the MD5 sums of run P23's, and every figure of its two
+sign-off reports equals run P23's but ``rtl_simulation_s``. Release 1.2
+is run P24. CI (``.ci/run`` in a fresh clone of 16a1005 with an empty
+HOME) passed 7 of 7 in 587 s.

@@ -16,13 +16,21 @@ Release 1.2 is commit 16a1005. It adds 1,345 spare cells for metal-only
 changes to the frozen block (doc/plan.rst, section 10) and is built on the
 clock balance step of commit ff6e959, with a clock power recovery step in
 the repair stage (commit b44af22). A fresh clone of 16a1005 with an empty
-build folder ran one command (run P24, started at 23:00:41 UTC at 8 threads):
+build folder ran one command (run P24, 23:00:41 to 01:18:32 UTC, 8,271 s at 8 threads):
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--release
 
 which built both levels and closed with these lines:
 
-    (run P24 is still running at this commit)
+    SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
+    signoff: 14 passed, 0 failed
+
+Every own check of both levels passed, and the record check held both
+levels to 16a1005's runs/signoff.csv (17 of 17 and 18 of 18 items). Run
+P24's final and ECO databases and netlists are byte for byte run P23's,
+and every figure of its two sign-off reports equals run P23's but the
+RTL simulation's run time, so the status table below stands for run P24.
 
 Run P23 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at 61ab554, on
 the checkpoints of stages 1 to 8 of the same flow files) recorded
@@ -42,13 +50,13 @@ A first build of release 1.2, commit 50fab2b (runs P20 to P22), passed
 sign-off at both levels with the release bars but drew 11.928 mW of clock
 power. Its repair stage's balance step sizes 43 tree buffers up (run
 P23's report of the same step, on a routed database with run P20's input
-hashes). The recovery step
-sizes buffers above registers that are not the latest ones down by one
+hashes). The recovery step sizes buffers above registers that are not the latest ones down by one
 step, which saved 0.314 mW and narrowed the skew (runs/spares.rst,
 section 9). It moves clk_core's registers 0.07 ns later on average, and
-the ECO's setup slack fell from +0.218 ns to +0.139 ns, on the path that
-the ECO has always bound (`u_noise_shaper.partial[0]` to
-`u_noise_shaper.ring[816]`), whose launch clock is now later.
+the ECO's setup slack fell from +0.218 ns to +0.139 ns, on a noise
+shaper path of the kind that also bound run P17's ECO
+(`u_noise_shaper.partial[0]` to `u_noise_shaper.ring[816]`), whose
+launch clock is now later.
 
 Release 1.1 is commit b9ee729 (run P16, section "Release 1.1"), and
 release 1.0 is commit 7b79ed6 (run P13, section "Release 1.0").
@@ -86,7 +94,7 @@ stage reports of the same run, and the release run P24's verdicts. runs/runs.rst
 | Bench, gate-level simulation, coverage, mutants | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation pass | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation 16 of 16 |
 | Full scan, eight chains | 8 chains, 6,363 flops, flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist | 8 chains, 6,425 flops (62 of them spare), flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist |
 | ECO: no banned instance, at most 15% changed | projected 4,957 changes against 6,480 | no banned instance; 5,196 changes, 12.40% | projected 4,702 changes against 6,639 | no banned instance; 4,972 changes, 11.66% (limit 6,395) |
-| Sign-off verdict, own checks | SIGNOFF PASS with the release bars (30 passed), 6 of 6 | SIGNOFF PASS with the release bars (31 passed), 6 of 6 | run P24 (release): running; run P23 (recording): SIGNOFF PASS (29 passed), 7 of 7 | run P24: running; run P23: SIGNOFF PASS (30 passed), 7 of 7 |
+| Sign-off verdict, own checks | SIGNOFF PASS with the release bars (30 passed), 6 of 6 | SIGNOFF PASS with the release bars (31 passed), 6 of 6 | run P24: SIGNOFF PASS with the release bars (30 passed), 7 of 7; run P23 (recording): SIGNOFF PASS (29 passed), 7 of 7 | run P24: SIGNOFF PASS with the release bars (31 passed), 7 of 7; run P23: SIGNOFF PASS (30 passed), 7 of 7 |
 
 The spare cells of release 1.2 (spares stage report and run P23's reports):
 
@@ -102,9 +110,9 @@ The spare cells of release 1.2 (spares stage report and run P23's reports):
 ## Open
 
 - The ECO's setup slack is +0.139 ns, against +0.218 ns in release 1.2's
-  first build (run P20) and +0.241 ns in run P18. The path is the one
-  that the ECO has always bound, `u_noise_shaper.partial[0]` to
-  `u_noise_shaper.ring[816]`. The recovery step sized
+  first build (run P20) and +0.241 ns in run P18. The path runs from
+  `u_noise_shaper.partial[0]` to `u_noise_shaper.ring[816]`; run P17's
+  ECO was bound by the same launch register. The recovery step sized
   `clkbuf_3_7_0_clk_core_regs`, above the launch register and 470 others,
   from sg13g2_buf_8 to buf_2 in two rounds, so the path launches later;
   its capture branch was sized down too. The step holds 0.30 ns of setup
@@ -188,7 +196,8 @@ Release 1.2 adds to the flow of commit ff6e959:
   0.154 ns; clock power fell from 11.928 mW (run P20) to 11.614 mW.
 
 runs/spares.rst, sections 6 to 9, holds runs P19 to P24 and the trials.
-CI at 16a1005 was running at this commit.
+CI (`.ci/run` in a fresh clone of 16a1005, empty HOME) passed 7 of 7 in
+587 s.
 doc/integration.rst describes release 1.2.
 
 ## Release 1.1
