@@ -19,8 +19,7 @@ with the release bars (``SIGNOFF PASS jargeau_pwm: 30 passed; not
 applicable: frozen, rebuilt, levels, faults`` and ``SIGNOFF PASS
 jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults``),
 and every own check passed. Its final and ECO databases are byte for
-byte those of run P23. Run P23,
-the recording run of the same flow at commit 61ab554 (``make signoff
+byte those of run P23. Run P23, the recording run of the same flow at commit 61ab554 (``make signoff
 THREADS=8 SIGNOFF_FLAGS=--record``), passed sign-off at both levels
 (``SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt,
 levels, faults, record`` and ``SIGNOFF PASS jargeau_pwm_eco: 30 passed;
@@ -29,8 +28,8 @@ passed. A first build of release 1.2, commit 50fab2b (runs P20 to P22),
 missed the clock power goal of the frozen block by 0.028 mW; its figures
 are in the notes of that commit. The figures of sections 3.2, 4, 6.2,
 7.6, 7.7 and 8 are release 1.2's and name run P23, whose reports they
-were read from. The other sections give release 1.1's figures (run P15R, commit b9ee729)
-and were not read again for release 1.2; where they name a count that
+were read from. The other sections give release 1.1's figures (run
+P15R, commit b9ee729) and were not read again for release 1.2; where they name a count that
 the spare cells change, the release 1.2 figure is in section 8.
 
 Release 1.2 adds 1,345 spare cells (section 8) and changes the clock
@@ -38,8 +37,8 @@ trees of the frozen block (section 3.2): the tree stage takes out
 single-load buffers above branches of late clock gates, and the repair
 stage balances the tree on the extraction by sizing buffers, then sizes
 buffers above registers that are not the latest ones down, for clock
-power. The outline, pins and pin order are those of release 1.1. Its sign-off reads the kit's
-cell Liberty (revision 0.1.4), as every flow stage and the Liberty views
+power. The outline, pins and pin order are those of release 1.1. Its
+sign-off reads the kit's cell Liberty (revision 0.1.4), as every flow stage and the Liberty views
 do. The notes of release 1.1 are those of commit b9ee729, and those of
 release 1.0 of commit 7b79ed6.
 
@@ -220,14 +219,13 @@ The tree stage balances ``clk_cfg`` and ``clk_rail`` to lead
 estimates (Clock tree plan, section 5), with a clock wire resistance of
 0.8 ohm/um in the estimate (``flow/wire_rc.tcl``). The tree stage's clock
 report of run P23 (``reports/6_cts_clocks.rpt``, the same tree stage as
-run P20's) gives ``clk_cfg`` 0.091 ns
-and ``clk_rail`` 0.087 ns ahead of ``clk_core`` at the crossing registers
+run P20's) gives ``clk_cfg`` 0.091 ns and ``clk_rail`` 0.087 ns ahead of ``clk_core`` at the crossing registers
 at the slow corner on these estimates. The repair stage then sizes
 ``clk_core``'s tree buffers on the extraction toward its register mean
 (``flow/clock_balance.tcl``), and sizes buffers above registers that
 are not the latest ones down where the skew allows, which saves clock
-power and moves those registers later. The project's clock report of run P23's
-final stage, on its extraction (``reports/9_final_clocks.rpt``), gives the
+power and moves those registers later. The project's clock report of
+run P23's final stage, on its extraction (``reports/9_final_clocks.rpt``), gives the
 register clock latencies below, in ns, midway between early and late
 arrival, from each clock's pin to its registers' clock pins.
 
@@ -250,8 +248,8 @@ its registers on the crossing paths (46 of them for ``clk_cfg``). Release
 (run P15R). The skew of ``clk_core`` over its 5,852 register clock pins,
 the 60 spare flops on ``clk_core`` among them, is 0.208 ns at the slow
 corner on this extraction (sign-off: 0.2081 ns), within the goal of
-0.30 ns (Clock tree plan, section 4); release 1.1 had 0.409 ns. The slacks below already hold
-these differences.
+0.30 ns (Clock tree plan, section 4); release 1.1 had 0.409 ns. The
+slacks below already hold these differences.
 
 The worst crossing paths of run P23's final database are listed below,
 from ``make crossings`` (``scripts/crossing_paths.tcl``, commit 61ab554,
@@ -763,8 +761,7 @@ commit b9ee729.
 
 Release 1.2 holds spare cells for functional changes made in metal only.
 The figures below are run P23's spares stage and sign-off (the spares
-stage is the same as run P20's). The base layers
-of the block freeze at release 1.2's kit-update ECO database
+stage is the same as run P20's). The base layers of the block freeze at release 1.2's kit-update ECO database
 (``build/jargeau_pwm/eco/10_eco.odb``). A later change starts from that
 database, connects spare cells and routes its nets on Metal1 to Metal5,
 and adds, moves, resizes and removes no cell. The chip's base layers can

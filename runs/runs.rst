@@ -200,6 +200,7 @@ sign-off's cell area. Both levels SIGNOFF PASS, 14 of 14 steps
 (33) ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone
 of 16a1005 with an empty build folder, in one command; its databases
 equal run P23's byte for byte. Release 1.2 (runs/spares.rst, section 10).
+
 1. Run P2
 =========
 

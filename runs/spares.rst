@@ -372,9 +372,10 @@ sign-off reports equals run P20's and P22's. Release 1.2 is run P21.
 
 Run P20's frozen block drew 11.928 mW of clock power against the plan's
 goal of 11.9 mW. The repair stage's balance step sizes the tree buffers
-above late registers up, and in run P20 it ended with 9 sg13g2_buf_16
-and 314 sg13g2_buf_8 on ``clk_core``, against none and 294 after the tree
-stage. A step down from sg13g2_buf_8 to buf_4 saves about 6.6 uW at the
+above late registers up. Run P20's final tree held 9 sg13g2_buf_16 and
+314 sg13g2_buf_8 on ``clk_core``, against none and 294 on the tree
+stage's database (``scripts/clock_power.tcl`` at 2c3b1c6, whose tree
+stage equals run P20's). A step down from sg13g2_buf_8 to buf_4 saves about 6.6 uW at the
 typical corner on the workload (Liberty internal energy and input load),
 and from buf_16 to buf_8 about 12 uW. On the tree stage's database of
 commit 2c3b1c6, ``scripts/clock_power.tcl`` with the workload activity
@@ -468,9 +469,9 @@ within 0.185 ns of the register mean on the final extraction (run P20:
 0.287 ns), and ``clk_cfg``'s registers at the crossings 0.052 ns before
 ``clk_core``'s at the slow corner (run P20: 0.020 ns after).
 
-The ECO's setup slack falls by 0.079 ns. Its worst path is the one of
-run P17's ECO (runs/clock_tree.rst, section 11.4), now ending at
-``u_noise_shaper.ring[816]``. The recovery step sized
+The ECO's setup slack falls by 0.079 ns. Its worst path starts at the
+launch register of run P17's ECO worst path (runs/clock_tree.rst,
+section 11.4) and ends at ``u_noise_shaper.ring[816]``. The recovery step sized
 ``clkbuf_3_7_0_clk_core_regs``, above the launch register
 ``u_noise_shaper.partial[0]`` and 470 other registers, from sg13g2_buf_8
 to buf_4 in round 1 and to buf_2 in round 2; the launch clock reaches

@@ -50,9 +50,9 @@ A first build of release 1.2, commit 50fab2b (runs P20 to P22), passed
 sign-off at both levels with the release bars but drew 11.928 mW of clock
 power. Its repair stage's balance step sizes 43 tree buffers up (run
 P23's report of the same step, on a routed database with run P20's input
-hashes). The recovery step sizes buffers above registers that are not the latest ones down by one
-step, which saved 0.314 mW and narrowed the skew (runs/spares.rst,
-section 9). It moves clk_core's registers 0.07 ns later on average, and
+hashes). The recovery step sizes buffers above registers that are not
+the latest ones down by one step, which saved 0.314 mW and narrowed the
+skew (runs/spares.rst, section 9). It moves clk_core's registers 0.07 ns later on average, and
 the ECO's setup slack fell from +0.218 ns to +0.139 ns, on a noise
 shaper path of the kind that also bound run P17's ECO
 (`u_noise_shaper.partial[0]` to `u_noise_shaper.ring[816]`), whose
@@ -69,7 +69,8 @@ parasitics with 5% derates and the specification's uncertainty, on the
 kit's cell Liberty (0.1.4). Each ECO column is on the kit update's corners
 and extraction rules. Release 1.1's figures are run P16's (equal to run
 P15R's); release 1.2's are run P23's sign-off and own checks, with the
-stage reports of the same run, and the release run P24's verdicts. runs/runs.rst lists every run.
+stage reports of the same run, and the release run P24's verdicts.
+runs/runs.rst lists every run.
 
 | Target | Release 1.1 frozen, P16 | Release 1.1 ECO, P16 | Release 1.2 frozen, P23 | Release 1.2 ECO, P23 |
 |---|---|---|---|---|
@@ -156,7 +157,8 @@ The spare cells of release 1.2 (spares stage report and run P23's reports):
 - A release leaves out the kit's extra DRC rules, which sign-off leaves
   out of a release of over 10,000 cells. Run P23's recording sign-off ran
   them at both levels (862 KLayout rules) and passed. The metal density
-  rules were not run. The block has no metal fill, which is left to the chip.
+  rules were not run. The block has no metal fill, which is left to the
+  chip.
 - The metal-only clip status register (the sizing case of doc/plan.rst,
   section 10) is a later job; its bench and sign-off are not written.
 
