@@ -206,7 +206,9 @@ Offset          Name         Access  Reset               Content
 0x01C           RAIL1        RO      nominal (16384)     bits [15:0] decimated rail 1
 0x020           RAIL2        RO      nominal (16384)     bits [15:0] decimated rail 2
 0x024           RAIL3        RO      nominal (16384)     bits [15:0] decimated rail 3
-0x028 to 0x3FC  unmapped     none                        SLVERR, read data 0
+0x028           CLIP         RW1C    0x0000_0000         bits [7:0] saturation flags, release 1.3
+                                     (rst_core_n)        (section 4.6); unmapped before it
+0x02C to 0x3FC  unmapped     none                        SLVERR, read data 0
 0x400 to 0x7FC  COEF         RW                          coefficient SRAM, 256 words, two pages
 0x800 to 0xBFC  DEAD_A       RW                          dead-time table of leg A, 256 words
 0xC00 to 0xFFC  DEAD_B       RW                          dead-time table of leg B, 256 words
@@ -286,6 +288,45 @@ outputs stay in the safe state until a swap completes. Firmware can then
 select the page that survived the reset with one SWAP write, without loading
 it again.
 
+4.6 CLIP
+--------
+
+CLIP exists from release 1.3. Bit c is set when the Farrow output of
+channel c is saturated to +L or -L (L = 15,728,640, 1.875 FS), and stays set
+until firmware clears it. A write with ``s_axi_wstrb[0]`` = 1 clears each bit
+whose write data bit is 1 (write one to clear). The bits are listed below.
+
+======= ================ ============ ==================================================
+Bits    Field            Reset        Meaning
+======= ================ ============ ==================================================
+7:0     CLIP[7:0]        0            channel c's Farrow output reached +L or -L since
+                         (rst_core_n) the last clear of bit c or the last core reset
+31:8                     0
+======= ================ ============ ==================================================
+
+The outcome of each access is given below.
+
+======================================== ========== =============================================
+Access                                   Response   Effect
+======================================== ========== =============================================
+read                                     OKAY       the flags
+write, ``s_axi_wstrb[0]`` = 1            OKAY       bits with write data 1 cleared
+write, ``s_axi_wstrb[0]`` = 0            OKAY       none
+any access while CORE_IN_RESET = 1       SLVERR     none, read data 0
+======================================== ========== =============================================
+
+The write is performed in configuration cycle n + 2 (section 4.1), which
+spans two core cycles. The clear acts at the end of the first of them. A
+saturation in either of the two core cycles, or later, leaves its bit set,
+so firmware never loses an event by clearing. A saturation before them is
+cleared with the bit. The flags are reset by ``rst_core_n`` only and count
+on through a configuration reset.
+
+A flag says that a channel clipped, not how often. To watch a channel,
+firmware reads CLIP, handles the set bits, and writes those bits back to
+clear them. A bit that is set again before the clear's effect stays set,
+and is seen at the next read.
+
 5. Requests that meet
 =====================
 
@@ -314,6 +355,9 @@ SWAP write and COEF writes                           the accesses are performed 
                                                      clears gets SLVERR. A COEF write before the SWAP
                                                      write finishes first.
 SWAP write and the frame boundary                    the swap takes effect at the next frame_cyc = 0
+CLIP clear and a saturation of the same channel      the bit stays set when the saturation falls into
+                                                     either core cycle of the access cycle or later
+                                                     (section 4.6), and is cleared when it is earlier
 CTRL.OUT_EN write and a carrier                      each channel follows at its next carrier boundary
 audio words faster than the frames                   back-pressure (section 2.3), no word lost
 audio words slower than the frames                   underrun of all channels together (section 2.2)

@@ -813,3 +813,118 @@ the same locked limits as the block and the kit update's corners. Its
 ``[frozen]`` table starts from release 1.2's kit-update ECO database and
 keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``, so
 the base layers freeze at that database, which the change starts from.
+
+11. Release 1.3: clip status register
+=====================================
+
+Release 1.3 adds the CLIP status register of section 10.2 to the block. The
+change comes after the base layers froze at release 1.2's kit-update ECO
+database, so it is made in metal only, from the spare cells of section 10.
+The frozen RTL (commit 77e5e56), the locked testbench and every input of
+release 1.2's stages stay as they are. The change signs off as a third level,
+``jargeau_pwm_meco``, on the kit update's corners.
+
+11.1 Register map
+-----------------
+
+The register map gains one register, below. The unmapped range shrinks to
+0x02C to 0x3FC.
+
+=============== ============ ======= =================== ===========================================
+Offset          Name         Access  Reset               Content
+=============== ============ ======= =================== ===========================================
+0x028           CLIP         RW1C    0x0000_0000         bits [7:0] saturation flag of channel c,
+                                     (rst_core_n)        bits [31:8] read 0
+0x02C to 0x3FC  unmapped     none                        SLVERR, read data 0
+=============== ============ ======= =================== ===========================================
+
+Bit c is set when the Farrow output word of channel c equals +L or -L, with
+L = 15,728,640 (section 4). The word is read where ``jp_noise_shaper`` takes
+it: ``fw_data`` in a core cycle with ``frame_cyc[1:0]`` = 0, for channel
+``frame_cyc[4:2]``. A word of exactly +L or -L cannot be told from a
+saturated one, so it sets the bit too. A word of +(L - 1) or -(L - 1) does
+not. A flag covers every Farrow output from the last clear of its bit, or
+from the end of the last core reset.
+
+11.2 Behaviour in core and configuration cycles
+------------------------------------------------
+
+A CLIP access is performed in one configuration cycle, the cycle in which
+the register file performs every register access (cycle n + 2 of the
+sequence in the interface document, section 4.1). That cycle spans two core
+cycles, since ``clk_cfg`` is ``clk_core`` divided by two. The two core
+cycles form the clear's window.
+
+A write with ``s_axi_wstrb[0]`` = 1 clears every bit c whose write data
+bit c is 1. The clear acts at the end of the first core cycle of the window
+and not again at the end of the second. A set wins over a clear in the same
+core cycle. A saturation in either core cycle of the window therefore
+leaves the bit set, and so does any saturation after the window. A
+saturation before the window, including one between the AXI handshakes and
+the window, is cleared. Bits [31:8] of the write data, and the other three
+byte strobes, have no effect.
+
+The outcome of each CLIP access is given below.
+
+======================================== ========== =============================================
+Access                                   Response   Effect
+======================================== ========== =============================================
+read                                     OKAY       read data {24'd0, flags}, the flags as they
+                                                    stand in the second core cycle of the window
+write, ``s_axi_wstrb[0]`` = 1            OKAY       bits with write data 1 cleared (above)
+write, ``s_axi_wstrb[0]`` = 0            OKAY       none
+read while the core is in reset          SLVERR     read data 0
+write while the core is in reset         SLVERR     none
+======================================== ========== =============================================
+
+The core is in reset while STATUS.CORE_IN_RESET is 1. That bit and the flags
+come from the same synchronized core reset, so an access either sees the
+reset or is served in full.
+
+The resets act on CLIP as below.
+
+=========== ==============================================================================
+Reset       Effect on CLIP
+=========== ==============================================================================
+rst_core_n  Every flag clears while the synchronized core reset is low, and no saturation
+            sets one. A CLIP access in that time gets SLVERR and has no effect. An access
+            in the first configuration cycle after the reset ends is served, and reads 0
+            unless a saturation has already set a flag.
+rst_cfg_n   The flags keep their values and keep collecting saturations. An access in
+            flight is dropped without a response (interface document, section 6), and a
+            write that meets the reset in its access cycle clears nothing. An access in
+            the first configuration cycle after the reset ends is served normally.
+rst_rail_n  No effect.
+=========== ==============================================================================
+
+Two clears cannot fall into one window. The register file performs one
+access at a time and accepts the next write only after the B transfer of
+the last (interface document, section 4.1), so back-to-back clears are
+performed at least four configuration cycles apart, and each acts once.
+
+11.3 RTL change
+---------------
+
+The change is the patch ``eco/patches/rtl.patch``, which ``make meco-src``
+applies to a copy of the RTL under ``build/jargeau_pwm/meco/src``. The design
+file ``design_meco.json`` lists the copies. The modules change as below.
+
+=============== ==========================================================================
+Module          Change
+=============== ==========================================================================
+jp_clip_flags   New, ``clk_core``. Eight flags ``clip`` and one flop ``clear_seen``,
+                reset synchronously by the core reset. ``clear_seen`` holds the clear
+                request of the last core cycle, so that the clear acts in the first core
+                cycle of the window only. The flags read ``fw_valid``, ``fw_chan`` and
+                ``fw_data`` of ``jp_farrow``.
+jp_cfg_regs     Decodes word index 10 as CLIP: writable, read value {24'd0, clip}, SLVERR
+                while ``core_in_reset`` is 1. Drives the clear request ``clip_clear``, high
+                in the access cycle of a CLIP write with ``s_axi_wstrb[0]`` = 1 outside both
+                resets, and the clear mask ``clip_clear_mask``, write data bits [7:0].
+jargeau_pwm     Instantiates ``jp_clip_flags`` as ``u_clip_flags`` beside ``u_farrow`` and
+                joins it to ``u_cfg_regs``.
+=============== ==========================================================================
+
+The model and the testbench change in the same way, as the patches
+``eco/patches/model.patch`` and ``eco/patches/tb.patch`` on copies. The
+locked testbench probes 0x028 as an unmapped address. Its copy probes 0x02C.
