@@ -209,7 +209,10 @@ CI_STEPS := \
     "python3 model/gen_cases.py --check" \
     "$(MAKE) --no-print-directory ci-flow" \
     "$(MAKE) --no-print-directory floorplan-check" \
-    "$(MAKE) --no-print-directory early EARLY_INPUT=$(BUILD)/5_place.odb"
+    "$(MAKE) --no-print-directory early EARLY_INPUT=$(BUILD)/5_place.odb" \
+    "$(MAKE) --no-print-directory meco-src && signoff run signoff/$(DESIGN)_meco.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_meco -j $(THREADS)" \
+    "python3 tests/clip/gen_clip_cases.py --check" \
+    "$(MAKE) --no-print-directory meco-early"
 
 ci:
 	@passed=0; failed=0; \
@@ -252,10 +255,12 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-# make signoff: the frozen block and the ECO, their views first.
-# make signoff-frozen and make signoff-eco run one level each.
-signoff: final views eco eco-views
-	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS))
+# make signoff: the frozen block, the ECO and the CLIP metal-only change,
+# their views first. make signoff-frozen, make signoff-eco and make
+# signoff-meco run one level each; the third level's list,
+# MECO_SIGNOFF_STEPS, is in eco/meco_signoff.mk.
+signoff: final views eco eco-views meco meco-views
+	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(MECO_SIGNOFF_STEPS))
 
 signoff-frozen: final views
 	$(call run_steps,signoff-frozen,$(SIGNOFF_STEPS))

@@ -121,11 +121,11 @@ S2    serious  On a 200 um grid a point has 2 groups within    General grid plus
                200 um on average, 4 to 6 flops. The mapped     Farrow output stage and beside jp_cfg_regs,    spare-sizing, run SP1), against the spares within
                CLIP change needs 9 flops and 57 gates at the   each holding its part of the mapped change     reach of each site (specification, section 10.6)
                Farrow output, so it does not fit even once.    twice over by cell type (section 10.6).
-S3    serious  A clear written in clk_cfg is stable for two    The clear acts in exactly one core cycle, the  the bench of the later metal-only change (a
-               clk_core cycles. A saturation in the first core first; a set wins over a clear, so a           saturation in each core cycle of a clear, and clears
-               cycle sets the bit, and the second cycle's      saturation in any core cycle from the write's  back to back); not run in release 1.2
-               clear wipes it.                                 acceptance to the clear's effect leaves the
-                                                               bit set (section 10.2).
+S3    serious  A clear written in clk_cfg is stable for two    The clear acts in exactly one core cycle, the  release 1.3 bench test=clip_timing (a saturation in
+               clk_core cycles. A saturation in the first core first; a set wins over a clear, so a           each core cycle of a clear's window, both clk_cfg
+               cycle sets the bit, and the second cycle's      saturation in any core cycle from the write's  phases) and test=clip_levels (clears back to back);
+               clear wipes it.                                 acceptance to the clear's effect leaves the    passed in run M2 (section 4)
+                                                               bit set (sections 10.2 and 11.2).
 S4    serious  A reach of 60 um ignored driver delay. A splice Reach budgeted as a splice at the weakest      the splice delay at the slow corner in the
                adds two wires: about 0.35 ns on the old        spare's Liberty delay: 1.0 ns, 197 um, pitch   specification's derivation (python3
                drive-1 driver and 0.54 ns on a sg13g2_o21ai_1  190 um; spares for nets with 1.2 ns of slack,  spares/splice_budget.py, run SP1: 0.933 ns at 200 um,
@@ -160,3 +160,67 @@ The minor points are listed below.
   diodes. Covered by: the later change's sign-off, antenna check.
 - The block has no metal fill (fill is left to the chip), so no fill is
   redone.
+
+4. Review of the CLIP change
+============================
+
+The CLIP change of release 1.3 (specification, section 11) was worked case
+by case against the kit-update ECO netlist and database of release 1.2,
+while its change list was bound. Each finding below has its fix in section
+11 and names its test or run. The case ids are local to this section. Runs
+M1 (``make meco-change``) and M2 (``signoff run`` of
+``signoff/jargeau_pwm_meco.toml`` with ``--only
+lock,design,bench,coverage,mutants``: bench 11 of 11, mutants 29 of 30 and
+19 of 20) ran on the sources of commit 3d7cd9d. The third level's whole
+sign-off has not run yet, so every row that names it is still open.
+
+===== ======== =============================================== ============================================== =====================================================
+Case  Severity Failing case                                    Fix                                            Covered by
+===== ======== =============================================== ============================================== =====================================================
+C1    serious  The locked bench probes 0x028 as unmapped. On   The bench's copy probes 0x02C, the first       bench test=axi_order on the copy (run M2)
+               the patched design a read there answers OKAY,   unmapped word (section 11.1).
+               and test=axi_order fails.
+C2    serious  A CLIP read in the access cycle meets the       The read term of the ``rdata_q`` splice needs  eco/check_splices.py (the old D logic loads 0 in a
+               synchronized configuration reset. The frozen    both domains out of reset (section 11.4).      configuration reset, run M1); sign-off's equiv at
+               logic loads 0, but an OR of the flag into the                                                  the third level
+               D pin loads the flag.
+C3    serious  Synthesis coded jp_axil's state one-hot. The    The write and read bits found by a gate-level  eco/check_splices.py, which fails with the two bits
+               bits' meaning is the tool's, and the wrong bit  simulation of the ECO netlist, named once in   swapped (run M1); sign-off's equiv
+               decodes a read as a write.                      the generator (section 11.4).
+C4    serious  Three ``frame_cyc`` registers lie 695 to 787 um Each tapped by a spare sg13g2_buf_4 of the     the tapped nets' slack table (run M1, worst margin
+               from the Farrow site. A direct tap costs 1.09   general group nearest the register (section    +0.352 ns); sign-off's setup at the third level
+               to 1.16 ns against 0.61 to 0.74 ns of slack.    11.4).
+C5    serious  The core reset tapped at its synchronizer's     Tapped at a buffer branch nearest each site    the tapped nets' slack table (run M1); sign-off's
+               output gate, a drive-1 cell on every reset      (section 11.5).                                setup at the third level
+               path, leaves -0.193 ns on the path to
+               ``rdata_q[0]`` (placement estimate).
+C6    minor    The response registers lie 196 to 338 um from   Accepted where the D pin's slack covers the    the tapped nets' slack table (run M1: splice margins
+               the configuration cluster, beyond the reach of  cost: 2.08 to 3.33 ns of slack (section        +0.363 to +2.117 ns)
+               197 um. A splice there costs up to 1.58 ns.     11.5).
+C7    minor    The sizing model read one address, but the      The mapping is restricted to the masters of    make meco-change (run M1): 40 gates mapped and bound
+               slave holds the write's and the read's in two   the free spares within reach, with a second    at the configuration site
+               registers. The decode needs 40 gates, not 29,   round without a master that runs out (section
+               and the cluster has 2 or4_1 and 2 nor3_1.       11.4).
+C8    minor    The locked bench detects an unread case file    The new runs check their own reads. The locked +case=clip_missing ends in BENCH FAIL; the locked
+               by ``$isunknown``, which never fires under      runs keep the gap, since the bench is locked.  runs' gap stays (listed in the README)
+               Verilator: a missing case file only warns.
+C9    minor    The kit update's layer_rc.tcl names the         None: the script is an input of release 1.2's  the start's SHA-256 check of the metal-only stage
+               checkout's absolute path, so the ECO stage's    stages, which stay as they are. The ECO's      (eco/release_1_2.sha256)
+               content hash changes with the folder and the    output does not depend on the comment (runs
+               ECO reruns for 28 minutes.                      P23 and P24 are byte for byte equal).
+===== ======== =============================================== ============================================== =====================================================
+
+The copy of a locked file changes only in the lines below.
+
+=========================== ================================================ ==============
+Copied file                 Change                                           Section
+=========================== ================================================ ==============
+tb/jp_tb_pkg.sv             ``ADDR_UNMAPPED`` 0x028 becomes 0x02C            11.1 (C1)
+tb/jargeau_pwm_tb.sv        one include line of tests/clip/                  11.3
+                            jp_tb_clip_tests.svh and a blank line before
+                            the run dispatch
+tb/jargeau_pwm_tb.sv        three case items: clip_levels, clip_timing,      11.3
+                            clip_workload
+=========================== ================================================ ==============
+
+No locked check is removed or changed.

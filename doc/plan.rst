@@ -928,3 +928,123 @@ jargeau_pwm     Instantiates ``jp_clip_flags`` as ``u_clip_flags`` beside ``u_fa
 The model and the testbench change in the same way, as the patches
 ``eco/patches/model.patch`` and ``eco/patches/tb.patch`` on copies. The
 locked testbench probes 0x028 as an unmapped address. Its copy probes 0x02C.
+
+11.4 Change at gate level
+-------------------------
+
+A metal-only change cannot resynthesize the block, so the difference
+between the frozen netlist and the patched RTL is written by hand as two
+small modules, one a site, whose ports are existing nets (taps) and flop D
+pins that the change drives anew (splices). Equivalence of the changed
+netlist with the patched RTL, synthesized with stage 1's settings, is
+sign-off's check at the third level.
+
+- ``eco/clip_change_farrow.sv`` (``clk_core``, beside ``u_farrow.fw_data``):
+  the valid cycle from ``frame_cyc[1:0]``, the channel from
+  ``frame_cyc[4:2]``, the compare of ``fw_data`` with +L and -L, the eight
+  flags and ``clear_seen``. It taps the 25 ``fw_data`` registers, the five
+  ``frame_cyc`` registers and a branch of the synchronized core reset.
+- ``eco/clip_change_cfg.sv`` (``clk_cfg``, beside ``jp_cfg_regs``): the
+  decode of an access to word index 10 in the access cycle (``reg_start``
+  with the write or read state bit, on ``ar_addr`` in the read state and
+  ``aw_addr`` otherwise, as ``jp_axil`` selects it), the clear request, and
+  three splices into ``jp_axil``'s response registers. Each ``rdata_q[c]`` D pin gets its old net ORed with flag c in a
+  CLIP read, and the SLVERR bit of ``rresp_q`` and ``bresp_q`` gets its old
+  net ANDed with the inverse of a CLIP access outside a core reset. The
+  frozen logic loads 0 into ``rdata_q`` and SLVERR into the response bits
+  for an access to index 10, which was unmapped, and 0 into all of them in a
+  configuration reset, so the OR and the AND give the patched RTL's values
+  exactly. ``eco/check_splices.py`` proves these premises on the frozen
+  netlist.
+
+Synthesis coded ``jp_axil``'s state one-hot in three flops. In the kit-update
+ECO netlist ``state[2]`` is high in the write state (its output net is
+``u_cfg_regs.reg_write``) and ``state[1]`` in the read state. A gate-level
+simulation of that netlist with one AXI write and one read showed both.
+
+Sign-off's equivalence check compares the next-state logic of each
+register for every value of the other registers, reachable or not. Two
+rules follow, both found by a trial of the whole change (runs M3 and M5):
+
+- The decode follows the RTL term by term, not only on the reachable
+  one-hot states. A first decode took ``aw_addr`` alone for a write and
+  left the write bit out of the read data. Where both state bits are high
+  it gave other next states for the nine new registers and the nine
+  spliced ones.
+- The check pairs registers by name, and a spare flop keeps its instance
+  name. The synthesized netlist of the patched RTL, which is the check's
+  reference, therefore has its nine new registers renamed after the spare
+  flops that hold them (``eco/name_flags.py``, from the change list's
+  binding). Nothing else changes in it. Without the rename the nine
+  registers had no partner.
+
+``eco/map_change.tcl`` maps each module alone with stage 1's script,
+restricted to the masters that the free spares within reach of its site
+offer (the cluster, and the general groups whose box centres lie within the
+197 um reach of section 10.3). Where a master runs out, the cells over the
+count are mapped again without it. The mapped flop sg13g2_dfrbpq_1 is held
+by a spare sg13g2_sdfrbp_1. ``eco/clip_change_gen.py`` binds every mapped
+cell to a free spare of its master, nearest the site and the cluster
+first, gives each net between the sites a sg13g2_buf_4 of the cluster at
+its source, and writes ``eco/clip_change_list.txt``. Three ``frame_cyc``
+registers lie 695 to 787 um from the Farrow site. A direct tap would cost
+their nets 1.09 to 1.16 ns against 0.61 to 0.74 ns of slack, so each is
+tapped by a spare sg13g2_buf_4 of the general group nearest the register,
+which drives the new net to the site. The other two have no branch with
+room for the four or five loads of a direct tap, so they are tapped the
+same way. ``eco/check_change_list.py`` rebuilds the two modules from the
+bound spares and proves them equal.
+
+No net of the change drives more than 8 loads, the kit Liberty's default
+fanout limit that sign-off holds, since a spare cannot be resized or
+buffered once it is bound. The mapping's buffering step is held to 8 loads
+(ABC's default is 10), and a tap takes the nearest branch of the tapped
+register's buffer tree that has room for its new loads. An antenna diode
+counts as capacitance, not as a load. The first change list, which had
+neither rule, put 9 to 13 loads on five nets in a trial route (run M3).
+
+11.5 Spares, nets and slack
+---------------------------
+
+The tables below are generated from the change list and from the slack of
+the tapped nets on release 1.2's kit-update ECO database
+(``make meco-change``, run M1 at commit 3d7cd9d, kit update corners, one
+corner a session).
+
+.. include:: clip_change.rst
+
+Every tapped net and spliced pin keeps a margin of at least +0.352 ns after
+its cost. The splices reach further than the reach of section 10.3: the
+response registers lie 196 to 338 um from the configuration cluster, so a
+splice costs 1.01 to 1.58 ns, above the budget of 1.0 ns. Their D pins have
+2.08 to 3.33 ns of setup slack, which covers it. The core reset is tapped at
+a buffer branch, not at the synchronizer's output gate, which drives every
+core reset path.
+
+11.6 Hold of the new paths
+--------------------------
+
+The new paths are of three kinds. Register to register inside the Farrow
+site (``fw_data`` and ``frame_cyc`` to the flags, and the flags to
+themselves) pass three to five spare gates and their wires. The clear
+request and mask (``clk_cfg`` to ``clk_core``) and the flags to the read
+registers (``clk_core`` to ``clk_cfg``) each cross about 1,650 um of wire
+and a sg13g2_buf_4. The spare flops are sinks of the clock tree of their
+region and balanced with it (section 10.8), so no new path starts or ends
+on an unbalanced clock. A first estimate with the change applied and
+placement parasitics gave +0.25 ns of hold or more on the flags at the fast
+corner, with no delay cell. Should sign-off find a hold miss, the spare
+sg13g2_dlygate4sd1_1 of a general group within reach can be spliced in by
+metal as well.
+
+11.7 Reset of the flag flops
+----------------------------
+
+The flags and ``clear_seen`` are reset synchronously by the core reset, as
+every other core register (section 2.2): the reset enters their D logic
+from a tap of the synchronized core reset net. The spare flops' own reset
+pins stay on their tie cells, high, since the reset is not asynchronous.
+Their clock, scan input and scan enable pins stay as release 1.2 connected
+them, so the flops stay in their scan chains. Each flag's output net is
+the scan chain net from the flop to the next flop's scan input, which the
+change also loads with its own gates.

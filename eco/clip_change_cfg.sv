@@ -36,18 +36,31 @@ module clip_change_cfg (
     // Word index of CLIP, byte offset 0x028
     localparam logic [9:0] INDEX_CLIP = 10'd10;
 
-    logic hit_w;
-    logic hit_r;
-    logic ok;
+    logic [11:2] reg_addr;
+    logic        index_hit;
+    logic        hit_w;
+    logic        hit_r;
+    logic        read_merge;
+    logic        ok;
 
     // -------------------------------------------------------------------------
     // Decode
     // -------------------------------------------------------------------------
 
+    // The decode follows jp_axil and jp_cfg_regs term by term: the address
+    // is the read's in the read state and the write's otherwise, and the
+    // read data needs the write bit low. The reachable states are one-hot,
+    // but sign-off's equivalence check compares next-state logic for every
+    // value of the state flops, so a shorter decode (aw_addr alone for a
+    // write) fails it where both bits are high.
+    assign reg_addr  = state_read ? ar_addr : aw_addr;
+    assign index_hit = (reg_addr == INDEX_CLIP);
+
     // reg_start is high in the first cycle of an access only, so each hit
     // lasts one clk_cfg cycle, the one in which jp_axil loads its answer.
-    assign hit_w = reg_start && state_write && (aw_addr == INDEX_CLIP);
-    assign hit_r = reg_start && state_read && (ar_addr == INDEX_CLIP);
+    assign hit_w = reg_start && state_write && index_hit;
+    assign hit_r = reg_start && state_read && index_hit;
+    assign read_merge = hit_r && !state_write;
     assign ok = core_rst_n && cfg_rst_n;
 
     // Byte 0 holds the flags; a write with its strobe low has no effect.
@@ -58,10 +71,11 @@ module clip_change_cfg (
     // -------------------------------------------------------------------------
 
     // rdata_q[7:0]: index 10 is unmapped in the frozen block, so in the
-    // cycle of hit_r the old D logic loads 0, and at any other time hit_r is
-    // low; an OR with the flags is then the whole change. ok keeps the
-    // synchronous reset of rdata_q and gives read data 0 in a core reset.
-    assign rdata_d_new = rdata_d_old | ({8{hit_r && ok}} & clip);
+    // cycle of a read hit the old D logic loads 0, and at any other time
+    // the hit is low; an OR with the flags is then the whole change. ok
+    // keeps the synchronous reset of rdata_q and gives read data 0 in a
+    // core reset.
+    assign rdata_d_new = rdata_d_old | ({8{read_merge && ok}} & clip);
 
     // rresp_q[1] and bresp_q[1]: the old D logic loads SLVERR (1) for the
     // unmapped index; the AND turns it into OKAY unless the core domain is

@@ -5,7 +5,7 @@
 # input build/jargeau_pwm/reports/4_spares.txt sha256 95dd60f73d02e1c88cac340c4b50235b5a7319a7c4597c627ba84dac44ba3bd9
 # input build/jargeau_pwm/eco/10_eco.odb sha256 2694261997d61086c0bab8856ddbdf5a10c23f15325bfa420d7e0daf9522ed34
 # input build/jargeau_pwm/meco/change/clip_change_farrow.v sha256 b08b6c21776ee8670b6d6310d8f4000765be9aa0b56d7f17fd90fe3ed53b800d
-# input build/jargeau_pwm/meco/change/clip_change_cfg.v sha256 5f07a46fd1c8987430d310f23609db46cb37144e4623153c436cb70dc47b4251
+# input build/jargeau_pwm/meco/change/clip_change_cfg.v sha256 3ff5b7454ffbede511a02ac74839e9b376eca605638b218e9e356c660a11a332
 # connect INSTANCE PIN NET / splice INSTANCE PIN OLD_NET NEW_NET / net NET DRIVER_INSTANCE DRIVER_PIN LENGTH_UM
 # LENGTH_UM: rectilinear spanning tree over the driver's and loads' pins
 #
@@ -14,8 +14,8 @@
 # port farrow frame_cyc[0] net8087  (u_sched.frame_cyc[0], by spare_g02_buf_4_1 12 um from its net)
 # port farrow frame_cyc[1] net8085  (u_sched.frame_cyc[1], by spare_g03_buf_4_1 38 um from its net)
 # port farrow frame_cyc[2] frame_cyc\[2\]  (u_sched.frame_cyc[2], by spare_g12_buf_4_1 73 um from its net)
-# port farrow frame_cyc[3] net8079  (u_sched.frame_cyc[3], 329 um from the site)
-# port farrow frame_cyc[4] net8075  (u_sched.frame_cyc[4], 155 um from the site)
+# port farrow frame_cyc[3] net8080  (u_sched.frame_cyc[3], by spare_g21_buf_4_1 108 um from its net)
+# port farrow frame_cyc[4] net8590  (u_sched.frame_cyc[4], by spare_g13_buf_4_1 13 um from its net)
 # port farrow fw_data[0] fw_data\[0\]  (u_farrow.fw_data[0], 28 um from the site)
 # port farrow fw_data[1] fw_data\[1\]  (u_farrow.fw_data[1], 40 um from the site)
 # port farrow fw_data[2] fw_data\[2\]  (u_farrow.fw_data[2], 39 um from the site)
@@ -217,8 +217,8 @@ connect spare_farrow_inv_1_6 A clip_tap_frame_cyc_2
 connect spare_farrow_inv_1_6 Y clip_farrow_n33
 connect spare_farrow_nand4_1_3 A clip_farrow_n32
 connect spare_farrow_nand4_1_3 B clip_farrow_n33
-connect spare_farrow_nand4_1_3 C net8079
-connect spare_farrow_nand4_1_3 D net8075
+connect spare_farrow_nand4_1_3 C clip_tap_frame_cyc_3
+connect spare_farrow_nand4_1_3 D clip_tap_frame_cyc_4
 connect spare_farrow_nand4_1_3 Y clip_farrow_n34
 connect spare_farrow_inv_1_9 A clip_clear_mask_6
 connect spare_farrow_inv_1_9 Y clip_farrow_n35
@@ -234,12 +234,12 @@ connect spare_farrow_a21oi_1_4 A1 clip_farrow_n34
 connect spare_farrow_a21oi_1_4 A2 clip_farrow_n37
 connect spare_farrow_a21oi_1_4 B1 clip_farrow_n38
 connect spare_farrow_a21oi_1_4 Y clip_farrow_n09
-connect spare_farrow_inv_1_8 A net8079
+connect spare_farrow_inv_1_8 A clip_tap_frame_cyc_3
 connect spare_farrow_inv_1_8 Y clip_farrow_n39
 connect spare_farrow_nand4_1_6 A clip_farrow_n32
 connect spare_farrow_nand4_1_6 B clip_tap_frame_cyc_2
 connect spare_farrow_nand4_1_6 C clip_farrow_n39
-connect spare_farrow_nand4_1_6 D net8075
+connect spare_farrow_nand4_1_6 D clip_tap_frame_cyc_4
 connect spare_farrow_nand4_1_6 Y clip_farrow_n40
 connect spare_farrow_inv_1_10 A clip_clear_mask_5
 connect spare_farrow_inv_1_10 Y clip_farrow_n41
@@ -254,7 +254,7 @@ connect spare_farrow_a21oi_1_5 Y clip_farrow_n08
 connect spare_farrow_nand4_1_5 A clip_farrow_n32
 connect spare_farrow_nand4_1_5 B clip_farrow_n33
 connect spare_farrow_nand4_1_5 C clip_farrow_n39
-connect spare_farrow_nand4_1_5 D net8075
+connect spare_farrow_nand4_1_5 D clip_tap_frame_cyc_4
 connect spare_farrow_nand4_1_5 Y clip_farrow_n43
 connect spare_farrow_inv_1_15 A clip_clear_mask_4
 connect spare_farrow_inv_1_15 Y clip_farrow_n44
@@ -266,11 +266,11 @@ connect spare_farrow_a21oi_1_6 A1 clip_farrow_n43
 connect spare_farrow_a21oi_1_6 A2 clip_farrow_n45
 connect spare_farrow_a21oi_1_6 B1 clip_farrow_n38
 connect spare_farrow_a21oi_1_6 Y clip_farrow_n07
-connect spare_farrow_inv_1_14 A net8075
+connect spare_farrow_inv_1_14 A clip_tap_frame_cyc_4
 connect spare_farrow_inv_1_14 Y clip_farrow_n46
 connect spare_farrow_nand4_1_7 A clip_farrow_n32
 connect spare_farrow_nand4_1_7 B clip_tap_frame_cyc_2
-connect spare_farrow_nand4_1_7 C net8079
+connect spare_farrow_nand4_1_7 C clip_tap_frame_cyc_3
 connect spare_farrow_nand4_1_7 D clip_farrow_n46
 connect spare_farrow_nand4_1_7 Y clip_farrow_n47
 connect spare_farrow_inv_1_17 A clip_clear_mask_3
@@ -285,7 +285,7 @@ connect spare_farrow_a21oi_1_7 B1 clip_farrow_n38
 connect spare_farrow_a21oi_1_7 Y clip_farrow_n06
 connect spare_farrow_nand4_1_1 A clip_farrow_n32
 connect spare_farrow_nand4_1_1 B clip_farrow_n33
-connect spare_farrow_nand4_1_1 C net8079
+connect spare_farrow_nand4_1_1 C clip_tap_frame_cyc_3
 connect spare_farrow_nand4_1_1 D clip_farrow_n46
 connect spare_farrow_nand4_1_1 Y clip_farrow_n50
 connect spare_farrow_inv_1_1 A clip_clear_mask_2
@@ -335,8 +335,8 @@ connect spare_farrow_inv_1_11 A clip_farrow_n59
 connect spare_farrow_inv_1_11 Y clip_farrow_n02
 connect spare_farrow_nand4_1_11 A clip_farrow_n32
 connect spare_farrow_nand4_1_11 B clip_tap_frame_cyc_2
-connect spare_farrow_nand4_1_11 C net8079
-connect spare_farrow_nand4_1_11 D net8075
+connect spare_farrow_nand4_1_11 C clip_tap_frame_cyc_3
+connect spare_farrow_nand4_1_11 D clip_tap_frame_cyc_4
 connect spare_farrow_nand4_1_11 Y clip_farrow_n60
 connect spare_farrow_inv_1_7 A clip_clear_mask_7
 connect spare_farrow_inv_1_7 Y clip_farrow_n61
@@ -352,7 +352,7 @@ connect spare_farrow_a21oi_1_9 Y clip_farrow_n10
 # site cfg at (274.3, 1086.8) um
 # port cfg reg_start u_cfg_regs.reg_start  (u_cfg_regs.u_axil.reg_start, 300 um from the site)
 # port cfg state_write u_cfg_regs.reg_write  (u_cfg_regs.u_axil.state[2], 232 um from the site)
-# port cfg state_read net8334  (u_cfg_regs.u_axil.state[1], 164 um from the site)
+# port cfg state_read u_cfg_regs.u_axil.state\[1\]  (u_cfg_regs.u_axil.state[1], by spare_g55_buf_4_1 81 um from its net)
 # port cfg aw_addr[2] u_cfg_regs.u_axil.aw_addr\[2\]  (u_cfg_regs.u_axil.aw_addr[2], 174 um from the site)
 # port cfg ar_addr[2] u_cfg_regs.u_axil.ar_addr\[2\]  (u_cfg_regs.u_axil.ar_addr[2], 181 um from the site)
 # port cfg aw_addr[3] u_cfg_regs.u_axil.aw_addr\[3\]  (u_cfg_regs.u_axil.aw_addr[3], 165 um from the site)
@@ -413,179 +413,234 @@ connect spare_farrow_a21oi_1_9 Y clip_farrow_n10
 # port cfg w_data[5] u_cfg_regs.reg_wdata\[5\]  (u_cfg_regs.u_axil.w_data[5], 194 um from the site)
 # port cfg w_data[6] u_cfg_regs.reg_wdata\[6\]  (u_cfg_regs.u_axil.w_data[6], 241 um from the site)
 # port cfg w_data[7] u_cfg_regs.reg_wdata\[7\]  (u_cfg_regs.u_axil.w_data[7], 243 um from the site)
-# bind cfg _29_ spare_cfg_nand4_1_1 sg13g2_nand4_1
-# bind cfg _30_ spare_cfg_or4_1_1 sg13g2_or4_1
-# bind cfg _31_ spare_cfg_or4_1_2 sg13g2_or4_1
-# bind cfg _32_ spare_cfg_nor3_1_2 sg13g2_nor3_1
-# bind cfg _33_ spare_cfg_buf_4_8 sg13g2_buf_4
-# bind cfg _34_ spare_cfg_nand2_1_1 sg13g2_nand2_1
-# bind cfg _35_ spare_cfg_inv_1_1 sg13g2_inv_1
-# bind cfg _36_ spare_cfg_nand3_1_4 sg13g2_nand3_1
-# bind cfg _37_ spare_cfg_nand2b_1_7 sg13g2_nand2b_1
-# bind cfg _38_ spare_cfg_nand3_1_8 sg13g2_nand3_1
-# bind cfg _39_ spare_cfg_nand2b_1_8 sg13g2_nand2b_1
-# bind cfg _40_ spare_cfg_nand3_1_3 sg13g2_nand3_1
-# bind cfg _41_ spare_cfg_nand2b_1_14 sg13g2_nand2b_1
-# bind cfg _42_ spare_cfg_nand3_1_5 sg13g2_nand3_1
-# bind cfg _43_ spare_cfg_nand2b_1_1 sg13g2_nand2b_1
-# bind cfg _44_ spare_cfg_nand3_1_9 sg13g2_nand3_1
-# bind cfg _45_ spare_cfg_nand2b_1_3 sg13g2_nand2b_1
-# bind cfg _46_ spare_cfg_nand3_1_16 sg13g2_nand3_1
-# bind cfg _47_ spare_cfg_nand2b_1_5 sg13g2_nand2b_1
-# bind cfg _48_ spare_cfg_nand3_1_7 sg13g2_nand3_1
-# bind cfg _49_ spare_cfg_nand2b_1_9 sg13g2_nand2b_1
-# bind cfg _50_ spare_cfg_nand3_1_1 sg13g2_nand3_1
-# bind cfg _51_ spare_cfg_nand2b_1_16 sg13g2_nand2b_1
-# bind cfg _52_ spare_cfg_inv_1_4 sg13g2_inv_1
-# bind cfg _53_ spare_cfg_nand2_1_2 sg13g2_nand2_1
-# bind cfg _54_ spare_cfg_nor3_1_1 sg13g2_nor3_1
-# bind cfg _55_ spare_cfg_inv_1_5 sg13g2_inv_1
-# bind cfg _56_ spare_cfg_inv_1_2 sg13g2_inv_1
-# bind cfg _57_ spare_cfg_and3_1_1 sg13g2_and3_1
-# bind cfg _58_ spare_cfg_inv_1_3 sg13g2_inv_1
-# bind cfg _59_ spare_cfg_a21oi_1_1 sg13g2_a21oi_1
-# bind cfg _60_ spare_cfg_inv_1_7 sg13g2_inv_1
-# bind cfg _61_ spare_cfg_a21oi_1_2 sg13g2_a21oi_1
-# bind cfg _62_ spare_cfg_nor2_1_2 sg13g2_nor2_1
-# bind cfg _63_ spare_cfg_nand2b_1_2 sg13g2_nand2b_1
-# bind cfg _64_ spare_cfg_nor2_1_5 sg13g2_nor2_1
-# bind cfg _65_ spare_cfg_nor2_1_1 sg13g2_nor2_1
-# bind cfg _66_ spare_cfg_nor2_1_3 sg13g2_nor2_1
-# bind cfg _67_ spare_cfg_nand3_1_2 sg13g2_nand3_1
-# bind cfg _68_ spare_cfg_nor2_1_6 sg13g2_nor2_1
-connect spare_cfg_nand4_1_1 A u_cfg_regs.u_axil.ar_addr\[5\]
-connect spare_cfg_nand4_1_1 B u_cfg_regs.u_axil.ar_addr\[3\]
-connect spare_cfg_nand4_1_1 C u_cfg_regs.reg_start
-connect spare_cfg_nand4_1_1 D net8334
-connect spare_cfg_nand4_1_1 Y clip_cfg_n01
-connect spare_cfg_or4_1_1 A u_cfg_regs.u_axil.ar_addr\[6\]
-connect spare_cfg_or4_1_1 B u_cfg_regs.u_axil.ar_addr\[7\]
-connect spare_cfg_or4_1_1 C u_cfg_regs.u_axil.ar_addr\[4\]
-connect spare_cfg_or4_1_1 D u_cfg_regs.u_axil.ar_addr\[2\]
-connect spare_cfg_or4_1_1 X clip_cfg_n02
-connect spare_cfg_or4_1_2 A u_cfg_regs.u_axil.ar_addr\[10\]
-connect spare_cfg_or4_1_2 B u_cfg_regs.u_axil.ar_addr\[11\]
-connect spare_cfg_or4_1_2 C u_cfg_regs.u_axil.ar_addr\[8\]
-connect spare_cfg_or4_1_2 D u_cfg_regs.u_axil.ar_addr\[9\]
-connect spare_cfg_or4_1_2 X clip_cfg_n03
-connect spare_cfg_nor3_1_2 A clip_cfg_n01
-connect spare_cfg_nor3_1_2 B clip_cfg_n02
-connect spare_cfg_nor3_1_2 C clip_cfg_n03
-connect spare_cfg_nor3_1_2 Y clip_cfg_n04
-connect spare_cfg_buf_4_8 A clip_cfg_n04
-connect spare_cfg_buf_4_8 X clip_cfg_n05
+# bind cfg _43_ spare_cfg_or4_1_1 sg13g2_or4_1
+# bind cfg _44_ spare_cfg_inv_1_1 sg13g2_inv_1
+# bind cfg _45_ spare_cfg_nor3_1_2 sg13g2_nor3_1
+# bind cfg _46_ spare_cfg_nor2_1_2 sg13g2_nor2_1
+# bind cfg _47_ spare_cfg_nand4_1_1 sg13g2_nand4_1
+# bind cfg _48_ spare_cfg_nand2b_1_7 sg13g2_nand2b_1
+# bind cfg _49_ spare_cfg_inv_1_4 sg13g2_inv_1
+# bind cfg _50_ spare_cfg_or4_1_2 sg13g2_or4_1
+# bind cfg _51_ spare_g46_o21ai_1_1 sg13g2_o21ai_1
+# bind cfg _52_ spare_cfg_nand3_1_4 sg13g2_nand3_1
+# bind cfg _53_ spare_cfg_inv_1_5 sg13g2_inv_1
+# bind cfg _54_ spare_cfg_buf_4_8 sg13g2_buf_4
+# bind cfg _55_ spare_cfg_nand2_1_1 sg13g2_nand2_1
+# bind cfg _56_ spare_cfg_nor2_1_5 sg13g2_nor2_1
+# bind cfg _57_ spare_cfg_nand3_1_8 sg13g2_nand3_1
+# bind cfg _58_ spare_cfg_nand2b_1_8 sg13g2_nand2b_1
+# bind cfg _59_ spare_cfg_nand3_1_3 sg13g2_nand3_1
+# bind cfg _60_ spare_cfg_nand2b_1_14 sg13g2_nand2b_1
+# bind cfg _61_ spare_cfg_nand3_1_5 sg13g2_nand3_1
+# bind cfg _62_ spare_cfg_nand2b_1_1 sg13g2_nand2b_1
+# bind cfg _63_ spare_cfg_nand3_1_9 sg13g2_nand3_1
+# bind cfg _64_ spare_cfg_nand2b_1_3 sg13g2_nand2b_1
+# bind cfg _65_ spare_cfg_nand3_1_16 sg13g2_nand3_1
+# bind cfg _66_ spare_cfg_nand2b_1_5 sg13g2_nand2b_1
+# bind cfg _67_ spare_cfg_nand3_1_7 sg13g2_nand3_1
+# bind cfg _68_ spare_cfg_nand2b_1_9 sg13g2_nand2b_1
+# bind cfg _69_ spare_cfg_nand3_1_1 sg13g2_nand3_1
+# bind cfg _70_ spare_cfg_nand2b_1_16 sg13g2_nand2b_1
+# bind cfg _71_ spare_cfg_inv_1_2 sg13g2_inv_1
+# bind cfg _72_ spare_cfg_inv_1_3 sg13g2_inv_1
+# bind cfg _73_ spare_cfg_inv_1_7 sg13g2_inv_1
+# bind cfg _74_ spare_cfg_nand4_1_2 sg13g2_nand4_1
+# bind cfg _75_ spare_cfg_nor2_1_1 sg13g2_nor2_1
+# bind cfg _76_ spare_cfg_nand2_1_2 sg13g2_nand2_1
+# bind cfg _77_ spare_cfg_nand3_1_2 sg13g2_nand3_1
+# bind cfg _78_ spare_cfg_nor3_1_1 sg13g2_nor3_1
+# bind cfg _79_ spare_cfg_inv_1_6 sg13g2_inv_1
+# bind cfg _80_ spare_cfg_inv_1_8 sg13g2_inv_1
+# bind cfg _81_ spare_cfg_nor2_1_3 sg13g2_nor2_1
+# bind cfg _82_ spare_cfg_nor2_1_6 sg13g2_nor2_1
+# bind cfg _83_ spare_cfg_a21oi_1_1 sg13g2_a21oi_1
+# bind cfg _84_ spare_cfg_nand3_1_10 sg13g2_nand3_1
+# bind cfg _85_ spare_cfg_nand2b_1_2 sg13g2_nand2b_1
+# bind cfg _86_ spare_g46_inv_2_2 sg13g2_inv_2
+# bind cfg _87_ spare_cfg_nand2b_1_4 sg13g2_nand2b_1
+# bind cfg _88_ spare_cfg_nor2_1_4 sg13g2_nor2_1
+# bind cfg _89_ spare_cfg_nand3_1_6 sg13g2_nand3_1
+# bind cfg _90_ spare_g46_nand2_2_2 sg13g2_nand2_2
+# bind cfg _91_ spare_g46_nand2_2_1 sg13g2_nand2_2
+# bind cfg _92_ spare_g46_inv_2_1 sg13g2_inv_2
+# bind cfg _93_ spare_g46_nor2_2_1 sg13g2_nor2_2
+# bind cfg _94_ spare_g46_nor2_2_2 sg13g2_nor2_2
+# bind cfg _95_ spare_g55_nor2_2_2 sg13g2_nor2_2
+# bind cfg _96_ spare_g55_nor2_2_1 sg13g2_nor2_2
+connect spare_cfg_or4_1_1 A u_cfg_regs.u_axil.ar_addr\[2\]
+connect spare_cfg_or4_1_1 B u_cfg_regs.u_axil.ar_addr\[10\]
+connect spare_cfg_or4_1_1 C u_cfg_regs.u_axil.ar_addr\[9\]
+connect spare_cfg_or4_1_1 D u_cfg_regs.u_axil.ar_addr\[6\]
+connect spare_cfg_or4_1_1 X clip_cfg_n01
+connect spare_cfg_inv_1_1 A u_cfg_regs.u_axil.ar_addr\[5\]
+connect spare_cfg_inv_1_1 Y clip_cfg_n02
+connect spare_cfg_nor3_1_2 A u_cfg_regs.u_axil.ar_addr\[4\]
+connect spare_cfg_nor3_1_2 B u_cfg_regs.u_axil.ar_addr\[11\]
+connect spare_cfg_nor3_1_2 C clip_cfg_n02
+connect spare_cfg_nor3_1_2 Y clip_cfg_n03
+connect spare_cfg_nor2_1_2 A u_cfg_regs.u_axil.ar_addr\[8\]
+connect spare_cfg_nor2_1_2 B u_cfg_regs.u_axil.ar_addr\[7\]
+connect spare_cfg_nor2_1_2 Y clip_cfg_n04
+connect spare_cfg_nand4_1_1 A clip_cfg_n03
+connect spare_cfg_nand4_1_1 B clip_tap_state_read
+connect spare_cfg_nand4_1_1 C u_cfg_regs.u_axil.ar_addr\[3\]
+connect spare_cfg_nand4_1_1 D clip_cfg_n04
+connect spare_cfg_nand4_1_1 Y clip_cfg_n05
+connect spare_cfg_nand2b_1_7 A_N u_cfg_regs.u_axil.aw_addr\[4\]
+connect spare_cfg_nand2b_1_7 B u_cfg_regs.u_axil.aw_addr\[5\]
+connect spare_cfg_nand2b_1_7 Y clip_cfg_n06
+connect spare_cfg_inv_1_4 A u_cfg_regs.u_axil.aw_addr\[3\]
+connect spare_cfg_inv_1_4 Y clip_cfg_n07
+connect spare_cfg_or4_1_2 A u_cfg_regs.u_axil.aw_addr\[2\]
+connect spare_cfg_or4_1_2 B u_cfg_regs.u_axil.aw_addr\[8\]
+connect spare_cfg_or4_1_2 C u_cfg_regs.u_axil.aw_addr\[7\]
+connect spare_cfg_or4_1_2 D clip_cfg_n07
+connect spare_cfg_or4_1_2 X clip_cfg_n08
+connect spare_g46_o21ai_1_1 A1 clip_cfg_n01
+connect spare_g46_o21ai_1_1 A2 clip_cfg_n05
+connect spare_g46_o21ai_1_1 B1 clip_cfg_n09
+connect spare_g46_o21ai_1_1 Y clip_cfg_n10
+connect spare_cfg_nand3_1_4 A clip_cfg_n10
+connect spare_cfg_nand3_1_4 B clip_tap_state_read
+connect spare_cfg_nand3_1_4 C u_cfg_regs.reg_start
+connect spare_cfg_nand3_1_4 Y clip_cfg_n11
+connect spare_cfg_inv_1_5 A clip_cfg_n11
+connect spare_cfg_inv_1_5 Y clip_cfg_n12
+connect spare_cfg_buf_4_8 A clip_cfg_n12
+connect spare_cfg_buf_4_8 X clip_cfg_n13
 connect spare_cfg_nand2_1_1 A net7496
 connect spare_cfg_nand2_1_1 B net7416
-connect spare_cfg_nand2_1_1 Y clip_cfg_n06
-connect spare_cfg_inv_1_1 A clip_cfg_n06
-connect spare_cfg_inv_1_1 Y clip_cfg_n07
-connect spare_cfg_nand3_1_4 A clip_cfg_n05
-connect spare_cfg_nand3_1_4 B clip_flag_6
-connect spare_cfg_nand3_1_4 C clip_cfg_n07
-connect spare_cfg_nand3_1_4 Y clip_cfg_n08
-connect spare_cfg_nand2b_1_7 A_N _02259_
-connect spare_cfg_nand2b_1_7 B clip_cfg_n08
-connect spare_cfg_nand2b_1_7 Y clip_rdata_q_d_6
-connect spare_cfg_nand3_1_8 A clip_cfg_n05
-connect spare_cfg_nand3_1_8 B clip_flag_5
-connect spare_cfg_nand3_1_8 C clip_cfg_n07
-connect spare_cfg_nand3_1_8 Y clip_cfg_n09
-connect spare_cfg_nand2b_1_8 A_N _02260_
-connect spare_cfg_nand2b_1_8 B clip_cfg_n09
-connect spare_cfg_nand2b_1_8 Y clip_rdata_q_d_5
-connect spare_cfg_nand3_1_3 A clip_cfg_n05
-connect spare_cfg_nand3_1_3 B clip_flag_4
-connect spare_cfg_nand3_1_3 C clip_cfg_n07
-connect spare_cfg_nand3_1_3 Y clip_cfg_n10
-connect spare_cfg_nand2b_1_14 A_N _02261_
-connect spare_cfg_nand2b_1_14 B clip_cfg_n10
-connect spare_cfg_nand2b_1_14 Y clip_rdata_q_d_4
-connect spare_cfg_nand3_1_5 A clip_cfg_n05
-connect spare_cfg_nand3_1_5 B clip_flag_3
-connect spare_cfg_nand3_1_5 C clip_cfg_n07
-connect spare_cfg_nand3_1_5 Y clip_cfg_n11
-connect spare_cfg_nand2b_1_1 A_N _02262_
-connect spare_cfg_nand2b_1_1 B clip_cfg_n11
-connect spare_cfg_nand2b_1_1 Y clip_rdata_q_d_3
-connect spare_cfg_nand3_1_9 A clip_cfg_n05
-connect spare_cfg_nand3_1_9 B clip_flag_2
-connect spare_cfg_nand3_1_9 C clip_cfg_n07
-connect spare_cfg_nand3_1_9 Y clip_cfg_n12
-connect spare_cfg_nand2b_1_3 A_N _02263_
-connect spare_cfg_nand2b_1_3 B clip_cfg_n12
-connect spare_cfg_nand2b_1_3 Y clip_rdata_q_d_2
-connect spare_cfg_nand3_1_16 A clip_cfg_n05
-connect spare_cfg_nand3_1_16 B clip_flag_1
-connect spare_cfg_nand3_1_16 C clip_cfg_n07
-connect spare_cfg_nand3_1_16 Y clip_cfg_n13
-connect spare_cfg_nand2b_1_5 A_N _02264_
-connect spare_cfg_nand2b_1_5 B clip_cfg_n13
-connect spare_cfg_nand2b_1_5 Y clip_rdata_q_d_1
-connect spare_cfg_nand3_1_7 A clip_cfg_n05
-connect spare_cfg_nand3_1_7 B clip_flag_0
-connect spare_cfg_nand3_1_7 C clip_cfg_n07
-connect spare_cfg_nand3_1_7 Y clip_cfg_n14
-connect spare_cfg_nand2b_1_9 A_N _02265_
-connect spare_cfg_nand2b_1_9 B clip_cfg_n14
-connect spare_cfg_nand2b_1_9 Y clip_rdata_q_d_0
-connect spare_cfg_nand3_1_1 A clip_cfg_n05
-connect spare_cfg_nand3_1_1 B clip_flag_7
-connect spare_cfg_nand3_1_1 C clip_cfg_n07
-connect spare_cfg_nand3_1_1 Y clip_cfg_n15
-connect spare_cfg_nand2b_1_16 A_N _02258_
-connect spare_cfg_nand2b_1_16 B clip_cfg_n15
-connect spare_cfg_nand2b_1_16 Y clip_rdata_q_d_7
-connect spare_cfg_inv_1_4 A u_cfg_regs.u_axil.aw_addr\[5\]
-connect spare_cfg_inv_1_4 Y clip_cfg_n16
-connect spare_cfg_nand2_1_2 A u_cfg_regs.reg_start
-connect spare_cfg_nand2_1_2 B u_cfg_regs.reg_write
-connect spare_cfg_nand2_1_2 Y clip_cfg_n17
-connect spare_cfg_nor3_1_1 A u_cfg_regs.u_axil.aw_addr\[11\]
-connect spare_cfg_nor3_1_1 B clip_cfg_n16
-connect spare_cfg_nor3_1_1 C clip_cfg_n17
-connect spare_cfg_nor3_1_1 Y clip_cfg_n18
-connect spare_cfg_inv_1_5 A clip_cfg_n18
-connect spare_cfg_inv_1_5 Y clip_cfg_n19
-connect spare_cfg_inv_1_2 A u_cfg_regs.u_axil.aw_addr\[3\]
-connect spare_cfg_inv_1_2 Y clip_cfg_n20
-connect spare_cfg_and3_1_1 A clip_cfg_n21
-connect spare_cfg_and3_1_1 B u_cfg_regs.reg_wstrb\[0\]
-connect spare_cfg_and3_1_1 C clip_cfg_n07
-connect spare_cfg_and3_1_1 X clip_clear_req_source
-connect spare_cfg_inv_1_3 A _01259_
-connect spare_cfg_inv_1_3 Y clip_cfg_n22
-connect spare_cfg_a21oi_1_1 A1 clip_cfg_n21
+connect spare_cfg_nand2_1_1 Y clip_cfg_n14
+connect spare_cfg_nor2_1_5 A u_cfg_regs.reg_write
+connect spare_cfg_nor2_1_5 B clip_cfg_n14
+connect spare_cfg_nor2_1_5 Y clip_cfg_n15
+connect spare_cfg_nand3_1_8 A clip_cfg_n13
+connect spare_cfg_nand3_1_8 B clip_flag_6
+connect spare_cfg_nand3_1_8 C clip_cfg_n15
+connect spare_cfg_nand3_1_8 Y clip_cfg_n16
+connect spare_cfg_nand2b_1_8 A_N _02259_
+connect spare_cfg_nand2b_1_8 B clip_cfg_n16
+connect spare_cfg_nand2b_1_8 Y clip_rdata_q_d_6
+connect spare_cfg_nand3_1_3 A clip_cfg_n13
+connect spare_cfg_nand3_1_3 B clip_flag_5
+connect spare_cfg_nand3_1_3 C clip_cfg_n15
+connect spare_cfg_nand3_1_3 Y clip_cfg_n17
+connect spare_cfg_nand2b_1_14 A_N _02260_
+connect spare_cfg_nand2b_1_14 B clip_cfg_n17
+connect spare_cfg_nand2b_1_14 Y clip_rdata_q_d_5
+connect spare_cfg_nand3_1_5 A clip_cfg_n13
+connect spare_cfg_nand3_1_5 B clip_flag_4
+connect spare_cfg_nand3_1_5 C clip_cfg_n15
+connect spare_cfg_nand3_1_5 Y clip_cfg_n18
+connect spare_cfg_nand2b_1_1 A_N _02261_
+connect spare_cfg_nand2b_1_1 B clip_cfg_n18
+connect spare_cfg_nand2b_1_1 Y clip_rdata_q_d_4
+connect spare_cfg_nand3_1_9 A clip_cfg_n13
+connect spare_cfg_nand3_1_9 B clip_flag_3
+connect spare_cfg_nand3_1_9 C clip_cfg_n15
+connect spare_cfg_nand3_1_9 Y clip_cfg_n19
+connect spare_cfg_nand2b_1_3 A_N _02262_
+connect spare_cfg_nand2b_1_3 B clip_cfg_n19
+connect spare_cfg_nand2b_1_3 Y clip_rdata_q_d_3
+connect spare_cfg_nand3_1_16 A clip_cfg_n13
+connect spare_cfg_nand3_1_16 B clip_flag_2
+connect spare_cfg_nand3_1_16 C clip_cfg_n15
+connect spare_cfg_nand3_1_16 Y clip_cfg_n20
+connect spare_cfg_nand2b_1_5 A_N _02263_
+connect spare_cfg_nand2b_1_5 B clip_cfg_n20
+connect spare_cfg_nand2b_1_5 Y clip_rdata_q_d_2
+connect spare_cfg_nand3_1_7 A clip_cfg_n13
+connect spare_cfg_nand3_1_7 B clip_flag_1
+connect spare_cfg_nand3_1_7 C clip_cfg_n15
+connect spare_cfg_nand3_1_7 Y clip_cfg_n21
+connect spare_cfg_nand2b_1_9 A_N _02264_
+connect spare_cfg_nand2b_1_9 B clip_cfg_n21
+connect spare_cfg_nand2b_1_9 Y clip_rdata_q_d_1
+connect spare_cfg_nand3_1_1 A clip_cfg_n13
+connect spare_cfg_nand3_1_1 B clip_flag_0
+connect spare_cfg_nand3_1_1 C clip_cfg_n15
+connect spare_cfg_nand3_1_1 Y clip_cfg_n22
+connect spare_cfg_nand2b_1_16 A_N _02265_
+connect spare_cfg_nand2b_1_16 B clip_cfg_n22
+connect spare_cfg_nand2b_1_16 Y clip_rdata_q_d_0
+connect spare_cfg_inv_1_2 A u_cfg_regs.reg_wstrb\[0\]
+connect spare_cfg_inv_1_2 Y clip_cfg_n23
+connect spare_cfg_inv_1_3 A u_cfg_regs.u_axil.ar_addr\[2\]
+connect spare_cfg_inv_1_3 Y clip_cfg_n24
+connect spare_cfg_inv_1_7 A u_cfg_regs.u_axil.ar_addr\[10\]
+connect spare_cfg_inv_1_7 Y clip_cfg_n25
+connect spare_cfg_nand4_1_2 A clip_cfg_n24
+connect spare_cfg_nand4_1_2 B clip_cfg_n25
+connect spare_cfg_nand4_1_2 C clip_tap_state_read
+connect spare_cfg_nand4_1_2 D u_cfg_regs.u_axil.ar_addr\[3\]
+connect spare_cfg_nand4_1_2 Y clip_cfg_n26
+connect spare_cfg_nor2_1_1 A clip_cfg_n26
+connect spare_cfg_nor2_1_1 B clip_cfg_n27
+connect spare_cfg_nor2_1_1 Y clip_cfg_n28
+connect spare_cfg_nand2_1_2 A clip_cfg_n28
+connect spare_cfg_nand2_1_2 B clip_cfg_n03
+connect spare_cfg_nand2_1_2 Y clip_cfg_n29
+connect spare_cfg_nand3_1_2 A clip_cfg_n30
+connect spare_cfg_nand3_1_2 B u_cfg_regs.reg_write
+connect spare_cfg_nand3_1_2 C u_cfg_regs.reg_start
+connect spare_cfg_nand3_1_2 Y clip_cfg_n31
+connect spare_cfg_nor3_1_1 A clip_cfg_n23
+connect spare_cfg_nor3_1_1 B clip_cfg_n14
+connect spare_cfg_nor3_1_1 C clip_cfg_n31
+connect spare_cfg_nor3_1_1 Y clip_clear_req_source
+connect spare_cfg_inv_1_6 A _01259_
+connect spare_cfg_inv_1_6 Y clip_cfg_n32
+connect spare_cfg_inv_1_8 A net7496
+connect spare_cfg_inv_1_8 Y clip_cfg_n33
+connect spare_cfg_nor2_1_3 A clip_cfg_n33
+connect spare_cfg_nor2_1_3 B clip_cfg_n31
+connect spare_cfg_nor2_1_3 Y clip_cfg_n34
+connect spare_cfg_nor2_1_6 A clip_cfg_n32
+connect spare_cfg_nor2_1_6 B clip_cfg_n34
+connect spare_cfg_nor2_1_6 Y clip_bresp_q_1_d
+connect spare_cfg_a21oi_1_1 A1 clip_cfg_n13
 connect spare_cfg_a21oi_1_1 A2 net7496
-connect spare_cfg_a21oi_1_1 B1 clip_cfg_n22
-connect spare_cfg_a21oi_1_1 Y clip_bresp_q_1_d
-connect spare_cfg_inv_1_7 A _01269_
-connect spare_cfg_inv_1_7 Y clip_cfg_n23
-connect spare_cfg_a21oi_1_2 A1 clip_cfg_n05
-connect spare_cfg_a21oi_1_2 A2 net7496
-connect spare_cfg_a21oi_1_2 B1 clip_cfg_n23
-connect spare_cfg_a21oi_1_2 Y clip_rresp_q_1_d
-connect spare_cfg_nor2_1_2 A clip_cfg_n20
-connect spare_cfg_nor2_1_2 B u_cfg_regs.u_axil.aw_addr\[6\]
-connect spare_cfg_nor2_1_2 Y clip_cfg_n24
-connect spare_cfg_nand2b_1_2 A_N clip_cfg_n19
-connect spare_cfg_nand2b_1_2 B clip_cfg_n24
-connect spare_cfg_nand2b_1_2 Y clip_cfg_n25
-connect spare_cfg_nor2_1_5 A u_cfg_regs.u_axil.aw_addr\[2\]
-connect spare_cfg_nor2_1_5 B u_cfg_regs.u_axil.aw_addr\[10\]
-connect spare_cfg_nor2_1_5 Y clip_cfg_n26
-connect spare_cfg_nor2_1_1 A u_cfg_regs.u_axil.aw_addr\[8\]
-connect spare_cfg_nor2_1_1 B u_cfg_regs.u_axil.aw_addr\[9\]
-connect spare_cfg_nor2_1_1 Y clip_cfg_n27
-connect spare_cfg_nor2_1_3 A u_cfg_regs.u_axil.aw_addr\[7\]
-connect spare_cfg_nor2_1_3 B u_cfg_regs.u_axil.aw_addr\[4\]
-connect spare_cfg_nor2_1_3 Y clip_cfg_n28
-connect spare_cfg_nand3_1_2 A clip_cfg_n26
-connect spare_cfg_nand3_1_2 B clip_cfg_n27
-connect spare_cfg_nand3_1_2 C clip_cfg_n28
-connect spare_cfg_nand3_1_2 Y clip_cfg_n29
-connect spare_cfg_nor2_1_6 A clip_cfg_n25
-connect spare_cfg_nor2_1_6 B clip_cfg_n29
-connect spare_cfg_nor2_1_6 Y clip_cfg_n21
+connect spare_cfg_a21oi_1_1 B1 clip_cfg_n35
+connect spare_cfg_a21oi_1_1 Y clip_rresp_q_1_d
+connect spare_cfg_nand3_1_10 A clip_cfg_n12
+connect spare_cfg_nand3_1_10 B clip_flag_7
+connect spare_cfg_nand3_1_10 C clip_cfg_n15
+connect spare_cfg_nand3_1_10 Y clip_cfg_n36
+connect spare_cfg_nand2b_1_2 A_N _02258_
+connect spare_cfg_nand2b_1_2 B clip_cfg_n36
+connect spare_cfg_nand2b_1_2 Y clip_rdata_q_d_7
+connect spare_g46_inv_2_2 A u_cfg_regs.u_axil.aw_addr\[11\]
+connect spare_g46_inv_2_2 Y clip_cfg_n37
+connect spare_cfg_nand2b_1_4 A_N u_cfg_regs.u_axil.aw_addr\[10\]
+connect spare_cfg_nand2b_1_4 B clip_cfg_n37
+connect spare_cfg_nand2b_1_4 Y clip_cfg_n38
+connect spare_cfg_nor2_1_4 A clip_cfg_n06
+connect spare_cfg_nor2_1_4 B clip_cfg_n38
+connect spare_cfg_nor2_1_4 Y clip_cfg_n39
+connect spare_cfg_nand3_1_6 A clip_cfg_n39
+connect spare_cfg_nand3_1_6 B clip_cfg_n40
+connect spare_cfg_nand3_1_6 C clip_cfg_n41
+connect spare_cfg_nand3_1_6 Y clip_cfg_n09
+connect spare_g46_nand2_2_2 A clip_cfg_n42
+connect spare_g46_nand2_2_2 B clip_cfg_n43
+connect spare_g46_nand2_2_2 Y clip_cfg_n27
+connect spare_g46_nand2_2_1 A clip_cfg_n09
+connect spare_g46_nand2_2_1 B clip_cfg_n29
+connect spare_g46_nand2_2_1 Y clip_cfg_n30
+connect spare_g46_inv_2_1 A _01269_
+connect spare_g46_inv_2_1 Y clip_cfg_n35
+connect spare_g46_nor2_2_1 A u_cfg_regs.u_axil.aw_addr\[9\]
+connect spare_g46_nor2_2_1 B u_cfg_regs.u_axil.aw_addr\[6\]
+connect spare_g46_nor2_2_1 Y clip_cfg_n40
+connect spare_g46_nor2_2_2 A clip_cfg_n08
+connect spare_g46_nor2_2_2 B clip_tap_state_read
+connect spare_g46_nor2_2_2 Y clip_cfg_n41
+connect spare_g55_nor2_2_2 A u_cfg_regs.u_axil.ar_addr\[9\]
+connect spare_g55_nor2_2_2 B u_cfg_regs.u_axil.ar_addr\[8\]
+connect spare_g55_nor2_2_2 Y clip_cfg_n42
+connect spare_g55_nor2_2_1 A u_cfg_regs.u_axil.ar_addr\[7\]
+connect spare_g55_nor2_2_1 B u_cfg_regs.u_axil.ar_addr\[6\]
+connect spare_g55_nor2_2_1 Y clip_cfg_n43
 #
 # taps brought to their site by a sg13g2_buf_4 near the tapped net
 # remote farrow frame_cyc[0] net8087 by spare_g02_buf_4_1 (12 um) as clip_tap_frame_cyc_0
@@ -597,6 +652,15 @@ connect spare_g03_buf_4_1 X clip_tap_frame_cyc_1
 # remote farrow frame_cyc[2] frame_cyc\[2\] by spare_g12_buf_4_1 (73 um) as clip_tap_frame_cyc_2
 connect spare_g12_buf_4_1 A frame_cyc\[2\]
 connect spare_g12_buf_4_1 X clip_tap_frame_cyc_2
+# remote farrow frame_cyc[3] net8080 by spare_g21_buf_4_1 (108 um) as clip_tap_frame_cyc_3
+connect spare_g21_buf_4_1 A net8080
+connect spare_g21_buf_4_1 X clip_tap_frame_cyc_3
+# remote farrow frame_cyc[4] net8590 by spare_g13_buf_4_1 (13 um) as clip_tap_frame_cyc_4
+connect spare_g13_buf_4_1 A net8590
+connect spare_g13_buf_4_1 X clip_tap_frame_cyc_4
+# remote cfg state_read u_cfg_regs.u_axil.state\[1\] by spare_g55_buf_4_1 (81 um) as clip_tap_state_read
+connect spare_g55_buf_4_1 A u_cfg_regs.u_axil.state\[1\]
+connect spare_g55_buf_4_1 X clip_tap_state_read
 #
 # nets between the sites, each driven by a sg13g2_buf_4 of the cluster at its source
 # inter-site clip_clear_req from cfg by spare_cfg_buf_4_3 from clip_clear_req_source
@@ -664,36 +728,50 @@ splice u_cfg_regs.u_axil.rresp_q\[1\]$_SDFFE_PN0P_ D _01269_ clip_rresp_q_1_d
 splice u_cfg_regs.u_axil.bresp_q\[1\]$_SDFFE_PN0P_ D _01259_ clip_bresp_q_1_d
 #
 # new nets
-net clip_bresp_q_1_d spare_cfg_a21oi_1_1 Y 195.7
-net clip_cfg_n01 spare_cfg_nand4_1_1 Y 21.5
-net clip_cfg_n02 spare_cfg_or4_1_1 X 17.4
-net clip_cfg_n03 spare_cfg_or4_1_2 X 20.9
-net clip_cfg_n04 spare_cfg_nor3_1_2 Y 9.6
-net clip_cfg_n05 spare_cfg_buf_4_8 X 73.1
-net clip_cfg_n06 spare_cfg_nand2_1_1 Y 6.1
-net clip_cfg_n07 spare_cfg_inv_1_1 Y 53.6
-net clip_cfg_n08 spare_cfg_nand3_1_4 Y 20.7
-net clip_cfg_n09 spare_cfg_nand3_1_8 Y 9.9
-net clip_cfg_n10 spare_cfg_nand3_1_3 Y 12.7
-net clip_cfg_n11 spare_cfg_nand3_1_5 Y 28.6
-net clip_cfg_n12 spare_cfg_nand3_1_9 Y 17.0
-net clip_cfg_n13 spare_cfg_nand3_1_16 Y 12.9
-net clip_cfg_n14 spare_cfg_nand3_1_7 Y 28.9
-net clip_cfg_n15 spare_cfg_nand3_1_1 Y 31.4
-net clip_cfg_n16 spare_cfg_inv_1_4 Y 37.5
-net clip_cfg_n17 spare_cfg_nand2_1_2 Y 30.1
-net clip_cfg_n18 spare_cfg_nor3_1_1 Y 7.3
-net clip_cfg_n19 spare_cfg_inv_1_5 Y 17.3
-net clip_cfg_n20 spare_cfg_inv_1_2 Y 32.9
-net clip_cfg_n21 spare_cfg_nor2_1_6 Y 28.2
-net clip_cfg_n22 spare_cfg_inv_1_3 Y 11.3
-net clip_cfg_n23 spare_cfg_inv_1_7 Y 13.6
-net clip_cfg_n24 spare_cfg_nor2_1_2 Y 31.3
-net clip_cfg_n25 spare_cfg_nand2b_1_2 Y 26.6
-net clip_cfg_n26 spare_cfg_nor2_1_5 Y 30.9
-net clip_cfg_n27 spare_cfg_nor2_1_1 Y 33.3
-net clip_cfg_n28 spare_cfg_nor2_1_3 Y 32.9
-net clip_cfg_n29 spare_cfg_nand3_1_2 Y 35.0
+net clip_bresp_q_1_d spare_cfg_nor2_1_6 Y 193.2
+net clip_cfg_n01 spare_cfg_or4_1_1 X 90.4
+net clip_cfg_n02 spare_cfg_inv_1_1 Y 33.3
+net clip_cfg_n03 spare_cfg_nor3_1_2 Y 42.5
+net clip_cfg_n04 spare_cfg_nor2_1_2 Y 8.4
+net clip_cfg_n05 spare_cfg_nand4_1_1 Y 100.0
+net clip_cfg_n06 spare_cfg_nand2b_1_7 Y 33.8
+net clip_cfg_n07 spare_cfg_inv_1_4 Y 23.4
+net clip_cfg_n08 spare_cfg_or4_1_2 X 107.1
+net clip_cfg_n09 spare_cfg_nand3_1_6 Y 88.2
+net clip_cfg_n10 spare_g46_o21ai_1_1 Y 102.8
+net clip_cfg_n11 spare_cfg_nand3_1_4 Y 32.9
+net clip_cfg_n12 spare_cfg_inv_1_5 Y 18.5
+net clip_cfg_n13 spare_cfg_buf_4_8 X 60.4
+net clip_cfg_n14 spare_cfg_nand2_1_1 Y 64.1
+net clip_cfg_n15 spare_cfg_nor2_1_5 Y 68.5
+net clip_cfg_n16 spare_cfg_nand3_1_8 Y 9.9
+net clip_cfg_n17 spare_cfg_nand3_1_3 Y 12.7
+net clip_cfg_n18 spare_cfg_nand3_1_5 Y 28.6
+net clip_cfg_n19 spare_cfg_nand3_1_9 Y 17.0
+net clip_cfg_n20 spare_cfg_nand3_1_16 Y 12.9
+net clip_cfg_n21 spare_cfg_nand3_1_7 Y 28.9
+net clip_cfg_n22 spare_cfg_nand3_1_1 Y 31.4
+net clip_cfg_n23 spare_cfg_inv_1_2 Y 33.2
+net clip_cfg_n24 spare_cfg_inv_1_3 Y 32.1
+net clip_cfg_n25 spare_cfg_inv_1_7 Y 32.7
+net clip_cfg_n26 spare_cfg_nand4_1_2 Y 16.2
+net clip_cfg_n27 spare_g46_nand2_2_2 Y 96.4
+net clip_cfg_n28 spare_cfg_nor2_1_1 Y 36.1
+net clip_cfg_n29 spare_cfg_nand2_1_2 Y 89.3
+net clip_cfg_n30 spare_g46_nand2_2_1 Y 86.2
+net clip_cfg_n31 spare_cfg_nand3_1_2 Y 46.6
+net clip_cfg_n32 spare_cfg_inv_1_6 Y 35.2
+net clip_cfg_n33 spare_cfg_inv_1_8 Y 19.1
+net clip_cfg_n34 spare_cfg_nor2_1_3 Y 14.7
+net clip_cfg_n35 spare_g46_inv_2_1 Y 104.2
+net clip_cfg_n36 spare_cfg_nand3_1_10 Y 15.9
+net clip_cfg_n37 spare_g46_inv_2_2 Y 73.1
+net clip_cfg_n38 spare_cfg_nand2b_1_4 Y 17.2
+net clip_cfg_n39 spare_cfg_nor2_1_4 Y 2.9
+net clip_cfg_n40 spare_g46_nor2_2_1 Y 83.7
+net clip_cfg_n41 spare_g46_nor2_2_2 Y 90.2
+net clip_cfg_n42 spare_g55_nor2_2_2 Y 194.1
+net clip_cfg_n43 spare_g55_nor2_2_1 Y 200.1
 net clip_clear_mask_0 spare_cfg_buf_4_1 X 1641.8
 net clip_clear_mask_1 spare_cfg_buf_4_2 X 1694.7
 net clip_clear_mask_2 spare_cfg_buf_4_6 X 1690.7
@@ -703,7 +781,7 @@ net clip_clear_mask_5 spare_cfg_buf_4_4 X 1624.0
 net clip_clear_mask_6 spare_cfg_buf_4_7 X 1706.0
 net clip_clear_mask_7 spare_cfg_buf_4_5 X 1683.4
 net clip_clear_req spare_cfg_buf_4_3 X 1632.6
-net clip_clear_req_source spare_cfg_and3_1_1 X 7.6
+net clip_clear_req_source spare_cfg_nor3_1_1 Y 24.3
 net clip_farrow_n02 spare_farrow_inv_1_11 Y 40.7
 net clip_farrow_n03 spare_farrow_a21oi_1_2 Y 26.9
 net clip_farrow_n04 spare_farrow_a21oi_1_3 Y 32.1
@@ -765,23 +843,26 @@ net clip_farrow_n59 spare_farrow_nand2_1_2 Y 61.0
 net clip_farrow_n60 spare_farrow_nand4_1_11 Y 4.3
 net clip_farrow_n61 spare_farrow_inv_1_7 Y 12.1
 net clip_farrow_n62 spare_farrow_o21ai_1_5 Y 62.0
-net clip_flag_0 spare_farrow_buf_4_3 X 1661.1
-net clip_flag_1 spare_farrow_buf_4_4 X 1666.5
-net clip_flag_2 spare_farrow_buf_4_1 X 1652.0
-net clip_flag_3 spare_farrow_buf_4_2 X 1697.4
-net clip_flag_4 spare_farrow_buf_4_11 X 1677.7
-net clip_flag_5 spare_farrow_buf_4_9 X 1626.0
-net clip_flag_6 spare_farrow_buf_4_5 X 1672.1
-net clip_flag_7 spare_farrow_buf_4_7 X 1669.0
-net clip_rdata_q_d_0 spare_cfg_nand2b_1_9 Y 329.1
-net clip_rdata_q_d_1 spare_cfg_nand2b_1_5 Y 229.3
-net clip_rdata_q_d_2 spare_cfg_nand2b_1_3 Y 242.2
-net clip_rdata_q_d_3 spare_cfg_nand2b_1_1 Y 235.0
-net clip_rdata_q_d_4 spare_cfg_nand2b_1_14 Y 247.0
-net clip_rdata_q_d_5 spare_cfg_nand2b_1_8 Y 266.2
-net clip_rdata_q_d_6 spare_cfg_nand2b_1_7 Y 260.8
-net clip_rdata_q_d_7 spare_cfg_nand2b_1_16 Y 281.3
-net clip_rresp_q_1_d spare_cfg_a21oi_1_2 Y 251.5
+net clip_flag_0 spare_farrow_buf_4_3 X 1628.3
+net clip_flag_1 spare_farrow_buf_4_4 X 1683.1
+net clip_flag_2 spare_farrow_buf_4_1 X 1659.5
+net clip_flag_3 spare_farrow_buf_4_2 X 1674.1
+net clip_flag_4 spare_farrow_buf_4_11 X 1678.2
+net clip_flag_5 spare_farrow_buf_4_9 X 1655.6
+net clip_flag_6 spare_farrow_buf_4_5 X 1648.7
+net clip_flag_7 spare_farrow_buf_4_7 X 1702.4
+net clip_rdata_q_d_0 spare_cfg_nand2b_1_16 Y 329.8
+net clip_rdata_q_d_1 spare_cfg_nand2b_1_9 Y 257.3
+net clip_rdata_q_d_2 spare_cfg_nand2b_1_5 Y 242.4
+net clip_rdata_q_d_3 spare_cfg_nand2b_1_3 Y 234.7
+net clip_rdata_q_d_4 spare_cfg_nand2b_1_1 Y 231.8
+net clip_rdata_q_d_5 spare_cfg_nand2b_1_14 Y 273.1
+net clip_rdata_q_d_6 spare_cfg_nand2b_1_8 Y 268.2
+net clip_rdata_q_d_7 spare_cfg_nand2b_1_2 Y 266.4
+net clip_rresp_q_1_d spare_cfg_a21oi_1_1 Y 226.1
 net clip_tap_frame_cyc_0 spare_g02_buf_4_1 X 1117.1
 net clip_tap_frame_cyc_1 spare_g03_buf_4_1 X 927.5
 net clip_tap_frame_cyc_2 spare_g12_buf_4_1 X 770.4
+net clip_tap_frame_cyc_3 spare_g21_buf_4_1 X 713.6
+net clip_tap_frame_cyc_4 spare_g13_buf_4_1 X 571.3
+net clip_tap_state_read spare_g55_buf_4_1 X 255.4

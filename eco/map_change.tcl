@@ -125,9 +125,13 @@ if {[llength $banned_cells] == 0} {
 # Mapping
 # =============================================================================
 
-# ABC script of flow/1_synth.tcl
+# ABC script of flow/1_synth.tcl, with the buffering step held to the
+# kit Liberty's default fanout limit of 8. Stage 1 leaves fanout to the
+# repair stages, but a spare cell can't be resized or buffered after the
+# binding, and ABC's default of 10 gave two nets of 9 loads.
+set max_fanout 8
 set abc_commands [list strash dch "map -B 0.9 -D $abc_target_ps" topo "stime -c" \
-    "buffer -c" "upsize -c -D $abc_target_ps" "dnsize -c -D $abc_target_ps" "stime -c"]
+    "buffer -c -N $max_fanout" "upsize -c -D $abc_target_ps" "dnsize -c -D $abc_target_ps" "stime -c"]
 set abc_script +[string map {" " ,} [join $abc_commands ";"]]
 
 # Cells by type of the module, from the text of stat: count, area, type

@@ -56,3 +56,13 @@ meco-change: $(MECO_CHANGE_DIR)/clip_change_list.txt $(MECO_CHANGE_CHECKS)
 # Writes the rebuilt list over the committed one
 meco-change-update: $(MECO_CHANGE_DIR)/clip_change_list.txt
 	cp $< $(MECO_CHANGE_LIST)
+
+# The synthesized patched netlist with its new registers named after the
+# spare flops that hold them, so that sign-off's equivalence check pairs
+# them (files.synth of signoff/jargeau_pwm_meco.toml)
+MECO_SYNTH_NAMED := $(BUILD)/meco/synth/1_synth_named.v
+
+$(MECO_SYNTH_NAMED): $(BUILD)/meco/synth/1_synth.v $(MECO_CHANGE_LIST) eco/name_flags.py
+	python3 eco/name_flags.py $(MECO_CHANGE_LIST) $< $@
+
+meco-synth: $(MECO_SYNTH_NAMED)

@@ -14,10 +14,12 @@ patience = 4
 # pins, and the paths between them are timed as synchronous
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The change's database and GDS; the synthesized netlist is the patched
-# RTL's, mapped with stage 1's settings
+# The change's database and GDS. The synthesized netlist is the patched
+# RTL's, mapped with stage 1's settings, with its nine new registers named
+# after the spare flops that hold them (eco/name_flags.py), since the
+# equivalence check pairs registers by name.
 [files]
-synth = "build/jargeau_pwm/meco/synth/1_synth.v"
+synth = "build/jargeau_pwm/meco/synth/1_synth_named.v"
 odb   = "build/jargeau_pwm/meco/11_meco.odb"
 gds   = "build/jargeau_pwm/meco/11_meco.gds"
 
