@@ -210,7 +210,7 @@ CI_STEPS := \
     "$(MAKE) --no-print-directory ci-flow" \
     "$(MAKE) --no-print-directory floorplan-check" \
     "$(MAKE) --no-print-directory early EARLY_INPUT=$(BUILD)/5_place.odb" \
-    "$(MAKE) --no-print-directory meco-src && signoff run signoff/$(DESIGN)_meco.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_meco -j $(THREADS)" \
+    "$(MAKE) --no-print-directory meco-src kit-update && signoff run signoff/$(DESIGN)_meco.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_meco -j $(THREADS)" \
     "python3 tests/clip/gen_clip_cases.py --check" \
     "$(MAKE) --no-print-directory meco-early"
 

@@ -100,6 +100,11 @@ P23     61ab554     make signoff (32)        ECO        +0.139    0.000     +0.0
 P23     61ab554     make signoff (32)        sign-off   +0.139    0.000     +0.084    0        0 (7) 766,760      runs/spares.rst
 P24     16a1005     make signoff (33)        sign-off   +0.316    0.000     +0.073    0        0 (7) 756,598      runs/spares.rst
 P24     16a1005     make signoff (33)        sign-off   +0.139    0.000     +0.084    0        0 (7) 766,760      runs/spares.rst
+M1      3d7cd9d     make meco-change (34)    change     n/a       n/a       n/a       n/a      n/a   n/a          runs/meco.rst
+M2      3d7cd9d     signoff --only (35)      bench      n/a       n/a       n/a       n/a      n/a   n/a          runs/meco.rst
+M3      3d7cd9d     trial route (36)         sign-off   +0.138    0.000     +0.084    n/a      0 (7) 766,760      runs/meco.rst
+M4      3d7cd9d     signoff --only (37)      equiv      n/a       n/a       n/a       n/a      n/a   n/a          runs/meco.rst
+M5      591c984     make meco-change (38)    change     n/a       n/a       n/a       n/a      n/a   n/a          runs/meco.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -200,6 +205,15 @@ sign-off's cell area. Both levels SIGNOFF PASS, 14 of 14 steps
 (33) ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone
 of 16a1005 with an empty build folder, in one command; its databases
 equal run P23's byte for byte. Release 1.2 (runs/spares.rst, section 10).
+(34) The CLIP change mapped, bound, rebuilt, proved and its tapped nets
+timed on release 1.2's kit-update ECO database, at 4 threads. (35)
+``signoff run signoff/jargeau_pwm_meco.toml --only
+lock,design,bench,coverage,mutants -j 4``. (36) Change list v1 routed by the
+router's incremental mode (the steps of eco/meco_trial_route.tcl), then the
+whole sign-off of the level on it; the DRC column is the kit's deck, the
+area sign-off's cell area, unchanged from run P23's ECO. (37) Equiv alone on
+run M3's database with the renamed reference netlist. (38) Change list v3,
+and equiv on the change connected without routing (6 of 6 items).
 
 1. Run P2
 =========

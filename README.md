@@ -159,8 +159,61 @@ The spare cells of release 1.2 (spares stage report and run P23's reports):
   them at both levels (862 KLayout rules) and passed. The metal density
   rules were not run. The block has no metal fill, which is left to the
   chip.
-- The metal-only clip status register (the sizing case of doc/plan.rst,
-  section 10) is a later job; its bench and sign-off are not written.
+- The metal-only clip status register is release 1.3's job, in progress
+  (section "Release 1.3, in progress").
+
+## Release 1.3, in progress
+
+Release 1.3 adds the CLIP status register (doc/plan.rst, section 11;
+doc/interface.rst, section 4.6) by a metal-only change on release 1.2's
+kit-update ECO database, signed off as a third level, `jargeau_pwm_meco`
+(signoff/jargeau_pwm_meco.toml). It is not signed off yet, and release
+1.2 stays the released design. Runs M1 to M5 are listed in runs/runs.rst
+and recorded in runs/meco.rst.
+
+What has landed:
+
+- The specification of the change (doc/plan.rst, sections 11.1 to 11.7,
+  with the spares, new nets and tapped nets' slack in doc/clip_change.rst),
+  the interface document's CLIP section and the review of the change
+  (doc/design_review.rst, section 4).
+- The RTL, model and bench patches (eco/patches/), applied by `make
+  meco-src` to copies under build/; design_meco.json lists the copies. The
+  bench's copy runs three new tests (tests/clip/) beside the eight locked
+  ones. Run M2 (`signoff run signoff/jargeau_pwm_meco.toml --only
+  lock,design,bench,coverage,mutants`): bench 11 of 11, lines 97.7% and
+  branches 97.1% of the patched RTL, mutants 29 of 30 and 19 of 20; CI
+  runs the same.
+- The change at gate level (eco/clip_change_farrow.sv,
+  eco/clip_change_cfg.sv), mapped onto the spares within reach and bound
+  by `make meco-change` into eco/clip_change_list.txt: 147 spares, 439
+  connections, 10 splices and 138 new nets (40,201 um). Every tapped net
+  and spliced pin keeps at least +0.352 ns of setup margin after its
+  splice cost at the kit update's slow corner, and +0.14 ns of hold at its
+  fast corner, on release 1.2's database (run M5's list).
+- Sign-off's equivalence check passes on the connected change: 6 of 6
+  items (run M5), with the patched netlist's nine new registers named
+  after the spare flops that hold them.
+
+What is open:
+
+- Routing. A trial route of the first change list with the router's
+  incremental mode (run M3, eco/meco_trial_route.tcl's steps) gave no
+  router marker, and its sign-off passed 27 checks, among them frozen
+  with base_layers (7 of 7), slack (39 of 39), LVS, DRC, routing, bench
+  and gate-level simulation. It failed equiv (since fixed), electrical
+  (five nets over 8 loads, since fixed) and antenna (8 long new nets over
+  the ratio of 200 on Metal4). The router moved the wires of 100 untouched
+  nets, 76 of them clock nets, against the goal of 0. The stage
+  eco/11_meco.tcl holds every untouched net's wires as special wires in a
+  scratch session and routes the changed nets alone; on the whole change
+  list it had not converged after two rounds, and released untouched
+  nets to clear markers. Antennas must be repaired by layer changes,
+  since no diode may be added: `repair_antennas -jumper_only` found the
+  violations but inserted no jumper on a database whose other nets are
+  routed in detail.
+- The third level's sign-off, its own checks and views, and the release
+  run of all three levels.
 
 ## Release 1.2
 
