@@ -209,22 +209,22 @@ C9    minor    The kit update's layer_rc.tcl names the         None: the script 
                checkout's absolute path, so the ECO stage's    stages, which stay as they are. The ECO's      (eco/release_1_2.sha256)
                content hash changes with the folder and the    output does not depend on the comment (runs
                ECO reruns for 28 minutes.                      P23 and P24 are byte for byte equal).
-C10   serious  Taps put 9 to 13 loads on five nets (two        A tap takes the nearest branch with room for   sign-off's electrical check on trial M3 (5 pins
-               frame_cyc buffers, the read state bit and two   its loads; frame_cyc[3], frame_cyc[4] and the  over); make meco-change (the generator stops on a net
-               mapped nets), over the fanout limit of 8 that a read state bit come through a spare buf_4; the over 8 loads); the third level's sign-off
+C10   serious  Taps put 9 to 13 loads on five nets (two        A tap takes the nearest branch with room for   sign-off's electrical check: 5 pins over in trial M3,
+               frame_cyc buffers, the read state bit and two   its loads; frame_cyc[3], frame_cyc[4] and the  19 of 19 items in trial M5; make meco-change (the
+               mapped nets), over the fanout limit of 8 that a read state bit come through a spare buf_4; the generator stops on a net over 8 loads)
                spare cannot be buffered out of.                mapping buffers to 8 loads (11.4).
-C11   serious  Sign-off's equivalence check compares next      The decode selects the address as jp_axil      equiv on the connected change list v3: 6 of 6 items
-               states for every value of the state flops. A    does, and gates the read data with the write   (run M5); 18 registers differed in run M4
+C11   serious  Sign-off's equivalence check compares next      The decode selects the address as jp_axil      equiv: 18 registers differed in run M4; 6 of 6 items
+               states for every value of the state flops. A    does, and gates the read data with the write   in trial M5's sign-off
                decode on aw_addr alone for a write differs     bit (11.4).
                where both one-hot bits are high.
-C12   serious  The check pairs registers by name, and a spare  The reference netlist's nine new registers are equiv in run M3: nine registers without a partner;
-               flop keeps its own: the nine flags have no      named after their spares (eco/name_flags.py,   run M5: 6 of 6 items
+C12   serious  The check pairs registers by name, and a spare  The reference netlist's nine new registers are equiv in trial M3: nine registers without a partner;
+               flop keeps its own: the nine flags have no      named after their spares (eco/name_flags.py,   trial M5: 6 of 6 items
                partner.                                        11.4).
-C13   serious  Long new nets on Metal4 break the antenna ratio Open: repair by layer changes only.            sign-off's antenna check (trial M3: 8 nets, ratios up
-               of 200 at spare gate inputs (up to 571).        repair_antennas -jumper_only inserted no       to 571)
-                                                               jumper on a database routed in detail.
-C14   minor    The router's incremental mode moves untouched   Open: the stage holds untouched nets as        trial M3: 100 untouched nets rerouted, 76 of them
-               nets' wires, the clock trees' among them.       special wires in a scratch session; it has not clock nets (goal 0)
+C13   serious  Long new nets on Metal3 and Metal4 break the    Open: repair by layer changes only.            sign-off's antenna check (trials M3 and M5: 8 nets
+               antenna ratio of 200 at spare gate inputs (up   repair_antennas -jumper_only inserted no       each)
+               to 599).                                        jumper on a database routed in detail.
+C14   minor    The router's incremental mode moves untouched   Open: the stage holds untouched nets as        trial M3: 100 untouched nets moved, 76 of them clock
+               nets' wires, the clock trees' among them.       special wires in a scratch session; it has not nets; trial M5: 104 (goal 0)
                                                                converged on the whole list.
 ===== ======== =============================================== ============================================== =====================================================
 

@@ -123,6 +123,43 @@ antenna check of that route found the same kind of fault as run M3:
 
     [INFO ANT-0002] Found 8 net violations.
 
+The whole sign-off of the level then ran on that route (a copy of
+signoff/jargeau_pwm_meco.toml naming its database and GDS, ``-j 6``,
+1,657 s):
+
+::
+
+    PASS  equiv        6 of 6 items passed
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 8 nets break an antenna rule: clip_clear_req on Metal3 at spare_g24_nand2_2_2/B
+            (ratio 333.64, at most 200.00), ... clip_clear_mask_6 on Metal4 at spare_farrow_inv_1_9/A
+            (ratio 599.01, at most 200.00) and 5 more
+    PASS  frozen       7 of 7 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    SIGNOFF FAIL meco_m5 (not signed off): 29 passed; failed: antenna, record
+
+Every check but the antenna check passed; record failed only because the
+copy's name has no row in runs/signoff.csv. Setup was +0.138 ns and hold
++0.083 ns (release 1.2's ECO: +0.139 and +0.084 ns), power 42.266 mW
+(42.203 mW), and the cell area 766,760 um2, unchanged.
+
+The before-and-after figures of the trials are below.
+
+=============================== ============== ============== ==============
+Figure                          Release 1.2    Trial M3 (v1)  Trial M5 (v3)
+                                ECO, run P23
+=============================== ============== ============== ==============
+sign-off checks passed          30             27             29
+equiv                           pass           9 registers    pass
+nets over 8 loads               0              5              0
+antenna nets over the ratio     0              8              8
+untouched nets moved            n/a            100            104
+setup, slow (ns)                +0.139         +0.138         +0.138
+hold, fast (ns)                 +0.084         +0.084         +0.083
+power (mW)                      42.203         42.267         42.266
+=============================== ============== ============== ==============
+
 4. Open
 =======
 
@@ -130,8 +167,10 @@ antenna check of that route found the same kind of fault as run M3:
   on Metal4, and end on drive-1 gate inputs. A diode may not be added.
   ``repair_antennas -jumper_only`` after the incremental global route found
   11 violations but inserted no jumper, since the database's other nets
-  are routed in detail (GRT-0121). A jumper or layer assignment of those
-  nets alone is the next step.
+  are routed in detail (GRT-0121). Guides of those nets on Metal5 for
+  their long spans (the router follows a net's guides), or a jumper pass
+  in the stage's scratch session, where only the changed nets are routed,
+  is the next step.
 - Untouched nets. The stage ``eco/11_meco.tcl`` holds every untouched net
   as special wires in a scratch session from DEF and routes the changed
   nets alone. On the trial list it converged in rounds; on the whole list

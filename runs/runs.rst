@@ -105,6 +105,7 @@ M2      3d7cd9d     signoff --only (35)      bench      n/a       n/a       n/a 
 M3      3d7cd9d     trial route (36)         sign-off   +0.138    0.000     +0.084    n/a      0 (7) 766,760      runs/meco.rst
 M4      3d7cd9d     signoff --only (37)      equiv      n/a       n/a       n/a       n/a      n/a   n/a          runs/meco.rst
 M5      591c984     make meco-change (38)    change     n/a       n/a       n/a       n/a      n/a   n/a          runs/meco.rst
+M5      591c984     trial route (39)         sign-off   +0.138    0.000     +0.083    n/a      0 (7) 766,760      runs/meco.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -213,7 +214,9 @@ router's incremental mode (the steps of eco/meco_trial_route.tcl), then the
 whole sign-off of the level on it; the DRC column is the kit's deck, the
 area sign-off's cell area, unchanged from run P23's ECO. (37) Equiv alone on
 run M3's database with the renamed reference netlist. (38) Change list v3,
-and equiv on the change connected without routing (6 of 6 items).
+and equiv on the change connected without routing (6 of 6 items). (39)
+Change list v3 routed as in (36) at 8 threads, then the whole sign-off of
+the level: 29 passed, antenna failed (8 nets).
 
 1. Run P2
 =========

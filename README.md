@@ -191,20 +191,23 @@ What has landed:
   and spliced pin keeps at least +0.352 ns of setup margin after its
   splice cost at the kit update's slow corner, and +0.14 ns of hold at its
   fast corner, on release 1.2's database (run M5's list).
-- Sign-off's equivalence check passes on the connected change: 6 of 6
-  items (run M5), with the patched netlist's nine new registers named
-  after the spare flops that hold them.
+- Sign-off's equivalence check passes: 6 of 6 items (run M5), with the
+  patched netlist's nine new registers named after the spare flops that
+  hold them.
+- Trial M5 routed change list v3 with the router's incremental mode and
+  ran the level's whole sign-off on it: 29 checks passed, among them
+  equiv, frozen with base_layers, electrical (19 of 19), slack (39 of 39,
+  setup +0.138 ns, hold +0.083 ns), LVS, DRC, gate-level simulation and
+  IR drop. Only the antenna check failed (8 new nets), besides the record
+  check of the trial's own configuration name. CI at fedc223: 10 of 10
+  steps in 1,028 s.
 
 What is open:
 
-- Routing. A trial route of the first change list with the router's
-  incremental mode (run M3, eco/meco_trial_route.tcl's steps) gave no
-  router marker, and its sign-off passed 27 checks, among them frozen
-  with base_layers (7 of 7), slack (39 of 39), LVS, DRC, routing, bench
-  and gate-level simulation. It failed equiv (since fixed), electrical
-  (five nets over 8 loads, since fixed) and antenna (8 long new nets over
-  the ratio of 200 on Metal4). The router moved the wires of 100 untouched
-  nets, 76 of them clock nets, against the goal of 0. The stage
+- Routing. The trial routes (runs M3 and M5, eco/meco_trial_route.tcl's
+  steps) leave 8 long new nets over the antenna ratio of 200 on Metal3
+  and Metal4 (up to 599), and move the wires of about 100 untouched nets,
+  76 of them clock nets in run M3, against the goal of 0. The stage
   eco/11_meco.tcl holds every untouched net's wires as special wires in a
   scratch session and routes the changed nets alone; on the whole change
   list it had not converged after two rounds, and released untouched
