@@ -18,8 +18,13 @@ MECO_CHANGE_SRC  := eco/clip_change_farrow.sv eco/clip_change_cfg.sv eco/map_cha
 MECO_CHANGE_CHECKS := eco/check_change_list.py eco/check_splices.py \
                       scripts/tap_slack.tcl scripts/tap_cost.py
 
-$(MECO_CHANGE_DIR)/change.hash: $(MECO_START) $(SPARE_MANIFEST) $(MECO_CHANGE_SRC) FORCE | kit-update
-	$(call write_hash)
+# The start database is release 1.2's and frozen: it is hashed by content
+# and is no prerequisite, so that this target never rebuilds it (the kit
+# update's layer_rc.tcl names the checkout's path, which changes the ECO
+# stage's hash when the tree moves). An absent start stops the list.
+$(MECO_CHANGE_DIR)/change.hash: $(SPARE_MANIFEST) $(MECO_CHANGE_SRC) FORCE | kit-update
+	@test -f $(MECO_START) || { echo "meco-change: $(MECO_START) missing"; exit 1; }
+	$(call write_hash,$(shell sha256sum $(MECO_START) 2>/dev/null))
 
 # Free spares within reach of each site, the two modules mapped onto their
 # masters, then the binding

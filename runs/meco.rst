@@ -173,7 +173,17 @@ power (mW)                      42.203         42.267         42.266
   is the next step.
 - Untouched nets. The stage ``eco/11_meco.tcl`` holds every untouched net
   as special wires in a scratch session from DEF and routes the changed
-  nets alone. On the trial list it converged in rounds; on the whole list
-  it had 290 markers after its first round of 915 s and released
-  untouched nets to clear them.
+  nets alone, in rounds of two router iterations; an antenna net is routed
+  again with Metal2 and Metal3 nearly closed to the global router. On the
+  one-flag trial list (104 connections, 34 new nets) it ended with no
+  router marker and no antenna violation in 2,354 s at 6 threads, changing
+  only Metal1 to Metal5 and Via1 to Via4, but released 67 untouched nets,
+  61 of them with new wires (17 spare tie nets, no clock net). On change
+  list v3 it diverged: the released nets grew each round (117, 259, 357,
+  443) and the run was stopped after 72 minutes, without a database. The
+  router chooses pin access without seeing held wires, so new pins in the
+  dense Farrow cluster meet their neighbours. The routing method must
+  change for this change list: for example, the cluster's tie nets routed
+  with the changed nets and counted as touched, or the incremental route
+  of the trials with its moved nets counted.
 - The level's sign-off, its views and own checks, and the release run.
