@@ -209,10 +209,7 @@ CI_STEPS := \
     "python3 model/gen_cases.py --check" \
     "$(MAKE) --no-print-directory ci-flow" \
     "$(MAKE) --no-print-directory floorplan-check" \
-    "$(MAKE) --no-print-directory early EARLY_INPUT=$(BUILD)/5_place.odb" \
-    "$(MAKE) --no-print-directory meco-src kit-update && signoff run signoff/$(DESIGN)_meco.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_meco -j $(THREADS)" \
-    "python3 tests/clip/gen_clip_cases.py --check" \
-    "$(MAKE) --no-print-directory meco-early"
+    "$(MAKE) --no-print-directory early EARLY_INPUT=$(BUILD)/5_place.odb"
 
 ci:
 	@passed=0; failed=0; \
@@ -255,12 +252,10 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-# make signoff: the frozen block, the ECO and the CLIP metal-only change,
-# their views first. make signoff-frozen, make signoff-eco and make
-# signoff-meco run one level each; the third level's list,
-# MECO_SIGNOFF_STEPS, is in eco/meco_signoff.mk.
-signoff: final views eco eco-views meco meco-views
-	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(MECO_SIGNOFF_STEPS))
+# make signoff: the frozen block and the ECO, their views first. make
+# signoff-frozen and make signoff-eco run one level each.
+signoff: final views eco eco-views
+	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS))
 
 signoff-frozen: final views
 	$(call run_steps,signoff-frozen,$(SIGNOFF_STEPS))
@@ -268,5 +263,7 @@ signoff-frozen: final views
 clean:
 	rm -rf $(BUILD) build/cells $(EARLY_OUT)
 
-# Kit update, ECO, and the hand-off views of the frozen block and the ECO
-include $(sort $(wildcard eco/*.mk))
+# Kit update, ECO, and the hand-off views of the frozen block and the ECO.
+# The metal-only CLIP change's fragments (eco/meco_*.mk, eco/views_meco.mk)
+# were built against release 1.2's database and are not part of this build.
+include eco/kit_update.mk eco/eco.mk eco/views.mk

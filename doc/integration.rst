@@ -319,8 +319,9 @@ rst_core_n  clk_core  PWM outputs 0 at once, and in the safe state     Run clk_c
                       is 1. ``s_audio_ready`` low until the history    use (the SRAM pages survive the reset), so
                       clear ends, first high at frame_cyc = 258 of     that COEF_VALID is set. Audio words in the
                       frame 0. ACTIVE_PAGE, COEF_VALID, UNDERRUN and   FIFO and in a partial frame are lost. A window
-                      DISCARD return to 0. A waiting window access     access answered with SLVERR was not
-                      gets SLVERR.                                     performed.
+                      DISCARD return to 0. A waiting window access     window write answered with SLVERR at a core
+                      gets SLVERR.                                     reset may have been performed, so firmware
+                                                                       writes it again.
 rst_cfg_n   clk_cfg   AXI ready and valid outputs low. CTRL.OUT_EN     Run clk_cfg during the reset. Reset the
                       and SWAP.PAGE return to 0, so every channel      AXI4-Lite master together with rst_cfg_n,
                       enters the safe state at its next carrier        since transfers in progress are dropped
@@ -366,7 +367,8 @@ all, shift     shift    10.0       10.0         20% of the 50 ns period
 
 ``pwm_level`` and ``pwm_fine`` leave the block straight from registers. The
 fine code of an output changes only in the cycle in which its level changes
-(Jargeau-PWM block interface, section 3). The mean clock arrival at the
+or in which its channel enters the safe state (Jargeau-PWM block interface,
+section 3). The mean clock arrival at the
 block's registers on run P23, from its sign-off (the reference register of
 each clock, nearest its mean), is listed below. The final stage's clock
 report (section 3.2) gives the same figures to the last digit at the slow

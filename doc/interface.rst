@@ -119,7 +119,9 @@ and are counted in DISCARD.
 registers. An output changes level at most once per core cycle. In the cycle
 in which ``pwm_level[i]`` changes, ``pwm_fine[4i+3:4i]`` gives the delay of
 the edge from the start of that cycle in fine steps (0 to 15), for the pad
-ring's fine-delay cells. In every other cycle the fine code holds its value.
+ring's fine-delay cells. The fine code also changes to 0 in the cycle in
+which its channel enters the safe state (section 3.3). In every other cycle
+the fine code holds its value.
 
 3.2 Carrier timing
 ------------------
@@ -183,6 +185,11 @@ register written        end of cycle n + 2
 BVALID or RVALID high   from cycle n + 3, until the response is taken
 next AW, W or AR ready  the cycle after the B or R transfer
 ======================= ============================================================
+
+A register read returns the core-domain fields as they stand in the second
+core cycle of cycle n + 2. An access that completes while another is being
+performed is performed in the cycle after that access's BVALID or RVALID
+first goes high, or in its own cycle n + 2 if that is later.
 
 A window access follows the same steps and then waits for the core to
 acknowledge it, so its response comes later (section 4.4).
@@ -249,7 +256,8 @@ the SRAM word. The three windows are described below.
 Window   Word address w           Word content                              Wait for the data path
 ======== ======================== ========================================= =============================
 COEF     (offset - 0x400) / 4     bits [17:0] coefficient, s18 with 16      at most 264 cycles
-         page = w[7]              fractional bits, bits [31:18] unused
+         page = w[7]              fractional bits, bits [31:18] stored
+                                  and read back, not used by the filter
 DEAD_A   (offset - 0x800) / 4     bits [31:16] rising-edge offset, bits     at most one cycle
          w = {channel, index}     [15:0] falling-edge offset, s16 in fine
                                   steps
@@ -268,25 +276,35 @@ The half-band filter reads the page in STATUS.ACTIVE_PAGE. Firmware writes
 the other page and then writes SWAP with the page to use. The rules are given
 below.
 
-============================================= ===============================================
-Access                                        Outcome
-============================================= ===============================================
-COEF write to the active page                 SLVERR, not performed
-COEF write while SWAP_PENDING = 1             SLVERR, not performed
-COEF read of either page                      OKAY
-SWAP write while SWAP_PENDING = 0             OKAY, SWAP_PENDING = 1 from the response on
-SWAP write while SWAP_PENDING = 1             SLVERR, no effect
-============================================= ===============================================
+==================================================== ===============================================
+Access                                               Outcome
+==================================================== ===============================================
+COEF write to the active page                        SLVERR, not performed
+COEF write while SWAP_PENDING = 1                    SLVERR, not performed
+COEF read of either page                             OKAY
+SWAP write with s_axi_wstrb[0] = 1 while             OKAY, SWAP_PENDING = 1 from the response on
+SWAP_PENDING = 0
+SWAP write with s_axi_wstrb[0] = 1 while             SLVERR, no effect
+SWAP_PENDING = 1
+==================================================== ===============================================
 
 The swap takes effect at the next frame_cyc = 0, where ACTIVE_PAGE takes
-SWAP.PAGE and COEF_VALID is set, and SWAP_PENDING is 0 again from
-frame_cyc = 4. A half-band output never mixes two coefficient sets. A swap to
-the page that is already active keeps it and sets COEF_VALID. A swap still
-pending when the core is reset takes effect at the first frame_cyc = 0 after
-the reset. After a core reset ACTIVE_PAGE is 0 and COEF_VALID is 0, so the
-outputs stay in the safe state until a swap completes. Firmware can then
-select the page that survived the reset with one SWAP write, without loading
-it again.
+SWAP.PAGE and COEF_VALID is set. A half-band output never mixes two
+coefficient sets. A swap to the page that is already active keeps it and
+sets COEF_VALID.
+
+The swap finishes at the first ``clk_cfg`` rising edge that sees the
+half-band's acknowledge low again. That is the edge at the end of
+frame_cyc = 3 when the ``clk_cfg`` edges end the odd frame cycles, and the
+edge at the end of frame_cyc = 4 when they end the even ones. SWAP_PENDING
+is 0 from the next frame cycle on, frame_cyc = 4 or 5. A core reset that
+begins (section 1.2) while SWAP_PENDING is still 1, up to frame_cyc = 3 or 4
+by the phase of ``clk_cfg``, makes the swap pending again, and it takes
+effect at frame_cyc = 0 of frame 0 after the reset. A core reset that begins
+later finds the swap finished. After such a reset ACTIVE_PAGE is 0 and
+COEF_VALID is 0, so the outputs stay in the safe state until a swap
+completes. Firmware can then select the page that survived the reset with
+one SWAP write, without loading it again.
 
 4.6 CLIP
 --------

@@ -121,6 +121,7 @@ module jargeau_pwm #(
     logic        hb_phase;
     logic [24:0] hb_data;
     logic        swap_req;
+    logic        swap_pending;
     logic        swap_page;
     logic        swap_done;
     logic        active_page;
@@ -226,6 +227,7 @@ module jargeau_pwm #(
     jp_rail_fir u_rail_fir (
         .clk        (clk_core),
         .rst_n      (core_rst_n),
+        .frame_cyc  (frame_cyc),
         .cic_word   (cic_word),
         .cic_fill   (cic_fill),
         .cic_toggle (cic_toggle),
@@ -373,6 +375,7 @@ module jargeau_pwm #(
         .win_rdata      (win_rdata),
         .win_err        (win_err),
         .swap_req       (swap_req),
+        .swap_pending   (swap_pending),
         .swap_page      (swap_page),
         .swap_done      (swap_done),
         .out_enable     (out_enable),
@@ -399,7 +402,7 @@ module jargeau_pwm #(
         .win_rdata      (win_rdata),
         .win_err        (win_err),
         .active_page    (active_page),
-        .swap_req       (swap_req),
+        .swap_pending   (swap_pending),
         .acc_coef_valid (acc_coef_valid),
         .acc_coef_we    (acc_coef_we),
         .acc_coef_addr  (acc_coef_addr),

@@ -35,6 +35,7 @@ module jp_cfg_regs (
     input  logic        win_err,
 
     output logic        swap_req,
+    output logic        swap_pending,
     output logic        swap_page,
     input  logic        swap_done,
     output logic        out_enable,
@@ -83,7 +84,7 @@ module jp_cfg_regs (
 
     // Registers
     logic        out_en;
-    logic        swap_pending;
+    logic        swap_wait;
 
     // Decode
     logic        window;
@@ -182,14 +183,17 @@ module jp_cfg_regs (
     end
 
     // Page swap request
-    // swap_done stays high for a cycle after swap_req falls, so a new request
-    // waits for both to be low.
-    assign swap_pending = swap_req || swap_done;
+    // The request falls when the half-band's swap_done is seen, and the swap
+    // stays pending until swap_done is seen low again. A core reset clears
+    // swap_done, so a swap still pending when it is seen is requested again
+    // and taken at frame_cyc 0 after the reset.
+    assign swap_pending = swap_req || swap_wait;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             out_en    <= 1'b0;
             swap_req  <= 1'b0;
+            swap_wait <= 1'b0;
             swap_page <= 1'b0;
         end else begin
             if (reg_start && reg_write && !window && (index == INDEX_CTRL) && reg_wstrb[0]) begin
@@ -199,8 +203,14 @@ module jp_cfg_regs (
             if (reg_start && reg_write && !window && (index == INDEX_SWAP) && reg_wstrb[0] && !swap_pending) begin
                 swap_req  <= 1'b1;
                 swap_page <= reg_wdata[0];
+            end else if (core_in_reset) begin
+                swap_req  <= swap_req || swap_wait;
+                swap_wait <= 1'b0;
             end else if (swap_req && swap_done) begin
-                swap_req <= 1'b0;
+                swap_req  <= 1'b0;
+                swap_wait <= 1'b1;
+            end else if (swap_wait && !swap_done) begin
+                swap_wait <= 1'b0;
             end
         end
     end

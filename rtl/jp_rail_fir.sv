@@ -5,6 +5,7 @@
 module jp_rail_fir (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic [11:0] frame_cyc,
     input  logic [63:0] cic_word,
     input  logic        cic_fill,
     input  logic        cic_toggle,
@@ -415,20 +416,60 @@ module jp_rail_fir (
 
     assign timed_out = !new_word && (idle_cycles == STALE_CYCLES - 11'd1);
 
+    // Each FIR output waits in rail_hold for its rail's write point,
+    // frame_cyc mod 32 = 8r - 7, one cycle before jp_recip loads that rail,
+    // so the rail-to-edge latency does not depend on the phase of clk_rail.
+    // An output ready in the write point's cycle is written at once.
+    logic [63:0] rail_hold;
+    logic        rail_write;
+    logic [1:0]  write_rail;
+
+    assign rail_write = (frame_cyc[2:0] == 3'd1);
+    assign write_rail = frame_cyc[4:3] + 2'd1;
+
+    // One compare per rail: Yosys's read_slang front end mis-builds a
+    // part-select write with a variable index (it cleared the other rails'
+    // fields), so every write index here is a constant.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int r = 0; r < RAILS; r++) begin
+                rail_hold[16*r +: 16] <= RAIL_NOMINAL;
+            end
+        end else begin
+            for (int r = 0; r < RAILS; r++) begin
+                if (output_valid && (output_rail == 2'(r))) begin
+                    rail_hold[16*r +: 16] <= rail_next;
+                end
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             for (int r = 0; r < RAILS; r++) begin
                 rail_value[16*r +: 16] <= RAIL_NOMINAL;
             end
+        end else begin
+            for (int r = 0; r < RAILS; r++) begin
+                if (rail_write && (write_rail == 2'(r))) begin
+                    if (output_valid && (output_rail == 2'(r))) begin
+                        rail_value[16*r +: 16] <= rail_next;
+                    end else begin
+                        rail_value[16*r +: 16] <= rail_hold[16*r +: 16];
+                    end
+                end
+            end
+        end
+    end
+
+    // A rail is fresh from its FIR output on, ahead of its write point
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
             rail_stale <= '1;
         end else begin
-            // One compare per rail: Yosys's read_slang front end mis-builds a
-            // part-select write with a variable index (it cleared the other
-            // rails' fields), so every write index here is a constant.
             for (int r = 0; r < RAILS; r++) begin
                 if (output_valid && (output_rail == 2'(r))) begin
-                    rail_value[16*r +: 16] <= rail_next;
-                    rail_stale[r]          <= 1'b0;
+                    rail_stale[r] <= 1'b0;
                 end
             end
             if (timed_out || (take_word && !word_fill)) begin

@@ -17,7 +17,7 @@ module jp_win_core (
     output logic        win_err,
 
     input  logic        active_page,
-    input  logic        swap_req,
+    input  logic        swap_pending,
 
     output logic        acc_coef_valid,
     output logic        acc_coef_we,
@@ -88,7 +88,7 @@ module jp_win_core (
 
         if (sel == 2'd3) begin
             refused = 1'b1;
-        end else if ((sel == SEL_COEF) && we && (swap_req || (addr[7] == active_page))) begin
+        end else if ((sel == SEL_COEF) && we && (swap_pending || (addr[7] == active_page))) begin
             refused = 1'b1;
         end
     end

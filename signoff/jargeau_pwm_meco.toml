@@ -91,7 +91,7 @@ reason = "the rail word toggle crosses from clk_rail to clk_core through jp_sync
 [[crossing]]
 scheme = "qualified"
 from   = ["u_rail_cic.*word*", "u_rail_cic.*fill*"]
-reason = "rail words are held for 32 rail cycles and captured on a synchronized toggle change"
+reason = "rail words are held for 20 rail cycles after each toggle and captured on a synchronized toggle change"
 
 [[crossing]]
 scheme = "other"

@@ -1070,8 +1070,11 @@ module jargeau_pwm_tb;
                     check("R15", $sformatf("channel %0d (rail %0d): value from frame cycle %0d, rail register load %0d, first changed half from the edge register load %0d, expected %0d; %0d cycles, at most 16",
                                            c, rail, visible, rail_load, edge_load, expected_edge, edge_load - rail_load),
                           edge_load == expected_edge && edge_load - rail_load <= 16);
-                    if (edge_load - rail_load > worst) begin
-                        worst = int'(edge_load - rail_load);
+                    // Rail-to-edge latency, from the load of the decimated
+                    // rail register (the cycle before the new value is first
+                    // seen) to the load of the edge register
+                    if (edge_load - visible + 1 > worst) begin
+                        worst = int'(edge_load - visible + 1);
                     end
                 end
             end

@@ -77,18 +77,24 @@ which their data path does not use the SRAM (sections 5.2 and 5.6).
 
 Page rules. The coefficient window holds two pages of 128 words, page =
 word address bit 7. A coefficient write is refused when its page is
-``active_page`` or while ``swap_req`` is high (design review R2). Reads of
-either page are allowed. ``jp_win_core`` checks the rules when it takes the
-request. ``swap_req`` cannot rise while a window access is in progress,
-because ``jp_cfg_regs`` performs one access at a time.
+``active_page`` or while ``swap_pending`` is high (design review R2). Reads
+of either page are allowed. ``jp_win_core`` checks the rules when it takes
+the request. ``swap_pending`` cannot rise while a window access is in
+progress, because ``jp_cfg_regs`` performs one access at a time.
 
 Page swap. A write to SWAP with ``s_axi_wstrb[0]`` set raises ``swap_req``
-and sets ``swap_page`` to bit 0 of the data, unless a swap is pending
-(``swap_req`` or ``swap_done`` high), which gives SLVERR. ``jp_halfband``
-takes the swap at the next frame_cyc = 0, where ``active_page`` and
-``coef_valid`` load and ``swap_done`` rises. ``jp_cfg_regs`` drops
-``swap_req`` when it sees ``swap_done``, and ``swap_done`` falls after that.
-A swap may select the page that is already active, which keeps the page and
+and sets ``swap_page`` to bit 0 of the data, unless a swap is pending,
+which gives SLVERR. ``swap_pending`` (STATUS.SWAP_PENDING) is ``swap_req``
+OR ``swap_wait``, both ``clk_cfg`` registers. ``jp_halfband`` takes the swap
+at the next frame_cyc = 0, where ``active_page`` and ``coef_valid`` load and
+``swap_done`` rises. At the first ``clk_cfg`` edge that sees ``swap_done``,
+``jp_cfg_regs`` drops ``swap_req`` and sets ``swap_wait``, and ``swap_done``
+falls in the next core cycle. The swap finishes at the first ``clk_cfg``
+edge that sees ``swap_done`` low, where ``swap_wait`` clears. A core reset
+clears ``swap_done``, ``active_page`` and ``coef_valid``. So at a ``clk_cfg``
+edge that sees the core in reset, ``swap_wait`` clears and ``swap_req`` is
+raised again if ``swap_wait`` was set, and the swap is taken again at
+frame_cyc = 0 of frame 0 (interface, section 4.5). A swap may select the page that is already active, which keeps the page and
 sets ``coef_valid``. ``out_enable`` is ``CTRL.OUT_EN`` AND ``coef_valid``.
 
 Resets. Either domain's reset clears its own end of the handshake, and each

@@ -45,15 +45,20 @@ channel 2r reads it at 8r + 1 and channel 2r + 1 at 8r + 5, both before rail
 r + 1 loads at 8r + 8. One register therefore serves the four rails, and an
 assertion checks that ``recip_load`` keeps that schedule (``recip_rail`` is
 read only there). The rail-to-edge latency follows, as counted in the table
-below from the load of the rail register to the load of the edge register.
+below from the load of the decimated rail register ``rail_value[r]``
+(section 5.5.2) to the load of the edge register. Every register of the
+path loads at a fixed point of the sub-frame, so the latency does not
+depend on the phase of ``clk_rail``.
 
-=========== ====================== ====================== ================= ==========
-Channel     Rail register loads    Reciprocal register    Edge register     Latency
-            (end of cycle)         loads                  loads
-=========== ====================== ====================== ================= ==========
-2r          8r - 6                 8r                     8r + 4            10 cycles
-2r + 1      8r - 6                 8r                     8r + 8            14 cycles
-=========== ====================== ====================== ================= ==========
+=========== =============== =============== =============== ============= ==========
+Channel     Decimated rail  Rail register   Reciprocal      Edge register Latency
+            register loads  loads           register loads  loads
+=========== =============== =============== =============== ============= ==========
+2r          8r - 7          8r - 6          8r              8r + 4        11 cycles
+2r + 1      8r - 7          8r - 6          8r              8r + 8        15 cycles
+=========== =============== =============== =============== ============= ==========
+
+Each load is at the end of the cycle given, frame_cyc mod 32.
 
 The edge register of channel c that loads at 32 sf + 4c + 4 holds the edge
 positions of the half-carrier that starts at 32 (sf + 1) + 4c. That half

@@ -60,7 +60,9 @@ frame_cyc = F + 1 of that half. If it is high, the channel leaves the safe
 state at the same point, and a leg whose rising half has p of 16 or more shows a
 change to 1 with fine code 0 there. ``out_enable`` is ``CTRL.OUT_EN`` AND
 ``coef_valid`` (section 5.8), so every channel stays in the safe state after
-a core reset until a page swap has completed.
+a core reset until a page swap has completed. After a core reset, a channel
+that leaves the safe state before its first edge register load uses the
+positions loaded before the reset for that half.
 
 Reset. The output registers are also cleared asynchronously by the port
 ``rst_core_n`` (port ``rst_port_n`` of the unit), so every output goes low as

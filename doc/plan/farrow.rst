@@ -12,7 +12,7 @@ per channel, and computes one output every 4 cycles, channel c of
 sub-frame sf on ``fw_data`` with ``fw_valid`` high at frame_cyc =
 32 sf + 4c. The output interpolates between y[q-2] and y[q-1] of the window
 (y[q-3], y[q-2], y[q-1], y[q]) at mu = k/44, with k = sf mod 44
-(section 3). ``FARROW_MULTS`` (1 to 3, default 2) sets the number of
+(section 3). ``FARROW_MULTS`` (1 to 3, default 1) sets the number of
 multipliers. The outputs are the same for every value.
 
 5.3.1 Arithmetic

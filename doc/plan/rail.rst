@@ -83,7 +83,7 @@ words with ``cic_fill`` = 1 have been taken since the last word with
     rail_value[r] = min(max(floor((S + 2^14) / 2^15), 0), 65535),
     S = sum over k = 0 to 63 of h[k] x[n - k],
 
-where x[n] is the newest word of rail r. A rail's new value appears 141 +
+where x[n] is the newest word of rail r. A rail's output is ready 141 +
 128 r core cycles after ``cic_toggle`` flips (plus one cycle at some
 synchronizer phases). The sum is exact: the product of each 16-bit word and
 coefficient is formed as a high and a low byte product, two cycles per tap,
@@ -117,6 +117,16 @@ FIR group delay                     31.5 words, 164.1 us
 Sum of magnitudes                   57100 (1.74 x 2^15)
 =================================== ==========================================
 
+Decimated rail registers. ``rail_value[r]`` is the decimated rail register
+of rail r, which RAIL0 to RAIL3 read. It is written only at the rail's write
+point, the cycle with frame_cyc mod 32 = (8r - 7) mod 32, one cycle before
+``jp_recip`` loads the rail (section 5.5.3). An output waits in a hold
+register until then, and an output ready in the write point's own cycle is
+written in that cycle. The new value is therefore seen from the first cycle
+with frame_cyc mod 32 = (8r - 6) mod 32 that is at or after the cycle
+following the output, 0 to 31 cycles later, whatever the phase of
+``clk_rail``. The hold registers and ``rail_value`` reset to 16384.
+
 With the CIC, the delay from a change of the rail to ``rail_value`` is about
 176 us, so the correction follows rail ripple well below 1 kHz only.
 
@@ -131,8 +141,8 @@ core reset                                              every rail 16384, stale;
 word taken with ``cic_fill`` = 0 (rail reset)           every rail stale, value held;
                                                         fill count 0
 no word taken for 1408 core cycles (10.4 us)            every rail stale, value held
-output written (only with 64 filled words)              that rail's value written, not
-                                                        stale
+output ready (only with 64 filled words)               that rail not stale; its value
+                                                        written at its next write point
 ======================================================= ===================================
 
 After a rail reset the rails are therefore fresh again with the 67th or
@@ -142,14 +152,16 @@ trusted either, and the same 64 words are needed. The word held across a
 core reset is never taken again. With the rail clock stopped the flag rises
 1409 cycles after the last word was taken, which the unit test measures as
 1411 cycles after the toggle. The stale flags of the four rails always
-change together except when outputs are written.
+change together except at outputs. A rail is fresh from its output on, up
+to 31 cycles before ``rail_value`` shows the new value, and a value held
+across a stale event is the last output before it.
 
 5.5.3 Reciprocal
 ~~~~~~~~~~~~~~~~
 
 Rail register. One pipeline serves the four rails in turn. In the cycle
-with frame_cyc mod 32 = (8r - 6) mod 32 the rail register loads
-``rail_value[r]`` clamped to [8192, 24576] (0.5 to 1.5 of nominal). A rail
+with frame_cyc mod 32 = (8r - 6) mod 32, the cycle after the write point of
+``rail_value[r]``, the rail register loads ``rail_value[r]`` clamped to [8192, 24576] (0.5 to 1.5 of nominal). A rail
 below 8192 loads 8192 and is muted, and its flag in ``rail_mute`` is set;
 the flag is cleared at the rail's next load above the limit. The rail
 register resets to 16384, not muted. ``rail_stale`` is not used here, since

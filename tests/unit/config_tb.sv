@@ -77,6 +77,7 @@ module config_tb;
     logic        win_err;
 
     logic        swap_req;
+    logic        swap_pending;
     logic        swap_page;
     logic        swap_done;
     logic        out_enable;
@@ -140,6 +141,7 @@ module config_tb;
         .win_rdata      (win_rdata),
         .win_err        (win_err),
         .swap_req       (swap_req),
+        .swap_pending   (swap_pending),
         .swap_page      (swap_page),
         .swap_done      (swap_done),
         .out_enable     (out_enable),
@@ -166,7 +168,7 @@ module config_tb;
         .win_rdata      (win_rdata),
         .win_err        (win_err),
         .active_page    (active_page),
-        .swap_req       (swap_req),
+        .swap_pending   (swap_pending),
         .acc_coef_valid (acc_valid[0]),
         .acc_coef_we    (acc_we[0]),
         .acc_coef_addr  (acc_addr[0]),

@@ -54,6 +54,7 @@ module rail_tb;
     jp_rail_fir u_fir (
         .clk        (clk_core),
         .rst_n      (rst_core_n),
+        .frame_cyc  (frame_cyc),
         .cic_word   (cic_word),
         .cic_fill   (cic_fill),
         .cic_toggle (cic_toggle),
@@ -228,6 +229,11 @@ module rail_tb;
         end
         rail_value_seen = rail_value;
         rail_stale_seen = rail_stale;
+
+        // FIR outputs, from inside the filter, before their write point
+        if (u_fir.output_valid === 1'b1) begin
+            $display("FIR %0d %0d %0d %0d", core_cycle, frame_cyc, u_fir.output_rail, u_fir.rail_next);
+        end
 
         if (chain_load === 1'b1) begin
             $display("CHAIN %0d %0d %0d %0d %0d", core_cycle, chain_rail, chain_value, chain_mute,

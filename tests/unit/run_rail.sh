@@ -5,8 +5,11 @@
 set -euo pipefail
 
 # Usage: run_rail.sh [verilator|icarus]. Icarus gives the four-state run.
+# JP_RAIL_FIR names a replacement for rtl/jp_rail_fir.sv, so that the checks
+# can be run against an earlier version of the filter.
 simulator=${1:-verilator}
 root=$(cd "$(dirname "$0")/../.." && pwd)
+fir_source=${JP_RAIL_FIR:-$root/rtl/jp_rail_fir.sv}
 work=${JP_UNIT_WORK:-$root/build/unit}/rail
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
@@ -19,7 +22,7 @@ sources=(
     "$root/rtl/jp_sram_256x16.sv"
     "$root/rtl/jp_corr_csa_tree.sv"
     "$root/rtl/jp_rail_cic.sv"
-    "$root/rtl/jp_rail_fir.sv"
+    "$fir_source"
     "$root/rtl/jp_recip.sv"
     "$root/tests/unit/rail_tb.sv"
 )
