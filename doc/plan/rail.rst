@@ -141,7 +141,7 @@ core reset                                              every rail 16384, stale;
 word taken with ``cic_fill`` = 0 (rail reset)           every rail stale, value held;
                                                         fill count 0
 no word taken for 1408 core cycles (10.4 us)            every rail stale, value held
-output ready (only with 64 filled words)               that rail not stale; its value
+output ready (only with 64 filled words)                that rail not stale; its value
                                                         written at its next write point
 ======================================================= ===================================
 
@@ -207,7 +207,7 @@ and the first rail register load of rail 0 is at frame_cyc = 26.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tests/unit/run_rail.sh`` runs ``jp_rail_cic``, ``jp_rail_fir`` and two
-``jp_recip`` on asynchronous clocks (162.7604 ns and 7.3982 ns) and compares
+``jp_recip`` on asynchronous clocks (162.8002 ns and 7.3982 ns) and compares
 every output with ``jp_model.rail``, bit for bit. It runs under Verilator,
 or under Icarus for a four-state run (``run_rail.sh icarus``). The
 bitstreams are density patterns m/32 (m = 0, 1, 8, 15, 16, 24, 31, 32), then
@@ -216,18 +216,26 @@ ramp from 0.5 to 0.2 on rail 3 (which mutes it). The run includes a rail
 reset, 25 us with the rail clock stopped and a core reset, each in
 mid-traffic. The core reset ends while ``cic_toggle`` is 1 and the combs of
 the next word are running.
-The second ``jp_recip`` is fed every rail word from 0 to 65535. The last run
-gave the results below, the same under both simulators.
+The rail clock runs 244 ppm below 6.144 MHz, so the filter outputs drift
+through every phase of the sub-frame. Each change of ``rail_value[r]`` must
+be first seen at frame_cyc mod 32 = (8r - 6) mod 32, each output at the
+first write point after it, and ``jp_recip`` must load it in that cycle.
+The second ``jp_recip`` is fed every rail word from 0 to 65535. The last run,
+on the RTL of commit 40a7b22, gave the results below, the same under both
+simulators.
 
 =================================================== ==========================
 Check                                               Result
 =================================================== ==========================
 CIC words equal to the model, with their timing     767 of 767
 Filled density words equal to 1024 m                93 of 93
-Rail value and stale sequences equal to the model   4 rails, 1028 states
+Rail value sequences equal to the model             4 rails, 1020 values
+Stale flag sequences equal to the model             4 rails
+Write points: outputs at each of 32 phases, wait    1012 values loaded 1 cycle after
+0 to 31 cycles                                      their write, 32 of 32 phases
 Stale after the rail clock stopped                  1411 cycles after the toggle
 Reciprocal loads equal to the model                 all, 65536 words swept
-Total                                               273536 passed, 0 failed
+Total                                               277963 passed, 0 failed
 =================================================== ==========================
 
 The first synthesis of each unit alone (Yosys with the flow's settings, slow

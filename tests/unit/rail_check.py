@@ -21,6 +21,13 @@ CIC_COMB_CYCLES = 12
 CIC_SPAN = 94
 COMPUTE_CYCLES = 530
 
+# Rail r is written at frame_cyc mod 32 = 8r - 7 and loaded into jp_recip's
+# rail register at 8r - 6; its CHAIN event shows 6 cycles after the load.
+RAIL_SLOT = 8
+WRITE_OFFSET = 7
+LOAD_OFFSET = 6
+CHAIN_LOAD_CYCLES = 6
+
 # Scenario, in rail cycles
 FIRST_RESET = (0, 4)
 DENSITY_END = 3200
@@ -30,11 +37,12 @@ DENSITY_SECOND = (0, 8, 24, 15)
 RAIL_RESET = (6010, 6016)
 STOP_CYCLE = 9010
 STOP_NS = 25000
-# The core reset starts 25 rail cycles after word 156 of the rail reset, when
-# the filter has finished with it, and ends 33 rail cycles later, while the
-# combs of word 158 are running and the toggle is 1 from word 157.
-CORE_RESET_CYCLE = RAIL_RESET[1] + CIC_WORD_CYCLES * 156 + CIC_COMB_CYCLES + 25
-CORE_RESET_LENGTH = 726
+# The core reset starts 27 rail cycles after word 156 of the rail reset, when
+# the filter has finished with it and its last output has passed its write
+# point, and ends 31 rail cycles (682 core cycles) later, while the combs of
+# word 158 are running and the toggle is 1 from word 157.
+CORE_RESET_CYCLE = RAIL_RESET[1] + CIC_WORD_CYCLES * 156 + CIC_COMB_CYCLES + 27
+CORE_RESET_LENGTH = 682
 
 RAIL_CLOCK_HZ = 6.144e6
 SIGNAL_HZ = (300.0, 1000.0, 3000.0, 100.0)
@@ -172,19 +180,54 @@ def frame_cycle(cycle, releases):
     return None if start is None else (cycle - start) % FRAME
 
 
+def after_core_reset(cycle, releases, resets):
+    """True from the first cycle a core reset shows to its release."""
+    if cycle <= releases[0]:
+        return True
+    return any(reset < cycle <= release for reset, release in zip(resets, releases[1:]))
+
+
+def write_phase(r):
+    """frame_cyc mod 32 of rail r's write point."""
+    return (RAIL_SLOT * r - WRITE_OFFSET) % SUB_FRAME
+
+
+def load_phase(r):
+    """frame_cyc mod 32 of jp_recip's rail register load of rail r."""
+    return (RAIL_SLOT * r - LOAD_OFFSET) % SUB_FRAME
+
+
+def value_changes(events):
+    """Per rail, (cycle, value) of every change of the decimated register."""
+    changes = [[] for _ in range(4)]
+    for cycle, r, value, stale in events.get("RAIL", []):
+        if not changes[r] or changes[r][-1][1] != value:
+            changes[r].append((cycle, value))
+    return changes
+
+
+def squeeze(sequence):
+    out = []
+    for item in sequence:
+        if not out or out[-1] != item:
+            out.append(item)
+    return out
+
+
 def check_fir(check, events):
     """Rail values and stale flags against the model, rail by rail."""
     releases, resets = core_segments(events)
     words = events.get("WORD", [])
 
     # Captures: every word outside core reset; a word held across a reset
-    # is not taken again
+    # is not taken again. An output may wait up to 31 cycles for its write
+    # point, so a word must be that much further from a core reset.
     timeline = []
     for release in releases:
         timeline.append((release, "reset", None))
     reset_windows = [(a, b) for a, b in zip(resets, releases[1:])]
     for w in words:
-        if any(a - COMPUTE_CYCLES <= w[1] <= a for a, b in reset_windows):
+        if any(a - COMPUTE_CYCLES - SUB_FRAME <= w[1] <= a for a, b in reset_windows):
             check.expect(False, f"scenario: word at core cycle {w[1]} too close to a core reset")
         if any(a <= w[1] <= b for a, b in reset_windows) or w[1] < releases[0]:
             continue
@@ -217,21 +260,20 @@ def check_fir(check, events):
             stale_rises.append(cycle)
         logged[r].append((value, stale))
 
-    def squeeze(states):
-        out = []
-        for state in states:
-            if not out or out[-1] != state:
-                out.append(state)
-        return out
-
+    # Values and stale flags change in different cycles, so each is
+    # compared as its own sequence
     for r in range(4):
-        got = squeeze(logged[r])
-        want = squeeze(expected[r])
-        check.expect(len(got) == len(want), f"rail {r}: {len(got)} states, {len(want)} expected")
-        for index, (a, b) in enumerate(zip(got, want)):
-            check.expect(a == b, f"rail {r} state {index}: {a}, expected {b}")
-        outputs = len([s for s in got if s[1] == 0])
-        print(f"fir: rail {r}: {len(got)} states, {outputs} with the rail fresh")
+        for index, name in ((0, "value"), (1, "stale")):
+            got = squeeze([state[index] for state in logged[r]])
+            want = squeeze([state[index] for state in expected[r]])
+            check.expect(len(got) == len(want), f"rail {r}: {len(got)} {name} changes, {len(want)} expected")
+            for position, (a, b) in enumerate(zip(got, want)):
+                check.expect(a == b, f"rail {r} {name} {position}: {a}, expected {b}")
+            if index == 0:
+                values = len(got)
+            else:
+                flags = len(got)
+        print(f"fir: rail {r}: {values} values, {flags} stale flag states")
 
     # Stale 1408 cycles after the last word (plus synchronizer and capture)
     for start in timeouts:
@@ -240,6 +282,101 @@ def check_fir(check, events):
         check.expect(delay is not None and STALE_CYCLES <= delay <= STALE_CYCLES + 8,
                      f"stale {delay} cycles after the last word")
         print(f"fir: rail clock stopped, stale {delay} core cycles after the last toggle")
+
+
+def check_write_points(check, events):
+    """Rail register writes at the write points, one cycle before each load."""
+    releases, resets = core_segments(events)
+    changes = value_changes(events)
+    change_cycles = [[cycle for cycle, _ in rail_changes] for rail_changes in changes]
+
+    def value_at(r, cycle):
+        index = bisect.bisect_right(change_cycles[r], cycle) - 1
+        return changes[r][index][1] if index >= 0 else None
+
+    # The bench's frame_cyc against the frame count from its resets
+    outputs = events.get("FIR", [])
+    for cycle, frame, r, value in outputs:
+        check.expect(frame == frame_cycle(cycle, releases),
+                     f"FIR output at cycle {cycle}: frame_cyc {frame}, expected {frame_cycle(cycle, releases)}")
+
+    # Changes first seen at the load phase; a core reset gives nominal
+    failed_before = check.failed
+    for r in range(4):
+        for cycle, value in changes[r]:
+            if after_core_reset(cycle, releases, resets):
+                check.expect(value == rail.RAIL_NOMINAL,
+                             f"rail {r} value {value} at cycle {cycle} in core reset, expected {rail.RAIL_NOMINAL}")
+                continue
+            phase = frame_cycle(cycle, releases) % SUB_FRAME
+            check.expect(phase == load_phase(r),
+                         f"rail {r} value {value} first seen at cycle {cycle}, frame_cyc mod 32 = {phase}, "
+                         f"expected {load_phase(r)}")
+
+    failed_phase = check.failed - failed_before
+
+    # Each output first seen at the first load phase after it
+    failed_before = check.failed
+    phases = [set() for _ in range(4)]
+    waits = [set() for _ in range(4)]
+    exempt = 0
+    for cycle, frame, r, value in outputs:
+        phase = frame % SUB_FRAME
+        wait = (write_phase(r) - phase) % SUB_FRAME
+        shown = cycle + 1 + wait
+        later = [c for c, _, rail_index, _ in outputs if rail_index == r and cycle < c < shown]
+        reset_first = [c for c in resets if cycle <= c < shown]
+        if later or reset_first:
+            exempt += 1
+            continue
+        early = [c for c in change_cycles[r] if cycle + 1 <= c < shown]
+        on_time = shown in change_cycles[r] or value_at(r, cycle) == value
+        check.expect(value_at(r, shown) == value and not early and on_time,
+                     f"rail {r} output {value} at cycle {cycle}, frame_cyc {frame}: expected first seen at cycle "
+                     f"{shown} after {wait} cycles; register {value_at(r, shown)} there, changes at "
+                     f"{early + ([shown] if shown in change_cycles[r] else [])}")
+        phases[r].add(phase)
+        waits[r].add(wait)
+
+    failed_output = check.failed - failed_before
+
+    # Each change taken by the rail register load in its first cycle, one
+    # cycle after the write point
+    failed_before = check.failed
+    loads = {}
+    for cycle, r, value, mute, status in events.get("CHAIN", []):
+        loads[(cycle - CHAIN_LOAD_CYCLES, r)] = (value, mute)
+    loaded = 0
+    for r in range(4):
+        for cycle, value in changes[r]:
+            if after_core_reset(cycle, releases, resets):
+                continue
+            load = loads.get((cycle, r))
+            frame = frame_cycle(cycle, releases)
+            check.expect(load == rail.recip(value),
+                         f"rail {r} value {value} first seen at cycle {cycle}, frame_cyc {frame}: rail register "
+                         f"load {load} in that cycle, expected {rail.recip(value)}")
+            loaded += load == rail.recip(value)
+    failed_load = check.failed - failed_before
+    if failed_phase or failed_output or failed_load:
+        print(f"fir: {failed_phase} changes off the load phase, {failed_output} outputs not first seen at "
+              f"their write point, {failed_load} changes not taken by a load in their first cycle")
+
+    # Phases of the outputs; the waits of all rails together must cover
+    # every phase, as each rail has its own write point
+    covered = set().union(*waits)
+    for r in range(4):
+        missing = sorted(set(range(SUB_FRAME)) - phases[r])
+        span = f"wait {min(waits[r])} to {max(waits[r])} cycles" if waits[r] else "no outputs"
+        print(f"fir: rail {r}: outputs at {len(phases[r])} of {SUB_FRAME} phases, {span}"
+              + (f", phases {missing} not covered" if missing else ""))
+    check.expect(len(covered) == SUB_FRAME,
+                 f"FIR output phases covered {len(covered)} of {SUB_FRAME}, waits "
+                 f"{sorted(set(range(SUB_FRAME)) - covered)} not seen")
+    span = f"wait {min(covered)} to {max(covered)} cycles" if covered else "no outputs"
+    print(f"fir: decimated rail register to rail register load 1 cycle for {loaded} values; "
+          f"FIR output phases covered {len(covered)} of {SUB_FRAME}; {span}; "
+          f"{len(outputs)} outputs, {exempt} cut by a core reset or a later output")
 
 
 def check_recip(check, events, kind):
@@ -268,7 +405,8 @@ def check_recip(check, events, kind):
         position = frame_cycle(cycle, releases)
         check.expect(position % 8 == 0 and (position % SUB_FRAME) // 8 == r,
                      f"{kind} load of rail {r} at frame_cyc {position}")
-        word = value_at(cycle - 6, r)
+        # The load took the register's value 6 cycles before its event
+        word = value_at(cycle - CHAIN_LOAD_CYCLES, r)
         want = rail.recip(word)
         seen.add(word)
         check.expect((value, mute) == want and status == mute,
@@ -295,6 +433,7 @@ def check(directory, log_path):
 
     check_cic(result, events, stream)
     check_fir(result, events)
+    check_write_points(result, events)
     chained = check_recip(result, events, "CHAIN")
     swept = check_recip(result, events, "RECIP")
     print(f"recip: {len(swept)} distinct rail words swept, {len(chained)} from the filter")

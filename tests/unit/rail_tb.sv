@@ -7,8 +7,11 @@ module rail_tb;
     timeunit 1ns;
     timeprecision 1ps;
 
+    // The rail clock runs at 6.1425 MHz, 244 ppm below 6.144 MHz, so the FIR
+    // outputs, 64 rail cycles apart, drift by 0.34 core cycles each across
+    // the 32-cycle schedule of the rail write points.
     localparam real CORE_PERIOD  = 7.3982;
-    localparam real RAIL_PERIOD  = 162.7604;
+    localparam real RAIL_PERIOD  = 162.8002;
     localparam int  RAIL_CYCLES  = 24576;
     localparam int  SWEEP_STEPS  = 16384;
 
