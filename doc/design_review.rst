@@ -173,7 +173,9 @@ M1 (``make meco-change``) and M2 (``signoff run`` of
 lock,design,bench,coverage,mutants``: bench 11 of 11, mutants 29 of 30 and
 19 of 20) ran on the sources of commit 3d7cd9d, and trials M3 to M5 on
 later change lists (runs/meco.rst). The third level's sign-off has not
-passed yet, so every row that names it is still open.
+passed yet, so every row that names it is still open. The change was bound
+to release 1.2's database, which the RTL change of section 5 replaces, so
+its level is not part of the current build.
 
 ===== ======== =============================================== ============================================== =====================================================
 Case  Severity Failing case                                    Fix                                            Covered by
@@ -242,3 +244,29 @@ tb/jargeau_pwm_tb.sv        three case items: clip_levels, clip_timing,      11.
 =========================== ================================================ ==============
 
 No locked check is removed or changed.
+
+
+5. Faults found after release 1.2
+=================================
+
+Two faults of the RTL were found against the interface and the statement of
+work after release 1.2, each with its failing case. Both are mended in the
+RTL, and the block is laid out again (run P25). The case ids are local to
+this section.
+
+===== ======== =============================================== ============================================== =====================================================
+Case  Severity Failing case                                    Fix                                            Covered by
+===== ======== =============================================== ============================================== =====================================================
+D1    serious  A swap is taken at frame_cyc 0 and the core     SWAP_PENDING is ``swap_req`` OR ``swap_wait``, unit test swap_reset: the core reset begins at
+               reset begins at frame_cyc 2. ``jp_cfg_regs``    both clk_cfg registers. A clk_cfg edge that    frame_cyc -2 to 7 of the take in both clk_cfg
+               has already dropped ``swap_req`` on seeing      sees the core in reset raises ``swap_req``     phases (20 cases, 22 checks); on the RTL before the
+               ``swap_done``, the reset clears ``swap_done``,  again while ``swap_wait`` is set. Interface,   mend 8 fail (k = 1 to 3 and 2 to 4 by phase)
+               ``active_page`` and ``coef_valid``, and the     section 4.5, gives the frame cycle from which
+               swap is lost while STATUS still showed it       the swap is finished (3 or 4, by the clk_cfg
+               pending. The channels stay in the safe state.   phase).
+D2    serious  A FIR output written to ``rail_value`` in the   ``rail_value[r]`` loads only at frame_cyc mod  unit test rail: every value change at its write
+               cycle of ``jp_recip``'s load of that rail is    32 = 8r - 7, one cycle before the rail         point, every output at the first write point after
+               missed for 32 cycles: 11 to 46 cycles from the  register (specification, sections 5.5.2 and    it, FIR outputs at all 32 phases; it fails on the
+               decimated rail register to the edge register,   5.6.1): 11 and 15 cycles at every phase of     module before the mend. The locked bench's rail step
+               against at most 16.                             ``clk_rail``.                                  test counts from the former rule (signoff/pending)
+===== ======== =============================================== ============================================== =====================================================

@@ -288,12 +288,18 @@ Channel c uses rail c/2 (integer division).
 8. RTL freeze
 =============
 
-The RTL is frozen from commit 77e5e56. The files of ``rtl/`` and
-``design.json`` have not changed since, and the first full pass to GDS
-(runs P5 and P6) called for no RTL change: the bench, gate-level
-simulation, equivalence, the RTL match, crossings, coverage and mutants
-passed on it. A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+The RTL was frozen at commit 77e5e56, and the first full pass to GDS (runs
+P5 and P6) called for no RTL change. Releases 1.0 to 1.2 were built from it.
+A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
+
+Commit 40a7b22 changes the RTL for two faults found after release 1.2
+(design review, section 5): a swap lost by a core reset that begins just
+after the swap is taken (``jp_cfg_regs``, ``jp_win_core``), and a rail
+value written at a phase set by ``clk_rail``, so that the rail-to-edge
+latency ran from 11 to 46 cycles (``jp_rail_fir``). The block is laid out
+again from that RTL (run P25), and the kit update's ECO runs on the new
+frozen database.
 
 
 9. Physical design
@@ -823,6 +829,12 @@ database, so it is made in metal only, from the spare cells of section 10.
 The frozen RTL (commit 77e5e56), the locked testbench and every input of
 release 1.2's stages stay as they are. The change signs off as a third level,
 ``jargeau_pwm_meco``, on the kit update's corners.
+
+The change below was bound to release 1.2's ECO database and netlist. Its
+scripts, patches and configuration run at commit 96ffeb7. The RTL change of
+section 8 (commit 40a7b22) lays the block out again, so those base layers
+are no longer the block's, and the third level is not part of the current
+build.
 
 11.1 Register map
 -----------------

@@ -123,3 +123,12 @@ waiting, an access in the first cycle after each reset, the response latency
 of register accesses, and that no AXI ready or valid is high during the
 configuration reset. The script runs Verilator with three seeds, or Icarus in
 four states with the argument ``icarus``.
+
+``tests/unit/run_swap_reset.sh`` runs the whole block. With both pages
+loaded, page 1 active and ``CTRL.OUT_EN`` = 1, it requests a swap to page 0
+and starts a core reset at frame_cyc -2 to 7 of the frame that takes it, in
+both ``clk_cfg`` phases. After each reset it reads STATUS at frame_cyc 100
+of frame 0 and watches the PWM outputs through frames 0 and 1. It also
+checks the cycles of ``swap_done``, ``swap_req`` and SWAP_PENDING in
+frame_cyc 0 to 7 of a swap. Its last run, on the RTL of commit 40a7b22,
+passed 22 of 22 checks; on the RTL before that commit 8 failed.
