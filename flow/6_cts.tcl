@@ -697,7 +697,7 @@ dict for {group mean} $means {
         continue
     }
     set direction [expr {$offset < 0 ? 1 : -1}]
-    dict set first_nets $group [[group_clock_pin $group] getNet]
+    dict set first_nets $group [[[group_clock_pin $group] getNet] getName]
     if {[move_group $group $direction]} {
         dict set moved $group $direction
     } else {
@@ -727,9 +727,19 @@ if {[dict size $moved]} {
             if {![dict exists $::hoisted_groups $group]} {
                 move_group $group [expr {-$direction}]
             } elseif {abs([dict get $means $group] - [dict get $means clk_core]) < abs($offset)} {
+                # The first net is gone where another group's move in this
+                # pass took out its buffer: an SRAM and its read gate shared
+                # a leaf, the SRAM moved up, and the gate's chain buffer went.
+                # A trim buffer then takes the group back instead.
+                set first_net [$block findNet [dict get $first_nets $group]]
+                if {$first_net eq "NULL"} {
+                    add_trim_buffer $group
+                    puts $trim_log "  $group: moved up past the target; its first net was taken out, so a trim buffer moves it back"
+                    continue
+                }
                 set pin [group_clock_pin $group]
                 $pin disconnect
-                $pin connect [dict get $first_nets $group]
+                $pin connect $first_net
                 incr trim_hoisted -1
                 dict unset ::hoisted_groups $group
                 puts $trim_log [format "  %s: moved up past the target; moved back, %.3f ns from the target" \
