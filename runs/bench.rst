@@ -197,3 +197,44 @@ activity now comes from an all-ones start. Gate-level simulation was not
 rerun. No sign-off run starts from zeros any more. The eight runs of the
 scratch build at commit 140e206 passed from zeros as well, with 65 of 65 seed
 entries in ``rail_low``.
+
+5. RTL of commit 40a7b22
+========================
+
+Commit 40a7b22 mends two faults of the RTL (design review, section 5): the
+swap lost by a core reset just after it is taken, and the rail value
+written at a phase that ``clk_rail`` sets. The locked bench's rail step
+test now reports the rail-to-edge latency from the load of the decimated
+rail register. The figures below come from ``signoff run
+signoff/jargeau_pwm.toml --only lock,design,bench,coverage,mutants --out
+build/so_front -j 6`` on the working tree of that commit (signoff 1.6d,
+Verilator 5.046).
+
+============== ===================================== ===========================
+Check          Figure                                Bar
+============== ===================================== ===========================
+bench          8 of 8 runs pass from all ones        all
+cycles/update  4                                     at most 4
+rail to edge   44 cycles, from the former rule       at most 16
+coverage       lines 97.6%, branches 96.9%           90% each
+mutants, all   28 of 30 (2 proved equivalent)        85%
+mutants, ctrl  19 of 20 (1 set aside)                70%
+============== ===================================== ===========================
+
+Lines are 1,197 of 1,227 and branches 529 of 546. The bench computes the
+cycle of a new decimated value from the rule that held before the commit,
+the FIR output 141 + 128 r cycles after the toggle. The value now waits for
+its write point, 28 to 30 cycles later in the ``rail_step`` scenario, so
+the bench's figure stays at 44 cycles while the edge register loads at the
+cycle that the bench expects. The latency from the decimated rail register
+is 11 and 15 cycles, checked at every phase by the unit test of the rail
+units (specification, section 5.5.4). The row stays in signoff/pending.
+
+Mutant 23 (``u_recip.rail_load`` inverted) survives the locked bench again.
+With it, the rail register loads in every cycle but its own. The sign-off
+draw ran it with ``test=workload`` alone. Why ``rail_step`` no longer
+catches it was not worked out. Run by hand with ``test=rail_step`` it also
+passed (BENCH PASS, 44 cycles). The rail unit test catches it: on a copy
+with the line inverted, 20 of its checks fail (5231 failed items), the
+first being rail 0's value 16357, which its rail register did not load in
+its first cycle. Mutants 25 and 92 are those of section 2.

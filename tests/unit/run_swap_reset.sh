@@ -32,8 +32,9 @@ kit_models=(
     "$cells/sg13g2_stdcell.v"
 )
 
-# Bench files: the AXI master is the top-level bench's own
+# Bench files: the register map and the AXI master are the top-level bench's own
 bench_files=(
+    "$root/tb/jp_tb_pkg.sv"
     "$root/tb/jp_tb_axi_master.sv"
     "$root/tests/unit/swap_reset_tb.sv"
 )

@@ -4,6 +4,8 @@
 
 module swap_reset_tb;
 
+    import jp_tb_pkg::*;
+
     timeunit 1ns;
     timeprecision 1ps;
 
@@ -65,21 +67,6 @@ module swap_reset_tb;
     localparam int COEF_WORDS = 33;
     localparam int PAGE_WORDS = 128;
     localparam int TABLE_WORDS = 256;
-
-    localparam logic [1:0] OKAY = 2'b00;
-
-    localparam logic [11:0] ADDR_CTRL = 12'h004;
-    localparam logic [11:0] ADDR_STATUS = 12'h008;
-    localparam logic [11:0] ADDR_SWAP = 12'h00C;
-    localparam logic [11:0] ADDR_COEF = 12'h400;
-    localparam logic [11:0] ADDR_DEAD_A = 12'h800;
-    localparam logic [11:0] ADDR_DEAD_B = 12'hC00;
-
-    // STATUS bits 3:0
-    localparam int SWAP_PENDING = 0;
-    localparam int ACTIVE_PAGE = 1;
-    localparam int COEF_VALID = 2;
-    localparam int CORE_IN_RESET = 3;
 
     localparam logic [3:0] STATUS_IDLE = 4'b0000;
     localparam logic [3:0] STATUS_PAGE_1 = 4'b0110;
@@ -423,7 +410,7 @@ module swap_reset_tb;
         int          polls;
         polls  = 0;
         status = 32'd1;
-        while ((status[SWAP_PENDING] !== 1'b0) && (polls < MAX_POLLS)) begin
+        while ((status[STATUS_SWAP_PENDING] !== 1'b0) && (polls < MAX_POLLS)) begin
             axi_read(ADDR_STATUS, status);
             polls++;
         end
@@ -550,8 +537,8 @@ module swap_reset_tb;
 
     function automatic string status_text(input logic [31:0] status);
         return $sformatf("STATUS[3:0] 0x%01h (pending %0d, page %0d, valid %0d, in reset %0d)",
-                         status[3:0], status[SWAP_PENDING], status[ACTIVE_PAGE],
-                         status[COEF_VALID], status[CORE_IN_RESET]);
+                         status[3:0], status[STATUS_SWAP_PENDING], status[STATUS_ACTIVE_PAGE],
+                         status[STATUS_COEF_VALID], status[STATUS_CORE_IN_RESET]);
     endfunction
 
     task automatic run_case(input bit phase_a, input int k);
