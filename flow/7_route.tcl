@@ -10,6 +10,7 @@ source scripts/utilization.tcl
 source scripts/banned_cells.tcl
 
 set block      [ord::get_db_block]
+set tech       [ord::get_db_tech]
 set report_dir [file dirname $::env(OUT)]/reports
 set checkpoint [file rootname $::env(OUT)]
 file mkdir $report_dir
@@ -104,6 +105,45 @@ step_done "port buffers"
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+
+# Routing obstructions over the SRAMs
+# The SRAMs' own obstructions on Metal2 to Metal4 leave gaps, in which the
+# global router found capacity: run P25 planned a clock leaf across the
+# coefficient SRAM in its last column on Metal4, and the detailed router,
+# which cannot pass there, crossed the SRAM's Metal5 stripes with 12
+# shorts. Each SRAM is blocked on Metal2 to Metal4 but for a band along
+# the edge that holds its signal pins.
+set sram_blocked_layers {Metal2 Metal3 Metal4}
+set sram_pin_band_um    5.0
+set sram_pin_band       [expr {round($sram_pin_band_um * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin_low  {}
+    set pin_high {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        lappend pin_low  [$pin_box yMin]
+        lappend pin_high [$pin_box yMax]
+    }
+    set box    [$inst getBBox]
+    set low    [$box yMin]
+    set high   [$box yMax]
+    set middle [expr {($low + $high) / 2}]
+    if {[tcl::mathfunc::min {*}$pin_low] > $middle} {
+        set high [expr {[tcl::mathfunc::min {*}$pin_low] - $sram_pin_band}]
+    } else {
+        set low [expr {[tcl::mathfunc::max {*}$pin_high] + $sram_pin_band}]
+    }
+    foreach layer_name $sram_blocked_layers {
+        odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+            [$box xMin] $low [$box xMax] $high
+    }
+}
 
 # The stage stops on any overflow, with the congestion report and the
 # routed database kept for the diagnosis.
