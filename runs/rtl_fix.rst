@@ -1,0 +1,116 @@
+.. ===========================================================================
+.. rtl_fix.rst -- RTL change after release 1.2, run P25
+.. ===========================================================================
+
+=====================================
+RTL change after release 1.2, run P25
+=====================================
+
+Commit 40a7b22 changes the RTL for two faults found after release 1.2
+(design review, section 5). The block is laid out again from that RTL by
+the flow of release 1.2, and the kit update's ECO runs on the new frozen
+database. This record gives the faults, their tests and run P25.
+
+1. Faults and tests
+===================
+
+Swap lost by a core reset (D1). ``jp_cfg_regs`` dropped ``swap_req`` at the
+first ``clk_cfg`` edge that saw ``swap_done``, while STATUS.SWAP_PENDING
+(``swap_req`` OR ``swap_done``) still read 1. A core reset that began in the
+next one or two core cycles cleared ``swap_done``, ``active_page`` and
+``coef_valid``, and no request was left, so the channels stayed in the
+safe state. SWAP_PENDING is now ``swap_req`` OR ``swap_wait``, two
+``clk_cfg`` registers, and an edge that sees the core in reset raises
+``swap_req`` again while ``swap_wait`` is set. ``jp_win_core`` refuses
+coefficient writes on the same ``swap_pending``.
+
+Rail value written at the rail clock's phase (D2). ``jp_rail_fir`` wrote
+each FIR output to ``rail_value`` at once, at a phase that ``clk_rail``
+sets, and ``jp_recip`` loads rail r only at frame_cyc mod 32 = 8r - 6. A
+value written in a load's own cycle waited 32 cycles more: 11 to 46 cycles
+from the decimated rail register to the edge register. Each output now
+waits in a hold register for its rail's write point, 8r - 7, which gives 11
+and 15 cycles at every phase.
+
+The tests that fail before the mend and pass after it are listed below.
+
+=================================== =========================== ===========================
+Test                                RTL of 96ffeb7              RTL of 40a7b22
+=================================== =========================== ===========================
+unit swap_reset (20 cases, 22       8 failed: phase A k = 1 to  22 of 22
+checks)                             3, phase B k = 2 to 4
+unit rail, write point checks       2964 failed (988 values     277963 passed, 0 failed;
+                                    off their load phase)       32 of 32 phases
+=================================== =========================== ===========================
+
+The locked bench passes on the new RTL (8 of 8 runs), and its rail step
+test reports 44 cycles, since it takes the new value's cycle from the
+former rule (runs/bench.rst, section 5). The row stays in signoff/pending.
+
+2. Run P25
+==========
+
+Run P25 is a fresh clone of 40a7b22 with an empty build folder and one
+command, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, started at
+17:19:22 UTC. Synthesis gave 40,570 cells (35,654 without ABC's buffers),
+367 more than release 1.2; the hold registers of the rail values are 64
+flops. Placement closed at +0.516 ns on its estimate.
+
+The tree stage stopped on its own bounds check after 1,350 s:
+
+.. code-block:: text
+
+   u_correct.u_table_a.u_memory.u_memory: one step 0.140 ns, -1 more
+     u_correct.u_table_a.u_memory.u_memory: moved up past the target; moved back, 0.066 ns from the target
+   ...
+   SRAM u_correct.u_table_a.u_memory.u_memory minus clk_core mean -0.612 ns, bound +- 0.200 ns: MISSED
+   Error: 6_cts.tcl, 1001 clock tree bounds missed: SRAM u_correct.u_table_a.u_memory.u_memory
+
+The dead-time table A SRAM and its read gate shared one leaf. The trim's
+first pass moved the SRAM's pin up a level, past the target. The read
+gate's move then took out the leaf's buffer, which now drove the gate
+alone, and destroyed its net. Taking the SRAM back reconnected its pin to
+the handle of that destroyed net, and the SRAM ended 0.612 ns early.
+Commit 127c68e keeps the first nets by name, and a group whose first net
+is gone goes back by a trim buffer. The same folder, pulled to 127c68e,
+ran the same command again at 17:51:20 UTC; stages 1 to 5 kept their
+checkpoints, since their inputs' content had not changed. The tree stage
+then passed:
+
+.. code-block:: text
+
+   u_correct.u_table_a.u_memory.u_memory: moved up past the target; its first net was taken out, so a trim buffer moves it back
+   SRAM u_correct.u_table_a.u_memory.u_memory minus clk_core mean 0.108 ns, bound +- 0.200 ns: met
+   clk_core skew 0.303 ns, goal 0.300 ns: missed
+
+The tree stage's skew is a placement estimate; the repair stage balances
+the tree on the extraction.
+
+The routing stage then ran for 5,295 s and ended with 12 router markers,
+all Metal5 shorts between one clock leaf and the VDD and VSS stripes over
+the coefficient SRAM:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:VDD net:clknet_7_120__leaf_clk_core_regs
+           bbox = (1595.6200, 818.6800) - (1595.8200, 821.6800) on Layer Metal5
+   ...
+   router markers        12
+   antenna nets          19 before repair, not checked after it
+
+The first detailed route had none. The antenna check found 19 nets, and the
+repair added 31 diodes, one of them on that leaf, whose driver
+(``clkbuf_7_120__f_clk_core_regs``, y = 678.6 um) lies south of the SRAM
+(y = 746.18 to 864.96 um) and one of whose loads (``leafsplit_6``,
+y = 890.4 um) lies north of it. The global router then planned the leaf up
+the SRAM's last column on Metal4 (guide x = 1627.2 to 1641.12 um,
+y = 705.6 to 892.8 um), where the SRAM's own obstructions on Metal2 to
+Metal4 leave gaps. The detailed router cannot pass there. It crossed the
+stripes on Metal5 and stayed at 7 to 12 shorts for 64 iterations. The
+repair stage was stopped at its start.
+
+Commit cf8a294 blocks each SRAM on Metal2 to Metal4 in the routing stage,
+but for a 5 um band along its signal pins, so that the global router plans
+around the SRAMs. The folder, pulled to cf8a294, ran the same command a
+third time at 20:00:12 UTC, from the routing stage.
