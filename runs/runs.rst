@@ -106,6 +106,11 @@ M3      3d7cd9d     trial route (36)         sign-off   +0.138    0.000     +0.0
 M4      3d7cd9d     signoff --only (37)      equiv      n/a       n/a       n/a       n/a      n/a   n/a          runs/meco.rst
 M5      591c984     make meco-change (38)    change     n/a       n/a       n/a       n/a      n/a   n/a          runs/meco.rst
 M5      591c984     trial route (39)         sign-off   +0.138    0.000     +0.083    n/a      0 (7) 766,760      runs/meco.rst
+P25     40a7b22     make signoff (40)        tree       n/a       n/a       n/a       n/a      n/a   n/a          runs/rtl_fix.rst
+P25     127c68e     make signoff (40)        route      +0.179    0.000     +0.051    n/a      12    n/a          runs/rtl_fix.rst
+P25     cf8a294     make signoff (40)        route      +0.179    0.000     +0.051    n/a      0 (5) n/a          runs/rtl_fix.rst
+P25     cf8a294     make signoff (40)        repair     +0.299    0.000     +0.100    n/a      0 (5) n/a          runs/rtl_fix.rst
+P25     cf8a294     signoff run (41)         sign-off   +0.278    0.000     +0.092    0        0 (7) 764,216      runs/rtl_fix.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -217,6 +222,15 @@ run M3's database with the renamed reference netlist. (38) Change list v3,
 and equiv on the change connected without routing (6 of 6 items). (39)
 Change list v3 routed as in (36) at 8 threads, then the whole sign-off of
 the level: 29 passed, antenna failed (8 nets).
+(40) ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of
+40a7b22 with an empty build folder; the tree stage stopped on its SRAM
+bound, the folder was pulled to 127c68e and the command run again, the
+routing stage ended with 12 router markers, and the folder was pulled to
+cf8a294 and the command run a third time from the routing stage. The
+route rows are the routing stage's own reports at the slow corner for
+setup and the fast corner for hold (runs/rtl_fix.rst). (41) ``signoff run
+signoff/jargeau_pwm.toml --out build/so_preview_frozen -j 6`` on run P25's
+final database, beside the recording run; area is sign-off's cell area.
 
 1. Run P2
 =========
