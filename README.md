@@ -10,7 +10,213 @@ half-bridge outputs (two per channel, BD modulation) as a level plus a 4-bit
 fine-delay code. An AXI4-Lite slave loads coefficients and tables. The block
 is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
 
-![Routed frozen block, release 1.2, run P23](runs/routed_p23.png)
+![Routed frozen block, release 1.2.1, run P25](runs/routed_p25.png)
+
+Release 1.2.1 is release 1.2 with two faults of the RTL mended (commit
+40a7b22; doc/design_review.rst, section 5): a coefficient page swap was
+lost when a core reset began just after the swap was taken, and the
+decimated rail register loaded at a phase that the rail clock set, so the
+rail-to-edge latency ran from 11 to 46 cycles. SWAP_PENDING now holds
+until the swap has finished, and a core reset before that point repeats
+the swap (doc/interface.rst, section 4.5). Each rail value now loads at a
+fixed point of the sub-frame, one cycle before the reciprocal's rail
+register, so the latency is 11 and 15 cycles at every rail clock phase
+(doc/plan.rst, sections 5.5.2 and 5.6.1). Each mend has a unit test that
+fails before it (swap_reset: 8 of 22 checks fail on the old RTL; rail: 988
+values off their load point).
+
+The block was laid out again from that RTL by release 1.2's flow, with two
+flow fixes that the new placement needed (runs/rtl_fix.rst): the clock
+tree trim takes a group back by a trim buffer when another move removed
+its first net (commit 127c68e), and the routing stage blocks each SRAM on
+Metal2 to Metal4 outside its pin band, so that the global router no longer
+plans a clock leaf across the coefficient SRAM (commit cf8a294). Run P25
+is a fresh clone of 40a7b22, pulled to 127c68e and then cf8a294 in the
+same folder after each stop, running
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--record
+
+Its figures below come from `signoff run signoff/jargeau_pwm.toml --out
+build/so_preview_frozen -j 6` and `signoff run
+signoff/jargeau_pwm_eco.toml --out build/so_preview_eco -j 6` on run P25's
+databases, run beside it; the recording run reads the same databases.
+
+Its recording sign-off of the frozen block closed with
+
+    SIGNOFF OPEN jargeau_pwm (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+and every own check of that level passed (chain flush 8 of 8,
+electromigration 2 of 2, four-state reset 40 of 40, floorplan and scan,
+banned-cell projection, spare cells). Its recorded figures are in
+runs/signoff.csv. The ECO's sign-off beside it closed with `SIGNOFF FAIL
+jargeau_pwm_eco (not signed off): 28 passed; failed: electrical, record;
+open: goals` (the record check there compares with release 1.2's csv).
+
+Release 1.2.1 is not signed off. Two items are open (section "Open"): the
+ECO leaves 3 pins over the slew limit at the kit update's slow corner, and
+the goal `bench_max_rail_to_edge_cycles` reads 44 cycles against 16. The
+locked bench's rail step test takes the cycle of a new decimated value
+from the former rule (the FIR output, 141 + 128 r cycles after the
+toggle), which the mend changed; it reports 44 cycles while the edge
+register loads at the cycle it expects. signoff/pending lists both. The
+ECO's clk_core skew, 0.305 ns, also misses the plan's goal of 0.30 ns.
+
+## Status
+
+The table gives the targets of the specification and the plan's clock
+goals for release 1.2.1 and release 1.2. Slack is sign-off's, on extracted
+parasitics with 5% derates and the specification's uncertainty, on the
+kit's cell Liberty (0.1.4). Each ECO column is on the kit update's corners
+and extraction rules. Release 1.2.1's figures are run P25's sign-off (the
+two runs named above) and stage reports; release 1.2's are run P23's
+sign-off and own checks, with the stage reports of the same run, and the
+release run P24's verdicts. Release 1.1's figures are in the notes of
+commit 96ffeb7. runs/runs.rst lists every run.
+
+| Target | Release 1.2.1 frozen, P25 | Release 1.2.1 ECO, P25 | Release 1.2 frozen, P23 | Release 1.2 ECO, P23 |
+|---|---|---|---|---|
+| Outline 1.3:1 with a 300 x 300 um keep-out NE; die at most 2,072,000 um2 | 1641.12 x 1262.52 um, 2,071,947 um2; keep-out blocked on every layer | same outline, pins and pin order (frozen check, 4 of 4 items) | 1641.12 x 1262.52 um, 2,071,947 um2; keep-out blocked on every layer | same outline, pins and pin order (frozen check, 4 of 4 items) |
+| Utilization 52% at the start (cells + macros over core less keep-out) | 52.4% at the floorplan with the spare cells; sign-off's figure over the whole core 54.96% | sign-off's figure over the whole core 55.39% | 52.11% at the floorplan, 53.01% with the spare cells; sign-off's figure over the whole core 54.59% | sign-off's figure over the whole core 55.08% |
+| About 32,000 cells | 40,562 at synthesis by sign-off's count; 35,644 logic cells without ABC's buffers; 44,685 placed | 45,054 placed | 40,203 and 35,261 at synthesis (same netlist); 44,262 placed, 1,345 of them spare cells | 44,696 placed |
+| Setup, func, slow / typical / fast (135.168 MHz) | +0.278 / +2.553 / +2.868 ns | +0.207 / +2.496 / +2.873 ns | +0.316 / +2.590 / +2.884 ns | +0.139 / +2.631 / +2.886 ns |
+| Hold, func, slow / typical / fast | +0.266 / +0.155 / +0.092 ns | +0.285 / +0.168 / +0.081 ns | +0.187 / +0.110 / +0.073 ns | +0.247 / +0.157 / +0.084 ns |
+| Scan shift 20 MHz, setup, slow / typical / fast | +25.75 / +27.32 / +28.26 ns | +26.53 / +27.85 / +28.58 ns | +24.93 / +26.89 / +28.03 ns | +26.16 / +27.60 / +28.45 ns |
+| Scan shift, hold, slow / typical / fast | +0.266 / +0.155 / +0.092 ns | +0.248 / +0.157 / +0.081 ns | +0.187 / +0.110 / +0.073 ns | +0.247 / +0.157 / +0.084 ns |
+| Slew, capacitance and fanout | every limit met (19 of 19 items) | **3 slew misses at the slow corner**, worst 0.7096 ns against 0.5952 ns at A_DIN[17] of a history SRAM (17 of 19 items); capacitance and fanout met | every limit met (19 of 19 items) | every limit met (19 of 19 items) |
+| Clock slew at most 150 ps (typical) | 103.5 ps | 114.1 ps | 101.6 ps | 105.8 ps |
+| Power (workload, typical corner) | 42.113 mW | 42.644 mW | 41.655 mW | 42.203 mW |
+| Clock power, goal at most 11.9 mW for the frozen block | 11.733 mW | 12.026 mW | 11.614 mW (first build, run P20: 11.928 mW) | 11.901 mW (run P20: 12.219 mW) |
+| clk_core register skew, plan's goal 0.30 ns (sign-off's clock_skew_ns) | 0.274 ns | **0.305 ns, missed by 0.005 ns** | 0.208 ns | 0.228 ns |
+| Clock tree buffers | 1,373 (clk_core 1,232: 251 buf_8, 931 buf_4, 50 buf_2) | the frozen tree, not counted again | 1,364 (clk_core 1,226: 6 buf_16, 238 buf_8, 936 buf_4, 46 buf_2) | the frozen tree, not counted again |
+| Port skew at port registers | 0.167 ns | 0.186 ns | 0.122 ns | 0.126 ns |
+| Static IR drop within 3% per rail | 0.081% (0.98 mV) | 0.082% (0.98 mV) | 0.055% (0.65 mV) | 0.056% (0.67 mV) |
+| DC electromigration within the kit's limits | 0.145 (VDD), 0.145 (VSS) of the limit | 0.162 (VDD), 0.146 (VSS) of the limit | 0.180 (VDD), 0.141 (VSS) of the limit | 0.155 (VDD), 0.136 (VSS) of the limit |
+| DRC, LVS, antennas, router | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker |
+| One update every four cycles; rail-to-edge at most 16 cycles | 4; 11 and 15 cycles by the schedule (rail unit test, every phase); **the locked bench reports 44 cycles** from the former rule (pending) | same RTL and bench figures | 4; 14 cycles | 4; 14 cycles |
+| Bench, gate-level simulation, coverage, mutants | 13 of 13, 16 of 16, 97.6% lines, 96.9% branches, 28 of 30 and 19 of 20 mutants | same RTL; gate-level simulation 16 of 16 | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation 16 of 16 |
+| Full scan, eight chains | 8 chains, 6,490 flops in chains, flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist | 8 chains, 6,425 flops (62 of them spare), flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist |
+| ECO: no banned instance, at most 15% changed | projected 4,699 changes against 6,702 | 4,897 changes, 11.38% of the base by the stage's report (sign-off's share 10.95%); banned-instance check in the recording run | projected 4,702 changes against 6,639 | no banned instance; 4,972 changes, 11.66% (limit 6,395) |
+| Sign-off verdict, own checks | run P25 (recording): SIGNOFF OPEN (28 passed; open: goals, the rail-to-edge row), own checks 7 of 7 | run P25 (beside the recording run): **SIGNOFF FAIL** (28 passed; failed: electrical, and record against release 1.2's csv; open: goals); flush, EM, floorplan and spare checks passed | run P24: SIGNOFF PASS with the release bars (30 passed), 7 of 7; run P23 (recording): SIGNOFF PASS (29 passed), 7 of 7 | run P24: SIGNOFF PASS with the release bars (31 passed), 7 of 7; run P23: SIGNOFF PASS (30 passed), 7 of 7 |
+
+The spare cells of release 1.2 (spares stage report and run P23's reports):
+
+| Figure | Release 1.2, P23 |
+|---|---|
+| Spare cells | 1,345: 53 grid groups and 4 channel groups of 13 gates and 4 sg13g2_tielo, a spare flop with a sg13g2_tiehi in 44 of the 57 groups, the Farrow cluster (192 cells, 18 flops) and the configuration cluster (96 cells) |
+| Area | 17,755.7 um2 of cells |
+| Utilization at the start | 52.11% without, 53.01% with the spare cells (floorplan check band passed) |
+| Tree sinks | 62 spare flops: 60 on clk_core, 2 on clk_cfg; clk_core 5,852 register sinks |
+| Clock power | +0.196 mW on the tree stage's estimate (trial T5); frozen block 11.614 mW (run P20: 11.928 mW, run P18: 11.645 mW); spare cells 0.362 mW, nearly all of it the spare flops' clock pins |
+| Checks | floorplan and scan check (CI and final databases), check_spares on the final and ECO databases, chain flush through the spare flops |
+
+## Open
+
+- Release 1.2.1's ECO misses the slew limit on 3 pins at the kit update's
+  slow corner: A_DIN[17] of the bank 1 history SRAMs, 0.7096 ns and
+  0.6985 ns against 0.5952 ns, on one net of 8 loads driven by a
+  sg13g2_buf_2 (run P25). The ECO stage repairs electrical limits before
+  its detailed route and only reports them after it (`10_eco_timing.rpt`:
+  slew 0 after repair, 3 after the ECO); the route moved the net's wires
+  without touching its pins (+24 fF on one net of `10_eco_rerouted.rpt`).
+  A repair round on the routed ECO database is the next step. The row
+  stands in signoff/pending.
+- The locked bench's rail step test reports 44 cycles of rail-to-edge
+  latency, because it takes the cycle of a new decimated value from the
+  specification's former rule; the edge register loads at the cycle that
+  the bench expects. The rail unit test measures 1 cycle from the
+  decimated rail register to the reciprocal's rail register for every
+  value at all 32 phases, which with the fixed pipeline gives 11 and 15
+  cycles. The goal stays in signoff/pending until the bench counts from
+  the new rule.
+- Mutant 23 (`u_recip.rail_load` inverted) survives the locked bench on
+  the new RTL; the rail unit test catches it (runs/bench.rst, section 5).
+- The integration notes give release 1.2's figures (run P23) for the
+  clock arrivals, crossings, chains and views; they were not read again
+  from run P25.
+- `scripts/kit_update.py` writes the checkout's absolute path into the
+  kit update's `layer_rc.tcl`, so the ECO's content hash changes with the
+  checkout folder (review case C9).
+- The ECO's setup slack in release 1.2 was +0.139 ns, against +0.218 ns in release 1.2's
+  first build (run P20) and +0.241 ns in run P18. The path runs from
+  `u_noise_shaper.partial[0]` to `u_noise_shaper.ring[816]`; run P17's
+  ECO was bound by the same launch register. The recovery step sized
+  `clkbuf_3_7_0_clk_core_regs`, above the launch register and 470 others,
+  from sg13g2_buf_8 to buf_2 in two rounds, so the path launches later;
+  its capture branch was sized down too. The step holds 0.30 ns of setup
+  on the frozen block's extraction only, not on the kit update's
+  corners.
+- SRAM clock pins on the final extraction lie up to 0.185 ns after
+  clk_core's register mean at the slow corner (the half-band coefficient
+  SRAM, run P23's final clock report), against 0.287 ns in run P20. The
+  plan bounds them at 0.20 ns on the tree stage's estimate. Setup and
+  hold at the SRAM pins are met in sign-off.
+- The spare flops are not dont_touch: the tools refuse to connect or
+  buffer their pins. OpenROAD set two of them PLACED without moving them
+  in run P20; the final stage and the ECO set them back
+  (flow/spare_status.tcl), and check_spares holds master, place,
+  orientation, status, ties and clocks. The procedure mends the status
+  after the routing and repair stages that change it, not within them,
+  so a detailed placement between could move such a flop; check_spares
+  would then fail.
+- In flow/electrical.tcl, `electrical_nets` tests a pin's net only
+  against "", not NULL. It reads pins that the slew and capacitance
+  reports name, which have nets.
+- The ECO's detailed router reroutes nets that the ECO did not touch: on
+  run P18, 1,091 of 36,432 (222 of them clock nets), none with new
+  guides, 1,090 in its first detailed route. The stage counts them in
+  `10_eco_rerouted.rpt`; it does not hold their wires ("Repair stage
+  parasitics and the ECO's reroute, R1-R2", section 6).
+- Run P15's first repair stage stopped with a segmentation fault in
+  OpenROAD's global router (`grt::GlobalRouter::endIncremental`) right
+  after its first detailed route. The same stage, rerun unchanged on the
+  same inputs, passed, and run P15R's passed at its first run
+  (runs/release.rst, section 8). The cause is in the tool and was not
+  found.
+- Three mutants survive the locked bench (numbers 23, 25 and 92,
+  runs/bench.rst), within the specification's bar.
+- Still listed from earlier runs: the rail filter delays 176 us; two bench
+  runs lock the rail clock to the core clock; the cell count is 10% above
+  the estimate of 32,000 (runs/cells.rst).
+- In flow/6_cts.tcl the leaf move and leaf split walks still repeat the
+  sizing walk, the line that places an instance centred on a point stands
+  three times and the Liberty buffer test four times.
+- A release leaves out the kit's extra DRC rules, which sign-off leaves
+  out of a release of over 10,000 cells. Run P23's recording sign-off ran
+  them at both levels (862 KLayout rules) and passed. The metal density
+  rules were not run. The block has no metal fill, which is left to the
+  chip.
+- The metal-only clip status register is release 1.3's job, not in this
+  build (section "Release 1.3 CLIP change, not in this build").
+
+## Release 1.3 CLIP change, not in this build
+
+Release 1.3 is to add the CLIP status register (doc/plan.rst, section 11;
+doc/interface.rst, section 4.6) by a metal-only change on release 1.2's
+kit-update ECO database, signed off as a third level, `jargeau_pwm_meco`.
+The RTL change of release 1.2.1 lays the block out again, so release
+1.2's base layers are no longer the block's, and the change is not part
+of `make signoff` or CI. Its files stay in the tree and run at commit
+96ffeb7, on release 1.2's database: eco/patches/, eco/11_meco.tcl,
+eco/meco_*.tcl, eco/meco_*.py, eco/meco_*.mk, eco/views_meco.mk,
+eco/clip_change_*, eco/map_change.tcl, eco/name_flags.py,
+eco/check_change_list.py, eco/check_splices.py, eco/release_1_2.sha256,
+scripts/check_meco_spares.tcl, scripts/tap_slack.tcl, scripts/tap_cost.py,
+tests/clip/, design_meco.json and signoff/jargeau_pwm_meco.toml. The RTL
+patch still applies to the RTL of 40a7b22 (`patch -p1 --dry-run`, with
+line offsets), but the change list is bound to release 1.2's netlist and
+spare places.
+
+At 96ffeb7 the change was specified, patched into copies of the RTL,
+model and bench (run M2: bench 11 of 11, mutants 29 of 30 and 19 of 20),
+mapped and bound to 147 spares (run M5's change list: 10 splices, 138 new
+nets, 40,201 um), and proved equal to the patched RTL by sign-off's
+equivalence check (6 of 6 items). Trial M5 routed it with the router's
+incremental mode and passed 29 checks of the level's sign-off; the
+antenna check failed on 8 long new nets (ratio up to 599 against 200),
+and about 100 untouched nets were rerouted against the goal of 0. Runs M1
+to M5 are in runs/runs.rst and runs/meco.rst.
+
+## Release 1.2
 
 Release 1.2 is commit 16a1005. It adds 1,345 spare cells for metal-only
 changes to the frozen block (doc/plan.rst, section 10) and is built on the
@@ -60,165 +266,6 @@ launch clock is now later.
 
 Release 1.1 is commit b9ee729 (run P16, section "Release 1.1"), and
 release 1.0 is commit 7b79ed6 (run P13, section "Release 1.0").
-
-## Status
-
-The table gives the targets of the specification and the plan's clock
-goals for release 1.1 and release 1.2. Slack is sign-off's, on extracted
-parasitics with 5% derates and the specification's uncertainty, on the
-kit's cell Liberty (0.1.4). Each ECO column is on the kit update's corners
-and extraction rules. Release 1.1's figures are run P16's (equal to run
-P15R's); release 1.2's are run P23's sign-off and own checks, with the
-stage reports of the same run, and the release run P24's verdicts.
-runs/runs.rst lists every run.
-
-| Target | Release 1.1 frozen, P16 | Release 1.1 ECO, P16 | Release 1.2 frozen, P23 | Release 1.2 ECO, P23 |
-|---|---|---|---|---|
-| Outline 1.3:1 with a 300 x 300 um keep-out NE; die at most 2,072,000 um2 | 1641.12 x 1262.52 um, 2,071,947 um2; keep-out blocked on every layer | same outline, pins and pin order (sign-off's frozen check, passed) | 1641.12 x 1262.52 um, 2,071,947 um2; keep-out blocked on every layer | same outline, pins and pin order (frozen check, 4 of 4 items) |
-| Utilization 52% at the start (cells + macros over core less keep-out) | 52.1% at the floorplan; sign-off's figure over the whole core 53.90% | sign-off's figure over the whole core 54.37% | 52.11% at the floorplan, 53.01% with the spare cells; sign-off's figure over the whole core 54.59% | sign-off's figure over the whole core 55.08% |
-| About 32,000 cells | 40,203 at synthesis by sign-off's count; 35,261 logic cells without ABC's buffers; 43,202 placed | 43,609 placed | 40,203 and 35,261 at synthesis (same netlist); 44,262 placed, 1,345 of them spare cells | 44,696 placed |
-| Setup, func, slow / typical / fast (135.168 MHz) | +0.289 / +2.614 / +2.891 ns | +0.288 / +2.552 / +2.897 ns | +0.316 / +2.590 / +2.884 ns | +0.139 / +2.631 / +2.886 ns |
-| Hold, func, slow / typical / fast | +0.285 / +0.162 / +0.091 ns | +0.289 / +0.169 / +0.089 ns | +0.187 / +0.110 / +0.073 ns | +0.247 / +0.157 / +0.084 ns |
-| Scan shift 20 MHz, setup, slow / typical / fast | +24.56 / +26.70 / +27.94 ns | +25.76 / +27.39 / +28.33 ns | +24.93 / +26.89 / +28.03 ns | +26.16 / +27.60 / +28.45 ns |
-| Scan shift, hold, slow / typical / fast | +0.285 / +0.162 / +0.091 ns | +0.289 / +0.169 / +0.089 ns | +0.187 / +0.110 / +0.073 ns | +0.247 / +0.157 / +0.084 ns |
-| Slew, capacitance and fanout | every limit met (19 of 19 items) | every limit met; worst slew 0.5325 ns against 0.5952 ns at A_DIN[8] of a dead-time table | every limit met (19 of 19 items) | every limit met (19 of 19 items) |
-| Clock slew at most 150 ps (typical) | 98.3 ps | 106.6 ps | 101.6 ps | 105.8 ps |
-| Power (workload, typical corner) | 41.254 mW | 41.793 mW | 41.655 mW | 42.203 mW |
-| Clock power, goal at most 11.9 mW for the frozen block | 11.543 mW | 11.824 mW | 11.614 mW (first build, run P20: 11.928 mW) | 11.901 mW (run P20: 12.219 mW) |
-| clk_core register skew, plan's goal 0.30 ns (sign-off's clock_skew_ns) | **0.409 ns, missed** | **0.433 ns, missed** | 0.208 ns | 0.228 ns |
-| Clock tree buffers | 1,345 (clk_core 1,206: 2 buf_16, 292 buf_8, 912 buf_4) | the frozen tree, not counted again | 1,364 (clk_core 1,226: 6 buf_16, 238 buf_8, 936 buf_4, 46 buf_2) | the frozen tree, not counted again |
-| Port skew at port registers | 0.269 ns | 0.293 ns | 0.122 ns | 0.126 ns |
-| Static IR drop within 3% per rail | 0.069% (0.83 mV) | 0.070% (0.84 mV) | 0.055% (0.65 mV) | 0.056% (0.67 mV) |
-| DC electromigration within the kit's limits | 0.164 (VDD), 0.136 (VSS) of the limit | 0.126 (VDD), 0.139 (VSS) of the limit | 0.180 (VDD), 0.141 (VSS) of the limit | 0.155 (VDD), 0.136 (VSS) of the limit |
-| DRC, LVS, antennas, router | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker |
-| One update every four cycles; rail-to-edge at most 16 cycles | 4; 14 cycles | 4; 14 cycles | 4; 14 cycles | 4; 14 cycles |
-| Bench, gate-level simulation, coverage, mutants | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation pass | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation 16 of 16 |
-| Full scan, eight chains | 8 chains, 6,363 flops, flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist | 8 chains, 6,425 flops (62 of them spare), flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist |
-| ECO: no banned instance, at most 15% changed | projected 4,957 changes against 6,480 | no banned instance; 5,196 changes, 12.40% | projected 4,702 changes against 6,639 | no banned instance; 4,972 changes, 11.66% (limit 6,395) |
-| Sign-off verdict, own checks | SIGNOFF PASS with the release bars (30 passed), 6 of 6 | SIGNOFF PASS with the release bars (31 passed), 6 of 6 | run P24: SIGNOFF PASS with the release bars (30 passed), 7 of 7; run P23 (recording): SIGNOFF PASS (29 passed), 7 of 7 | run P24: SIGNOFF PASS with the release bars (31 passed), 7 of 7; run P23: SIGNOFF PASS (30 passed), 7 of 7 |
-
-The spare cells of release 1.2 (spares stage report and run P23's reports):
-
-| Figure | Release 1.2, P23 |
-|---|---|
-| Spare cells | 1,345: 53 grid groups and 4 channel groups of 13 gates and 4 sg13g2_tielo, a spare flop with a sg13g2_tiehi in 44 of the 57 groups, the Farrow cluster (192 cells, 18 flops) and the configuration cluster (96 cells) |
-| Area | 17,755.7 um2 of cells |
-| Utilization at the start | 52.11% without, 53.01% with the spare cells (floorplan check band passed) |
-| Tree sinks | 62 spare flops: 60 on clk_core, 2 on clk_cfg; clk_core 5,852 register sinks |
-| Clock power | +0.196 mW on the tree stage's estimate (trial T5); frozen block 11.614 mW (run P20: 11.928 mW, run P18: 11.645 mW); spare cells 0.362 mW, nearly all of it the spare flops' clock pins |
-| Checks | floorplan and scan check (CI and final databases), check_spares on the final and ECO databases, chain flush through the spare flops |
-
-## Open
-
-- The ECO's setup slack is +0.139 ns, against +0.218 ns in release 1.2's
-  first build (run P20) and +0.241 ns in run P18. The path runs from
-  `u_noise_shaper.partial[0]` to `u_noise_shaper.ring[816]`; run P17's
-  ECO was bound by the same launch register. The recovery step sized
-  `clkbuf_3_7_0_clk_core_regs`, above the launch register and 470 others,
-  from sg13g2_buf_8 to buf_2 in two rounds, so the path launches later;
-  its capture branch was sized down too. The step holds 0.30 ns of setup
-  on the frozen block's extraction only, not on the kit update's
-  corners.
-- SRAM clock pins on the final extraction lie up to 0.185 ns after
-  clk_core's register mean at the slow corner (the half-band coefficient
-  SRAM, run P23's final clock report), against 0.287 ns in run P20. The
-  plan bounds them at 0.20 ns on the tree stage's estimate. Setup and
-  hold at the SRAM pins are met in sign-off.
-- The spare flops are not dont_touch: the tools refuse to connect or
-  buffer their pins. OpenROAD set two of them PLACED without moving them
-  in run P20; the final stage and the ECO set them back
-  (flow/spare_status.tcl), and check_spares holds master, place,
-  orientation, status, ties and clocks. The procedure mends the status
-  after the routing and repair stages that change it, not within them,
-  so a detailed placement between could move such a flop; check_spares
-  would then fail.
-- In flow/electrical.tcl, `electrical_nets` tests a pin's net only
-  against "", not NULL. It reads pins that the slew and capacitance
-  reports name, which have nets.
-- The ECO's detailed router reroutes nets that the ECO did not touch: on
-  run P18, 1,091 of 36,432 (222 of them clock nets), none with new
-  guides, 1,090 in its first detailed route. The stage counts them in
-  `10_eco_rerouted.rpt`; it does not hold their wires ("Repair stage
-  parasitics and the ECO's reroute, R1-R2", section 6).
-- Run P15's first repair stage stopped with a segmentation fault in
-  OpenROAD's global router (`grt::GlobalRouter::endIncremental`) right
-  after its first detailed route. The same stage, rerun unchanged on the
-  same inputs, passed, and run P15R's passed at its first run
-  (runs/release.rst, section 8). The cause is in the tool and was not
-  found.
-- Two mutants survive (numbers 25 and 92, runs/bench.rst), within the
-  specification's bar.
-- Still listed from earlier runs: the rail filter delays 176 us; two bench
-  runs lock the rail clock to the core clock; the cell count is 10% above
-  the estimate of 32,000 (runs/cells.rst).
-- In flow/6_cts.tcl the leaf move and leaf split walks still repeat the
-  sizing walk, the line that places an instance centred on a point stands
-  three times and the Liberty buffer test four times.
-- A release leaves out the kit's extra DRC rules, which sign-off leaves
-  out of a release of over 10,000 cells. Run P23's recording sign-off ran
-  them at both levels (862 KLayout rules) and passed. The metal density
-  rules were not run. The block has no metal fill, which is left to the
-  chip.
-- The metal-only clip status register is release 1.3's job, in progress
-  (section "Release 1.3, in progress").
-
-## Release 1.3, in progress
-
-Release 1.3 adds the CLIP status register (doc/plan.rst, section 11;
-doc/interface.rst, section 4.6) by a metal-only change on release 1.2's
-kit-update ECO database, signed off as a third level, `jargeau_pwm_meco`
-(signoff/jargeau_pwm_meco.toml). It is not signed off yet, and release
-1.2 stays the released design. Runs M1 to M5 are listed in runs/runs.rst
-and recorded in runs/meco.rst.
-
-What has landed:
-
-- The specification of the change (doc/plan.rst, sections 11.1 to 11.7,
-  with the spares, new nets and tapped nets' slack in doc/clip_change.rst),
-  the interface document's CLIP section and the review of the change
-  (doc/design_review.rst, section 4).
-- The RTL, model and bench patches (eco/patches/), applied by `make
-  meco-src` to copies under build/; design_meco.json lists the copies. The
-  bench's copy runs three new tests (tests/clip/) beside the eight locked
-  ones. Run M2 (`signoff run signoff/jargeau_pwm_meco.toml --only
-  lock,design,bench,coverage,mutants`): bench 11 of 11, lines 97.7% and
-  branches 97.1% of the patched RTL, mutants 29 of 30 and 19 of 20; CI
-  runs the same.
-- The change at gate level (eco/clip_change_farrow.sv,
-  eco/clip_change_cfg.sv), mapped onto the spares within reach and bound
-  by `make meco-change` into eco/clip_change_list.txt: 147 spares, 439
-  connections, 10 splices and 138 new nets (40,201 um). Every tapped net
-  and spliced pin keeps at least +0.352 ns of setup margin after its
-  splice cost at the kit update's slow corner, and +0.14 ns of hold at its
-  fast corner, on release 1.2's database (run M5's list).
-- Sign-off's equivalence check passes: 6 of 6 items (run M5), with the
-  patched netlist's nine new registers named after the spare flops that
-  hold them.
-- Trial M5 routed change list v3 with the router's incremental mode and
-  ran the level's whole sign-off on it: 29 checks passed, among them
-  equiv, frozen with base_layers, electrical (19 of 19), slack (39 of 39,
-  setup +0.138 ns, hold +0.083 ns), LVS, DRC, gate-level simulation and
-  IR drop. Only the antenna check failed (8 new nets), besides the record
-  check of the trial's own configuration name. CI at fedc223: 10 of 10
-  steps in 1,028 s.
-
-What is open:
-
-- Routing. The trial routes (runs M3 and M5, eco/meco_trial_route.tcl's
-  steps) leave 8 long new nets over the antenna ratio of 200 on Metal3
-  and Metal4 (up to 599), and move the wires of about 100 untouched nets,
-  76 of them clock nets in run M3, against the goal of 0. The stage
-  eco/11_meco.tcl holds every untouched net's wires as special wires in a
-  scratch session and routes the changed nets alone; on the whole change
-  list it had not converged after two rounds, and released untouched
-  nets to clear markers. Antennas must be repaired by layer changes,
-  since no diode may be added: `repair_antennas -jumper_only` found the
-  violations but inserted no jumper on a database whose other nets are
-  routed in detail.
-- The third level's sign-off, its own checks and views, and the release
-  run of all three levels.
-
-## Release 1.2
 
 Release 1.2 adds to the flow of commit ff6e959:
 
