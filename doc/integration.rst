@@ -12,6 +12,14 @@ boundary and which view serves which analysis. The behaviour at the ports
 is specified in the Jargeau-PWM block interface and the function in the
 Jargeau-PWM block specification.
 
+Release 1.2.1 changes the RTL of release 1.2 (commit 40a7b22): a swap still
+pending when the core is reset is taken again (Jargeau-PWM block interface,
+section 4.5), and each decimated rail value loads at a fixed point of the
+sub-frame, which fixes the rail-to-edge latency at 11 and 15 cycles. Its
+layout is run P25, which is not signed off; its figures are in the
+README. The figures of these notes are release 1.2's and were not read
+again from run P25.
+
 Release 1.2 is commit 16a1005. Run P24 builds it with ``make signoff
 THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of that commit with
 an empty build folder, from the clone's root. Both levels passed sign-off

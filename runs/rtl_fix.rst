@@ -114,3 +114,48 @@ Commit cf8a294 blocks each SRAM on Metal2 to Metal4 in the routing stage,
 but for a 5 um band along its signal pins, so that the global router plans
 around the SRAMs. The folder, pulled to cf8a294, ran the same command a
 third time at 20:00:12 UTC, from the routing stage.
+
+3. Results
+==========
+
+The third run went through to the end of the ECO's views. The recording
+sign-off of the frozen block closed with
+
+.. code-block:: text
+
+   SIGNOFF OPEN jargeau_pwm (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+   goals: fail bench_max_rail_to_edge_cycles: 44 (at most 16)
+
+and its own checks passed 7 of 7. Two sign-off runs beside the recording
+run, ``signoff run signoff/jargeau_pwm.toml --out build/so_preview_frozen
+-j 6`` and ``signoff run signoff/jargeau_pwm_eco.toml --out
+build/so_preview_eco -j 6`` on the same databases, gave the figures
+below; the frozen one equals the recording run's but for the record
+check, which it ran against release 1.2's runs/signoff.csv.
+
+=================================== =============== =============== =============== ===============
+Figure                              Frozen, P23     Frozen, P25     ECO, P23        ECO, P25
+=================================== =============== =============== =============== ===============
+Setup, slow corner                  +0.316 ns       +0.278 ns       +0.139 ns       +0.207 ns
+Hold, fast corner                   +0.073 ns       +0.092 ns       +0.084 ns       +0.081 ns
+clk_core skew (goal 0.30 ns)        0.208 ns        0.274 ns        0.228 ns        0.305 ns
+Clock power                         11.614 mW       11.733 mW       11.901 mW       12.026 mW
+Power                               41.655 mW       42.113 mW       42.203 mW       42.644 mW
+Worst slew, slow corner             met             0.5392 ns       met             0.7096 ns
+                                                    (limit 0.5952)                  (3 pins over)
+Placed cells                        44,262          44,685          44,696          45,054
+ECO changes                                                         4,972           4,897
+=================================== =============== =============== =============== ===============
+
+The ECO's three slew misses are at A_DIN[17] of the bank 1 history SRAMs,
+on net10866, which ``fanout10867`` (sg13g2_buf_2) drives to 8 loads. The
+stage's own report reads ``electrical violations, after repair  slew 0``
+and ``electrical violations, after ECO  slew 3``: the limit repair comes
+before the detailed route, which moved 1,094 untouched nets' wires
+(``10_eco_rerouted.rpt``, largest rise +24.12 fF). A repair round after
+the route is the next step; signoff/pending lists the misses. The ECO's
+clk_core skew is 0.005 ns over the plan's goal.
+
+The picture ``runs/routed_p25.png`` (800 x 616 pixels) is run P25's final
+database, drawn by ``$PYTHON_EXE scripts/picture.py
+build/jargeau_pwm/9_final.odb runs/routed_p25.png 800`` at cf8a294.
