@@ -48,9 +48,15 @@ Its recording sign-off of the frozen block closed with
 and every own check of that level passed (chain flush 8 of 8,
 electromigration 2 of 2, four-state reset 40 of 40, floorplan and scan,
 banned-cell projection, spare cells). Its recorded figures are in
-runs/signoff.csv. The ECO's sign-off beside it closed with `SIGNOFF FAIL
-jargeau_pwm_eco (not signed off): 28 passed; failed: electrical, record;
-open: goals` (the record check there compares with release 1.2's csv).
+runs/signoff.csv. The ECO's recording sign-off closed with `SIGNOFF FAIL
+jargeau_pwm_eco (not signed off): 28 passed; failed: electrical; open:
+goals` (the 3 slew misses below; their row in signoff/pending came after
+the run's clone, which is why they count as failed, not open), and its
+own checks passed 6 of 6 (change count 4,897, 11.38% of the base, no
+banned instance, chain flush 8 of 8, electromigration, floorplan and
+spare cells); `make signoff` closed with `signoff: 13 passed, 1 failed`
+after 16,220 s. runs/signoff.csv holds both levels' recorded figures of
+run P25.
 
 Release 1.2.1 is not signed off. Two items are open (section "Open"): the
 ECO leaves 3 pins over the slew limit at the kit update's slow corner, and
@@ -95,8 +101,8 @@ commit 96ffeb7. runs/runs.rst lists every run.
 | One update every four cycles; rail-to-edge at most 16 cycles | 4; 11 and 15 cycles by the schedule (rail unit test, every phase); **the locked bench reports 44 cycles** from the former rule (pending) | same RTL and bench figures | 4; 14 cycles | 4; 14 cycles |
 | Bench, gate-level simulation, coverage, mutants | 13 of 13, 16 of 16, 97.6% lines, 96.9% branches, 28 of 30 and 19 of 20 mutants | same RTL; gate-level simulation 16 of 16 | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation 16 of 16 |
 | Full scan, eight chains | 8 chains, 6,490 flops in chains, flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist | 8 chains, 6,425 flops (62 of them spare), flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist |
-| ECO: no banned instance, at most 15% changed | projected 4,699 changes against 6,702 | 4,897 changes, 11.38% of the base by the stage's report (sign-off's share 10.95%); banned-instance check in the recording run | projected 4,702 changes against 6,639 | no banned instance; 4,972 changes, 11.66% (limit 6,395) |
-| Sign-off verdict, own checks | run P25 (recording): SIGNOFF OPEN (28 passed; open: goals, the rail-to-edge row), own checks 7 of 7 | run P25 (beside the recording run): **SIGNOFF FAIL** (28 passed; failed: electrical, and record against release 1.2's csv; open: goals); flush, EM, floorplan and spare checks passed | run P24: SIGNOFF PASS with the release bars (30 passed), 7 of 7; run P23 (recording): SIGNOFF PASS (29 passed), 7 of 7 | run P24: SIGNOFF PASS with the release bars (31 passed), 7 of 7; run P23: SIGNOFF PASS (30 passed), 7 of 7 |
+| ECO: no banned instance, at most 15% changed | projected 4,699 changes against 6,702 | 4,897 changes, 11.38% of the base by the stage's report (sign-off's share 10.95%); no banned instance (check_banned) | projected 4,702 changes against 6,639 | no banned instance; 4,972 changes, 11.66% (limit 6,395) |
+| Sign-off verdict, own checks | run P25 (recording): SIGNOFF OPEN (28 passed; open: goals, the rail-to-edge row), own checks 7 of 7 | run P25 (recording): **SIGNOFF FAIL** (failed: electrical; open: goals), own checks 6 of 6 | run P24: SIGNOFF PASS with the release bars (30 passed), 7 of 7; run P23 (recording): SIGNOFF PASS (29 passed), 7 of 7 | run P24: SIGNOFF PASS with the release bars (31 passed), 7 of 7; run P23: SIGNOFF PASS (30 passed), 7 of 7 |
 
 The spare cells of release 1.2 (spares stage report and run P23's reports):
 
