@@ -8,8 +8,8 @@
 
 ECO_DIR        := $(BUILD)/eco
 ECO_SCRIPT     := eco/10_eco.tcl
-# Helpers that the stage sources or runs beside the flow's shared files
-ECO_HELPERS    := flow/antenna.tcl flow/spare_status.tcl scripts/eco_rerouted.py
+# Helpers that the stages source or run beside the flow's shared files
+ECO_HELPERS    := eco/kit_session.tcl flow/antenna.tcl flow/spare_status.tcl scripts/eco_rerouted.py
 ECO_KIT_UPDATE := $(BUILD)/kit_update
 ECO_KIT_FILES  := $(addprefix $(ECO_KIT_UPDATE)/,banned.txt dont_use.tcl layer_rc.tcl \
                       rcx/IHP_rcx_patterns.rules \
@@ -38,9 +38,29 @@ $(ECO_DIR)/10_eco.odb: $(ECO_DIR)/10_eco.hash
 	echo "$$(( $$(date +%s) - start )) s" > $(ECO_DIR)/10_eco.time
 	@cat $(ECO_DIR)/reports/10_eco_banned_cells.rpt $(ECO_DIR)/reports/10_eco_changes.rpt
 
+# Limit repair on the routed ECO: the buffers that drive a net within the
+# repair margins of a slew or capacitance limit on the ECO stage's
+# extraction are resized and their nets routed again. Its database is the
+# ECO's result; beside it the stage writes 10_eco_limits.v, .def, .gds and
+# one SPEF a corner.
+ECO_LIMITS_SCRIPT := eco/10_eco_limits.tcl
+ECO_RESULT        := $(ECO_DIR)/10_eco_limits
+
+$(ECO_RESULT).hash: $(ECO_DIR)/10_eco.odb $(ECO_LIMITS_SCRIPT) $(ECO_HELPERS) $(PHYSICAL_INPUTS) FORCE | kit-update
+	$(call write_hash,$(shell sha256sum $(ECO_KIT_FILES) $(SPARE_MANIFEST)))
+
+$(ECO_RESULT).odb: $(ECO_RESULT).hash
+	@echo "stage 10_eco_limits"
+	@start=$$(date +%s); \
+	IN=$(ECO_DIR)/10_eco.odb OUT=$@ KIT_UPDATE=$(ECO_KIT_UPDATE) MANIFEST=$(SPARE_MANIFEST) \
+	    openroad -exit -no_init -threads $(THREADS) $(ECO_LIMITS_SCRIPT) \
+	    > $(ECO_RESULT).log 2>&1 || { tail -20 $(ECO_RESULT).log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(ECO_RESULT).time
+	@tail -n +2 $(ECO_DIR)/reports/10_eco_limits_resized.rpt
+
 # Change list against the frozen netlist; fails over 15% of the base
-$(ECO_DIR)/10_eco_changes.txt: $(ECO_DIR)/10_eco.odb scripts/eco_changes.py
-	python3 scripts/eco_changes.py $(BUILD)/9_final.v $(ECO_DIR)/10_eco.v > $@
+$(ECO_DIR)/10_eco_changes.txt: $(ECO_RESULT).odb scripts/eco_changes.py
+	python3 scripts/eco_changes.py $(BUILD)/9_final.v $(ECO_RESULT).v > $@
 
 # Sign-off of the ECO and its own checks: the change list within 15%, no
 # banned cell, chain flush, DC electromigration, the floorplan and scan
@@ -52,13 +72,13 @@ ECO_SIGNOFF_STEPS := \
     "signoff run $(ECO_SIGNOFF_CONF) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)" \
     "$(MAKE) --no-print-directory eco-changes" \
     "$(MAKE) --no-print-directory eco-banned-check" \
-    "JP_FLUSH_WORK=build/scan_flush_eco bash tests/scan/run_flush.sh $(ECO_DIR)/10_eco.odb" \
+    "JP_FLUSH_WORK=build/scan_flush_eco bash tests/scan/run_flush.sh $(ECO_RESULT).odb" \
     "python3 scripts/em_check.py $(ECO_SIGNOFF_OUT)" \
-    "IN=$(ECO_DIR)/10_eco.odb openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl" \
-    "IN=$(ECO_DIR)/10_eco.odb MANIFEST=$(SPARE_MANIFEST) openroad -exit -no_init -threads $(THREADS) scripts/check_spares.tcl"
+    "IN=$(ECO_RESULT).odb openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl" \
+    "IN=$(ECO_RESULT).odb MANIFEST=$(SPARE_MANIFEST) openroad -exit -no_init -threads $(THREADS) scripts/check_spares.tcl"
 
 .PHONY: eco eco-changes signoff-eco
-eco:         $(ECO_DIR)/10_eco.odb
+eco:         $(ECO_RESULT).odb
 eco-changes: $(ECO_DIR)/10_eco_changes.txt
 
 signoff-eco: eco eco-views

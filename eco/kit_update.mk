@@ -14,7 +14,7 @@ $(KIT_UPDATE)/kit_update.rpt: $(KIT_UPDATE_SCRIPT) $(FLOW_HELPERS)
 	python3 $(KIT_UPDATE_SCRIPT) $(@D)
 
 # The ECO's database, or any netlist or database given on the command line
-ECO_BANNED_INPUT ?= $(BUILD)/eco/10_eco.odb
+ECO_BANNED_INPUT ?= $(BUILD)/eco/10_eco_limits.odb
 
 .PHONY: kit-update eco-banned-check
 

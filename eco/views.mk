@@ -22,9 +22,10 @@ SDC_INPUTS   := scripts/write_plain_sdc.tcl scripts/check_plain_sdc.tcl $(SETTIN
 VIEWS        := $(BUILD)/views
 FROZEN_BASE  := $(BUILD)/9_final
 
-# ECO: its database, and the kit update's cell Liberty under the kit's names
+# ECO: the limit repair's database, which is the ECO's result, and the kit
+# update's cell Liberty under the kit's names
 ECO_VIEWS    := $(BUILD)/eco/views
-ECO_BASE     := $(BUILD)/eco/10_eco
+ECO_BASE     := $(BUILD)/eco/10_eco_limits
 KIT_UPDATE   ?= $(BUILD)/kit_update
 
 # Files of one views folder

@@ -15,11 +15,12 @@ patience = 4
 # pins, and the paths between them are timed as synchronous
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The ECO's database and GDS; the synthesized netlist is the frozen one
+# The ECO's result (the limit repair on the routed ECO) and its GDS; the
+# synthesized netlist is the frozen one
 [files]
 synth = "build/jargeau_pwm/1_synth.v"
-odb   = "build/jargeau_pwm/eco/10_eco.odb"
-gds   = "build/jargeau_pwm/eco/10_eco.gds"
+odb   = "build/jargeau_pwm/eco/10_eco_limits.odb"
+gds   = "build/jargeau_pwm/eco/10_eco_limits.gds"
 
 # Corners of the kit update, written by make kit-update
 # The cell Liberty marks the banned cells dont_use. The extraction rules

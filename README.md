@@ -464,7 +464,7 @@ Other targets:
 | `make cts`, `route`, `repair`, `final` | clock tree, routing, repair on extracted parasitics, final database and GDS |
 | `make views` | hand-off views of the frozen block in build/jargeau_pwm/views: GDS, netlist, LEF abstract, Liberty and SPEF at three corners, a plain SDC per mode |
 | `make kit-update` | the late kit update's files from the installed kit: banned cells, Liberty copies, scaled wire RC and extraction rules |
-| `make eco` | the ECO stage on the frozen final database (eco/10_eco.tcl) |
+| `make eco` | the ECO stage on the frozen final database (eco/10_eco.tcl), then the limit repair on its routed database (eco/10_eco_limits.tcl), whose database `eco/10_eco_limits.odb` is the ECO's result |
 | `make eco-changes`, `eco-banned-check`, `eco-views` | the ECO's change list against the frozen netlist, its banned-instance check, its hand-off views |
 | `make signoff` | both levels: the frozen block and its views, the ECO and its views, then every sign-off check and the own checks of each level (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make signoff-frozen`, `make signoff-eco` | the same for one level |
