@@ -207,10 +207,11 @@ C7    minor    The sizing model read one address, but the      The mapping is re
 C8    minor    The locked bench detects an unread case file    The new runs check their own reads. The locked +case=clip_missing ends in BENCH FAIL; the locked
                by ``$isunknown``, which never fires under      runs keep the gap, since the bench is locked.  runs' gap stays (listed in the README)
                Verilator: a missing case file only warns.
-C9    minor    The kit update's layer_rc.tcl names the         None: the script is an input of release 1.2's  the start's SHA-256 check of the metal-only stage
-               checkout's absolute path, so the ECO stage's    stages, which stay as they are. The ECO's      (eco/release_1_2.sha256)
-               content hash changes with the folder and the    output does not depend on the comment (runs
-               ECO reruns for 28 minutes.                      P23 and P24 are byte for byte equal).
+C9    minor    The kit update's layer_rc.tcl names the         scripts/kit_update.py names its sources from   the kit update's files of two checkouts in other
+               checkout's absolute path, so the ECO stage's    the repository root, from release 1.2.1 on.    folders, compared byte for byte (runs/rtl_fix.rst,
+               content hash changes with the folder and the    Release 1.2's metal-only stage, run at         section 8)
+               ECO reruns for 28 minutes.                      96ffeb7, keeps its SHA-256 check of the old
+                                                               file.
 C10   serious  Taps put 9 to 13 loads on five nets (two        A tap takes the nearest branch with room for   sign-off's electrical check: 5 pins over in trial M3,
                frame_cyc buffers, the read state bit and two   its loads; frame_cyc[3], frame_cyc[4] and the  19 of 19 items in trial M5; make meco-change (the
                mapped nets), over the fanout limit of 8 that a read state bit come through a spare buf_4; the generator stops on a net over 8 loads)
