@@ -209,7 +209,7 @@ C8    minor    The locked bench detects an unread case file    The new runs chec
                Verilator: a missing case file only warns.
 C9    minor    The kit update's layer_rc.tcl names the         scripts/kit_update.py names its sources from   the kit update's files of two checkouts in other
                checkout's absolute path, so the ECO stage's    the repository root, from release 1.2.1 on.    folders, compared byte for byte (runs/rtl_fix.rst,
-               content hash changes with the folder and the    Release 1.2's metal-only stage, run at         section 8)
+               content hash changes with the folder and the    Release 1.2's metal-only stage, run at         section 4)
                ECO reruns for 28 minutes.                      96ffeb7, keeps its SHA-256 check of the old
                                                                file.
 C10   serious  Taps put 9 to 13 loads on five nets (two        A tap takes the nearest branch with room for   sign-off's electrical check: 5 pins over in trial M3,

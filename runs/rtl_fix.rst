@@ -9,7 +9,9 @@ RTL change after release 1.2, run P25
 Commit 40a7b22 changes the RTL for two faults found after release 1.2
 (design review, section 5). The block is laid out again from that RTL by
 the flow of release 1.2, and the kit update's ECO runs on the new frozen
-database. This record gives the faults, their tests and run P25.
+database. This record gives the faults, their tests and run P25, the
+limit repair that the ECO level then needed (trial L1, run P26), and the
+kit update's file names.
 
 1. Faults and tests
 ===================
@@ -159,3 +161,67 @@ clk_core skew is 0.005 ns over the plan's goal.
 The picture ``runs/routed_p25.png`` (800 x 616 pixels) is run P25's final
 database, drawn by ``$PYTHON_EXE scripts/picture.py
 build/jargeau_pwm/9_final.odb runs/routed_p25.png 800`` at cf8a294.
+
+4. Kit update file names
+========================
+
+The kit update's ``layer_rc.tcl`` began with a comment that named the
+checkout's absolute path of ``flow/wire_rc.tcl``. The ECO stage hashes
+that file, so its hash changed with the folder, and a clone in another
+folder ran the ECO again (design review, case C9). Commit 8546bd0 names
+the source from the repository root, in ``layer_rc.tcl`` and in
+``kit_update.rpt``. ``python3 scripts/kit_update.py`` at 8546bd0, run
+into a scratch folder, wrote the same Liberty copies, banned list,
+dont_use list and extraction rules as run P25's kit update, byte for
+byte; only the comment line and the report line differ.
+
+5. Limit repair on the routed ECO, trial L1
+===========================================
+
+Run P25's ECO left three pins over the slew limit after its detailed
+route (section 3). The ECO stage resizes drivers for limits on its placed
+cells, before that route, and the route then moves wires of nets whose
+pins it did not change. Commit 55a8753 adds a stage after the ECO,
+``eco/10_eco_limits.tcl``, on the routed ECO database. It reads the ECO
+stage's extraction with the updated rules, lists the nets with a pin
+within the repair margins (10% of the slew and capacitance limits, as the
+ECO stage uses), resizes each buffer that drives one to sg13g2_buf_8,
+legalizes only those cells, routes their nets again, repairs antennas,
+extracts again and repeats, at most three rounds. The kit update's setup,
+which both ECO stages need, moved unchanged from ``eco/10_eco.tcl`` to
+``eco/kit_session.tcl``. The ECO's result is now
+``build/jargeau_pwm/eco/10_eco_limits.odb``, which the ECO's sign-off
+configuration, its views and its own checks read.
+
+Trial L1 ran the stage by hand at 4 threads on run P25's ECO database,
+with the working tree of 55a8753. The flow-mode list held two nets, both
+within 10% of the limit only at the kit update's slow corner:
+
+======== ============== =================== ============================================
+Net      Driver         Loads               Worst pin before (limit 0.5952 ns)
+======== ============== =================== ============================================
+net10866 ``fanout10867`` 8 SRAM A_DIN pins   0.7096 ns, A_DIN[17] of copy b, bank 1
+net10864 ``fanout10865`` 8 SRAM A_DIN pins   0.5988 ns, A_DIN[12] of copy b, bank 1
+======== ============== =================== ============================================
+
+Both drivers were sg13g2_buf_2 and became sg13g2_buf_8. One round
+cleared every pin, and the second round found no net within the margins.
+The stage's report (``10_eco_limits_timing.rpt``):
+
+.. code-block:: text
+
+   electrical violations, routed ECO    slew 3 capacitance 0
+   electrical violations, round 1       slew 0 capacitance 0
+   drivers resized                      2 (10_eco_limits_resized.rpt)
+   antenna nets by round                0
+   router markers                       0
+   stage run time                       2644 s at 4 threads
+
+The worst slew after the round is 0.5195 ns (A_DIN[5] of a dead-time
+table, limit 0.5952 ns), read in a separate OpenROAD session on the
+stage's extraction. Slack moved by at most 2 ps: functional setup at the
+slow corner +0.207 to +0.208 ns, hold at the fast corner +0.081 to
++0.080 ns, shift hold at the fast corner +0.081 to +0.080 ns. The
+detailed route over the whole block took 31 minutes of the 44 at 4
+threads. Trial L1 ran no sign-off; run P26 below signs the stage off in
+the flow.
