@@ -15,40 +15,51 @@ Jargeau-PWM block specification.
 Release 1.2.1 changes the RTL of release 1.2 (commit 40a7b22): a swap still
 pending when the core is reset is taken again (Jargeau-PWM block interface,
 section 4.5), and each decimated rail value loads at a fixed point of the
-sub-frame, which fixes the rail-to-edge latency at 11 and 15 cycles. Its
-layout is run P25, which is not signed off; its figures are in the
-README. The figures of these notes are release 1.2's and were not read
-again from run P25.
+sub-frame, which fixes the rail-to-edge latency at 11 and 15 cycles. Run
+P25 lays it out with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in
+a fresh clone of commit 40a7b22, which was brought to commit cf8a294 in
+the same folder for two fixes of the flow. Run P26 builds the ECO level
+again with ``make signoff-eco THREADS=8 SIGNOFF_FLAGS=--record`` at commit
+55a8753, on run P25's frozen block. Commit 55a8753 adds a stage to the
+ECO, the limit repair on the routed ECO (``eco/10_eco_limits.tcl``). Its
+database, ``build/jargeau_pwm/eco/10_eco_limits.odb``, is the ECO's
+result. The ECO stage's database, ``build/jargeau_pwm/eco/10_eco.odb``, is
+the input of the limit repair.
 
-Release 1.2 is commit 16a1005. Run P24 builds it with ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of that commit with
-an empty build folder, from the clone's root. Both levels passed sign-off
-with the release bars (``SIGNOFF PASS jargeau_pwm: 30 passed; not
-applicable: frozen, rebuilt, levels, faults`` and ``SIGNOFF PASS
-jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults``),
-and every own check passed. Its final and ECO databases are byte for
-byte those of run P23. Run P23, the recording run of the same flow at commit 61ab554 (``make signoff
-THREADS=8 SIGNOFF_FLAGS=--record``), passed sign-off at both levels
-(``SIGNOFF PASS jargeau_pwm: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record`` and ``SIGNOFF PASS jargeau_pwm_eco: 30 passed;
-not applicable: rebuilt, levels, faults, record``), and every own check
-passed. A first build of release 1.2, commit 50fab2b (runs P20 to P22),
-missed the clock power goal of the frozen block by 0.028 mW; its figures
-are in the notes of that commit. The figures of sections 3.2, 4, 6.2,
-7.6, 7.7 and 8 are release 1.2's and name run P23, whose reports they
-were read from. The other sections give release 1.1's figures (run
-P15R, commit b9ee729) and were not read again for release 1.2; where they name a count that
-the spare cells change, the release 1.2 figure is in section 8.
+Release 1.2.1 is not signed off. Run P25's sign-off of the frozen block is
+OPEN on one pending goal (``SIGNOFF OPEN jargeau_pwm (not signed off): 28
+passed; open: goals; not applicable: frozen, rebuilt, levels, faults,
+record``). The goal ``bench_max_rail_to_edge_cycles`` reads 44 cycles in
+the locked bench against at most 16, because the bench takes the cycle of a
+new rail value from its former rule. Run P26's sign-off of the ECO closed
+with ``SIGNOFF FAIL jargeau_pwm_eco (not signed off): 28 passed; failed:
+electrical; open: goals; not applicable: rebuilt, levels, faults, record``.
+Every slew, capacitance and fanout item of the ECO passed, and the
+electrical check failed only on the row that ``signoff/pending`` then held
+for the 3 slew misses of run P25's ECO, under which nothing failed. Commit
+732c35e removes that row. ``signoff run signoff/jargeau_pwm_eco.toml
+--only electrical`` on run P26's database then passed 19 of 19 items. The
+ECO's goals check is open on the same bench goal as the frozen block's.
 
-Release 1.2 adds 1,345 spare cells (section 8) and changes the clock
-trees of the frozen block (section 3.2): the tree stage takes out
-single-load buffers above branches of late clock gates, and the repair
-stage balances the tree on the extraction by sizing buffers, then sizes
-buffers above registers that are not the latest ones down, for clock
-power. The outline, pins and pin order are those of release 1.1. Its
-sign-off reads the kit's cell Liberty (revision 0.1.4), as every flow stage and the Liberty views
-do. The notes of release 1.1 are those of commit b9ee729, and those of
-release 1.0 of commit 7b79ed6.
+The figures of sections 3.2, 4, 5, 6.2, 6.3, 7.1, 7.4, 7.5, 7.6 and 8 are
+those of release 1.2.1's frozen block and name run P25, whose reports,
+views and sign-off they were read from. The figures of section 7.7 are
+those of release 1.2.1's ECO and name run P26. Sections 1 and 2 keep
+release 1.1's figures (run P15R, commit b9ee729), which were not read
+again. Elsewhere, a sentence that names run P15R, or run P23 of release
+1.2, compares releases or gives a check that was made on that run only.
+
+Release 1.2 is commit 16a1005. Run P24 signed it off at both levels with
+the release bars, and its notes are those of that commit. Release 1.2.1
+keeps release 1.2's 1,345 spare cells (section 8) and its clock tree steps
+(section 3.2). The tree stage takes out single-load buffers above branches
+of late clock gates. The repair stage balances the tree on the extraction
+by sizing buffers, then sizes buffers above registers that are not the
+latest ones down, for clock power. The outline, pins and pin order are
+those of release 1.1. Its sign-off reads the kit's cell Liberty (revision
+0.1.4), as every flow stage and the Liberty views do. The notes of release
+1.1 are those of commit b9ee729, and those of release 1.0 of commit
+7b79ed6.
 
 The release command runs the parts below in order.
 
@@ -60,8 +71,10 @@ Part of ``make signoff``        What it writes
 ``make views``                  the frozen block's views in
                                 ``build/jargeau_pwm/views``
 ``make eco``                    the kit update's cell Liberty copies in
-                                ``build/jargeau_pwm/kit_update`` and the ECO
-                                database, ``build/jargeau_pwm/eco/10_eco.odb``
+                                ``build/jargeau_pwm/kit_update``, the ECO stage's
+                                database, ``build/jargeau_pwm/eco/10_eco.odb``, and
+                                the limit repair's database, which is the ECO's
+                                result, ``build/jargeau_pwm/eco/10_eco_limits.odb``
 ``make eco-views``              the ECO's views in ``build/jargeau_pwm/eco/views``
 the frozen block's steps        its sign-off in ``build/signoff/jargeau_pwm`` and the
                                 project's own checks of the final database
@@ -70,18 +83,24 @@ the ECO's steps                 the ECO's sign-off in
 =============================== ======================================================
 
 ``SIGNOFF_FLAGS=--release`` makes sign-off apply the release bars. A
-release leaves out the kit's extra DRC rules (section 1); run P23's
-recording sign-off ran them at both levels and passed.
+release leaves out the kit's extra DRC rules (section 1). Run P25's
+recording sign-off ran them on the frozen block, 862 KLayout rules in
+all, and passed. Run P26's sign-off ran the same 862 rules on
+the ECO and passed.
 
-In run P23 every slack item of both levels in both modes at the three
+In run P25 every slack item of the frozen block in both modes at the three
 corners, the electrical limits, the clocks, DRC, LVS, antennas, power and
-static drop passed, and the project's own checks passed at both levels.
-Chain flush passed 8 of 8 chains at both levels, electromigration 2 of 2
-nets, the four-state reset check 40 of 40 items, the floorplan and scan
-check every item, check_spares every item, and the banned-cell
-projection gave 4,702 ECO changes against the limit of 6,639. The ECO
-made 4,972 cell changes, 11.66% of the base (limit 6,395), and holds no
-banned instance.
+static drop passed, and every own check of the level passed. Chain flush
+passed 8 of 8 chains, electromigration 2 of 2 nets, the four-state reset
+check 40 of 40 items, and the floorplan and scan check and check_spares
+every item. The banned-cell projection gave 4,699 ECO changes against the
+limit of 6,702. In run P26 every slack item of the ECO in both modes at the
+three corners, every slew, capacitance and fanout item, the clocks, DRC,
+LVS, antennas, power and static drop passed. Its own checks passed 6 of 6:
+the change count, the banned-cell check, chain flush 8 of 8 chains,
+electromigration 2 of 2 nets, the floorplan and scan check and
+check_spares. The ECO made 4,897 cell changes, 11.38% of the base (limit
+6,454), and holds no banned instance.
 
 1. Outline and placement
 ========================
@@ -226,81 +245,86 @@ The tree stage balances ``clk_cfg`` and ``clk_rail`` to lead
 ``clk_core`` by 0.09 ns +- 0.06 ns at the crossing registers on placement
 estimates (Clock tree plan, section 5), with a clock wire resistance of
 0.8 ohm/um in the estimate (``flow/wire_rc.tcl``). The tree stage's clock
-report of run P23 (``reports/6_cts_clocks.rpt``, the same tree stage as
-run P20's) gives ``clk_cfg`` 0.091 ns and ``clk_rail`` 0.087 ns ahead of ``clk_core`` at the crossing registers
-at the slow corner on these estimates. The repair stage then sizes
-``clk_core``'s tree buffers on the extraction toward its register mean
-(``flow/clock_balance.tcl``), and sizes buffers above registers that
+report of run P25 (``reports/6_cts_clocks.rpt``) gives ``clk_cfg``
+0.097 ns and ``clk_rail`` 0.096 ns ahead of ``clk_core`` at the crossing
+registers at the slow corner on these estimates. The repair stage then
+sizes ``clk_core``'s tree buffers on the extraction toward its register
+mean (``flow/clock_balance.tcl``), and sizes buffers above registers that
 are not the latest ones down where the skew allows, which saves clock
 power and moves those registers later. The project's clock report of
-run P23's final stage, on its extraction (``reports/9_final_clocks.rpt``), gives the
-register clock latencies below, in ns, midway between early and late
-arrival, from each clock's pin to its registers' clock pins.
+run P25's final stage, on its extraction (``reports/9_final_clocks.rpt``),
+gives the register clock latencies below, in ns, midway between early and
+late arrival, from each clock's pin to its registers' clock pins.
 
 ==================================== ======================== ========================
 Figure                               slow_1p08V_125C          fast_1p32V_m40C
 ==================================== ======================== ========================
-clk_core, min / mean / max           1.956 / 2.078 / 2.164    0.799 / 0.840 / 0.885
-clk_cfg, min / mean / max            1.977 / 2.002 / 2.070    0.849 / 0.857 / 0.876
-clk_rail, min / mean / max           1.954 / 2.003 / 2.027    0.836 / 0.857 / 0.865
-clk_core minus clk_cfg at crossings  +0.052                   -0.026
-clk_core minus clk_rail at crossings +0.045                   -0.029
+clk_core, min / mean / max           1.941 / 2.108 / 2.215    0.777 / 0.849 / 0.915
+clk_cfg, min / mean / max            1.986 / 2.009 / 2.057    0.851 / 0.860 / 0.876
+clk_rail, min / mean / max           1.976 / 2.009 / 2.034    0.846 / 0.861 / 0.869
+clk_core minus clk_cfg at crossings  +0.110                   -0.011
+clk_core minus clk_rail at crossings +0.146                   -0.001
 ==================================== ======================== ========================
 
 With the two edges aligned at the pins, ``clk_cfg`` thus reaches the
-crossing registers 0.052 ns before ``clk_core`` at the slow corner and
-0.026 ns after it at the fast corner, in the mean latency of each clock at
+crossing registers 0.110 ns before ``clk_core`` at the slow corner and
+0.011 ns after it at the fast corner, in the mean latency of each clock at
 its registers on the crossing paths (46 of them for ``clk_cfg``). Release
-1.2's first build had ``clk_cfg`` 0.020 ns and 0.049 ns after
-``clk_core`` (run P20), and release 1.1 0.028 ns and 0.060 ns after it
-(run P15R). The skew of ``clk_core`` over its 5,852 register clock pins,
-the 60 spare flops on ``clk_core`` among them, is 0.208 ns at the slow
-corner on this extraction (sign-off: 0.2081 ns), within the goal of
-0.30 ns (Clock tree plan, section 4); release 1.1 had 0.409 ns. The
-slacks below already hold these differences.
+1.2 had ``clk_cfg`` 0.052 ns before and 0.026 ns after ``clk_core`` (run
+P23), and release 1.1 0.028 ns and 0.060 ns after it (run P15R). The skew
+of ``clk_core`` over its 5,916 register clock pins, the 60 spare flops on
+``clk_core`` among them, is 0.274 ns at the slow corner on this extraction
+(sign-off: 0.2742 ns), within the goal of 0.30 ns (Clock tree plan,
+section 4). Release 1.2 had 0.208 ns and release 1.1 0.409 ns. The slacks
+below already hold these differences.
 
-The worst crossing paths of run P23's final database are listed below,
-from ``make crossings`` (``scripts/crossing_paths.tcl``, commit 61ab554,
-4 threads). It finds the worst paths from each clock to the other with
-``find_timing_paths``, in an OpenROAD session of one corner with that
-corner's SPEF, in each mode, with the flow's constraints. These are
-OpenROAD's figures on the final stage's extraction, not sign-off's; the
-script was not compared with sign-off's slack file for release 1.2. The
-reports are ``build/jargeau_pwm/reports/crossings_MODE_CORNER.rpt``.
+The worst crossing paths of run P25's final database are listed below.
+They come from ``scripts/crossing_paths.tcl`` at commit 55a8753, run by
+hand with the command and environment that ``make crossings`` uses, one
+OpenROAD session of 2 threads for each corner and mode. The script finds
+the worst paths from each clock to the other with ``find_timing_paths``,
+in a session of one corner with that corner's SPEF, in each mode, with
+the flow's constraints. These are OpenROAD's figures on the final stage's
+extraction, not sign-off's. In the functional mode the 12 slacks of the
+table below are also those of run P25's sign-off slack file at the same
+endpoints, to 0.001 ns. ``make crossings`` writes its reports as
+``build/jargeau_pwm/reports/crossings_MODE_CORNER.rpt``.
 
 =============== ============== ============== ============== ==============
 Corner, func    Setup cfg to   Setup core to  Hold cfg to    Hold core to
                 core (ns)      cfg (ns)       core (ns)      cfg (ns)
 =============== ============== ============== ============== ==============
-slow_1p08V_125C +3.262         +1.690         +0.519         +0.485
-typ_1p20V_25C   +4.733         +3.916         +0.318         +0.261
-fast_1p32V_m40C +5.576         +5.193         +0.214         +0.111
+slow_1p08V_125C +2.851         +2.386         +0.343         +0.635
+typ_1p20V_25C   +4.623         +4.341         +0.209         +0.349
+fast_1p32V_m40C +5.590         +5.477         +0.155         +0.156
 =============== ============== ============== ============== ==============
 
-The worst path in each direction is listed below. The setup paths are the
-same at the three corners; the hold path from ``clk_cfg`` to
-``clk_core`` changes between the corners.
+The worst path in each direction is listed below. The two paths from
+``clk_core`` to ``clk_cfg`` are the same at the three corners. The two
+paths from ``clk_cfg`` to ``clk_core`` change between the corners.
 
-====== ====================================================== ================================================
-Check  Worst path, cfg to core                                Worst path, core to cfg
-====== ====================================================== ================================================
-Setup  ``u_cfg_regs.win_req`` to ``u_win_core.wdata[31]``     ``u_core_reset_sync.sync_n`` to
-                                                              ``u_cfg_regs.u_axil.rdata_q[19]``
-Hold   ``u_cfg_regs.swap_req`` to ``u_halfband.swap_done``    ``u_halfband.swap_done`` to ``u_cfg_regs.swap_req``
-       (slow and fast corners), ``u_cfg_regs.swap_page`` to   (every corner)
-       ``u_halfband.active_page`` (typical corner)
-====== ====================================================== ================================================
+===== ========================================================== ====================================================
+Check Worst path, cfg to core                                    Worst path, core to cfg
+===== ========================================================== ====================================================
+Setup ``u_cfg_regs.u_axil.aw_addr[10]`` to ``u_win_core.sel[1]`` ``u_core_reset_sync.sync_n`` to
+      (slow and typical corners), ``u_cfg_regs.win_req`` to      ``u_cfg_regs.u_axil.state[2]`` (every corner)
+      ``u_win_core.wdata[31]`` (fast corner)
+Hold  ``u_cfg_regs.u_axil.w_data[30]`` to                        ``u_halfband.swap_done`` to ``u_cfg_regs.swap_wait``
+      ``u_win_core.wdata[30]`` (slow and fast corners),          (every corner)
+      ``u_cfg_regs.u_axil.w_data[31]`` to
+      ``u_win_core.wdata[31]`` (typical corner)
+===== ========================================================== ====================================================
 
 The hold slacks at the fast corner bind. The chip must deliver the rising
-edge of ``clk_cfg`` at most 0.11 ns after that of ``clk_core`` (hold from
-``clk_core`` to ``clk_cfg``, +0.111 ns) and at most 0.21 ns before it
-(hold from ``clk_cfg`` to ``clk_core``, +0.214 ns). The first build of
-release 1.2 allowed 0.18 ns after and 0.24 ns before (run P20), and
-release 1.1 0.11 ns after and 0.20 ns before. The side after narrows by
-0.07 ns against run P20, where the worst such hold path ended at
-``u_cfg_regs.state[0]``; the cause was not traced. Setup leaves at least
-1.69 ns either way at every corner. In the shift mode the same hold paths
-and slacks bind; the ECO's window is in section 7.7.
+edge of ``clk_cfg`` at most 0.15 ns after that of ``clk_core`` (hold from
+``clk_core`` to ``clk_cfg``, +0.156 ns) and at most 0.15 ns before it
+(hold from ``clk_cfg`` to ``clk_core``, +0.155 ns). Release 1.2 allowed
+0.11 ns after and 0.21 ns before (run P23), and release 1.1 0.11 ns after
+and 0.20 ns before. The worst hold path from ``clk_core`` to ``clk_cfg``
+ends at ``u_cfg_regs.swap_wait``, a register that release 1.2.1 adds
+(commit 40a7b22). Setup leaves at least 2.38 ns either way at every
+corner. In the shift mode the same hold paths and slacks bind. The ECO's
+window is in section 7.7.
 
 3.3 Resets
 ----------
@@ -377,23 +401,24 @@ all, shift     shift    10.0       10.0         20% of the 50 ns period
 fine code of an output changes only in the cycle in which its level changes
 or in which its channel enters the safe state (Jargeau-PWM block interface,
 section 3). The mean clock arrival at the
-block's registers on run P23, from its sign-off (the reference register of
+block's registers on run P25, from its sign-off (the reference register of
 each clock, nearest its mean), is listed below. The final stage's clock
-report (section 3.2) gives the same figures to the last digit at the slow
-and fast corners.
+report of run P25 (section 3.2) gives the same figures to the last digit
+at the slow and fast corners.
 
 ================ ================ ================ ================
 Clock            slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
 ================ ================ ================ ================
-clk_core (ns)    2.078            1.282            0.840
-clk_cfg (ns)     2.002            1.254            0.857
-clk_rail (ns)    2.003            1.254            0.857
+clk_core (ns)    2.108            1.300            0.849
+clk_cfg (ns)     2.009            1.258            0.860
+clk_rail (ns)    2.009            1.259            0.861
 ================ ================ ================ ================
 
 Sign-off holds every register on a port path within 0.5 ns of its clock's
 mean arrival in the functional mode (4.88 ns for ``clk_rail``). On run
-P23 the farthest is 0.067 ns from it, ``u_cfg_regs.u_axil.rdata_q[26]`` of
-``clk_cfg`` at the slow corner (release 1.1: 0.080 ns).
+P25 the farthest is 0.114 ns from it, ``u_edge_seq.pwm_fine[56]`` of
+``clk_core`` at the slow corner (release 1.2: 0.067 ns, release 1.1:
+0.080 ns).
 
 5. Power
 ========
@@ -401,7 +426,7 @@ P23 the farthest is 0.067 ns from it, ``u_cfg_regs.u_axil.rdata_q[26]`` of
 The block has one supply, VDD, and one ground, VSS, at 1.2 V nominal. Its
 supply pins are the TopMetal1 stripes, which run north to south over the
 whole core but the keep-out, 2.2 um wide, VDD and VSS alternating, one pair
-every 37.8 um. Run P15R's abstract holds 43 VDD stripes, the first centred
+every 37.8 um. Run P25's abstract holds 43 VDD stripes, the first centred
 at x = 28.9 um, and 44 VSS stripes, the first centred at x = 10.0 um. The
 eight stripes of each net that end at the keep-out stop at y = 960.88 um.
 The chip feeds the stripes from its own TopMetal2 straps, which run east
@@ -429,24 +454,25 @@ with the chip's crossings.
 The specification allows 3% of the supply per rail for the static drop,
 and the chip's own drop down to the crossings adds to the block's. Sign-off
 measured the drop with the workload's activity at the typical corner
-(41.254 mW on run P15R, of which 11.543 mW in the clock trees) and these feed
+(42.113 mW on run P25, of which 11.733 mW in the clock trees) and these feed
 points. The results and the share left to the chip's grid are given below.
 
 ===== ================ ================ ========================= =================================
 Rail  Block drop (mV)  Block drop (%)   Left to the chip (% / mV) Worst current to EM limit ratio
 ===== ================ ================ ========================= =================================
-VDD   0.830            0.069            2.931 / 35.2              0.164 (Metal1)
-VSS   0.493            0.041            2.959 / 35.5              0.136 (Metal1)
+VDD   0.976            0.081            2.919 / 35.0              0.145 (Metal1)
+VSS   0.502            0.042            2.958 / 35.5              0.145 (Metal1)
 ===== ================ ================ ========================= =================================
 
-The drops are those of run P15R's sign-off. The worst VDD node is at
-(1629.08, 502.29) um, near the east edge, at the clock tree buffer
-``clkbuf_5_31_0_clk_core_regs``. The worst VSS node is at
-(1366.53, 642.81) um, at the buffer ``fanout10035``. The electromigration
-ratios come from ``scripts/em_check.py`` on the per-segment currents of
-run P15R's sign-off, which passed on both nets. The worst segments are
-Metal1 wires 0.26 um wide, with 0.04275 mA on VDD and 0.03529 mA on VSS
-against a limit of 0.26 mA.
+The drops are those of run P25's sign-off. The worst VDD node is at
+(1631.57, 609.07) um, near the east edge, at the register
+``u_noise_shaper.ring[339]``. The worst VSS node is at (1462.50, 370.74) um,
+at the register ``u_noise_shaper.ring[230]``. The electromigration ratios
+come from ``scripts/em_check.py`` on the per-segment currents of run P25's
+sign-off, which passed on both nets. The worst segments are Metal1 wires
+0.26 um wide, with 0.0377 mA on VDD and 0.03759 mA on VSS against a limit
+of 0.26 mA. Release 1.1 had 0.830 mV on VDD and 0.493 mV on VSS (run
+P15R).
 
 6. Test
 =======
@@ -467,7 +493,7 @@ and end on the west edge.
 6.2 Chains
 ----------
 
-The chains of run P23's final database are listed below, as
+The chains of run P25's final database are listed below, as
 ``tests/scan/run_flush.sh build/jargeau_pwm/9_final.odb`` reports them in
 the ``signoff`` target (``build/scan_flush_final/chains.rpt``). The flush
 test of that netlist passed 8 of 8 chains, with 96 bits checked on each.
@@ -475,25 +501,25 @@ test of that netlist passed 8 of 8 chains, with 96 bits checked on each.
 ====== ============ ============ ========== ======= ==========
 Chain  Input        Output       Domain     Flops   Path (um)
 ====== ============ ============ ========== ======= ==========
-0      scan_in[0]   scan_out[0]  clk_core   975     21,069
-1      scan_in[1]   scan_out[1]  clk_core   976     20,077
-2      scan_in[2]   scan_out[2]  clk_core   975     19,031
-3      scan_in[3]   scan_out[3]  clk_core   975     20,100
-4      scan_in[4]   scan_out[4]  clk_core   976     20,228
-5      scan_in[5]   scan_out[5]  clk_core   975     25,072
-6      scan_in[6]   scan_out[6]  clk_rail   464     9,234
-7      scan_in[7]   scan_out[7]  clk_cfg    109     3,618
+0      scan_in[0]   scan_out[0]  clk_core   986     21,410
+1      scan_in[1]   scan_out[1]  clk_core   986     19,556
+2      scan_in[2]   scan_out[2]  clk_core   986     18,910
+3      scan_in[3]   scan_out[3]  clk_core   986     19,741
+4      scan_in[4]   scan_out[4]  clk_core   986     20,103
+5      scan_in[5]   scan_out[5]  clk_core   986     24,569
+6      scan_in[6]   scan_out[6]  clk_rail   464     9,582
+7      scan_in[7]   scan_out[7]  clk_cfg    110     3,947
 ====== ============ ============ ========== ======= ==========
 
-The 8 chains hold all 6,425 scan flops: the design's 6,363 and the 62
-spare flops (section 8). The longest chain needs 976 shift cycles,
-48.8 us at 20 MHz. The path is the sum of the x and y steps from flop to
+The 8 chains hold all 6,490 scan flops: the design's 6,428 and the 62
+spare flops (section 8). The longest chain needs 986 shift cycles,
+49.3 us at 20 MHz. The path is the sum of the x and y steps from flop to
 flop, a lower bound on the chain's wire.
 
 6.3 Items at the pins
 ---------------------
 
-Hold in the shift mode passes at every corner in run P15R's sign-off. At
+Hold in the shift mode passes at every corner in run P25's sign-off. At
 the fast corner sign-off's worst path of each endpoint leaves the slacks
 below on the paths from the test and reset pins, which the tester drives
 directly.
@@ -501,22 +527,22 @@ directly.
 ============== ============ ==================================================
 Pin            Hold (ns)    Worst endpoint
 ============== ============ ==================================================
-rst_core_n     +0.264       ``u_core_reset_sync.meta_n``
-rst_cfg_n      +0.250       ``u_cfg_reset_sync.meta_n``
-rst_rail_n     +0.233       ``u_rail_reset_sync.meta_n``
-scan_in        +0.176       ``u_rail_cic.integral_1[23]``, scan data input
-scan_en        +0.504       ``u_rail_reset_sync.meta_n``, scan enable input
+rst_core_n     +0.292       ``u_core_reset_sync.meta_n``
+rst_cfg_n      +0.241       ``u_cfg_reset_sync.meta_n``
+rst_rail_n     +0.248       ``u_rail_reset_sync.meta_n``
+scan_in        +0.174       ``u_rail_fir.product_carry[7]``, scan data input
+scan_en        +0.309       ``u_rail_fir.rail_hold[16]``, scan enable input
 ============== ============ ==================================================
 
 The removal check of ``rst_core_n`` at the PWM output registers leaves
-+0.512 ns at the fast corner in the shift mode. Sign-off found no port
++0.470 ns at the fast corner in the shift mode. Sign-off found no port
 without a buffer, the eight ``scan_out`` ports included.
 
-The electrical check of run P15R's sign-off passed in both modes at every
+The electrical check of run P25's sign-off passed in both modes at every
 corner, the scan enable tree included. The repair stage checks the
 electrical limits with ``scan_en`` and ``scan_mode`` left free, since the
 functional mode holds ``scan_en`` at 0 and leaves the nets of that tree
-unchecked. The worst capacitance of run P15R is 54.61 fF against 64 fF, at
+unchecked. The worst capacitance of run P25 is 50.81 fF against 64 fF, at
 an SRAM output at the slow corner. The chip's driver of ``scan_en`` sees
 only the port buffer.
 
@@ -553,10 +579,11 @@ The sources of the two sets are listed below.
 =============== =================================== ===================================================
 Item            Frozen block                        ECO
 =============== =================================== ===================================================
-Database        ``build/jargeau_pwm/9_final.odb``   ``build/jargeau_pwm/eco/10_eco.odb``
-GDS, netlist    ``9_final.gds``, ``9_final.v``      ``eco/10_eco.gds``, ``eco/10_eco.v``
-SPEF            ``9_final.CORNER.spef``             ``eco/10_eco.CORNER.spef``, extracted with the kit
-                                                    update's rules
+Database        ``build/jargeau_pwm/9_final.odb``   ``build/jargeau_pwm/eco/10_eco_limits.odb``, the
+                                                    limit repair's database
+GDS, netlist    ``9_final.gds``, ``9_final.v``      ``eco/10_eco_limits.gds``, ``eco/10_eco_limits.v``
+SPEF            ``9_final.CORNER.spef``             ``eco/10_eco_limits.CORNER.spef``, extracted with
+                                                    the kit update's rules
 Cell Liberty    the kit's                           the kit update's copies in
                                                     ``build/jargeau_pwm/kit_update``, under the kit's
                                                     file names
@@ -580,9 +607,9 @@ The view for each analysis of the chip is listed below.
 Analysis                                      Views
 ============================================= ================================================================
 Chip timing, functional mode, one corner      Liberty of that corner with the chip's own constraints
-Chip setup and hold at every corner           Liberty of each corner. On run P15R slow_1p08V_125C binds
-                                              setup (+0.289 ns) and fast_1p32V_m40C binds hold
-                                              (+0.091 ns) in sign-off.
+Chip setup and hold at every corner           Liberty of each corner. On run P25 slow_1p08V_125C binds
+                                              setup (+0.278 ns) and fast_1p32V_m40C binds hold
+                                              (+0.092 ns) in sign-off.
 Block timing at the chip level, either mode   netlist, SPEF of the corner, SDC of the mode
 Shift mode at the chip level                  netlist, SPEF and ``jargeau_pwm_shift.sdc``, since the Liberty
                                               model holds the functional mode only
@@ -641,7 +668,7 @@ session holds with ``write_sdc``. Every figure is a number, every object a
 named port, pin or clock, and the clocks are propagated. The port delays
 keep the specification's budgets and count from the clock arrival at a
 named register clock pin (``-reference_pin``), the register nearest the
-mean arrival of its clock at every corner. On run P15R these are the
+mean arrival of its clock at every corner. On run P25 these are the
 registers below, the same in both modes (``views/jargeau_pwm_func.sdc`` and
 ``views/jargeau_pwm_shift.sdc``).
 
@@ -649,8 +676,8 @@ registers below, the same in both modes (``views/jargeau_pwm_func.sdc`` and
 Clock        Reference pin
 ============ =====================================================
 clk_core     ``u_correct.g_capture[5].index_a[2]$_DFF_P_/CLK``
-clk_cfg      ``u_cfg_regs.swap_req$_SDFFE_PN0P_/CLK``
-clk_rail     ``u_rail_cic.integral_2[34]$_SDFF_PN0_/CLK``
+clk_cfg      ``u_cfg_reset_sync.sync_n$_DFF_P_/CLK``
+clk_rail     ``u_rail_cic.delay_3[56]$_SDFFE_PN0P_/CLK``
 ============ =====================================================
 
 The plain SDC keeps the input driving cell, the output load, the case
@@ -671,9 +698,9 @@ and the same constrained endpoints, found path by path for setup and hold.
 ``make views`` and ``make eco-views`` run it after each SDC, and a failed
 check deletes that SDC.
 
-On run P15R both files passed. The functional mode has 3 clocks and 13,343
-constrained endpoints (13,409 for setup, 13,257 for hold), the shift mode 3
-clocks of 50 ns and 19,754 endpoints, in both sessions. The check's tests
+On run P25 both files passed. The functional mode has 3 clocks and 13,536
+constrained endpoints (13,602 for setup, 13,449 for hold), the shift mode 3
+clocks of 50 ns and 20,073 endpoints, in both sessions. The check's tests
 on changed inputs were made in release 1.0 on run P10's
 ``jargeau_pwm_func.sdc`` and were not repeated for release 1.1. The check
 failed, with exit 1, on both changed copies.
@@ -685,97 +712,139 @@ failed, with exit 1, on both changed copies.
 
 ``scripts/check_pin_order.py`` judges the abstract's pins (section 2).
 
-7.6 Views of release 1.2's frozen block (run P23)
--------------------------------------------------
+7.6 Views of release 1.2.1's frozen block (run P25)
+---------------------------------------------------
 
-The views were written from run P23's final database and SPEF by ``make
+The views were written from run P25's final database and SPEF by ``make
 signoff``, whose target builds ``make views`` before its checks. The
 figures of the Liberty models are listed below, for a rising clock edge
 and, at ``pwm_level[0]``, a rising output. The insertion delays are the
-models' minimum and maximum clock tree paths.
+models' minimum and maximum clock tree paths. The run time is the one that
+``make views`` records beside each model.
 
 ================= ======================= ====================== ====================== ============
 CORNER            clk_core to             clk_core insertion,    clk_cfg insertion,     Run time (s)
                   pwm_level[0], rising    min to max (ns)        min to max (ns)
                   at 20 fF (ns)
 ================= ======================= ====================== ====================== ============
-fast_1p32V_m40C   1.063                   0.721 to 0.833         0.828 to 0.871         21
-typ_1p20V_25C     1.591                   1.064 to 1.261         1.208 to 1.279         41
-slow_1p08V_125C   2.534                   1.678 to 2.020         1.926 to 2.047         22
+fast_1p32V_m40C   1.102                   0.697 to 0.857         0.830 to 0.871         22
+typ_1p20V_25C     1.668                   1.040 to 1.265         1.212 to 1.275         52
+slow_1p08V_125C   2.668                   1.657 to 2.001         1.935 to 2.034         28
 ================= ======================= ====================== ====================== ============
 
 Release 1.1's models gave ``clk_core`` 0.665 to 0.881 ns at the fast
-corner and 1.584 to 2.023 ns at the slow corner (run P15R): the tree of
-release 1.2 spreads less. The clock-to-output delay is interpolated at 20
-fF between the table points at 1.0 and 23.4 fF. The typical session
-includes the LEF abstract. Both plain SDC files passed their check
-(section 7.5). Each Liberty session reported 1,045 drivers without
-parasitics in the final stage's SPEF: 1,009 outputs of spare cells, which
-have no net, and 36 drivers without a load (section 3.2's crossing
-report counts them the same way, 0 of them with a load).
+corner and 1.584 to 2.023 ns at the slow corner (run P15R), so the tree of
+release 1.2.1 spreads less. Release 1.2's fast model gave 1.063 ns from
+``clk_core`` to ``pwm_level[0]`` (run P23). The clock-to-output delay is
+interpolated at 20 fF between the table points at 1.0 and 23.4 fF. The
+typical session includes the LEF abstract. Both plain SDC files passed
+their check (section 7.5). Each Liberty session reported 1,045 drivers
+without parasitics in the final stage's SPEF. These are 1,009 outputs of
+spare cells, which have no net, and 36 drivers without a load. The
+crossing report of section 3.2 counts them the same way, 0 of them with a
+load.
 
-7.7 Views of release 1.2's ECO (run P23)
-----------------------------------------
+7.7 Views of release 1.2.1's ECO (run P26)
+------------------------------------------
 
 ``make eco-views`` writes the ECO's views from
-``build/jargeau_pwm/eco/10_eco.odb``, its SPEF and the kit update's cell
-Liberty copies. The ECO's sign-off holds its ports, pins, pin order and
-outline to those of the frozen block (the ``frozen`` check of its
-configuration, 4 of 4 items in run P23), so the ECO's abstract and pin
-table are those of section 2. On the ECO's corners, with the kit update's
-cell Liberty and extraction rules, setup slack is +0.139 ns at the slow
-corner and hold slack +0.084 ns at the fast corner. The ECO's Liberty
-views are written from those cell Liberty copies, so chip timing with the
-ECO's views must also use the kit update's cell Liberty and rules. The
-base layers freeze at this database (section 8).
+``build/jargeau_pwm/eco/10_eco_limits.odb``, its SPEF and the kit update's
+cell Liberty copies. The limit repair reads the ECO stage's extraction,
+resizes the buffers that drive a net within the repair margins of a slew
+or capacitance limit, routes those nets again and extracts again. In run
+P26 the ECO stage's database held 3 slew violations at the kit update's
+slow corner. The limit repair resized 2 buffers from ``sg13g2_buf_2`` to
+``sg13g2_buf_8``, each with 8 loads, in one round, and left no slew or
+capacitance violation (``eco/reports/10_eco_limits_timing.rpt``).
 
-The figures of the ECO's Liberty models are listed below, as in section
-7.6.
+The ECO's sign-off holds its ports, pins, pin order and outline to those of
+the frozen block (the ``frozen`` check of its configuration, 4 of 4 items
+in run P26), so the ECO's abstract and pin table are those of section 2. On
+the ECO's corners, with the kit update's cell Liberty and extraction rules,
+run P26's sign-off gives a setup slack of +0.208 ns at the slow corner and
+a hold slack of +0.080 ns at the fast corner. Its clk_core register skew
+is 0.305 ns, 0.005 ns over the plan's goal of 0.30 ns, which the frozen
+block meets with 0.274 ns (section 3.2). The ECO's Liberty views are
+written from those cell Liberty copies, so chip timing with the ECO's views
+must also use the kit update's cell Liberty and rules. The base layers
+freeze at this database (section 8).
+
+The figures of the ECO's Liberty models of run P26 are listed below, as in
+section 7.6. The first two load points of these models' tables are 1.0 and
+46.8 fF, and the clock-to-output delay at 20 fF is interpolated between
+them.
 
 ================= ======================= ====================== ====================== ============
 CORNER            clk_core to             clk_core insertion,    clk_cfg insertion,     Run time (s)
                   pwm_level[0], rising    min to max (ns)        min to max (ns)
                   at 20 fF (ns)
 ================= ======================= ====================== ====================== ============
-fast_1p32V_m40C   1.056                   0.741 to 0.853         0.837 to 0.885         18
-typ_1p20V_25C     1.582                   1.094 to 1.296         1.221 to 1.299         34
-slow_1p08V_125C   2.523                   1.724 to 2.077         1.946 to 2.079         17
+fast_1p32V_m40C   1.087                   0.714 to 0.884         0.837 to 0.880         29
+typ_1p20V_25C     1.643                   1.059 to 1.306         1.224 to 1.291         64
+slow_1p08V_125C   2.631                   1.689 to 2.063         1.957 to 2.062         28
 ================= ======================= ====================== ====================== ============
 
-The worst crossing paths of the ECO, from ``make crossings`` on run P23's
-ECO database (commit 61ab554), are listed below in ns.
+Each of these Liberty sessions reported 1,045 drivers without parasitics,
+as in section 7.6. The worst crossing paths of the ECO are listed below.
+They come from the script of section 3.2, run the same way on run P26's
+ECO database, with its SPEF and with ``LIBERTY_DIR`` set to the kit
+update's copies in ``build/jargeau_pwm/kit_update``. In the functional
+mode the 12 slacks are also those of run P26's sign-off slack file at the
+same endpoints, to 0.001 ns.
 
 =============== ============== ============== ============== ==============
 Corner, func    Setup cfg to   Setup core to  Hold cfg to    Hold core to
                 core (ns)      cfg (ns)       core (ns)      cfg (ns)
 =============== ============== ============== ============== ==============
-slow_1p08V_125C +3.627         +1.976         +0.460         +0.515
-typ_1p20V_25C   +4.986         +4.075         +0.288         +0.275
-fast_1p32V_m40C +5.719         +5.289         +0.197         +0.118
+slow_1p08V_125C +1.741         +2.497         +0.305         +0.678
+typ_1p20V_25C   +3.994         +4.387         +0.192         +0.372
+fast_1p32V_m40C +5.279         +5.489         +0.144         +0.171
 =============== ============== ============== ============== ==============
 
-The shift mode gives the same worst hold paths and slacks. With the
-ECO's views the chip must deliver the rising edge of ``clk_cfg`` at most
-0.11 ns after that of ``clk_core`` (+0.118 ns) and at most 0.19 ns before
-it (+0.197 ns). An edge between 0.19 ns before and 0.11 ns after that of
-``clk_core`` meets the windows of both levels in both modes (section
-3.2).
+The worst setup path from ``clk_cfg`` to ``clk_core`` is
+``u_cfg_regs.u_axil.aw_addr[10]`` to ``u_win_core.sel[1]`` at every corner,
+and the worst one from ``clk_core`` to ``clk_cfg`` is
+``u_core_reset_sync.sync_n`` to ``u_cfg_regs.u_axil.rdata_q[29]`` at every
+corner. The worst hold paths from ``clk_cfg`` to ``clk_core`` run from
+``u_cfg_regs.u_axil.w_data`` to ``u_win_core.wdata``, bit 30 at the fast
+corner, and are the same in the shift mode. In the functional mode the
+worst hold path from ``clk_core`` to ``clk_cfg`` is
+``u_halfband.swap_done`` to ``u_cfg_regs.swap_wait`` at every corner. In
+the shift mode it is the path from the input ``scan_in[7]``, timed against
+``clk_core``, to the scan data input of ``u_cfg_regs.u_axil.rdata_q[3]``,
+with +0.141 ns at the fast corner.
 
-The ECO made 4,972 cell changes, 11.66% of the frozen block's 42,636
-standard cells without fill, taps, decaps and ties (limit 15%, 6,395), and
-holds no banned instance. Release 1.1's ECO is described in the notes of
-commit b9ee729.
+With the ECO's views the chip must deliver the rising edge of ``clk_cfg``
+at most 0.17 ns after that of ``clk_core`` in the functional mode
+(+0.171 ns) and at most 0.14 ns after it in the shift mode (+0.141 ns). It
+must deliver it at most 0.14 ns before that of ``clk_core`` in both modes
+(+0.144 ns). An edge between 0.14 ns before and 0.14 ns after that of
+``clk_core`` meets the windows of both levels in both modes (section 3.2).
+Setup leaves at least 1.74 ns either way at every corner.
+
+The ECO made 4,897 cell changes in run P26, 11.38% of the frozen block's
+43,030 standard cells without fill, taps, decaps and ties (limit 15%,
+6,454), as ``make eco-changes`` counts them on the limit repair's netlist.
+Sign-off gives a share of 10.95% on its own base. The 2 buffers that the
+limit repair resized are cells that the ECO stage added, so the count is
+the ECO stage's. The ECO holds no banned instance (``make
+eco-banned-check``). Release 1.1's ECO is described in the notes of commit
+b9ee729.
 
 8. Spare cells and metal-only changes
 =====================================
 
-Release 1.2 holds spare cells for functional changes made in metal only.
-The figures below are run P23's spares stage and sign-off (the spares
-stage is the same as run P20's). The base layers of the block freeze at release 1.2's kit-update ECO database
-(``build/jargeau_pwm/eco/10_eco.odb``). A later change starts from that
-database, connects spare cells and routes its nets on Metal1 to Metal5,
-and adds, moves, resizes and removes no cell. The chip's base layers can
-then be frozen with release 1.2's ECO GDS. The specification gives the
+Release 1.2.1 holds the spare cells of release 1.2 for functional changes
+made in metal only. The figures below are run P25's spares stage report
+(``reports/4_spares.rpt``) and its own checks of the final database, with
+run P26's own checks of the ECO database. On both databases check_spares
+found every spare cell of the manifest present, fixed, at its place and
+with its inputs on their tie nets. The base layers of the block freeze at
+the kit-update ECO database, which is the limit repair's database,
+``build/jargeau_pwm/eco/10_eco_limits.odb``. A later change starts from
+that database, connects spare cells and routes its nets on Metal1 to
+Metal5, and adds, moves, resizes and removes no cell. The chip's base
+layers can then be frozen with the ECO's GDS. The specification gives the
 sizing and the procedure (Jargeau-PWM block specification, section 10).
 
 8.1 Where and which
@@ -829,7 +898,9 @@ alone and bound to spares of the same master within reach of its site. Its
 sign-off configuration, ``jargeau_pwm_meco``, has the same limits, the kit
 update's corners, and a ``[frozen]`` table that starts from release 1.2's
 kit-update ECO database and keeps its base layers, ports, pins, pin order
-and outline. An antenna violation on a new net is repaired by a layer
-change, not a diode. The chip must expect the block's metal layers, its
+and outline. Its change list is bound to release 1.2's netlist and spare
+places, so this level is not part of ``make signoff`` for release 1.2.1.
+An antenna violation on a new net is repaired by a layer change, not a
+diode. The chip must expect the block's metal layers, its
 views and its timing to change with such a change; its pins and outline do
 not.

@@ -197,12 +197,12 @@ Trial L1 ran the stage by hand at 4 threads on run P25's ECO database,
 with the working tree of 55a8753. The flow-mode list held two nets, both
 within 10% of the limit only at the kit update's slow corner:
 
-======== ============== =================== ============================================
-Net      Driver         Loads               Worst pin before (limit 0.5952 ns)
-======== ============== =================== ============================================
-net10866 ``fanout10867`` 8 SRAM A_DIN pins   0.7096 ns, A_DIN[17] of copy b, bank 1
-net10864 ``fanout10865`` 8 SRAM A_DIN pins   0.5988 ns, A_DIN[12] of copy b, bank 1
-======== ============== =================== ============================================
+======== ================= =================== ============================================
+Net      Driver            Loads               Worst pin before (limit 0.5952 ns)
+======== ================= =================== ============================================
+net10866 ``fanout10867``   8 SRAM A_DIN pins   0.7096 ns, A_DIN[17] of copy b, bank 1
+net10864 ``fanout10865``   8 SRAM A_DIN pins   0.5988 ns, A_DIN[12] of copy b, bank 1
+======== ================= =================== ============================================
 
 Both drivers were sg13g2_buf_2 and became sg13g2_buf_8. One round
 cleared every pin, and the second round found no net within the margins.
