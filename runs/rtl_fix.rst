@@ -225,3 +225,56 @@ slow corner +0.207 to +0.208 ns, hold at the fast corner +0.081 to
 detailed route over the whole block took 31 minutes of the 44 at 4
 threads. Trial L1 ran no sign-off; run P26 below signs the stage off in
 the flow.
+
+6. Run P26, the ECO level with the limit repair
+===============================================
+
+Run P26 is ``make signoff-eco THREADS=8 SIGNOFF_FLAGS=--record`` in run
+P25's folder, pulled to 55a8753, from 01:50 to 04:22 UTC (9,124 s). Stages
+1 to 9 and the frozen views were not rebuilt, since their inputs' content
+did not change. The ECO stage ran again (3,921 s), because its script now
+sources ``eco/kit_session.tcl``. Its database and netlist equal run P25's
+byte for byte (SHA-256 of ``10_eco.odb`` f9927a65..., of ``10_eco.v``
+bbb71588...). The limit repair took 1,601 s at 8 threads, resized the same
+two buffers as trial L1 and ended with the same slack to 1 ps.
+
+The ECO's sign-off closed with
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed
+         fail  pending/slew/*/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+   OPEN  goals        3 of 4 items passed
+   SIGNOFF FAIL jargeau_pwm_eco (not signed off): 28 passed; failed: electrical; open: goals; not applicable: rebuilt, levels, faults, record
+
+Every slew, capacitance and fanout item passed. The worst slew at the
+slow corner is 0.5195 ns against 0.5952 ns (A_DIN[5] of a dead-time
+table). The check failed only on the row of signoff/pending that listed
+run P25's three misses. Commit 732c35e removes the row, and ``signoff run
+signoff/jargeau_pwm_eco.toml --only electrical --out
+build/so_eco_electrical -j 4`` on run P26's database, at that commit, gave
+``PASS  electrical   19 of 19 items passed``. The goals check is open on
+the bench goal of section 3, as at the frozen level. The own checks passed
+6 of 6: change list 4,897 changes (11.38% of 43,030, limit 6,454), no
+banned instance, chain flush 8 of 8, electromigration 2 of 2, floorplan
+and scan, spare cells. The two resized buffers are cells that the ECO
+stage added, so the change count is unchanged. The run recorded the ECO's
+figures into runs/signoff.csv (commit 732c35e).
+
+=================================== =============== ===============
+Figure                              ECO, P25        ECO, P26
+=================================== =============== ===============
+Setup, func, slow corner            +0.207 ns       +0.208 ns
+Hold, fast corner                   +0.081 ns       +0.080 ns
+Worst slew, slow corner             0.7096 ns       0.5195 ns
+(limit 0.5952 ns)                   (3 pins over)   (none over)
+clk_core skew (goal 0.30 ns)        0.305 ns        0.305 ns
+Clock power                         12.026 mW       12.026 mW
+Power                               42.644 mW       42.645 mW
+Cell area (sign-off)                773,194 um2     773,223 um2
+ECO changes                         4,897           4,897
+=================================== =============== ===============
+
+The clk_core skew stays 0.005 ns over the plan's goal. The limit repair
+does not touch the clock tree, and the ECO does not balance the tree again
+on the kit update's extraction.

@@ -111,6 +111,11 @@ P25     127c68e     make signoff (40)        route      +0.179    0.000     +0.0
 P25     cf8a294     make signoff (40)        route      +0.179    0.000     +0.051    n/a      0 (5) n/a          runs/rtl_fix.rst
 P25     cf8a294     make signoff (40)        repair     +0.299    0.000     +0.100    n/a      0 (5) n/a          runs/rtl_fix.rst
 P25     cf8a294     signoff run (41)         sign-off   +0.278    0.000     +0.092    0        0 (7) 764,216      runs/rtl_fix.rst
+P25     cf8a294     signoff run (42)         sign-off   +0.207    0.000     +0.081    0        0 (7) 773,194      runs/rtl_fix.rst
+L1      55a8753     10_eco_limits (43)       ECO limits +0.208    0.000     +0.080    n/a      0 (5) n/a          runs/rtl_fix.rst
+P26     55a8753     make signoff-eco (44)    ECO limits +0.208    0.000     +0.080    n/a      0 (5) n/a          runs/rtl_fix.rst
+P26     55a8753     make signoff-eco (44)    sign-off   +0.208    0.000     +0.080    0        0 (7) 773,223      runs/rtl_fix.rst
+P27     8546bd0     make signoff (45)        sign-off   +0.278    0.000     +0.092    0        0 (7) 764,216      runs/rtl_fix.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -231,6 +236,18 @@ route rows are the routing stage's own reports at the slow corner for
 setup and the fast corner for hold (runs/rtl_fix.rst). (41) ``signoff run
 signoff/jargeau_pwm.toml --out build/so_preview_frozen -j 6`` on run P25's
 final database, beside the recording run; area is sign-off's cell area.
+(42) ``signoff run signoff/jargeau_pwm_eco.toml --out
+build/so_preview_eco -j 6`` on run P25's ECO database; the recording run's
+ECO sign-off gave the same figures. (43) ``eco/10_eco_limits.tcl`` run by
+hand at 4 threads on run P25's ECO database, with the working tree of
+55a8753; slack from the stage's extraction with the kit update's rules.
+(44) ``make signoff-eco THREADS=8 SIGNOFF_FLAGS=--record`` in run P25's
+folder pulled to 55a8753; the ECO stage's database equals run P25's byte
+for byte (runs/rtl_fix.rst, section 6). (45) ``make signoff THREADS=8`` in
+a fresh clone of 4e1b7a4 with an empty build folder, stopped at the start
+of the ECO stage, pulled to 8546bd0, then ``make signoff-frozen
+THREADS=8`` and ``make eco eco-views THREADS=8``; its final database
+equals run P25's byte for byte (runs/rtl_fix.rst, section 7).
 
 1. Run P2
 =========
