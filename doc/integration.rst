@@ -39,7 +39,10 @@ electrical check failed only on the row that ``signoff/pending`` then held
 for the 3 slew misses of run P25's ECO, under which nothing failed. Commit
 732c35e removes that row. ``signoff run signoff/jargeau_pwm_eco.toml
 --only electrical`` on run P26's database then passed 19 of 19 items. The
-ECO's goals check is open on the same bench goal as the frozen block's.
+whole sign-off of the ECO on run P26's database at commit bd6a480 closed
+with ``SIGNOFF OPEN jargeau_pwm_eco (not signed off): 30 passed; open:
+goals; not applicable: rebuilt, levels, faults``, open on the same bench
+goal as the frozen block's.
 
 The figures of sections 3.2, 4, 5, 6.2, 6.3, 7.1, 7.4, 7.5, 7.6 and 8 are
 those of release 1.2.1's frozen block and name run P25, whose reports,

@@ -173,7 +173,10 @@ the source from the repository root, in ``layer_rc.tcl`` and in
 ``kit_update.rpt``. ``python3 scripts/kit_update.py`` at 8546bd0, run
 into a scratch folder, wrote the same Liberty copies, banned list,
 dont_use list and extraction rules as run P25's kit update, byte for
-byte; only the comment line and the report line differ.
+byte; only the comment line and the report line differ. Run P27's clone,
+in another folder, wrote its kit update at 8546bd0 through ``make eco``;
+its ``layer_rc.tcl``, Liberty copies, banned list, dont_use list and
+extraction rules equal the scratch folder's byte for byte.
 
 5. Limit repair on the routed ECO, trial L1
 ===========================================
@@ -253,8 +256,17 @@ table). The check failed only on the row of signoff/pending that listed
 run P25's three misses. Commit 732c35e removes the row, and ``signoff run
 signoff/jargeau_pwm_eco.toml --only electrical --out
 build/so_eco_electrical -j 4`` on run P26's database, at that commit, gave
-``PASS  electrical   19 of 19 items passed``. The goals check is open on
-the bench goal of section 3, as at the frozen level. The own checks passed
+``PASS  electrical   19 of 19 items passed``. The whole sign-off of the
+level on run P26's database at bd6a480, ``signoff run
+signoff/jargeau_pwm_eco.toml --out build/so_eco_final -j 8``, closed with
+
+.. code-block:: text
+
+   SIGNOFF OPEN jargeau_pwm_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+
+with the record check against run P26's recorded figures (18 of 18
+items). The goals check is open on the bench goal of section 3, as at the
+frozen level. The own checks of run P26 passed
 6 of 6: change list 4,897 changes (11.38% of 43,030, limit 6,454), no
 banned instance, chain flush 8 of 8, electromigration 2 of 2, floorplan
 and scan, spare cells. The two resized buffers are cells that the ECO

@@ -115,6 +115,7 @@ P25     cf8a294     signoff run (42)         sign-off   +0.207    0.000     +0.0
 L1      55a8753     10_eco_limits (43)       ECO limits +0.208    0.000     +0.080    n/a      0 (5) n/a          runs/rtl_fix.rst
 P26     55a8753     make signoff-eco (44)    ECO limits +0.208    0.000     +0.080    n/a      0 (5) n/a          runs/rtl_fix.rst
 P26     55a8753     make signoff-eco (44)    sign-off   +0.208    0.000     +0.080    0        0 (7) 773,223      runs/rtl_fix.rst
+P26     bd6a480     signoff run (46)         sign-off   +0.208    0.000     +0.080    0        0 (7) 773,223      runs/rtl_fix.rst
 P27     8546bd0     make signoff (45)        sign-off   +0.278    0.000     +0.092    0        0 (7) 764,216      runs/rtl_fix.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
@@ -247,7 +248,10 @@ for byte (runs/rtl_fix.rst, section 6). (45) ``make signoff THREADS=8`` in
 a fresh clone of 4e1b7a4 with an empty build folder, stopped at the start
 of the ECO stage, pulled to 8546bd0, then ``make signoff-frozen
 THREADS=8`` and ``make eco eco-views THREADS=8``; its final database
-equals run P25's byte for byte (runs/rtl_fix.rst, section 7).
+equals run P25's byte for byte (runs/rtl_fix.rst, section 7). (46)
+``signoff run signoff/jargeau_pwm_eco.toml --out build/so_eco_final -j 8``
+at bd6a480 on run P26's ECO database: SIGNOFF OPEN, open on the bench goal
+alone.
 
 1. Run P2
 =========

@@ -63,7 +63,13 @@ jargeau_pwm_eco (not signed off): 28 passed; failed: electrical; open:
 goals`, because signoff/pending still held the row of the 3 misses, under
 which nothing failed. Commit 732c35e removes that row, and `signoff run
 signoff/jargeau_pwm_eco.toml --only electrical` on run P26's database
-then passed 19 of 19 items. The ECO's own checks passed 6 of 6 (change
+then passed 19 of 19 items. The whole sign-off of the ECO at commit
+bd6a480 on run P26's database (`signoff run signoff/jargeau_pwm_eco.toml
+--out build/so_eco_final -j 8`) closed with
+
+    SIGNOFF OPEN jargeau_pwm_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+
+the record check included (18 of 18 items). The ECO's own checks passed 6 of 6 (change
 count 4,897, 11.38% of the base, no banned instance, chain flush 8 of 8,
 electromigration, floorplan and spare cells). runs/signoff.csv holds run
 P25's frozen figures and run P26's ECO figures.
@@ -107,7 +113,7 @@ commit 96ffeb7. runs/runs.rst lists every run.
 | Hold, func, slow / typical / fast | +0.266 / +0.155 / +0.092 ns | +0.285 / +0.168 / +0.080 ns | +0.187 / +0.110 / +0.073 ns | +0.247 / +0.157 / +0.084 ns |
 | Scan shift 20 MHz, setup, slow / typical / fast | +25.75 / +27.32 / +28.26 ns | +26.53 / +27.85 / +28.58 ns | +24.93 / +26.89 / +28.03 ns | +26.16 / +27.60 / +28.45 ns |
 | Scan shift, hold, slow / typical / fast | +0.266 / +0.155 / +0.092 ns | +0.246 / +0.155 / +0.080 ns | +0.187 / +0.110 / +0.073 ns | +0.247 / +0.157 / +0.084 ns |
-| Slew, capacitance and fanout | every limit met (19 of 19 items) | every limit met: 19 of 19 items with the pending list of 732c35e, 19 of 20 in run P26, whose pending list still held run P25's row; worst slew 0.5195 ns against 0.5952 ns | every limit met (19 of 19 items) | every limit met (19 of 19 items) |
+| Slew, capacitance and fanout | every limit met (19 of 19 items) | every limit met (19 of 19 items at bd6a480; 19 of 20 in run P26, whose pending list still held run P25's row); worst slew 0.5195 ns against 0.5952 ns | every limit met (19 of 19 items) | every limit met (19 of 19 items) |
 | Clock slew at most 150 ps (typical) | 103.5 ps | 113.6 ps | 101.6 ps | 105.8 ps |
 | Power (workload, typical corner) | 42.113 mW | 42.645 mW | 41.655 mW | 42.203 mW |
 | Clock power, goal at most 11.9 mW for the frozen block | 11.733 mW | 12.026 mW | 11.614 mW (first build, run P20: 11.928 mW) | 11.901 mW (run P20: 12.219 mW) |
@@ -121,7 +127,7 @@ commit 96ffeb7. runs/runs.rst lists every run.
 | Bench, gate-level simulation, coverage, mutants | 13 of 13, 16 of 16, 97.6% lines, 96.9% branches, 28 of 30 and 19 of 20 mutants | same RTL; gate-level simulation 16 of 16 | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation 16 of 16 |
 | Full scan, eight chains | 8 chains, 6,490 flops in chains, flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist | 8 chains, 6,425 flops (62 of them spare), flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist |
 | ECO: no banned instance, at most 15% changed | projected 4,699 changes against 6,702 | 4,897 changes, 11.38% of the base by the stage's report (sign-off's share 10.95%); no banned instance (check_banned) | projected 4,702 changes against 6,639 | no banned instance; 4,972 changes, 11.66% (limit 6,395) |
-| Sign-off verdict, own checks | run P25 (recording): SIGNOFF OPEN (28 passed; open: goals, the rail-to-edge row), own checks 7 of 7 | run P26 (recording): SIGNOFF FAIL (failed: electrical, on the pending row of run P25's misses only; open: goals); electrical alone 19 of 19 without the row; own checks 6 of 6 | run P24: SIGNOFF PASS with the release bars (30 passed), 7 of 7; run P23 (recording): SIGNOFF PASS (29 passed), 7 of 7 | run P24: SIGNOFF PASS with the release bars (31 passed), 7 of 7; run P23: SIGNOFF PASS (30 passed), 7 of 7 |
+| Sign-off verdict, own checks | run P25 (recording): SIGNOFF OPEN (28 passed; open: goals, the rail-to-edge row), own checks 7 of 7 | SIGNOFF OPEN (30 passed; open: goals, the rail-to-edge row) at bd6a480 on run P26's database; run P26 (recording): SIGNOFF FAIL on the pending row of run P25's misses only; own checks 6 of 6 | run P24: SIGNOFF PASS with the release bars (30 passed), 7 of 7; run P23 (recording): SIGNOFF PASS (29 passed), 7 of 7 | run P24: SIGNOFF PASS with the release bars (31 passed), 7 of 7; run P23: SIGNOFF PASS (30 passed), 7 of 7 |
 
 The spare cells of release 1.2 (spares stage report and run P23's reports):
 
