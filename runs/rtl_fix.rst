@@ -290,3 +290,44 @@ ECO changes                         4,897           4,897
 The clk_core skew stays 0.005 ns over the plan's goal. The limit repair
 does not touch the clock tree, and the ECO does not balance the tree again
 on the kit update's extraction.
+
+7. Run P27, a fresh clone
+=========================
+
+Run P27 is ``make signoff THREADS=8`` in a fresh clone of 4e1b7a4 with an
+empty build folder, started at 01:00 UTC. It was stopped at 03:24 UTC at
+the start of the ECO stage, since the ECO's scripts had changed since
+4e1b7a4, and the clone was pulled to 8546bd0. ``make signoff-frozen
+THREADS=8`` then ran the frozen level's sign-off and own checks (3,337 s),
+and ``make eco eco-views THREADS=8`` the kit update, both ECO stages and
+the ECO's views (6,047 s). The stages did not run again after the pull,
+since their inputs' content had not changed.
+
+=========================== ===================================================
+Output                      Run P27 against runs P25 and P26
+=========================== ===================================================
+``9_final.odb``, ``.v``     equal byte for byte to run P25's
+Frozen views                Liberty, LEF, netlist and SDC equal byte for byte;
+                            SPEF equal but for the date line; GDS equal but
+                            for the dates of its 258 library and structure
+                            records
+``10_eco.odb``, ``.v``      equal byte for byte to runs P25 and P26
+``10_eco_limits.odb``,      equal byte for byte to run P26's
+``.v``, ``.def``
+ECO views                   as the frozen views, against run P26's
+=========================== ===================================================
+
+The frozen level's sign-off closed with
+
+.. code-block:: text
+
+   SIGNOFF OPEN jargeau_pwm (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+   signoff-frozen: 7 passed, 0 failed
+
+and its figures equal run P25's but the RTL simulation's run time (15.6 s
+against 17.3 s); the record check held them to run P25's recorded figures.
+The ECO level's sign-off was not run again in run P27: its database is
+run P26's, whose sign-off at bd6a480 is in section 6. The stage times at 8
+threads were 37 s for synthesis, 331 s placement, 741 s clock tree,
+3,736 s routing, 3,471 s repair, 136 s final, 4,319 s for the ECO stage
+and 1,476 s for the limit repair, with other runs on the machine.

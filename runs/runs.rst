@@ -117,6 +117,7 @@ P26     55a8753     make signoff-eco (44)    ECO limits +0.208    0.000     +0.0
 P26     55a8753     make signoff-eco (44)    sign-off   +0.208    0.000     +0.080    0        0 (7) 773,223      runs/rtl_fix.rst
 P26     bd6a480     signoff run (46)         sign-off   +0.208    0.000     +0.080    0        0 (7) 773,223      runs/rtl_fix.rst
 P27     8546bd0     make signoff (45)        sign-off   +0.278    0.000     +0.092    0        0 (7) 764,216      runs/rtl_fix.rst
+P27     8546bd0     make signoff (45)        ECO limits +0.208    0.000     +0.080    n/a      0 (5) n/a          runs/rtl_fix.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's

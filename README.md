@@ -81,7 +81,10 @@ ECO stage, pulled to 8546bd0, then `make signoff-frozen THREADS=8` and
 for byte, and its frozen sign-off gave every figure of run P25 but the RTL
 simulation's run time: `SIGNOFF OPEN jargeau_pwm (not signed off): 29
 passed; open: goals; not applicable: frozen, rebuilt, levels, faults`,
-the record check included, with 7 of 7 own checks.
+the record check included, with 7 of 7 own checks. Its ECO stage and
+limit repair databases equal runs P25's and P26's byte for byte, and its
+views equal theirs but for the dates in the SPEF and GDS
+(runs/rtl_fix.rst, section 7).
 
 Release 1.2.1 is not signed off. One item is open at both levels
 (section "Open"): the goal `bench_max_rail_to_edge_cycles` reads 44 cycles
