@@ -197,8 +197,9 @@ which both ECO stages need, moved unchanged from ``eco/10_eco.tcl`` to
 configuration, its views and its own checks read.
 
 Trial L1 ran the stage by hand at 4 threads on run P25's ECO database,
-with the working tree of 55a8753. The flow-mode list held two nets, both
-within 10% of the limit only at the kit update's slow corner:
+with the working tree of 55a8753. The flow-mode list held two nets, each
+with a pin above 90% of the slew limit, at the kit update's slow corner
+only:
 
 ======== ================= =================== ============================================
 Net      Driver            Loads               Worst pin before (limit 0.5952 ns)

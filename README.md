@@ -401,13 +401,13 @@ run P16's checkpoints of stages 1 to 7) passed both levels:
 
 | Figure | Frozen, P16 (release 1.1) | Frozen, P17 | ECO, P16 (release 1.1) | ECO, P17 |
 |---|---|---|---|---|
-| clk_core register skew, goal 0.30 ns | 0.409 ns | **0.305 ns, missed by 0.005 ns** | 0.433 ns | 0.222 ns |
-| Clock power, goal at most 11.9 mW | 11.543 mW | 12.026 mW | 11.824 mW | 11.924 mW |
+| clk_core register skew, goal 0.30 ns | 0.409 ns | 0.211 ns | 0.433 ns | 0.222 ns |
+| Clock power, goal at most 11.9 mW | 11.543 mW | 11.645 mW | 11.824 mW | 11.924 mW |
 | Power | 41.254 mW | 41.357 mW | 41.793 mW | 41.894 mW |
-| Setup, func, slow / typical / fast | +0.289 / +2.614 / +2.891 ns | +0.208 / +2.496 / +2.873 ns | +0.288 / +2.552 / +2.897 ns | +0.241 / +2.552 / +2.896 ns |
-| Hold, func, slow / typical / fast | +0.285 / +0.162 / +0.091 ns | +0.285 / +0.168 / +0.080 ns | +0.289 / +0.169 / +0.089 ns | +0.294 / +0.165 / +0.089 ns |
-| Clock slew (typical) | 98.3 ps | 113.6 ps | 106.6 ps | 106.9 ps |
-| Port skew | 0.269 ns | 0.186 ns | 0.293 ns | 0.141 ns |
+| Setup, func, slow / typical / fast | +0.289 / +2.614 / +2.891 ns | +0.289 / +2.617 / +2.892 ns | +0.288 / +2.552 / +2.897 ns | +0.241 / +2.552 / +2.896 ns |
+| Hold, func, slow / typical / fast | +0.285 / +0.162 / +0.091 ns | +0.272 / +0.157 / +0.090 ns | +0.289 / +0.169 / +0.089 ns | +0.294 / +0.165 / +0.089 ns |
+| Clock slew (typical) | 98.3 ps | 99.4 ps | 106.6 ps | 106.9 ps |
+| Port skew | 0.269 ns | 0.134 ns | 0.293 ns | 0.141 ns |
 | IR drop | 0.069% | 0.069% | 0.070% | 0.070% |
 | Tree buffers (clk_core buf_4 / buf_8 / buf_16) | 1,345 (912 / 292 / 2) | 1,345 (883 / 308 / 15) | the frozen tree | the frozen tree |
 | ECO changes | | | 5,196 (12.40%) | 5,201 (12.41%) |
