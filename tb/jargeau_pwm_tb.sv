@@ -886,8 +886,9 @@ module jargeau_pwm_tb;
     // reset, which took no word before the rail reset ended (section 5.5.2)
     localparam int FIRST_OUTPUT_WORD = 68;
 
-    // Core cycles from the cycle in which the toggle flips to the first cycle
-    // with the new rail_value of rail r: 141 + 128 r (section 5.5.2)
+    // Core cycles from the cycle in which the toggle flips to the cycle in
+    // which the output of rail r is ready and the rail fresh: 141 + 128 r
+    // (section 5.5.2)
     localparam int TOGGLE_TO_VALUE_CYCLES = 141;
     localparam int RAIL_OUTPUT_CYCLES     = 128;
 
@@ -1046,9 +1047,9 @@ module jargeau_pwm_tb;
             core_cycle();
         end
 
-        // Every stepped channel against the schedule: the new value's cycle
-        // from the rail edges, the rail register load at or after it, and the
-        // edge register load of the first half-carrier that differs from the
+        // Every stepped channel against the schedule: the output's cycle from
+        // the rail edges, the rail register load at or after it, and the edge
+        // register load of the first half-carrier that differs from the
         // pair's, exactly
         worst = 0;
         for (int c = 0; c < CHANNELS; c++) begin
@@ -1059,7 +1060,7 @@ module jargeau_pwm_tb;
                 expected_edge = edge_load_after(c, rail_load);
                 fresh_bracket(rail, first, last);
                 if (c % 2 == 0) begin
-                    check("R15", $sformatf("rail %0d fresh in STATUS from a read of frame cycles %0d to %0d, new value from %0d by the rail schedule",
+                    check("R15", $sformatf("rail %0d fresh in STATUS from a read of frame cycles %0d to %0d, output ready at %0d by the rail schedule",
                                            rail, first, last, visible),
                           first >= 0 && first <= visible && visible <= last);
                 end
@@ -1067,14 +1068,15 @@ module jargeau_pwm_tb;
                     check("R15", $sformatf("channel %0d: rail %0d step seen at the ports", c, rail), 0);
                 end else begin
                     edge_load = edge_load_of_difference(c);
-                    check("R15", $sformatf("channel %0d (rail %0d): value from frame cycle %0d, rail register load %0d, first changed half from the edge register load %0d, expected %0d; %0d cycles, at most 16",
+                    check("R15", $sformatf("channel %0d (rail %0d): output ready at frame cycle %0d, rail register load %0d, first changed half from the edge register load %0d, expected %0d; %0d cycles, at most 16",
                                            c, rail, visible, rail_load, edge_load, expected_edge, edge_load - rail_load),
                           edge_load == expected_edge && edge_load - rail_load <= 16);
                     // Rail-to-edge latency, from the load of the decimated
-                    // rail register (the cycle before the new value is first
-                    // seen) to the load of the edge register
-                    if (edge_load - visible + 1 > worst) begin
-                        worst = int'(edge_load - visible + 1);
+                    // rail register, at its write point one cycle before the
+                    // rail register load (section 5.5.2), to the load of the
+                    // edge register
+                    if (edge_load - rail_load + 1 > worst) begin
+                        worst = int'(edge_load - rail_load + 1);
                     end
                 end
             end
