@@ -354,9 +354,9 @@ rst_core_n  clk_core  PWM outputs 0 at once, and in the safe state     Run clk_c
                       is 1. ``s_audio_ready`` low until the history    use (the SRAM pages survive the reset), so
                       clear ends, first high at frame_cyc = 258 of     that COEF_VALID is set. Audio words in the
                       frame 0. ACTIVE_PAGE, COEF_VALID, UNDERRUN and   FIFO and in a partial frame are lost. A window
-                      DISCARD return to 0. A waiting window access     window write answered with SLVERR at a core
-                      gets SLVERR.                                     reset may have been performed, so firmware
-                                                                       writes it again.
+                      DISCARD return to 0. A waiting window access     write answered with SLVERR at a core reset
+                      gets SLVERR.                                     may have been performed, so firmware writes
+                                                                       it again.
 rst_cfg_n   clk_cfg   AXI ready and valid outputs low. CTRL.OUT_EN     Run clk_cfg during the reset. Reset the
                       and SWAP.PAGE return to 0, so every channel      AXI4-Lite master together with rst_cfg_n,
                       enters the safe state at its next carrier        since transfers in progress are dropped

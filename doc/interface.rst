@@ -187,7 +187,9 @@ next AW, W or AR ready  the cycle after the B or R transfer
 ======================= ============================================================
 
 A register read returns the core-domain fields as they stand in the second
-core cycle of cycle n + 2. An access that completes while another is being
+core cycle of cycle n + 2. If that core cycle is the first cycle of a core
+reset, CORE_IN_RESET reads 1 and the other core-domain fields read as they
+stood before the reset. An access that completes while another is being
 performed is performed in the cycle after that access's BVALID or RVALID
 first goes high, or in its own cycle n + 2 if that is later.
 

@@ -123,8 +123,8 @@ point, the cycle with frame_cyc mod 32 = (8r - 7) mod 32, one cycle before
 ``jp_recip`` loads the rail (section 5.5.3). An output waits in a hold
 register until then, and an output ready in the write point's own cycle is
 written in that cycle. The new value is therefore seen from the first cycle
-with frame_cyc mod 32 = (8r - 6) mod 32 that is at or after the cycle
-following the output, 0 to 31 cycles later, whatever the phase of
+with frame_cyc mod 32 = (8r - 6) mod 32 that is at or after the cycle in
+which the output is ready, 0 to 31 cycles later, whatever the phase of
 ``clk_rail``. The hold registers and ``rail_value`` reset to 16384.
 
 With the CIC, the delay from a change of the rail to ``rail_value`` is about
