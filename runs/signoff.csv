@@ -1,6 +1,6 @@
 name,figure,value
 jargeau_pwm,bench_cycles_per_update,4
-jargeau_pwm,bench_rail_to_edge_cycles,44
+jargeau_pwm,bench_rail_to_edge_cycles,15
 jargeau_pwm,cell_area_um2,764216
 jargeau_pwm,core_area_um2,2.07195e+06
 jargeau_pwm,die_area_um2,2.07195e+06
@@ -15,7 +15,7 @@ jargeau_pwm,synth_cells,40562
 jargeau_pwm,timed_endpoints,33609
 jargeau_pwm,wire_length_um,1.86299e+06
 jargeau_pwm_eco,bench_cycles_per_update,4
-jargeau_pwm_eco,bench_rail_to_edge_cycles,44
+jargeau_pwm_eco,bench_rail_to_edge_cycles,15
 jargeau_pwm_eco,cell_area_um2,773223
 jargeau_pwm_eco,core_area_um2,2.07195e+06
 jargeau_pwm_eco,die_area_um2,2.07195e+06
