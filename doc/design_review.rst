@@ -268,6 +268,6 @@ D1    serious  A swap is taken at frame_cyc 0 and the core     SWAP_PENDING is `
 D2    serious  A FIR output written to ``rail_value`` in the   ``rail_value[r]`` loads only at frame_cyc mod  unit test rail: every value change at its write
                cycle of ``jp_recip``'s load of that rail is    32 = 8r - 7, one cycle before the rail         point, every output at the first write point after
                missed for 32 cycles: 11 to 46 cycles from the  register (specification, sections 5.5.2 and    it, FIR outputs at all 32 phases; it fails on the
-               decimated rail register to the edge register,   5.6.1): 11 and 15 cycles at every phase of     module before the mend. The locked bench's rail step
-               against at most 16.                             ``clk_rail``.                                  test counts from the former rule (signoff/pending)
+               decimated rail register to the edge register,   5.6.1): 11 and 15 cycles at every phase of     module before the mend. Bench test=rail_step:
+               against at most 16.                             ``clk_rail``.                                  15 cycles (FIGURE rail_to_edge_cycles)
 ===== ======== =============================================== ============================================== =====================================================

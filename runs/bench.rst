@@ -238,3 +238,30 @@ passed (BENCH PASS, 44 cycles). The rail unit test catches it: on a copy
 with the line inverted, 20 of its checks fail (5231 failed items), the
 first being rail 0's value 16357, which its rail register did not load in
 its first cycle. Mutants 25 and 92 are those of section 2.
+
+6. Locked bench of commit 17945b5
+=================================
+
+Commit 17945b5 takes the locked bench whose rail step test counts the
+rail-to-edge latency from the decimated rail register's write point, one
+cycle before the rail register load (specification, section 5.5.2), to the
+edge register load. Its checks and stimulus are those of section 5. The
+figures below come from CI at commit 9b3ee33 (``signoff run
+signoff/jargeau_pwm.toml --only lock,design,bench,coverage,mutants --out
+build/signoff_ci -j 4`` in a fresh clone, signoff 1.6d, Verilator 5.046).
+
+============== ===================================== ===========================
+Check          Figure                                Bar
+============== ===================================== ===========================
+bench          13 of 13 items                        all
+cycles/update  4                                     at most 4
+rail to edge   15 cycles                             at most 16
+coverage       lines 97.6%, branches 96.9%           90% each
+mutants, all   28 of 30 (2 proved equivalent)        85%
+mutants, ctrl  19 of 20 (1 set aside)                70%
+============== ===================================== ===========================
+
+The bench's 15 cycles equal the latency that the rail unit test gives at
+every ``clk_rail`` phase. Mutant 23 (``u_recip.rail_load`` inverted) still
+survives the bench. The rail unit test, unchanged since section 5, catches
+it there. Mutants 25 and 92 are those of section 2.
