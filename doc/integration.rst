@@ -26,23 +26,11 @@ database, ``build/jargeau_pwm/eco/10_eco_limits.odb``, is the ECO's
 result. The ECO stage's database, ``build/jargeau_pwm/eco/10_eco.odb``, is
 the input of the limit repair.
 
-Release 1.2.1 is not signed off. Run P25's sign-off of the frozen block is
-OPEN on one pending goal (``SIGNOFF OPEN jargeau_pwm (not signed off): 28
-passed; open: goals; not applicable: frozen, rebuilt, levels, faults,
-record``). The goal ``bench_max_rail_to_edge_cycles`` reads 44 cycles in
-the locked bench against at most 16, because the bench takes the cycle of a
-new rail value from its former rule. Run P26's sign-off of the ECO closed
-with ``SIGNOFF FAIL jargeau_pwm_eco (not signed off): 28 passed; failed:
-electrical; open: goals; not applicable: rebuilt, levels, faults, record``.
-Every slew, capacitance and fanout item of the ECO passed, and the
-electrical check failed only on the row that ``signoff/pending`` then held
-for the 3 slew misses of run P25's ECO, under which nothing failed. Commit
-732c35e removes that row. ``signoff run signoff/jargeau_pwm_eco.toml
---only electrical`` on run P26's database then passed 19 of 19 items. The
-whole sign-off of the ECO on run P26's database at commit bd6a480 closed
-with ``SIGNOFF OPEN jargeau_pwm_eco (not signed off): 30 passed; open:
-goals; not applicable: rebuilt, levels, faults``, open on the same bench
-goal as the frozen block's.
+The bench measures the rail-to-edge latency at 15 cycles, against at most
+16, at both levels (commit 17945b5). Run P25's sign-off of the frozen block
+and the sign-off of the ECO on run P26's database were open only on the
+bench's former figure of 44 cycles. No whole sign-off of either level has
+run since commit 17945b5, so release 1.2.1 is not signed off.
 
 The figures of sections 3.2, 4, 5, 6.2, 6.3, 7.1, 7.4, 7.5, 7.6 and 8 are
 those of release 1.2.1's frozen block and name run P25, whose reports,

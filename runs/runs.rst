@@ -118,6 +118,7 @@ P26     55a8753     make signoff-eco (44)    sign-off   +0.208    0.000     +0.0
 P26     bd6a480     signoff run (46)         sign-off   +0.208    0.000     +0.080    0        0 (7) 773,223      runs/rtl_fix.rst
 P27     8546bd0     make signoff (45)        sign-off   +0.278    0.000     +0.092    0        0 (7) 764,216      runs/rtl_fix.rst
 P27     8546bd0     make signoff (45)        ECO limits +0.208    0.000     +0.080    n/a      0 (5) n/a          runs/rtl_fix.rst
+B1      17945b5     signoff --only (47)      bench      n/a       n/a       n/a       n/a      n/a   n/a          runs/bench.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -253,6 +254,13 @@ equals run P25's byte for byte (runs/rtl_fix.rst, section 7). (46)
 ``signoff run signoff/jargeau_pwm_eco.toml --out build/so_eco_final -j 8``
 at bd6a480 on run P26's ECO database: SIGNOFF OPEN, open on the bench goal
 alone.
+(47) ``signoff run signoff/jargeau_pwm.toml --only design,bench,goals
+--record --out build/so_rec_frozen -j 3``, and the same with
+``signoff/jargeau_pwm_eco.toml`` and ``build/so_rec_eco``, in run P25's
+folder pulled to 17945b5: bench 13 of 13 and 15 cycles at both levels,
+written to runs/signoff.csv. The goals check gave ERROR at both levels,
+because such a run measures no layout figure (``die_area_um2``); its
+rail-to-edge item passed.
 
 1. Run P2
 =========

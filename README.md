@@ -30,69 +30,33 @@ flow fixes that the new placement needed (runs/rtl_fix.rst): the clock
 tree trim takes a group back by a trim buffer when another move removed
 its first net (commit 127c68e), and the routing stage blocks each SRAM on
 Metal2 to Metal4 outside its pin band, so that the global router no longer
-plans a clock leaf across the coefficient SRAM (commit cf8a294). Run P25
-is a fresh clone of 40a7b22, pulled to 127c68e and then cf8a294 in the
-same folder after each stop, running
+plans a clock leaf across the coefficient SRAM (commit cf8a294). The ECO
+ends with a limit repair on the routed ECO database (eco/10_eco_limits.tcl,
+commit 55a8753). On the ECO stage's extraction it resizes each buffer that
+drives a net within 10% of a slew or capacitance limit, routes those nets
+again and extracts again, and its database is the ECO's result. In run
+P26 it resized two sg13g2_buf_2 (8 SRAM loads each) to sg13g2_buf_8, and
+the worst slew became 0.5195 ns against 0.5952 ns.
 
-    make signoff THREADS=8 SIGNOFF_FLAGS=--record
+The bench's rail step test measures the rail-to-edge latency from the
+write point of the decimated rail register, one cycle before the rail
+register load (doc/plan.rst, section 5.5.2), to the edge register load:
+15 cycles against at most 16 at both levels (commit 17945b5; runs/bench.rst,
+section 6). runs/signoff.csv holds run P25's frozen figures and run P26's
+ECO figures, with the bench figures recorded again at 17945b5 on those
+runs' databases. signoff/pending is empty.
 
-Its recording sign-off of the frozen block closed with
-
-    SIGNOFF OPEN jargeau_pwm (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
-
-and every own check of that level passed (chain flush 8 of 8,
-electromigration 2 of 2, four-state reset 40 of 40, floorplan and scan,
-banned-cell projection, spare cells).
-
-Run P25's ECO left 3 pins over the slew limit at the kit update's slow
-corner. The ECO stage repairs limits before its detailed route, and the
-route moved wires of nets that the stage did not touch. Commit 55a8753
-adds a stage after the ECO, the limit repair on the routed ECO database
-(eco/10_eco_limits.tcl): on the ECO stage's extraction it resizes each
-buffer that drives a net within 10% of a limit, routes those nets again
-and extracts again. Its database is the ECO's result. Run P26 rebuilt the
-ECO level in run P25's folder at 55a8753:
-
-    make signoff-eco THREADS=8 SIGNOFF_FLAGS=--record
-
-The ECO stage's database came out byte for byte run P25's, and the limit
-repair resized two sg13g2_buf_2 (8 SRAM loads each) to sg13g2_buf_8. Every
-slew, capacitance and fanout item of the ECO's sign-off passed (worst slew
-0.5195 ns against 0.5952 ns). The sign-off closed with `SIGNOFF FAIL
-jargeau_pwm_eco (not signed off): 28 passed; failed: electrical; open:
-goals`, because signoff/pending still held the row of the 3 misses, under
-which nothing failed. Commit 732c35e removes that row, and `signoff run
-signoff/jargeau_pwm_eco.toml --only electrical` on run P26's database
-then passed 19 of 19 items. The whole sign-off of the ECO at commit
-bd6a480 on run P26's database (`signoff run signoff/jargeau_pwm_eco.toml
---out build/so_eco_final -j 8`) closed with
-
-    SIGNOFF OPEN jargeau_pwm_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
-
-the record check included (18 of 18 items). The ECO's own checks passed 6 of 6 (change
-count 4,897, 11.38% of the base, no banned instance, chain flush 8 of 8,
-electromigration, floorplan and spare cells). runs/signoff.csv holds run
-P25's frozen figures and run P26's ECO figures.
-
-Run P27 repeats the build in a fresh clone with an empty build folder
-(`make signoff THREADS=8` from commit 4e1b7a4, stopped at the start of the
-ECO stage, pulled to 8546bd0, then `make signoff-frozen THREADS=8` and
-`make eco eco-views THREADS=8`). Its final database equals run P25's byte
-for byte, and its frozen sign-off gave every figure of run P25 but the RTL
-simulation's run time: `SIGNOFF OPEN jargeau_pwm (not signed off): 29
-passed; open: goals; not applicable: frozen, rebuilt, levels, faults`,
-the record check included, with 7 of 7 own checks. Its ECO stage and
-limit repair databases equal runs P25's and P26's byte for byte, and its
-views equal theirs but for the dates in the SPEF and GDS
-(runs/rtl_fix.rst, section 7).
-
-Release 1.2.1 is not signed off. One item is open at both levels
-(section "Open"): the goal `bench_max_rail_to_edge_cycles` reads 44 cycles
-against 16. The locked bench's rail step test takes the cycle of a new
-decimated value from the former rule (the FIR output, 141 + 128 r cycles
-after the toggle), which the mend changed; it reports 44 cycles while the
-edge register loads at the cycle it expects. signoff/pending lists it.
-The ECO's clk_core skew, 0.305 ns, also misses the plan's goal of 0.30 ns.
+The last sign-off runs of each level before commit 17945b5 were open on
+the bench's former figure alone (44 cycles): run P25's recording sign-off
+of the frozen block, `SIGNOFF OPEN jargeau_pwm (not signed off): 28 passed;
+open: goals`, with 7 of 7 own checks, and the whole sign-off of the ECO on
+run P26's database at bd6a480, `SIGNOFF OPEN jargeau_pwm_eco (not signed
+off): 30 passed; open: goals`, with 6 of 6 own checks. Run P27, a fresh
+clone with an empty build folder, rebuilt the final, ECO and limit repair
+databases byte for byte (runs/rtl_fix.rst, section 7). The ECO's clk_core
+skew, 0.305 ns, misses the plan's goal of 0.30 ns. No whole sign-off of
+either level has run since commit 17945b5, so release 1.2.1 is not signed
+off.
 
 ## Status
 
@@ -116,7 +80,7 @@ commit 96ffeb7. runs/runs.rst lists every run.
 | Hold, func, slow / typical / fast | +0.266 / +0.155 / +0.092 ns | +0.285 / +0.168 / +0.080 ns | +0.187 / +0.110 / +0.073 ns | +0.247 / +0.157 / +0.084 ns |
 | Scan shift 20 MHz, setup, slow / typical / fast | +25.75 / +27.32 / +28.26 ns | +26.53 / +27.85 / +28.58 ns | +24.93 / +26.89 / +28.03 ns | +26.16 / +27.60 / +28.45 ns |
 | Scan shift, hold, slow / typical / fast | +0.266 / +0.155 / +0.092 ns | +0.246 / +0.155 / +0.080 ns | +0.187 / +0.110 / +0.073 ns | +0.247 / +0.157 / +0.084 ns |
-| Slew, capacitance and fanout | every limit met (19 of 19 items) | every limit met (19 of 19 items at bd6a480; 19 of 20 in run P26, whose pending list still held run P25's row); worst slew 0.5195 ns against 0.5952 ns | every limit met (19 of 19 items) | every limit met (19 of 19 items) |
+| Slew, capacitance and fanout | every limit met (19 of 19 items) | every limit met (19 of 19 items, sign-off at bd6a480 on run P26's database); worst slew 0.5195 ns against 0.5952 ns | every limit met (19 of 19 items) | every limit met (19 of 19 items) |
 | Clock slew at most 150 ps (typical) | 103.5 ps | 113.6 ps | 101.6 ps | 105.8 ps |
 | Power (workload, typical corner) | 42.113 mW | 42.645 mW | 41.655 mW | 42.203 mW |
 | Clock power, goal at most 11.9 mW for the frozen block | 11.733 mW | 12.026 mW | 11.614 mW (first build, run P20: 11.928 mW) | 11.901 mW (run P20: 12.219 mW) |
@@ -126,11 +90,11 @@ commit 96ffeb7. runs/runs.rst lists every run.
 | Static IR drop within 3% per rail | 0.081% (0.98 mV) | 0.082% (0.98 mV) | 0.055% (0.65 mV) | 0.056% (0.67 mV) |
 | DC electromigration within the kit's limits | 0.145 (VDD), 0.145 (VSS) of the limit | 0.162 (VDD), 0.145 (VSS) of the limit | 0.180 (VDD), 0.141 (VSS) of the limit | 0.155 (VDD), 0.136 (VSS) of the limit |
 | DRC, LVS, antennas, router | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker |
-| One update every four cycles; rail-to-edge at most 16 cycles | 4; 11 and 15 cycles by the schedule (rail unit test, every phase); **the locked bench reports 44 cycles** from the former rule (pending) | same RTL and bench figures | 4; 14 cycles | 4; 14 cycles |
+| One update every four cycles; rail-to-edge at most 16 cycles | 4; 15 cycles in the bench (commit 17945b5), 11 and 15 cycles by the schedule (rail unit test, every phase) | same RTL and bench figures | 4; 14 cycles | 4; 14 cycles |
 | Bench, gate-level simulation, coverage, mutants | 13 of 13, 16 of 16, 97.6% lines, 96.9% branches, 28 of 30 and 19 of 20 mutants | same RTL; gate-level simulation 16 of 16 | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation 16 of 16 |
 | Full scan, eight chains | 8 chains, 6,490 flops in chains, flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist | 8 chains, 6,425 flops (62 of them spare), flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist |
 | ECO: no banned instance, at most 15% changed | projected 4,699 changes against 6,702 | 4,897 changes, 11.38% of the base by the stage's report (sign-off's share 10.95%); no banned instance (check_banned) | projected 4,702 changes against 6,639 | no banned instance; 4,972 changes, 11.66% (limit 6,395) |
-| Sign-off verdict, own checks | run P25 (recording): SIGNOFF OPEN (28 passed; open: goals, the rail-to-edge row), own checks 7 of 7 | SIGNOFF OPEN (30 passed; open: goals, the rail-to-edge row) at bd6a480 on run P26's database; run P26 (recording): SIGNOFF FAIL on the pending row of run P25's misses only; own checks 6 of 6 | run P24: SIGNOFF PASS with the release bars (30 passed), 7 of 7; run P23 (recording): SIGNOFF PASS (29 passed), 7 of 7 | run P24: SIGNOFF PASS with the release bars (31 passed), 7 of 7; run P23: SIGNOFF PASS (30 passed), 7 of 7 |
+| Sign-off verdict, own checks | run P25 (recording, before 17945b5): SIGNOFF OPEN (28 passed; open: goals, the bench's former 44 cycles), own checks 7 of 7 | SIGNOFF OPEN (30 passed; open: goals, the bench's former 44 cycles) at bd6a480 on run P26's database; own checks 6 of 6 (run P26) | run P24: SIGNOFF PASS with the release bars (30 passed), 7 of 7; run P23 (recording): SIGNOFF PASS (29 passed), 7 of 7 | run P24: SIGNOFF PASS with the release bars (31 passed), 7 of 7; run P23: SIGNOFF PASS (30 passed), 7 of 7 |
 
 The spare cells of release 1.2 (spares stage report and run P23's reports):
 
@@ -145,14 +109,6 @@ The spare cells of release 1.2 (spares stage report and run P23's reports):
 
 ## Open
 
-- The locked bench's rail step test reports 44 cycles of rail-to-edge
-  latency, because it takes the cycle of a new decimated value from the
-  specification's former rule; the edge register loads at the cycle that
-  the bench expects. The rail unit test measures 1 cycle from the
-  decimated rail register to the reciprocal's rail register for every
-  value at all 32 phases, which with the fixed pipeline gives 11 and 15
-  cycles. The goal stays in signoff/pending until the bench counts from
-  the new rule.
 - Mutant 23 (`u_recip.rail_load` inverted) survives the locked bench on
   the new RTL; the rail unit test catches it (runs/bench.rst, section 5).
 - The ECO's clk_core register skew is 0.305 ns (runs P25 and P26), 0.005 ns
