@@ -44,7 +44,7 @@ register load (doc/plan.rst, section 5.5.2), to the edge register load:
 15 cycles against at most 16 at both levels (commit 17945b5; runs/bench.rst,
 section 6). runs/signoff.csv holds run P25's frozen figures and run P26's
 ECO figures, with the bench figures recorded again at 17945b5 on those
-runs' databases. signoff/pending is empty.
+runs' databases. No row is pending, so signoff/pending is removed.
 
 The last sign-off runs of each level before commit 17945b5 were open on
 the bench's former figure alone (44 cycles): run P25's recording sign-off
