@@ -26,11 +26,14 @@ database, ``build/jargeau_pwm/eco/10_eco_limits.odb``, is the ECO's
 result. The ECO stage's database, ``build/jargeau_pwm/eco/10_eco.odb``, is
 the input of the limit repair.
 
-The bench measures the rail-to-edge latency at 15 cycles, against at most
-16, at both levels (commit 17945b5). Run P25's sign-off of the frozen block
-and the sign-off of the ECO on run P26's database were open only on the
-bench's former figure of 44 cycles. No whole sign-off of either level has
-run since commit 17945b5, so release 1.2.1 is not signed off.
+Release 1.2.1 is signed off at both levels at commit a8a51c0. Its release
+run, P28, rebuilt both levels from an empty build folder and closed with
+``SIGNOFF PASS jargeau_pwm: 30 passed`` and ``SIGNOFF PASS
+jargeau_pwm_eco: 31 passed`` with the release bars, every own check
+passing. Its final, ECO and limit repair databases are byte for byte
+those of runs P25 and P26, so the figures below that name those runs are
+release 1.2.1's. The bench measures the rail-to-edge latency at 15 cycles,
+against at most 16.
 
 The figures of sections 3.2, 4, 5, 6.2, 6.3, 7.1, 7.4, 7.5, 7.6 and 8 are
 those of release 1.2.1's frozen block and name run P25, whose reports,

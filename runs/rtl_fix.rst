@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. rtl_fix.rst -- RTL change after release 1.2, run P25
+.. rtl_fix.rst -- RTL change after release 1.2, runs P25 to P28
 .. ===========================================================================
 
 =====================================
@@ -332,3 +332,82 @@ run P26's, whose sign-off at bd6a480 is in section 6. The stage times at 8
 threads were 37 s for synthesis, 331 s placement, 741 s clock tree,
 3,736 s routing, 3,471 s repair, 136 s final, 4,319 s for the ECO stage
 and 1,476 s for the limit repair, with other runs on the machine.
+
+8. Run P28, the release run
+===========================
+
+Run P28 is the release run of release 1.2.1. It started from a fresh
+clone of 17945b5 with an empty build folder, at 07:09 UTC:
+
+.. code-block:: text
+
+   make final views THREADS=8
+   git pull (to a8a51c0, which changes documents and runs/signoff.csv only)
+   make signoff-frozen THREADS=6 SIGNOFF_FLAGS=--release
+   make eco eco-views THREADS=8        (beside the frozen sign-off)
+   make signoff-eco THREADS=8 SIGNOFF_FLAGS=--release
+
+These are the steps of ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``,
+with the frozen level's sign-off run beside the ECO stages, so that the
+run could end within the working day. The frozen sign-off ran at 6 threads so that the two jobs used
+14 of the 15 cores. No stage ran again after the pull, since no stage's
+inputs had changed. The first start of ``make signoff-frozen``, at the same
+second as ``make eco``, stopped at once:
+
+.. code-block:: text
+
+   mv: cannot stat 'build/jargeau_pwm/1_synth.hash.new': No such file or directory
+   make: *** [Makefile:73: build/jargeau_pwm/1_synth.hash] Error 1
+
+Both make commands wrote the same temporary hash file. The frozen sign-off
+was started again at 10:30 UTC, while the ECO's limit repair ran, and
+passed. Two make commands in one build folder are not safe while they
+check their hashes.
+
+=========================== ===================================================
+Output                      Run P28 against runs P25, P26 and P27
+=========================== ===================================================
+``9_final.odb``, ``.v``     equal byte for byte to run P25's
+Frozen views                Liberty, LEF, netlist and SDC equal byte for byte;
+                            SPEF equal but for the date line; GDS equal but
+                            for the dates of its 258 library and structure
+                            records
+``10_eco.odb``, ``.v``      equal byte for byte to runs P25 and P26
+``10_eco_limits.odb``,      equal byte for byte to run P26's
+``.v``, ``.def``
+ECO views                   as the frozen views, against run P26's (256
+                            GDS records)
+=========================== ===================================================
+
+Both levels closed with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff-frozen: 7 passed, 0 failed
+   SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
+   signoff-eco: 7 passed, 0 failed
+
+The record check held 17 of 17 figures of the frozen block and 18 of 18
+of the ECO to runs/signoff.csv. Every figure of the two reports equals
+that of run P27's frozen sign-off and of the ECO's sign-off at bd6a480
+but the RTL simulation's run time and the rail-to-edge figures, which are
+15 cycles against 44:
+
+=================================== =============== ===============
+Figure                              Frozen, P28     ECO, P28
+=================================== =============== ===============
+Setup slack, slow corner            +0.278 ns       +0.208 ns
+Hold slack                          +0.092 ns       +0.080 ns
+Power (workload, typical)           42.113 mW       42.645 mW
+Cell area                           764,216 um2     773,223 um2
+Rail-to-edge, bench                 15 cycles       15 cycles
+Cycles per update                   4               4
+ECO changes                         n/a             4,897 (11.38%)
+=================================== =============== ===============
+
+The stage times were 37 s for synthesis, 361 s placement, 759 s clock
+tree, 3,662 s routing, 3,240 s repair, 93 s final, 3,536 s for the ECO
+stage and 1,488 s for the limit repair. The frozen level's sign-off with
+its own checks took 1,992 s at 6 threads, the ECO level's 1,594 s at 8
+threads.

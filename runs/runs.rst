@@ -119,6 +119,8 @@ P26     bd6a480     signoff run (46)         sign-off   +0.208    0.000     +0.0
 P27     8546bd0     make signoff (45)        sign-off   +0.278    0.000     +0.092    0        0 (7) 764,216      runs/rtl_fix.rst
 P27     8546bd0     make signoff (45)        ECO limits +0.208    0.000     +0.080    n/a      0 (5) n/a          runs/rtl_fix.rst
 B1      17945b5     signoff --only (47)      bench      n/a       n/a       n/a       n/a      n/a   n/a          runs/bench.rst
+P28     a8a51c0     make signoff (48)        sign-off   +0.278    0.000     +0.092    0        0 (7) 764,216      runs/rtl_fix.rst
+P28     a8a51c0     make signoff (48)        sign-off   +0.208    0.000     +0.080    0        0 (7) 773,223      runs/rtl_fix.rst
 ======= =========== ======================== ========== ========= ========= ========= ======== ===== ============ ======================
 
 (1) Cell area with every flop counted as its scan twin, from the floorplan's
@@ -261,6 +263,12 @@ folder pulled to 17945b5: bench 13 of 13 and 15 cycles at both levels,
 written to runs/signoff.csv. The goals check gave ERROR at both levels,
 because such a run measures no layout figure (``die_area_um2``); its
 rail-to-edge item passed.
+(48) The release run: a fresh clone of 17945b5 with an empty build folder,
+``make final views THREADS=8``, pulled to a8a51c0, then ``make
+signoff-frozen THREADS=6 SIGNOFF_FLAGS=--release`` beside ``make eco
+eco-views THREADS=8``, then ``make signoff-eco THREADS=8
+SIGNOFF_FLAGS=--release``: SIGNOFF PASS at both levels, own checks 7 of 7
+at each (runs/rtl_fix.rst, section 8).
 
 1. Run P2
 =========

@@ -10,7 +10,7 @@ half-bridge outputs (two per channel, BD modulation) as a level plus a 4-bit
 fine-delay code. An AXI4-Lite slave loads coefficients and tables. The block
 is built for IHP SG13G2 at 135.168 MHz with eight SRAMs.
 
-![Routed frozen block, release 1.2.1, run P25](runs/routed_p25.png)
+![Routed frozen block, release 1.2.1, runs P25 and P28 (one database)](runs/routed_p25.png)
 
 Release 1.2.1 is release 1.2 with two faults of the RTL mended (commit
 40a7b22; doc/design_review.rst, section 5): a coefficient page swap was
@@ -41,22 +41,27 @@ the worst slew became 0.5195 ns against 0.5952 ns.
 The bench's rail step test measures the rail-to-edge latency from the
 write point of the decimated rail register, one cycle before the rail
 register load (doc/plan.rst, section 5.5.2), to the edge register load:
-15 cycles against at most 16 at both levels (commit 17945b5; runs/bench.rst,
-section 6). runs/signoff.csv holds run P25's frozen figures and run P26's
-ECO figures, with the bench figures recorded again at 17945b5 on those
-runs' databases. No row is pending, so signoff/pending is removed.
+15 cycles against at most 16 (runs/bench.rst, section 6). No row is
+pending, so signoff/pending is removed.
 
-The last sign-off runs of each level before commit 17945b5 were open on
-the bench's former figure alone (44 cycles): run P25's recording sign-off
-of the frozen block, `SIGNOFF OPEN jargeau_pwm (not signed off): 28 passed;
-open: goals`, with 7 of 7 own checks, and the whole sign-off of the ECO on
-run P26's database at bd6a480, `SIGNOFF OPEN jargeau_pwm_eco (not signed
-off): 30 passed; open: goals`, with 6 of 6 own checks. Run P27, a fresh
-clone with an empty build folder, rebuilt the final, ECO and limit repair
-databases byte for byte (runs/rtl_fix.rst, section 7). The ECO's clk_core
-skew, 0.305 ns, misses the plan's goal of 0.30 ns. No whole sign-off of
-either level has run since commit 17945b5, so release 1.2.1 is not signed
-off.
+Release 1.2.1 is signed off at both levels at commit a8a51c0, and later
+commits change documents only. Its
+release run, P28, built both levels in a fresh clone of 17945b5 with an
+empty build folder, was pulled to a8a51c0 (documents and runs/signoff.csv
+only, so no stage ran again), and ran the steps of `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` with the frozen sign-off beside the
+ECO stages (runs/rtl_fix.rst, section 8). It closed with
+
+    SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff-frozen: 7 passed, 0 failed
+    SIGNOFF PASS jargeau_pwm_eco: 31 passed; not applicable: rebuilt, levels, faults
+    signoff-eco: 7 passed, 0 failed
+
+The record check held both levels to runs/signoff.csv (17 of 17 and 18 of
+18 figures). Run P28's final, ECO and limit repair databases are byte for
+byte those of runs P25 and P26, and its views equal theirs but for the
+dates in the SPEF and GDS. The ECO's clk_core skew, 0.305 ns, misses the
+plan's goal of 0.30 ns, which is not a target of the specification.
 
 ## Status
 
@@ -65,8 +70,10 @@ goals for release 1.2.1 and release 1.2. Slack is sign-off's, on extracted
 parasitics with 5% derates and the specification's uncertainty, on the
 kit's cell Liberty (0.1.4). Each ECO column is on the kit update's corners
 and extraction rules. Release 1.2.1's frozen figures are run P25's
-recording sign-off and stage reports (run P27 gave the same), its ECO
-figures run P26's sign-off, own checks and stage reports; release 1.2's are run P23's
+recording sign-off and stage reports, its ECO figures run P26's sign-off,
+own checks and stage reports; run P28's sign-off reports give the same
+figures at both levels but for the rail-to-edge figure (15 cycles) and
+the RTL simulation's run time; release 1.2's are run P23's
 sign-off and own checks, with the stage reports of the same run, and the
 release run P24's verdicts. Release 1.1's figures are in the notes of
 commit 96ffeb7. runs/runs.rst lists every run.
@@ -90,11 +97,11 @@ commit 96ffeb7. runs/runs.rst lists every run.
 | Static IR drop within 3% per rail | 0.081% (0.98 mV) | 0.082% (0.98 mV) | 0.055% (0.65 mV) | 0.056% (0.67 mV) |
 | DC electromigration within the kit's limits | 0.145 (VDD), 0.145 (VSS) of the limit | 0.162 (VDD), 0.145 (VSS) of the limit | 0.180 (VDD), 0.141 (VSS) of the limit | 0.155 (VDD), 0.136 (VSS) of the limit |
 | DRC, LVS, antennas, router | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker | DRC 0, LVS clean, no antenna violation, no router marker |
-| One update every four cycles; rail-to-edge at most 16 cycles | 4; 15 cycles in the bench (commit 17945b5), 11 and 15 cycles by the schedule (rail unit test, every phase) | same RTL and bench figures | 4; 14 cycles | 4; 14 cycles |
+| One update every four cycles; rail-to-edge at most 16 cycles | 4; 15 cycles in the bench (run P28), 11 and 15 cycles by the schedule (rail unit test, every phase) | 4; 15 cycles (run P28) | 4; 14 cycles | 4; 14 cycles |
 | Bench, gate-level simulation, coverage, mutants | 13 of 13, 16 of 16, 97.6% lines, 96.9% branches, 28 of 30 and 19 of 20 mutants | same RTL; gate-level simulation 16 of 16 | 13 of 13, 16 of 16, 97.7% lines, 97.0% branches, 29 of 30 and 19 of 20 mutants | same RTL; gate-level simulation 16 of 16 |
 | Full scan, eight chains | 8 chains, 6,490 flops in chains, flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist | 8 chains, 6,425 flops (62 of them spare), flush 8 of 8 on the final netlist | flush 8 of 8 on the ECO netlist |
 | ECO: no banned instance, at most 15% changed | projected 4,699 changes against 6,702 | 4,897 changes, 11.38% of the base by the stage's report (sign-off's share 10.95%); no banned instance (check_banned) | projected 4,702 changes against 6,639 | no banned instance; 4,972 changes, 11.66% (limit 6,395) |
-| Sign-off verdict, own checks | run P25 (recording, before 17945b5): SIGNOFF OPEN (28 passed; open: goals, the bench's former 44 cycles), own checks 7 of 7 | SIGNOFF OPEN (30 passed; open: goals, the bench's former 44 cycles) at bd6a480 on run P26's database; own checks 6 of 6 (run P26) | run P24: SIGNOFF PASS with the release bars (30 passed), 7 of 7; run P23 (recording): SIGNOFF PASS (29 passed), 7 of 7 | run P24: SIGNOFF PASS with the release bars (31 passed), 7 of 7; run P23: SIGNOFF PASS (30 passed), 7 of 7 |
+| Sign-off verdict, own checks | run P28: SIGNOFF PASS with the release bars (30 passed), own checks 7 of 7 | run P28: SIGNOFF PASS with the release bars (31 passed), own checks 7 of 7 | run P24: SIGNOFF PASS with the release bars (30 passed), 7 of 7; run P23 (recording): SIGNOFF PASS (29 passed), 7 of 7 | run P24: SIGNOFF PASS with the release bars (31 passed), 7 of 7; run P23: SIGNOFF PASS (30 passed), 7 of 7 |
 
 The spare cells of release 1.2 (spares stage report and run P23's reports):
 
@@ -109,6 +116,11 @@ The spare cells of release 1.2 (spares stage report and run P23's reports):
 
 ## Open
 
+- Two make commands in one build folder race on the stage hash files:
+  `make signoff-frozen` started in the same second as `make eco` in run
+  P28 stopped at once, since both wrote `1_synth.hash.new`
+  (runs/rtl_fix.rst, section 8). Run one make command per folder at a
+  time while it checks its hashes.
 - Mutant 23 (`u_recip.rail_load` inverted) survives the locked bench on
   the new RTL; the rail unit test catches it (runs/bench.rst, section 5).
 - The ECO's clk_core register skew is 0.305 ns (runs P25 and P26), 0.005 ns
