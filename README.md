@@ -45,12 +45,12 @@ register load (doc/plan.rst, section 5.5.2), to the edge register load:
 pending, so signoff/pending is removed.
 
 Release 1.2.1 is signed off at both levels at commit a8a51c0, and later
-commits change documents only. Its
-release run, P28, built both levels in a fresh clone of 17945b5 with an
-empty build folder, was pulled to a8a51c0 (documents and runs/signoff.csv
-only, so no stage ran again), and ran the steps of `make signoff
-THREADS=8 SIGNOFF_FLAGS=--release` with the frozen sign-off beside the
-ECO stages (runs/rtl_fix.rst, section 8). It closed with
+commits change documents only. Its release run, P28, built both levels in
+a fresh clone of 17945b5 with an empty build folder, was pulled to a8a51c0
+(documents and runs/signoff.csv only, so no stage ran again), and ran the
+steps of `make signoff THREADS=8 SIGNOFF_FLAGS=--release` with the frozen
+sign-off beside the ECO stages (runs/rtl_fix.rst, section 8). It closed
+with
 
     SIGNOFF PASS jargeau_pwm: 30 passed; not applicable: frozen, rebuilt, levels, faults
     signoff-frozen: 7 passed, 0 failed
