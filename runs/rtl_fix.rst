@@ -348,10 +348,10 @@ clone of 17945b5 with an empty build folder, at 07:09 UTC:
    make signoff-eco THREADS=8 SIGNOFF_FLAGS=--release
 
 These are the steps of ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``,
-with the frozen level's sign-off run beside the ECO stages, so that the
-run could end within the working day. The frozen sign-off ran at 6 threads so that the two jobs used
-14 of the 15 cores. No stage ran again after the pull, since no stage's
-inputs had changed. The first start of ``make signoff-frozen``, at the same
+with the frozen level's sign-off run beside the ECO stages to shorten the
+run. The frozen sign-off ran at 6 threads, so that the two jobs used 14 of
+the 15 cores. No stage ran again after the pull, since no stage's inputs
+had changed. The first start of ``make signoff-frozen``, at the same
 second as ``make eco``, stopped at once:
 
 .. code-block:: text
@@ -408,6 +408,6 @@ ECO changes                         n/a             4,897 (11.38%)
 
 The stage times were 37 s for synthesis, 361 s placement, 759 s clock
 tree, 3,662 s routing, 3,240 s repair, 93 s final, 3,536 s for the ECO
-stage and 1,488 s for the limit repair. The frozen level's sign-off with
-its own checks took 1,992 s at 6 threads, the ECO level's 1,594 s at 8
-threads.
+stage and 1,488 s for the limit repair. Each level's sign-off with its own
+checks took 1,992 s for the frozen block at 6 threads and 1,594 s for the
+ECO at 8 threads.
